@@ -430,8 +430,9 @@ A push to a full queue, or to a queue number of ``NUM_QUEUES`` or more, is a pro
 is discarded without a credit and counted in ``CNT_DESC_FULL``.
 
 A queue's descriptors are used in push order. A push and a use in the same queue in the same
-cycle are both carried out. A descriptor pushed on edge ``n`` can be used by a packet whose
-buffer is requested after edge ``n + 2``.
+cycle are both carried out. The DMA writer may take a packet's first buffer some cycles before
+its first write, so a descriptor pushed while the packet before it is still being written may or
+may not serve it. A descriptor pushed while the DMA writer is idle serves the next packet.
 
 Host writes
 -----------

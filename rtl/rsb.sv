@@ -217,7 +217,7 @@ module rsb
   // Jobs
   logic job_valid;
   job_t job;
-  logic job_ready;
+  logic job_credit;
 
   // Descriptors
   logic descriptor_request;
@@ -293,7 +293,7 @@ module rsb
     .staging_release_beats(staging_release_beats),
     .job_valid(job_valid),
     .job(job),
-    .job_ready(job_ready),
+    .job_credit(job_credit),
     .event_packet(event_packet),
     .event_bad_queue(event_bad_queue),
     .event_length_error(event_length_error)
@@ -385,7 +385,7 @@ module rsb
     .clock_enable(dma_enable),
     .job_valid(job_valid),
     .job(job),
-    .job_ready(job_ready),
+    .job_credit(job_credit),
     .staging_read(staging_read),
     .staging_read_addr(staging_read_addr),
     .staging_read_grant(staging_read_grant),

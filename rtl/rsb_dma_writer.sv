@@ -8,7 +8,7 @@ module rsb_dma_writer
   // Jobs from the splitter
   input  logic job_valid,
   input  job_t job,
-  output logic job_ready,
+  output logic job_credit,
 
   // Staging read and release
   output logic staging_read,

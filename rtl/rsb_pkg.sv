@@ -8,6 +8,7 @@ package rsb_pkg;
   localparam int STAGING_BEATS = 512;
   localparam int DESCRIPTORS = 256;
   localparam int DOORBELL_DEPTH = 8;
+  localparam int JOB_DEPTH = 8;
   localparam int SCAN_CHAINS = 8;
 
   // Header bytes kept on chip

@@ -48,7 +48,7 @@ module rsb_splitter
   // Jobs
   output logic job_valid,
   output job_t job,
-  input  logic job_ready,
+  input  logic job_credit,
 
   // Events
   output logic event_packet,
