@@ -1,0 +1,115 @@
+# Receive scatter buffer constraints for the modes func and shift (SIGNOFF_MODE), in ps and fF
+
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  error "rsb.sdc: set SIGNOFF_MODE to func or shift"
+}
+set mode $::env(SIGNOFF_MODE)
+if {$mode ni {func shift}} {
+  error "rsb.sdc: unknown mode $mode"
+}
+
+# Clocks
+if {$mode eq "func"} {
+  set core_period 941.176
+} else {
+  set core_period 10000
+}
+set ring_period 10000
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test controls
+if {$mode eq "func"} {
+  set test_value 0
+} else {
+  set test_value 1
+}
+# Functional mode holds scan off and the reset bypass closed, scan shift holds both on
+set_case_analysis $test_value [get_ports scan_en]
+# The reset synchronizers pass the reset port straight through only under test
+set_case_analysis $test_value [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The fakeram views exist only at the typical corner, so their delays carry 10% instead of 5%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set ring_outside [at_mean_arrival clk_ring]
+
+proc ports_in {pattern} {
+  get_ports -filter "direction == input" $pattern
+}
+
+proc ports_out {pattern} {
+  get_ports -filter "direction == output" $pattern
+}
+
+if {$mode eq "func"} {
+  set core_budgets {rx_* 380 desc_* 420 hw_* 470 db_* 500 hdr_* 500 cr_* 500 cpl_* 500}
+  set ring_budget 5000
+} else {
+  set core_budgets {rx_* 5000 desc_* 5000 hw_* 5000 db_* 5000 hdr_* 5000 cr_* 5000 cpl_* 5000}
+  set ring_budget [expr {0.5 * $ring_period}]
+}
+
+# Ingress, descriptors, host write and core cluster on clk_core
+foreach {pattern budget} $core_budgets {
+  set inputs [ports_in $pattern]
+  set outputs [ports_out $pattern]
+  if {[llength $inputs]} {
+    set_input_delay {*}$core_outside -max $budget $inputs
+    set_input_delay {*}$core_outside -min 0 $inputs
+  }
+  set_output_delay {*}$core_outside -max $budget $outputs
+  set_output_delay {*}$core_outside -min 0 $outputs
+}
+
+# Register ring on clk_ring
+set_input_delay {*}$ring_outside -max $ring_budget [ports_in ring_*]
+set_input_delay {*}$ring_outside -min 0 [ports_in ring_*]
+set_output_delay {*}$ring_outside -max $ring_budget [ports_out ring_*]
+set_output_delay {*}$ring_outside -min 0 [ports_out ring_*]
+
+# Scan and test ports at half the core period in every mode
+set scan_budget [expr {0.5 * $core_period}]
+set scan_inputs [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Asynchronous resets
+# The resets assert asynchronously and are released through their own synchronizers, so
+# the port has no clock. We bound its wire and buffers to one core period instead.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_ring_n}]
+# Without a launch clock there is no hold relation, and the synchronizers absorb the release.
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+
+# Crossings between clk_core and clk_ring
+# Register accesses cross by a four-phase handshake through two-flop synchronizers, with the
+# address and data held until the acknowledge. The held words must settle before the
+# synchronized request is seen two destination cycles later, so one core period bounds
+# every crossing path in both directions, synchronizer inputs included.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# The two clocks have no phase relation, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
