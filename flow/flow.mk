@@ -1,0 +1,102 @@
+# Synthesis, floorplan, power grid and placement of the block
+#
+# Each stage runs again only when the content of its inputs changes. A stamp holds the hash of
+# the inputs, and is rewritten only when that hash differs.
+
+include tools/tools.mk
+
+TOP := rsb
+FLOW_RTL ?= rtl/rsb_pkg.sv $(filter-out rtl/rsb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC := constraints/rsb.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_LIBS_SLOW := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+
+# Macros that the RTL instantiates
+MACRO_NAMES := $(sort $(shell grep -ho '\bfakeram[0-9]*_[0-9]*x[0-9]*\b' $(FLOW_RTL) 2>/dev/null))
+MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(FLOW_DIR)/lib/$(macro).lib)
+
+FLOW_ENV := FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" CELL_LIBS_SLOW="$(CELL_LIBS_SLOW)" \
+  MACRO_LIBS="$(MACRO_LIBS)" SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(FLOW_SDC) FLOW_TOP=$(TOP) SIGNOFF_MODE=func
+
+# $(call layout_run,SCRIPT,LOG,VARIABLES)
+layout_run = @echo "$(1) > $(2)" && env $(FLOW_ENV) $(3) $(call pnr_run,$(1),$(2))
+
+.PHONY: synth floorplan pdn place flow-checks flow-picture flow-stamps
+
+# $(call content_stamp,FILES,TEXT)
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+flow-stamps:
+
+# Macro views without internal power
+$(FLOW_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/macro_liberty.tcl
+	tclsh flow/macro_liberty.tcl $(@D) $<
+
+# Synthesis
+$(SYNTH_DIR)/inputs.sha: flow-stamps
+	$(call content_stamp,$(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) $(TOOLS_MK) flow/macro_liberty.tcl,$(FLOW_RTL) $(MACRO_NAMES) $(CELL_LIBS_SLOW))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha $(MACRO_LIBS)
+	@echo "$(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log"
+	@$(call synth_run,$(FLOW_RTL),$(FLOW_SDC),$(SYNTH_DIR),$(SYNTH_DIR)/synth.log)
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# Floorplan with macros, pins, taps and scan flops
+$(FLOW_DIR)/floorplan.sha: $(SYNTH_DIR)/inputs.sha flow-stamps
+	$(call content_stamp,$< flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl,)
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha $(SYNTH_DIR)/$(TOP).v
+	$(call layout_run,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log)
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+
+# Power grid and supply feed points
+$(FLOW_DIR)/pdn.sha: $(FLOW_DIR)/floorplan.sha flow-stamps
+	$(call content_stamp,$< flow/settings.tcl flow/load.tcl flow/pdn.tcl flow/bump_grid.tcl flow/power_sources.tcl,)
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sha $(FLOW_DIR)/floorplan.odb
+	$(call layout_run,flow/pdn.tcl,$(FLOW_DIR)/pdn.log)
+
+pdn: $(FLOW_DIR)/pdn.odb
+
+# Placement and its timing in both modes
+$(FLOW_DIR)/place.sha: $(FLOW_DIR)/pdn.sha flow-stamps
+	$(call content_stamp,$< flow/settings.tcl flow/load.tcl flow/place.tcl $(FLOW_SDC),)
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha $(FLOW_DIR)/pdn.odb
+	$(call layout_run,flow/place.tcl,$(FLOW_DIR)/place.log)
+
+$(FLOW_DIR)/place_timing.sha: $(FLOW_DIR)/place.sha flow-stamps
+	$(call content_stamp,$< flow/report_timing.tcl,)
+
+$(FLOW_DIR)/place_%.rpt: $(FLOW_DIR)/place_timing.sha $(FLOW_DIR)/place.odb
+	$(call layout_run,flow/report_timing.tcl,$(FLOW_DIR)/place_$*.log,SIGNOFF_MODE=$* FLOW_STAGE=place)
+
+place: $(FLOW_DIR)/place_func.rpt $(FLOW_DIR)/place_shift.rpt
+
+# Checks on the placed design
+flow-checks: $(FLOW_DIR)/place.odb
+	$(call layout_run,flow/check_constraints.tcl,$(FLOW_DIR)/check_constraints.log,FLOW_STAGE=place)
+	$(call layout_run,flow/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log,FLOW_STAGE=place)
+
+# Layout picture from the placed DEF
+flow-picture: $(FLOW_DIR)/place.odb
+	@echo "flow/picture.tcl > $(FLOW_DIR)/picture.log"
+	@env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1

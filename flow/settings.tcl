@@ -1,0 +1,74 @@
+# Layout settings by stage
+
+set design_top $::env(FLOW_TOP)
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+
+# Libraries
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set dont_use_cells {
+  DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*
+  DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+}
+
+# Floorplan
+set utilization 0.53
+set aspect_ratio 1.6
+set core_margin 2.16
+
+# Rows stay this far from every macro, so cells keep clear of the macro pins
+set macro_halo 1.08
+
+# Rows shorter than this beside a macro get no tap, so no channel may leave one
+set min_row_width 14.0
+
+# Channel sizing: one register per macro pin, hold buffers on each input,
+# and the wires of all pins turning onto the vertical layers above the macros
+set channel_register SDFHx1_ASAP7_75t_R
+set channel_hold_buffer BUFx2_ASAP7_75t_R
+set hold_buffers_per_input 5
+set channel_density 0.6
+set channel_wire_pitch 0.048
+set channel_wire_layers 3
+
+# The header row starts this far in from the west edge, so the ingress pins keep the whole
+# upper west edge and the splitter has room between them and the header macros
+set header_west_offset 20.0
+
+# Pins
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M5 M7}
+set pin_sides {
+  left   {rx_*}
+  right  {hw_*}
+  top    {db_* hdr_* cr_* cpl_*}
+  bottom {desc_* ring_* scan_* test_mode clk_ring rst_ring_n}
+}
+set core_clock_pins {clk_core rst_core_n}
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+set power_only_layers {M8 M9}
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 4.856 pitch 10.8 offset 1.0}
+
+# VDD and VSS bumps stand 25 um apart in x and y, a multiple of half this pitch, so every
+# bump has a strap of its own rail under its centre
+set top_strap_width 1.6
+set top_strap_pitch 10.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set m8_m9_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Bumps: VDD on a square grid, VSS on the same grid moved half a pitch in x and y
+set bump_pitch 50.0
+set bump_landing 16.0
+
+# Placement
+set place_density 0.62
