@@ -1,0 +1,889 @@
+// Reference model of the receive scatter buffer at its ports
+package rsb_ref_pkg;
+
+  // Sizes of this build
+  localparam int NUM_QUEUES = 16;
+  localparam int ENTRIES = 16;
+  localparam int SLOTS = 64;
+  localparam int TAGS = 128;
+  localparam int WRITE_IDS = 64;
+  localparam int MAX_LENGTH = 16383;
+  localparam int HEADER_BYTES = 128;
+
+  // Latency bounds, in clk_core edges
+  localparam int DOORBELL_LATENCY = 5;
+  localparam int COMPLETION_LATENCY = 6;
+  localparam int ID_REUSE_DELAY = 2;
+
+  // Register map
+  localparam bit [15:0] REG_RING_ID = 16'h0000;
+  localparam bit [15:0] REG_RING_SCRATCH = 16'h0001;
+  localparam bit [15:0] REG_CTRL = 16'h0100;
+  localparam bit [15:0] REG_STATUS = 16'h0101;
+  localparam bit [15:0] REG_BIST_START = 16'h0102;
+  localparam bit [15:0] REG_BIST_RESULT = 16'h0103;
+  localparam bit [15:0] REG_CONFIG = 16'h0104;
+  localparam bit [15:0] REG_COUNTERS = 16'h0110;
+
+  localparam bit [31:0] RING_ID_VALUE = 32'h5253_4231;
+  localparam bit [31:0] CONFIG_VALUE = {8'd64, 8'd64, 2'b00, 6'(ENTRIES), 2'b00, 6'(NUM_QUEUES)};
+
+  // STATUS bits
+  localparam int STATUS_DRAINED = 0;
+  localparam int STATUS_BIST_BUSY = 1;
+  localparam int STATUS_BIST_DONE = 2;
+  localparam int STATUS_BIST_PASS = 3;
+  localparam int STATUS_LOCKED = 4;
+
+  // Ring response status
+  localparam int RING_OK = 0;
+  localparam int RING_CORE_RESET = 1;
+  localparam int RING_TIMEOUT = 2;
+  localparam int RING_BAD_ADDRESS = 3;
+  localparam int RING_BUSY = 4;
+
+  // Counters, in register order from REG_COUNTERS
+  localparam int CNT_PACKETS = 0;
+  localparam int CNT_BAD_QUEUE = 1;
+  localparam int CNT_LENGTH_ERROR = 2;
+  localparam int CNT_NO_BUFFER = 3;
+  localparam int CNT_DESC_FULL = 4;
+  localparam int CNT_WRITE_ERROR = 5;
+  localparam int CNT_STRAY_B = 6;
+  localparam int CNT_STRAY_CREDIT = 7;
+  localparam int CNT_COMPLETIONS = 8;
+  localparam int COUNTERS = 9;
+
+  localparam longint NEVER = -1_000_000;
+
+  function automatic string counter_name(int index);
+    string names[COUNTERS] = '{"CNT_PACKETS", "CNT_BAD_QUEUE", "CNT_LENGTH_ERROR", "CNT_NO_BUFFER",
+                               "CNT_DESC_FULL", "CNT_WRITE_ERROR", "CNT_STRAY_B", "CNT_STRAY_CREDIT",
+                               "CNT_COMPLETIONS"};
+    return names[index];
+  endfunction
+
+  // A packet as the parser sent it, and what the block did with it
+  class rsb_packet;
+    int index;
+    bit [4:0] queue;
+    int tuser_length;
+    logic [511:0] beat_data[];
+    logic [63:0] beat_keep[];
+
+    int counted_length;
+    bit bad_queue;
+    bit length_error;
+    int payload_bytes;
+
+    bit admitted;
+    int sequence_number;
+    int slot;
+    int tag;
+    longint admit_edge;
+    longint header_edge;
+    longint last_edge;
+    longint doorbell_seen_edge;
+    longint doorbell_taken_edge;
+    longint completion_seen_edge;
+    longint completion_taken_edge;
+    longint last_b_edge;
+    longint done_edge;
+
+    int bytes_issued;
+    int descriptors_used;
+    int outstanding;
+    int segments;
+    bit buffer_valid;
+    bit [63:0] buffer_address;
+    int buffer_remaining;
+    bit dma_finished;
+    bit no_buffer;
+    bit write_error;
+
+    function new(int index, bit [4:0] queue, int tuser_length, int beats);
+      this.index = index;
+      this.queue = queue;
+      this.tuser_length = tuser_length;
+      beat_data = new[beats];
+      beat_keep = new[beats];
+      foreach (beat_data[i]) begin
+        beat_data[i] = '0;
+        beat_keep[i] = '1;
+      end
+      counted_length = 0;
+      bad_queue = 0;
+      length_error = 0;
+      payload_bytes = 0;
+      admitted = 0;
+      sequence_number = -1;
+      slot = -1;
+      tag = -1;
+      admit_edge = NEVER;
+      header_edge = NEVER;
+      last_edge = NEVER;
+      doorbell_seen_edge = NEVER;
+      doorbell_taken_edge = NEVER;
+      completion_seen_edge = NEVER;
+      completion_taken_edge = NEVER;
+      last_b_edge = NEVER;
+      done_edge = NEVER;
+      bytes_issued = 0;
+      descriptors_used = 0;
+      outstanding = 0;
+      segments = 0;
+      buffer_valid = 0;
+      buffer_address = '0;
+      buffer_remaining = 0;
+      dma_finished = 0;
+      no_buffer = 0;
+      write_error = 0;
+    endfunction
+
+    // Derived lengths, once the beats are filled in
+    function void finish();
+      int ones;
+      int kept;
+      ones = 0;
+      for (int i = 0; i < 64; i++) begin
+        ones += int'(beat_keep[beat_data.size() - 1][i]);
+      end
+      counted_length = 64 * (beat_data.size() - 1) + ones;
+      if (counted_length > MAX_LENGTH) begin
+        counted_length = MAX_LENGTH;
+      end
+      bad_queue = queue >= NUM_QUEUES;
+      length_error = counted_length != tuser_length;
+      kept = counted_length < tuser_length ? counted_length : tuser_length;
+      payload_bytes = kept > HEADER_BYTES ? kept - HEADER_BYTES : 0;
+    endfunction
+
+    function int beats();
+      return beat_data.size();
+    endfunction
+
+    function bit [7:0] packet_byte(int offset);
+      return beat_data[offset / 64][8 * (offset % 64) +: 8];
+    endfunction
+
+    function bit [7:0] payload_byte(int offset);
+      return packet_byte(HEADER_BYTES + offset);
+    endfunction
+
+    function string name();
+      return $sformatf("packet %0d (queue %0d, sequence %0d, TUSER length %0d, %0d beats)",
+                       index, queue, sequence_number, tuser_length, beat_data.size());
+    endfunction
+  endclass
+
+  class rsb_descriptor;
+    bit [63:0] address;
+    int length;
+    longint push_edge;
+
+    function new(bit [127:0] data, longint push_edge);
+      address = data[63:0];
+      length = data[79:64] == 0 ? 65536 : int'(data[79:64]);
+      this.push_edge = push_edge;
+    endfunction
+  endclass
+
+  // One write burst, from its AW to its last W beat
+  class rsb_segment;
+    rsb_packet packet;
+    bit [63:0] address;
+    int length;
+    int payload_offset;
+    int beats;
+    int beat_index;
+    int id;
+    int number;
+  endclass
+
+  class rsb_model;
+    string errors[$];
+
+    // Admission
+    int next_sequence;
+    rsb_packet doorbell_pending[$];
+    rsb_packet last_doorbell;
+    rsb_packet unreleased[NUM_QUEUES][$];
+    rsb_packet in_flight[$];
+    bit inputs_closed;
+    string inputs_closed_reason;
+    int slots_claimed;
+    int slot_credits;
+    longint slot_credit_edge;
+    int slot_credits_at_edge;
+    int tags_claimed;
+    int tags_freed;
+    longint tag_free_edge;
+    int tags_freed_at_edge;
+
+    // Tables learnt from the outputs
+    rsb_packet slot_packet[SLOTS];
+    longint slot_free_edge[SLOTS];
+    rsb_packet tag_packet[TAGS];
+    longint tag_free_edge_of[TAGS];
+    rsb_packet id_packet[WRITE_IDS];
+    longint id_free_edge[WRITE_IDS];
+
+    // Descriptors and host writes
+    rsb_descriptor descriptors[NUM_QUEUES][$];
+    int pushes_accepted[NUM_QUEUES];
+    int uses[NUM_QUEUES];
+    int discards[NUM_QUEUES];
+    int credits_returned[NUM_QUEUES];
+    rsb_packet dma_list[$];
+    rsb_segment segments[$];
+    int segment_count;
+
+    // Completions
+    longint port_free_edge;
+    longint last_completion_seen_edge;
+    int completions_seen;
+    int late_doorbells;
+    int late_completions;
+    int latency_checks_doorbell;
+    int latency_checks_completion;
+
+    bit [31:0] counters[COUNTERS];
+
+    function new();
+      core_reset();
+    endfunction
+
+    function void error(string message);
+      errors.push_back(message);
+    endfunction
+
+    // Core reset: every table free, every queue empty, counters zero
+    function void core_reset();
+      next_sequence = 0;
+      doorbell_pending.delete();
+      last_doorbell = null;
+      foreach (unreleased[q]) begin
+        unreleased[q].delete();
+      end
+      in_flight.delete();
+      inputs_closed = 0;
+      inputs_closed_reason = "";
+      slots_claimed = 0;
+      slot_credits = 0;
+      slot_credit_edge = NEVER;
+      slot_credits_at_edge = 0;
+      tags_claimed = 0;
+      tags_freed = 0;
+      tag_free_edge = NEVER;
+      tags_freed_at_edge = 0;
+      foreach (slot_packet[i]) begin
+        slot_packet[i] = null;
+        slot_free_edge[i] = NEVER;
+      end
+      foreach (tag_packet[i]) begin
+        tag_packet[i] = null;
+        tag_free_edge_of[i] = NEVER;
+      end
+      foreach (id_packet[i]) begin
+        id_packet[i] = null;
+        id_free_edge[i] = NEVER;
+      end
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        descriptors[q].delete();
+        pushes_accepted[q] = 0;
+        uses[q] = 0;
+        discards[q] = 0;
+        credits_returned[q] = 0;
+      end
+      dma_list.delete();
+      segments.delete();
+      segment_count = 0;
+      port_free_edge = NEVER;
+      last_completion_seen_edge = NEVER;
+      completions_seen = 0;
+      foreach (counters[i]) begin
+        counters[i] = 0;
+      end
+    endfunction
+
+    // Ingress beats, as accepted
+    function void on_beat(longint cycle, rsb_packet packet, int beat);
+      if (beat == 0) begin
+        admit(cycle, packet);
+      end
+      if (packet.bad_queue) begin
+        return;
+      end
+      if (beat == 1 || (beat == 0 && packet.beats() == 1)) begin
+        packet.header_edge = cycle;
+      end
+      if (beat == packet.beats() - 1) begin
+        packet.last_edge = cycle;
+        if (packet.payload_bytes == 0) begin
+          packet.dma_finished = 1;
+          packet.done_edge = cycle;
+        end
+      end
+    endfunction
+
+    function void admit(longint cycle, rsb_packet packet);
+      int slots_free_at_edge;
+      int tags_free_at_edge;
+      if (inputs_closed) begin
+        error($sformatf("%s taken while %s", packet.name(), inputs_closed_reason));
+      end
+      if (packet.bad_queue) begin
+        counters[CNT_BAD_QUEUE]++;
+        return;
+      end
+      packet.admitted = 1;
+      packet.admit_edge = cycle;
+      packet.sequence_number = next_sequence;
+      next_sequence = (next_sequence + 1) % 65536;
+      counters[CNT_PACKETS]++;
+      if (packet.length_error) begin
+        counters[CNT_LENGTH_ERROR]++;
+      end
+
+      // Credits and completions on this very cycle free nothing yet
+      slots_free_at_edge = slot_credits - (slot_credit_edge == cycle ? slot_credits_at_edge : 0);
+      if (slots_claimed - slots_free_at_edge >= SLOTS) begin
+        error($sformatf("%s admitted with all %0d header slots in use", packet.name(), SLOTS));
+      end
+      tags_free_at_edge = tags_freed - (tag_free_edge == cycle ? tags_freed_at_edge : 0);
+      if (tags_claimed - tags_free_at_edge >= TAGS) begin
+        error($sformatf("%s admitted with all %0d tags in use", packet.name(), TAGS));
+      end
+      slots_claimed++;
+      tags_claimed++;
+
+      doorbell_pending.push_back(packet);
+      unreleased[packet.queue].push_back(packet);
+      in_flight.push_back(packet);
+      if (packet.payload_bytes > 0) begin
+        dma_list.push_back(packet);
+      end
+    endfunction
+
+    // Tags come with the doorbell or the completion, whichever is first
+    function void claim_tag(rsb_packet packet, int tag, string where);
+      if (packet.tag >= 0) begin
+        if (packet.tag != tag) begin
+          error($sformatf("%s: %s gives tag %0d, the other word gave %0d", packet.name(), where, tag,
+                          packet.tag));
+        end
+        return;
+      end
+      if (tag_packet[tag] != null) begin
+        error($sformatf("%s: %s gives tag %0d, still held by %s", packet.name(), where, tag,
+                        tag_packet[tag].name()));
+      end
+      else if (tag_free_edge_of[tag] >= packet.admit_edge) begin
+        error($sformatf("%s admitted on edge %0d with tag %0d, freed only on edge %0d", packet.name(),
+                        packet.admit_edge, tag, tag_free_edge_of[tag]));
+      end
+      packet.tag = tag;
+      tag_packet[tag] = packet;
+    endfunction
+
+    // Doorbells
+    function void on_doorbell_seen(longint cycle, bit [63:0] word);
+      rsb_packet packet;
+      int slot;
+      if (doorbell_pending.size() == 0) begin
+        error($sformatf("doorbell %h with no packet waiting for one", word));
+        return;
+      end
+      packet = doorbell_pending.pop_front();
+      packet.doorbell_seen_edge = cycle;
+      slot = int'(word[5:0]);
+      if (word[10:6] != packet.queue || int'(word[24:11]) != packet.tuser_length ||
+          int'(word[47:32]) != packet.sequence_number || word[63:48] != 0) begin
+        error($sformatf("doorbell %h for %s: queue %0d, length %0d, sequence %0d, upper bits %h",
+                        word, packet.name(), word[10:6], word[24:11], word[47:32], word[63:48]));
+      end
+      if (packet.header_edge == NEVER || cycle <= packet.header_edge) begin
+        error($sformatf("doorbell for %s on edge %0d before its header landed", packet.name(), cycle));
+      end
+      if (slot_packet[slot] != null) begin
+        error($sformatf("%s given slot %0d, still held by %s", packet.name(), slot,
+                        slot_packet[slot].name()));
+      end
+      else if (slot_free_edge[slot] >= packet.admit_edge) begin
+        error($sformatf("%s admitted on edge %0d into slot %0d, returned only on edge %0d",
+                        packet.name(), packet.admit_edge, slot, slot_free_edge[slot]));
+      end
+      packet.slot = slot;
+      slot_packet[slot] = packet;
+      claim_tag(packet, int'(word[31:25]), "doorbell");
+      check_doorbell_latency(packet, cycle);
+    endfunction
+
+    // The queue was empty if the doorbell before was taken before the header landed
+    function void check_doorbell_latency(rsb_packet packet, longint cycle);
+      rsb_packet previous;
+      previous = last_doorbell;
+      last_doorbell = packet;
+      if (previous != null && (previous.doorbell_taken_edge == NEVER ||
+                               previous.doorbell_taken_edge >= packet.header_edge)) begin
+        return;
+      end
+      latency_checks_doorbell++;
+      if (cycle > packet.header_edge + DOORBELL_LATENCY) begin
+        late_doorbells++;
+        error($sformatf("doorbell for %s rose on edge %0d, header landed on edge %0d, limit %0d",
+                        packet.name(), cycle, packet.header_edge, DOORBELL_LATENCY));
+      end
+    endfunction
+
+    function rsb_packet on_doorbell_taken(longint cycle, bit [63:0] word);
+      rsb_packet packet;
+      packet = slot_packet[word[5:0]];
+      if (packet == null || packet.doorbell_seen_edge == NEVER || packet.doorbell_taken_edge != NEVER) begin
+        error($sformatf("doorbell %h taken on edge %0d does not match the one offered", word, cycle));
+        return null;
+      end
+      packet.doorbell_taken_edge = cycle;
+      return packet;
+    endfunction
+
+    // Slot credits
+    function void on_slot_credit(longint cycle, int slot);
+      rsb_packet packet;
+      packet = slot_packet[slot];
+      if (packet == null) begin
+        counters[CNT_STRAY_CREDIT]++;
+        return;
+      end
+      slot_packet[slot] = null;
+      slot_free_edge[slot] = cycle;
+      if (slot_credit_edge != cycle) begin
+        slot_credit_edge = cycle;
+        slot_credits_at_edge = 0;
+      end
+      slot_credits++;
+      slot_credits_at_edge++;
+    endfunction
+
+    // Header bytes a read should see, or -1 where the slot holds no known header
+    function int header_byte(int slot, int offset);
+      rsb_packet packet;
+      packet = slot_packet[slot];
+      if (packet == null || packet.doorbell_taken_edge == NEVER) begin
+        return -1;
+      end
+      if (offset >= 64 && packet.beats() < 2) begin
+        return -1;
+      end
+      return int'(packet.packet_byte(offset));
+    endfunction
+
+    // Descriptor pushes and credits
+    function void on_push(longint cycle, int queue, bit [127:0] data);
+      rsb_descriptor descriptor;
+      int taken_unseen;
+      if (inputs_closed) begin
+        error($sformatf("descriptor push to queue %0d taken while %s", queue, inputs_closed_reason));
+      end
+      if (queue >= NUM_QUEUES) begin
+        counters[CNT_DESC_FULL]++;
+        return;
+      end
+      taken_unseen = credits_returned[queue] - uses[queue] - discards[queue];
+      if (taken_unseen < 0) begin
+        taken_unseen = 0;
+      end
+      if (descriptors[queue].size() - taken_unseen >= ENTRIES) begin
+        counters[CNT_DESC_FULL]++;
+        return;
+      end
+      descriptor = new(data, cycle);
+      descriptors[queue].push_back(descriptor);
+      pushes_accepted[queue]++;
+    endfunction
+
+    function void on_descriptor_credit(longint cycle, int queue);
+      if (queue >= NUM_QUEUES) begin
+        error($sformatf("descriptor credit for queue %0d on edge %0d", queue, cycle));
+        return;
+      end
+      credits_returned[queue]++;
+      if (credits_returned[queue] > pushes_accepted[queue]) begin
+        error($sformatf("queue %0d: %0d descriptor credits returned for %0d pushes", queue,
+                        credits_returned[queue], pushes_accepted[queue]));
+      end
+    endfunction
+
+    // A packet may run out of buffers only where its queue could have been empty
+    function bit drop_allowed(rsb_packet packet);
+      if (packet.buffer_valid && packet.buffer_remaining > 0) begin
+        return 0;
+      end
+      if (descriptors[packet.queue].size() == 0) begin
+        return 1;
+      end
+      return descriptors[packet.queue][0].push_edge >= packet.admit_edge;
+    endfunction
+
+    function void drop_front(longint cycle, string why);
+      rsb_packet packet;
+      packet = dma_list.pop_front();
+      if (!drop_allowed(packet)) begin
+        error($sformatf("%s: %s, but queue %0d held a descriptor pushed on edge %0d, before admission",
+                        packet.name(), why, packet.queue, descriptors[packet.queue][0].push_edge));
+      end
+      packet.no_buffer = 1;
+      packet.dma_finished = 1;
+      counters[CNT_NO_BUFFER]++;
+      if (packet.outstanding == 0) begin
+        packet.done_edge = packet.last_b_edge > packet.admit_edge ? packet.last_b_edge : packet.admit_edge;
+      end
+    endfunction
+
+    // Host write addresses
+    function rsb_packet on_aw(longint cycle, int id, bit [63:0] address, int length_field, output int segment);
+      rsb_packet packet;
+      rsb_descriptor descriptor;
+      rsb_segment write;
+      int length;
+      int to_boundary;
+      int windows;
+      segment = -1;
+      if (id_packet[id] != null) begin
+        error($sformatf("AW on edge %0d reuses write ID %0d, still outstanding", cycle, id));
+      end
+      else if (id_free_edge[id] + ID_REUSE_DELAY > cycle) begin
+        error($sformatf("AW on edge %0d reuses write ID %0d, released on edge %0d", cycle, id,
+                        id_free_edge[id]));
+      end
+
+      // Find the packet, passing over packets that ran out of buffers
+      packet = null;
+      while (dma_list.size() > 0 && packet == null) begin
+        packet = dma_list[0];
+        if (packet.buffer_valid && packet.buffer_remaining > 0) begin
+          break;
+        end
+        if (descriptors[packet.queue].size() > 0 && descriptors[packet.queue][0].address == address) begin
+          break;
+        end
+        if (!drop_allowed(packet)) begin
+          error($sformatf("AW on edge %0d to %h: %s expects its next buffer at %h", cycle, address,
+                          packet.name(), descriptors[packet.queue][0].address));
+          return null;
+        end
+        drop_front(cycle, "passed over for want of a buffer");
+        packet = null;
+      end
+      if (packet == null) begin
+        error($sformatf("AW on edge %0d to %h with no payload left to write", cycle, address));
+        return null;
+      end
+
+      if (!packet.buffer_valid || packet.buffer_remaining == 0) begin
+        descriptor = descriptors[packet.queue].pop_front();
+        uses[packet.queue]++;
+        packet.descriptors_used++;
+        packet.buffer_valid = 1;
+        packet.buffer_address = descriptor.address;
+        packet.buffer_remaining = descriptor.length;
+      end
+
+      length = packet.payload_bytes - packet.bytes_issued;
+      if (packet.buffer_remaining < length) begin
+        length = packet.buffer_remaining;
+      end
+      to_boundary = 4096 - int'(packet.buffer_address[11:0]);
+      if (to_boundary < length) begin
+        length = to_boundary;
+      end
+      windows = (int'(packet.buffer_address[5:0]) + length + 63) / 64;
+      if (address != packet.buffer_address || length_field != windows - 1) begin
+        error($sformatf("AW on edge %0d: address %h, length field %0d; %s expects %h, %0d (%0d bytes)",
+                        cycle, address, length_field, packet.name(), packet.buffer_address, windows - 1,
+                        length));
+      end
+
+      write = new();
+      write.packet = packet;
+      write.address = packet.buffer_address;
+      write.length = length;
+      write.payload_offset = packet.bytes_issued;
+      write.beats = windows;
+      write.beat_index = 0;
+      write.id = id;
+      write.number = packet.segments;
+      segments.push_back(write);
+      segment = packet.segments;
+
+      packet.segments++;
+      packet.outstanding++;
+      packet.bytes_issued += length;
+      packet.buffer_address += 64'(length);
+      packet.buffer_remaining -= length;
+      id_packet[id] = packet;
+      segment_count++;
+      if (packet.bytes_issued == packet.payload_bytes) begin
+        packet.dma_finished = 1;
+        void'(dma_list.pop_front());
+      end
+      return packet;
+    endfunction
+
+    // Host write data
+    function void on_w(longint cycle, logic [511:0] data, logic [63:0] strobe, logic last);
+      rsb_segment write;
+      bit [63:0] base;
+      bit [63:0] byte_address;
+      bit [63:0] expected_strobe;
+      int offset;
+      bit data_bad;
+      int bad_lane;
+      if (segments.size() == 0) begin
+        error($sformatf("W beat on edge %0d with no AW before it", cycle));
+        return;
+      end
+      write = segments[0];
+      base = {write.address[63:6], 6'd0} + 64'(64 * write.beat_index);
+      data_bad = 0;
+      bad_lane = -1;
+      for (int lane = 0; lane < 64; lane++) begin
+        byte_address = base + 64'(lane);
+        expected_strobe[lane] = byte_address >= write.address && byte_address < write.address + 64'(write.length);
+        if (expected_strobe[lane] && strobe[lane] === 1'b1) begin
+          offset = write.payload_offset + int'(byte_address - write.address);
+          if (data[8 * lane +: 8] !== write.packet.payload_byte(offset)) begin
+            if (!data_bad) begin
+              bad_lane = lane;
+            end
+            data_bad = 1;
+          end
+        end
+      end
+      if (strobe !== expected_strobe) begin
+        error($sformatf("W beat %0d of segment %0d of %s on edge %0d: strobes %h, expected %h",
+                        write.beat_index, write.number, write.packet.name(), cycle, strobe, expected_strobe));
+      end
+      if (data_bad) begin
+        offset = write.payload_offset + int'(base + 64'(bad_lane) - write.address);
+        error($sformatf("W beat %0d of segment %0d of %s on edge %0d: lane %0d is %h, payload byte %0d is %h",
+                        write.beat_index, write.number, write.packet.name(), cycle, bad_lane,
+                        data[8 * bad_lane +: 8], offset, write.packet.payload_byte(offset)));
+      end
+      if (last !== (write.beat_index == write.beats - 1)) begin
+        error($sformatf("W beat %0d of %0d of segment %0d of %s on edge %0d: WLAST is %b",
+                        write.beat_index, write.beats, write.number, write.packet.name(), cycle, last));
+      end
+      write.beat_index++;
+      if (write.beat_index == write.beats) begin
+        void'(segments.pop_front());
+      end
+    endfunction
+
+    // The AW that a W beat on the bus belongs to has been issued
+    function bit w_expected();
+      return segments.size() > 0;
+    endfunction
+
+    // Write responses
+    function void on_b(longint cycle, int id, bit [1:0] response);
+      rsb_packet packet;
+      packet = id_packet[id];
+      if (packet == null) begin
+        counters[CNT_STRAY_B]++;
+        return;
+      end
+      foreach (segments[i]) begin
+        if (segments[i].id == id) begin
+          error($sformatf("B for write ID %0d on edge %0d before its last W beat", id, cycle));
+        end
+      end
+      id_packet[id] = null;
+      id_free_edge[id] = cycle;
+      packet.outstanding--;
+      packet.last_b_edge = cycle;
+      if (response[1]) begin
+        packet.write_error = 1;
+        counters[CNT_WRITE_ERROR]++;
+      end
+      if (packet.outstanding == 0 && packet.dma_finished) begin
+        packet.done_edge = cycle;
+      end
+    endfunction
+
+    function int outstanding_ids();
+      int count;
+      count = 0;
+      foreach (id_packet[i]) begin
+        count += int'(id_packet[i] != null);
+      end
+      return count;
+    endfunction
+
+    // Completions
+    function void on_completion_seen(longint cycle, logic [127:0] word);
+      rsb_packet packet;
+      int queue;
+      int written;
+      int used;
+      queue = int'(word[20:16]);
+      if (^word === 1'bx) begin
+        error($sformatf("completion on edge %0d has unknown bits: %h", cycle, word));
+        return;
+      end
+      if (queue >= NUM_QUEUES || unreleased[queue].size() == 0) begin
+        error($sformatf("completion %h on edge %0d for queue %0d, which has no packet waiting", word, cycle,
+                        queue));
+        return;
+      end
+      packet = unreleased[queue][0];
+      if (int'(word[15:0]) != packet.sequence_number) begin
+        error($sformatf("completion on edge %0d for queue %0d gives sequence %0d; the oldest is %s", cycle,
+                        queue, word[15:0], packet.name()));
+        return;
+      end
+      void'(unreleased[queue].pop_front());
+
+      // Packets that the DMA writer passed over before this one
+      if (packet.payload_bytes > 0 && !packet.dma_finished) begin
+        while (dma_list.size() > 0 && dma_list[0] != packet) begin
+          drop_front(cycle, "passed over for want of a buffer");
+        end
+        if (word[62]) begin
+          drop_front(cycle, "completed with the no-buffer status");
+        end
+        else begin
+          error($sformatf("completion of %s on edge %0d after %0d of %0d payload bytes", packet.name(),
+                          cycle, packet.bytes_issued, packet.payload_bytes));
+          packet.dma_finished = 1;
+        end
+      end
+      if (packet.outstanding != 0) begin
+        error($sformatf("completion of %s on edge %0d with %0d writes unanswered", packet.name(), cycle,
+                        packet.outstanding));
+      end
+
+      written = packet.bytes_issued;
+      used = packet.descriptors_used > 63 ? 63 : packet.descriptors_used;
+      if (int'(word[41:28]) != packet.counted_length || int'(word[55:42]) != written ||
+          int'(word[61:56]) != used || word[62] != packet.no_buffer || word[63] != packet.length_error ||
+          word[64] != packet.write_error || word[127:65] != 0) begin
+        error($sformatf({"completion of %s on edge %0d: length %0d, written %0d, descriptors %0d, ",
+                         "no-buffer %b, length error %b, write error %b, upper %h; expected %0d, %0d, %0d, ",
+                         "%b, %b, %b"}, packet.name(), cycle, word[41:28], word[55:42], word[61:56], word[62],
+                        word[63], word[64], word[127:65], packet.counted_length, written, used,
+                        packet.no_buffer, packet.length_error, packet.write_error));
+      end
+      claim_tag(packet, int'(word[27:21]), "completion");
+      packet.completion_seen_edge = cycle;
+      check_completion_latency(packet, cycle);
+      last_completion_seen_edge = cycle;
+      completions_seen++;
+    endfunction
+
+    // The limit holds when the port and the other queues left the packet alone
+    function void check_completion_latency(rsb_packet packet, longint cycle);
+      longint done;
+      done = packet.done_edge;
+      if (packet.no_buffer || packet.payload_bytes == 0 || done == NEVER) begin
+        return;
+      end
+      if (port_free_edge >= done || last_completion_seen_edge >= done) begin
+        return;
+      end
+      foreach (in_flight[i]) begin
+        rsb_packet other;
+        other = in_flight[i];
+        if (other != packet && other.completion_seen_edge == NEVER && other.queue != packet.queue &&
+            other.done_edge != NEVER && other.done_edge <= done && unreleased[other.queue].size() > 0 &&
+            unreleased[other.queue][0] == other) begin
+          return;
+        end
+      end
+      latency_checks_completion++;
+      if (cycle > done + COMPLETION_LATENCY) begin
+        late_completions++;
+        error($sformatf("completion of %s rose on edge %0d, its last write response was on edge %0d, limit %0d",
+                        packet.name(), cycle, done, COMPLETION_LATENCY));
+      end
+    endfunction
+
+    function void on_completion_taken(longint cycle, logic [127:0] word);
+      rsb_packet packet;
+      packet = null;
+      foreach (in_flight[i]) begin
+        if (in_flight[i].sequence_number == int'(word[15:0]) && in_flight[i].completion_seen_edge != NEVER) begin
+          packet = in_flight[i];
+          in_flight.delete(i);
+          break;
+        end
+      end
+      if (packet == null) begin
+        error($sformatf("completion %h taken on edge %0d without being offered", word, cycle));
+        return;
+      end
+      packet.completion_taken_edge = cycle;
+      port_free_edge = cycle;
+      counters[CNT_COMPLETIONS]++;
+      if (packet.tag >= 0 && tag_packet[packet.tag] == packet) begin
+        tag_packet[packet.tag] = null;
+        tag_free_edge_of[packet.tag] = cycle;
+      end
+      if (tag_free_edge != cycle) begin
+        tag_free_edge = cycle;
+        tags_freed_at_edge = 0;
+      end
+      tags_freed++;
+      tags_freed_at_edge++;
+    endfunction
+
+    // Drain: every held descriptor is discarded with a credit
+    function void drain_discard();
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        discards[q] += descriptors[q].size();
+        descriptors[q].delete();
+      end
+    endfunction
+
+    function int packets_in_flight();
+      return in_flight.size();
+    endfunction
+
+    function int descriptors_held(int queue);
+      return descriptors[queue].size();
+    endfunction
+
+    // Nothing outstanding: every packet released, every write answered, credits balanced
+    function void check_quiet(string where, bit slots_returned);
+      if (in_flight.size() != 0) begin
+        error($sformatf("%s: %0d packets not completed, first %s", where, in_flight.size(), in_flight[0].name()));
+      end
+      if (dma_list.size() != 0) begin
+        error($sformatf("%s: %s still has payload to write", where, dma_list[0].name()));
+      end
+      if (segments.size() != 0) begin
+        error($sformatf("%s: %0d write bursts without all their W beats", where, segments.size()));
+      end
+      if (outstanding_ids() != 0) begin
+        error($sformatf("%s: %0d write IDs outstanding", where, outstanding_ids()));
+      end
+      if (doorbell_pending.size() != 0) begin
+        error($sformatf("%s: %0d doorbells never rang", where, doorbell_pending.size()));
+      end
+      if (slots_returned) begin
+        foreach (slot_packet[i]) begin
+          if (slot_packet[i] != null) begin
+            error($sformatf("%s: slot %0d still held by %s", where, i, slot_packet[i].name()));
+          end
+        end
+      end
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (credits_returned[q] != uses[q] + discards[q]) begin
+          error($sformatf("%s: queue %0d returned %0d descriptor credits for %0d used and %0d discarded",
+                          where, q, credits_returned[q], uses[q], discards[q]));
+        end
+      end
+    endfunction
+  endclass
+
+endpackage
