@@ -19,6 +19,7 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {($macro_area + $cell_area) / $utilization}]
+odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $site]
   if {$found ne "NULL"} {

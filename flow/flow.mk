@@ -33,7 +33,7 @@ FLOW_ENV := FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LE
 # $(call layout_run,SCRIPT,LOG,VARIABLES)
 layout_run = @echo "$(1) > $(2)" && env $(FLOW_ENV) $(3) $(call pnr_run,$(1),$(2))
 
-.PHONY: synth floorplan pdn place flow-checks flow-picture flow-stamps
+.PHONY: synth floorplan pdn place flow-checks flow-check-cases flow-picture flow-stamps
 
 # $(call content_stamp,FILES,TEXT)
 define content_stamp
@@ -93,8 +93,19 @@ place: $(FLOW_DIR)/place_func.rpt $(FLOW_DIR)/place_shift.rpt
 
 # Checks on the placed design
 flow-checks: $(FLOW_DIR)/place.odb
-	$(call layout_run,flow/check_constraints.tcl,$(FLOW_DIR)/check_constraints.log,FLOW_STAGE=place)
+	$(call layout_run,flow/check_constraints.tcl,$(FLOW_DIR)/check_constraints_func.log,FLOW_STAGE=place SIGNOFF_MODE=func)
+	$(call layout_run,flow/check_constraints.tcl,$(FLOW_DIR)/check_constraints_shift.log,FLOW_STAGE=place SIGNOFF_MODE=shift)
 	$(call layout_run,flow/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log,FLOW_STAGE=place)
+
+# Both checks must fail on their bad inputs
+flow-check-cases: $(FLOW_DIR)/place.odb
+	@for case in check_constraints:tests/cases/constraints_unmatched.sdc check_floorplan:tests/cases/floorplan_turned_macro.tcl; do \
+	  script=flow/$${case%%:*}.tcl; input=$${case#*:}; log=$(FLOW_DIR)/case_$$(basename $$input).log; \
+	  echo "$$script on $$input > $$log"; \
+	  if env $(FLOW_ENV) FLOW_STAGE=place CHECK_CASE=$$input $(call pnr_run,$$script,$$log); then \
+	    echo "$$script passed the bad input $$input"; exit 1; fi; \
+	  grep -q "CHECK FAIL" $$log || { echo "$$script stopped on $$input without its verdict"; exit 1; }; \
+	done
 
 # Layout picture from the placed DEF
 flow-picture: $(FLOW_DIR)/place.odb
