@@ -1,0 +1,242 @@
+// Core-side register block. It answers the ring node's four-phase handshake: a request seen high
+// through the synchronizer is captured, carried out in the next cycle, and acknowledged with the
+// read data and error held until the request falls. It also holds the drain and lock controls, the
+// BIST start and the event counters.
+module rsb_core_regs #(
+  parameter int NUM_QUEUES = 16
+) (
+  input  logic clk,
+  input  logic sync_clk,
+  input  logic reset,
+  input  logic ring_reset,
+  output logic clock_enable,
+
+  // Access from the ring node
+  input  logic access_request,
+  input  logic access_write,
+  input  logic [15:0] access_addr,
+  input  logic [31:0] access_wdata,
+  output logic access_ack,
+  output logic [31:0] access_rdata,
+  output logic access_error,
+
+  // Drain and lock
+  output logic drain,
+  output logic lock,
+  output logic flush,
+  input  logic splitter_idle,
+  input  logic header_idle,
+  input  logic chain_empty,
+  input  logic dma_idle,
+  input  logic scoreboard_idle,
+
+  // Memory BIST
+  output logic bist_start,
+  input  logic bist_active,
+  input  logic bist_done,
+  input  logic bist_pass,
+  input  logic [3:0] bist_fail_macro,
+  input  logic [7:0] bist_fail_addr,
+
+  // Events
+  input  logic event_packet,
+  input  logic event_bad_queue,
+  input  logic event_length_error,
+  input  logic event_no_buffer,
+  input  logic event_full_push,
+  input  logic event_write_error,
+  input  logic event_stray_b,
+  input  logic event_stray_credit,
+  input  logic event_completion
+);
+
+  localparam int ENTRIES = 2 ** ($clog2(256 / NUM_QUEUES + 1) - 1);
+  localparam int COUNTERS = 9;
+
+  localparam logic [15:0] ADDRESS_CTRL = 16'h0100;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0101;
+  localparam logic [15:0] ADDRESS_BIST_START = 16'h0102;
+  localparam logic [15:0] ADDRESS_BIST_RESULT = 16'h0103;
+  localparam logic [15:0] ADDRESS_CONFIG = 16'h0104;
+  localparam logic [15:0] ADDRESS_COUNTERS = 16'h0110;
+
+  localparam logic [31:0] CONFIG_VALUE = {8'd64, 8'd64, 2'b00, 6'(ENTRIES), 2'b00, 6'(NUM_QUEUES)};
+
+  logic reset_q;
+  logic request_synced;
+  logic ring_in_reset;
+
+  // Reset and crossings
+  always_ff @(posedge clk) begin
+    reset_q <= reset;
+  end
+
+  rsb_sync u_request_sync (
+    .clk(sync_clk),
+    .d(access_request),
+    .q(request_synced)
+  );
+
+  rsb_sync u_ring_reset_sync (
+    .clk(sync_clk),
+    .d(ring_reset),
+    .q(ring_in_reset)
+  );
+
+  // Handshake
+  logic handshake_clear;
+  logic armed;
+  logic taken;
+  logic take;
+
+  assign handshake_clear = reset_q | ring_in_reset;
+  assign take = request_synced & armed & ~access_ack & ~taken;
+
+  always_ff @(posedge clk) begin
+    if (handshake_clear) begin
+      armed <= 1'b0;
+      taken <= 1'b0;
+      access_ack <= 1'b0;
+    end else begin
+      if (~request_synced) begin
+        armed <= 1'b1;
+      end
+      taken <= take;
+      if (taken) begin
+        access_ack <= 1'b1;
+      end else if (~request_synced) begin
+        access_ack <= 1'b0;
+      end
+    end
+  end
+
+  // The ring side holds these fields while the request is high
+  logic command_write;
+  logic [15:0] command_addr;
+  logic command_set;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      command_write <= access_write;
+      command_addr <= access_addr;
+      command_set <= access_wdata[0];
+    end
+  end
+
+  // Event counters
+  logic [COUNTERS-1:0] events;
+  logic [COUNTERS-1:0] events_q;
+  logic [31:0] counters [COUNTERS];
+
+  assign events = {
+    event_completion,
+    event_stray_credit,
+    event_stray_b,
+    event_write_error,
+    event_full_push,
+    event_no_buffer,
+    event_length_error,
+    event_bad_queue,
+    event_packet
+  };
+
+  always_ff @(posedge clk) begin
+    events_q <= events;
+  end
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    always_ff @(posedge clk) begin
+      if (reset_q) begin
+        counters[i] <= '0;
+      end else if (events_q[i]) begin
+        counters[i] <= counters[i] + 32'd1;
+      end
+    end
+  end
+
+  // Drain state
+  logic drained;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      flush <= 1'b0;
+      drained <= 1'b0;
+    end else begin
+      flush <= drain & splitter_idle & dma_idle & scoreboard_idle;
+      drained <= drain & splitter_idle & dma_idle & scoreboard_idle & header_idle & chain_empty;
+    end
+  end
+
+  // Register read
+  logic [31:0] read_value;
+  logic address_hit;
+  logic counter_hit;
+
+  assign counter_hit = (command_addr[15:4] == ADDRESS_COUNTERS[15:4]) & (command_addr[3:0] < 4'(COUNTERS));
+
+  always_comb begin
+    read_value = '0;
+    address_hit = 1'b1;
+    case (command_addr)
+      ADDRESS_CTRL: read_value = {31'd0, drain};
+      ADDRESS_STATUS: read_value = {27'd0, lock, bist_pass, bist_done, bist_active, drained};
+      ADDRESS_BIST_START: read_value = '0;
+      ADDRESS_BIST_RESULT: read_value = {16'd0, bist_fail_addr, 3'd0, bist_done & ~bist_pass, bist_fail_macro};
+      ADDRESS_CONFIG: read_value = CONFIG_VALUE;
+      default: begin
+        if (counter_hit) begin
+          read_value = counters[command_addr[3:0]];
+        end else begin
+          address_hit = 1'b0;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken) begin
+      access_rdata <= read_value;
+      access_error <= ~address_hit;
+    end
+  end
+
+  // Register write
+  logic write_ctrl;
+  logic start_accepted;
+
+  assign write_ctrl = taken & command_write & (command_addr == ADDRESS_CTRL);
+  assign start_accepted = taken & command_write & (command_addr == ADDRESS_BIST_START)
+                        & command_set & drained & ~bist_active;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      drain <= 1'b0;
+      lock <= 1'b0;
+      bist_start <= 1'b0;
+    end else begin
+      if (write_ctrl) begin
+        drain <= command_set;
+      end
+      if (start_accepted) begin
+        lock <= 1'b1;
+      end
+      bist_start <= start_accepted;
+    end
+  end
+
+  // Gate enable
+  logic handshake_pending;
+
+  assign handshake_pending = request_synced ? (armed & ~access_ack) : (~armed | access_ack);
+
+  assign clock_enable = reset_q
+                      | handshake_pending
+                      | (ring_in_reset & (armed | taken | access_ack))
+                      | (|events)
+                      | (|events_q)
+                      | bist_start
+                      | drain
+                      | flush
+                      | drained;
+
+endmodule
