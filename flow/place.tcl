@@ -7,7 +7,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # The kit's clock wire estimate is for a thin layer, and the tree goes on M5 and above
 set_wire_rc -clock -layer M5
 
-buffer_ports
+# Port buffers in LVT leave the SLVT share to the clock tree
+buffer_ports -buffer_cell BUFx3_ASAP7_75t_L
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
@@ -20,6 +21,33 @@ estimate_parasitics -placement
 report_design_area
 report_wns
 report_tns
+
+# Cell counts by kind and threshold, taps left out
+set counts {}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict incr counts macros
+    continue
+  }
+  set name [$master getName]
+  if {[string match TAPCELL* $name]} continue
+  dict incr counts cells
+  regexp {_ASAP7_75t_([A-Z]+)$} $name -> threshold
+  dict incr counts $threshold
+  if {[string match SDFH* $name] || [string match DFF* $name] || [string match ASYNC* $name]} {
+    dict incr counts flops
+  } elseif {[string match ICG* $name]} {
+    dict incr counts clock_gates
+  }
+}
+set channel [open $flow_dir/place_cells.rpt w]
+foreach key {cells flops clock_gates macros L R SL} {
+  puts $channel [format "%-12s %8d" $key [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]]
+}
+puts $channel [format "%-12s %8.1f %%" SL_share [expr {100.0 * ([dict exists $counts SL] ? [dict get $counts SL] : 0) / max(1, [dict get $counts cells])}]]
+close $channel
 
 write_db $flow_dir/place.odb
 write_def $flow_dir/place.def
