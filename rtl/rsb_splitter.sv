@@ -135,24 +135,7 @@ module rsb_splitter
     end
   end
 
-  // Ready for the next beat
-  // The first beat of a packet is held at the port while a resource that every packet needs is
-  // known to be missing, so that a packet waits in the skid only in the cycle that its resources
-  // run out.
-  logic credits_ok;
-
-  assign entry_blocked = stop | ~slot_avail | ~tag_avail | ~credits_ok;
-  assign ready_next = ~spare_valid_next & ~(port_first_next & entry_blocked);
-
-  always_ff @(posedge clk) begin
-    if (reset | reset_q) begin
-      rx_tready <= 1'b0;
-    end else begin
-      rx_tready <= ready_next;
-    end
-  end
-
-  // Packet progress
+  // Packet state
   logic in_packet;
   logic keep_packet;
   logic [8:0] beat_index;
@@ -161,13 +144,6 @@ module rsb_splitter
   logic header_second;
   logic staging_beat;
   logic in_packet_next;
-
-  assign head_first = ~in_packet;
-  assign header_second = in_packet & keep_packet & (beat_index == 9'd1);
-  assign staging_beat = in_packet & keep_packet & (|beat_index[8:1]) & (|staging_left);
-  assign in_packet_next = pop ? ~head_beat.last : in_packet;
-
-  // Admission
   logic queue_ok;
   logic no_payload;
   logic [7:0] length_blocks;
@@ -180,6 +156,45 @@ module rsb_splitter
   logic [9:0] free_plus_two;
   logic reserve_pending;
 
+  // Ready for the next beat
+  // The first beat of a packet is held at the port while a resource that every packet needs is
+  // known to be missing, so that a packet waits in the skid only in the cycle that its resources
+  // run out. Job credits are known exactly, so a first beat already waiting counts against them.
+  logic credits_ok;
+  logic credits_ok_next;
+  logic credits_two_next;
+  logic first_waiting_next;
+
+  assign first_waiting_next = head_valid_next & ~in_packet_next;
+  assign entry_blocked = stop | ~slot_avail | ~tag_avail | (first_waiting_next ? ~credits_two_next : ~credits_ok_next);
+
+  // The second beat of a packet is held while its first beat waits for admission, so that the
+  // header's last beat is taken only once the packet is in. A first beat taken now holds it as
+  // well when its staging room is in doubt: the length is checked against the free count before
+  // the pending reservation is subtracted, so the check is made conservative instead.
+  logic port_short;
+  logic hold_second;
+
+  assign port_short = ({2'b00, rx_tuser[13:6]} > free_plus_one) | reserve_pending | (admit & ~no_payload);
+  assign hold_second = (push & port_first & ~rx_tlast & port_short)
+                     | (head_valid & head_first & ~pop & ~head_beat.last);
+  assign ready_next = ~spare_valid_next & ~(port_first_next & entry_blocked) & ~hold_second;
+
+  always_ff @(posedge clk) begin
+    if (reset | reset_q) begin
+      rx_tready <= 1'b0;
+    end else begin
+      rx_tready <= ready_next;
+    end
+  end
+
+  // Packet progress
+  assign head_first = ~in_packet;
+  assign header_second = in_packet & keep_packet & (beat_index == 9'd1);
+  assign staging_beat = in_packet & keep_packet & (|beat_index[8:1]) & (|staging_left);
+  assign in_packet_next = pop ? ~head_beat.last : in_packet;
+
+  // Admission
   assign queue_ok = {1'b0, head_beat.receive_queue} < 6'(NUM_QUEUES);
   assign no_payload = head_beat.length <= 14'(HEADER_BYTES);
   assign length_blocks = head_beat.length[13:6];
@@ -198,9 +213,11 @@ module rsb_splitter
     end
   end
 
-  assign admit = head_valid & head_first & ~stop & queue_ok & slot_avail & tag_avail & credits_ok
-               & staging_ok & ~reserve_pending;
-  assign discard = head_valid & head_first & ~stop & ~queue_ok;
+  // Stop closes the port at the packet boundary. A first beat already in the skid was taken before
+  // it, so its packet goes ahead.
+  assign admit = head_valid & head_first & queue_ok & slot_avail & tag_avail & credits_ok & staging_ok
+               & ~reserve_pending;
+  assign discard = head_valid & head_first & ~queue_ok;
   assign pop = head_valid & (in_packet | admit | discard);
 
   assign slot_alloc = admit;
@@ -260,20 +277,30 @@ module rsb_splitter
 
   // Job credits
   logic [3:0] credits;
-  logic credits_two;
 
-  assign credits_two = credits >= 4'd2;
+  always_comb begin
+    credits_ok_next = credits_ok;
+    credits_two_next = credits >= 4'd2;
+    if (admit & ~job_credit) begin
+      credits_ok_next = credits >= 4'd2;
+      credits_two_next = credits >= 4'd3;
+    end else if (~admit & job_credit) begin
+      credits_ok_next = 1'b1;
+      credits_two_next = credits_ok;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       credits <= 4'(JOB_DEPTH);
       credits_ok <= 1'b1;
-    end else if (admit & ~job_credit) begin
-      credits <= credits - 4'd1;
-      credits_ok <= credits_two;
-    end else if (~admit & job_credit) begin
-      credits <= credits + 4'd1;
-      credits_ok <= 1'b1;
+    end else begin
+      credits_ok <= credits_ok_next;
+      if (admit & ~job_credit) begin
+        credits <= credits - 4'd1;
+      end else if (~admit & job_credit) begin
+        credits <= credits + 4'd1;
+      end
     end
   end
 
@@ -444,12 +471,10 @@ module rsb_splitter
   end
 
   // Idle and clock enable
-  // A first beat that waits for admission does not count, so that a drain completes while the
-  // next packet is held in the skid.
   logic idle_next;
 
-  assign idle_next = ~in_packet_next & ~write_header & ~write_staging & ~job_start & ~stage1_valid
-                   & ~stage2_valid & ~(admit & ~no_payload);
+  assign idle_next = ~head_valid_next & ~spare_valid_next & ~in_packet_next & ~write_header & ~write_staging
+                   & ~job_start & ~stage1_valid & ~stage2_valid & ~(admit & ~no_payload);
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
