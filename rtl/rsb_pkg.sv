@@ -23,7 +23,7 @@ package rsb_pkg;
   typedef struct packed {
     logic [6:0] tag;
     logic [4:0] queue;
-    logic [15:0] sequence;
+    logic [15:0] sequence_number;
     logic [13:0] counted_length;
     logic length_error;
     logic [13:0] payload_bytes;
@@ -40,13 +40,13 @@ package rsb_pkg;
     logic [13:0] counted_length;
     logic [6:0] tag;
     logic [4:0] queue;
-    logic [15:0] sequence;
+    logic [15:0] sequence_number;
   } context_t;
 
   // Doorbell word
   typedef struct packed {
     logic [15:0] reserved;
-    logic [15:0] sequence;
+    logic [15:0] sequence_number;
     logic [6:0] tag;
     logic [13:0] length;
     logic [4:0] queue;
