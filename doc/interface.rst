@@ -334,8 +334,9 @@ The block reserves staging for the payload by the TUSER length, ``R = max(0, cei
 128) / 64))`` beats, at the first beat. A packet is admitted at its first beat only when all of
 these hold: a header slot is free, the doorbell queue has room, a tag is free, ``R`` staging
 beats are free, the DMA writer's job queue has room, and the drain bit and the port lock are
-clear. Until then ``rx_tready`` stays low. Once admitted, every further beat of the packet is
-accepted without waiting on any of these. Admission never depends on the host, the
+clear. Until then the packet waits. Its first beat may already have been taken into the
+block's two-beat input buffer, and ``rx_tready`` stays low for the beats after it. Once
+admitted, every further beat of the packet is accepted without waiting on any of these. Admission never depends on the host, the
 descriptors or the cluster except through these resources. The sequence number of an admitted
 packet counts admitted packets from zero after reset, modulo 65,536.
 
@@ -379,8 +380,12 @@ the doorbell handshake always returns the new header.
    * - 63:48
      - Zero
 
-Latency. If the header's last beat is accepted on edge ``n`` and the doorbell queue is empty,
-``db_valid`` rises no later than edge ``n + 5``. The testbench asserts this in every run.
+Latency. If the header's last beat is accepted on edge ``n``, the doorbell queue is empty, and
+the packet did not wait for admission, ``db_valid`` rises no later than edge ``n + 5``. A packet
+waits for admission only when a resource is missing at its first beat, and only then can its
+first beat sit in the input buffer. The testbench asserts the bound in every run for every
+packet that arrived while at least two header slots and two tags were free, the staging held
+room for it and the drain bit was clear.
 
 Header slots and reads
 ----------------------

@@ -1,7 +1,7 @@
-// Core-side register block. It answers the ring node's four-phase handshake: a request seen high
-// through the synchronizer is captured, carried out in the next cycle, and acknowledged with the
-// read data and error held until the request falls. It also holds the drain and lock controls, the
-// BIST start and the event counters.
+// Core-side register block. It answers the ring node's four-phase handshake: in the first cycle in
+// which the synchronized request is high, the access is carried out on the ring side's held fields
+// and acknowledged, with the read data and error held until the next access. The acknowledge falls
+// with the request. It also holds the drain and lock controls, the BIST start and the counters.
 module rsb_core_regs #(
   parameter int NUM_QUEUES = 16
 ) (
@@ -86,40 +86,24 @@ module rsb_core_regs #(
   // Handshake
   logic handshake_clear;
   logic armed;
-  logic taken;
   logic take;
 
   assign handshake_clear = reset_q | ring_in_reset;
-  assign take = request_synced & armed & ~access_ack & ~taken;
+  assign take = request_synced & armed & ~access_ack;
 
   always_ff @(posedge clk) begin
     if (handshake_clear) begin
       armed <= 1'b0;
-      taken <= 1'b0;
       access_ack <= 1'b0;
     end else begin
       if (~request_synced) begin
         armed <= 1'b1;
       end
-      taken <= take;
-      if (taken) begin
+      if (take) begin
         access_ack <= 1'b1;
       end else if (~request_synced) begin
         access_ack <= 1'b0;
       end
-    end
-  end
-
-  // The ring side holds these fields while the request is high
-  logic command_write;
-  logic [15:0] command_addr;
-  logic command_set;
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      command_write <= access_write;
-      command_addr <= access_addr;
-      command_set <= access_wdata[0];
     end
   end
 
@@ -172,12 +156,12 @@ module rsb_core_regs #(
   logic address_hit;
   logic counter_hit;
 
-  assign counter_hit = (command_addr[15:4] == ADDRESS_COUNTERS[15:4]) & (command_addr[3:0] < 4'(COUNTERS));
+  assign counter_hit = (access_addr[15:4] == ADDRESS_COUNTERS[15:4]) & (access_addr[3:0] < 4'(COUNTERS));
 
   always_comb begin
     read_value = '0;
     address_hit = 1'b1;
-    case (command_addr)
+    case (access_addr)
       ADDRESS_CTRL: read_value = {31'd0, drain};
       ADDRESS_STATUS: read_value = {27'd0, lock, bist_pass, bist_done, bist_active, drained};
       ADDRESS_BIST_START: read_value = '0;
@@ -185,7 +169,7 @@ module rsb_core_regs #(
       ADDRESS_CONFIG: read_value = CONFIG_VALUE;
       default: begin
         if (counter_hit) begin
-          read_value = counters[command_addr[3:0]];
+          read_value = counters[access_addr[3:0]];
         end else begin
           address_hit = 1'b0;
         end
@@ -194,7 +178,7 @@ module rsb_core_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (taken) begin
+    if (take) begin
       access_rdata <= read_value;
       access_error <= ~address_hit;
     end
@@ -204,9 +188,9 @@ module rsb_core_regs #(
   logic write_ctrl;
   logic start_accepted;
 
-  assign write_ctrl = taken & command_write & (command_addr == ADDRESS_CTRL);
-  assign start_accepted = taken & command_write & (command_addr == ADDRESS_BIST_START)
-                        & command_set & drained & ~bist_active;
+  assign write_ctrl = take & access_write & (access_addr == ADDRESS_CTRL);
+  assign start_accepted = take & access_write & (access_addr == ADDRESS_BIST_START)
+                        & access_wdata[0] & drained & ~bist_active;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -215,7 +199,7 @@ module rsb_core_regs #(
       bist_start <= 1'b0;
     end else begin
       if (write_ctrl) begin
-        drain <= command_set;
+        drain <= access_wdata[0];
       end
       if (start_accepted) begin
         lock <= 1'b1;
@@ -231,12 +215,11 @@ module rsb_core_regs #(
 
   assign clock_enable = reset_q
                       | handshake_pending
-                      | (ring_in_reset & (armed | taken | access_ack))
+                      | (ring_in_reset & (armed | access_ack))
                       | (|events)
                       | (|events_q)
                       | bist_start
                       | drain
-                      | flush
-                      | drained;
+                      | flush;
 
 endmodule

@@ -87,6 +87,10 @@ module rsb_dma_cutter
   logic [5:0] cut_last_lane;
   logic first_beat_carry;
   logic [12:0] page_room;
+  logic [51:0] next_page;
+  logic [5:0] page_full;
+  logic [5:0] load_full;
+  logic [5:0] next_full;
   logic fire_transfer;
   logic fire_end;
   logic segment_free;
@@ -137,6 +141,36 @@ module rsb_dma_cutter
   assign first_beat_carry = lane_offset > ~position[5:0];
   assign page_room = 13'd4096 - {1'b0, page_offset};
 
+  // Next page
+  // A registered all-ones flag per byte of the page number keeps the increment to a few gate
+  // levels: bit k flips when the bytes below it are full and the bits below it in its byte are set.
+  for (genvar k = 0; k < 52; k++) begin : g_next_page
+    localparam int BYTE = k / 8;
+    localparam int BASE = 8 * BYTE;
+
+    logic lower_bytes_set;
+    logic lower_bits_set;
+
+    if (BYTE == 0) begin : g_first_byte
+      assign lower_bytes_set = 1'b1;
+    end else begin : g_upper_byte
+      assign lower_bytes_set = &page_full[BYTE-1:0];
+    end
+
+    if (k == BASE) begin : g_byte_start
+      assign lower_bits_set = 1'b1;
+    end else begin : g_byte_rest
+      assign lower_bits_set = &page[k-1:BASE];
+    end
+
+    assign next_page[k] = page[k] ^ (lower_bytes_set & lower_bits_set);
+  end
+
+  for (genvar b = 0; b < 6; b++) begin : g_page_full
+    assign load_full[b] = &plan_addr[8*b+19:8*b+12];
+    assign next_full[b] = &next_page[8*b+7:8*b];
+  end
+
   assign cut = cutting & segment_free;
   assign end_alone = ~cutting & plan_present & plan_end_only & segment_free;
   assign load = ~cutting & plan_present & ~plan_end_only;
@@ -155,6 +189,7 @@ module rsb_dma_cutter
   always_ff @(posedge clk) begin
     if (load) begin
       page <= plan_addr[63:12];
+      page_full <= load_full;
       page_offset <= plan_addr[11:0];
       remaining <= plan_take;
       position <= plan_offset;
@@ -163,7 +198,8 @@ module rsb_dma_cutter
       job_beats <= plan_job_beats;
       job_context <= plan_context;
     end else if (cut) begin
-      page <= page + 52'd1;
+      page <= next_page;
+      page_full <= next_full;
       page_offset <= 12'd0;
       remaining <= span_left;
       position <= position + {1'b0, page_room};

@@ -114,6 +114,9 @@ module rsb_dma_writer
   logic record_empty;
   logic record_pop;
   logic [RECORD_WIDTH-1:0] record_head;
+  logic record_ready;
+  logic record_valid;
+  logic [RECORD_WIDTH-1:0] record_out;
 
   // Write address and job end
   logic address_push;
@@ -317,11 +320,25 @@ module rsb_dma_writer
     .push_data({record_transfer, record_first_lane, record_last_lane, record_windows,
                 record_lane_offset, record_first_beat, record_short_end, record_job_last,
                 record_job_beats}),
-    .pop(record_pop),
+    .pop(record_ready & ~record_empty),
     .pop_data(record_head),
     .empty(record_empty),
     .full(record_full),
     .count()
+  );
+
+  // The window sequencer reads its record from a register, not through the queue's read mux.
+  rsb_dma_slice #(
+    .WIDTH(RECORD_WIDTH)
+  ) u_record_slice (
+    .clk(clk),
+    .reset(reset_q),
+    .in_valid(~record_empty),
+    .in_ready(record_ready),
+    .in_data(record_head),
+    .out_valid(record_valid),
+    .out_ready(record_pop),
+    .out_data(record_out)
   );
 
   // Write address channel
@@ -363,16 +380,16 @@ module rsb_dma_writer
     .clk(clk),
     .reset(reset),
     .advance(advance),
-    .record_present(~record_empty),
-    .record_transfer(record_head[44]),
-    .record_first_lane(record_head[43:38]),
-    .record_last_lane(record_head[37:32]),
-    .record_windows(record_head[31:25]),
-    .record_lane_offset(record_head[24:19]),
-    .record_first_beat(record_head[18:10]),
-    .record_short_end(record_head[9]),
-    .record_job_last(record_head[8]),
-    .record_job_beats(record_head[7:0]),
+    .record_present(record_valid),
+    .record_transfer(record_out[44]),
+    .record_first_lane(record_out[43:38]),
+    .record_last_lane(record_out[37:32]),
+    .record_windows(record_out[31:25]),
+    .record_lane_offset(record_out[24:19]),
+    .record_first_beat(record_out[18:10]),
+    .record_short_end(record_out[9]),
+    .record_job_last(record_out[8]),
+    .record_job_beats(record_out[7:0]),
     .record_pop(record_pop),
     .address_sent(address_sent),
     .beat_ready(beat_ready),
@@ -461,7 +478,7 @@ module rsb_dma_writer
 
   // Status
   assign busy = ~job_empty | credit_pulse | planner_busy | ~plan_empty | reader_busy | cutter_busy
-                | ~record_empty | window_busy | rotate_valid | stage_valid | address_valid
+                | ~record_empty | record_valid | ~record_ready | window_busy | rotate_valid | stage_valid | address_valid
                 | ~address_ready | end_valid | ~end_ready | data_valid | ~advance;
 
   always_ff @(posedge clk) begin

@@ -1,8 +1,9 @@
 // Register ring node. Every frame that is not ours leaves on ring_out one cycle after it arrives,
 // with a request's hop count decreased by one. A request with hop count 0 is taken, which frees the
 // output slot of the next cycle, so ring registers, BUSY and BAD_ADDRESS are answered in that slot.
-// Core registers are reached through a four-phase handshake, and their answer waits in a response
-// register for the first cycle without an incoming frame.
+// Core registers are reached through a four-phase handshake. Their answer waits in a response
+// register until the handshake is back to idle, then leaves in the first cycle without an incoming
+// frame.
 module rsb_ring_node (
   input  logic clk,
   input  logic reset,
@@ -141,17 +142,29 @@ module rsb_ring_node (
   logic [2:0] response_status;
   logic [31:0] response_data;
   logic [63:0] response_frame;
-  logic send_pending;
+  logic ack_seen_low;
+  logic ack_valid;
   logic wait_over;
+  logic release_done;
+  logic send_pending;
 
-  assign wait_over = core_in_reset | ack_synced | (wait_count == 6'(TIMEOUT_CYCLES - 1));
-  assign send_pending = running & response_pending & ~ring_in_valid;
+  // An acknowledge counts only after it was seen low in this access, so that a late one from a
+  // timed-out access is never taken as the answer
+  assign ack_valid = ack_synced & ack_seen_low;
+  assign wait_over = core_in_reset | ack_valid | (wait_count == 6'(TIMEOUT_CYCLES - 1));
+
+  // The release lasts long enough for a late acknowledge to arrive, and ends anyway if it never falls
+  assign release_done = ((wait_count >= 6'(RELEASE_CYCLES - 1)) & ~ack_synced) | (wait_count == 6'(TIMEOUT_CYCLES - 1));
+
+  // The answer leaves once the handshake is back to idle, so the next request is never BUSY
+  assign send_pending = running & response_pending & ~ring_in_valid & (access_state == ACCESS_IDLE);
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       access_state <= ACCESS_IDLE;
       access_request <= 1'b0;
       response_pending <= 1'b0;
+      ack_seen_low <= 1'b0;
       wait_count <= '0;
     end else begin
       if (send_pending) begin
@@ -162,11 +175,15 @@ module rsb_ring_node (
           if (start_core) begin
             access_state <= ACCESS_WAIT;
             access_request <= 1'b1;
+            ack_seen_low <= 1'b0;
             wait_count <= '0;
           end
         end
         ACCESS_WAIT: begin
           wait_count <= wait_count + 6'd1;
+          if (~ack_synced) begin
+            ack_seen_low <= 1'b1;
+          end
           if (wait_over) begin
             access_state <= ACCESS_RELEASE;
             access_request <= 1'b0;
@@ -175,9 +192,8 @@ module rsb_ring_node (
           end
         end
         default: begin
-          if (wait_count != 6'(RELEASE_CYCLES - 1)) begin
-            wait_count <= wait_count + 6'd1;
-          end else if (~ack_synced) begin
+          wait_count <= wait_count + 6'd1;
+          if (release_done) begin
             access_state <= ACCESS_IDLE;
           end
         end
@@ -201,7 +217,7 @@ module rsb_ring_node (
       if (core_in_reset) begin
         response_status <= STATUS_CORE_RESET[2:0];
         response_data <= '0;
-      end else if (ack_synced) begin
+      end else if (ack_valid) begin
         response_status <= access_error ? STATUS_BAD_ADDRESS[2:0] : STATUS_OK[2:0];
         response_data <= (access_error | access_write) ? '0 : access_rdata;
       end else begin
@@ -219,11 +235,7 @@ module rsb_ring_node (
   assign out_valid_next = running & ((ring_in_valid & ~start_core) | send_pending);
 
   always_ff @(posedge clk) begin
-    if (reset | reset_q) begin
-      ring_out_valid <= 1'b0;
-    end else begin
-      ring_out_valid <= out_valid_next;
-    end
+    ring_out_valid <= out_valid_next;
   end
 
   always_ff @(posedge clk) begin

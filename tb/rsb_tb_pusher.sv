@@ -41,9 +41,13 @@ module rsb_tb_pusher
       ready_seen = 0;
     end
     else begin
+      // A credit is spent when the push is taken
       if (desc_valid && ready_seen) begin
         model.on_push(core_cycle, int'(desc_queue), desc_data);
         pushes_done++;
+        if (pusher_credits[desc_queue] > 0) begin
+          pusher_credits[desc_queue]--;
+        end
       end
 
       // Credits come back one a cycle
@@ -64,9 +68,6 @@ module rsb_tb_pusher
           desc_valid <= 1;
           desc_queue <= push[132:128];
           desc_data <= push[127:0];
-          if (pusher_credits[push[132:128]] > 0) begin
-            pusher_credits[push[132:128]]--;
-          end
         end
         else if (random.chance(push_percent)) begin
           for (int i = 0; i < NUM_QUEUES; i++) begin
@@ -76,7 +77,6 @@ module rsb_tb_pusher
               desc_valid <= 1;
               desc_queue <= 5'(queue);
               desc_data <= random_descriptor();
-              pusher_credits[queue]--;
               next_queue = queue + 1;
               break;
             end
