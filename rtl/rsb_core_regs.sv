@@ -89,7 +89,7 @@ module rsb_core_regs #(
   logic take;
 
   assign handshake_clear = reset_q | ring_in_reset;
-  assign take = request_synced & armed & ~access_ack;
+  assign take = request_synced & armed & ~access_ack & ~handshake_clear;
 
   always_ff @(posedge clk) begin
     if (handshake_clear) begin
