@@ -128,14 +128,28 @@ module rsb_core_regs #(
     events_q <= events;
   end
 
+  // Each counter's upper half steps on a carry flag registered one count ahead, which keeps the
+  // increment within half the width
+  logic [15:0] count_low [COUNTERS];
+  logic [15:0] count_high [COUNTERS];
+  logic [COUNTERS-1:0] low_full;
+
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     always_ff @(posedge clk) begin
       if (reset_q) begin
-        counters[i] <= '0;
+        count_low[i] <= '0;
+        count_high[i] <= '0;
+        low_full[i] <= 1'b0;
       end else if (events_q[i]) begin
-        counters[i] <= counters[i] + 32'd1;
+        count_low[i] <= count_low[i] + 16'd1;
+        low_full[i] <= (count_low[i] == 16'hfffe);
+        if (low_full[i]) begin
+          count_high[i] <= count_high[i] + 16'd1;
+        end
       end
     end
+
+    assign counters[i] = {count_high[i], count_low[i]};
   end
 
   // Drain state
@@ -152,26 +166,31 @@ module rsb_core_regs #(
   end
 
   // Register read
-  logic [31:0] read_value;
-  logic address_hit;
-  logic counter_hit;
+  // The address comes straight from the ring side, so the data select uses only its low five bits
+  // and the map check runs beside it. Data read at an unmapped address is dropped with the error.
+  localparam int REGISTERS = 5;
 
+  logic [31:0] read_value;
+  logic register_hit;
+  logic counter_hit;
+  logic address_hit;
+
+  assign register_hit = (access_addr[15:4] == ADDRESS_CTRL[15:4]) & (access_addr[3:0] < 4'(REGISTERS));
   assign counter_hit = (access_addr[15:4] == ADDRESS_COUNTERS[15:4]) & (access_addr[3:0] < 4'(COUNTERS));
+  assign address_hit = register_hit | counter_hit;
 
   always_comb begin
     read_value = '0;
-    address_hit = 1'b1;
-    case (access_addr)
-      ADDRESS_CTRL: read_value = {31'd0, drain};
-      ADDRESS_STATUS: read_value = {27'd0, lock, bist_pass, bist_done, bist_active, drained};
-      ADDRESS_BIST_START: read_value = '0;
-      ADDRESS_BIST_RESULT: read_value = {16'd0, bist_fail_addr, 3'd0, bist_done & ~bist_pass, bist_fail_macro};
-      ADDRESS_CONFIG: read_value = CONFIG_VALUE;
+    case (access_addr[4:0])
+      ADDRESS_CTRL[4:0]: read_value = {31'd0, drain};
+      ADDRESS_STATUS[4:0]: read_value = {27'd0, lock, bist_pass, bist_done, bist_active, drained};
+      ADDRESS_BIST_RESULT[4:0]: read_value = {16'd0, bist_fail_addr, 3'd0, bist_done & ~bist_pass, bist_fail_macro};
+      ADDRESS_CONFIG[4:0]: read_value = CONFIG_VALUE;
       default: begin
-        if (counter_hit) begin
-          read_value = counters[access_addr[3:0]];
-        end else begin
-          address_hit = 1'b0;
+        for (int i = 0; i < COUNTERS; i++) begin
+          if (access_addr[4:0] == ADDRESS_COUNTERS[4:0] + 5'(i)) begin
+            read_value = counters[i];
+          end
         end
       end
     endcase
