@@ -7,6 +7,7 @@ package rsb_ref_pkg;
   localparam int SLOTS = 64;
   localparam int TAGS = 128;
   localparam int WRITE_IDS = 64;
+  localparam int STAGING_BEATS = 512;
   localparam int MAX_LENGTH = 16383;
   localparam int HEADER_BYTES = 128;
 
@@ -80,7 +81,11 @@ package rsb_ref_pkg;
     int sequence_number;
     int slot;
     int tag;
-    longint admit_edge;
+    longint arrival_edge;
+    longint admitted_by;
+    bit doorbell_bound;
+    bit arrived_closed;
+    bit w_done;
     longint header_edge;
     longint last_edge;
     longint doorbell_seen_edge;
@@ -119,7 +124,11 @@ package rsb_ref_pkg;
       sequence_number = -1;
       slot = -1;
       tag = -1;
-      admit_edge = NEVER;
+      arrival_edge = NEVER;
+      admitted_by = NEVER;
+      doorbell_bound = 0;
+      arrived_closed = 0;
+      w_done = 0;
       header_edge = NEVER;
       last_edge = NEVER;
       doorbell_seen_edge = NEVER;
@@ -160,6 +169,11 @@ package rsb_ref_pkg;
 
     function int beats();
       return beat_data.size();
+    endfunction
+
+    // Staging beats reserved by the TUSER length
+    function int reserved_beats();
+      return tuser_length > HEADER_BYTES ? (tuser_length - HEADER_BYTES + 63) / 64 : 0;
     endfunction
 
     function bit [7:0] packet_byte(int offset);
@@ -209,8 +223,11 @@ package rsb_ref_pkg;
     rsb_packet last_doorbell;
     rsb_packet unreleased[NUM_QUEUES][$];
     rsb_packet in_flight[$];
-    bit inputs_closed;
-    string inputs_closed_reason;
+    bit drain_requested;
+    bit drain_closed;
+    bit lock_closed;
+    int closed_arrivals;
+    rsb_packet held[$];
     int slots_claimed;
     int slot_credits;
     longint slot_credit_edge;
@@ -266,8 +283,11 @@ package rsb_ref_pkg;
         unreleased[q].delete();
       end
       in_flight.delete();
-      inputs_closed = 0;
-      inputs_closed_reason = "";
+      drain_requested = 0;
+      drain_closed = 0;
+      lock_closed = 0;
+      closed_arrivals = 0;
+      held.delete();
       slots_claimed = 0;
       slot_credits = 0;
       slot_credit_edge = NEVER;
@@ -308,11 +328,21 @@ package rsb_ref_pkg;
 
     // Ingress beats, as accepted
     function void on_beat(longint cycle, rsb_packet packet, int beat);
+      if (lock_closed) begin
+        error($sformatf("beat %0d of %s taken while the ports are locked", beat, packet.name()));
+      end
       if (beat == 0) begin
         admit(cycle, packet);
       end
       if (packet.bad_queue) begin
         return;
+      end
+      if (beat == 1) begin
+        packet.admitted_by = cycle;
+        if (packet.arrived_closed && drain_closed) begin
+          error($sformatf("second beat of %s taken on edge %0d, though it arrived with the drain bit set",
+                          packet.name(), cycle));
+        end
       end
       if (beat == 1 || (beat == 0 && packet.beats() == 1)) begin
         packet.header_edge = cycle;
@@ -321,23 +351,31 @@ package rsb_ref_pkg;
         packet.last_edge = cycle;
         if (packet.payload_bytes == 0) begin
           packet.dma_finished = 1;
+          packet.w_done = 1;
           packet.done_edge = cycle;
         end
       end
     endfunction
 
+    // Sequence numbers follow arrival, since packets are admitted in arrival order
     function void admit(longint cycle, rsb_packet packet);
       int slots_free_at_edge;
       int tags_free_at_edge;
-      if (inputs_closed) begin
-        error($sformatf("%s taken while %s", packet.name(), inputs_closed_reason));
+      int staging_used;
+      if (drain_closed) begin
+        closed_arrivals++;
+        packet.arrived_closed = 1;
+        if (closed_arrivals > 1) begin
+          error($sformatf("%s taken on edge %0d, the second first beat after the drain bit was set",
+                          packet.name(), cycle));
+        end
       end
       if (packet.bad_queue) begin
         counters[CNT_BAD_QUEUE]++;
         return;
       end
       packet.admitted = 1;
-      packet.admit_edge = cycle;
+      packet.arrival_edge = cycle;
       packet.sequence_number = next_sequence;
       next_sequence = (next_sequence + 1) % 65536;
       counters[CNT_PACKETS]++;
@@ -345,15 +383,16 @@ package rsb_ref_pkg;
         counters[CNT_LENGTH_ERROR]++;
       end
 
-      // Credits and completions on this very cycle free nothing yet
+      // Whether the doorbell bound applies: two slots and two tags free, staging room, drain bit clear
       slots_free_at_edge = slot_credits - (slot_credit_edge == cycle ? slot_credits_at_edge : 0);
-      if (slots_claimed - slots_free_at_edge >= SLOTS) begin
-        error($sformatf("%s admitted with all %0d header slots in use", packet.name(), SLOTS));
-      end
       tags_free_at_edge = tags_freed - (tag_free_edge == cycle ? tags_freed_at_edge : 0);
-      if (tags_claimed - tags_free_at_edge >= TAGS) begin
-        error($sformatf("%s admitted with all %0d tags in use", packet.name(), TAGS));
+      staging_used = 0;
+      foreach (in_flight[i]) begin
+        staging_used += staging_held(in_flight[i]);
       end
+      packet.doorbell_bound = slots_claimed - slots_free_at_edge <= SLOTS - 2 &&
+                              tags_claimed - tags_free_at_edge <= TAGS - 2 &&
+                              staging_used + packet.reserved_beats() <= STAGING_BEATS && !drain_requested;
       slots_claimed++;
       tags_claimed++;
 
@@ -365,8 +404,27 @@ package rsb_ref_pkg;
       end
     endfunction
 
+    // Staging a packet may still hold: its reservation until its last W beat, or until its completion
+    function int staging_held(rsb_packet packet);
+      if (packet.completion_seen_edge != NEVER) begin
+        return 0;
+      end
+      if (packet.payload_bytes > 0 && packet.w_done && !packet.no_buffer) begin
+        return 0;
+      end
+      return packet.reserved_beats();
+    endfunction
+
+    // A packet was admitted by this edge at the latest
+    function longint admission_bound(rsb_packet packet, longint cycle);
+      if (packet.admitted_by != NEVER && packet.admitted_by < cycle) begin
+        return packet.admitted_by;
+      end
+      return cycle;
+    endfunction
+
     // Tags come with the doorbell or the completion, whichever is first
-    function void claim_tag(rsb_packet packet, int tag, string where);
+    function void claim_tag(longint cycle, rsb_packet packet, int tag, string where);
       if (packet.tag >= 0) begin
         if (packet.tag != tag) begin
           error($sformatf("%s: %s gives tag %0d, the other word gave %0d", packet.name(), where, tag,
@@ -378,9 +436,9 @@ package rsb_ref_pkg;
         error($sformatf("%s: %s gives tag %0d, still held by %s", packet.name(), where, tag,
                         tag_packet[tag].name()));
       end
-      else if (tag_free_edge_of[tag] >= packet.admit_edge) begin
-        error($sformatf("%s admitted on edge %0d with tag %0d, freed only on edge %0d", packet.name(),
-                        packet.admit_edge, tag, tag_free_edge_of[tag]));
+      else if (tag_free_edge_of[tag] >= admission_bound(packet, cycle)) begin
+        error($sformatf("%s admitted by edge %0d with tag %0d, freed only on edge %0d", packet.name(),
+                        admission_bound(packet, cycle), tag, tag_free_edge_of[tag]));
       end
       packet.tag = tag;
       tag_packet[tag] = packet;
@@ -409,21 +467,27 @@ package rsb_ref_pkg;
         error($sformatf("%s given slot %0d, still held by %s", packet.name(), slot,
                         slot_packet[slot].name()));
       end
-      else if (slot_free_edge[slot] >= packet.admit_edge) begin
-        error($sformatf("%s admitted on edge %0d into slot %0d, returned only on edge %0d",
-                        packet.name(), packet.admit_edge, slot, slot_free_edge[slot]));
+      else if (slot_free_edge[slot] >= admission_bound(packet, cycle)) begin
+        error($sformatf("%s admitted by edge %0d into slot %0d, returned only on edge %0d",
+                        packet.name(), admission_bound(packet, cycle), slot, slot_free_edge[slot]));
+      end
+      if (packet.arrived_closed && drain_closed) begin
+        error($sformatf("doorbell for %s, which arrived with the drain bit set", packet.name()));
       end
       packet.slot = slot;
       slot_packet[slot] = packet;
-      claim_tag(packet, int'(word[31:25]), "doorbell");
+      claim_tag(cycle, packet, int'(word[31:25]), "doorbell");
       check_doorbell_latency(packet, cycle);
     endfunction
 
-    // The queue was empty if the doorbell before was taken before the header landed
+    // The bound holds for a packet that found its resources free, behind an empty doorbell queue
     function void check_doorbell_latency(rsb_packet packet, longint cycle);
       rsb_packet previous;
       previous = last_doorbell;
       last_doorbell = packet;
+      if (!packet.doorbell_bound) begin
+        return;
+      end
       if (previous != null && (previous.doorbell_taken_edge == NEVER ||
                                previous.doorbell_taken_edge >= packet.header_edge)) begin
         return;
@@ -482,8 +546,9 @@ package rsb_ref_pkg;
     function void on_push(longint cycle, int queue, bit [127:0] data);
       rsb_descriptor descriptor;
       int taken_unseen;
-      if (inputs_closed) begin
-        error($sformatf("descriptor push to queue %0d taken while %s", queue, inputs_closed_reason));
+      if (drain_closed || lock_closed) begin
+        error($sformatf("descriptor push to queue %0d taken while %s", queue,
+                        lock_closed ? "the ports are locked" : "the drain bit is set"));
       end
       if (queue >= NUM_QUEUES) begin
         counters[CNT_DESC_FULL]++;
@@ -522,7 +587,7 @@ package rsb_ref_pkg;
       if (descriptors[packet.queue].size() == 0) begin
         return 1;
       end
-      return descriptors[packet.queue][0].push_edge >= packet.admit_edge;
+      return descriptors[packet.queue][0].push_edge >= packet.arrival_edge;
     endfunction
 
     function void drop_front(longint cycle, string why);
@@ -534,9 +599,10 @@ package rsb_ref_pkg;
       end
       packet.no_buffer = 1;
       packet.dma_finished = 1;
+      packet.w_done = !bursts_pending(packet);
       counters[CNT_NO_BUFFER]++;
       if (packet.outstanding == 0) begin
-        packet.done_edge = packet.last_b_edge > packet.admit_edge ? packet.last_b_edge : packet.admit_edge;
+        packet.done_edge = packet.last_b_edge > packet.arrival_edge ? packet.last_b_edge : packet.arrival_edge;
       end
     endfunction
 
@@ -677,7 +743,17 @@ package rsb_ref_pkg;
       write.beat_index++;
       if (write.beat_index == write.beats) begin
         void'(segments.pop_front());
+        write.packet.w_done = write.packet.dma_finished && !bursts_pending(write.packet);
       end
+    endfunction
+
+    function bit bursts_pending(rsb_packet packet);
+      foreach (segments[i]) begin
+        if (segments[i].packet == packet) begin
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     // The AW that a W beat on the bus belongs to has been issued
@@ -774,7 +850,7 @@ package rsb_ref_pkg;
                         word[63], word[64], word[127:65], packet.counted_length, written, used,
                         packet.no_buffer, packet.length_error, packet.write_error));
       end
-      claim_tag(packet, int'(word[27:21]), "completion");
+      claim_tag(cycle, packet, int'(word[27:21]), "completion");
       packet.completion_seen_edge = cycle;
       check_completion_latency(packet, cycle);
       last_completion_seen_edge = cycle;
@@ -837,12 +913,61 @@ package rsb_ref_pkg;
       tags_freed_at_edge++;
     endfunction
 
-    // Drain: every held descriptor is discarded with a credit
-    function void drain_discard();
+    // Drained: nothing admitted is outstanding, so a packet still open only waits in the input buffer
+    function void on_drained(longint cycle);
+      rsb_packet packet;
+      while (in_flight.size() > 0) begin
+        packet = in_flight.pop_back();
+        if (packet.doorbell_seen_edge != NEVER || packet.completion_seen_edge != NEVER || packet.segments > 0 ||
+            packet.admitted_by != NEVER || held.size() > 0) begin
+          error($sformatf("STATUS.DRAINED on edge %0d with %s outstanding", cycle, packet.name()));
+          return;
+        end
+        held.push_front(packet);
+        void'(doorbell_pending.pop_back());
+        void'(unreleased[packet.queue].pop_back());
+        if (dma_list.size() > 0 && dma_list[dma_list.size() - 1] == packet) begin
+          void'(dma_list.pop_back());
+        end
+        counters[CNT_PACKETS]--;
+        if (packet.length_error) begin
+          counters[CNT_LENGTH_ERROR]--;
+        end
+        slots_claimed--;
+        tags_claimed--;
+      end
+
+      // Every descriptor still held is discarded with a credit
       for (int q = 0; q < NUM_QUEUES; q++) begin
         discards[q] += descriptors[q].size();
         descriptors[q].delete();
       end
+    endfunction
+
+    // Resume: a packet that waited is admitted next
+    function void release_held();
+      foreach (held[i]) begin
+        rsb_packet packet;
+        packet = held[i];
+        packet.arrived_closed = 0;
+        packet.doorbell_bound = 0;
+        counters[CNT_PACKETS]++;
+        if (packet.length_error) begin
+          counters[CNT_LENGTH_ERROR]++;
+        end
+        slots_claimed++;
+        tags_claimed++;
+        doorbell_pending.push_back(packet);
+        unreleased[packet.queue].push_back(packet);
+        in_flight.push_back(packet);
+        if (packet.payload_bytes > 0) begin
+          dma_list.push_back(packet);
+        end
+      end
+      held.delete();
+      drain_closed = 0;
+      drain_requested = 0;
+      closed_arrivals = 0;
     endfunction
 
     function int packets_in_flight();
