@@ -1,0 +1,1278 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of the receive scatter buffer
+module rsb_tb;
+  import rsb_ref_pkg::*;
+  import rsb_tb_pkg::*;
+
+  localparam bit [15:0] REG_CNT_PACKETS = REG_COUNTERS + 16'(CNT_PACKETS);
+
+  // Clocks and resets
+  real core_period_ns;
+  bit core_clock_stopped;
+  logic clk_core;
+  logic clk_ring;
+  logic rst_core_n;
+  logic rst_ring_n;
+
+  initial begin
+    core_period_ns = 0.941176;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_clock_stopped = 0;
+    clk_core = 0;
+    forever begin
+      #(core_period_ns / 2.0);
+      if (!core_clock_stopped || clk_core) begin
+        clk_core = ~clk_core;
+      end
+    end
+  end
+
+  initial begin
+    clk_ring = 0;
+    #3.3;
+    forever begin
+      #5.0;
+      clk_ring = ~clk_ring;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+  end
+
+  always @(posedge clk_ring) begin
+    ring_cycle++;
+  end
+
+  // Ports
+  logic rx_tvalid;
+  logic rx_tready;
+  logic [511:0] rx_tdata;
+  logic [63:0] rx_tkeep;
+  logic rx_tlast;
+  logic [18:0] rx_tuser;
+  logic hw_awvalid;
+  logic hw_awready;
+  logic [5:0] hw_awid;
+  logic [63:0] hw_awaddr;
+  logic [7:0] hw_awlen;
+  logic hw_wvalid;
+  logic hw_wready;
+  logic [511:0] hw_wdata;
+  logic [63:0] hw_wstrb;
+  logic hw_wlast;
+  logic hw_bvalid;
+  logic hw_bready;
+  logic [5:0] hw_bid;
+  logic [1:0] hw_bresp;
+  logic db_valid;
+  logic db_ready;
+  logic [63:0] db_data;
+  logic hdr_arvalid;
+  logic hdr_arready;
+  logic [12:0] hdr_araddr;
+  logic [7:0] hdr_arlen;
+  logic hdr_rvalid;
+  logic hdr_rready;
+  logic [255:0] hdr_rdata;
+  logic hdr_rlast;
+  logic cr_valid;
+  logic cr_ready;
+  logic [5:0] cr_slot;
+  logic cpl_valid;
+  logic cpl_ready;
+  logic [127:0] cpl_data;
+  logic desc_valid;
+  logic desc_ready;
+  logic [127:0] desc_data;
+  logic [4:0] desc_queue;
+  logic desc_credit_valid;
+  logic [4:0] desc_credit_queue;
+  logic ring_in_valid;
+  logic [63:0] ring_in_data;
+  logic ring_out_valid;
+  logic [63:0] ring_out_data;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  assign scan_en = 1'b0;
+  assign test_mode = 1'b0;
+  assign scan_in = '0;
+
+  rsb dut (.*);
+
+  // Neighbours
+  rsb_tb_parser u_parser (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .tvalid(rx_tvalid),
+    .tready(rx_tready),
+    .tdata(rx_tdata),
+    .tkeep(rx_tkeep),
+    .tlast(rx_tlast),
+    .tuser(rx_tuser)
+  );
+
+  rsb_tb_host u_host (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .awvalid(hw_awvalid),
+    .awready(hw_awready),
+    .awid(hw_awid),
+    .awaddr(hw_awaddr),
+    .awlen(hw_awlen),
+    .wvalid(hw_wvalid),
+    .wready(hw_wready),
+    .wdata(hw_wdata),
+    .wstrb(hw_wstrb),
+    .wlast(hw_wlast),
+    .bvalid(hw_bvalid),
+    .bready(hw_bready),
+    .bid(hw_bid),
+    .bresp(hw_bresp)
+  );
+
+  rsb_tb_cluster u_cluster (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .db_valid(db_valid),
+    .db_ready(db_ready),
+    .db_data(db_data),
+    .hdr_arvalid(hdr_arvalid),
+    .hdr_arready(hdr_arready),
+    .hdr_araddr(hdr_araddr),
+    .hdr_arlen(hdr_arlen),
+    .hdr_rvalid(hdr_rvalid),
+    .hdr_rready(hdr_rready),
+    .hdr_rdata(hdr_rdata),
+    .hdr_rlast(hdr_rlast),
+    .cr_valid(cr_valid),
+    .cr_ready(cr_ready),
+    .cr_slot(cr_slot),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .cpl_data(cpl_data)
+  );
+
+  rsb_tb_pusher u_pusher (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .desc_queue(desc_queue),
+    .desc_credit_valid(desc_credit_valid),
+    .desc_credit_queue(desc_credit_queue)
+  );
+
+  rsb_tb_monitor u_monitor (.*);
+
+  // Model findings end the run
+  always @(posedge clk_core) begin
+    if (model != null && model.errors.size() > 0) begin
+      fail(model.errors[0]);
+    end
+  end
+
+  // Ports locked by the BIST take nothing
+  bit ports_locked;
+
+  always @(negedge clk_core) begin
+    if (ports_locked && rst_core_n && {rx_tready, desc_ready, hdr_arready, cr_ready} !== 4'b0000) begin
+      fail($sformatf("locked port ready: rx %b, desc %b, hdr_ar %b, cr %b", rx_tready, desc_ready,
+                     hdr_arready, cr_ready));
+    end
+  end
+
+  // Watchdogs: run time, and traffic that stops moving
+  realtime watchdog_ns;
+  longint progress_mark;
+  longint progress_cycle;
+
+  function automatic longint progress();
+    return beats_accepted + bursts_written + doorbells_taken + longint'(model.completions_seen) +
+           longint'(pushes_done) + longint'(model.segment_count);
+  endfunction
+
+  initial begin
+    watchdog_ns = 200_000.0;
+    #1;
+    while ($realtime < watchdog_ns) begin
+      #1000;
+    end
+    fail($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
+  end
+
+  always @(posedge clk_core) begin
+    if (model != null) begin
+      if (progress() != progress_mark || (!parser_busy && model.packets_in_flight() == 0)) begin
+        progress_mark = progress();
+        progress_cycle = core_cycle;
+      end
+      else if (core_cycle - progress_cycle > 20000) begin
+        fail($sformatf("no traffic moved for %0d cycles with %0d packets in flight", core_cycle - progress_cycle,
+                       model.packets_in_flight()));
+      end
+    end
+  end
+
+  // Ring master: requests, frames for other nodes, and the node's answers
+  bit [63:0] ring_queue[$];
+  bit ring_waiting[128];
+  bit ring_answered[128];
+  bit [63:0] ring_answer[128];
+  longint ring_sent_cycle[128];
+  longint ring_answer_cycle[128];
+  int ring_forwards_at_send[128];
+  int ring_forwards;
+  bit [63:0] forward_frame[$];
+  longint forward_cycle[$];
+  int next_tag;
+
+  initial begin
+    ring_in_valid = 0;
+    ring_in_data = '0;
+    ring_forwards = 0;
+    next_tag = 0;
+    foreach (ring_waiting[i]) begin
+      ring_waiting[i] = 0;
+      ring_answered[i] = 0;
+      ring_answer[i] = '0;
+      ring_sent_cycle[i] = 0;
+      ring_answer_cycle[i] = 0;
+      ring_forwards_at_send[i] = 0;
+    end
+  end
+
+  // A frame driven on a falling edge is taken on the next rising edge and forwarded on that edge
+  always @(negedge clk_ring) begin
+    if (!rst_ring_n) begin
+      ring_in_valid <= 0;
+      forward_frame.delete();
+      forward_cycle.delete();
+    end
+    else begin
+      if (ring_out_valid === 1'b1) begin
+        if (forward_frame.size() > 0 && forward_cycle[0] == ring_cycle) begin
+          if (ring_out_data !== forward_frame[0]) begin
+            fail($sformatf("ring frame forwarded as %h, expected %h", ring_out_data, forward_frame[0]));
+          end
+          void'(forward_frame.pop_front());
+          void'(forward_cycle.pop_front());
+          ring_forwards++;
+        end
+        else if (ring_out_data[63] && !ring_out_data[55] && ring_waiting[ring_out_data[54:48]] &&
+                 !ring_answered[ring_out_data[54:48]]) begin
+          ring_answered[ring_out_data[54:48]] = 1;
+          ring_answer[ring_out_data[54:48]] = ring_out_data;
+          ring_answer_cycle[ring_out_data[54:48]] = ring_cycle;
+        end
+        else begin
+          fail($sformatf("unexpected ring frame %h", ring_out_data));
+        end
+      end
+      if (forward_frame.size() > 0 && forward_cycle[0] <= ring_cycle) begin
+        fail($sformatf("ring frame %h not forwarded in ring cycle %0d", forward_frame[0], forward_cycle[0]));
+      end
+
+      if (ring_queue.size() > 0) begin
+        bit [63:0] frame;
+        frame = ring_queue.pop_front();
+        ring_in_valid <= 1;
+        ring_in_data <= frame;
+        if (frame[63]) begin
+          forward_frame.push_back(frame);
+          forward_cycle.push_back(ring_cycle + 1);
+        end
+        else if (frame[61:56] != 0) begin
+          forward_frame.push_back({frame[63:62], frame[61:56] - 6'd1, frame[55:0]});
+          forward_cycle.push_back(ring_cycle + 1);
+        end
+        else begin
+          ring_sent_cycle[frame[54:48]] = ring_cycle + 1;
+          ring_forwards_at_send[frame[54:48]] = ring_forwards;
+        end
+      end
+      else begin
+        ring_in_valid <= 0;
+        ring_in_data <= 64'(random.next());
+      end
+    end
+  end
+
+  function automatic int ring_request(bit write, bit [15:0] address, bit [31:0] data);
+    int tag;
+    tag = next_tag;
+    next_tag = (next_tag + 1) % 128;
+    ring_waiting[tag] = 1;
+    ring_answered[tag] = 0;
+    ring_sent_cycle[tag] = 0;
+    ring_queue.push_back({1'b0, write, 6'd0, 1'b0, 7'(tag), address, write ? data : 32'd0});
+    return tag;
+  endfunction
+
+  function automatic bit ring_domain(bit [15:0] address);
+    return address == REG_RING_ID || address == REG_RING_SCRATCH;
+  endfunction
+
+  // Wait for the answer to a request and check its frame and its time
+  task automatic ring_wait(int tag, bit write, bit [15:0] address, output int status, output bit [31:0] value,
+                           input bit may_drop = 0);
+    bit [63:0] frame;
+    int latency;
+    int limit;
+    int waited;
+    waited = 0;
+    while (!ring_answered[tag] && waited < 200) begin
+      @(negedge clk_ring);
+      waited++;
+    end
+    ring_waiting[tag] = 0;
+    if (!ring_answered[tag]) begin
+      status = -1;
+      value = '0;
+      if (!may_drop) begin
+        fail($sformatf("no ring answer to %s of %h", write ? "write" : "read", address));
+      end
+      return;
+    end
+    frame = ring_answer[tag];
+    status = int'(frame[61:56]);
+    value = frame[31:0];
+    if (frame[63:62] != (write ? 2'd3 : 2'd2) || frame[47:32] != address) begin
+      fail($sformatf("ring answer %h to %s of %h", frame, write ? "write" : "read", address));
+    end
+    if ((write || status != RING_OK) && value != 0) begin
+      fail($sformatf("ring answer %h to %s of %h carries data", frame, write ? "write" : "read", address));
+    end
+    latency = int'(ring_answer_cycle[tag] - ring_sent_cycle[tag]);
+    limit = ring_domain(address) ? 4 : 16;
+    if (status == RING_BUSY) begin
+      limit = 2;
+    end
+    limit += ring_forwards - ring_forwards_at_send[tag];
+    if (status == RING_TIMEOUT) begin
+      if (latency < 64 || latency > 64 + limit) begin
+        fail($sformatf("TIMEOUT for %h after %0d ring cycles", address, latency));
+      end
+    end
+    else if (latency > limit) begin
+      fail($sformatf("ring answer to %h with status %0d after %0d ring cycles, limit %0d", address, status,
+                     latency, limit));
+    end
+  endtask
+
+  task automatic ring_access(bit write, bit [15:0] address, bit [31:0] data, output int status,
+                             output bit [31:0] value);
+    int tag;
+    tag = ring_request(write, address, data);
+    ring_wait(tag, write, address, status, value);
+  endtask
+
+  task automatic read_register(bit [15:0] address, output bit [31:0] value);
+    int status;
+    ring_access(0, address, 0, status, value);
+    if (status != RING_OK) begin
+      fail($sformatf("read of %h answered with status %0d", address, status));
+    end
+  endtask
+
+  task automatic write_register(bit [15:0] address, bit [31:0] value);
+    int status;
+    bit [31:0] unused;
+    ring_access(1, address, value, status, unused);
+    if (status != RING_OK) begin
+      fail($sformatf("write of %h to %h answered with status %0d", value, address, status));
+    end
+  endtask
+
+  task automatic expect_register(bit [15:0] address, bit [31:0] expected, bit [31:0] mask = '1);
+    bit [31:0] value;
+    read_register(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic expect_status(bit write, bit [15:0] address, int expected);
+    int status;
+    bit [31:0] value;
+    ring_access(write, address, 32'hffff_ffff, status, value);
+    if (status != expected) begin
+      fail($sformatf("%s of %h answered with status %0d, expected %0d", write ? "write" : "read", address,
+                     status, expected));
+    end
+  endtask
+
+  task automatic check_counters(string where);
+    for (int i = 0; i < COUNTERS; i++) begin
+      bit [31:0] value;
+      read_register(REG_COUNTERS + 16'(i), value);
+      if (value != model.counters[i]) begin
+        fail($sformatf("%s: %s reads %0d, the model counts %0d", where, counter_name(i), value,
+                       model.counters[i]));
+      end
+    end
+  endtask
+
+  // Waiting
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(negedge clk_ring);
+  endtask
+
+  function automatic bit traffic_quiet();
+    return !parser_busy && ingress.size() == 0 && model.packets_in_flight() == 0 && responses_pending == 0 &&
+           slots_held == 0 && stray_credits.size() == 0 && forced_pushes.size() == 0 && stray_b_pending == 0 &&
+           model.segments.size() == 0;
+  endfunction
+
+  // Every packet completed, every slot back, credits and the pusher's count agree with the model
+  task automatic wait_quiet(string where, int limit = 200000);
+    int waited;
+    waited = 0;
+    while (!traffic_quiet()) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: traffic still going after %0d cycles (%0d packets in flight)", where, limit,
+                       model.packets_in_flight()));
+      end
+    end
+    core_cycles(64);
+    model.check_quiet(where, 1);
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (pusher_credits[q] + model.descriptors_held(q) != ENTRIES) begin
+        fail($sformatf("%s: queue %0d: pusher holds %0d credits with %0d descriptors in the block", where, q,
+                       pusher_credits[q], model.descriptors_held(q)));
+      end
+    end
+  endtask
+
+  // Resets, with the accesses that the neighbours present in the first cycle after them
+  bit first_core_packet;
+  bit first_core_read;
+  bit first_core_credit;
+
+  function automatic void core_first_accesses();
+    if (first_core_packet) begin
+      send(2, 300);
+    end
+    if (first_core_read) begin
+      extra_reads.push_back(random.range(0, 8191));
+    end
+    if (first_core_credit) begin
+      stray_credits.push_back(9);
+    end
+    first_core_packet = 0;
+    first_core_read = 0;
+    first_core_credit = 0;
+  endfunction
+
+  // The ring node drops what it had in progress, and answers nothing after its reset ends
+  function automatic int ring_first_access(bit first_access);
+    foreach (ring_waiting[i]) begin
+      ring_waiting[i] = 0;
+    end
+    return first_access ? ring_request(0, REG_RING_ID, 0) : -1;
+  endfunction
+
+  task automatic reset_core(bit with_neighbours, realtime length = 100.0);
+    @(posedge clk_core);
+    #0.1;
+    rst_core_n = 0;
+    core_in_reset = 1;
+    if (with_neighbours) begin
+      neighbours_reset();
+    end
+    model.core_reset();
+    ports_locked = 0;
+    #(length);
+    core_first_accesses();
+    rst_core_n = 1;
+    core_in_reset = 0;
+  endtask
+
+  task automatic reset_ring(bit first_access, output int first_tag, input realtime length = 100.0);
+    @(posedge clk_ring);
+    #0.1;
+    rst_ring_n = 0;
+    ring_in_reset = 1;
+    ring_queue.delete();
+    #(length);
+    first_tag = ring_first_access(first_access);
+    rst_ring_n = 1;
+    ring_in_reset = 0;
+  endtask
+
+  task automatic reset_both(output int first_tag, input realtime length = 100.0);
+    @(posedge clk_ring);
+    @(posedge clk_core);
+    #0.1;
+    rst_core_n = 0;
+    rst_ring_n = 0;
+    core_in_reset = 1;
+    ring_in_reset = 1;
+    neighbours_reset();
+    model.core_reset();
+    ring_queue.delete();
+    ports_locked = 0;
+    #(length);
+    core_first_accesses();
+    first_tag = ring_first_access(1);
+    rst_core_n = 1;
+    rst_ring_n = 1;
+    core_in_reset = 0;
+    ring_in_reset = 0;
+  endtask
+
+  // A request in the first ring cycle after a reset is answered in full or not at all
+  task automatic first_ring_access(string where, int tag);
+    int status;
+    bit [31:0] value;
+    ring_wait(tag, 0, REG_RING_ID, status, value, 1);
+    if (status == -1) begin
+      $display("%s: request in the first ring cycle after the reset went unanswered", where);
+    end
+    else if (status != RING_OK || value != RING_ID_VALUE) begin
+      fail($sformatf("%s: first ring access answered with status %0d, value %h", where, status, value));
+    end
+    expect_register(REG_RING_ID, RING_ID_VALUE);
+  endtask
+
+  // Drain, then the descriptors that the block held come back
+  task automatic drain_start();
+    model.drain_requested = 1;
+    write_register(REG_CTRL, 32'd1);
+    model.drain_closed = 1;
+  endtask
+
+  task automatic drain_wait(string where);
+    bit [31:0] value;
+    int polls;
+    polls = 0;
+    value = 0;
+    while (!value[STATUS_DRAINED]) begin
+      read_register(REG_STATUS, value);
+      polls++;
+      if (polls > 2000) begin
+        fail($sformatf("%s: STATUS.DRAINED never rose", where));
+      end
+    end
+    model.on_drained(core_cycle);
+    core_cycles(32);
+    model.check_quiet(where, 1);
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (pusher_credits[q] != ENTRIES) begin
+        fail($sformatf("%s: queue %0d: pusher holds %0d credits after the drain", where, q, pusher_credits[q]));
+      end
+    end
+  endtask
+
+  task automatic drain(string where);
+    drain_start();
+    drain_wait(where);
+  endtask
+
+  task automatic resume();
+    model.release_held();
+    write_register(REG_CTRL, 32'd0);
+  endtask
+
+  // Traffic
+  task automatic send_random(int count, int queues, int length_min, int length_max);
+    for (int i = 0; i < count; i++) begin
+      while (ingress.size() >= 4) begin
+        @(posedge clk_core);
+      end
+      send(random.range(0, queues - 1), random.range(length_min, length_max));
+    end
+  endtask
+
+  task automatic send_mixed(int count, int bad_queue_percent, int length_error_percent);
+    for (int i = 0; i < count; i++) begin
+      int queue;
+      int length;
+      while (ingress.size() >= 4) begin
+        @(posedge clk_core);
+      end
+      queue = random.chance(bad_queue_percent) ? random.range(NUM_QUEUES, 31) : random.range(0, NUM_QUEUES - 1);
+      length = random.chance(30) ? random.range(1, 192) : random.range(193, 3000);
+      if (random.chance(length_error_percent)) begin
+        send_mismatched(queue, random.range(0, 3000), length);
+      end
+      else begin
+        send(queue, length);
+      end
+    end
+  endtask
+
+  function automatic void queue_random(int count, int queues, int length_min, int length_max);
+    for (int i = 0; i < count; i++) begin
+      send(random.range(0, queues - 1), random.range(length_min, length_max));
+    end
+  endfunction
+
+  function automatic real cycle_ns(longint cycle);
+    return (real'(cycle) - 0.5) * core_period_ns;
+  endfunction
+
+  function automatic real per_kcycle(longint count, longint first, longint last);
+    if (last <= first) begin
+      return 0.0;
+    end
+    return 1000.0 * real'(count) / real'(last - first + 1);
+  endfunction
+
+  // Peak load: back-to-back 1,500-byte packets into buffers at odd byte offsets
+  task automatic run_workload();
+    int count;
+    count = 2000;
+    void'($value$plusargs("packets=%d", count));
+    latency_min = 100;
+    latency_max = 900;
+    buffer_length_min = 1024;
+    buffer_length_max = 4096;
+    core_cycles(400);
+    send_random(count, NUM_QUEUES, 1500, 1500);
+    wait_quiet("workload");
+    $display("FIGURE rx_beats_per_kcycle %0.1f", per_kcycle(beats_accepted, first_beat_cycle, last_beat_cycle));
+    $display("FIGURE workload_start_ns %0.0f", cycle_ns(first_beat_cycle));
+    $display("FIGURE workload_end_ns %0.0f", cycle_ns(last_beat_cycle));
+  endtask
+
+  // Back-to-back 64-byte packets, each header read before its slot goes back
+  task automatic run_doorbell();
+    int count;
+    count = 3000;
+    void'($value$plusargs("packets=%d", count));
+    header_read_bytes = 64;
+    core_cycles(400);
+    send_random(count, NUM_QUEUES, 64, 64);
+    wait_quiet("doorbell");
+    $display("FIGURE doorbells_per_kcycle %0.1f",
+             per_kcycle(doorbells_taken, first_doorbell_cycle, last_doorbell_cycle));
+  endtask
+
+  // Clock running, descriptors held, no traffic
+  task automatic run_idle();
+    longint start;
+    core_cycles(400);
+    start = core_cycle;
+    repeat (4000) begin
+      @(negedge clk_core);
+      if ({hw_awvalid, hw_wvalid, db_valid, hdr_rvalid, cpl_valid, desc_credit_valid, ring_out_valid} !== '0) begin
+        fail("an output moved in the idle block");
+      end
+    end
+    $display("FIGURE idle_start_ns %0.0f", cycle_ns(start));
+    $display("FIGURE idle_end_ns %0.0f", cycle_ns(core_cycle));
+    expect_register(REG_RING_ID, RING_ID_VALUE);
+    expect_register(REG_STATUS, 32'd0);
+  endtask
+
+  // A quarter of line rate: a 1,500-byte packet every 96 cycles
+  task automatic run_quarter();
+    int count;
+    count = 300;
+    void'($value$plusargs("packets=%d", count));
+    latency_min = 100;
+    latency_max = 900;
+    ingress_packet_gap = 72;
+    core_cycles(400);
+    send_random(count, NUM_QUEUES, 1500, 1500);
+    wait_quiet("quarter");
+    $display("FIGURE quarter_beats_per_kcycle %0.1f", per_kcycle(beats_accepted, first_beat_cycle,
+                                                                  last_beat_cycle));
+    $display("FIGURE quarter_start_ns %0.0f", cycle_ns(first_beat_cycle));
+    $display("FIGURE quarter_end_ns %0.0f", cycle_ns(last_beat_cycle));
+  endtask
+
+  // Each reset alone and together in mid-traffic, and across a ring-to-core transfer
+  task automatic run_resets();
+    int tag;
+    int first;
+    int status;
+    bit [31:0] value;
+    watchdog_ns = 400_000.0;
+    latency_min = 50;
+    latency_max = 400;
+    core_cycles(400);
+
+    // Ring reset alone: the core goes on, the ring registers start again
+    write_register(REG_RING_SCRATCH, 32'ha5a5_0001);
+    queue_random(60, NUM_QUEUES, 64, 3000);
+    core_cycles(600);
+    tag = ring_request(0, REG_CNT_PACKETS, 0);
+    ring_cycles(3);
+    reset_ring(1, first);
+    first_ring_access("ring reset alone", first);
+    expect_register(REG_RING_SCRATCH, 32'd0);
+    wait_quiet("ring reset alone");
+    check_counters("ring reset alone");
+
+    // Core reset with its neighbours: the ring keeps its registers
+    write_register(REG_RING_SCRATCH, 32'h1234_5678);
+    queue_random(60, NUM_QUEUES, 64, 3000);
+    core_cycles(700);
+    first_core_packet = 1;
+    first_core_read = 1;
+    reset_core(1);
+    core_cycles(20);
+    queue_random(40, NUM_QUEUES, 64, 3000);
+    wait_quiet("core reset");
+    check_counters("core reset");
+    expect_register(REG_RING_SCRATCH, 32'h1234_5678);
+
+    // Both together
+    queue_random(60, NUM_QUEUES, 64, 3000);
+    core_cycles(700);
+    first_core_credit = 1;
+    first_core_read = 1;
+    reset_both(first);
+    first_ring_access("both resets", first);
+    core_cycles(20);
+    queue_random(40, NUM_QUEUES, 64, 3000);
+    wait_quiet("both resets");
+    check_counters("both resets");
+    expect_register(REG_RING_SCRATCH, 32'd0);
+
+    // Core reset at each ring cycle of a write to CTRL, which the reset clears
+    auto_queues = '0;
+    for (int offset = 0; offset < 18; offset++) begin
+      drain($sformatf("drain before core reset %0d", offset));
+      tag = ring_request(1, REG_CTRL, 32'd1);
+      wait (ring_sent_cycle[tag] > 0);
+      ring_cycles(offset);
+      reset_core(0);
+      ring_wait(tag, 1, REG_CTRL, status, value);
+      if (status != RING_OK && status != RING_CORE_RESET && status != RING_TIMEOUT) begin
+        fail($sformatf("write of CTRL cut by a core reset %0d ring cycles in: status %0d", offset, status));
+      end
+      ring_cycles(4);
+      expect_register(REG_CTRL, 32'd0);
+      expect_register(REG_STATUS, 32'd0);
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (pusher_credits[q] != ENTRIES) begin
+          fail($sformatf("queue %0d: pusher holds %0d credits after core reset %0d", q, pusher_credits[q], offset));
+        end
+      end
+    end
+
+    // Ring reset at each ring cycle of a write to CTRL: no replay on a later access
+    for (int offset = 0; offset < 18; offset++) begin
+      tag = ring_request(1, REG_CTRL, 32'd1);
+      wait (ring_sent_cycle[tag] > 0);
+      ring_cycles(offset);
+      reset_ring(0, first);
+      ring_cycles(10);
+      write_register(REG_CTRL, 32'd0);
+      expect_register(REG_CTRL, 32'd0);
+      expect_register(REG_CONFIG, CONFIG_VALUE);
+    end
+    auto_queues = '1;
+    core_cycles(400);
+    queue_random(40, NUM_QUEUES, 64, 3000);
+  endtask
+
+  // Sizes at the limits, lengths that disagree, bad queues, protocol errors and write errors
+  task automatic run_errors();
+    rsb_packet packet;
+    watchdog_ns = 300_000.0;
+    auto_queues = '1;
+    auto_queues[7] = 0;
+    auto_queues[8] = 0;
+    auto_queues[9] = 0;
+    auto_queues[10] = 0;
+    core_cycles(400);
+
+    // Sizes at the edges of the header and of TUSER
+    send(1, 1);
+    send(1, 64);
+    send(1, 65);
+    send(1, 128);
+    send(1, 129);
+    send(1, 192);
+    send(1, 193);
+    send(1, MAX_LENGTH);
+    wait_quiet("sizes");
+
+    // TUSER longer and shorter than the packet
+    send_mismatched(2, 1000, 600);
+    send_mismatched(2, 600, 1000);
+    send_mismatched(2, 100, 400);
+    send_mismatched(2, 400, 100);
+    send_mismatched(2, MAX_LENGTH, 200);
+    send_mismatched(2, 0, 64);
+    send_mismatched(2, 200, MAX_LENGTH);
+    send_mismatched(3, 129, 130);
+    wait_quiet("length errors");
+
+    // Queue numbers past the last queue
+    send(NUM_QUEUES, 64);
+    send(31, 1500);
+    send(20, 129);
+    send(4, 300);
+    wait_quiet("bad queues");
+
+    // Pushes to a full queue and past the last queue
+    push_descriptor(5, 64'h0000_0003_0000_0001, 1000);
+    push_descriptor(NUM_QUEUES, 64'h0000_0003_0000_1001, 1000);
+    push_descriptor(31, 64'h0000_0003_0000_2001, 1000);
+    wait_quiet("protocol errors");
+    send(5, 1500);
+    wait_quiet("full queue used");
+
+    // A queue with no descriptor
+    send(7, 1500);
+    send(7, 64);
+    send(7, 300);
+    wait_quiet("empty queue");
+
+    // A queue that runs out in mid-packet
+    push_descriptor(8, 64'h0000_0012_3456_7001, 256);
+    send(8, 1500);
+    wait_quiet("out of buffers after one");
+    push_descriptor(8, 64'h0000_0012_3456_8003, 300);
+    push_descriptor(8, 64'h0000_0012_3456_9005, 500);
+    send(8, 1500);
+    wait_quiet("out of buffers after two");
+
+    // Stray write responses and slot credits
+    stray_b_response = 0;
+    stray_b_pending = 1;
+    wait_quiet("stray response");
+    stray_b_response = 2;
+    stray_b_pending = 1;
+    stray_credits.push_back(5);
+    stray_credits.push_back(63);
+    wait_quiet("stray response and credits");
+
+    // A write error on the second of two segments
+    push_descriptor(9, 64'h0000_0001_0000_0f01, 4096);
+    core_cycles(20);
+    error_sequence = model.next_sequence;
+    error_segment = 1;
+    packet = make_packet(9, 1500, 1500);
+    ingress.push_back(packet);
+    wait_quiet("write error");
+    if (packet.segments != 2 || !packet.write_error) begin
+      fail($sformatf("write error case: %0d segments, write error %b", packet.segments, packet.write_error));
+    end
+    error_sequence = -1;
+
+    // One buffer of 65,536 bytes, cut at every 4 KB boundary
+    push_descriptor(10, 64'h0000_0002_0000_0801, 0);
+    core_cycles(20);
+    packet = make_packet(10, MAX_LENGTH, MAX_LENGTH);
+    ingress.push_back(packet);
+    wait_quiet("largest buffer");
+    if (packet.segments != 5 || packet.descriptors_used != 1) begin
+      fail($sformatf("largest buffer case: %0d segments, %0d descriptors", packet.segments,
+                     packet.descriptors_used));
+    end
+
+    // More buffers than the completion field counts
+    auto_queues = '0;
+    auto_queues[10] = 1;
+    buffer_length_min = 64;
+    buffer_length_max = 96;
+    core_cycles(100);
+    packet = make_packet(10, MAX_LENGTH, MAX_LENGTH);
+    ingress.push_back(packet);
+    wait_quiet("many buffers");
+    if (packet.descriptors_used <= 63) begin
+      fail($sformatf("many buffers case used only %0d descriptors", packet.descriptors_used));
+    end
+    defaults();
+  endtask
+
+  // Ring registers, forwarding, BUSY, BAD_ADDRESS, CORE_RESET and TIMEOUT
+  task automatic run_ring();
+    int tag;
+    int first;
+    int status;
+    bit [31:0] value;
+    bit [31:0] patterns[4] = '{32'hffff_ffff, 32'h0000_0000, 32'ha5a5_5a5a, 32'h1234_5678};
+    watchdog_ns = 300_000.0;
+    core_cycles(400);
+
+    // Reset values and identity
+    expect_register(REG_RING_ID, RING_ID_VALUE);
+    expect_register(REG_RING_SCRATCH, 32'd0);
+    expect_register(REG_CONFIG, CONFIG_VALUE);
+    expect_register(REG_CTRL, 32'd0);
+    expect_register(REG_STATUS, 32'd0);
+    expect_register(REG_BIST_RESULT, 32'd0, 32'h0000_0010);
+    expect_register(REG_BIST_START, 32'd0);
+    foreach (patterns[i]) begin
+      write_register(REG_RING_SCRATCH, patterns[i]);
+      expect_register(REG_RING_SCRATCH, patterns[i]);
+    end
+
+    // Counters after mixed traffic
+    send_mixed(60, 10, 10);
+    wait_quiet("ring traffic");
+    stray_credits.push_back(17);
+    wait_quiet("ring stray credit");
+    check_counters("ring traffic");
+
+    // Writes to read-only registers change nothing
+    write_register(REG_RING_ID, 32'h0);
+    write_register(REG_CONFIG, 32'h0);
+    write_register(REG_STATUS, 32'hffff_ffff);
+    write_register(REG_BIST_RESULT, 32'hffff_ffff);
+    for (int i = 0; i < COUNTERS; i++) begin
+      write_register(REG_COUNTERS + 16'(i), 32'h0);
+    end
+    expect_register(REG_RING_ID, RING_ID_VALUE);
+    expect_register(REG_CONFIG, CONFIG_VALUE);
+    expect_register(REG_STATUS, 32'd0);
+    check_counters("writes to counters");
+
+    // Addresses outside the map
+    expect_status(0, 16'h0002, RING_BAD_ADDRESS);
+    expect_status(1, 16'h0002, RING_BAD_ADDRESS);
+    expect_status(0, 16'h00ff, RING_BAD_ADDRESS);
+    expect_status(0, 16'h0105, RING_BAD_ADDRESS);
+    expect_status(0, 16'h010f, RING_BAD_ADDRESS);
+    expect_status(1, 16'h0119, RING_BAD_ADDRESS);
+    expect_status(0, 16'h0200, RING_BAD_ADDRESS);
+    expect_status(0, 16'hffff, RING_BAD_ADDRESS);
+
+    // A second request while one is in progress
+    first = ring_request(0, REG_CONFIG, 0);
+    tag = ring_request(0, REG_RING_ID, 0);
+    ring_wait(tag, 0, REG_RING_ID, status, value);
+    if (status != RING_BUSY) begin
+      fail($sformatf("request behind a core access answered with status %0d, not BUSY", status));
+    end
+    ring_wait(first, 0, REG_CONFIG, status, value);
+    if (status != RING_OK || value != CONFIG_VALUE) begin
+      fail($sformatf("core access ahead of a BUSY one: status %0d, value %h", status, value));
+    end
+    first = ring_request(1, REG_RING_SCRATCH, 32'h0bad_cafe);
+    tag = ring_request(0, REG_RING_SCRATCH, 0);
+    ring_wait(tag, 0, REG_RING_SCRATCH, status, value);
+    if (status != RING_BUSY && !(status == RING_OK && value == 32'h0bad_cafe)) begin
+      fail($sformatf("read right behind a scratch write: status %0d, value %h", status, value));
+    end
+    ring_wait(first, 1, REG_RING_SCRATCH, status, value);
+    if (status != RING_OK) begin
+      fail($sformatf("scratch write ahead of a second request: status %0d", status));
+    end
+    expect_register(REG_RING_SCRATCH, 32'h0bad_cafe);
+
+    // Frames for other nodes pass, and an answer waits for a free cycle
+    ring_queue.push_back({2'd0, 6'd1, 8'h80, 16'h0000, 32'h0});
+    ring_queue.push_back({2'd1, 6'd63, 8'hff, 16'h0101, 32'hdead_beef});
+    ring_queue.push_back({2'd2, 6'd0, 8'h90, 16'h0110, 32'h1234_5678});
+    ring_queue.push_back({2'd3, 6'd4, 8'ha0, 16'h0100, 32'h0});
+    tag = ring_request(0, REG_RING_ID, 0);
+    for (int i = 0; i < 12; i++) begin
+      ring_queue.push_back({2'(i % 4), 6'(i % 3 + (i % 4 < 2 ? 1 : 0)), 1'b1, 7'(i), 16'(i), random.next()});
+    end
+    ring_wait(tag, 0, REG_RING_ID, status, value);
+    if (status != RING_OK || value != RING_ID_VALUE) begin
+      fail($sformatf("RING_ID between forwarded frames: status %0d, value %h", status, value));
+    end
+    first = ring_request(0, REG_CNT_PACKETS, 0);
+    for (int i = 0; i < 20; i++) begin
+      ring_queue.push_back({2'd2, 6'd0, 1'b1, 7'(i), 16'h0100, 32'h0});
+    end
+    ring_wait(first, 0, REG_CNT_PACKETS, status, value);
+    if (status != RING_OK || value != model.counters[CNT_PACKETS]) begin
+      fail($sformatf("CNT_PACKETS between forwarded frames: status %0d, value %0d", status, value));
+    end
+
+    // Drain bit and drained status on the idle block
+    drain("ring drain");
+    expect_register(REG_CTRL, 32'd1);
+    if ({desc_ready, rx_tready} !== 2'b00) begin
+      fail("desc_ready or rx_tready high with the drain bit set");
+    end
+
+    // Core registers while the core is in reset, ring registers go on
+    fork
+      reset_core(0, 800.0);
+      begin
+        ring_cycles(20);
+        expect_status(0, REG_CNT_PACKETS, RING_CORE_RESET);
+        expect_status(1, REG_CTRL, RING_CORE_RESET);
+        expect_register(REG_RING_ID, RING_ID_VALUE);
+      end
+    join
+    ring_cycles(4);
+    expect_register(REG_CTRL, 32'd0);
+    expect_register(REG_CNT_PACKETS, 32'd0);
+
+    // No answer from a stopped core clock
+    core_cycles(10);
+    core_clock_stopped = 1;
+    ring_access(0, REG_CONFIG, 0, status, value);
+    if (status != RING_TIMEOUT) begin
+      fail($sformatf("read with the core clock stopped answered with status %0d", status));
+    end
+    core_clock_stopped = 0;
+    ring_cycles(20);
+    for (int tries = 0; tries < 8; tries++) begin
+      ring_access(0, REG_CNT_PACKETS, 0, status, value);
+      if (status != RING_BUSY) begin
+        break;
+      end
+      ring_cycles(10);
+    end
+    if (status != RING_OK || value != 0) begin
+      fail($sformatf("first core read after a TIMEOUT: status %0d, value %h", status, value));
+    end
+    expect_register(REG_CONFIG, CONFIG_VALUE);
+    expect_register(REG_CTRL, 32'd0);
+    send_mixed(20, 0, 0);
+  endtask
+
+  // Drain with completions held back, then a core reset alone and traffic again
+  task automatic run_drain();
+    bit [31:0] value;
+    latency_min = 100;
+    latency_max = 400;
+    core_cycles(400);
+    queue_random(120, NUM_QUEUES, 1, 3000);
+    core_cycles(2500);
+    cpl_ready_percent = 0;
+    drain_start();
+    if (desc_ready !== 1'b0) begin
+      fail("desc_ready high after the drain bit was written");
+    end
+
+    // Completions wait, and no descriptor goes before they are taken
+    while (model.dma_list.size() > 0 || model.segments.size() > 0 || model.outstanding_ids() > 0) begin
+      core_cycles(1);
+    end
+    core_cycles(200);
+    expect_register(REG_STATUS, 32'd0, 32'h0000_0001);
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (model.credits_returned[q] != model.uses[q]) begin
+        fail($sformatf("queue %0d: %0d credits for %0d descriptors used before the completions were taken", q,
+                       model.credits_returned[q], model.uses[q]));
+      end
+    end
+    if (model.packets_in_flight() == 0) begin
+      fail("drain case has no completion waiting");
+    end
+
+    cpl_ready_percent = 100;
+    drain_wait("drain");
+    reset_core(0);
+    ring_cycles(4);
+    expect_register(REG_CTRL, 32'd0);
+    expect_register(REG_STATUS, 32'd0);
+    queue_random(60, NUM_QUEUES, 1, 3000);
+  endtask
+
+  task automatic bist(bit expect_pass, int memory, int address);
+    bit [31:0] value;
+    int polls;
+    write_register(REG_BIST_START, 32'd1);
+    ports_locked = 1;
+    model.lock_closed = 1;
+    read_register(REG_STATUS, value);
+    if (!value[STATUS_LOCKED] || !(value[STATUS_BIST_BUSY] || value[STATUS_BIST_DONE])) begin
+      fail($sformatf("STATUS %h right after BIST_START", value));
+    end
+
+    // Everything presented while locked waits
+    send(3, 500);
+    stray_credits.push_back(12);
+    extra_reads.push_back(128 * 12);
+    polls = 0;
+    while (!value[STATUS_BIST_DONE]) begin
+      ring_cycles(20);
+      read_register(REG_STATUS, value);
+      polls++;
+      if (polls > 200) begin
+        fail("BIST_DONE never rose");
+      end
+    end
+    if (value[STATUS_BIST_BUSY] || !value[STATUS_LOCKED] || value[STATUS_BIST_PASS] != expect_pass) begin
+      fail($sformatf("STATUS %h after the BIST, expected a %s", value, expect_pass ? "pass" : "failure"));
+    end
+    read_register(REG_BIST_RESULT, value);
+    if (expect_pass && value[4]) begin
+      fail($sformatf("BIST_RESULT %h after a pass", value));
+    end
+    if (!expect_pass && (!value[4] || int'(value[3:0]) != memory || int'(value[15:8]) != address)) begin
+      fail($sformatf("BIST_RESULT %h, expected memory %0d at address %0d", value, memory, address));
+    end
+
+    // Resuming does not unlock the ports
+    write_register(REG_CTRL, 32'd0);
+    core_cycles(200);
+    expect_register(REG_STATUS, 32'h10, 32'h10);
+  endtask
+
+  // BIST refused, passed on the idle block, and failed on a stuck bit
+  task automatic run_bist();
+    bit [31:0] value;
+    watchdog_ns = 300_000.0;
+    core_cycles(400);
+
+    write_register(REG_BIST_START, 32'd1);
+    core_cycles(100);
+    expect_register(REG_STATUS, 32'd0);
+    expect_register(REG_BIST_START, 32'd0);
+    send_random(20, NUM_QUEUES, 1, 2000);
+    wait_quiet("BIST refused");
+
+    drain("drain before BIST");
+    bist(1, 0, 0);
+    reset_core(0);
+    ring_cycles(4);
+    expect_register(REG_STATUS, 32'd0);
+    send_random(20, NUM_QUEUES, 1, 2000);
+    wait_quiet("after BIST");
+    check_counters("after BIST");
+
+    rsb_memory_fault_pkg::stuck_instance = "u_chain_walker";
+    rsb_memory_fault_pkg::stuck_address = 167;
+    rsb_memory_fault_pkg::stuck_bit = 77;
+    rsb_memory_fault_pkg::stuck_value = 1'b1;
+    drain("drain before BIST with a stuck descriptor bit");
+    bist(0, 8, 167);
+    rsb_memory_fault_pkg::stuck_instance = "";
+    reset_core(0);
+
+    rsb_memory_fault_pkg::stuck_instance = "u_scoreboard";
+    rsb_memory_fault_pkg::stuck_address = 92;
+    rsb_memory_fault_pkg::stuck_bit = 40;
+    rsb_memory_fault_pkg::stuck_value = 1'b0;
+    drain("drain before BIST with a stuck context bit");
+    bist(0, 13, 92);
+    rsb_memory_fault_pkg::stuck_instance = "";
+    reset_core(0);
+    ring_cycles(4);
+    expect_register(REG_STATUS, 32'd0);
+    send_random(20, NUM_QUEUES, 1, 2000);
+  endtask
+
+  // Per-queue order: long before short, releases racing, random traffic
+  task automatic run_order();
+    watchdog_ns = 300_000.0;
+    core_cycles(400);
+
+    latency_min = 300;
+    latency_max = 900;
+    for (int q = 0; q < 8; q++) begin
+      send(q, 1500);
+      send(q, 64);
+      send(q, 1500);
+      send(q, 300);
+    end
+    wait_quiet("long then short");
+
+    latency_min = 1;
+    latency_max = 40;
+    cpl_ready_percent = 70;
+    send_random(300, NUM_QUEUES, 64, 260);
+    wait_quiet("zero payload racing releases");
+
+    latency_min = 1;
+    latency_max = 600;
+    cpl_ready_percent = 90;
+    db_ready_percent = 90;
+    send_random(400, NUM_QUEUES, 1, 2500);
+  endtask
+
+  // Random traffic with backpressure on every port
+  task automatic run_stress();
+    int count;
+    count = 500;
+    void'($value$plusargs("packets=%d", count));
+    watchdog_ns = 400_000.0;
+    ingress_gap_percent = 20;
+    aw_ready_percent = 60;
+    w_ready_percent = 70;
+    db_ready_percent = 60;
+    r_ready_percent = 60;
+    cpl_ready_percent = 60;
+    push_percent = 50;
+    random_reads_percent = 3;
+    header_read_bytes = 128;
+    credit_delay_max = 30;
+    latency_min = 1;
+    latency_max = 500;
+    write_error_percent = 2;
+    buffer_length_min = 64;
+    buffer_length_max = 3000;
+    auto_queues[15] = 0;
+    core_cycles(400);
+    send_mixed(count / 2, 3, 5);
+    auto_queues[15] = 1;
+    send_mixed(count - count / 2, 3, 5);
+  endtask
+
+  // Run selection
+  initial begin
+    string test;
+    int seed;
+    test = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(64'(seed) * 64'h1000_0000_01b3 + 64'(test.len()) + 64'(test.getc(0)));
+    model = new();
+    defaults();
+    neighbours_reset();
+    core_cycle = 0;
+    ring_cycle = 0;
+    first_beat_cycle = -1;
+    first_core_packet = 0;
+    first_core_read = 0;
+    first_core_credit = 0;
+    first_doorbell_cycle = -1;
+    progress_mark = 0;
+    progress_cycle = 0;
+    ports_locked = 0;
+    rst_core_n = 0;
+    rst_ring_n = 0;
+    core_in_reset = 1;
+    ring_in_reset = 1;
+    $display("run %s, seed %0d, clk_core period %0.6f ns", test, seed, core_period_ns);
+
+    #120;
+    rst_core_n = 1;
+    rst_ring_n = 1;
+    core_in_reset = 0;
+    ring_in_reset = 0;
+    ring_cycles(2);
+
+    case (test)
+      "workload": run_workload();
+      "doorbell": run_doorbell();
+      "idle": run_idle();
+      "quarter": run_quarter();
+      "resets": run_resets();
+      "errors": run_errors();
+      "ring": run_ring();
+      "drain": run_drain();
+      "bist": run_bist();
+      "order": run_order();
+      "stress": run_stress();
+      default: fail($sformatf("no run named %s", test));
+    endcase
+
+    wait_quiet("end of run");
+    check_counters("end of run");
+    $display("checked %0d packets, %0d bursts, %0d header beats, %0d doorbell and %0d completion latencies",
+             packets_sent, bursts_written, header_beats_checked, model.latency_checks_doorbell,
+             model.latency_checks_completion);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
