@@ -84,7 +84,8 @@ module rsb_sram_256x128
   end
 
   // BIST compare
-  assign mismatch = |(rdata ^ {128{bist_expect}});
+  // The expected bit picks between the two reductions, so it drives no wide fanout
+  assign mismatch = bist_expect ? ~(&rdata) : (|rdata);
 
   always_ff @(posedge clk) begin
     bist_error <= bist_mode & bist_check & mismatch;
