@@ -37,6 +37,9 @@ set channel_wire_layers 3
 set header_west_offset 20.0
 
 # Pins
+# The ring clock and reset share the south edge with the ring ports, and the pin placer puts
+# them beside the ring node's registers, the only sinks of that small tree. The core clock
+# and reset enter at the middle of the north edge (floorplan.tcl).
 set horizontal_pin_layers {M4 M6}
 set vertical_pin_layers {M5 M7}
 set pin_sides {
