@@ -1,9 +1,9 @@
 // Register ring node. Every frame that is not ours leaves on ring_out one cycle after it arrives,
 // with a request's hop count decreased by one. A request with hop count 0 is taken, which frees the
 // output slot of the next cycle, so ring registers, BUSY and BAD_ADDRESS are answered in that slot.
-// Core registers are reached through a four-phase handshake. Their answer waits in a response
-// register until the handshake is back to idle, then leaves in the first cycle without an incoming
-// frame.
+// A core register request is held until the previous handshake is over and then crosses by a
+// four-phase handshake. Its answer waits in a response register for the first cycle without an
+// incoming frame.
 module rsb_ring_node (
   input  logic clk,
   input  logic reset,
@@ -38,6 +38,7 @@ module rsb_ring_node (
 
   localparam int TIMEOUT_CYCLES = 64;
   localparam int RELEASE_CYCLES = 4;
+  localparam int RESET_GRACE_CYCLES = 8;
 
   typedef enum logic [1:0] {
     ACCESS_IDLE,
@@ -94,19 +95,20 @@ module rsb_ring_node (
 
   // Immediate answer
   access_state_t access_state;
+  logic held;
   logic response_pending;
   logic busy;
-  logic start_core;
+  logic take_core;
   logic answer_now;
   logic [5:0] answer_status;
   logic [31:0] answer_data;
   logic [63:0] answer_frame;
   logic [31:0] scratch;
 
-  assign busy = (access_state != ACCESS_IDLE) | response_pending;
+  assign busy = held | (access_state == ACCESS_WAIT) | response_pending;
 
   always_comb begin
-    start_core = 1'b0;
+    take_core = 1'b0;
     answer_status = STATUS_OK;
     answer_data = '0;
     if (busy) begin
@@ -117,14 +119,12 @@ module rsb_ring_node (
       answer_data = frame_write ? '0 : scratch;
     end else if (frame_addr[15:8] != CORE_PAGE) begin
       answer_status = STATUS_BAD_ADDRESS;
-    end else if (core_in_reset) begin
-      answer_status = STATUS_CORE_RESET;
     end else begin
-      start_core = frame_for_node;
+      take_core = frame_for_node;
     end
   end
 
-  assign answer_now = frame_for_node & ~start_core;
+  assign answer_now = frame_for_node & ~take_core;
   assign answer_frame = {1'b1, frame_write, answer_status, frame_tag, frame_addr, answer_data};
 
   // Ring registers
@@ -136,9 +136,31 @@ module rsb_ring_node (
     end
   end
 
+  // Held core request
+  // A core request is held until the previous handshake has finished. One that meets the core in
+  // reset waits a few cycles first, since the synchronized reset lags the core's own release.
+  logic held_write;
+  logic [7:0] held_tag;
+  logic [15:0] held_addr;
+  logic [31:0] held_data;
+  logic [3:0] held_age;
+  logic start_core;
+  logic held_expired;
+
+  assign start_core = held & (access_state == ACCESS_IDLE) & ~core_in_reset;
+  assign held_expired = held & core_in_reset & (held_age == 4'(RESET_GRACE_CYCLES - 1));
+
+  always_ff @(posedge clk) begin
+    if (take_core) begin
+      held_write <= frame_write;
+      held_tag <= frame_tag;
+      held_addr <= frame_addr;
+      held_data <= frame_data;
+    end
+  end
+
   // Core access handshake
   logic [5:0] wait_count;
-  logic [7:0] access_tag;
   logic [2:0] response_status;
   logic [31:0] response_data;
   logic [63:0] response_frame;
@@ -156,17 +178,29 @@ module rsb_ring_node (
   // The release lasts long enough for a late acknowledge to arrive, and ends anyway if it never falls
   assign release_done = ((wait_count >= 6'(RELEASE_CYCLES - 1)) & ~ack_synced) | (wait_count == 6'(TIMEOUT_CYCLES - 1));
 
-  // The answer leaves once the handshake is back to idle, so the next request is never BUSY
-  assign send_pending = running & response_pending & ~ring_in_valid & (access_state == ACCESS_IDLE);
+  assign send_pending = running & response_pending & ~ring_in_valid;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       access_state <= ACCESS_IDLE;
       access_request <= 1'b0;
+      held <= 1'b0;
+      held_age <= '0;
       response_pending <= 1'b0;
       ack_seen_low <= 1'b0;
       wait_count <= '0;
     end else begin
+      if (take_core) begin
+        held <= 1'b1;
+        held_age <= '0;
+      end else if (start_core) begin
+        held <= 1'b0;
+      end else if (held_expired) begin
+        held <= 1'b0;
+        response_pending <= 1'b1;
+      end else if (held) begin
+        held_age <= held_age + 4'd1;
+      end
       if (send_pending) begin
         response_pending <= 1'b0;
       end
@@ -201,25 +235,27 @@ module rsb_ring_node (
     end
   end
 
-  // The ring side holds the request fields until the core's acknowledge has fallen
+  // The request fields stay unchanged until the core's acknowledge has fallen
   always_ff @(posedge clk) begin
     if (start_core) begin
-      access_write <= frame_write;
-      access_addr <= frame_addr;
-      access_wdata <= frame_data;
-      access_tag <= frame_tag;
+      access_write <= held_write;
+      access_addr <= held_addr;
+      access_wdata <= held_data;
     end
   end
 
   // Core results are taken only once the synchronized acknowledge is high
   always_ff @(posedge clk) begin
-    if ((access_state == ACCESS_WAIT) & wait_over) begin
+    if (held_expired) begin
+      response_status <= STATUS_CORE_RESET[2:0];
+      response_data <= '0;
+    end else if ((access_state == ACCESS_WAIT) & wait_over) begin
       if (core_in_reset) begin
         response_status <= STATUS_CORE_RESET[2:0];
         response_data <= '0;
       end else if (ack_valid) begin
         response_status <= access_error ? STATUS_BAD_ADDRESS[2:0] : STATUS_OK[2:0];
-        response_data <= (access_error | access_write) ? '0 : access_rdata;
+        response_data <= (access_error | held_write) ? '0 : access_rdata;
       end else begin
         response_status <= STATUS_TIMEOUT[2:0];
         response_data <= '0;
@@ -227,12 +263,12 @@ module rsb_ring_node (
     end
   end
 
-  assign response_frame = {1'b1, access_write, 3'b000, response_status, access_tag, access_addr, response_data};
+  assign response_frame = {1'b1, held_write, 3'b000, response_status, held_tag, held_addr, response_data};
 
   // Output register
   logic out_valid_next;
 
-  assign out_valid_next = running & ((ring_in_valid & ~start_core) | send_pending);
+  assign out_valid_next = running & ((ring_in_valid & ~take_core) | send_pending);
 
   always_ff @(posedge clk) begin
     ring_out_valid <= out_valid_next;
