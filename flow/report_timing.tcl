@@ -15,7 +15,10 @@ proc in_ps {seconds} { sta::time_sta_ui $seconds }
 puts $channel [format "setup WNS %.1f ps, TNS %.1f ps" [in_ps [sta::worst_slack_cmd max]] [in_ps [sta::total_negative_slack_cmd max]]]
 puts $channel [format "hold WNS %.1f ps, TNS %.1f ps (ideal clocks)" [in_ps [sta::worst_slack_cmd min]] [in_ps [sta::total_negative_slack_cmd min]]]
 
-# Failing endpoints by unit, the unit being the first level of the instance path
+# Endpoints within a tenth of the core period of failing, by unit, the unit being the
+# first level of the instance path
+set period [get_property [get_clocks clk_core] period]
+set margin [expr {0.1 * $period}]
 proc unit_of {pin} {
   set name [get_full_name $pin]
   if {[regexp {^(u_[A-Za-z0-9_]+)[./]} $name -> unit]} {
@@ -27,7 +30,7 @@ proc unit_of {pin} {
   return "top"
 }
 set units {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
   set path [$path_end path]
   set start_pin [[$path start_path] pin]
   set end_pin [$path pin]
@@ -44,7 +47,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
   }
   dict set units $key [list [incr count] $worst $start $end]
 }
-puts $channel "\nFailing setup endpoints by start and end unit"
+puts $channel [format "\nSetup endpoints with under %.1f ps of slack, by start and end unit" $margin]
 puts $channel [format "%-40s %8s %10s  %s" "units" "count" "worst ps" "worst path"]
 foreach {key value} [lsort -stride 2 -real -index {1 1} $units] {
   lassign $value count worst start end
