@@ -184,7 +184,9 @@ module rsb_core_regs #(
     case (access_addr[4:0])
       ADDRESS_CTRL[4:0]: read_value = {31'd0, drain};
       ADDRESS_STATUS[4:0]: read_value = {27'd0, lock, bist_pass, bist_done, bist_active, drained};
-      ADDRESS_BIST_RESULT[4:0]: read_value = {16'd0, bist_fail_addr, 3'd0, bist_done & ~bist_pass, bist_fail_macro};
+      ADDRESS_BIST_RESULT[4:0]: begin
+        read_value = {16'd0, bist_fail_addr, 3'd0, bist_done & ~bist_pass, bist_fail_macro};
+      end
       ADDRESS_CONFIG[4:0]: read_value = CONFIG_VALUE;
       default: begin
         for (int i = 0; i < COUNTERS; i++) begin

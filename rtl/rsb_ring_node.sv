@@ -136,7 +136,6 @@ module rsb_ring_node (
     end
   end
 
-  // Held core request
   // A core request is held until the previous handshake has finished. One that meets the core in
   // reset waits a few cycles first, since the synchronized reset lags the core's own release.
   logic held_write;
@@ -176,7 +175,8 @@ module rsb_ring_node (
   assign wait_over = core_in_reset | ack_valid | (wait_count == 6'(TIMEOUT_CYCLES - 1));
 
   // The release lasts long enough for a late acknowledge to arrive, and ends anyway if it never falls
-  assign release_done = ((wait_count >= 6'(RELEASE_CYCLES - 1)) & ~ack_synced) | (wait_count == 6'(TIMEOUT_CYCLES - 1));
+  assign release_done = ((wait_count >= 6'(RELEASE_CYCLES - 1)) & ~ack_synced)
+                      | (wait_count == 6'(TIMEOUT_CYCLES - 1));
 
   assign send_pending = running & response_pending & ~ring_in_valid;
 
