@@ -14,6 +14,11 @@
     "rtl/rsb_staging.sv",
     "rtl/rsb_chain_walker.sv",
     "rtl/rsb_rotator.sv",
+    "rtl/rsb_dma_slice.sv",
+    "rtl/rsb_dma_planner.sv",
+    "rtl/rsb_dma_reader.sv",
+    "rtl/rsb_dma_cutter.sv",
+    "rtl/rsb_dma_window.sv",
     "rtl/rsb_dma_writer.sv",
     "rtl/rsb_scoreboard.sv",
     "rtl/rsb_ring_node.sv",
@@ -23,27 +28,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.941176, "target_ns": 0.941176},
-    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rsb_tb",
-    "files": ["tb/rsb_memory_fault_pkg.sv", "tb/rsb_ref_pkg.sv", "tb/rsb_tb.sv"],
+    "files": [
+      "tb/rsb_memory_fault_pkg.sv",
+      "tb/rsb_ref_pkg.sv",
+      "tb/rsb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rsb_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/rsb_func.sdc"]},
-  "goal": {"figure": "bench_rx_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/rsb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rx_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
