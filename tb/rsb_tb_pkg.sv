@@ -103,6 +103,28 @@ package rsb_tb_pkg;
     $finish;
   endfunction
 
+  // Every count from zero, whatever a simulator fills variables with
+  function automatic void clear_counts();
+    core_cycle = 0;
+    ring_cycle = 0;
+    core_in_reset = 1;
+    ring_in_reset = 1;
+    packets_sent = 0;
+    beats_accepted = 0;
+    first_beat_cycle = -1;
+    last_beat_cycle = -1;
+    parser_busy = 0;
+    stray_b_pending = 0;
+    responses_pending = 0;
+    bursts_written = 0;
+    slots_held = 0;
+    doorbells_taken = 0;
+    first_doorbell_cycle = -1;
+    last_doorbell_cycle = -1;
+    header_beats_checked = 0;
+    pushes_done = 0;
+  endfunction
+
   // Knobs back to the plain, fast setting
   function automatic void defaults();
     ingress_gap_percent = 0;
