@@ -200,7 +200,8 @@ foreach net [$block getNets] {
   }
 }
 
-# Scan flops: none left without scan, and every scan enable driven from scan_en
+# Scan flops: none left without scan, and every scan enable and clock gate test enable
+# driven from scan_en
 # Repair builds the tree of buffers and inverter pairs, so count the inversions on the way
 proc driven_from_port {net port} {
   set inversions 0
@@ -232,6 +233,7 @@ proc driven_from_port {net port} {
 set plain 0
 set scan 0
 set unlinked 0
+set closed_gates 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFFHQN* $master]} {
@@ -241,6 +243,10 @@ foreach inst [$block getInsts] {
     if {![driven_from_port [[$inst findITerm SE] getNet] scan_en]} {
       incr unlinked
     }
+  } elseif {[string match ICG* $master]} {
+    if {![driven_from_port [[$inst findITerm SE] getNet] scan_en]} {
+      incr closed_gates
+    }
   }
 }
 if {$plain} {
@@ -248,6 +254,9 @@ if {$plain} {
 }
 if {$unlinked} {
   fail "scan: $unlinked scan flops take their scan enable from elsewhere than scan_en"
+}
+if {$closed_gates} {
+  fail "scan: $closed_gates clock gates take their test enable from elsewhere than scan_en"
 }
 lappend skipped "scan chains: not stitched at this stage, so chain order and length are not checked"
 
