@@ -15,6 +15,13 @@ estimate_parasitics -placement
 # Scan enable and test mode are held by case analysis in both modes, so only this option buffers them
 repair_design -case_ports
 detailed_placement
+
+# Setup repair on the legal placement. Reset gates before registers stay as synthesis made
+# them, since the equivalence check pairs them.
+set_opt_config -keep_reset_gates 1
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 
 estimate_parasitics -placement
