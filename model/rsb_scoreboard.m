@@ -77,7 +77,6 @@ var
   pick_valid: boolean;
   pick_tag: tag_t;
   pick_queue: queue_t;
-  pick_error: boolean;
   macro_valid: boolean;
   macro_tag: tag_t;
   macro_error: boolean;
@@ -254,6 +253,7 @@ begin
 
   -- Context write when the release read leaves the port free
   write_taken := write_valid & !pick_valid;
+  assert !(write_taken & pick_valid) "context memory read and written in one cycle";
   if write_taken then
     n_memory[write_context.tag] := write_context;
     n_written[write_context.tag] := true;
@@ -404,7 +404,7 @@ begin
   macro_valid := pick_valid;
   if pick_valid then
     macro_tag := pick_tag;
-    macro_error := pick_error;
+    macro_error := write_error[pick_tag];
     macro_data := memory[pick_tag];
   else
     undefine macro_tag;
@@ -415,13 +415,11 @@ begin
     pick_valid := true;
     pick_tag := head[winner];
     pick_queue := winner;
-    pick_error := write_error[head[winner]];
     last_queue := winner;
   else
     pick_valid := false;
     undefine pick_tag;
     undefine pick_queue;
-    undefine pick_error;
   end;
   reserved := reserved + (any_eligible ? 1 : 0) - (accept ? 1 : 0);
 
@@ -660,7 +658,6 @@ begin
   pick_valid := false;
   undefine pick_tag;
   undefine pick_queue;
-  undefine pick_error;
   macro_valid := false;
   undefine macro_tag;
   undefine macro_error;
