@@ -463,7 +463,7 @@ packet that needs no buffer never takes one.
 
 Write responses. A response releases its write ID. A response with SLVERR or DECERR marks its
 packet with the write-error status and counts in ``CNT_WRITE_ERROR``. A response whose ID is not
-outstanding is counted in ``CNT_STRAY_B`` and otherwise ignored. A write ID released by a
+outstanding at its handshake is counted in ``CNT_STRAY_B`` and otherwise ignored. A write ID released by a
 response on edge ``n`` can be used by an AW from edge ``n + 2`` on. A response and a new
 segment of one packet in the same cycle are both counted.
 
@@ -474,8 +474,8 @@ A packet is done when its last segment has been issued and every one of its writ
 acknowledged, or at once when it has no payload. A queue's oldest packet is released only once
 it is done, so completions leave in admission order within each queue. Queues that have a
 releasable packet are served round-robin, at most one completion per cycle. The order between
-queues is free. A completion holds the tag and its slot of the completion port until it is
-accepted on ``cpl_ready``.
+queues is free. One queue releases at most one completion every second cycle. A completion
+holds its tag until it is accepted on ``cpl_ready``.
 
 .. list-table::
    :header-rows: 1
