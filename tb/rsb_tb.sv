@@ -561,6 +561,11 @@ module rsb_tb;
     while (!value[STATUS_DRAINED]) begin
       read_register(REG_STATUS, value);
       polls++;
+      if (trace && polls < 4) begin
+        bit [31:0] control;
+        read_register(REG_CTRL, control);
+        $display("%0d: %s: STATUS %h, CTRL %h", core_cycle, where, value, control);
+      end
       if (polls > 2000) begin
         fail($sformatf("%s: STATUS.DRAINED never rose", where));
       end
@@ -1224,11 +1229,13 @@ module rsb_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     random = new(64'(seed) * 64'h1000_0000_01b3 + 64'(test.len()) + 64'(test.getc(0)));
     model = new();
     clear_counts();
     defaults();
     neighbours_reset();
+    auto_queues = '0;
     first_core_packet = 0;
     first_core_read = 0;
     first_core_credit = 0;
@@ -1246,6 +1253,9 @@ module rsb_tb;
     ring_in_reset = 0;
     ring_cycles(2);
 
+    if (test != "errors") begin
+      auto_queues = '1;
+    end
     case (test)
       "workload": run_workload();
       "doorbell": run_doorbell();

@@ -192,6 +192,9 @@ module rsb_tb_cluster
         model.on_doorbell_seen(core_cycle, db_data);
       end
       if (cpl_valid && !(cpl_seen && !cpl_ready)) begin
+        if (trace) begin
+          $display("%0d: completion %h", core_cycle, cpl_data);
+        end
         model.on_completion_seen(core_cycle, cpl_data);
       end
 

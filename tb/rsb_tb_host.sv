@@ -108,6 +108,10 @@ module rsb_tb_host
         int segment;
         bit [1:0] response;
         packet = model.on_aw(core_cycle, int'(awid_seen), awaddr_seen, int'(awlen_seen), segment);
+        if (trace) begin
+          $display("%0d: AW id %0d address %h length %0d, segment %0d of %s", core_cycle, awid_seen, awaddr_seen,
+                   awlen_seen, segment, packet == null ? "no packet" : packet.name());
+        end
         response = success();
         if (packet != null && packet.sequence_number == error_sequence && segment == error_segment) begin
           response = failure();

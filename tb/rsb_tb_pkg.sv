@@ -41,6 +41,7 @@ package rsb_tb_pkg;
   endclass
 
   rsb_model model;
+  bit trace;
   rsb_random random;
   longint core_cycle;
   longint ring_cycle;
