@@ -56,6 +56,12 @@
     "files": [
       "tb/rsb_memory_fault_pkg.sv",
       "tb/rsb_ref_pkg.sv",
+      "tb/rsb_tb_pkg.sv",
+      "tb/rsb_tb_parser.sv",
+      "tb/rsb_tb_host.sv",
+      "tb/rsb_tb_cluster.sv",
+      "tb/rsb_tb_pusher.sv",
+      "tb/rsb_tb_monitor.sv",
       "tb/rsb_tb.sv"
     ],
     "inc": [],
@@ -63,7 +69,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=doorbell",
+      "+test=idle",
+      "+test=quarter",
+      "+test=resets",
+      "+test=errors",
+      "+test=ring",
+      "+test=drain",
+      "+test=bist",
+      "+test=order",
+      "+test=stress"
     ]
   },
   "spec": "doc/interface.rst",
@@ -77,7 +93,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/rsb_func.sdc"
+      "constraints/rsb.sdc"
     ]
   },
   "goal": {
