@@ -620,16 +620,22 @@ module rsb_scoreboard
   assign release_busy = pick_valid_q | macro_valid_q | read_valid_q | cpl_valid_q | ~skid_empty
     | (reserved_q != '0);
 
+  logic idle_next;
+
+  assign idle_next = ~any_tag_busy & ~any_id_busy & job_end_empty & ~write_valid_q & ~release_busy
+    & ~tag_alloc & ~segment_issue & ~job_end_valid;
+
+  // Reset frees everything, so idle starts high. The gate also stays open until idle has
+  // caught up with the state, or a closed gate could hold a stale idle for ever.
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      idle_q <= 1'b0;
+      idle_q <= 1'b1;
     end else begin
-      idle_q <= ~any_tag_busy & ~any_id_busy & job_end_empty & ~write_valid_q & ~release_busy
-        & ~tag_alloc & ~segment_issue & ~job_end_valid;
+      idle_q <= idle_next;
     end
   end
 
-  assign activity = tag_alloc | segment_issue | job_end_valid | hw_bvalid | b_valid_q
+  assign activity = (idle_next ^ idle_q) | tag_alloc | segment_issue | job_end_valid | hw_bvalid | b_valid_q
     | any_tag_busy | any_id_busy | ~job_end_empty | write_valid_q | release_busy
     | b_event_valid_q | w_event_valid_q
     | event_write_error_q | event_stray_b_q | event_completion_q;
