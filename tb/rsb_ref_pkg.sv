@@ -844,11 +844,10 @@ package rsb_ref_pkg;
       if (int'(word[41:28]) != packet.counted_length || int'(word[55:42]) != written ||
           int'(word[61:56]) != used || word[62] != packet.no_buffer || word[63] != packet.length_error ||
           word[64] != packet.write_error || word[127:65] != 0) begin
-        error($sformatf({"completion of %s on edge %0d: length %0d, written %0d, descriptors %0d, ",
-                         "no-buffer %b, length error %b, write error %b, upper %h; expected %0d, %0d, %0d, ",
-                         "%b, %b, %b"}, packet.name(), cycle, word[41:28], word[55:42], word[61:56], word[62],
-                        word[63], word[64], word[127:65], packet.counted_length, written, used,
-                        packet.no_buffer, packet.length_error, packet.write_error));
+        error($sformatf("completion of %s on edge %0d: length %0d, written %0d, descriptors %0d, status %b%b%b, upper %h; expected %0d, %0d, %0d, %b%b%b",
+                        packet.name(), cycle, word[41:28], word[55:42], word[61:56], word[62], word[63], word[64],
+                        word[127:65], packet.counted_length, written, used, packet.no_buffer, packet.length_error,
+                        packet.write_error));
       end
       claim_tag(cycle, packet, int'(word[27:21]), "completion");
       packet.completion_seen_edge = cycle;
