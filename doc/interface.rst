@@ -79,8 +79,9 @@ Core reset alone
 Ring reset alone
    The ring node drops any frame in flight and any access in progress, and returns to idle. The
    core-domain registers keep their state, and a core-side access that was in progress is
-   abandoned without effect on a second access. The ring ports ignore frames until the reset
-   has ended.
+   abandoned without effect on a second access. The ring has no ready signal, so the node
+   ignores every frame that arrives during the ring reset and in the first eight ``clk_ring``
+   cycles after ``rst_ring_n`` rises.
 
 Both together
    The union of the two.

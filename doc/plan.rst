@@ -1,0 +1,250 @@
+Receive scatter buffer plan
+===========================
+
+The receive scatter buffer (RSB) is one of the two receive slices of a dual-400GbE SmartNIC. It sits
+between the packet parser on the west and the PCIe host interface on the east, with the core
+cluster to the north. Each packet arrives as 512-bit stream beats. We keep its first 128 bytes in an
+on-chip header slot and ring a doorbell to the cluster as soon as they land. The payload goes to a
+32 KB staging memory, and a DMA writer scatters it into host buffers that software pushed to us as
+descriptors. A scoreboard collects the out-of-order write responses and sends one 128-bit completion
+per packet, in order within each receive queue. A register ring on its own 100 MHz clock reaches
+status, counters, the drain control and the memory BIST.
+
+The port and register behaviour is specified in doc/interface.rst. This document describes how the
+block is built: its units, pipelines, sizes, floorplan, clocks and power. The block is hardened flat
+as one level, ``rsb``, in ASAP7 at 1.0625 GHz.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Unit
+     - Memories
+     - Job
+   * - ``rsb_splitter``
+     - none
+     - Two-beat input buffer, admission, header and staging writes, length count, jobs
+   * - ``rsb_header_buffer``
+     - 4 x fakeram7_64x256
+     - 64 header slots, free-slot search, doorbell queue, header reads, slot credits
+   * - ``rsb_staging``
+     - 8 x fakeram_256x128
+     - 512 beats in two beat-interleaved banks, one write and one read a cycle
+   * - ``rsb_chain_walker``
+     - 1 x fakeram_256x128
+     - Descriptor queues, push port and credits, next buffer of a queue
+   * - ``rsb_dma_writer``
+     - none
+     - Buffer planning, 4 KB cuts, write IDs, staging reader, 64-byte rotator, AXI AW and W
+   * - ``rsb_scoreboard``
+     - 1 x fakeram7_128x64
+     - Tags, write IDs, outstanding counts, packet contexts, per-queue in-order release
+   * - ``rsb_ring_node``
+     - none
+     - Register ring on ``clk_ring``, ring registers, request side of the crossing
+   * - ``rsb_core_regs``
+     - none
+     - Core registers and counters, drain and drained, port lock, answer side of the crossing
+   * - ``rsb_mbist``
+     - none
+     - March C- over all 14 memories, started through the ring
+
+Memories, clock gates and synchronizers are used only through wrappers: ``rsb_sram_256x128``,
+``rsb_sram_64x256`` and ``rsb_sram_128x64`` (each with its own clock gate, the BIST input mux, the
+read register and the BIST compare), ``rsb_clock_gate`` around the ICG cell, ``rsb_sync`` and
+``rsb_reset_sync``. Each memory is the instance ``u_macro`` of its wrapper, and the wrappers have
+fixed names (``u_staging.u_st0`` to ``u_st7``, ``u_chain_walker.u_desc_ram``,
+``u_header_buffer.u_hb0`` to ``u_hb3``, ``u_scoreboard.u_ctx_ram``), so the layout scripts find
+them by query.
+
+Data flow
+---------
+
+A beat enters the splitter's two-entry input buffer, whose ready output comes from a register. The
+first beat of a packet waits at the head of that buffer until the packet has a header slot, a tag,
+room in the doorbell queue, a job credit and its staging reservation of ``R`` beats, all of which
+the splitter reads from registers. Beats 0 and 1 then go to the header slot, later beats to staging
+at consecutive addresses from the reservation's start, and beats beyond the reservation are dropped.
+The doorbell is pushed with the write of the header's last beat. At the last beat, a three-stage
+pipeline counts the length from the last ``tkeep``, compares it with TUSER and hands the job to the
+DMA writer.
+
+The DMA writer takes jobs in admission order. A planner asks the chain walker for the queue's next
+buffer and turns each buffer into a plan entry. A cutter splits each entry at 4 KB boundaries, takes
+a write ID from the scoreboard for each segment and issues its AW. A window sequencer then walks the
+64-byte host windows of each segment, one per cycle, and drives the rotator, which combines the
+previous and the current staged beat into one host-aligned beat with its strobes. The staging reader
+runs ahead of the windows into a six-beat FIFO, kept from overflowing by credits, and the plan and
+segment queues between the stages let the next job's buffer and first cut be ready while the current
+job's data goes out. When a job's last segment has been issued, the writer sends the packet's
+context (everything the completion needs but the write-error bit) to the scoreboard.
+
+The scoreboard counts outstanding writes per tag. Each write response is looked up by ID in a
+register table, decrements its tag's count and is tested for zero in one cycle, so back-to-back
+responses to one packet are all counted. The context is written to the 128x64 memory at the tag's
+address, and a packet is done when its context has been written and its count is zero. Each queue
+keeps its tags in admission order in a linked list. A queue whose oldest packet is done is
+releasable. Releasable queues are served round-robin, one a cycle. The pick reads the context
+memory, merges the write-error bit and holds the completion until the cluster accepts it, and only
+then is the tag freed.
+
+Changes from the first plan
+---------------------------
+
+The block follows the architecture plan except where the review (doc/design_review.rst) or a
+closer look at the pipelines asked for more. Each change is listed with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - A packet with a queue number of ``NUM_QUEUES`` or more is discarded at the input and counted.
+     - Such a packet has no queue whose completion order it could join. The plan's "dropped the
+       same way" would need a completion for a queue that does not exist.
+   * - The job goes to the DMA writer at the packet's last beat, not its first.
+     - The job then carries the counted length, so a length error is known before any write. With
+       two header beats per packet, the writer still has two spare cycles per 1,500-byte packet.
+   * - The context is written once per packet, by the DMA writer, after the last segment. The
+       write-error bit lives in a register per tag.
+     - The memory has no bit mask, and a single write holds everything known at that point. A
+       packet becomes releasable only once that write has been taken (second review).
+   * - The context read starts at the release pick, two cycles after the count reaches zero.
+     - The pick needs the queue's head. The completion still rises five cycles after the last
+       response, within the six of the requirements.
+   * - A tag is freed when its completion is accepted, and drained waits for every tag.
+     - A core reset after a drain would otherwise lose completions waiting on ``cpl_ready``.
+   * - The doorbell queue has eight entries and is an admission resource.
+     - A queue of 64 doorbells would cost about 3,000 flops. Doorbells leave at the cluster's
+       pace, and eight cover its round trip at the specified rate.
+   * - The drain closes the descriptor push port, discards held descriptors and returns their
+       credits.
+     - Without it a core reset after a drain leaves the pusher without credits.
+   * - The BIST starts only from the drained state and locks the traffic ports until a core reset.
+     - The test overwrites descriptors and headers that the chain state still points to.
+   * - Descriptors that run out in mid-packet cut the packet short with the no-buffer status.
+     - The plan defined only the case of a queue empty at the packet's start.
+   * - Leaf clock gates are inferred by synthesis from register enables. Unit gates and memory gates
+       are instantiated.
+     - Inferred gates follow every enable exactly, so a hand-written enable can only be wrong at
+       the unit level, where the testbench sees it.
+
+Pipelines
+---------
+
+Doorbell. A header's last beat accepted on edge ``n`` sits at the head of the input buffer after that
+edge. The splitter admits the packet or passes the beat on and loads the header write register, the
+memory takes the write and the doorbell queue takes the word together, and the queue's output
+register drives ``db_valid``. In the quarter-load run every doorbell rose on edge ``n + 4``. The
+specification allows five.
+
+Completion. A packet's last response accepted on edge ``n`` is registered on that edge. On ``n + 1``
+the count and done state are updated, on ``n + 2`` the pick registers the tag as the context read
+address, the memory takes it at the end of that cycle, its read register loads on ``n + 4``, and the
+completion register on ``n + 5``. The scoreboard's own unit test measured exactly five edges for
+packets of one and two segments. The specification allows six.
+
+Sizes
+-----
+
+``NUM_QUEUES`` is 16, which gives 16 descriptors per queue. The outline is derived from the first
+synthesis at the real clock, counted as macro area plus the synthesized cell area over the core area
+at 53% utilization, with the long side horizontal at 1.6:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Macro area (9 x 1,404.5, 4 x 1,556.1, 1 x 361.2 um2)
+     - 19,226 um2
+   * - First full synthesis
+     - see runs/
+   * - Header slots
+     - 64, covering 128 cycles of cluster round trip at a doorbell every second cycle
+   * - Tags
+     - 128, about 3,000 cycles of write latency at 1,500-byte packets
+   * - Write IDs
+     - 64, line rate for write responses within 1,000 cycles
+   * - Staging
+     - 512 beats, 23 payloads of 1,500-byte packets
+
+Floorplan
+---------
+
+All fakeram pins sit on one edge of the macro, on M4. The staging macros stand in one row flush with
+the south core edge, in facing pairs (the west one mirrored, MY, the east one R0), so that both pin
+edges of a pair face one channel. The descriptor macro stands at the south-west corner next to the
+descriptor pins, with its pins facing east. The header macros stand flush with the north edge in two
+facing pairs near the cluster ports, and the context macro at the north-east between the write
+response port and the completion port. The logic band runs between the two macro rows, from the
+ingress pins on the west to the host write pins on the east, so the 512-bit path from staging through
+the rotator runs east along the band.
+
+Each channel is sized from its macros' pin counts: a register per pin, five hold buffers per input at
+60% density, and the wires of every pin turning onto the layers above, whichever is widest, and never
+less than a row that gets its own tap. That gives about 16 um between a pair of 256x128 macros and
+about 23 um between a pair of 64x256 macros. The flow prints each channel's figures.
+
+Pins follow the neighbours: ``rx_`` on the west edge, ``hw_`` on the east, ``db_``, ``hdr_``,
+``cr_`` and ``cpl_`` on the north, ``desc_``, ``ring_``, ``scan_`` and ``test_mode`` on the south.
+``clk_core`` and ``rst_core_n`` enter at the middle of the north edge, above the logic band's centre,
+so the clock root sits between the header row and the band. ``clk_ring`` and ``rst_ring_n`` enter on
+the south edge beside the ring pins. Signals route on M2 to M7, and M8 and M9 carry power only.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 0.941176 ns and ``clk_ring`` at 10 ns, asynchronous to each other. In the scan
+shift mode both clock ports run at 10 ns under the same names, with ``scan_en`` and ``test_mode``
+high.
+
+The idle budget needs gating near the root. Each unit has one gate beside the root buffer, opened by
+that unit's own pending work, the registered reset and the BIST-active bit. Behind it, every register
+bank with an enable has a leaf gate, and each memory's clock comes from a gate opened by its chip
+enable. The insertion delay budget at the slow corner is 350 ps from the ``clk_core`` port to every
+sink, memory clock pins included: 25 ps from the port to the root, 40 ps of root buffer and unit gate,
+160 ps of trunk and branches, 40 ps of leaf gate and 60 ps of leaf buffering, with 25 ps to spare.
+That holds only with SLVT tree buffers and gates, while the flops stay LVT or RVT, and the tree
+counts in the SLVT share of at most 28%.
+
+Each reset port is asserted asynchronously and released through a two-flop synchronizer in its own
+domain, followed by one plain register. Every unit registers that reset once more and resets its
+control registers synchronously, so the ASAP7 scan flop, which has no reset pin, serves every register
+but the synchronizers. Datapath registers carry no reset. In test mode the synchronizer is bypassed,
+so scan controls the reset.
+
+Register accesses cross from the ring to the core with a four-phase handshake through ``rsb_sync``,
+with address, data and answer held until the acknowledge (a qualified crossing). Each domain's
+synchronized reset is crossed into the other and clears both sides of the handshake.
+
+Power
+-----
+
+Full load is the peak-load workload at the typical corner: back-to-back 1,500-byte packets with
+random payload into buffers at odd byte offsets. Each memory counts 4.0 mW (256x128), 3.5 mW (64x256)
+or 2.0 mW (128x64) when enabled every cycle and 5% of that when disabled, so the 14 memories draw
+52 mW when all are enabled. Sign-off adds the fixed memory power to whatever the memory's Liberty
+states, and the fakeram views state about 2.7 pJ a cycle on their clock. The flow therefore builds a
+run-time Liberty view of each fakeram with its internal power removed and its timing unchanged, and
+each memory counts exactly the specification's figure. The fakeram views exist only at the typical
+corner, so their timing carries a 10% derate, and every figure that rests on them is an estimate.
+
+Static IR drop is linear in current, so 3% at 1.25 times peak power is 2.4% at peak power, or
+16.8 mV on each 0.7 V rail at the typical corner. The grid runs M1 rails, M5 and M6 straps at 5.4 um,
+M7 straps at 10.8 um, and M8 and M9 straps at 10 um, 1.6 um wide. VDD bumps stand on a 50 um grid and
+VSS bumps on the same grid moved 25 um in x and y, with both arrays centred on the die, so that every
+rail has a bump row and column within about 40 um of every edge. Each bump's 16 um landing covers
+its rail's M9 straps, and those points are the feed points given to sign-off.
+
+Scan
+----
+
+There are eight chains: seven on ``clk_core`` and one on ``clk_ring``. The flow swaps every plain
+flop for the scan flop after the floorplan and stitches the chains by location after a first global
+placement. No chain ends on a synchronizer's first stage. The ASAP7 scan flop has only an inverted
+output, so the chains invert, which the shift simulation accounts for.
