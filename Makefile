@@ -7,11 +7,11 @@ SHELL := /bin/bash
 BUILD := build
 CONFIG := signoff/rsb.toml
 
--include tools/tools.mk
--include flow/flow.mk
--include model/model.mk
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
 
-.PHONY: help ci bench mutants coverage lock early signoff clean
+.PHONY: help ci ci-function bench mutants coverage lock early signoff clean
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -35,6 +35,16 @@ mutants: | $(BUILD)
 
 coverage: | $(BUILD)
 	signoff run $(CONFIG) --only coverage --out $(BUILD)/signoff-coverage
+
+# Checks on every landing, each with its own log and a pass/fail count
+ci:
+	scripts/run_steps.sh $(BUILD)/ci ci-function place flow-checks flow-check-cases early
+
+ci-function: | $(BUILD)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+
+early: $(BUILD)/flow/place.odb
+	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff-early
 
 clean:
 	rm -rf $(BUILD)/*
