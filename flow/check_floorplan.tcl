@@ -221,9 +221,9 @@ proc driven_from_port {net port} {
       return 0
     }
     set master [[$driver getMaster] getName]
-    if {[string match {INV*} $master]} {
+    if {[string match {INV*} $master] || [string match {CKINV*} $master]} {
       incr inversions
-    } elseif {![string match {BUF*} $master]} {
+    } elseif {![string match {BUF*} $master] && ![string match {HB*} $master]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
