@@ -16,4 +16,5 @@ gui::set_display_controls "Instances/Physical/*" visible false
 # Without an area the offscreen window has no size yet, and nothing is drawn
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+# Coarser than 0.25 um a pixel, the viewer leaves the standard cells out
 save_image -area $area -resolution 0.25 $flow_dir/place.png
