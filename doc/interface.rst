@@ -17,7 +17,7 @@ Every output of the block is driven from a register.
 Parameters
 ----------
 
-``NUM_QUEUES`` sets the number of receive queues. It is 16 in this build and may lie between 8
+``NUM_QUEUES`` sets the number of receive queues. It is 8 in this build and may lie between 8
 and 32. Port widths do not change with it.
 
 .. list-table::
@@ -26,9 +26,9 @@ and 32. Port widths do not change with it.
    * - Quantity
      - Value
    * - Receive queues
-     - ``NUM_QUEUES`` (16)
+     - ``NUM_QUEUES`` (8)
    * - Descriptor entries per queue, ``E``
-     - 2^floor(log2(256 / NUM_QUEUES)) (16)
+     - 2^floor(log2(256 / NUM_QUEUES)) (32)
    * - Header slots
      - 64, of 128 bytes
    * - Scoreboard tags (packets between admission and completion)

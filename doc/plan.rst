@@ -151,7 +151,12 @@ packets of one and two segments. The specification allows six.
 Sizes
 -----
 
-``NUM_QUEUES`` is 16, which gives 16 descriptors per queue. The outline is derived from the first
+``NUM_QUEUES`` is 8, which gives 32 descriptors per queue. It was set from the first full synthesis,
+which gave 68,740 cells at 8 queues, 70,266 at 16 and 73,190 at 32 (runs/synthesis.rst), so 8 comes
+nearest the 50,000 cells of the requirements. The block is larger than planned because it holds
+about 21,000 flops against the first estimate of 14,000. The two-beat input buffer, the DMA writer's
+six-beat read FIFO, the rotator's two stages and the header buffer's read FIFO account for most of
+the difference, and each of them is sized for one beat a cycle. The outline is derived from the first
 synthesis at the real clock, counted as macro area plus the synthesized cell area over the core area
 at 53% utilization, with the long side horizontal at 1.6:1.
 

@@ -2,7 +2,7 @@
 module rsb
   import rsb_pkg::*;
 #(
-  parameter int NUM_QUEUES = 16
+  parameter int NUM_QUEUES = 8
 ) (
   input  logic clk_core,
   input  logic clk_ring,

@@ -6,7 +6,7 @@
 module rsb_chain_walker
   import rsb_pkg::*;
 #(
-  parameter int NUM_QUEUES = 16
+  parameter int NUM_QUEUES = 8
 ) (
   input  logic clk,
   input  logic reset,

@@ -3,7 +3,7 @@
 // and acknowledged, with the read data and error held until the next access. The acknowledge falls
 // with the request. It also holds the drain and lock controls, the BIST start and the counters.
 module rsb_core_regs #(
-  parameter int NUM_QUEUES = 16
+  parameter int NUM_QUEUES = 8
 ) (
   input  logic clk,
   input  logic sync_clk,

@@ -7,7 +7,7 @@
 module rsb_scoreboard
   import rsb_pkg::*;
 #(
-  parameter int NUM_QUEUES = 16
+  parameter int NUM_QUEUES = 8
 ) (
   input  logic clk,
   input  logic reset,

@@ -5,7 +5,7 @@
 module rsb_splitter
   import rsb_pkg::*;
 #(
-  parameter int NUM_QUEUES = 16
+  parameter int NUM_QUEUES = 8
 ) (
   input  logic clk,
   input  logic reset,

@@ -2,8 +2,8 @@
 package rsb_ref_pkg;
 
   // Sizes of this build
-  localparam int NUM_QUEUES = 16;
-  localparam int ENTRIES = 16;
+  localparam int NUM_QUEUES = 8;
+  localparam int ENTRIES = 32;
   localparam int SLOTS = 64;
   localparam int TAGS = 128;
   localparam int WRITE_IDS = 64;

@@ -791,10 +791,8 @@ module rsb_tb;
     rsb_packet packet;
     watchdog_ns = 300_000.0;
     auto_queues = '1;
+    auto_queues[6] = 0;
     auto_queues[7] = 0;
-    auto_queues[8] = 0;
-    auto_queues[9] = 0;
-    auto_queues[10] = 0;
     core_cycles(400);
 
     // Sizes at the edges of the header and of TUSER
@@ -835,18 +833,18 @@ module rsb_tb;
     wait_quiet("full queue used");
 
     // A queue with no descriptor
-    send(7, 1500);
-    send(7, 64);
-    send(7, 300);
+    send(6, 1500);
+    send(6, 64);
+    send(6, 300);
     wait_quiet("empty queue");
 
     // A queue that runs out in mid-packet
-    push_descriptor(8, 64'h0000_0012_3456_7001, 256);
-    send(8, 1500);
+    push_descriptor(7, 64'h0000_0012_3456_7001, 256);
+    send(7, 1500);
     wait_quiet("out of buffers after one");
-    push_descriptor(8, 64'h0000_0012_3456_8003, 300);
-    push_descriptor(8, 64'h0000_0012_3456_9005, 500);
-    send(8, 1500);
+    push_descriptor(7, 64'h0000_0012_3456_8003, 300);
+    push_descriptor(7, 64'h0000_0012_3456_9005, 500);
+    send(7, 1500);
     wait_quiet("out of buffers after two");
 
     // Stray write responses and slot credits
@@ -860,11 +858,11 @@ module rsb_tb;
     wait_quiet("stray response and credits");
 
     // A write error on the second of two segments
-    push_descriptor(9, 64'h0000_0001_0000_0f01, 4096);
+    push_descriptor(6, 64'h0000_0001_0000_0f01, 4096);
     core_cycles(20);
     error_sequence = model.next_sequence;
     error_segment = 1;
-    packet = make_packet(9, 1500, 1500);
+    packet = make_packet(6, 1500, 1500);
     ingress.push_back(packet);
     wait_quiet("write error");
     if (packet.segments != 2 || !packet.write_error) begin
@@ -873,9 +871,9 @@ module rsb_tb;
     error_sequence = -1;
 
     // One buffer of 65,536 bytes, cut at every 4 KB boundary
-    push_descriptor(10, 64'h0000_0002_0000_0801, 0);
+    push_descriptor(6, 64'h0000_0002_0000_0801, 0);
     core_cycles(20);
-    packet = make_packet(10, MAX_LENGTH, MAX_LENGTH);
+    packet = make_packet(6, MAX_LENGTH, MAX_LENGTH);
     ingress.push_back(packet);
     wait_quiet("largest buffer");
     if (packet.segments != 5 || packet.descriptors_used != 1) begin
@@ -885,11 +883,11 @@ module rsb_tb;
 
     // More buffers than the completion field counts
     auto_queues = '0;
-    auto_queues[10] = 1;
+    auto_queues[7] = 1;
     buffer_length_min = 64;
     buffer_length_max = 96;
     core_cycles(100);
-    packet = make_packet(10, MAX_LENGTH, MAX_LENGTH);
+    packet = make_packet(7, MAX_LENGTH, MAX_LENGTH);
     ingress.push_back(packet);
     wait_quiet("many buffers");
     if (packet.descriptors_used <= 63) begin
@@ -1214,10 +1212,10 @@ module rsb_tb;
     write_error_percent = 2;
     buffer_length_min = 64;
     buffer_length_max = 3000;
-    auto_queues[15] = 0;
+    auto_queues[NUM_QUEUES - 1] = 0;
     core_cycles(400);
     send_mixed(count / 2, 3, 5);
-    auto_queues[15] = 1;
+    auto_queues[NUM_QUEUES - 1] = 1;
     send_mixed(count - count / 2, 3, 5);
   endtask
 
