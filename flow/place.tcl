@@ -10,6 +10,9 @@ set_wire_rc -clock -layer M5
 # Port buffers in LVT leave the SLVT share to the clock tree
 buffer_ports -buffer_cell BUFx3_ASAP7_75t_L
 global_placement -timing_driven -density $place_density
+
+# Scan chains by the global placement, before any repair
+source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
 # Scan enable and test mode are held by case analysis in both modes, so only this option buffers them

@@ -75,3 +75,6 @@ set bump_landing 16.0
 
 # Placement
 set place_density 0.62
+
+# Scan ports get the same buffer as the other ports
+set scan_port_buffer BUFx3_ASAP7_75t_L
