@@ -1,0 +1,4 @@
+# Netlist of a saved layout database
+
+read_db $::env(CHECK_DB)
+write_verilog $::env(CHECK_NETLIST)
