@@ -7,13 +7,14 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECKS_DIR := build/checks
 CHECK_ENV := PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_SIM_ENV)
 
-.PHONY: checks check-cases reset-x reset-x-rtl reset-x-netlist reset-x-case scan-shift scan-shift-cases
+.PHONY: checks check-cases reset-x reset-x-rtl reset-x-netlist reset-x-case scan-shift scan-shift-cases \
+  layout-targets layout-targets-cases
 
-checks: reset-x scan-shift
+checks: reset-x scan-shift layout-targets
 
-check-cases: reset-x-case scan-shift-cases
+check-cases: reset-x-case scan-shift-cases layout-targets-cases
 
-scan-shift: THREADS := $(CHECK_THREADS)
+scan-shift layout-targets layout-targets-cases: THREADS := $(CHECK_THREADS)
 
 # Four-state reset
 RESET_X_NETLIST ?= build/synth/rsb.v
@@ -54,4 +55,51 @@ scan-shift-cases:
 	  tests/cases/scan_tiny.py $$variant $$folder; \
 	  env $(CHECK_ENV) scripts/scan_shift.py --netlist $$folder/rsb.v --order $$folder/scan_chains.txt \
 	    --out $$folder/run --expect-fail-chain $$chain || exit 1; \
+	done
+
+# Layout targets at every corner and mode: clock gating, SLVT share and utilization once,
+# insertion delay and clock-pin slew in each
+LAYOUT_DEF ?= build/flow/place.def
+LAYOUT_SPEF ?=
+LAYOUT_SCENES := SS:func FF:func TT:func SS:shift FF:shift TT:shift
+LAYOUT_CASES := layout_ungated_flops:clock_gated_flops layout_slvt_swap:slvt_share \
+  layout_slow_clock_root:clock_core_latency layout_clock_slew_limit:clock_path_slew_clk_core
+
+# $(call corner_libs,CORNER)
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+
+# The memories have typical views only, which serve every corner
+LAYOUT_ENV := TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_SDC=$(FLOW_SDC) CHECK_DEF=$(LAYOUT_DEF) CHECK_SPEF=$(LAYOUT_SPEF) \
+  CHECK_LIBS_SS="$(call corner_libs,SS) $(MACRO_LIBS)" CHECK_LIBS_FF="$(call corner_libs,FF) $(MACRO_LIBS)" \
+  CHECK_LIBS_TT="$(call corner_libs,TT) $(MACRO_LIBS)"
+
+layout-targets: $(MACRO_LIBS)
+	@mkdir -p $(CHECKS_DIR)/layout
+	@status=0; \
+	for scene in $(LAYOUT_SCENES); do \
+	  corner=$${scene%%:*}; mode=$${scene#*:}; log=$(CHECKS_DIR)/layout/$${corner}_$$mode.log; \
+	  structure=$$([ $$scene = SS:func ] && echo 1 || echo 0); \
+	  echo "scripts/layout_targets.tcl $$corner $$mode > $$log"; \
+	  env $(LAYOUT_ENV) CHECK_CORNER=$$corner SIGNOFF_MODE=$$mode CHECK_STRUCTURE=$$structure \
+	    $(call pnr_run,scripts/layout_targets.tcl,$$log) || status=1; \
+	  grep -E '^(FIGURE|PASS|FAIL|NOTE) ' $$log || true; \
+	  grep -q '^DONE layout_targets' $$log || { echo "layout_targets: $$corner $$mode ended without its verdict"; status=1; }; \
+	done; \
+	if [ $$status = 0 ]; then echo "PASS layout_targets"; else echo "FAIL layout_targets"; exit 1; fi
+
+# Each bad input must fail its own target
+layout-targets-cases: $(MACRO_LIBS)
+	@mkdir -p $(CHECKS_DIR)/layout
+	@for case in $(LAYOUT_CASES); do \
+	  input=tests/cases/$${case%%:*}.tcl; target=$${case#*:}; log=$(CHECKS_DIR)/layout/case_$${case%%:*}.log; \
+	  echo "scripts/layout_targets.tcl SS func with $$input > $$log"; \
+	  if env $(LAYOUT_ENV) CHECK_CORNER=SS SIGNOFF_MODE=func CHECK_STRUCTURE=1 CHECK_CASE=$$input \
+	    $(call pnr_run,scripts/layout_targets.tcl,$$log); then \
+	    echo "FAIL layout_targets bad input $$input passed"; exit 1; fi; \
+	  grep -q "^FAIL $$target:" $$log || { echo "FAIL layout_targets bad input $$input: no FAIL $$target"; exit 1; }; \
+	  grep -E "^FAIL $$target:" $$log; \
+	  echo "PASS layout_targets bad input $$input fails $$target"; \
 	done
