@@ -11,7 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: help ci ci-function bench mutants coverage lock early signoff clean
+.PHONY: help layout-picture ci ci-function bench mutants coverage lock early signoff clean
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -45,6 +45,12 @@ ci-function: | $(BUILD)
 
 early: $(BUILD)/flow/place.odb
 	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff-early
+
+# Small layout picture for the README, from the flow's full-size picture
+LAYOUT_PICTURE ?= runs/rsb_place.png
+
+layout-picture:
+	convert $(LAYOUT_PICTURE) -resize 640x runs/rsb_layout.png
 
 clean:
 	rm -rf $(BUILD)/*
