@@ -98,9 +98,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # Asynchronous resets
 # Each reset port takes the clock of its synchronizer with no delay, so that every input has
-# a clock. The bound below replaces the clocked check.
-set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
-set_input_delay {*}$ring_outside 0 [get_ports rst_ring_n]
+# a clock. The bound below replaces the clocked check. It ignores clock latency, so the
+# delay counts from the clock edge at the port and not from the mean arrival at the registers.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]
 # The resets assert asynchronously and are released through their own synchronizers, so
 # the port has no clock. We bound its wire and buffers to one core period instead.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_ring_n}]
