@@ -20,6 +20,7 @@ CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 CELL_LIBS_SLOW := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
   INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+CELL_LIBS_FAST := $(subst _SS_,_FF_,$(CELL_LIBS_SLOW))
 
 # Macros that the RTL instantiates
 MACRO_NAMES := $(sort $(shell grep -ho '\bfakeram[0-9]*_[0-9]*x[0-9]*\b' $(FLOW_RTL) 2>/dev/null))
@@ -28,12 +29,12 @@ MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(FLOW_DIR)/lib/$(macro).lib)
 
 FLOW_ENV := FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
   CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" CELL_LIBS_SLOW="$(CELL_LIBS_SLOW)" \
-  MACRO_LIBS="$(MACRO_LIBS)" SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(FLOW_SDC) FLOW_TOP=$(TOP) SIGNOFF_MODE=func
+  CELL_LIBS_FAST="$(CELL_LIBS_FAST)" MACRO_LIBS="$(MACRO_LIBS)" SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(FLOW_SDC) FLOW_TOP=$(TOP) SIGNOFF_MODE=func
 
 # $(call layout_run,SCRIPT,LOG,VARIABLES)
 layout_run = @echo "$(1) > $(2)" && env $(FLOW_ENV) $(3) $(call pnr_run,$(1),$(2))
 
-.PHONY: synth floorplan pdn place flow-checks flow-check-cases flow-picture flow-stamps
+.PHONY: synth floorplan pdn place cts flow-checks flow-check-cases flow-picture flow-stamps
 
 # $(call content_stamp,FILES,TEXT)
 define content_stamp
@@ -78,7 +79,7 @@ pdn: $(FLOW_DIR)/pdn.odb
 
 # Placement and its timing in both modes
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/pdn.sha flow-stamps
-	$(call content_stamp,$< flow/settings.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC),)
+	$(call content_stamp,$< flow/settings.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/stage_report.tcl $(FLOW_SDC),)
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha $(FLOW_DIR)/pdn.odb
 	$(call layout_run,flow/place.tcl,$(FLOW_DIR)/place.log)
@@ -90,6 +91,15 @@ $(FLOW_DIR)/place_%.rpt: $(FLOW_DIR)/place_timing.sha $(FLOW_DIR)/place.odb
 	$(call layout_run,flow/report_timing.tcl,$(FLOW_DIR)/place_$*.log,SIGNOFF_MODE=$* FLOW_STAGE=place)
 
 place: $(FLOW_DIR)/place_func.rpt $(FLOW_DIR)/place_shift.rpt
+
+# Clock tree and repair at both corners
+$(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.sha flow-stamps
+	$(call content_stamp,$< flow/settings.tcl flow/load.tcl flow/cts.tcl flow/stage_report.tcl $(FLOW_SDC),$(CELL_LIBS_FAST))
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha $(FLOW_DIR)/place.odb
+	$(call layout_run,flow/cts.tcl,$(FLOW_DIR)/cts.log)
+
+cts: $(FLOW_DIR)/cts.odb
 
 # Checks on the placed design
 flow-checks: $(FLOW_DIR)/place.odb

@@ -1,9 +1,20 @@
 # Libraries, design and constraints for a layout session
+#
+# A stage that sets all_scenes before sourcing this file times both modes at both corners.
 
 source flow/settings.tcl
 
-foreach lib [concat $::env(CELL_LIBS_SLOW) $::env(MACRO_LIBS)] {
+set slow_libs [concat $::env(CELL_LIBS_SLOW) $::env(MACRO_LIBS)]
+foreach lib $slow_libs {
   read_liberty $lib
+}
+
+# The macros have a typical view alone, which both corners share
+if {[info exists all_scenes]} {
+  set fast_libs [concat $::env(CELL_LIBS_FAST) $::env(MACRO_LIBS)]
+  foreach lib $::env(CELL_LIBS_FAST) {
+    read_liberty $lib
+  }
 }
 
 if {[info exists load_db]} {
@@ -17,6 +28,24 @@ if {[info exists load_db]} {
   link_design $design_top
 }
 
-read_sdc $::env(FLOW_SDC)
+# Each mode reads the one SDC under its own SIGNOFF_MODE
+proc read_constraints {} {
+  set stage_mode $::env(SIGNOFF_MODE)
+  foreach mode $::timing_modes {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $::env(FLOW_SDC)
+  }
+  set ::env(SIGNOFF_MODE) $stage_mode
+}
+
+if {[info exists all_scenes]} {
+  read_constraints
+  foreach mode $timing_modes {
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+  }
+} else {
+  read_sdc $::env(FLOW_SDC)
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

@@ -32,32 +32,8 @@ report_design_area
 report_wns
 report_tns
 
-# Cell counts by kind and threshold, taps left out
-set counts {}
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    dict incr counts macros
-    continue
-  }
-  set name [$master getName]
-  if {[string match TAPCELL* $name]} continue
-  dict incr counts cells
-  regexp {_ASAP7_75t_([A-Z]+)$} $name -> threshold
-  dict incr counts $threshold
-  if {[string match SDFH* $name] || [string match DFF* $name] || [string match ASYNC* $name]} {
-    dict incr counts flops
-  } elseif {[string match ICG* $name]} {
-    dict incr counts clock_gates
-  }
-}
-set channel [open $flow_dir/place_cells.rpt w]
-foreach key {cells flops clock_gates macros L R SL} {
-  puts $channel [format "%-12s %8d" $key [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]]
-}
-puts $channel [format "%-12s %8.1f %%" SL_share [expr {100.0 * ([dict exists $counts SL] ? [dict get $counts SL] : 0) / max(1, [dict get $counts cells])}]]
-close $channel
+source flow/stage_report.tcl
+cell_counts $flow_dir/place_cells.rpt
 
 write_db $flow_dir/place.odb
 write_def $flow_dir/place.def

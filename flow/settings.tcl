@@ -12,6 +12,9 @@ set dont_use_cells {
   DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 }
 
+# Timing: both modes, each at the slow and the fast corner
+set timing_modes {func shift}
+
 # Floorplan
 set utilization 0.53
 set aspect_ratio 1.6
@@ -78,3 +81,21 @@ set place_density 0.62
 
 # Scan ports get the same buffer as the other ports
 set scan_port_buffer BUFx3_ASAP7_75t_L
+
+# Clock tree
+# Tree buffers and every clock gate are SLVT; the unit gates stand beside the root buffer
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set unit_gate_pattern {^u_[a-z]+_gate\.u_cell$}
+set unit_gate_master ICGx4_ASAP7_75t_SL
+set memory_gate_master ICGx4_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_trunk_layers M5-M7
+# Nets above this many sinks form the trunk, which gets double width and spacing
+set clock_trunk_sinks 256
+set clock_trunk_rule {-width *2 -spacing *2}
+set max_insertion_delay 350
+
+# Repair after the tree
+set setup_margin 10
+set hold_margin 10

@@ -1,0 +1,175 @@
+# Clock tree, then setup and hold repair in both modes at both corners
+
+set load_db $::env(FLOW_DIR)/place.odb
+set all_scenes 1
+source flow/load.tcl
+
+set block [ord::get_db_block]
+proc to_um {value} { ord::dbu_to_microns $value }
+proc to_dbu {value} { ord::microns_to_dbu $value }
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Root point in the middle of the logic band, below the core clock pin
+set core [$block getCoreArea]
+set south_top [$core yMin]
+set north_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] <= [$core yMin]} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } elseif {[$box yMin] < $north_bottom} {
+    set north_bottom [$box yMin]
+  }
+}
+set clock_pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+set root_y [expr {($south_top + $north_bottom) / 2}]
+puts [format "Clock root point: %.1f %.1f um" [to_um $root_x] [to_um $root_y]]
+
+# Unit gates beside the root, and every clock gate in SLVT, which placement kept for the tree
+unset_dont_use [get_lib_cells */ICG*_ASAP7_75t_SL]
+set unit_gates {}
+set memory_gates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^ICG(x[0-9]+[A-Za-z0-9]*)_ASAP7_75t_[A-Z]+$} $master -> drive]} continue
+  set output_net [[$inst findITerm GCLK] getNet]
+  set memory_clock ""
+  foreach iterm [$output_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set memory_clock $iterm
+    }
+  }
+  if {[regexp $unit_gate_pattern [$inst getName]]} {
+    replace_cell [$inst getName] $unit_gate_master
+    $inst setLocation $root_x $root_y
+    lappend unit_gates [$inst getName]
+  } elseif {$memory_clock ne ""} {
+    # A memory's gate stands at its clock pin and drives it alone
+    replace_cell [$inst getName] $memory_gate_master
+    set pin [$memory_clock getBBox]
+    $inst setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lappend memory_gates [$inst getName]
+  } else {
+    replace_cell [$inst getName] ICG${drive}_ASAP7_75t_SL
+  }
+}
+puts "Clock gates: [llength $unit_gates] unit gates at the root point, [llength $memory_gates] memory gates at their pins"
+detailed_placement
+
+# Memory clock pins come off before the tree and go back on after, so that the tree builder
+# balances the registers alone and each memory hangs on its own gate in the register tree
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  dict set macro_clocks [$inst getName] [$iterm getNet]
+  $iterm disconnect
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none
+
+foreach {name net} $macro_clocks {
+  [[$block findInst $name] findITerm clk] connect $net
+}
+
+# Trunk nets: double width and spacing
+proc clock_sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDFH|DFF|ASYNC)} [$master getName]]} {
+      incr count
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        incr count [clock_sink_count [$output getNet]]
+      }
+    }
+  }
+  return $count
+}
+create_ndr -name clock_trunk {*}$clock_trunk_rule
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  if {[clock_sink_count $net] > $clock_trunk_sinks} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "Clock trunk: $trunk_nets nets with the double rule"
+
+detailed_placement
+global_connect
+
+# The tree builder sizes gates by load from every threshold: the tree goes back to SLVT, and
+# keeps its cells and thresholds through the repairs
+source flow/stage_report.tcl
+set swapped 0
+foreach inst [clock_tree_cells] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} {
+    replace_cell [$inst getName] ${base}_ASAP7_75t_SL
+    incr swapped
+  }
+  set_dont_touch [$inst getName]
+}
+puts "Clock tree: $swapped cells back to SLVT"
+
+# Timing with the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Insertion delay at the slow corner, from the core clock port to every register and memory clock pin
+proc insertion_report {file} {
+  set channel [open $file w]
+  puts $channel "Insertion delay of clk_core at the slow corner, derated, estimated wires"
+  set latest 0
+  set latest_pin ""
+  set earliest 1e9
+  set latest_memory 0
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin [get_full_name $pin]
+    }
+    set earliest [expr {min($earliest, $arrival)}]
+    if {[string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
+      puts $channel [format "memory %-40s %7.1f ps" [get_full_name $pin] $arrival]
+      set latest_memory [expr {max($latest_memory, $arrival)}]
+    }
+  }
+  puts $channel [format "latest sink %.1f ps (%s), earliest %.1f ps, latest memory %.1f ps, limit %.0f ps" \
+    $latest $latest_pin $earliest $latest_memory $::max_insertion_delay]
+  close $channel
+  puts [format "Insertion delay: latest %.1f ps, earliest %.1f ps, memories %.1f ps" $latest $earliest $latest_memory]
+}
+
+insertion_report $flow_dir/cts_insertion_tree.rpt
+scene_slacks $flow_dir/cts_tree_slack.rpt "Clock tree built, before repair, estimated wires"
+
+# Repair at both corners in both modes, so that the shift paths get hold repair too
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+insertion_report $flow_dir/cts_insertion.rpt
+scene_slacks $flow_dir/cts_slack.rpt "Clock tree built and repaired, estimated wires"
+cell_counts $flow_dir/cts_cells.rpt
+report_clock_skew -setup
+report_clock_latency
+
+write_db $flow_dir/cts.odb
+write_def $flow_dir/cts.def
