@@ -34,6 +34,7 @@ set ::env(SIGNOFF_MODE) func
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
+write_hints $out/hints
 
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
