@@ -63,8 +63,13 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   set parasitics "extracted ($::env(CHECK_SPEF))"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
   set parasitics "estimated from placement"
+  # Clock wires take the layer that the clock tree is routed on, where the flow names one
+  if {[info exists ::env(CHECK_CLOCK_WIRE_LAYER)] && $::env(CHECK_CLOCK_WIRE_LAYER) ne ""} {
+    set_wire_rc -clock -layer $::env(CHECK_CLOCK_WIRE_LAYER)
+    append parasitics ", clock wires as $::env(CHECK_CLOCK_WIRE_LAYER)"
+  }
+  estimate_parasitics -placement
 }
 puts "NOTE layout_targets: $::env(CHECK_DEF), corner $corner, mode $mode, parasitics $parasitics"
 
