@@ -1184,6 +1184,17 @@ module rsb_tb;
     send_random(300, NUM_QUEUES, 64, 260);
     wait_quiet("zero payload racing releases");
 
+    // Write data ready while the address channel stalls
+    aw_ready_percent = 0;
+    queue_random(24, NUM_QUEUES, 200, 3000);
+    for (int i = 0; i < 8; i++) begin
+      core_cycles(60);
+      aw_ready_percent = 100 - aw_ready_percent;
+    end
+    aw_ready_percent = 100;
+    wait_quiet("address channel stalled");
+    defaults();
+
     latency_min = 1;
     latency_max = 600;
     cpl_ready_percent = 90;

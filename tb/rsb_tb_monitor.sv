@@ -59,6 +59,11 @@ module rsb_tb_monitor
   logic cpl_held;
   logic [127:0] cpl_payload;
 
+  // Write address and data order: a burst's first W beat never leads its AW
+  longint aw_accepted;
+  longint w_bursts_started;
+  bit w_in_burst;
+
   initial begin
     core_reset_cycles = 0;
     core_run_cycles = 0;
@@ -75,6 +80,9 @@ module rsb_tb_monitor
     db_payload = '0;
     r_payload = '0;
     cpl_payload = '0;
+    aw_accepted = 0;
+    w_bursts_started = 0;
+    w_in_burst = 0;
   end
 
   function automatic void stable(string port, logic held, logic valid, logic [576:0] earlier,
@@ -111,6 +119,9 @@ module rsb_tb_monitor
       db_held = 0;
       r_held = 0;
       cpl_held = 0;
+      aw_accepted = 0;
+      w_bursts_started = 0;
+      w_in_burst = 0;
     end
     else begin
       core_reset_cycles = 0;
@@ -135,6 +146,21 @@ module rsb_tb_monitor
         if (core_run_cycles > RESET_SETTLE && hw_bready !== 1'b1) begin
           fail("hw_bready low out of reset");
         end
+      end
+
+      // Transfers on the edge just past
+      if (aw_held && hw_awready) begin
+        aw_accepted++;
+      end
+      if (w_held && hw_wready) begin
+        if (!w_in_burst) begin
+          w_bursts_started++;
+        end
+        w_in_burst = !w_payload[0];
+      end
+      if (w_bursts_started > aw_accepted) begin
+        fail($sformatf("hw_w: burst %0d started before its AW, %0d AWs accepted", w_bursts_started,
+                       aw_accepted));
       end
 
       aw_held = hw_awvalid;
