@@ -1165,6 +1165,8 @@ module rsb_tb;
 
   // Per-queue order: long before short, releases racing, random traffic
   task automatic run_order();
+    int stalled;
+    longint beats;
     watchdog_ns = 300_000.0;
     core_cycles(400);
 
@@ -1183,6 +1185,34 @@ module rsb_tb;
     cpl_ready_percent = 70;
     send_random(300, NUM_QUEUES, 64, 260);
     wait_quiet("zero payload racing releases");
+
+    // Every tag in use: completions held back until admission stalls, then all released
+    latency_min = 1;
+    latency_max = 3;
+    buffer_length_min = 1;
+    buffer_length_max = 64;
+    cpl_ready_percent = 0;
+    core_cycles(100);
+    stalled = 0;
+    while (stalled < 2000) begin
+      beats = beats_accepted;
+      if (ingress.size() < 4) begin
+        send(random.range(0, NUM_QUEUES - 1), random.range(129, 400));
+      end
+      core_cycles(1);
+      if (model.tags_claimed - model.tags_freed == TAGS && beats_accepted == beats) begin
+        stalled++;
+      end
+      else begin
+        stalled = 0;
+      end
+    end
+    cpl_ready_percent = 100;
+    wait_quiet("every tag in use");
+
+    // Write responses racing new segments of their packets
+    send_random(200, NUM_QUEUES, 200, 1500);
+    wait_quiet("responses racing segments");
 
     // Write data ready while the address channel stalls
     aw_ready_percent = 0;
