@@ -1158,6 +1158,24 @@ module rsb_tb;
     bist(0, 13, 92);
     rsb_memory_fault_pkg::stuck_instance = "";
     reset_core(0);
+
+    rsb_memory_fault_pkg::stuck_instance = "u_hb2";
+    rsb_memory_fault_pkg::stuck_address = 37;
+    rsb_memory_fault_pkg::stuck_bit = 201;
+    rsb_memory_fault_pkg::stuck_value = 1'b1;
+    drain("drain before BIST with a stuck header bit");
+    bist(0, 11, 37);
+    rsb_memory_fault_pkg::stuck_instance = "";
+    reset_core(0);
+
+    rsb_memory_fault_pkg::stuck_instance = "u_st5";
+    rsb_memory_fault_pkg::stuck_address = 230;
+    rsb_memory_fault_pkg::stuck_bit = 99;
+    rsb_memory_fault_pkg::stuck_value = 1'b0;
+    drain("drain before BIST with a stuck staging bit");
+    bist(0, 5, 230);
+    rsb_memory_fault_pkg::stuck_instance = "";
+    reset_core(0);
     ring_cycles(4);
     expect_register(REG_STATUS, 32'd0);
     send_random(20, NUM_QUEUES, 1, 2000);
