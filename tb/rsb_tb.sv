@@ -926,6 +926,26 @@ module rsb_tb;
     wait_quiet("ring stray credit");
     check_counters("ring traffic");
 
+    // Counters past 16 bits: one-beat packets with a length error and with a bad queue, stray write
+    // responses and pushes past the last queue, all at once, then stray slot credits
+    stray_b_pending = 65536 + 29;
+    for (int i = 0; i < 65536 + 31; i++) begin
+      push_descriptor(NUM_QUEUES + i % (32 - NUM_QUEUES), 64'(i), 64);
+    end
+    for (int i = 0; i < 65536 + 23; i++) begin
+      while (ingress.size() >= 4) begin
+        @(posedge clk_core);
+      end
+      send_mismatched(i % NUM_QUEUES, 65, 64);
+      send(NUM_QUEUES + i % (32 - NUM_QUEUES), 64);
+    end
+    wait_quiet("counters past 16 bits");
+    for (int i = 0; i < 65536 + 37; i++) begin
+      stray_credits.push_back(i % SLOTS);
+    end
+    wait_quiet("stray credits past 16 bits");
+    check_counters("counters past 16 bits");
+
     // Writes to read-only registers change nothing
     write_register(REG_RING_ID, 32'h0);
     write_register(REG_CONFIG, 32'h0);
