@@ -320,7 +320,7 @@ module rsb_tb;
 
   // Wait for the answer to a request and check its frame and its time
   task automatic ring_wait(int tag, bit write, bit [15:0] address, output int status, output bit [31:0] value,
-                           input bit may_drop = 0);
+                           input bit may_drop = 0, input bit timed = 1);
     bit [63:0] frame;
     int latency;
     int limit;
@@ -347,6 +347,9 @@ module rsb_tb;
     end
     if ((write || status != RING_OK) && value != 0) begin
       fail($sformatf("ring answer %h to %s of %h carries data", frame, write ? "write" : "read", address));
+    end
+    if (!timed) begin
+      return;
     end
     latency = int'(ring_answer_cycle[tag] - ring_sent_cycle[tag]);
     limit = ring_domain(address) ? 4 : 16;
@@ -1056,6 +1059,44 @@ module rsb_tb;
     end
     expect_register(REG_CONFIG, CONFIG_VALUE);
     expect_register(REG_CTRL, 32'd0);
+
+    // The core clock runs only around the TIMEOUT, so an acknowledge may come late and then stay high
+    // while the clock is stopped again. The next access must still get its own answer once the clock
+    // runs, which the release of the handshake ensures.
+    for (int step = 0; step < 12; step++) begin
+      longint start;
+      core_clock_stopped = 1;
+      tag = ring_request(0, REG_CNT_PACKETS, 0);
+      wait (ring_sent_cycle[tag] > 0);
+      start = ring_sent_cycle[tag];
+      while (ring_cycle < start + 62) begin
+        @(posedge clk_ring);
+      end
+      #(2.5 * step);
+      core_clock_stopped = 0;
+      #8.0;
+      core_clock_stopped = 1;
+      ring_wait(tag, 0, REG_CNT_PACKETS, status, value, 0, 0);
+      if (trace) begin
+        $display("%0d: read around a TIMEOUT, step %0d: status %0d after %0d ring cycles", ring_cycle, step, status,
+                 ring_answer_cycle[tag] - start);
+      end
+      if (!(status == RING_TIMEOUT || (status == RING_OK && value == 0))) begin
+        fail($sformatf("read around a TIMEOUT, step %0d: status %0d, value %h", step, status, value));
+      end
+      tag = ring_request(0, REG_CONFIG, 0);
+      ring_cycles(3);
+      core_clock_stopped = 0;
+      ring_wait(tag, 0, REG_CONFIG, status, value, 0, 0);
+      for (int tries = 0; tries < 8 && status == RING_BUSY; tries++) begin
+        ring_cycles(10);
+        ring_access(0, REG_CONFIG, 0, status, value);
+      end
+      if (status != RING_OK || value != CONFIG_VALUE) begin
+        fail($sformatf("read after a late acknowledge, step %0d: status %0d, value %h", step, status, value));
+      end
+    end
+
     send_mixed(20, 0, 0);
   endtask
 
