@@ -41,6 +41,11 @@ module rsb_tb_parser
       parser_busy = 0;
     end
     else begin
+      // Once its second beat is in, a packet is admitted and takes a beat every cycle
+      if (tvalid && !ready_seen && beat >= 2) begin
+        fail($sformatf("rx_tready low for beat %0d of %s on edge %0d", beat, packet.name(), core_cycle));
+      end
+
       if (tvalid && ready_seen) begin
         model.on_beat(core_cycle, packet, beat);
         beats_accepted++;
