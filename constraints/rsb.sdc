@@ -88,13 +88,21 @@ set_input_delay {*}$ring_outside -min 0 [ports_in ring_*]
 set_output_delay {*}$ring_outside -max $ring_budget [ports_out ring_*]
 set_output_delay {*}$ring_outside -min 0 [ports_out ring_*]
 
-# Scan and test ports at half the core period in every mode
-set scan_budget [expr {0.5 * $core_period}]
-set scan_inputs [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Scan and test ports at half their clock's period in every mode. Chains 0 to 6 run on clk_core
+# and chain 7 on clk_ring.
+set core_scan_budget [expr {0.5 * $core_period}]
+set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+
+set ring_scan_budget [expr {0.5 * $ring_period}]
+set_input_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 
 # Asynchronous resets
 # Each reset port takes the clock of its synchronizer with no delay, so that every input has
