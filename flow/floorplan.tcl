@@ -125,12 +125,33 @@ foreach {west east} $staging {
 }
 set south_row_end $x
 
+# A macro whose top meets the core's top edge has its pins off the M4 tracks, which the
+# router cannot reach, so it moves down to the next height that puts them on a track
+set m4_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_track_ys [$m4_tracks getGridY]
+set m4_origin [to_um [lindex $m4_track_ys 0]]
+set m4_pitch [to_um [expr {[lindex $m4_track_ys 1] - [lindex $m4_track_ys 0]}]]
+proc north_macro_y {master} {
+  foreach name {core_top m4_origin m4_pitch} {
+    upvar #0 $name $name
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin_offset [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    break
+  }
+  set y [expr {$core_top - [to_um [$master getHeight]]}]
+  set tracks [expr {floor(($y + $pin_offset - $m4_origin) / $m4_pitch + 1e-9)}]
+  expr {$m4_origin + $tracks * $m4_pitch - $pin_offset}
+}
+
 # Header macros in facing pairs along the north edge
 set x [snap_up [expr {$core_left + $header_west_offset}] $site_width]
 foreach {west east} $header {
   set master [$west getMaster]
   set width [to_um [$master getWidth]]
-  set y [expr {$core_top - [to_um [$master getHeight]]}]
+  set y [north_macro_y $master]
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY -exact
   set x [expr {$x + $width + [channel_width $west 2]}]
   place_macro -macro_name [$east getName] -location [list $x $y] -orientation R0 -exact
@@ -142,7 +163,7 @@ set north_row_end $x
 foreach inst $context {
   set master [$inst getMaster]
   set x [expr {$core_right - [to_um [$master getWidth]]}]
-  set y [expr {$core_top - [to_um [$master getHeight]]}]
+  set y [north_macro_y $master]
   if {$x < $north_row_end + [channel_width $inst 1]} {
     error "floorplan: the context macro meets the header row"
   }
@@ -194,6 +215,23 @@ foreach inst [concat $descriptor $context] {
   }
   if {[to_um [$box xMax]] >= $core_right} {
     lappend exclusions -exclude right:$low-$high
+  }
+}
+# and off the south and north edges along the staging and header rows. Their channels
+# carry the macro pin wires, and the margin under the macros is too narrow to lead wires
+# along it, so the pins there take the descriptor channel and the edges past the rows.
+foreach {side row} [list bottom $staging top $header] {
+  set low [to_um [[[lindex $row 0] getBBox] xMin]]
+  set high [to_um [[[lindex $row end] getBBox] xMax]]
+  lappend exclusions -exclude $side:$low-$high
+}
+foreach inst [concat $descriptor $context] {
+  set box [$inst getBBox]
+  if {[to_um [$box yMin]] <= $core_bottom} {
+    lappend exclusions -exclude bottom:[to_um [$box xMin]]-[to_um [$box xMax]]
+  }
+  if {[to_um [$box yMax]] >= $core_top} {
+    lappend exclusions -exclude top:[to_um [$box xMin]]-[to_um [$box xMax]]
   }
 }
 place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers {*}$exclusions
