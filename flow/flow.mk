@@ -34,7 +34,7 @@ FLOW_ENV := FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LE
 # $(call layout_run,SCRIPT,LOG,VARIABLES)
 layout_run = @echo "$(1) > $(2)" && env $(FLOW_ENV) $(3) $(call pnr_run,$(1),$(2))
 
-.PHONY: synth floorplan pdn place cts flow-checks flow-check-cases flow-picture flow-stamps
+.PHONY: synth floorplan pdn place cts route eco gds flow-checks flow-check-cases flow-picture flow-route-picture flow-stamps
 
 # $(call content_stamp,FILES,TEXT)
 define content_stamp
@@ -101,6 +101,40 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha $(FLOW_DIR)/place.odb
 
 cts: $(FLOW_DIR)/cts.odb
 
+# Global route, repair, fill and detailed route
+$(FLOW_DIR)/route.sha: $(FLOW_DIR)/cts.sha flow-stamps
+	$(call content_stamp,$< flow/settings.tcl flow/load.tcl flow/route.tcl flow/stage_report.tcl $(FLOW_SDC),)
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sha $(FLOW_DIR)/cts.odb
+	$(call layout_run,flow/route.tcl,$(FLOW_DIR)/route.log)
+
+route: $(FLOW_DIR)/route.odb
+
+# ECO on the routed database, which writes the final database and DEF. ECO_SPEF_DIR may name
+# the parasitics folder of a sign-off run.
+ECO_SPEF_DIR ?=
+
+$(FLOW_DIR)/eco.sha: $(FLOW_DIR)/route.sha flow-stamps
+	$(call content_stamp,$< flow/eco.tcl $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ECO_SPEF_DIR))
+
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/eco.sha $(FLOW_DIR)/route.odb
+	$(call layout_run,flow/eco.tcl,$(FLOW_DIR)/eco.log,ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+
+eco: $(FLOW_DIR)/6_final.def
+
+# GDS from the final DEF and the kit's cell layouts
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
+	@echo "flow/gds.py > $(FLOW_DIR)/gds.log"
+	@env $(FLOW_ENV) CELL_GDS="$(CELL_GDS)" $(PYTHON_EXE) flow/gds.py $< $@ > $(FLOW_DIR)/gds.log 2>&1
+
+gds: $(FLOW_DIR)/6_final.gds
+
+# Committed copy of the feed points, which the sign-off configuration includes
+signoff/rsb.sources.toml: $(FLOW_DIR)/pdn.odb
+	cp $(FLOW_DIR)/power_sources.toml $@
+
 # Checks on the placed design
 flow-checks: $(FLOW_DIR)/place.odb
 	$(call layout_run,flow/check_constraints.tcl,$(FLOW_DIR)/check_constraints_func.log,FLOW_STAGE=place SIGNOFF_MODE=func)
@@ -117,7 +151,11 @@ flow-check-cases: $(FLOW_DIR)/place.odb
 	  grep -q "CHECK FAIL" $$log || { echo "$$script stopped on $$input without its verdict"; exit 1; }; \
 	done
 
-# Layout picture from the placed DEF
+# Layout pictures from the placed and the final DEF
 flow-picture: $(FLOW_DIR)/place.odb
 	@echo "flow/picture.tcl > $(FLOW_DIR)/picture.log"
-	@env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	@env $(FLOW_ENV) FLOW_STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+flow-route-picture: $(FLOW_DIR)/6_final.def
+	@echo "flow/picture.tcl > $(FLOW_DIR)/route_picture.log"
+	@env $(FLOW_ENV) FLOW_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1

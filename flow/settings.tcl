@@ -96,6 +96,13 @@ set clock_trunk_sinks 256
 set clock_trunk_rule {-width *2 -spacing *2}
 set max_insertion_delay 350
 
+# Routing
+set routing_adjustment 0.25
+# Each threshold has its own implant, so its rows take its own fill
+set fill_cells [concat {*}[lmap threshold {R L SL} {
+  lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat $cell _ASAP7_75t_ $threshold}
+}]]
+
 # Repair after the tree
 set setup_margin 10
 set hold_margin 10
