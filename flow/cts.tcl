@@ -76,7 +76,7 @@ foreach {name net} $macro_clocks {
   [[$block findInst $name] findITerm clk] connect $net
 }
 
-# Trunk nets: double width and spacing
+# Trunk nets get their own routing rule
 proc clock_sink_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -128,33 +128,7 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Insertion delay at the slow corner, from the core clock port to every register and memory clock pin
-proc insertion_report {file} {
-  set channel [open $file w]
-  puts $channel "Insertion delay of clk_core at the slow corner, derated, estimated wires"
-  set latest 0
-  set latest_pin ""
-  set earliest 1e9
-  set latest_memory 0
-  foreach pin [all_registers -clock clk_core -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival > $latest} {
-      set latest $arrival
-      set latest_pin [get_full_name $pin]
-    }
-    set earliest [expr {min($earliest, $arrival)}]
-    if {[string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
-      puts $channel [format "memory %-40s %7.1f ps" [get_full_name $pin] $arrival]
-      set latest_memory [expr {max($latest_memory, $arrival)}]
-    }
-  }
-  puts $channel [format "latest sink %.1f ps (%s), earliest %.1f ps, latest memory %.1f ps, limit %.0f ps" \
-    $latest $latest_pin $earliest $latest_memory $::max_insertion_delay]
-  close $channel
-  puts [format "Insertion delay: latest %.1f ps, earliest %.1f ps, memories %.1f ps" $latest $earliest $latest_memory]
-}
-
-insertion_report $flow_dir/cts_insertion_tree.rpt
+insertion_report $flow_dir/cts_insertion_tree.rpt "estimated wires"
 scene_slacks $flow_dir/cts_tree_slack.rpt "Clock tree built, before repair, estimated wires"
 
 # Repair at both corners in both modes, so that the shift paths get hold repair too
@@ -165,7 +139,7 @@ check_placement
 global_connect
 
 estimate_parasitics -placement
-insertion_report $flow_dir/cts_insertion.rpt
+insertion_report $flow_dir/cts_insertion.rpt "estimated wires"
 scene_slacks $flow_dir/cts_slack.rpt "Clock tree built and repaired, estimated wires"
 cell_counts $flow_dir/cts_cells.rpt
 report_clock_skew -setup

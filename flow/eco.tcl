@@ -32,6 +32,7 @@ if {$spef_dir ne ""} {
   set source "own extraction"
 }
 scene_slacks $flow_dir/eco_before_slack.rpt "Routed, before the ECO, $source"
+insertion_report $flow_dir/eco_insertion.rpt $source
 
 # What is left to repair
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -44,6 +45,10 @@ if {$setup_worst >= 0 && $hold_worst >= 0 && $limit_violations == 0} {
   file copy -force $flow_dir/route.odb $flow_dir/6_final.odb
   file copy -force $flow_dir/route.def $flow_dir/6_final.def
   file copy -force $flow_dir/eco_before_slack.rpt $flow_dir/eco_slack.rpt
+  # The copies keep the routed files' times, which would leave this stage out of date
+  foreach name {6_final.odb 6_final.def} {
+    file mtime $flow_dir/$name [clock seconds]
+  }
 } else {
   # Fill comes out for the new cells and goes back in after the incremental route
   remove_fillers

@@ -15,7 +15,9 @@ global_route -congestion_report_file $flow_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 scene_slacks $flow_dir/route_global_slack.rpt "Global route, before repair"
 
-repair_design
+# Scan enable and test mode are held by case analysis in both modes, so only this option
+# buffers them; their trees miss the slew limit on routed wires otherwise
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -91,9 +91,10 @@ set unit_gate_master ICGx4_ASAP7_75t_SL
 set memory_gate_master ICGx4_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_trunk_layers M5-M7
-# Nets above this many sinks form the trunk, which gets double width and spacing
+# Nets above this many sinks form the trunk, which gets double spacing. The router keeps a
+# double width on none of the kit's layers and drops the spacing with it (DRT-9973).
 set clock_trunk_sinks 256
-set clock_trunk_rule {-width *2 -spacing *2}
+set clock_trunk_rule {-spacing *2}
 set max_insertion_delay 350
 
 # Routing

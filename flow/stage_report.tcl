@@ -94,3 +94,29 @@ proc scene_slacks {file title} {
   }
   close $channel
 }
+
+# Insertion delay at the slow corner, from the core clock port to every register and memory clock pin
+proc insertion_report {file wires} {
+  set channel [open $file w]
+  puts $channel "Insertion delay of clk_core at the slow corner, derated, $wires"
+  set latest 0
+  set latest_pin ""
+  set earliest 1e9
+  set latest_memory 0
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin [get_full_name $pin]
+    }
+    set earliest [expr {min($earliest, $arrival)}]
+    if {[string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
+      puts $channel [format "memory %-40s %7.1f ps" [get_full_name $pin] $arrival]
+      set latest_memory [expr {max($latest_memory, $arrival)}]
+    }
+  }
+  puts $channel [format "latest sink %.1f ps (%s), earliest %.1f ps, latest memory %.1f ps, limit %.0f ps" \
+    $latest $latest_pin $earliest $latest_memory $::max_insertion_delay]
+  close $channel
+  puts [format "Insertion delay: latest %.1f ps, earliest %.1f ps, memories %.1f ps" $latest $earliest $latest_memory]
+}
