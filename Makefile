@@ -10,8 +10,10 @@ CONFIG := signoff/rsb.toml
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include tools/equiv.mk
+include scripts/checks.mk
 
-.PHONY: help layout-picture ci ci-function bench mutants coverage lock early signoff clean
+.PHONY: help layout-picture ci ci-function signoff-run bench mutants coverage lock early signoff clean
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -38,7 +40,7 @@ coverage: | $(BUILD)
 
 # Checks on every landing, each with its own log and a pass/fail count
 ci:
-	scripts/run_steps.sh $(BUILD)/ci ci-function place flow-checks flow-check-cases early
+	scripts/run_steps.sh $(BUILD)/ci ci-function place flow-checks flow-check-cases equiv equiv-case early
 
 ci-function: | $(BUILD)
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
@@ -51,6 +53,13 @@ LAYOUT_PICTURE ?= runs/rsb_place.png
 
 layout-picture:
 	convert $(LAYOUT_PICTURE) -resize 640x runs/rsb_layout.png
+
+# Whole sign-off: the layout from the committed files, the command, then the project's own checks
+signoff:
+	scripts/run_steps.sh $(BUILD)/signoff-steps gds signoff-run checks check-cases
+
+signoff-run: $(FLOW_DIR)/6_final.gds
+	signoff run $(CONFIG)
 
 clean:
 	rm -rf $(BUILD)/*
