@@ -27,6 +27,6 @@ if {$stage ne "place"} {
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 # Coarser than 0.25 um a pixel, the viewer leaves the standard cells out; the final layout
-# shows none and is drawn at half that detail
-set resolution [expr {$stage eq "place" ? 0.25 : 0.5}]
+# shows none and is drawn coarser, as a small picture
+set resolution [expr {$stage eq "place" ? 0.25 : 0.8}]
 save_image -area $area -resolution $resolution $flow_dir/$stage.png

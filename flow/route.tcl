@@ -16,8 +16,8 @@ estimate_parasitics -global_routing
 scene_slacks $flow_dir/route_global_slack.rpt "Global route, before repair"
 
 # Scan enable and test mode are held by case analysis in both modes, so only this option
-# buffers them; their trees miss the slew limit on routed wires otherwise
-repair_design -case_ports
+# buffers them. Sign-off read their slews up to 50% above the estimate, hence the margin.
+repair_design -case_ports -slew_margin 30
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
