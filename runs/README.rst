@@ -37,3 +37,43 @@ column says otherwise. Each run has its record beside this file.
      -
      - 30,022 synthesized, core 57,455
      - place-1.rst
+   * - cts-1
+     - 911131b
+     - clock tree, repair at both corners
+     - +29.2
+     - 0
+     - +10.0 (FF)
+     -
+     -
+     -
+     - cts-1.rst
+   * - route-1
+     - 2648913
+     - global route; detailed route stopped (DRT-0073)
+     -
+     -
+     -
+     - 1,086 edges above the derated capacity, none short of tracks
+     -
+     -
+     - route-1.rst
+   * - route-2
+     - 80860e9
+     - detailed route, GDS
+     - +34.2 (own extraction)
+     - 0
+     - +2.6 (FF)
+     - 1,525 edges above the derated capacity, none short of tracks
+     - 0 (router)
+     - 33,382 cells and macros, core 57,256
+     - route-2.rst
+   * - route-3
+     - 3a915d3
+     - detailed route, GDS
+     - +40.1 (own extraction)
+     - 0
+     - +2.8 (FF)
+     - 1,081 edges above the derated capacity, none short of tracks
+     - 0 (router)
+     -
+     - route-3.rst
