@@ -14,5 +14,11 @@ reach that net.
    func_fast   setup WNS +195.9  hold WNS +2.8
    latest sink 334.5 ps (u_header_buffer.u_hb2.u_macro/clk), earliest 241.7 ps, limit 350 ps
 
-These figures are the flow's own extraction. The sign-off electrical check of this layout
-(``build/be/so3``) was still running when this record was written.
+These figures are the flow's own extraction. Sign-off's electrical check of this layout still fails
+on the same net::
+
+   FAIL  electrical   11 of 13 items passed, 233 s
+         fail slew/func/SS: 14 pins over; worst u_header_gate.u_cell/SE 0.4786 ns (at most 0.32)
+
+The next step is to size that driver up by hand in the ECO stage, or to have repair read the slews
+that sign-off reads.
