@@ -897,6 +897,21 @@ module rsb_tb;
       fail($sformatf("many buffers case used only %0d descriptors", packet.descriptors_used));
     end
     defaults();
+
+    // Each queue empty in turn while the others hold buffers
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      auto_queues = '0;
+      drain($sformatf("drain before queue %0d runs empty", q));
+      resume();
+      auto_queues = '1;
+      auto_queues[q] = 0;
+      core_cycles(400);
+      for (int p = 0; p < NUM_QUEUES; p++) begin
+        send(p, 300);
+      end
+      wait_quiet($sformatf("queue %0d empty", q));
+    end
+    defaults();
   endtask
 
   // Ring registers, forwarding, BUSY, BAD_ADDRESS, CORE_RESET and TIMEOUT
