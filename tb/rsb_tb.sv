@@ -1280,29 +1280,32 @@ module rsb_tb;
     send_random(300, NUM_QUEUES, 64, 260);
     wait_quiet("zero payload racing releases");
 
-    // Every tag in use: completions held back until admission stalls, then all released
+    // Every tag in use, twice: completions are held back until admission stalls, which must be for
+    // want of tags, then all are released. A tag that the first round did not free stalls the second
+    // one early.
     latency_min = 1;
     latency_max = 3;
     buffer_length_min = 1;
     buffer_length_max = 64;
-    cpl_ready_percent = 0;
-    core_cycles(100);
-    stalled = 0;
-    while (stalled < 2000) begin
-      beats = beats_accepted;
-      if (ingress.size() < 4) begin
-        send(random.range(0, NUM_QUEUES - 1), random.range(129, 400));
+    for (int round = 0; round < 2; round++) begin
+      cpl_ready_percent = 0;
+      core_cycles(100);
+      stalled = 0;
+      while (stalled < 2000) begin
+        beats = beats_accepted;
+        if (ingress.size() < 4) begin
+          send(random.range(0, NUM_QUEUES - 1), random.range(129, 400));
+        end
+        core_cycles(1);
+        stalled = beats_accepted == beats ? stalled + 1 : 0;
       end
-      core_cycles(1);
-      if (model.tags_claimed - model.tags_freed == TAGS && beats_accepted == beats) begin
-        stalled++;
+      if (model.tags_claimed - model.tags_freed != TAGS) begin
+        fail($sformatf("round %0d: admission stalled with %0d tags in use", round,
+                       model.tags_claimed - model.tags_freed));
       end
-      else begin
-        stalled = 0;
-      end
+      cpl_ready_percent = 100;
+      wait_quiet($sformatf("every tag in use, round %0d", round));
     end
-    cpl_ready_percent = 100;
-    wait_quiet("every tag in use");
 
     // Write responses racing new segments of their packets
     send_random(200, NUM_QUEUES, 200, 1500);
