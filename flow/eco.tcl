@@ -34,13 +34,60 @@ if {$spef_dir ne ""} {
 scene_slacks $flow_dir/eco_before_slack.rpt "Routed, before the ECO, $source"
 insertion_report $flow_dir/eco_insertion.rpt $source
 
+# Scan enable tree
+# Case analysis holds scan_en in both modes, so repair sees no slew on the nets of its tree, while
+# sign-off reads them against the library's limit. We size up every buffer or inverter of the tree
+# that drives more loads than a cell of drive 3 or less can carry.
+proc scan_enable_drivers {} {
+  set drivers {}
+  set nets [list [[ord::get_db_block] findNet scan_en]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend drivers $inst
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $drivers
+}
+
+set resized 0
+foreach inst [scan_enable_drivers] {
+  set master [[$inst getMaster] getName]
+  set output_net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output_net [$iterm getNet]
+    }
+  }
+  set loads 0
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > $scan_enable_max_loads && [regexp {^(BUF|INV)x[123]_ASAP7_75t_(\w+)$} $master -> kind threshold]} {
+    replace_cell [$inst getName] ${kind}x4_ASAP7_75t_$threshold
+    incr resized
+  }
+}
+puts "ECO: $resized drivers of the scan enable tree sized up"
+
 # What is left to repair
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "ECO: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup_worst $hold_worst $limit_violations]
 
-if {$setup_worst >= 0 && $hold_worst >= 0 && $limit_violations == 0} {
+if {$setup_worst >= 0 && $hold_worst >= 0 && $limit_violations == 0 && $resized == 0} {
   puts "ECO: nothing to repair, the routed database is final"
   file copy -force $flow_dir/route.odb $flow_dir/6_final.odb
   file copy -force $flow_dir/route.def $flow_dir/6_final.def

@@ -48,4 +48,14 @@ if {[info exists all_scenes]} {
   read_sdc $::env(FLOW_SDC)
 }
 source $platform_dir/setRC.tcl
+
+# The technology LEF gives the cuts no resistance, so extraction would count every via as a short.
+# Each cut layer takes the kit's own figure from its RC settings (kilohms there, ohms here).
+set rc_channel [open $platform_dir/setRC.tcl]
+foreach line [split [read $rc_channel] "\n"] {
+  if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut_layer kilohms]} {
+    [[ord::get_db_tech] findLayer $cut_layer] setResistance [expr {$kilohms * 1000.0}]
+  }
+}
+close $rc_channel
 set_dont_use $dont_use_cells

@@ -107,3 +107,7 @@ set fill_cells [concat {*}[lmap threshold {R L SL} {
 # Repair after the tree
 set setup_margin 10
 set hold_margin 10
+
+# ECO
+# A buffer of drive 3 or less in the scan enable tree carries at most this many loads
+set scan_enable_max_loads 6

@@ -52,3 +52,60 @@ reason = "reserved completion bits are zero"
 what = "constant_output"
 names = ["db_data[48]", "db_data[49]", "db_data[50]", "db_data[51]", "db_data[52]", "db_data[53]", "db_data[54]", "db_data[55]", "db_data[56]", "db_data[57]", "db_data[58]", "db_data[59]", "db_data[60]", "db_data[61]", "db_data[62]", "db_data[63]"]
 reason = "reserved doorbell bits are zero"
+
+# Inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["desc_data[80]", "desc_data[81]", "desc_data[82]", "desc_data[83]", "desc_data[84]", "desc_data[85]", "desc_data[86]", "desc_data[87]", "desc_data[88]", "desc_data[89]", "desc_data[90]", "desc_data[91]", "desc_data[92]", "desc_data[93]", "desc_data[94]", "desc_data[95]", "desc_data[96]", "desc_data[97]", "desc_data[98]", "desc_data[99]", "desc_data[100]", "desc_data[101]", "desc_data[102]", "desc_data[103]", "desc_data[104]", "desc_data[105]", "desc_data[106]", "desc_data[107]", "desc_data[108]", "desc_data[109]", "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"]
+reason = "descriptor bits 127 to 80 are ignored by the specification and are not stored"
+
+[[allow]]
+what = "unread_input"
+names = ["hdr_araddr[0]", "hdr_araddr[1]", "hdr_araddr[2]", "hdr_araddr[3]", "hdr_araddr[4]"]
+reason = "header reads are 32-byte beats, so the specification ignores address bits 4 to 0"
+
+[[allow]]
+what = "unread_input"
+names = ["hw_bresp[0]"]
+reason = "OKAY and EXOKAY are both a success and SLVERR and DECERR both an error, so only bit 1 decides"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.release_first", "u_core_reset_sync.release_synced"]
+modes = ["func"]
+reason = "the core reset port is asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset_sync.release_first", "u_ring_reset_sync.release_synced"]
+modes = ["func"]
+reason = "the ring reset port is asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.reset_register", "u_ring_reset_sync.reset_register"]
+reason = "each domain's synchronized reset crosses into the other through an rsb_sync pair and clears that side of the register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.access_request", "u_core_regs.access_ack"]
+reason = "request and acknowledge of the four-phase register handshake, each a level through an rsb_sync pair"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_addr", "u_ring_node.access_wdata", "u_ring_node.access_write"]
+reason = "held by the ring node from the request until the acknowledge falls, and used by the core only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.access_rdata", "u_core_regs.access_error"]
+reason = "held by the core from the acknowledge until the request falls, and loaded by the ring node only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "beyond their synchronizers the reset ports reach logic only through the test-mode reset bypass, which test_mode = 0 holds off in the functional mode; synthesis merged the bypass into the gating after it, so the search cannot cut the path by case analysis"
