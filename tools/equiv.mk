@@ -1,0 +1,65 @@
+# Equivalence of the last layout netlist with the RTL
+#
+# Include after flow/flow.mk, whose libraries, folders and stages this uses.
+
+EQUIV_DIR := build/equiv
+EQUIV_STAGE ?= final
+EQUIV_BUDGET_S ?= 3600
+EQUIV_CASE_BUDGET_S ?= 1200
+EQUIV_RESET_CYCLES ?= 1
+EQUIV_BAD_CASES := tests/cases/equiv_output_gate.tcl tests/cases/equiv_one_gate.tcl
+
+# Sources, top and clocks of the design description
+EQUIV_RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+EQUIV_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+EQUIV_CLOCKS := $(shell python3 -c 'import json; print(*[clock["port"] for clock in json.load(open("design.json"))["clocks"]])')
+EQUIV_RESETS := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(*[reset["port"] + "=" + str(int(reset["active"] == "high")) for reset in [d["reset"]] + d.get("more_resets", [])])')
+
+# Scan: shift held off, and the chain outputs left out of both sides
+EQUIV_CONSTANTS := scan_en=0
+EQUIV_REMOVED_PORTS := scan_out
+
+EQUIV_REFERENCE := $(EQUIV_DIR)/reference/$(EQUIV_TOP).v
+
+# Database of the stage, and the target that makes it
+EQUIV_DB := $(FLOW_DIR)/$(EQUIV_STAGE:final=6_final).odb
+EQUIV_DB_TARGET := $(if $(filter final,$(EQUIV_STAGE)),$(FLOW_DIR)/6_final.def,$(EQUIV_DB))
+
+.PHONY: equiv equiv-case
+
+# Reference: the RTL as word-level cells, nothing optimised
+$(EQUIV_REFERENCE): design.json $(EQUIV_RTL) $(MACRO_LIBS) $(TOOLS_MK) tools/equiv.mk
+	@test -n "$(EQUIV_RTL)" -a -n "$(EQUIV_TOP)" || { echo "reference: no sources or top in design.json"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "reference > $(@D)/reference.log"
+	@rm -f $@ $@.boxes
+	@$(SYNTH_TOOL) ref --top $(EQUIV_TOP) --threads $(THREADS) $(addprefix --lib ,$(CELL_LIBS_SLOW) $(MACRO_LIBS)) \
+	  $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --findings $(@D)/findings.txt -o $@ $(EQUIV_RTL) \
+	  > $(@D)/reference.log 2>&1
+	@test -f $@ || { echo "reference: none written, see $(@D)/reference.log"; exit 1; }
+	@echo "reference findings: $$(cut -d' ' -f1 $(@D)/findings.txt | sort | uniq -c | xargs)"
+
+EQUIV_ENV = EQUIV_TOOL=$(EQUIV_TOOL) PNR_TOOL=$(PNR_TOOL) THREADS=$(THREADS) EQUIV_TOP=$(EQUIV_TOP) \
+  EQUIV_DB=$(EQUIV_DB) EQUIV_REFERENCE=$(EQUIV_REFERENCE) EQUIV_HINTS=$(SYNTH_DIR)/hints \
+  EQUIV_LIBERTY="$(CELL_LIBS_SLOW) $(MACRO_LIBS)" EQUIV_CLOCKS="$(EQUIV_CLOCKS)" \
+  EQUIV_RESETS="$(EQUIV_RESETS)" EQUIV_RESET_CYCLES=$(EQUIV_RESET_CYCLES) \
+  EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" EQUIV_REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S)
+
+equiv: $(EQUIV_REFERENCE) $(EQUIV_DB_TARGET)
+	@test -f $(SYNTH_DIR)/hints/hints.lec || { echo "equivalence: synthesis wrote no hints in $(SYNTH_DIR)/hints"; exit 1; }
+	@env $(EQUIV_ENV) EQUIV_RUN=$(EQUIV_DIR)/$(EQUIV_STAGE) EQUIV_CASE= tools/equiv.sh
+
+# Each bad input must make the same check fail, with a difference or with no proof
+equiv-case: $(EQUIV_REFERENCE) $(EQUIV_DB_TARGET)
+	@test -f $(SYNTH_DIR)/hints/hints.lec || { echo "equivalence: synthesis wrote no hints in $(SYNTH_DIR)/hints"; exit 1; }
+	@for case in $(EQUIV_BAD_CASES); do \
+	  run=$(EQUIV_DIR)/case_$$(basename $$case .tcl); \
+	  if env $(EQUIV_ENV) EQUIV_BUDGET_S=$(EQUIV_CASE_BUDGET_S) EQUIV_RUN=$$run EQUIV_CASE=$$case tools/equiv.sh; then \
+	    echo "equivalence passed the bad input $$case"; exit 1; fi; \
+	  status=$$(cat $$run/eqcheck.rc 2> /dev/null || echo none); \
+	  case $$status in \
+	    1) echo "equivalence failed the bad input $$case with a difference, as it should" ;; \
+	    2) echo "equivalence failed the bad input $$case with no proof, and named no difference" ;; \
+	    *) echo "equivalence stopped on $$case before a verdict"; exit 1 ;; \
+	  esac; \
+	done
