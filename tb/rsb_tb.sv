@@ -1327,6 +1327,24 @@ module rsb_tb;
     cpl_ready_percent = 90;
     db_ready_percent = 90;
     send_random(400, NUM_QUEUES, 1, 2500);
+    wait_quiet("random order");
+    defaults();
+
+    // Completions trickle out with every tag in use, and the packets waiting take each freed tag at
+    // once, so tags are freed and given out again in many orders
+    cpl_ready_percent = 0;
+    stalled = 0;
+    while (stalled < 2000) begin
+      beats = beats_accepted;
+      if (ingress.size() < 4) begin
+        send(random.range(0, NUM_QUEUES - 1), random.range(1, 400));
+      end
+      core_cycles(1);
+      stalled = beats_accepted == beats ? stalled + 1 : 0;
+    end
+    cpl_ready_percent = 30;
+    send_random(600, NUM_QUEUES, 1, 400);
+    cpl_ready_percent = 100;
   endtask
 
   // Random traffic with backpressure on every port
