@@ -8,24 +8,38 @@ CHECKS_DIR := build/checks
 CHECK_ENV := PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_SIM_ENV)
 
 .PHONY: checks check-cases reset-x reset-x-rtl reset-x-netlist reset-x-case scan-shift scan-shift-cases \
-  layout-targets layout-targets-cases
+  layout-targets layout-targets-cases power-targets power-targets-case
 
-checks: reset-x scan-shift layout-targets
+# Each check runs whatever the others gave, with its own log
+checks:
+	scripts/run_steps.sh $(CHECKS_DIR)/steps reset-x-rtl reset-x-netlist scan-shift layout-targets power-targets
 
-check-cases: reset-x-case scan-shift-cases layout-targets-cases
+check-cases:
+	scripts/run_steps.sh $(CHECKS_DIR)/cases reset-x-case scan-shift-cases layout-targets-cases power-targets-case
 
-scan-shift layout-targets layout-targets-cases: THREADS := $(CHECK_THREADS)
+scan-shift layout-targets layout-targets-cases power-targets power-targets-case $(CHECKS_DIR)/power/rsb.v: THREADS := $(CHECK_THREADS)
 
-# Four-state reset
+# Four-state reset, on the synthesized netlist or, with RESET_X_DB, on the netlist of a layout
 RESET_X_NETLIST ?= build/synth/rsb.v
+RESET_X_DB ?=
 
 reset-x: reset-x-rtl reset-x-netlist
 
 reset-x-rtl:
 	env $(CHECK_ENV) scripts/reset_x.py --design rtl --out $(CHECKS_DIR)/reset_x/rtl
 
+reset-x-netlist: THREADS := $(CHECK_THREADS)
 reset-x-netlist:
+ifneq ($(RESET_X_DB),)
+	@mkdir -p $(CHECKS_DIR)/reset_x/netlist
+	@test -f $(RESET_X_DB) || { echo "reset-x-netlist: no database $(RESET_X_DB)"; exit 1; }
+	env CHECK_DB=$(RESET_X_DB) CHECK_NETLIST=$(CHECKS_DIR)/reset_x/netlist/layout.v \
+	  $(call pnr_run,scripts/write_netlist.tcl,$(CHECKS_DIR)/reset_x/netlist/write_netlist.log)
+	env $(CHECK_ENV) scripts/reset_x.py --design netlist --netlist $(CHECKS_DIR)/reset_x/netlist/layout.v \
+	  --out $(CHECKS_DIR)/reset_x/netlist
+else
 	env $(CHECK_ENV) scripts/reset_x.py --design netlist --netlist $(RESET_X_NETLIST) --out $(CHECKS_DIR)/reset_x/netlist
+endif
 
 # A control register without its reset must be reported unknown
 reset-x-case:
@@ -70,8 +84,11 @@ corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_21112
   INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
   SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 
+# Before extraction, clock wires are estimated on the layer that the flow's settings give them
+CLOCK_WIRE_LAYER := $(shell sed -n 's/^set clock_wire_layer \([A-Za-z0-9]*\).*/\1/p' flow/settings.tcl)
+
 # The memories have typical views only, which serve every corner
-LAYOUT_ENV := TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+LAYOUT_ENV := CHECK_CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_SDC=$(FLOW_SDC) CHECK_DEF=$(LAYOUT_DEF) CHECK_SPEF=$(LAYOUT_SPEF) \
   CHECK_LIBS_SS="$(call corner_libs,SS) $(MACRO_LIBS)" CHECK_LIBS_FF="$(call corner_libs,FF) $(MACRO_LIBS)" \
   CHECK_LIBS_TT="$(call corner_libs,TT) $(MACRO_LIBS)"
@@ -103,3 +120,48 @@ layout-targets-cases: $(MACRO_LIBS)
 	  grep -E "^FAIL $$target:" $$log; \
 	  echo "PASS layout_targets bad input $$input fails $$target"; \
 	done
+
+# Power at the typical corner over the idle, quarter-load and full-load windows of the testbench.
+# The netlist and the layout must come from the same stage.
+POWER_DB ?= build/flow/place.odb
+POWER_DEF ?= build/flow/place.def
+POWER_SPEF ?=
+POWER_DIR := $(CHECKS_DIR)/power
+POWER_NETLIST ?= $(POWER_DIR)/rsb.v
+POWER_SCOPE := rsb_power_top/bench/dut
+POWER_ENV := $(LAYOUT_ENV) CHECK_DEF=$(POWER_DEF) CHECK_SPEF=$(POWER_SPEF) CHECK_VCD_SCOPE=$(POWER_SCOPE)
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+$(POWER_DIR)/rsb.v: $(POWER_DB)
+	@mkdir -p $(@D)
+	env CHECK_DB=$(POWER_DB) CHECK_NETLIST=$@ $(call pnr_run,scripts/write_netlist.tcl,$(POWER_DIR)/write_netlist.log)
+
+$(POWER_DIR)/activity/windows.txt: $(POWER_NETLIST) tests/power/rsb_power_top.sv $(BENCH_FILES) scripts/power_activity.py
+	env $(CHECK_ENV) scripts/power_activity.py --netlist $(POWER_NETLIST) --out $(POWER_DIR)/activity
+
+# $(call power_report,RUN,FOLDER,CASE)
+power_report = echo "scripts/power_report.tcl $(1) > $(2)/$(1).log" && \
+  env $(POWER_ENV) CHECK_RUN=$(1) CHECK_VCD=$(POWER_DIR)/activity/$(1).vcd CHECK_CASE=$(3) \
+  $(call pnr_run,scripts/power_report.tcl,$(2)/$(1).log)
+
+power-targets: $(POWER_DIR)/activity/windows.txt $(MACRO_LIBS)
+	@mkdir -p $(POWER_DIR)/reports
+	@$(call power_report,idle,$(POWER_DIR)/reports,)
+	@$(call power_report,quarter,$(POWER_DIR)/reports,)
+	@$(call power_report,workload,$(POWER_DIR)/reports,)
+	scripts/power_targets.py --reports $(POWER_DIR)/reports $(if $(POWER_SPEF),--routed)
+
+# Clock gates held open in the idle window must fail the idle target. The quarter-load and
+# full-load reports are those of the last power-targets run.
+power-targets-case: $(POWER_DIR)/activity/windows.txt $(MACRO_LIBS)
+	@mkdir -p $(POWER_DIR)/case
+	@for run in quarter workload; do \
+	  test -f $(POWER_DIR)/reports/$$run.log || { echo "power-targets-case: run make power-targets first"; exit 1; }; \
+	  cp $(POWER_DIR)/reports/$$run.log $(POWER_DIR)/case/; \
+	done
+	@$(call power_report,idle,$(POWER_DIR)/case,tests/cases/power_gates_open.tcl)
+	@if scripts/power_targets.py --reports $(POWER_DIR)/case > $(POWER_DIR)/case/verdict.txt; then \
+	  cat $(POWER_DIR)/case/verdict.txt; echo "FAIL power_targets bad input tests/cases/power_gates_open.tcl passed"; exit 1; fi
+	@cat $(POWER_DIR)/case/verdict.txt
+	@grep -q "^FAIL power_idle:" $(POWER_DIR)/case/verdict.txt || { echo "FAIL power_targets bad input: no FAIL power_idle"; exit 1; }
+	@echo "PASS power_targets bad input tests/cases/power_gates_open.tcl fails power_idle"

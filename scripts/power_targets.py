@@ -1,0 +1,97 @@
+#!/usr/bin/env python3
+"""Idle and quarter-load power against full load, from the power reports of the three windows."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+# Memory power when enabled every cycle, in mW; a disabled cycle costs 5% of it
+MACRO_MW = {"fakeram_256x128": 4.0, "fakeram7_64x256": 3.5, "fakeram7_128x64": 2.0}
+DISABLED_SHARE = 0.05
+MACRO_COUNT = 14
+MIN_ANNOTATED_PCT = 95.0
+IDLE_LIMIT_PCT = 15.0
+QUARTER_LIMIT_PCT = 40.0
+
+
+def fail(message):
+    print(f"power_targets: {message}")
+    print("FAIL power_targets")
+    sys.exit(1)
+
+
+def read_report(path, run):
+    if not path.is_file():
+        fail(f"no power report {path}")
+    text = path.read_text(errors="replace")
+    if not re.search(rf"^DONE power_report {run}$", text, re.MULTILINE):
+        fail(f"{path} ends without its verdict")
+    figures = dict(re.findall(rf"^FIGURE (power_{run}_\w+) (\S+)$", text, re.MULTILINE))
+    stdcell = figures.get(f"power_{run}_stdcell_mw")
+    if stdcell is None:
+        fail(f"{path} has no standard-cell power")
+    macros = re.findall(r"^MACRO (\S+) (\S+) (\S+) (\S+)$", text, re.MULTILINE)
+    if len(macros) != MACRO_COUNT:
+        fail(f"{path} lists {len(macros)} memories, not {MACRO_COUNT}")
+    macro_mw = 0.0
+    for name, cell, duty, origin in macros:
+        if cell not in MACRO_MW:
+            fail(f"{path}: no power figure for memory {cell}")
+        if origin in ("propagated", "unknown", "default", "constant"):
+            fail(f"{path}: the chip enable of {name} has no simulated activity ({origin})")
+        enabled = float(duty)
+        macro_mw += MACRO_MW[cell] * (enabled + DISABLED_SHARE * (1.0 - enabled))
+    return float(stdcell), macro_mw, figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--reports", required=True, help="folder with idle.log, quarter.log and workload.log")
+    parser.add_argument("--routed", action="store_true", help="the layout was routed and its parasitics extracted")
+    args = parser.parse_args()
+    folder = pathlib.Path(args.reports)
+
+    power = {}
+    for run in ("idle", "quarter", "workload"):
+        stdcell, macro, figures = read_report(folder / f"{run}.log", run)
+        power[run] = (stdcell, macro)
+        annotated = figures.get(f"power_{run}_annotated_clock_pins_pct", "none")
+        print(f"FIGURE power_{run}_stdcell_mw {stdcell:.3f}")
+        print(f"FIGURE power_{run}_macro_mw {macro:.3f}")
+        print(f"FIGURE power_{run}_total_mw {stdcell + macro:.3f}")
+        print(f"FIGURE power_{run}_annotated_clock_pins_pct {annotated}")
+        if annotated == "none" or float(annotated) < MIN_ANNOTATED_PCT:
+            fail(f"the {run} activity reaches {annotated}% of register clock pins, under {MIN_ANNOTATED_PCT:.0f}%")
+
+    full_stdcell, full_macro = power["workload"]
+    if full_stdcell <= 0.0:
+        fail("full-load standard-cell power is zero")
+    idle_pct = 100.0 * power["idle"][0] / full_stdcell
+    quarter_pct = 100.0 * sum(power["quarter"]) / (full_stdcell + full_macro)
+    print(f"FIGURE power_idle_stdcell_pct {idle_pct:.2f}")
+    print(f"FIGURE power_quarter_total_pct {quarter_pct:.2f}")
+    if not args.routed:
+        print("NOTE power_targets: estimates, from placement parasitics and the typical-only memory views")
+    else:
+        print("NOTE power_targets: estimates, since the memory views are typical only")
+
+    failed = False
+    if idle_pct <= IDLE_LIMIT_PCT:
+        print(f"PASS power_idle: idle standard-cell power is {idle_pct:.2f}% of full load, at most {IDLE_LIMIT_PCT:.0f}%")
+    else:
+        print(f"FAIL power_idle: idle standard-cell power is {idle_pct:.2f}% of full load, at most {IDLE_LIMIT_PCT:.0f}%")
+        failed = True
+    if quarter_pct <= QUARTER_LIMIT_PCT:
+        print(f"PASS power_quarter: quarter-load total power is {quarter_pct:.2f}% of full load, "
+              f"at most {QUARTER_LIMIT_PCT:.0f}%")
+    else:
+        print(f"FAIL power_quarter: quarter-load total power is {quarter_pct:.2f}% of full load, "
+              f"at most {QUARTER_LIMIT_PCT:.0f}%")
+        failed = True
+    print("FAIL power_targets" if failed else "PASS power_targets")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
