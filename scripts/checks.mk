@@ -100,7 +100,7 @@ layout-targets: $(MACRO_LIBS)
 	  corner=$${scene%%:*}; mode=$${scene#*:}; log=$(CHECKS_DIR)/layout/$${corner}_$$mode.log; \
 	  structure=$$([ $$scene = SS:func ] && echo 1 || echo 0); \
 	  echo "scripts/layout_targets.tcl $$corner $$mode > $$log"; \
-	  env $(LAYOUT_ENV) CHECK_CORNER=$$corner SIGNOFF_MODE=$$mode CHECK_STRUCTURE=$$structure \
+	  env $(LAYOUT_ENV) CHECK_CORNER=$$corner SIGNOFF_MODE=$$mode CHECK_STRUCTURE=$$structure CHECK_WORK_DIR=$(CHECKS_DIR)/layout \
 	    $(call pnr_run,scripts/layout_targets.tcl,$$log) || status=1; \
 	  grep -E '^(FIGURE|PASS|FAIL|NOTE) ' $$log || true; \
 	  grep -q '^DONE layout_targets' $$log || { echo "layout_targets: $$corner $$mode ended without its verdict"; status=1; }; \
@@ -113,7 +113,7 @@ layout-targets-cases: $(MACRO_LIBS)
 	@for case in $(LAYOUT_CASES); do \
 	  input=tests/cases/$${case%%:*}.tcl; target=$${case#*:}; log=$(CHECKS_DIR)/layout/case_$${case%%:*}.log; \
 	  echo "scripts/layout_targets.tcl SS func with $$input > $$log"; \
-	  if env $(LAYOUT_ENV) CHECK_CORNER=SS SIGNOFF_MODE=func CHECK_STRUCTURE=1 CHECK_CASE=$$input \
+	  if env $(LAYOUT_ENV) CHECK_CORNER=SS SIGNOFF_MODE=func CHECK_STRUCTURE=1 CHECK_CASE=$$input CHECK_WORK_DIR=$(CHECKS_DIR)/layout \
 	    $(call pnr_run,scripts/layout_targets.tcl,$$log); then \
 	    echo "FAIL layout_targets bad input $$input passed"; exit 1; fi; \
 	  grep -q "^FAIL $$target:" $$log || { echo "FAIL layout_targets bad input $$input: no FAIL $$target"; exit 1; }; \
@@ -141,7 +141,7 @@ $(POWER_DIR)/activity/windows.txt: $(POWER_NETLIST) tests/power/rsb_power_top.sv
 
 # $(call power_report,RUN,FOLDER,CASE)
 power_report = echo "scripts/power_report.tcl $(1) > $(2)/$(1).log" && \
-  env $(POWER_ENV) CHECK_RUN=$(1) CHECK_VCD=$(POWER_DIR)/activity/$(1).vcd CHECK_CASE=$(3) \
+  env $(POWER_ENV) CHECK_RUN=$(1) CHECK_VCD=$(POWER_DIR)/activity/$(1).vcd CHECK_CASE=$(3) CHECK_WORK_DIR=$(2) \
   $(call pnr_run,scripts/power_report.tcl,$(2)/$(1).log)
 
 power-targets: $(POWER_DIR)/activity/windows.txt $(MACRO_LIBS)
@@ -149,7 +149,7 @@ power-targets: $(POWER_DIR)/activity/windows.txt $(MACRO_LIBS)
 	@$(call power_report,idle,$(POWER_DIR)/reports,)
 	@$(call power_report,quarter,$(POWER_DIR)/reports,)
 	@$(call power_report,workload,$(POWER_DIR)/reports,)
-	scripts/power_targets.py --reports $(POWER_DIR)/reports $(if $(POWER_SPEF),--routed)
+	scripts/power_targets.py --reports $(POWER_DIR)/reports
 
 # Clock gates held open in the idle window must fail the idle target. The quarter-load and
 # full-load reports are those of the last power-targets run.

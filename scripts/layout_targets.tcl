@@ -1,6 +1,6 @@
 # Clock gating, SLVT share, utilization, insertion delay and clock slew of a layout, at one corner and mode
 
-foreach name {CHECK_DEF CHECK_CORNER SIGNOFF_MODE TECH_LEF CELL_LEFS MACRO_LEFS PLATFORM_DIR FLOW_SDC} {
+foreach name {CHECK_DEF CHECK_CORNER CHECK_WORK_DIR SIGNOFF_MODE TECH_LEF CELL_LEFS MACRO_LEFS PLATFORM_DIR FLOW_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL layout_targets: $name is not set"
     exit 1
@@ -58,9 +58,19 @@ proc ::set_max_transition {args} {
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# A layout whose clock root net has wires is routed
+proc routed {block} {
+  set net [[$block findBTerm clk_core] getNet]
+  return [expr {$net ne "NULL" && [$net getWire] ne "NULL"}]
+}
+
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   set parasitics "extracted ($::env(CHECK_SPEF))"
+} elseif {[routed $block]} {
+  set extracted_spef [file join $::env(CHECK_WORK_DIR) $scene.spef]
+  source scripts/extract_parasitics.tcl
+  set parasitics "extracted from the routed wires with the kit's rules"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set parasitics "estimated from placement"

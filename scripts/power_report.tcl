@@ -1,6 +1,6 @@
 # Power of a layout at the typical corner over one testbench window
 
-foreach name {CHECK_DEF CHECK_LIBS_TT CHECK_VCD CHECK_VCD_SCOPE CHECK_RUN TECH_LEF CELL_LEFS MACRO_LEFS PLATFORM_DIR FLOW_SDC} {
+foreach name {CHECK_DEF CHECK_WORK_DIR CHECK_LIBS_TT CHECK_VCD CHECK_VCD_SCOPE CHECK_RUN TECH_LEF CELL_LEFS MACRO_LEFS PLATFORM_DIR FLOW_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL power_report: $name is not set"
     exit 1
@@ -27,9 +27,19 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# A layout whose clock root net has wires is routed
+proc routed {block} {
+  set net [[$block findBTerm clk_core] getNet]
+  return [expr {$net ne "NULL" && [$net getWire] ne "NULL"}]
+}
+
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   puts "NOTE power_report: $run, parasitics extracted ($::env(CHECK_SPEF))"
+} elseif {[routed [ord::get_db_block]]} {
+  set extracted_spef [file join $::env(CHECK_WORK_DIR) $run.spef]
+  source scripts/extract_parasitics.tcl
+  puts "NOTE power_report: $run, parasitics extracted from the routed wires with the kit's rules"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   if {[info exists ::env(CHECK_CLOCK_WIRE_LAYER)] && $::env(CHECK_CLOCK_WIRE_LAYER) ne ""} {

@@ -42,19 +42,21 @@ def read_report(path, run):
             fail(f"{path}: the chip enable of {name} has no simulated activity ({origin})")
         enabled = float(duty)
         macro_mw += MACRO_MW[cell] * (enabled + DISABLED_SHARE * (1.0 - enabled))
-    return float(stdcell), macro_mw, figures
+    extracted = re.search(rf"^NOTE power_report: {run}, parasitics extracted", text, re.MULTILINE) is not None
+    return float(stdcell), macro_mw, figures, extracted
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True, help="folder with idle.log, quarter.log and workload.log")
-    parser.add_argument("--routed", action="store_true", help="the layout was routed and its parasitics extracted")
     args = parser.parse_args()
     folder = pathlib.Path(args.reports)
 
     power = {}
+    extracted = True
     for run in ("idle", "quarter", "workload"):
-        stdcell, macro, figures = read_report(folder / f"{run}.log", run)
+        stdcell, macro, figures, run_extracted = read_report(folder / f"{run}.log", run)
+        extracted = extracted and run_extracted
         power[run] = (stdcell, macro)
         annotated = figures.get(f"power_{run}_annotated_clock_pins_pct", "none")
         print(f"FIGURE power_{run}_stdcell_mw {stdcell:.3f}")
@@ -71,7 +73,7 @@ def main():
     quarter_pct = 100.0 * sum(power["quarter"]) / (full_stdcell + full_macro)
     print(f"FIGURE power_idle_stdcell_pct {idle_pct:.2f}")
     print(f"FIGURE power_quarter_total_pct {quarter_pct:.2f}")
-    if not args.routed:
+    if not extracted:
         print("NOTE power_targets: estimates, from placement parasitics and the typical-only memory views")
     else:
         print("NOTE power_targets: estimates, since the memory views are typical only")
