@@ -8,7 +8,7 @@ CHECKS_DIR := build/checks
 CHECK_ENV := PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_SIM_ENV)
 
 .PHONY: checks check-cases reset-x reset-x-rtl reset-x-netlist reset-x-case scan-shift scan-shift-cases \
-  layout-targets layout-targets-cases power-targets power-targets-case
+  layout-targets layout-targets-cases power-activity power-targets power-targets-case
 
 # Each check runs whatever the others gave, with its own log
 checks:
@@ -17,7 +17,8 @@ checks:
 check-cases:
 	scripts/run_steps.sh $(CHECKS_DIR)/cases reset-x-case scan-shift-cases layout-targets-cases power-targets-case
 
-scan-shift layout-targets layout-targets-cases power-targets power-targets-case $(CHECKS_DIR)/power/rsb.v: THREADS := $(CHECK_THREADS)
+scan-shift layout-targets layout-targets-cases: THREADS := $(CHECK_THREADS)
+power-targets power-targets-case: THREADS := $(CHECK_SIM_PIPE_THREADS)
 
 # Four-state reset, on the synthesized netlist or, with RESET_X_DB, on the netlist of a layout
 RESET_X_NETLIST ?= build/synth/rsb.v
@@ -93,7 +94,7 @@ LAYOUT_ENV := CHECK_CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) TECH_LEF=$(TECH_LEF) CE
   CHECK_LIBS_SS="$(call corner_libs,SS) $(MACRO_LIBS)" CHECK_LIBS_FF="$(call corner_libs,FF) $(MACRO_LIBS)" \
   CHECK_LIBS_TT="$(call corner_libs,TT) $(MACRO_LIBS)"
 
-layout-targets: $(MACRO_LIBS)
+layout-targets:
 	@mkdir -p $(CHECKS_DIR)/layout
 	@status=0; \
 	for scene in $(LAYOUT_SCENES); do \
@@ -108,7 +109,7 @@ layout-targets: $(MACRO_LIBS)
 	if [ $$status = 0 ]; then echo "PASS layout_targets"; else echo "FAIL layout_targets"; exit 1; fi
 
 # Each bad input must fail its own target
-layout-targets-cases: $(MACRO_LIBS)
+layout-targets-cases:
 	@mkdir -p $(CHECKS_DIR)/layout
 	@for case in $(LAYOUT_CASES); do \
 	  input=tests/cases/$${case%%:*}.tcl; target=$${case#*:}; log=$(CHECKS_DIR)/layout/case_$${case%%:*}.log; \
@@ -122,29 +123,38 @@ layout-targets-cases: $(MACRO_LIBS)
 	done
 
 # Power at the typical corner over the idle, quarter-load and full-load windows of the testbench.
-# The netlist and the layout must come from the same stage.
+# The netlist and the layout must come from the same stage. Layout files are never prerequisites
+# here, so that no check starts a layout stage.
 POWER_DB ?= build/flow/place.odb
 POWER_DEF ?= build/flow/place.def
 POWER_SPEF ?=
 POWER_DIR := $(CHECKS_DIR)/power
-POWER_NETLIST ?= $(POWER_DIR)/rsb.v
+POWER_NETLIST := $(POWER_DIR)/rsb.v
 POWER_SCOPE := rsb_power_top/bench/dut
 POWER_ENV := $(LAYOUT_ENV) CHECK_DEF=$(POWER_DEF) CHECK_SPEF=$(POWER_SPEF) CHECK_VCD_SCOPE=$(POWER_SCOPE)
-BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
-$(POWER_DIR)/rsb.v: $(POWER_DB)
-	@mkdir -p $(@D)
-	env CHECK_DB=$(POWER_DB) CHECK_NETLIST=$@ $(call pnr_run,scripts/write_netlist.tcl,$(POWER_DIR)/write_netlist.log)
-
-$(POWER_DIR)/activity/windows.txt: $(POWER_NETLIST) tests/power/rsb_power_top.sv $(BENCH_FILES) scripts/power_activity.py
+# Netlist of the layout and the windows of the three runs on it
+power-activity: THREADS := $(CHECK_THREADS)
+power-activity:
+	@mkdir -p $(POWER_DIR)
+	@test -f $(POWER_DB) || { echo "power-activity: no database $(POWER_DB)"; exit 1; }
+	env CHECK_DB=$(POWER_DB) CHECK_NETLIST=$(POWER_NETLIST) \
+	  $(call pnr_run,scripts/write_netlist.tcl,$(POWER_DIR)/write_netlist.log)
 	env $(CHECK_ENV) scripts/power_activity.py --netlist $(POWER_NETLIST) --out $(POWER_DIR)/activity
 
 # $(call power_report,RUN,FOLDER,CASE)
+# The simulator writes each window's activity into a pipe that the report reads as it comes, since
+# the full-load window alone would fill tens of gigabytes. A recorder left waiting is stopped.
 power_report = echo "scripts/power_report.tcl $(1) > $(2)/$(1).log" && \
-  env $(POWER_ENV) CHECK_RUN=$(1) CHECK_VCD=$(POWER_DIR)/activity/$(1).vcd CHECK_CASE=$(3) CHECK_WORK_DIR=$(2) \
-  $(call pnr_run,scripts/power_report.tcl,$(2)/$(1).log)
+  activity=$(POWER_DIR)/activity/$(1).vcd && rm -f $$activity && mkfifo $$activity && \
+  { env PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_SIM_PIPE_ENV) scripts/power_activity.py --netlist $(POWER_NETLIST) \
+    --out $(POWER_DIR)/activity --record $(1) \
+    > $(2)/$(1)_activity.log 2>&1 & } && recorder=$$! && \
+  { env $(POWER_ENV) CHECK_RUN=$(1) CHECK_VCD=$$activity CHECK_CASE=$(3) CHECK_WORK_DIR=$(2) \
+    $(call pnr_run,scripts/power_report.tcl,$(2)/$(1).log) || echo "power report $(1) failed"; } && \
+  { kill $$recorder 2> /dev/null || true; } && { wait $$recorder || cat $(2)/$(1)_activity.log; } && rm -f $$activity
 
-power-targets: $(POWER_DIR)/activity/windows.txt $(MACRO_LIBS)
+power-targets: power-activity
 	@mkdir -p $(POWER_DIR)/reports
 	@$(call power_report,idle,$(POWER_DIR)/reports,)
 	@$(call power_report,quarter,$(POWER_DIR)/reports,)
@@ -153,7 +163,7 @@ power-targets: $(POWER_DIR)/activity/windows.txt $(MACRO_LIBS)
 
 # Clock gates held open in the idle window must fail the idle target. The quarter-load and
 # full-load reports are those of the last power-targets run.
-power-targets-case: $(POWER_DIR)/activity/windows.txt $(MACRO_LIBS)
+power-targets-case: power-activity
 	@mkdir -p $(POWER_DIR)/case
 	@for run in quarter workload; do \
 	  test -f $(POWER_DIR)/reports/$$run.log || { echo "power-targets-case: run make power-targets first"; exit 1; }; \

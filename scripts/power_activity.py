@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Switching activity of a netlist over the idle, quarter-load and full-load testbench windows, as VCD."""
+"""Windows of the idle, quarter-load and full-load testbench runs on a netlist, and their switching activity as VCD."""
 
 import argparse
 import json
@@ -9,6 +9,7 @@ import re
 import shlex
 import subprocess
 import sys
+import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TOP = "rsb_power_top"
@@ -33,35 +34,17 @@ def run(command, file_list, test, log, extra):
     return result.returncode, pathlib.Path(log).read_text(errors="replace")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
+def release_reader(activity):
+    """A reader blocked on the pipe would wait forever for a run that failed, so it gets an empty file."""
+    for _ in range(600):
+        try:
+            os.close(os.open(activity, os.O_WRONLY | os.O_NONBLOCK))
+            return
+        except OSError:
+            time.sleep(1)
 
-    command = os.environ.get("CHECK_SIM_COMMAND")
-    library = os.environ.get("CHECK_SIM_LIBRARY")
-    if not command or not library:
-        fail("CHECK_SIM_COMMAND and CHECK_SIM_LIBRARY must be set")
-    platform = os.environ.get("PLATFORM_DIR", "")
-    kit = sorted(str(model) for model in pathlib.Path(platform, "verilog", "stdcell").glob("asap7sc7p5t_*.v"))
-    if not kit:
-        fail(f"no kit cell models under PLATFORM_DIR={platform!r}/verilog/stdcell")
-    out = pathlib.Path(args.out).resolve()
-    out.mkdir(parents=True, exist_ok=True)
 
-    netlist = out / "netlist.v"
-    result = subprocess.run([sys.executable, str(ROOT / "scripts/sim_netlist.py"), args.netlist, str(netlist),
-                             "--models", *kit, *MEMORY_MODELS], capture_output=True, text=True)
-    print(result.stdout.strip())
-    if result.returncode != 0:
-        fail(result.stderr.strip())
-    bench = json.loads((ROOT / "design.json").read_text())["bench"]["files"]
-    sources = [library.format(path=model) for model in kit] + MEMORY_MODELS + [str(netlist)] + bench + [WRAPPER]
-    file_list = out / "files.f"
-    file_list.write_text("\n".join(sources) + "\n")
-
-    # Whole runs for their windows, then each window again with its activity recorded
+def windows_of(command, file_list, out):
     windows = {}
     for name, test in RUNS.items():
         log = out / f"{name}_run.log"
@@ -77,21 +60,66 @@ def main():
             fail(f"the {name} run printed no {name}_start_ns and {name}_end_ns")
         windows[name] = (float(start.group(1)), float(end.group(1)))
         print(f"FIGURE power_{name}_window_ns {windows[name][1] - windows[name][0]:.0f}")
-
-    for name, test in RUNS.items():
-        activity = out / f"{name}.vcd"
-        activity.unlink(missing_ok=True)
-        begin, finish = windows[name]
-        log = out / f"{name}_activity.log"
-        extra = [f"+power_from_ns={begin}", f"+power_to_ns={finish}", f"+power_file={activity}"]
-        outcome = run(command, file_list, test, log, extra)
-        if outcome is None:
-            fail(f"the {name} activity run ran out of time")
-        code, text = outcome
-        if code != 0 or "power window closed" not in text or not activity.exists() or activity.stat().st_size == 0:
-            fail(f"the {name} activity run left no activity file (log {log})")
-
     (out / "windows.txt").write_text("".join(f"{name} {begin} {finish}\n" for name, (begin, finish) in windows.items()))
+
+
+def record(command, file_list, out, name):
+    windows = {}
+    path = out / "windows.txt"
+    if path.is_file():
+        for line in path.read_text().splitlines():
+            run_name, begin, finish = line.split()
+            windows[run_name] = (float(begin), float(finish))
+    activity = out / f"{name}.vcd"
+    if name not in windows:
+        release_reader(activity)
+        fail(f"no window for the {name} run in {path}")
+    begin, finish = windows[name]
+    log = out / f"{name}_activity.log"
+    extra = [f"+power_from_ns={begin}", f"+power_to_ns={finish}", f"+power_file={activity}"]
+    outcome = run(command, file_list, RUNS[name], log, extra)
+    if outcome is None or outcome[0] != 0 or "power window closed" not in outcome[1]:
+        release_reader(activity)
+        fail(f"the {name} activity run failed (log {log})")
+    print(f"PASS power_activity {name}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--record", choices=sorted(RUNS), help="record this run's window into OUT/RUN.vcd, "
+                        "which may be a pipe to the power report; without it, find every run's window")
+    args = parser.parse_args()
+
+    command = os.environ.get("CHECK_SIM_COMMAND")
+    library = os.environ.get("CHECK_SIM_LIBRARY")
+    out = pathlib.Path(args.out).resolve()
+    if args.record and (not command or not library):
+        release_reader(out / f"{args.record}.vcd")
+    if not command or not library:
+        fail("CHECK_SIM_COMMAND and CHECK_SIM_LIBRARY must be set")
+    out.mkdir(parents=True, exist_ok=True)
+    file_list = out / "files.f"
+
+    if args.record:
+        record(command, file_list, out, args.record)
+        return
+
+    platform = os.environ.get("PLATFORM_DIR", "")
+    kit = sorted(str(model) for model in pathlib.Path(platform, "verilog", "stdcell").glob("asap7sc7p5t_*.v"))
+    if not kit:
+        fail(f"no kit cell models under PLATFORM_DIR={platform!r}/verilog/stdcell")
+    netlist = out / "netlist.v"
+    result = subprocess.run([sys.executable, str(ROOT / "scripts/sim_netlist.py"), args.netlist, str(netlist),
+                             "--models", *kit, *MEMORY_MODELS], capture_output=True, text=True)
+    print(result.stdout.strip())
+    if result.returncode != 0:
+        fail(result.stderr.strip())
+    bench = json.loads((ROOT / "design.json").read_text())["bench"]["files"]
+    sources = [library.format(path=model) for model in kit] + MEMORY_MODELS + [str(netlist)] + bench + [WRAPPER]
+    file_list.write_text("\n".join(sources) + "\n")
+    windows_of(command, file_list, out)
     print("PASS power_activity")
 
 

@@ -72,6 +72,8 @@ if {$clock_pin_count == 0} {
 }
 puts [format "FIGURE power_${run}_annotated_clock_pins_pct %.2f" [expr {100.0 * $annotated / $clock_pin_count}]]
 
+report_power
+
 # Groups: total, sequential, combinational, clock, macro, pad; each internal, switching, leakage, total
 set groups [sta::design_power [sta::cmd_scene]]
 if {[llength $groups] != 24} {
