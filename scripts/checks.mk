@@ -131,6 +131,11 @@ POWER_SPEF ?=
 POWER_DIR := $(CHECKS_DIR)/power
 POWER_NETLIST := $(POWER_DIR)/rsb.v
 POWER_SCOPE := rsb_power_top/bench/dut
+
+# The report holds a window's whole activity in memory (5.8 GB for the 27 us quarter-load window
+# of the clock-tree netlist) and reads it for minutes, so a window may be cut to its first part.
+# Zero records every window whole.
+POWER_LONGEST_NS ?= 0
 POWER_ENV := $(LAYOUT_ENV) CHECK_DEF=$(POWER_DEF) CHECK_SPEF=$(POWER_SPEF) CHECK_VCD_SCOPE=$(POWER_SCOPE)
 
 # Netlist of the layout and the windows of the three runs on it
@@ -148,7 +153,7 @@ power-activity:
 power_report = echo "scripts/power_report.tcl $(1) > $(2)/$(1).log" && \
   activity=$(POWER_DIR)/activity/$(1).vcd && rm -f $$activity && mkfifo $$activity && \
   { env PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_SIM_PIPE_ENV) scripts/power_activity.py --netlist $(POWER_NETLIST) \
-    --out $(POWER_DIR)/activity --record $(1) \
+    --out $(POWER_DIR)/activity --record $(1) --longest-ns $(POWER_LONGEST_NS) \
     > $(2)/$(1)_activity.log 2>&1 & } && recorder=$$! && \
   { env $(POWER_ENV) CHECK_RUN=$(1) CHECK_VCD=$$activity CHECK_CASE=$(3) CHECK_WORK_DIR=$(2) \
     $(call pnr_run,scripts/power_report.tcl,$(2)/$(1).log) || echo "power report $(1) failed"; } && \

@@ -63,7 +63,7 @@ def windows_of(command, file_list, out):
     (out / "windows.txt").write_text("".join(f"{name} {begin} {finish}\n" for name, (begin, finish) in windows.items()))
 
 
-def record(command, file_list, out, name):
+def record(command, file_list, out, name, longest_ns):
     windows = {}
     path = out / "windows.txt"
     if path.is_file():
@@ -75,6 +75,10 @@ def record(command, file_list, out, name):
         release_reader(activity)
         fail(f"no window for the {name} run in {path}")
     begin, finish = windows[name]
+    if longest_ns > 0 and finish - begin > longest_ns:
+        finish = begin + longest_ns
+        print(f"NOTE power_activity: {name} recorded over the first {longest_ns:.0f} ns of its window")
+    print(f"FIGURE power_{name}_recorded_ns {finish - begin:.0f}")
     log = out / f"{name}_activity.log"
     extra = [f"+power_from_ns={begin}", f"+power_to_ns={finish}", f"+power_file={activity}"]
     outcome = run(command, file_list, RUNS[name], log, extra)
@@ -90,6 +94,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--record", choices=sorted(RUNS), help="record this run's window into OUT/RUN.vcd, "
                         "which may be a pipe to the power report; without it, find every run's window")
+    parser.add_argument("--longest-ns", type=float, default=0.0,
+                        help="record at most this much of a window from its start; 0 records all of it")
     args = parser.parse_args()
 
     command = os.environ.get("CHECK_SIM_COMMAND")
@@ -103,7 +109,7 @@ def main():
     file_list = out / "files.f"
 
     if args.record:
-        record(command, file_list, out, args.record)
+        record(command, file_list, out, args.record, args.longest_ns)
         return
 
     platform = os.environ.get("PLATFORM_DIR", "")
