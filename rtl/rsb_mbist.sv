@@ -195,6 +195,14 @@ module rsb_mbist
       for (int i = 1; i < ERROR_DELAY; i++) begin
         address_pipe[i] <= address_pipe[i - 1];
       end
+    end
+  end
+
+  // Cleared outside a run, so a stale compare from before the start is never taken as a failure
+  always_ff @(posedge clk) begin
+    if (reset_q | ~active) begin
+      errors_q <= '0;
+    end else begin
       errors_q <= errors;
     end
   end

@@ -170,12 +170,12 @@ module rsb_splitter
 
   // The second beat of a packet is held while its first beat waits for admission, so that the
   // header's last beat is taken only once the packet is in. A first beat taken now holds it as
-  // well when its staging room is in doubt: the length is checked against the free count before
-  // the pending reservation is subtracted, so the check is made conservative instead.
+  // well when its staging room is in doubt, or when another packet is admitted in this cycle and
+  // may take the last free slot or tag, which the registered flags show only a cycle later.
   logic port_short;
   logic hold_second;
 
-  assign port_short = ({2'b00, rx_tuser[13:6]} > free_plus_one) | reserve_pending | (admit & ~no_payload);
+  assign port_short = ({2'b00, rx_tuser[13:6]} > free_plus_one) | reserve_pending | admit;
   assign hold_second = (push & port_first & ~rx_tlast & port_short)
                      | (head_valid & head_first & ~pop & ~head_beat.last);
   assign ready_next = ~spare_valid_next & ~(port_first_next & entry_blocked) & ~hold_second;
