@@ -77,3 +77,13 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router)
      -
      - route-3.rst
+   * - signoff-1
+     - 428d0d2
+     - whole sign-off on the routed layout
+     - +49.1 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - as route-3
+     - 0 (router and deck)
+     - 13,958 cells, core 57,256
+     - signoff-1.rst
