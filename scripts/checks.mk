@@ -132,10 +132,10 @@ POWER_DIR := $(CHECKS_DIR)/power
 POWER_NETLIST := $(POWER_DIR)/rsb.v
 POWER_SCOPE := rsb_power_top/bench/dut
 
-# The report holds a window's whole activity in memory (5.8 GB for the 27 us quarter-load window
-# of the clock-tree netlist) and reads it for minutes, so a window may be cut to its first part.
-# Zero records every window whole.
-POWER_LONGEST_NS ?= 0
+# The report holds a window's whole activity in memory: 5.8 GB for the 27 us quarter-load window
+# of the clock-tree netlist, and the 45 us full-load window was killed for memory. Each window is
+# therefore recorded over its first 10 us. Zero records every window whole.
+POWER_LONGEST_NS ?= 10000
 POWER_ENV := $(LAYOUT_ENV) CHECK_DEF=$(POWER_DEF) CHECK_SPEF=$(POWER_SPEF) CHECK_VCD_SCOPE=$(POWER_SCOPE)
 
 # Netlist of the layout and the windows of the three runs on it
