@@ -34,52 +34,25 @@ if {$spef_dir ne ""} {
 scene_slacks $flow_dir/eco_before_slack.rpt "Routed, before the ECO, $source"
 insertion_report $flow_dir/eco_insertion.rpt $source
 
-# Scan enable tree
-# Case analysis holds scan_en in both modes, so repair sees no slew on the nets of its tree, while
-# sign-off reads them against the library's limit. We size up every buffer or inverter of the tree
-# that drives more loads than a cell of drive 3 or less can carry.
-proc scan_enable_drivers {} {
-  set drivers {}
-  set nets [list [[ord::get_db_block] findNet scan_en]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend drivers $inst
-          lappend nets [$output getNet]
-        }
-      }
+# Scan enable and test mode trees
+# Case analysis holds scan_en and test_mode in both modes, so timing sees their trees as constants
+# and repair never looks at their slews, while sign-off reads them against the library's limits.
+# We lift the case analysis to count what breaks a limit there, and repair it first.
+proc set_test_ports {lifted} {
+  foreach mode $::timing_modes {
+    set_mode $mode
+    if {$lifted} {
+      unset_case_analysis [get_ports {scan_en test_mode}]
+    } else {
+      set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en test_mode}]
     }
   }
-  return $drivers
 }
 
-set resized 0
-foreach inst [scan_enable_drivers] {
-  set master [[$inst getMaster] getName]
-  set output_net ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set output_net [$iterm getNet]
-    }
-  }
-  set loads 0
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$loads > $scan_enable_max_loads && [regexp {^(BUF|INV)x[123]_ASAP7_75t_(\w+)$} $master -> kind threshold]} {
-    replace_cell [$inst getName] ${kind}x4_ASAP7_75t_$threshold
-    incr resized
-  }
-}
-puts "ECO: $resized drivers of the scan enable tree sized up"
+set_test_ports 1
+set test_tree_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set_test_ports 0
+puts "ECO: $test_tree_violations slew and capacitance violations with scan_en and test_mode free"
 
 # What is left to repair
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -87,7 +60,7 @@ set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "ECO: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup_worst $hold_worst $limit_violations]
 
-if {$setup_worst >= 0 && $hold_worst >= 0 && $limit_violations == 0 && $resized == 0} {
+if {$setup_worst >= 0 && $hold_worst >= 0 && $limit_violations == 0 && $test_tree_violations == 0} {
   puts "ECO: nothing to repair, the routed database is final"
   file copy -force $flow_dir/route.odb $flow_dir/6_final.odb
   file copy -force $flow_dir/route.def $flow_dir/6_final.def
@@ -99,6 +72,14 @@ if {$setup_worst >= 0 && $hold_worst >= 0 && $limit_violations == 0 && $resized 
 } else {
   # Fill comes out for the new cells and goes back in after the incremental route
   remove_fillers
+  if {$test_tree_violations > 0} {
+    global_route -start_incremental
+    set_test_ports 1
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    set_test_ports 0
+    detailed_placement
+    global_route -end_incremental
+  }
   repair_routed_timing -setup_margin 0 -hold_margin 0 -extract_args [list -ext_model_file $extraction_rules] \
     -route_args {-droute_end_iter 64}
   detailed_placement

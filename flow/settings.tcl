@@ -109,5 +109,6 @@ set setup_margin 10
 set hold_margin 10
 
 # ECO
-# A buffer of drive 3 or less in the scan enable tree carries at most this many loads
-set scan_enable_max_loads 6
+# Margin on the slew and load limits when the ECO repairs the scan enable and test mode trees, in
+# percent, since our extraction reads those nets a little lighter than sign-off's
+set eco_slew_margin 15
