@@ -87,3 +87,13 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router and deck)
      - 13,958 cells, core 57,256
      - signoff-1.rst
+   * - signoff-2
+     - 7512c38
+     - whole sign-off, stopped at 20 minutes (memory)
+     - +49 or better (slack passed)
+     - 0
+     - passed
+     - as route-3
+     - 0 (router)
+     -
+     - signoff-2.rst
