@@ -246,6 +246,15 @@ VSS bumps on the same grid moved 25 um in x and y, with both arrays centred on t
 rail has a bump row and column within about 40 um of every edge. Each bump's 16 um landing covers
 its rail's M9 straps, and those points are the feed points given to sign-off.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit 7512c38, after the first whole sign-off runs had asked for their last
+fixes. The outline follows from that RTL's synthesis at 53% starting utilization and 1.6:1. The core is
+302.6 x 189.3 um (57,282 um2) and the die, with a 2.16 um margin on every side, is 306.9 x 193.6 um
+(59,409 um2). After the freeze an RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
+
 Scan
 ----
 

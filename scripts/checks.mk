@@ -22,7 +22,7 @@ power-targets power-targets-case: THREADS := $(CHECK_SIM_PIPE_THREADS)
 
 # Four-state reset, on the synthesized netlist or, with RESET_X_DB, on the netlist of a layout
 RESET_X_NETLIST ?= build/synth/rsb.v
-RESET_X_DB ?=
+RESET_X_DB ?= build/flow/6_final.odb
 
 reset-x: reset-x-rtl reset-x-netlist
 
@@ -48,7 +48,7 @@ reset-x-case:
 	  --expect-unknown rx_tready --out $(CHECKS_DIR)/reset_x/case
 
 # Scan shift through every chain of a stitched layout
-SCAN_DB ?= build/flow/place.odb
+SCAN_DB ?= build/flow/6_final.odb
 SCAN_ORDER ?= build/flow/scan_chains.txt
 SCAN_CASES := broken:2 gated:1 short_order:3
 
@@ -74,7 +74,7 @@ scan-shift-cases:
 
 # Layout targets at every corner and mode: clock gating, SLVT share and utilization once,
 # insertion delay and clock-pin slew in each
-LAYOUT_DEF ?= build/flow/place.def
+LAYOUT_DEF ?= build/flow/6_final.def
 LAYOUT_SPEF ?=
 LAYOUT_SCENES := SS:func FF:func TT:func SS:shift FF:shift TT:shift
 LAYOUT_CASES := layout_ungated_flops:clock_gated_flops layout_slvt_swap:slvt_share \
@@ -125,8 +125,8 @@ layout-targets-cases:
 # Power at the typical corner over the idle, quarter-load and full-load windows of the testbench.
 # The netlist and the layout must come from the same stage. Layout files are never prerequisites
 # here, so that no check starts a layout stage.
-POWER_DB ?= build/flow/place.odb
-POWER_DEF ?= build/flow/place.def
+POWER_DB ?= build/flow/6_final.odb
+POWER_DEF ?= build/flow/6_final.def
 POWER_SPEF ?=
 POWER_DIR := $(CHECKS_DIR)/power
 POWER_NETLIST := $(POWER_DIR)/rsb.v
