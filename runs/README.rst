@@ -97,3 +97,13 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router)
      -
      - signoff-2.rst
+   * - signoff-3
+     - bf96e0c
+     - whole sign-off, SIGNOFF PASS
+     - +19.5 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - as route-3
+     - 0 (router and deck)
+     - 13,933 cells, core 57,266
+     - signoff-3.rst

@@ -1,0 +1,23 @@
+name,figure,value
+rsb,bench_doorbells_per_kcycle,501.9
+rsb,bench_idle_end_ns,4273
+rsb,bench_idle_start_ns,509
+rsb,bench_quarter_beats_per_kcycle,250.6
+rsb,bench_quarter_end_ns,27549
+rsb,bench_quarter_start_ns,512
+rsb,bench_rx_beats_per_kcycle,1000
+rsb,bench_workload_end_ns,45687
+rsb,bench_workload_start_ns,512
+rsb,cell_area_um2,13932.6
+rsb,core_area_um2,57265.9
+rsb,die_area_um2,59409.3
+rsb,excepted_endpoints,30464
+rsb,exceptions,8
+rsb,hold_slack_ns,0.003935
+rsb,max_delays_ns,10.9412
+rsb,period_ns,0.941176
+rsb,power_mw,102.671
+rsb,setup_slack_ns,0.019538
+rsb,synth_cells,68984
+rsb,timed_endpoints,94608
+rsb,wire_length_um,1.00633e+06
