@@ -49,7 +49,7 @@ early: $(BUILD)/flow/place.odb
 	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff-early
 
 # Small layout picture for the README, from the flow's full-size picture
-LAYOUT_PICTURE ?= runs/rsb_place.png
+LAYOUT_PICTURE ?= runs/rsb_route.png
 
 layout-picture:
 	convert $(LAYOUT_PICTURE) -resize 640x runs/rsb_layout.png
