@@ -13,7 +13,7 @@ include model/model.mk
 include tools/equiv.mk
 include scripts/checks.mk
 
-.PHONY: help layout-picture ci ci-function signoff-run bench mutants coverage lock early signoff clean
+.PHONY: help layout-picture ci ci-function ci-equiv signoff-run bench mutants coverage lock early signoff clean
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -40,7 +40,11 @@ coverage: | $(BUILD)
 
 # Checks on every landing, each with its own log and a pass/fail count
 ci:
-	scripts/run_steps.sh $(BUILD)/ci ci-function place flow-checks flow-check-cases equiv equiv-case early
+	scripts/run_steps.sh $(BUILD)/ci ci-function place flow-checks flow-check-cases ci-equiv early
+
+# CI proves the placed netlist, the last of the flow that it runs
+ci-equiv:
+	$(MAKE) --no-print-directory equiv equiv-case EQUIV_STAGE=place
 
 ci-function: | $(BUILD)
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function

@@ -32,9 +32,9 @@ above the plan. Both are listed in signoff/pending.
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-3 | bf96e0c |
 | Setup, both modes, SS and FF, 5% OCV | slack at least 0 | +19.5 ps | signoff-3 | bf96e0c |
 | Hold, both modes, SS and FF | slack at least 0 | +3.9 ps | signoff-3 | bf96e0c |
-| clk_core insertion delay at SS, memory clock pins included | at most 350 ps | 334.5 ps (FF 219.9, TT 259.0) | `make layout-targets` on signoff-3's layout | bf96e0c |
-| Flops behind clock gates | at least 92% | 99.4% | `make layout-targets` | bf96e0c |
-| SLVT share of standard cells | at most 28% | 6.1% | `make layout-targets` | bf96e0c |
+| clk_core insertion delay at SS, memory clock pins included | at most 350 ps | 334.1 ps (FF 220.2, TT 259.1) | `make layout-targets` on signoff-3's layout | bf96e0c |
+| Flops behind clock gates | at least 92% | 99.41% | `make layout-targets` | bf96e0c |
+| SLVT share of standard cells | at most 28% | 6.09% | `make layout-targets` | bf96e0c |
 | Static IR drop at peak load | at most 2.4% (3% at 1.25 times peak) | 2.036% (14.3 mV), estimate | signoff-3 | bf96e0c |
 | Idle standard-cell power against full load | at most 15% | 0.8%, estimate | `make power-targets` | see below |
 | Quarter-load total power against full load | at most 40% | 35.6%, estimate | `make power-targets` | see below |
