@@ -91,6 +91,10 @@ proc macros_matching {master pattern} {
   }
   lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $found
 }
+# A north macro stands up to one M4 track below the core's top edge, which puts its pins on tracks
+set m4_track_ys [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_pitch [expr {[lindex $m4_track_ys 1] - [lindex $m4_track_ys 0]}]
+
 proc check_row {label insts edge orients} {
   set expected [list]
   while {[llength $expected] < [llength $insts]} {
@@ -99,7 +103,12 @@ proc check_row {label insts edge orients} {
   set index 0
   foreach inst $insts {
     set box [$inst getBBox]
-    set flush [expr {$edge eq "south" ? [$box yMin] == [$::core yMin] : [$box yMax] == [$::core yMax]}]
+    if {$edge eq "south"} {
+      set flush [expr {[$box yMin] == [$::core yMin]}]
+    } else {
+      set gap [expr {[$::core yMax] - [$box yMax]}]
+      set flush [expr {$gap >= 0 && $gap < $::m4_pitch}]
+    }
     if {!$flush} {
       fail "macros: $label [$inst getName] is not flush with the $edge core edge"
     }
@@ -258,7 +267,7 @@ if {$unlinked} {
 if {$closed_gates} {
   fail "scan: $closed_gates clock gates take their test enable from elsewhere than scan_en"
 }
-lappend skipped "scan chains: not stitched at this stage, so chain order and length are not checked"
+lappend skipped "scan chains: order and length are not checked here, but by the scan shift check (make scan-shift) on the final layout"
 
 foreach line $skipped {
   puts "CHECK SKIPPED: $line"
