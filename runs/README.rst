@@ -107,3 +107,13 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router and deck)
      - 13,933 cells, core 57,266
      - signoff-3.rst
+   * - checks-1
+     - bf96e0c
+     - the project's own checks on the final layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - checks-1.rst

@@ -36,8 +36,8 @@ above the plan. Both are listed in signoff/pending.
 | Flops behind clock gates | at least 92% | 99.41% | `make layout-targets` | bf96e0c |
 | SLVT share of standard cells | at most 28% | 6.09% | `make layout-targets` | bf96e0c |
 | Static IR drop at peak load | at most 2.4% (3% at 1.25 times peak) | 2.036% (14.3 mV), estimate | signoff-3 | bf96e0c |
-| Idle standard-cell power against full load | at most 15% | 0.8%, estimate | `make power-targets` | see below |
-| Quarter-load total power against full load | at most 40% | 35.6%, estimate | `make power-targets` | see below |
+| Idle standard-cell power against full load | at most 15% | 0.76%, estimate | `make power-targets` on signoff-3's layout | bf96e0c |
+| Quarter-load total power against full load | at most 40% | 35.58% (29.6 of 83.3 mW), estimate | `make power-targets` on signoff-3's layout | bf96e0c |
 | Ingress throughput, 1,500-byte packets | at least 1000 beats per 1,000 cycles | 1000.0 | bench `workload` in signoff-3 | bf96e0c |
 | Doorbell rate, 64-byte packets | at least 500 per 1,000 cycles | 501.9 | bench `doorbell` in signoff-3 | bf96e0c |
 | Doorbell after the header's last beat | at most 5 cycles | 4 | bench `quarter`; assertion in every run | f9b7b87 |
