@@ -35,6 +35,7 @@ the functional mode. Both need a change after the freeze: a reset on the two reg
 a chain end on a flop with reset or ``scan_out`` gated by ``scan_en``. The item stands in
 signoff/pending.
 
-Each check was also run on its bad input and failed as it should (``make check-cases``): a
+On the routed layout before the ECO repair of signoff-2, each check was also run on its bad input
+and failed as it should (``make check-cases``), which was not repeated on this layout: a
 register without reset, three broken chains, four layouts that miss a target, and clock gates
 forced open in the idle window (idle at 53.4% of full load).
