@@ -28,7 +28,7 @@ reasons.
 **Status: signed off.** One clean `make signoff` of commit e097802 (run signoff-5) built the
 layout from synthesis to GDS, gave SIGNOFF PASS with 28 checks passed and recorded runs/signoff.csv,
 built the hand-off views, and passed every project check and failed every bad input as it should.
-signoff/pending is empty.
+tb/pending, the one list of open items, is empty.
 
 **Release 1.0** is commit 9cff77d. A second clean `make signoff` of that commit and
 `signoff run signoff/rsb.toml --release` both gave SIGNOFF PASS, with every figure equal to the
