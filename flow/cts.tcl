@@ -103,6 +103,8 @@ foreach name $memory_gates {
   }
 }
 
+source flow/scan_order.tcl
+
 # Trunk nets get their own routing rule
 proc clock_sink_count {net} {
   set count 0

@@ -94,7 +94,7 @@ place: $(FLOW_DIR)/place_func.rpt $(FLOW_DIR)/place_shift.rpt
 
 # Clock tree and repair at both corners
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.sha flow-stamps
-	$(call content_stamp,$< flow/settings.tcl flow/load.tcl flow/cts.tcl flow/stage_report.tcl $(FLOW_SDC),$(CELL_LIBS_FAST))
+	$(call content_stamp,$< flow/settings.tcl flow/load.tcl flow/cts.tcl flow/scan_order.tcl flow/stage_report.tcl $(FLOW_SDC),$(CELL_LIBS_FAST))
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha $(FLOW_DIR)/place.odb
 	$(call layout_run,flow/cts.tcl,$(FLOW_DIR)/cts.log)
