@@ -59,9 +59,10 @@ early: $(BUILD)/flow/place.odb
 
 # Small layout picture for the README, from the flow's full-size picture
 LAYOUT_PICTURE ?= runs/rsb_route.png
+LAYOUT_PICTURE_OUT ?= runs/rsb_layout.png
 
 layout-picture:
-	convert $(LAYOUT_PICTURE) -resize 640x runs/rsb_layout.png
+	convert $(LAYOUT_PICTURE) -resize 640x $(LAYOUT_PICTURE_OUT)
 
 # Whole sign-off: the layout from the committed files, the command, the hand-off views, then the
 # project's own checks

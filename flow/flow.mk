@@ -151,11 +151,18 @@ flow-check-cases: $(FLOW_DIR)/place.odb
 	  grep -q "CHECK FAIL" $$log || { echo "$$script stopped on $$input without its verdict"; exit 1; }; \
 	done
 
-# Layout pictures from the placed and the final DEF
+# Layout pictures from the placed and the final DEF; PICTURE_DEF and PICTURE_DIR draw another
+# final layout into another folder
+PICTURE_DEF ?= $(FLOW_DIR)/6_final.def
+PICTURE_DIR ?= $(FLOW_DIR)
+
 flow-picture: $(FLOW_DIR)/place.odb
 	@echo "flow/picture.tcl > $(FLOW_DIR)/picture.log"
-	@env $(FLOW_ENV) FLOW_STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	@env $(FLOW_ENV) FLOW_STAGE=place PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_FILE=$(FLOW_DIR)/place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
-flow-route-picture: $(FLOW_DIR)/6_final.def
-	@echo "flow/picture.tcl > $(FLOW_DIR)/route_picture.log"
-	@env $(FLOW_ENV) FLOW_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1
+flow-route-picture: $(PICTURE_DEF)
+	@mkdir -p $(PICTURE_DIR)
+	@echo "flow/picture.tcl > $(PICTURE_DIR)/route_picture.log"
+	@env $(FLOW_ENV) FLOW_STAGE=6_final PICTURE_DEF=$< PICTURE_FILE=$(PICTURE_DIR)/6_final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(PICTURE_DIR)/route_picture.log 2>&1
