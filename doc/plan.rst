@@ -338,6 +338,184 @@ Hold repair (4,210 cells) and setup repair (7,558) make up three quarters of wha
 and the 20,246 flops with their clock gates and stores are why the block is 81,718 cells rather than
 the 50,000 first planned.
 
+Where the repair goes
+~~~~~~~~~~~~~~~~~~~~~
+
+``make repair-report`` runs flow/report_repair.tcl on the final layout and on the layouts of the
+tree and route stages, and writes its reports into build/repair (``REPAIR_DB``,
+``REPAIR_ROUTE_DB``, ``REPAIR_CTS_DB``, ``REPAIR_NETLIST`` and ``REPAIR_SPEF_DIR`` name others).
+The final layout is timed with sign-off's parasitics at SS and FF in both modes. Every figure here
+is from the layout of run signoff-5 (commit e097802), whose bytes are those of release 1.0.
+
+Each hold buffer is counted by the worst hold path through it at FF, in either mode. The skew is
+the capture clock's arrival less the launch clock's, less that path's reconvergence credit, and a
+leaf is the cell that drives a flop's clock pin. The slack is that of the class's endpoints now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers by path
+     - Buffers
+     - Endpoints
+     - Skew, median / max (ps)
+     - Hold slack, median / min (ps)
+   * - Scan links between flops on one leaf
+     - 0
+     - 0
+     -
+     -
+   * - Scan links across leaves
+     - 2,102
+     - 1,651
+     - 17.1 / 45.7
+     - 25.7 / 14.0
+   * - Functional paths on one leaf
+     - 1
+     - 1
+     - 0.0 / 0.0
+     - 47.1 / 47.1
+   * - Functional paths across leaves, same clock gate or both ungated
+     - 0
+     - 0
+     -
+     -
+   * - Functional paths across leaves, different clock gates or one ungated
+     - 153
+     - 115
+     - 31.4 / 47.7
+     - 35.5 / 24.0
+   * - Macro inputs
+     - 532
+     - 396
+     - 27.7 / 39.1
+     - 29.2 / 17.7
+   * - Paths from input ports
+     - 1,422
+     - 1,082
+     - 24.2 / 41.3
+     - 23.1 / 12.2
+   * - Total
+     - 4,210
+     -
+     -
+     -
+
+Half of the hold buffers are on scan links. The chains were stitched by location before the tree
+was built, so of the 20,232 links between two flops 11,025 cross from one leaf to another, and
+1,651 of those needed buffers. None of the 9,207 links within a leaf needed one. Commit 7c43728
+stitches the chains again after the tree, which is not in this layout.
+
+The input ports come next. Their budgets start at clk_core's mean arrival with a minimum input delay
+of 0, so a flop clocked later than the mean needs that difference, the 8 ps hold uncertainty and its
+hold time in delay. Functional paths take few buffers, and all of them run between flops behind
+different clock gates. The macro inputs keep the 532 buffers of the cell count. Every class keeps at
+least 12 ps of hold slack at FF, since the ECO left +10.1 ps with our own extraction.
+
+Setup repair cells are counted by their source net, the net of the first driver above them that
+setup repair did not add, as synthesis wrote it. Rebuilt logic counts by the net that its cone
+drives. Each cell takes the first class of the table that fits it, and the slack is the worst at
+SS in func mode through any cell of the class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup repair by net
+     - Cells
+     - Buffers and inverter pairs
+     - Rebuilt logic
+     - Worst setup slack (ps)
+   * - High fanout, source net of 32 loads or more
+     - 870
+     - 825
+     - 45
+     - 60.5
+   * - Long wires, source to a load over 60 um
+     - 3,078
+     - 3,047
+     - 31
+     - 76.7
+   * - Paths from or to ports
+     - 139
+     - 103
+     - 36
+     - 62.7
+   * - Other
+     - 3,471
+     - 1,619
+     - 1,852
+     - 60.5
+   * - Total
+     - 7,558
+     - 5,594
+     - 1,964
+     -
+
+The wide selects account for few of the repair cells. The ten source nets with the most cells
+hold 138 of them. Four are the header buffer's selects, two of 258 loads into its read FIFO
+(1,536 flops) and two of 257 into ``hdr_rdata``, with 15 or 16 cells each. Three enable 86 to 171
+clock gates, two reach 166 flops of the DMA writer's plan queue, and one of 154 loads
+reaches the scoreboard's ``next_tag``. Long wires take 3,078 cells, almost all buffers, and most of
+the rebuilt logic falls under other paths.
+
+Our own extraction (flow/eco.tcl) and the global route estimate (flow/route.tcl) were compared on
+the same endpoints. The first two rows are on the final layout against sign-off's parasitics. The
+others are on the routed layout before the ECO, where the netlist of the estimate and of the
+extraction is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack of the 200 worst endpoints
+     - Mean difference (ps)
+     - Largest (ps)
+     - Worst endpoint (ps)
+   * - Setup at SS, our extraction against sign-off's
+     - -4.8
+     - -16.3
+     - 46.7 against 58.3
+   * - Hold at FF, our extraction against sign-off's
+     - +0.6
+     - +4.4
+     - 10.1 against 10.8
+   * - Setup at SS, our extraction against the global route estimate
+     - +47.3
+     - +284.8
+     - 46.8 against -152.6
+   * - Hold at FF, our extraction against the global route estimate
+     - +0.7
+     - +11.4
+     - 2.3 against 5.9
+   * - Setup at SS, the estimate with the extraction rules against the estimate without
+     - +9.8
+     - -32.3
+     - -185.0 against -152.6
+
+Our extraction reads setup about 5 ps worse than sign-off's, in the cell delays of the data paths,
+and hold within 4.4 ps. The global route estimate is far more pessimistic, and the difference
+lies in the data wires of a few nets whose global routes detour. The worst estimated endpoint
+(``u_staging.u_st4.bist_error``) goes from -152.6 ps to +132.1 ps, because its data path is 251 ps
+shorter with extraction and 106 ps of that is wire. On that path ``net12328`` joins pins 47 um
+apart, but its global route is 196 um long, with 78 um on M3, while the router drew it in 50 um,
+nearly all on M6. It reads 35.8 fF and 93.8 ps in the estimate against 11.2 fF and 5.9 ps.
+
+The clock wires matter less. The estimate puts every clk_core sink 20 to 44 ps later (latest 322.4
+ps against 286.6 ps), but launch and capture move together, which costs setup 8 ps on average and
+hold almost nothing. Layer RC is not the cause either. Read before the estimate, the extraction
+rules move the 200 endpoints by 9.8 ps on average and make the worst one worse, and the capacitance
+per um of the nets on those paths is 0.159 fF in the estimate against 0.170 fF in the extraction,
+with a gcell added to the length of each global wire. The route stage reports read -365.4 ps before
+its repair and -152.6 ps after it, but its setup repair started from +22.3 ps by its own reading and
+added no cells, so those figures cost only resizing and pin swaps.
+
+The margins cost hold buffers mainly. Before the hold repair of the tree stage, 369 endpoints failed
+hold at FF and 1,144 more lay within the 10 ps margin. The tree stage, run again at 4 threads,
+reproduced the 1,805 hold buffers of signoff-5 with the margin, and took 830 with a margin of 0,
+ending at +2.8 ps with estimated wires. The stages after it were not run on that result. At the
+route stage, hold repair found 415 endpoints under the margin, where the stage report before repair
+had 22 failing, and added 1,836 buffers. The ECO found 4 endpoints under its 6 ps margin and none
+failing with our extraction, and added 534 buffers, ending at +10.1 ps. The setup margin was not
+varied.
+
 Store depths
 ~~~~~~~~~~~~
 
