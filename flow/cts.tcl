@@ -160,6 +160,46 @@ estimate_parasitics -placement
 insertion_report $flow_dir/cts_insertion_tree.rpt "estimated wires"
 scene_slacks $flow_dir/cts_tree_slack.rpt "Clock tree built, before repair, estimated wires"
 
+# Input buffers that carry the hold delay
+# Inputs take a minimum delay of 0 from the mean clock arrival, and the registers behind the
+# ingress ports are clocked up to 40 ps after it at FF. An input whose port misses the hold margin
+# gets a delay cell in place of its port buffer, the shortest that covers the miss, where the
+# port's setup slack leaves room for the cell's delay at SS.
+proc port_slack {port delay scenes} {
+  set worst inf
+  foreach path_end [find_timing_paths -from $port -path_delay $delay -scenes $scenes] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
+set delay_ports 0
+foreach port [get_ports -filter "direction == input"] {
+  set hold [port_slack $port min {func_fast shift_fast}]
+  if {$hold >= $hold_margin} continue
+  if {[port_slack $port max {func_slow shift_slow}] < $port_delay_setup_room} continue
+  set buffer ""
+  foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      set buffer [get_full_name $cell]
+    }
+  }
+  if {$buffer eq ""} continue
+  set chosen [lindex $port_delay_cells end-1]
+  foreach {cell gain} $port_delay_cells {
+    if {$hold + $gain >= $hold_margin} {
+      set chosen $cell
+      break
+    }
+  }
+  unset_dont_touch $buffer
+  replace_cell $buffer $chosen
+  set_dont_touch $buffer
+  incr delay_ports
+}
+puts "Input delay cells: $delay_ports port buffers"
+estimate_parasitics -placement
+
 # Repair at both corners in both modes, so that the shift paths get hold repair too
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

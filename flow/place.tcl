@@ -15,11 +15,12 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 
 # Port buffers stay through every repair. Setup repair after the tree once removed the buffer of
-# hw_awready, which left the port on logic.
+# hw_awready, which left the port on logic. Port buffering passes over the test controls, which
+# are under case analysis, and the scan enable gets a tree of its own.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {scan_en test_mode}} continue
   foreach iterm [$net getITerms] {
     if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set_dont_touch [[$iterm getInst] getName]
@@ -28,6 +29,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "Port buffers: $port_buffers kept"
+source flow/scan_enable_tree.tcl
 estimate_parasitics -placement
 
 # Scan enable and test mode are held by case analysis in both modes, so only this option buffers them

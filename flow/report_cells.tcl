@@ -201,6 +201,7 @@ proc report_netlist {channel} {
 #   inputN, outputN       buffer_ports (place.tcl)
 #   scan_in_buffer_N, scan_out_buffer_N   the scan port buffers (scan_stitch.tcl)
 #   clkbuf_*              clock tree buffers (cts.tcl)
+#   scan_enable_N         the scan enable tree (scan_enable_tree.tcl)
 #   holdN                 hold repair (cts.tcl, route.tcl, eco.tcl)
 #   rebufferN, splitN, cloneN, remapN   setup repair: buffers and inverter pairs, split loads,
 #                         gate copies and rebuilt logic
@@ -407,6 +408,8 @@ proc report_layout {channel} {
       set kind "port buffers"
     } elseif {[string match clkbuf_* $name]} {
       set kind "clock tree buffers"
+    } elseif {[regexp {^scan_enable_[0-9]+$} $name]} {
+      set kind "scan enable and test mode tree buffers"
     } elseif {[regexp {^hold[0-9]+$} $name]} {
       set kind [hold_kind $inst]
     } elseif {[set repair [repair_kind $name $master]] ne ""} {

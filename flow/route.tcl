@@ -18,8 +18,12 @@ scene_slacks $flow_dir/route_global_slack.rpt "Global route, before repair"
 # Scan enable and test mode are held by case analysis in both modes, so only this option
 # buffers them. Sign-off read their slews up to 50% above the estimate, hence the margin.
 repair_design -case_ports -slew_margin 30
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# No timing repair on global routes. Their estimate read setup 47 ps worse than extraction on the
+# 200 worst endpoints of release 1.0, and up to 285 ps on nets whose global routes detour, and it
+# put the register clocks 20 to 44 ps late by sink, which moved hold at FF by up to 11 ps. Repair
+# here sized 2,839 cells and then took 1,836 hold buffers that the routed layout did not need.
+# The ECO repairs setup and hold on extracted wires instead.
 detailed_placement
 check_placement
 global_connect

@@ -87,6 +87,12 @@ set bump_landing 16.0
 # Placement
 set place_density 0.62
 
+# Scan enable tree: a strong buffer for each box of flops and gates, then for each box of those
+set scan_enable_buffer BUFx12f_ASAP7_75t_R
+set scan_enable_leaf_loads 64
+set scan_enable_upper_loads 12
+set scan_enable_root_loads 12
+
 # Scan ports get the same buffer as the other ports
 set scan_port_buffer BUFx3_ASAP7_75t_L
 
@@ -116,8 +122,16 @@ set fill_cells [concat {*}[lmap threshold {R L SL} {
 }]]
 
 # Repair after the tree
+# The placement estimate reads the clock arrivals otherwise than extraction does, so the tree stage
+# keeps some hold in hand for the ECO. With 6 ps here in place of 10, the ECO on extracted wires
+# had more to mend, and the routed block ended with 1,068 hold buffers against 845.
 set setup_margin 10
 set hold_margin 10
+
+# Delay cells for input ports that miss hold, each with the hold it adds at FF over the LVT port
+# buffer, in ps, at the port nets' few fF. Only ports with this much setup slack at SS take one.
+set port_delay_cells {HB2xp67_ASAP7_75t_R 12 HB3xp67_ASAP7_75t_R 20 HB4xp67_ASAP7_75t_R 28}
+set port_delay_setup_room 150
 
 # ECO
 # Hold margin of the routed repair. The chip times the block flat with its neighbours, where hold
