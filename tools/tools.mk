@@ -20,8 +20,11 @@ synth_run = env SYNTH_TOP=$(TOP) SYNTH_DIR=$(3) SYNTH_THREADS=$(THREADS) \
 # Place and route, which takes OpenROAD's Tcl
 PNR_TOOL := laypnr
 
+# Steps that use the tool's own commands, which the flow's scripts call by name
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 # $(call pnr_run,SCRIPT,LOG)
-pnr_run = $(PNR_TOOL) -exit -no_splash -no_init -threads $(THREADS) -log $(2) $(1) > /dev/null
+pnr_run = PNR_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -exit -no_splash -no_init -threads $(THREADS) -log $(2) $(1) > /dev/null
 
 # Equivalence
 EQUIV_TOOL := eqcheck
