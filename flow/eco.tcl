@@ -60,7 +60,7 @@ set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "ECO: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup_worst $hold_worst $limit_violations]
 
-if {$setup_worst >= 0 && $hold_worst >= $eco_hold_margin && $limit_violations == 0 && $test_tree_violations == 0} {
+if {$setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin && $limit_violations == 0 && $test_tree_violations == 0} {
   puts "ECO: nothing to repair, the routed database is final"
   file copy -force $flow_dir/route.odb $flow_dir/6_final.odb
   file copy -force $flow_dir/route.def $flow_dir/6_final.def
@@ -80,8 +80,7 @@ if {$setup_worst >= 0 && $hold_worst >= $eco_hold_margin && $limit_violations ==
     detailed_placement
     global_route -end_incremental
   }
-  repair_routed_timing -setup_margin 0 -hold_margin $eco_hold_margin -extract_args [list -ext_model_file $extraction_rules] \
-    -route_args {-droute_end_iter 64}
+  repair_routed $eco_setup_margin $eco_hold_margin $extraction_rules
   detailed_placement
   filler_placement $fill_cells
   global_connect

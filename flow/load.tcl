@@ -3,6 +3,7 @@
 # A stage that sets all_scenes before sourcing this file times both modes at both corners.
 
 source flow/settings.tcl
+source $::env(PNR_HOOKS)
 
 set slow_libs [concat $::env(CELL_LIBS_SLOW) $::env(MACRO_LIBS)]
 foreach lib $slow_libs {

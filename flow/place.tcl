@@ -33,12 +33,12 @@ source flow/scan_enable_tree.tcl
 estimate_parasitics -placement
 
 # Scan enable and test mode are held by case analysis in both modes, so only this option buffers them
-repair_design -case_ports
+repair_design_case_ports
 detailed_placement
 
 # Setup repair on the legal placement. Reset gates before registers stay as synthesis made
 # them, since the equivalence check pairs them.
-set_opt_config -keep_reset_gates 1
+keep_reset_gates
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

@@ -17,7 +17,7 @@ scene_slacks $flow_dir/route_global_slack.rpt "Global route, before repair"
 
 # Scan enable and test mode are held by case analysis in both modes, so only this option
 # buffers them. Sign-off read their slews up to 50% above the estimate, hence the margin.
-repair_design -case_ports -slew_margin 30
+repair_design_case_ports -slew_margin 30
 
 # No timing repair on global routes. Their estimate read setup 47 ps worse than extraction on the
 # 200 worst endpoints of release 1.0, and up to 285 ps on nets whose global routes detour, and it
@@ -58,7 +58,7 @@ puts "Router violations: [detailed_route_num_drvs]"
 # The kit has no antenna rules, so this is expected to find nothing
 set antenna_violations [check_antennas -report_file $flow_dir/route_antenna.rpt]
 puts "Antenna violations: $antenna_violations"
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 puts "Wiring faults: $wiring_faults"
 cell_counts $flow_dir/route_cells.rpt
 

@@ -137,6 +137,10 @@ set port_delay_setup_room 150
 # Hold margin of the routed repair. The chip times the block flat with its neighbours, where hold
 # inside a block reads a few ps worse than alone, and with no margin the routed block kept +2.3 ps.
 set eco_hold_margin 6
+# Setup slack that the ECO keeps on our extraction: the 2% of the period that the block must keep
+# at sign-off. Our extraction read setup 4.8 ps worse than sign-off's on average (plan, Where the
+# repair goes), so sign-off then reads at least this much.
+set eco_setup_margin 19
 # Margin on the slew and load limits when the ECO repairs the scan enable and test mode trees, in
 # percent, since our extraction reads those nets a little lighter than sign-off's
 set eco_slew_margin 15
