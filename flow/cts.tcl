@@ -203,6 +203,9 @@ estimate_parasitics -placement
 # Repair at both corners in both modes, so that the shift paths get hold repair too
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Power recovery gives the setup slack above the margin back for leakage and area, with slower
+# thresholds and smaller cells. The ECO checks hold again on extracted wires.
+repair_timing -recover_power 100 -setup_margin $setup_margin
 detailed_placement
 check_placement
 global_connect

@@ -9,7 +9,10 @@ set_wire_rc -clock -layer M5
 
 # Port buffers in LVT leave the SLVT share to the clock tree
 buffer_ports -buffer_cell BUFx3_ASAP7_75t_L
-global_placement -timing_driven -density $place_density
+# Timing-driven placement weights the nets, but leaves the netlist alone. Its own repair passes
+# buffer and size while the cells are still spread roughly (overflow 0.3 and 0.18), and in
+# release 1.0 they left 6,900 buffers and inverter pairs on wires that legal placement made short.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # Scan chains by the global placement, before any repair
 source flow/scan_stitch.tcl
