@@ -17,6 +17,24 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 # Scan chains by the global placement, before any repair
 source flow/scan_stitch.tcl
 
+# Input buffers stand at their pins. Placement drew many of them towards their loads, up to 80 um
+# into the block, which left that wire to the driver outside and to the timing models.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "Input buffers: $moved moved to their pins"
+
 # Port buffers stay through every repair. Setup repair after the tree once removed the buffer of
 # hw_awready, which left the port on logic. Port buffering passes over the test controls, which
 # are under case analysis, and the scan enable gets a tree of its own.
