@@ -8,7 +8,7 @@ CHECKS_DIR := build/checks
 CHECK_ENV := PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_SIM_ENV)
 
 .PHONY: checks check-cases reset-x reset-x-rtl reset-x-netlist reset-x-case scan-shift scan-shift-cases \
-  layout-targets layout-targets-cases power-activity power-targets power-targets-case power-table
+  layout-targets layout-targets-cases power-activity power-targets power-targets-case power-table power-classes
 
 # Each check runs whatever the others gave, with its own log
 checks:
@@ -150,7 +150,7 @@ power-activity:
 	  $(call pnr_run,scripts/write_netlist.tcl,$(POWER_DIR)/write_netlist.log)
 	env $(CHECK_ENV) scripts/power_activity.py --netlist $(POWER_NETLIST) --out $(POWER_DIR)/activity
 
-# $(call power_report,RUN,FOLDER,CASE)
+# $(call power_report,RUN,FOLDER,CASE,ENVIRONMENT)
 # The simulator writes each window's activity into a pipe that the report reads as it comes, since
 # the full-load window alone would fill tens of gigabytes. A recorder left waiting is stopped.
 power_report = echo "scripts/power_report.tcl $(1) > $(2)/$(1).log" && \
@@ -158,7 +158,7 @@ power_report = echo "scripts/power_report.tcl $(1) > $(2)/$(1).log" && \
   { env PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_SIM_PIPE_ENV) scripts/power_activity.py --netlist $(POWER_NETLIST) \
     --out $(POWER_DIR)/activity --record $(1) --longest-ns $(POWER_LONGEST_NS) --start-offset-ns $(POWER_START_OFFSET_NS) \
     > $(2)/$(1)_activity.log 2>&1 & } && recorder=$$! && \
-  { env $(POWER_ENV) CHECK_RUN=$(1) CHECK_VCD=$$activity CHECK_CASE=$(3) CHECK_WORK_DIR=$(2) \
+  { env $(POWER_ENV) $(4) CHECK_RUN=$(1) CHECK_VCD=$$activity CHECK_CASE=$(3) CHECK_WORK_DIR=$(2) \
     $(call pnr_run,scripts/power_report.tcl,$(2)/$(1).log) || echo "power report $(1) failed"; } && \
   { kill $$recorder 2> /dev/null || true; } && { wait $$recorder || cat $(2)/$(1)_activity.log; } && rm -f $$activity
 
@@ -168,6 +168,12 @@ power-targets: power-activity
 	@$(call power_report,quarter,$(POWER_DIR)/reports,)
 	@$(call power_report,workload,$(POWER_DIR)/reports,)
 	scripts/power_targets.py --reports $(POWER_DIR)/reports
+
+# Power of the full-load window by the cause of each cell
+power-classes: power-activity
+	@mkdir -p $(POWER_DIR)/classes
+	@$(call power_report,workload,$(POWER_DIR)/classes,,POWER_CLASSES=1)
+	@grep -h "^CLASS" $(POWER_DIR)/classes/workload.log || { echo "power-classes: no classes in the report"; exit 1; }
 
 # Clock gates held open in the idle window must fail the idle target. The quarter-load and
 # full-load reports are those of the last power-targets run.

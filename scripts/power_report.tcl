@@ -96,6 +96,11 @@ foreach group {total sequential combinational clock macro pad} {
   }
 }
 
+# Power by the cause of each cell, when asked
+if {[info exists ::env(POWER_CLASSES)] && $::env(POWER_CLASSES) ne ""} {
+  source scripts/power_classes.tcl
+}
+
 # Chip enable of every memory, for the specification's macro power
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
