@@ -157,3 +157,13 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router and deck)
      - 13,551 cells, core 57,266
      - release-1.0.rst
+   * - views-4
+     - e73e814
+     - hand-off views of signoff-6 against the block; one item over 2 ps, the written shift constraints at the ring inputs at SS (listed miss)
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-4.rst
