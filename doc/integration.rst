@@ -9,8 +9,8 @@ south. It runs on two asynchronous clocks, ``clk_core`` at 1.0625 GHz and ``clk_
 specifies its ports and registers, and doc/plan.rst describes how it is built.
 
 Every figure below names the run it came from. The layout figures come from the final layout of
-sign-off run signoff-5 (commit e097802) and are printed by ``make integration``, which reads a
-finished layout without starting any layout stage:
+sign-off run signoff-6 (commit e73e814, release 1.1) and are printed by ``make integration``, which
+reads a finished layout without starting any layout stage:
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,9 @@ pins on M9.
 Pins
 ----
 
-The block has 2,046 signal pins, each on the die edge. Pins on the west and east edges are on M4
+The block has 2,046 signal pins, each on the die edge. ``make integration-pins`` on the signoff-6
+layout printed the same outline, pins and supply straps as on signoff-5, and every pin of the two
+final layouts has the same place and layer. Pins on the west and east edges are on M4
 and M6, those on the north and south edges on M5 and M7, with the bits of a bus alternating
 between the two layers. A pin is 0.024 um wide and 0.084 um deep on M4 and M5, and 0.032 um wide
 and 0.069 um deep on M6 and M7. Positions below are pin centres along the edge, in um from the
@@ -152,33 +154,35 @@ Clocks
    * - ``clk_core``
      - 941.176 ps
      - north, 153.420
-     - 238.3 / 185.6 / 158.5
-     - 286.6 / 225.2 / 195.1
+     - 240.6 / 187.1 / 159.5
+     - 289.0 / 228.1 / 197.2
    * - ``clk_ring``
      - 10 ns
      - south, 234.384
-     - 170.6 / 136.7 / 119.2
+     - 179.2 / 144.4 / 126.5
      -
 
 The two clocks are asynchronous, and every crossing between them is inside the block, so the
 chip's constraints need no relation between them. In the scan shift mode both clock ports run at
 10 ns under the same names.
 
-The mean arrivals are sign-off's, from the signoff-5 report, and the ``make integration-ports``
-sessions read the same within 0.1 ps (238.4 ps at SS and 158.5 ps at FF). The latest sink is the
-insertion delay that ``make layout-targets`` measured in the project's checks on the signoff-5
-layout, memory clock pins included, against the limit of 350 ps at SS. That check counts the
-constraints' derates, and its own mean over the same sinks is 256.5 ps at SS.
+The mean arrivals are sign-off's, from the signoff-6 report, and the ``make integration-ports``
+sessions read the same within 0.1 ps (240.5 ps at SS and 159.5 ps at FF). The latest sink is the
+insertion delay that ``make layout-targets`` measured in the project's checks of signoff-6, memory
+clock pins included, against the limit of 350 ps at SS. That check counts the constraints' derates,
+and its own mean over the same sinks is 259.5 ps at SS.
 
 The port budgets below count from the mean arrival at the flops, not from the clock pin. To
 balance ``clk_core`` with the parser and the host interface, the chip's tree should therefore
 treat the block's ``clk_core`` pin as a sink with the mean arrival as its insertion delay
-(238.3 ps at SS), so that the neighbours' port flops are clocked with the block's average flop.
+(240.6 ps at SS), so that the neighbours' port flops are clocked with the block's average flop.
 Any difference between the two comes out of the budgets. The block's own port flops lie close to
-the mean: from -13.7 to +24.1 ps at SS and from -14.9 to +15.2 ps at FF (``make
-integration-ports``). Sign-off found its port registers at most 24.1 ps (SS), 18.4 ps (TT) and
-15.2 ps (FF) from the mean, against its limit of 47.1 ps, and a skew of 44.0 ps across all
-registers.
+the mean: from -13.9 to +16.4 ps at SS and from -12.6 to +14.3 ps at FF on the functional
+``clk_core`` ports, and down to -17.0 ps at SS behind the scan inputs (``make
+integration-ports``). Sign-off found its
+port registers at most 16.9 ps (SS), 14.9 ps (TT) and 14.4 ps (FF) from the mean, against its
+limit of 47.1 ps, and a skew of 45.1 ps across all registers. The ``clk_ring`` port registers
+spread wider than on signoff-5, from -5.5 to +16.7 ps of the mean at SS.
 
 Port budgets
 ------------
@@ -220,7 +224,7 @@ The reset ports have no budget. Each is bounded inside the block by a maximum de
 period from the pin (10 ns in the shift mode), and the open items below give what the block leaves
 of it to the top.
 
-The slack left at each port group was read with ``make integration-ports`` on the signoff-5
+The slack left at each port group was read with ``make integration-ports`` on the signoff-6
 layout, with sign-off's parasitics. The asap7 kit has one set of extraction rules, so the SS and
 FF parasitics are the same and the corners differ in their cells only. Slack is the worst over
 the group's ports, and a group's port flops are those that its ports reach or come from.
@@ -236,118 +240,180 @@ the group's ports, and a group's port flops are those that its ports reach or co
      - Port flops from the mean, SS (ps)
    * - Ingress
      - in
-     - 79.5 / 292.7
-     - 36.0 / 12.5
-     - ``rx_tdata[307]``
-     - -12.2 to +12.8
+     - 56.5 / 271.7
+     - 38.9 / 16.0
+     - ``rx_tdata[349]``
+     - -10.3 to +12.3
    * - Ingress
      - out
-     - 217.0 / 386.4
-     - 176.6 / 81.7
+     - 239.8 / 385.6
+     - 167.6 / 79.2
      - ``rx_tready``
-     - -1.4
+     - +8.2
    * - Descriptors
      - in
-     - 79.2 / 252.1
-     - 37.8 / 16.9
-     - ``desc_data[77]``
-     - -13.7 to +3.7
+     - 76.8 / 252.2
+     - 39.7 / 16.0
+     - ``desc_queue[2]``
+     - -11.8 to +8.5
    * - Descriptors
      - out
-     - 115.9 / 295.9
-     - 129.2 / 56.1
-     - ``desc_credit_queue[0]``
-     - +1.0 to +11.8
+     - 126.1 / 306.4
+     - 123.8 / 56.7
+     - ``desc_credit_queue[2]``
+     - -0.7 to +8.6
    * - Host write
      - in
-     - 99.7 / 235.7
-     - 69.8 / 21.8
-     - ``hw_bid[5]``
-     - -3.4 to +3.0
+     - 80.5 / 232.7
+     - 48.0 / 16.8
+     - ``hw_bid[3]``
+     - -8.2 to +9.4
    * - Host write
      - out
-     - 88.1 / 258.5
-     - 76.9 / 31.7
-     - ``hw_wstrb[48]``
-     - -12.9 to +12.9
+     - 97.4 / 242.7
+     - 77.9 / 32.6
+     - ``hw_wstrb[18]``
+     - -10.1 to +9.8
    * - Doorbell
      - in
-     - 60.1 / 217.8
-     - 79.2 / 33.2
+     - 82.5 / 219.6
+     - 43.0 / 22.0
      - ``db_ready``
-     - +5.7 to +24.1
+     - -2.0 to +16.4
    * - Doorbell
      - out
-     - 154.7 / 275.9
-     - 117.9 / 44.5
-     - ``db_data[47]``
-     - -1.4 to +14.7
+     - 119.4 / 256.4
+     - 101.9 / 46.3
+     - ``db_data[35]``
+     - -2.7 to +16.4
    * - Header read
      - in
-     - 62.7 / 202.4
-     - 78.2 / 27.7
-     - ``hdr_arlen[3]``
-     - +6.0 to +24.1
+     - 63.6 / 199.8
+     - 66.3 / 20.8
+     - ``hdr_araddr[8]``
+     - -0.4 to +13.2
    * - Header read
      - out
-     - 118.5 / 253.5
-     - 109.5 / 36.6
-     - ``hdr_rdata[214]``
-     - -7.6 to +21.1
+     - 90.9 / 254.7
+     - 75.4 / 29.9
+     - ``hdr_rdata[200]``
+     - -5.4 to +13.2
    * - Slot credit
      - in
-     - 74.1 / 202.0
-     - 58.2 / 24.6
-     - ``cr_slot[2]``
-     - +10.3 to +21.0
+     - 59.9 / 197.6
+     - 64.3 / 18.9
+     - ``cr_slot[0]``
+     - +6.0 to +12.7
    * - Slot credit
      - out
-     - 149.6 / 276.1
-     - 169.7 / 72.2
+     - 186.2 / 291.6
+     - 121.3 / 58.4
      - ``cr_ready``
-     - +21.1
+     - +12.1
    * - Completion
      - in
-     - 112.6 / 236.0
-     - 47.1 / 26.3
+     - 56.8 / 213.9
+     - 52.7 / 20.4
      - ``cpl_ready``
-     - -4.2 to +10.2
+     - -13.9 to +5.6
    * - Completion
      - out
-     - 115.3 / 243.3
-     - 92.5 / 46.8
-     - ``cpl_data[53]``
-     - -4.2 to +11.8
+     - 108.4 / 239.4
+     - 82.9 / 31.5
+     - ``cpl_data[45]``
+     - -8.3 to +8.6
    * - Ring
      - in
-     - 3,350.4 / 4,142.0
-     - 50.2 / 15.7
+     - 3,457.3 / 4,207.6
+     - 62.1 / 19.0
      - ``ring_in_data[53]``
-     - -8.7 to +3.4 (``clk_ring``)
+     - -5.5 to +16.7 (``clk_ring``)
    * - Ring
      - out
-     - 4,534.2 / 4,741.8
-     - 108.3 / 41.4
-     - ``ring_out_data[61]``
-     - -8.6 to +3.4 (``clk_ring``)
+     - 4,471.6 / 4,724.7
+     - 94.7 / 46.0
+     - ``ring_out_data[9]``
+     - -5.3 to +7.5 (``clk_ring``)
    * - Scan
      - in
-     - 150.6 / 278.5
-     - 62.8 / 28.1
+     - 100.3 / 259.8
+     - 55.2 / 14.4
      - ``scan_in[6]``
-     - -8.6 to +10.7
+     - -17.0 to +9.1
 
-The worst hold slack at any port is 12.5 ps at FF, on ``rx_tdata[307]``, and the block's own worst,
-11.3 ps, lies on a path inside it. The parser's clock may therefore reach its port flops at most
-12.5 ps before the block's mean arrival at FF, or the parser must delay its data by the difference.
-The tightest setup is on the cluster's inputs into the header buffer, ``db_ready`` (60.1 ps) and
-``hdr_arvalid`` (62.7 ps) at SS, so the cluster must keep to its 500 ps there. The scan outputs have
-no timed path in the functional mode, where ``scan_en`` holds them low.
+The worst hold slack at any port is 14.4 ps at FF, on ``scan_in[6]``, which is held by the test
+controller, and the worst on a functional interface is 16.0 ps, on ``rx_tdata[349]`` and
+``desc_queue[2]``. The block's own worst, 11.6 ps, lies on a path inside it. The parser's and the
+descriptor pusher's clocks may therefore reach their port flops at most 16.0 ps before the block's
+mean arrival at FF, or they must delay their data by the difference. The tightest setup is at SS on
+``rx_tuser[9]`` (56.5 ps), ``cpl_ready`` (56.8 ps) and ``cr_valid`` (59.9 ps), so the parser and the
+cluster must keep to their budgets there. None of these inputs has a delay cell. On signoff-5 the
+same groups kept 79.5, 112.6 and 74.1 ps. The scan outputs have no timed path in the
+functional mode, where ``scan_en`` holds them low.
 
-These sessions read the worst setup of the whole block 0.3 ps below sign-off's figure (58.3
-against 58.6 ps at SS) and the same worst hold (11.3 ps at FF), because they are not sign-off's
+These sessions read the worst setup of the whole block 0.8 ps below sign-off's figure (30.8
+against 31.6 ps at SS) and the same worst hold (11.6 ps at FF), because they are not sign-off's
 own timing session. Every path through a memory is an estimate with a 10% derate, since the
 memory views are typical only.
+
+Input ports
+~~~~~~~~~~~
+
+In release 1.1 every input port buffer is placed at its pin, where release 1.0 let placement draw
+it towards its loads. On the signoff-6 layout 786 of the 794 inputs with a single buffer have it
+within 10 um of the pin. The other eight (``rx_tvalid``, ``rx_tuser[8]``, ``rx_tuser[9]``,
+``hw_awready``, ``hw_bvalid``, ``cpl_ready``, ``desc_valid`` and ``scan_in[4]``) have it 14 to 50 um
+in. On signoff-5, 284 port buffers stood more than 20 um from their pins, up to 80 um.
+
+About 590 inputs have a delay cell as their port buffer, because they missed the 10 ps hold margin at
+the tree stage while keeping at least 150 ps of setup slack at SS. The flow took the shortest cell
+that covers the miss. Three of the delay cells (``ring_in_data[44]``, ``[46]`` and ``[50]``) later got
+a ``BUFx2_ASAP7_75t_R`` hold buffer between the pin and the cell from the ECO. The port list can be
+read from the netlist ``rsb.v`` of the hand-off views, as the ``HB*xp67`` cells driven by a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port buffer
+     - Inputs
+     - Groups
+     - Pin capacitance, SS / FF (fF)
+     - Buffer delay, late at SS / early at FF (ps)
+   * - ``HB2xp67_ASAP7_75t_R``
+     - 240
+     - ``rx_*`` 147, ``desc_*`` 48, ``ring_*`` 44, ``scan_in[6]``
+     - 0.65 to 1.49 / 0.72 to 1.55
+     - 52.6 to 124.2 (median 54.0) / 18.2 to 47.0 (median 18.9)
+   * - ``HB3xp67_ASAP7_75t_R``
+     - 248
+     - ``rx_*`` 211, ``desc_*`` 25, ``ring_*`` 12
+     - 0.78 to 1.38 / 0.87 to 1.47
+     - 77.4 to 148.0 (median 122.8) / 25.8 to 56.6 (median 45.4)
+   * - ``HB4xp67_ASAP7_75t_R``
+     - 102
+     - ``rx_*`` 83, ``hdr_*`` 16, ``cr_*`` 3
+     - 0.91 to 1.72 / 1.04 to 1.85
+     - 102.7 to 172.0 (median 131.9) / 33.4 to 63.5 (median 45.6)
+   * - ``BUFx2``, ``BUFx3`` or ``BUFx4``, no delay cell
+     - 203
+     - every group
+     - 0.74 to 1.78 / 0.81 to 1.85, and 1.96 to 5.72 / 2.07 to 5.83 at the eight far buffers
+     - 22.4 to 47.4 / 9.5 to 16.2
+
+The pin capacitance is that of the hand-off views' Liberty models (``rsb_func_SS.lib`` and
+``rsb_func_FF.lib``), which count the port wire and the first cell. The delay cells' own input pins
+take 0.45 to 0.68 fF at SS and 0.52 to 0.80 fF at FF (the kit's RVT Liberty), about as much as the
+plain buffers, so a neighbour drives no more load than before. Every input now reads under 1.9 fF,
+apart from the eight far buffers, ``test_mode`` (5.7 fF), ``scan_en`` (25.2 fF, the first level of
+its buffer tree) and the 54 idle inputs (under 0.02 fF). On signoff-5 a port with its buffer deep in
+the block read up to 18.3 fF (``rx_tuser[9]``).
+
+The delay cell adds its delay to the input path, at the median about 20 ps (HB2xp67), 90 ps
+(HB3xp67) and 95 ps (HB4xp67) more than a plain port buffer at SS. The buffer delays above run from
+the input pin of the cell to its output, with the constraints' derates, and were read in a timing
+session of our own on the signoff-6 layout with sign-off's parasitics in the functional mode, not
+by a make target. The port slack above and the timing models include these delays, so the budgets
+stand as they are.
 
 Resets
 ------
@@ -422,24 +488,32 @@ along that covered strap are its feed points (216 for VDD, 162 for VSS). The chi
 must land on these positions, so the block's origin is placed on the chip's grid accordingly, or
 flow/bump_grid.tcl is given the chip's positions and the layout is built again.
 
-Sign-off (signoff-5) found a static drop of 2.168% (15.2 mV) on VSS and 1.500% (10.5 mV) on VDD
-at the full-load workload (101.9 mW at the typical corner, 53.2 mW of it in the memories), with the
+Sign-off (signoff-6) found a static drop of 2.312% (16.2 mV) on VSS and 1.582% (11.1 mV) on VDD
+at the full-load workload (102.6 mW at the typical corner, 53.4 mW of it in the memories), with the
 feed points as ideal supplies. Static drop is linear in current, so the requirement of 3% at 1.25
-times peak power is 2.4% at peak, and the block's worst 2.168% gives 2.71% at 1.25 times peak. The
-drop above the bumps, in the package and the chip's own grid, is not included. The memory power
-is a fixed figure per macro, so the drop is an estimate. Sign-off counts every memory as enabled
-on every cycle for the drop. doc/power.rst gives the block's power at idle, quarter and full load
+times peak power is 2.4% at peak, and the block's worst 2.312% gives 2.89% at 1.25 times peak
+(signoff-5: 2.168%). The drop above the bumps, in the package and the chip's own grid, is not
+included. The memory power is a fixed figure per macro, so the drop is an estimate. Sign-off
+counts every memory as enabled on every cycle for the drop. doc/power.rst gives the block's power at idle, quarter and full load
 with each memory's enabled cycles only, and how it is estimated.
 
 Scan
 ----
 
 There are eight chains: 0 to 6 on ``clk_core``, seven chains of 2,862 or 2,863 flops, and 7 on
-``clk_ring``, 193 flops (``make scan-shift`` on the signoff-5 layout). The 14 flops of the
+``clk_ring``, 193 flops (``make scan-shift`` in the checks of signoff-6). The 14 flops of the
 synchronizers and the reset release stages are in no chain. Shift runs with ``scan_en`` and
 ``test_mode`` high and both clock ports at 100 MHz, so one load of the longest chain takes 2,863
-cycles (28.6 us). The ASAP7 scan flop has an inverted output, so a chain inverts at every flop.
-The order of each chain is written by the flow to ``build/flow/scan_chains.txt``.
+cycles (28.6 us). The ASAP7 scan flop has an inverted output, so a chain inverts at every flop, and
+chains 0 and 3 (2,862 flops) come out true while the others come out inverted.
+
+In release 1.1 the chains are stitched again after the clock tree, in the order of a walk down each
+clock's tree, so that a chain takes all flops under one clock leaf before it moves on. The lengths
+and ports are those of release 1.0, but the order of the flops is new, and any test pattern or
+chain description made from the signoff-5 order must be made again. The flow writes the order at
+the tree stage to ``build/flow/scan_chains.txt``, one line per flop with its chain, its position
+(``scan_in`` feeds position 0) and its instance. On signoff-6, 2,607 links run between flops of
+different leaves, and the longest link is 190.8 um.
 
 .. list-table::
    :header-rows: 1
@@ -460,9 +534,10 @@ The order of each chain is written by the flow to ``build/flow/scan_chains.txt``
      - chain on ``clk_ring``
      - 5 ns / 5 ns
 
-In the shift mode the scan ports keep at least 4,427.9 ps of setup slack at SS, and their worst
-hold slack is 62.8 ps at SS and 28.1 ps at FF (``make integration-ports``). ``make scan-shift``
-shifted every chain through on the signoff-5 layout and matched it against the chain order.
+In the shift mode the scan ports keep at least 4,439.3 ps of setup slack at SS, and their worst
+hold slack is 55.2 ps at SS and 14.4 ps at FF, both at ``scan_in[6]``, whose port buffer is a delay
+cell (``make integration-ports``). ``make scan-shift`` shifted every chain through on the signoff-6
+layout and matched it against the chain order.
 
 Each ``scan_out`` leaves through a kept AND gate with ``scan_en``, so it is low in functional
 mode, and a port buffer after the gate drives the pin.
@@ -564,30 +639,28 @@ Hand-off views
    * - ``rsb_func.sdc``, ``rsb_shift.sdc``
      - constraints of each mode, written after the clock tree, standing alone
 
-runs/views-2.rst compares the views of the signoff-5 layout with the block. Under the views' own
-constraints the timing models agree with the block within 0.94 ps at every port group, and the
-abstract has each pin on its interface's edge and layers. The views' parasitics come from the
-flow's own extraction, which gives the whole block 11.5 ps less setup slack at SS and 1.9 ps less
-hold slack at FF than sign-off's, so a top that reads them sees the block slightly worse than
-sign-off did. Apart from that and the open items below, no figure in these notes was taken from
-the views.
+runs/views-4.rst compares the views of the signoff-6 layout with the block. The timing models agree
+with the block within 1.15 ps at every port group, under the views' own constraints, with 40 ps
+edges and 20 fF, and with the project's port drivers, so the top needs no margin at the block's
+ports for the models' sake. The abstract has each pin on its interface's edge and layers. The
+views' parasitics come from the flow's own extraction, which gives the whole block about 9 ps less
+setup slack at SS than sign-off's (22.3 against 31.6 ps) and the same hold slack at FF within
+0.5 ps, so a top that reads them sees the block slightly worse than sign-off did. Apart from that,
+the pin capacitance above and the open items below, no figure in these notes was taken from the
+views.
 
 Open items
 ----------
 
-* The four-state reset check passes on the signoff-5 layout. ``make checks`` found no output
-  unknown after reset on the RTL or on the final netlist, and its scan shift, layout targets and
-  power targets passed there too. Each of these checks also failed its bad inputs, as it should.
-* The timing models are optimistic at input setup when the input edges are slow. With 40 ps
-  edges at every input, a model's setup requirement is up to 3.38 ps below the block's on the
-  signoff-5 layout (``rx_tuser[9]``, FF) and was up to 3.97 ps on the signoff-3 layout
-  (runs/views-1.rst). With 20 ps edges it stays within 1.98 ps. The top must therefore keep 4 ps
-  of setup margin at the block's inputs, or hold their edges to 20 ps or less.
+* The four-state reset check passes on the signoff-6 layout. ``make checks`` in that run found no
+  output unknown after reset on the RTL or on the final netlist, and its scan shift, layout
+  targets and power targets passed there too. Each of these checks also failed its bad inputs, as
+  it should (the run's check-cases step).
 * A Liberty model cannot carry the reset ports' bound into the block. It times a reset pin as a
   check against the clock with the clock tree's latency taken off, so at the top the bound looks
   easier than it is. The top must bound its wire to each reset pin by what the block leaves of
   the core period, measured from the pin with an ideal edge in the functional mode
-  (runs/views-2.rst):
+  (runs/views-4.rst):
 
   .. list-table::
      :header-rows: 1
@@ -596,16 +669,19 @@ Open items
        - Block, worst path from the pin, SS / FF (ps)
        - Left for the top of 941.2 ps, SS / FF (ps)
      * - ``rst_core_n``
-       - 173.0 / 87.1
-       - 768.2 / 854.1
+       - 238.2 / 123.0
+       - 703.0 / 818.2
      * - ``rst_ring_n``
-       - 38.0 / 19.0
-       - 903.2 / 922.2
+       - 29.1 / 16.4
+       - 912.1 / 924.8
 
-  In the shift mode the pins drive their domains' registers directly, and the block takes at
-  most 867.5 ps (``rst_core_n``) and 1,469.8 ps (``rst_ring_n``) of the 10 ns bound at SS.
+  In the shift mode the pins drive their domains' registers directly. That bound of 10 ns was not
+  measured on the signoff-6 layout. On signoff-5 the block took at most 867.5 ps (``rst_core_n``)
+  and 1,469.8 ps (``rst_ring_n``) of it at SS.
 * The written constraints (``rsb_func.sdc``, ``rsb_shift.sdc``) count the port budgets from one
-  reference register for both corners. At FF that register's clock arrives 2.1 ps after the mean,
-  so port paths have up to 2.2 ps more slack under the written files than under the project's
-  constraints (worst hold 11.50 against 9.48 ps, on an ingress path). A top that times the block
-  at FF with the written files must keep 2.2 ps of margin at the block's ports.
+  reference register for both corners. On this layout the ``clk_ring`` register they name is clocked
+  4.5 ps earlier at SS than the one that the project's constraints take at SS alone. Under the
+  written files the ring inputs therefore have 4.5 ps more setup slack at SS in both modes, and
+  3.7 ps less hold slack at SS in the functional mode (runs/views-4.rst). A top that times the
+  block at SS with the written files must keep 4.5 ps of setup margin at ``ring_in_*``. The
+  ``clk_core`` ports agree within 1.4 ps, and the 2.2 ps at FF of signoff-5 is gone.
