@@ -366,8 +366,9 @@ same path:
             5183.16 v input external delay
 
 The input delay under the written file starts 4.54 ps earlier, so the ring inputs have 4.5 ps more
-setup slack at SS than under the project's constraints, and 3.7 ps less hold slack (58.13 against
-61.84 ps). The same register stands in ``rsb_func.sdc``. A probe of the functional mode at SS gave the
+setup slack at SS than under the project's constraints. The register's early arrival is 3.71 ps
+earlier too, which takes as much from the ring inputs' hold slack (58.13 against 61.84 ps in the
+functional mode). The same register stands in ``rsb_func.sdc``. A probe of the functional mode at SS gave the
 ring inputs the same +4.53 ps of setup, but there the block's worst setup lies on an internal path
 (22.25 ps under both files), and the check, which compares the worst slack of the whole block, does
 not see it. In the functional mode at FF the ring inputs agree exactly, and the other port groups are
