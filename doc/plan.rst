@@ -179,9 +179,10 @@ Cell count
 ~~~~~~~~~~
 
 The requirements planned about 50,000 placed standard cells from a first estimate of 14,000 flops.
-The block holds about 20,000 flops, and the routed layout of sign-off run signoff-5 (commit e097802)
-has 81,718 placed cells, which is the block's size from now on. 65,905 of them come from synthesis
-and 15,813 from the layout. Taps, end caps and fill are not counted. ``make cells`` counts both from
+The block holds about 20,000 flops. Release 1.0 (sign-off run signoff-5, commit e097802) had 81,718
+placed cells, and release 1.1 (run signoff-6) has 77,474, which is the block's size from now on.
+67,394 of them come from synthesis and 10,080 from the layout. Taps, end caps and fill are not
+counted. ``make cells`` counts both from
 the current netlist and final layout with flow/report_cells.tcl (``CELLS_NETLIST`` and ``CELLS_DB``
 name others).
 
@@ -272,8 +273,9 @@ their synthesized name came from synthesis, and every step of the flow names the
 (``inputN`` and ``outputN`` for port buffers, ``clkbuf_*`` for the clock tree, ``holdN`` for hold
 repair, ``rebufferN`` and ``remapN`` for setup repair, ``load_slewN`` for slew repair). A hold buffer
 counts by its load at the end of its chain, and one that drives logic counts by what that logic
-leads to. The table is for the final layout of signoff-5 against the synthesis of the same commit,
-with the signoff-3 layout (RTL 7512c38) beside it.
+leads to. The table gives the final layouts of signoff-3 (RTL 7512c38), signoff-5 (release 1.0)
+and signoff-6 (release 1.1), each against the synthesis of its own commit. Releases 1.0 and 1.1 have
+the same RTL and the same synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -281,51 +283,67 @@ with the signoff-3 layout (RTL 7512c38) beside it.
    * - Cause
      - signoff-3
      - signoff-5
+     - signoff-6
    * - Synthesized standard cells (signoff-5: 20,246 flops and 2,248 clock gates)
      - 68,984
+     - 68,231
      - 68,231
    * - Taken out by repair: buffers and inverters, and logic that setup repair rebuilt
      - -1,362
      - -2,326
+     - -837
    * - Port buffers
      - 1,895
+     - 1,909
      - 1,909
    * - Copies of tie cells with too many loads
      - 15
      - 6
+     - 6
    * - Clock tree buffers (the clock gates come from synthesis)
      - 723
      - 605
+     - 687
    * - Hold buffers at macro inputs, or in the logic before them
      - 2,975
      - 532
+     - 580
    * - Hold buffers at flop data and scan inputs, or in the logic before them
      - 2,811
      - 3,678
+     - 584
    * - Hold buffers at clock gate enables and output ports
      - 5
+     - 0
      - 0
    * - Setup repair buffers and inverter pairs
      - 5,861
      - 5,594
+     - 2,243
    * - Setup repair, logic rebuilt in place of synthesized logic
      - 810
      - 1,964
+     - 1,010
    * - Slew and load repair buffers
      - 467
      - 427
+     - 2,640
    * - Scan enable and test mode trees
      - 1,111
      - 1,098
+     - 421
    * - Placed cells
      - 84,295
      - 81,718
+     - 77,474
    * - Not counted: taps and end caps
+     - 7,518
      - 7,518
      - 7,518
    * - Not counted: filler and decap cells
      - 137,727
      - 137,606
+     - 132,528
 
 Resizing changes no count. Besides the scan swap of 20,242 flops, the signoff-5 layout resized 4,719
 synthesized cells and moved 4,417 to another threshold. In signoff-3 the memories were clocked about
@@ -334,9 +352,12 @@ gate with the registers and the gate and the memory's clock pin came on top, aga
 50 ps hold. Each memory gate now hangs two buffers higher in the tree (flow/cts.tcl), and the hold
 buffers before memory inputs fell from 2,975 to 532, while clk_core's insertion delay fell too. The
 hold buffers before flops grew by 867, partly from the 6 ps hold margin that the ECO now keeps.
-Hold repair (4,210 cells) and setup repair (7,558) make up three quarters of what the layout adds,
-and the 20,246 flops with their clock gates and stores are why the block is 81,718 cells rather than
-the 50,000 first planned.
+Hold repair (4,210 cells) and setup repair (7,558) made up three quarters of what the 1.0 layout
+added. Release 1.1 takes most of it out at its causes (below, and runs/layout-1.1.rst): 1,164 hold
+buffers and 3,253 setup repair cells remain. The slew and load repair grew from 427 to 2,640 buffers,
+because timing-driven placement no longer buffers the rough placement and slew repair now does that
+work on the legal one, under its own name. The 20,246 flops with their clock gates and stores are why
+the block is 77,474 cells rather than the 50,000 first planned.
 
 Where the repair goes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -515,6 +536,36 @@ route stage, hold repair found 415 endpoints under the margin, where the stage r
 had 22 failing, and added 1,836 buffers. The ECO found 4 endpoints under its 6 ps margin and none
 failing with our extraction, and added 534 buffers, ending at +10.1 ps. The setup margin was not
 varied.
+
+Repair in release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the flow at each cause above and keeps the RTL, the synthesis and the margins
+that the plan derives. The trials that chose each change are in runs/layout-1.1.rst, and the
+release's own figures are from run signoff-6.
+
+* Scan chains are stitched again after the tree, in the order of a walk down each clock's tree
+  (Scan, below). Hold buffers on scan links fall from 2,102 to 50.
+* Inputs whose port misses the tree stage's hold margin get a delay cell (HB2xp67, HB3xp67 or
+  HB4xp67, RVT) as their port buffer, the shortest that covers the miss, where the port has at
+  least 150 ps of setup slack at SS. Each input's register is clocked about 24 ps after the mean
+  arrival at FF (above), so the delay belongs at the port, once, and not in buffers before each
+  register. In release 1.1, 590 inputs take one.
+* Every input port buffer stands at its pin. Placement had drawn 305 of them more than 20 um into
+  the block, which left that wire to the driver outside and to the timing models.
+* Global routes get slew repair but no timing repair. Their estimate misread setup and the clocks
+  (above), and the ECO repairs both on extracted wires.
+* Timing-driven placement weights the nets but leaves the netlist alone. Its own passes buffered
+  the rough placement. Slew repair and setup repair now work on the legal placement.
+* The scan enable gets a tree planned on the global placement (Scan, below).
+* After the tree's hold repair, power recovery gives the setup slack above the 10 ps margin back to
+  slower thresholds and smaller cells. The SLVT share falls to 4.7% (1.0: 5.9%).
+* The ECO keeps 19 ps of setup on our extraction (2% of the period), since our extraction reads
+  setup about 5 ps worse than sign-off's, and 6 ps of hold as before.
+
+The tree stage keeps its 10 ps hold margin. With 6 ps there, the ECO had more to mend on routed
+wires, and the layout ended with 1,068 hold buffers against 845 (trials G and H). The memory gates
+stay two buffers up the tree, and a third level put hold buffers back (trial P1).
 
 Store depths
 ~~~~~~~~~~~~
@@ -700,5 +751,19 @@ Scan
 
 There are eight chains: seven on ``clk_core`` and one on ``clk_ring``. The flow swaps every plain
 flop for the scan flop after the floorplan and stitches the chains by location after a first global
-placement. No chain ends on a synchronizer's first stage. The ASAP7 scan flop has only an inverted
-output, so the chains invert, which the shift simulation accounts for.
+placement, so that placement and its repair see the chain wires. Once the clock tree is built, every
+chain is stitched again in the order of a walk down its clock's tree (flow/scan_order.tcl). A chain
+then links all flops under one leaf, nearest first, before it moves to the nearest leaf of the same
+parent, and the seven core chains take equal runs of that walk. In release 1.0 the chains were
+stitched by location only, 11,025 of the 20,232 links crossed from one leaf to another, and 2,102
+hold buffers sat on scan links. The tree order leaves about 2,550 links across leaves, most of them
+between sibling leaves. The chain order file ``scan_chains.txt``, which the scan shift check reads,
+is written at the tree stage. No chain ends on a synchronizer's first stage. The ASAP7 scan flop has
+only an inverted output, so the chains invert, which the shift simulation accounts for.
+
+The scan enable reaches about 22,500 pins (every scan flop and the instantiated clock gates) and is
+held constant in both modes, so only its slews and loads count. Placement takes out whatever buffers
+it had and builds a planned tree (flow/scan_enable_tree.tcl): the pins are split into boxes of at
+most 64 by halving along the longer side, each box gets a BUFx12f at its centre, and the buffers are
+grouped the same way in boxes of 12 until the port drives at most 12. That gives about 385 buffers
+on three levels, where slew repair had built about 1,100 small ones.

@@ -157,6 +157,26 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router and deck)
      - 13,551 cells, core 57,266
      - release-1.0.rst
+   * - layout-1.1
+     - 7c43728 to e73e814
+     - trials of the 1.1 flow on release 1.0's synthesis, placement to ECO, own extraction; a whole sign-off of trial N2 failed only its record
+     - +20.2 to +47.6 (own extraction)
+     - 0
+     - +6.4 to +12.5 (own extraction)
+     - no edge short of tracks
+     - 0 (router)
+     - 77,114 to 80,978 cells
+     - layout-1.1.rst
+   * - signoff-6
+     - e73e814
+     - release 1.1, clean make signoff: layout, SIGNOFF PASS with --record, views, project checks and bad inputs
+     - +31.6 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - 1,463 edges above the derated capacity, none short of tracks
+     - 0 (router and deck)
+     - 13,340 cells, core 57,266
+     - signoff-6.rst
    * - views-4
      - e73e814
      - hand-off views of signoff-6 against the block; one item over 2 ps, the written shift constraints at the ring inputs at SS (listed miss)
