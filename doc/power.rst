@@ -49,16 +49,21 @@ window off the test's rate shows in the last table below.
 Results
 -------
 
-The figures come from ``make power-targets power-table`` in run signoff-5, the clean
-``make signoff`` of commit e097802, on its final layout with the power report's own extraction of
-the routed wires. make power-table writes the three tables below into
-build/checks/power/table.rst (scripts/power_table.py), and they are pasted here.
+Release 1.0 is the layout of run signoff-5, the clean ``make signoff`` of commit e097802. Release
+1.1 is the layout of run signoff-6, the clean ``make signoff`` of commit e73e814, which changes the
+layout flow only (doc/plan.rst, Repair in release 1.1). The RTL, the testbench, the windows, the
+power wrapper and the power scripts are the same in both. The figures come from
+``make power-targets`` in each run's checks and ``make power-table`` on its reports, on the run's
+own final layout with the power report's own extraction of the routed wires. make power-table
+writes the three tables of a run into build/checks/power/table.rst (scripts/power_table.py), and
+the rows of both runs are set side by side below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 12 12 12 12 12 12
+   :widths: 14 8 11 11 11 11 11 11 12
 
    * - Window
+     - Release
      - Clock tree (mW)
      - Registers (mW)
      - Logic (mW)
@@ -67,6 +72,7 @@ build/checks/power/table.rst (scripts/power_table.py), and they are pasted here.
      - Total (mW)
      - Standard cells (mW)
    * - Idle
+     - 1.0
      - 0.210
      - 0.023
      - 0.004
@@ -74,7 +80,17 @@ build/checks/power/table.rst (scripts/power_table.py), and they are pasted here.
      - 0.149
      - 2.986
      - 0.386
+   * - Idle
+     - 1.1
+     - 0.211
+     - 0.022
+     - 0.002
+     - 2.600
+     - 0.133
+     - 2.968
+     - 0.368
    * - Quarter load
+     - 1.0
      - 6.300
      - 9.040
      - 4.336
@@ -82,7 +98,17 @@ build/checks/power/table.rst (scripts/power_table.py), and they are pasted here.
      - 0.136
      - 29.655
      - 19.812
+   * - Quarter load
+     - 1.1
+     - 6.190
+     - 9.074
+     - 4.447
+     - 9.843
+     - 0.121
+     - 29.676
+     - 19.833
    * - Full load
+     - 1.0
      - 13.072
      - 20.949
      - 17.097
@@ -90,26 +116,43 @@ build/checks/power/table.rst (scripts/power_table.py), and they are pasted here.
      - 0.130
      - 82.783
      - 51.248
+   * - Full load
+     - 1.1
+     - 13.010
+     - 21.105
+     - 17.586
+     - 31.535
+     - 0.115
+     - 83.352
+     - 51.817
 
 The clock tree is the clock network's buffers, inverters and clock gates, and the register clock
 pins count under registers. Those three columns hold internal and switching power, and leakage is
 that of every standard cell. The memories' run-time Liberty still states the switching of their
-read data wires (1.4 mW at full load), which is left out so that each memory counts exactly its
-figure. The simulation has no cell delays, so glitches are not counted.
+read data wires (1.30 mW at full load in release 1.0 and 1.55 mW in release 1.1), which is left
+out so that each memory counts exactly its figure. The memories count the same in both releases,
+because the netlists run the same cycles. The simulation has no cell delays, so glitches are not
+counted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 15 35
+   :widths: 34 12 27 27
 
    * - Target
      - Limit
-     - Estimate
+     - Release 1.0 (signoff-5)
+     - Release 1.1 (signoff-6)
    * - Idle standard-cell power against full load
      - at most 15%
      - 0.75% (0.386 of 51.248 mW)
+     - 0.71% (0.368 of 51.817 mW)
    * - Quarter-load total power against full load
      - at most 40%
      - 35.82% (29.655 of 82.783 mW)
+     - 35.60% (29.676 of 83.352 mW)
+
+Both releases meet both targets. The windows below are those of both runs, which agree to the
+nanosecond and in every rate.
 
 .. list-table::
    :header-rows: 1
@@ -140,9 +183,144 @@ figure. The simulation has no cell delays, so glitches are not counted.
      - 1000.0
      - 41.6
 
-Sign-off's power check on the same layout (signoff-5) reports 101.9 mW for the whole full-load test, because
-it counts every memory as enabled every cycle (53.2 mW) for the IR drop. Here a memory counts its
-enabled cycles only.
+Sign-off's power check reports 101.9 mW for the whole full-load test on the layout of signoff-5
+and 102.6 mW on that of signoff-6, because it counts every memory as enabled every cycle (53.2 and
+53.4 mW) for the IR drop. Here a memory counts its enabled cycles only.
+
+Full load in release 1.1
+------------------------
+
+Release 1.1 aimed at a full-load standard-cell power at least 5% below that of release 1.0, which
+is at most 48.69 mW against 51.248 mW. It measures 51.817 mW (signoff-6), 1.1% above release 1.0
+and 3.13 mW over the aim, so the aim is missed. Sign-off's own check moves the same way. Less its
+memory figure, it reads 48.74 mW on signoff-5 and 49.20 mW on signoff-6, 0.9% up.
+
+To see where the power goes, ``make power-classes`` ran the full-load window again on each final
+layout, with the activity, extraction and window of power-targets, and summed the power of every
+cell by its cause. The cause comes from the names that the layout steps give and from the cell
+type (scripts/power_classes.tcl). The sum in that script as committed at c389c37 keeps only the
+first cell of each class, because the addition falls into the else branch of its conditional. The
+figures below were made from that commit with the sum bracketed, and the script needs the same
+change before make power-classes gives them again. The standard-cell classes of each layout add up
+to its table figure above within 0.002 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12
+
+   * - Class
+     - Cells, 1.0
+     - Power, 1.0 (mW)
+     - Cells, 1.1
+     - Power, 1.1 (mW)
+     - Change (mW)
+   * - Flops
+     - 20,242
+     - 20.954
+     - 20,242
+     - 21.109
+     - +0.155
+   * - Clock tree buffers
+     - 605
+     - 8.120
+     - 687
+     - 8.186
+     - +0.066
+   * - Clock gates
+     - 2,248
+     - 5.044
+     - 2,248
+     - 4.915
+     - -0.129
+   * - Hold buffers
+     - 4,210
+     - 0.674
+     - 1,164
+     - 0.292
+     - -0.382
+   * - Delay cells at inputs
+     - 0
+     - 0
+     - 590
+     - 0.267
+     - +0.267
+   * - Setup repair
+     - 8,621
+     - 6.069
+     - 3,255
+     - 2.467
+     - -3.602
+   * - Slew and load repair
+     - 462
+     - 0.773
+     - 2,674
+     - 4.920
+     - +4.147
+   * - Port buffers
+     - 1,909
+     - 1.087
+     - 1,319
+     - 0.870
+     - -0.217
+   * - Scan enable tree
+     - 0
+     - 0
+     - 385
+     - 0.000
+     - 0
+   * - Other logic
+     - 43,421
+     - 8.527
+     - 44,910
+     - 8.789
+     - +0.262
+   * - Standard cells
+     - 81,718
+     - 51.248
+     - 77,474
+     - 51.815
+     - +0.567
+   * - Memories, Liberty (left out)
+     - 14
+     - 1.300
+     - 14
+     - 1.548
+     - +0.248
+
+Power did not fall because most of it is in cells that the layout flow does not change. Flops,
+clock tree buffers and clock gates draw 34.12 mW in release 1.0 and 34.21 mW in release 1.1, about
+two thirds of the standard cells in both. Both layouts hold the same 20,242 flops and 2,248 clock
+gates, and the tree is built to the same targets.
+
+The repair that release 1.1 took out drew little. Hold buffers fell from 4,210 to 1,164 and
+their power by 0.38 mW. In release 1.0 a hold buffer drew 0.16 uW on average, where a cell of
+other logic drew 0.20 uW and a setup repair cell 0.70 uW, which fits small buffers that sat partly
+on paths that toggle little. Setup repair fell by 5,366 cells and 3.60 mW, but slew and load
+repair rose by 2,212 cells and 4.15 mW. The long wires of the floorplan still need buffers. In
+release 1.0 timing-driven placement put many of them in on the rough placement, and those kept
+setup repair's names. In release 1.1 slew repair puts them in on the legal placement under its own
+names, and we take them to carry the switching of the same long wires. Setup and slew repair together draw
+6.84 mW in release 1.0 and 7.39 mW in release 1.1.
+
+Every input port buffer of release 1.1 stands at its pin (doc/plan.rst, Repair in release 1.1).
+In release 1.0 placement drew part of them into the block, towards their loads, and the wire from
+the pin to such a buffer was driven by the driver outside the block, whose power no report here
+counts. In release 1.1 the block's own buffer drives that wire from the pin. Port buffers and input
+delay cells draw 1.137 mW against 1.087 mW, and whatever slew repair added on those nets is
+counted under slew and load repair.
+
+Trial R of runs/layout-1.1.rst, the release 1.1 flow with timing-driven placement keeping its own
+repair passes, measured 51.13 mW of standard-cell power at full load. There setup repair drew 5.84 mW,
+slew and load repair 0.79 mW, clock tree buffers 8.87 mW and flops 20.97 mW. That is 0.2% under
+release 1.0, also far from the aim, and its figures are from that trial, not from the runs above.
+
+Some of this was not measured. The toggle rates of the nets that the removed hold buffers sat on
+were not read, so the low toggling rests on their power per cell only. The wires that setup repair
+buffered in release 1.0 and slew repair in release 1.1 were not compared net by net. The split of
+slew repair's rise between the long floorplan wires and the nets behind the input ports, the rise
+in other logic (1,489 more cells, 0.26 mW) and the rise in the memories' Liberty switching
+(0.25 mW) were not broken down. Only the full-load window was run by class, and glitches are
+counted in neither release.
 
 Steady state
 ------------
@@ -201,3 +379,7 @@ or without ``POWER_SPEF``, in which case the report extracts the
 routed wires itself with the kit's rules. ``POWER_DB`` and ``POWER_DEF`` default to the flow's
 final layout, and must come from the same stage. The table's first line, a comment, names the
 layout and parasitics that it was made from.
+
+``make power-classes`` runs the full-load window again with the power of every cell summed by its
+class, into build/checks/power/classes/workload.log. It takes the same ``POWER_DB`` and
+``POWER_DEF``, and ``CHECKS_DIR`` keeps two layouts apart.
