@@ -38,7 +38,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     puts "FAIL power_classes: no power for [$inst getName]"
     exit 1
   }
-  dict set class_power $class [expr {[dict exists $class_power $class] ? [dict get $class_power $class] : 0.0} + [lindex $power 3]]
+  set before [expr {[dict exists $class_power $class] ? [dict get $class_power $class] : 0.0}]
+  dict set class_power $class [expr {$before + [lindex $power 3]}]
   dict incr class_cells $class
 }
 foreach class [lsort [dict keys $class_power]] {
