@@ -198,11 +198,9 @@ memory figure, it reads 48.74 mW on signoff-5 and 49.20 mW on signoff-6, 0.9% up
 To see where the power goes, ``make power-classes`` ran the full-load window again on each final
 layout, with the activity, extraction and window of power-targets, and summed the power of every
 cell by its cause. The cause comes from the names that the layout steps give and from the cell
-type (scripts/power_classes.tcl). The sum in that script as committed at c389c37 keeps only the
-first cell of each class, because the addition falls into the else branch of its conditional. The
-figures below were made from that commit with the sum bracketed, and the script needs the same
-change before make power-classes gives them again. The standard-cell classes of each layout add up
-to its table figure above within 0.002 mW.
+type (scripts/power_classes.tcl). The figures below are from ``make power-classes`` at commit
+5949c92, run on the final layouts of signoff-5 and signoff-6. The standard-cell classes of each layout add
+up to its table figure above within 0.002 mW.
 
 .. list-table::
    :header-rows: 1

@@ -8,16 +8,16 @@ rsb,bench_quarter_start_ns,512
 rsb,bench_rx_beats_per_kcycle,1000
 rsb,bench_workload_end_ns,45687
 rsb,bench_workload_start_ns,512
-rsb,cell_area_um2,13551.3
+rsb,cell_area_um2,13340.2
 rsb,core_area_um2,57265.9
 rsb,die_area_um2,59409.3
 rsb,excepted_endpoints,15402
 rsb,exceptions,8
-rsb,hold_slack_ns,0.011326
+rsb,hold_slack_ns,0.011612
 rsb,max_delays_ns,10.9412
 rsb,period_ns,0.941176
-rsb,power_mw,101.916
-rsb,setup_slack_ns,0.058644
+rsb,power_mw,102.595
+rsb,setup_slack_ns,0.031637
 rsb,synth_cells,68231
 rsb,timed_endpoints,92434
-rsb,wire_length_um,1.00664e+06
+rsb,wire_length_um,1.04605e+06
