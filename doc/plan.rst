@@ -563,6 +563,14 @@ release's own figures are from run signoff-6.
 * The ECO keeps 19 ps of setup on our extraction (2% of the period), since our extraction reads
   setup about 5 ps worse than sign-off's, and 6 ps of hold as before.
 
+The one group of functional hold buffers that came from one skew was that of the input ports. We
+put the delay at the ports rather than into the tree. Clocking the ingress registers a buffer
+earlier would move the same skew onto their paths to the next registers, and sign-off holds the
+registers on port paths within 5% of the period (47 ps) of the mean arrival. They already lie up
+to 16.9 ps from it in signoff-6, and one tree buffer is about 30 ps at SS. The 154 buffers between
+differently gated flops are spread over 132 endpoints (``make repair-report``) and were left to
+hold repair.
+
 The tree stage keeps its 10 ps hold margin. With 6 ps there, the ECO had more to mend on routed
 wires, and the layout ended with 1,068 hold buffers against 845 (trials G and H). The memory gates
 stay two buffers up the tree, and a third level put hold buffers back (trial P1).
