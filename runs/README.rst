@@ -187,3 +187,13 @@ column says otherwise. Each run has its record beside this file.
      -
      -
      - views-4.rst
+   * - release-1.1
+     - 11115c9
+     - signoff run --release on signoff-6's build at the released commit: SIGNOFF PASS, record equal
+     - +31.6 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - as signoff-6
+     - 0 (router and deck)
+     - 13,340 cells, core 57,266
+     - release-1.1.rst

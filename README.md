@@ -31,15 +31,18 @@ with 28 checks passed and recorded runs/signoff.csv, built the hand-off views, a
 project check and failed every bad input as it should. tb/pending, the one list of open items, holds
 the two release 1.1 targets that were missed.
 
-**Release 1.1** is the commit that records run signoff-6 (runs/release-1.1.rst names it). It keeps
+**Release 1.1** is commit 11115c9, the commit that records run signoff-6. It keeps
 the RTL, the testbench and the synthesis of release 1.0 and changes the layout flow at the causes of its repair (doc/plan.rst, Repair in release 1.1, and
 runs/layout-1.1.rst): the scan chains follow the clock tree, inputs that miss hold get a delay cell as
 their port buffer, input buffers stand at their pins, the scan enable has a planned tree, timing
 repair runs on the legal placement and on extracted wires only, and power recovery follows the
-tree's hold repair.
+tree's hold repair. `signoff run signoff/rsb.toml --release` on signoff-6's build at that commit
+gave SIGNOFF PASS with 29 checks, every figure as recorded (runs/release-1.1.rst).
 
 **Release 1.0** is commit 9cff77d (runs/release-1.0.rst). It is rebuilt by checking out that commit
-in a fresh clone and running `make signoff` there. Its figures stay in the table below.
+in a fresh clone and running `make signoff` there. `make gds` from such a checkout gave release 1.0's
+final DEF byte for byte, and sign-off's lock check passed on it (runs/release-1.1.rst). Its figures
+stay in the table below.
 
 ## Targets and measured results
 
