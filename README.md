@@ -11,7 +11,8 @@ clock reaches status, counters, the drain control and a memory BIST over all 14 
 ![Routed block](runs/rsb_layout.png)
 
 The picture is the final layout of release 1.1 (run signoff-6): the 14 memories by name, the
-standard cells and the M7 to M9 supply straps, drawn by `make flow-route-picture layout-picture`.
+standard cells and the M7 to M9 supply straps, drawn by `make flow-route-picture` and scaled by
+`make layout-picture`.
 
 The block is hardened flat as one level, `rsb`. doc/plan.rst describes how it is built (units,
 pipelines, floorplan, clocks, power), doc/interface.rst specifies its ports and registers,
@@ -31,9 +32,9 @@ with 28 checks passed and recorded runs/signoff.csv, built the hand-off views, a
 project check and failed every bad input as it should. tb/pending, the one list of open items, holds
 the two release 1.1 targets that were missed.
 
-**Release 1.1** is commit 11115c9, the commit that records run signoff-6. It keeps
-the RTL, the testbench and the synthesis of release 1.0 and changes the layout flow at the causes of its repair (doc/plan.rst, Repair in release 1.1, and
-runs/layout-1.1.rst): the scan chains follow the clock tree, inputs that miss hold get a delay cell as
+**Release 1.1** is commit 11115c9, the commit that records run signoff-6. It keeps the RTL, the
+testbench and the synthesis of release 1.0 and changes the layout flow at the causes of its repair
+(doc/plan.rst, Repair in release 1.1, and runs/layout-1.1.rst): the scan chains follow the clock tree, inputs that miss hold get a delay cell as
 their port buffer, input buffers stand at their pins, the scan enable has a planned tree, timing
 repair runs on the legal placement and on extracted wires only, and power recovery follows the
 tree's hold repair. `signoff run signoff/rsb.toml --release` on signoff-6's build at that commit
@@ -48,7 +49,7 @@ stay in the table below.
 
 Release 1.0's figures are from run signoff-5 (runs/signoff-5.rst), the clean `make signoff` of commit
 e097802, whose layout is release 1.0's. Release 1.1's are from run signoff-6 (runs/signoff-6.rst).
-The rows below the line are the targets that release 1.1 added.
+The rows under **Release 1.1** are the targets that release 1.1 added.
 
 | Target | Limit | Release 1.0 (signoff-5) | Release 1.1 (signoff-6) | Measured by |
 |---|---|---|---|---|
@@ -95,8 +96,8 @@ The BIST runs March C- over all 14 macros. It is started and read through the re
   load repair buffers remain, most of them on long wires that the floorplan sets, and the three
   trials aimed at the rest gave more cells (runs/layout-1.1.rst, Not reached).
 - Full-load standard-cell power: 51.817 mW (1.1% above release 1.0's 51.248 mW) against at most
-  48.69 mW. Flops and the clock network
-  carry about two thirds of it and the layout does not change them (doc/power.rst).
+  48.69 mW. Flops and the clock network carry about two thirds of it and the layout does not change
+  them, and the long wires' buffers moved from setup repair to slew repair (doc/power.rst).
 - Mutant 93 of the control draw survives: staging macro 7's read register loaded on an idle
   enable. No port or register read can show it, because every use of the read register follows a
   real read by one cycle. tb/formal/staging_read_proof.py proves by k-induction that it changes no
@@ -107,8 +108,11 @@ The BIST runs March C- over all 14 macros. It is started and read through the re
   buffers stand at their pins and the models carry the pin wire's delay at each edge
   (runs/views-4.rst). `make views-compare` fails on one item: the constraints written for the views
   take their port budgets from a reference register chosen with both corners loaded, which sits 3.6
-  ps early at SS, so they give the ring inputs 4.5 ps more setup and 3.7 ps less hold at SS than the
-  project's constraints. The reset ports' bounds into registers cannot be carried by a model.
+  ps early at SS, so they give the ring inputs 4.5 ps more setup at SS, and 3.7 ps less hold in the
+  functional mode, than the project's constraints. The comparison of the written constraints looks
+  at the whole block's worst slack only, so the functional mode hides the same difference. The
+  views' own parasitics read setup about 9 ps worse than sign-off's (not investigated). The reset
+  ports' bounds into registers cannot be carried by a model.
 - The second equivalence bad input (an AND2 made OR2 deep in the core) ends with no answer after 20
   to 39 minutes. It still fails the check but names no difference, so CI runs only the conclusive
   case.
