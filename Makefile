@@ -4,8 +4,26 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
 
+# Speed grade: GRADE=base, the default, is the 1.0625 GHz grade in build/; GRADE=fast is the
+# 1.15 GHz grade in build/fast. Each has its own configuration, design description and sign-off
+# name, and the constraints read the grade from RSB_GRADE.
+GRADE ?= base
+ifeq ($(GRADE),base)
 BUILD := build
-CONFIG := signoff/rsb.toml
+SIGNOFF_NAME := rsb
+DESIGN_JSON := design.json
+else ifeq ($(GRADE),fast)
+BUILD := build/fast
+SIGNOFF_NAME := rsb_fast
+DESIGN_JSON := designs/rsb_fast.json
+else
+$(error GRADE is base or fast, not $(GRADE))
+endif
+CONFIG := signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_DIR := build/signoff/$(SIGNOFF_NAME)
+export RSB_GRADE := $(GRADE)
+# The clk_core period of the grade, in ns, for the project's own simulations
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk_core"][0])')
 
 include tools/tools.mk
 include flow/flow.mk
@@ -26,10 +44,15 @@ help:
 	@echo "make views     hand-off views of the final layout: abstract, models, netlists, parasitics, constraints"
 	@echo "make views-compare  the timing models and the abstract against the routed block"
 	@echo "make signoff   every level from a clean checkout to GDS, then the whole sign-off"
+	@echo "               (GRADE=fast for the 1.15 GHz grade in build/fast; the default is 1.0625 GHz)"
 	@echo "make model     protocol models (outside CI)"
 
 $(BUILD):
 	mkdir -p $(BUILD)
+
+# The grade's design description is written from design.json
+designs/rsb_fast.json: design.json scripts/grade_design.py
+	scripts/grade_design.py --grade fast --out $@
 
 lock: | $(BUILD)
 	signoff run $(CONFIG) --only lock --out $(BUILD)/signoff-lock

@@ -8,9 +8,29 @@ if {$mode ni {func shift}} {
   error "rsb.sdc: unknown mode $mode"
 }
 
+# Speed grade (RSB_GRADE, as a Tcl or an environment variable): "base" for 1.0625 GHz, the
+# default, or "fast" for 1.15 GHz. The fast grade keeps each clk_core port budget at the same
+# fraction of the period.
+if {[info exists ::RSB_GRADE]} {
+  set grade $::RSB_GRADE
+} elseif {[info exists ::env(RSB_GRADE)] && $::env(RSB_GRADE) ne ""} {
+  set grade $::env(RSB_GRADE)
+} else {
+  set grade base
+}
+if {$grade eq "base"} {
+  set func_period 941.176
+  set func_budgets {rx_* 380 desc_* 420 hw_* 470 db_* 500 hdr_* 500 cr_* 500 cpl_* 500}
+} elseif {$grade eq "fast"} {
+  set func_period 869.565
+  set func_budgets {rx_* 351.1 desc_* 388.0 hw_* 434.2 db_* 462.0 hdr_* 462.0 cr_* 462.0 cpl_* 462.0}
+} else {
+  error "rsb.sdc: unknown speed grade $grade"
+}
+
 # Clocks
 if {$mode eq "func"} {
-  set core_period 941.176
+  set core_period $func_period
 } else {
   set core_period 10000
 }
@@ -63,7 +83,7 @@ proc ports_out {pattern} {
 }
 
 if {$mode eq "func"} {
-  set core_budgets {rx_* 380 desc_* 420 hw_* 470 db_* 500 hdr_* 500 cr_* 500 cpl_* 500}
+  set core_budgets $func_budgets
   set ring_budget 5000
 } else {
   set core_budgets {rx_* 5000 desc_* 5000 hw_* 5000 db_* 5000 hdr_* 5000 cr_* 5000 cpl_* 5000}

@@ -10,8 +10,8 @@ FLOW_RTL ?= rtl/rsb_pkg.sv $(filter-out rtl/rsb_pkg.sv,$(sort $(wildcard rtl/*.s
 FLOW_SDC := constraints/rsb.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 
-SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
 
 # Kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -51,7 +51,7 @@ $(FLOW_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/macro_liberty.tcl
 
 # Synthesis
 $(SYNTH_DIR)/inputs.sha: flow-stamps
-	$(call content_stamp,$(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) $(TOOLS_MK) flow/macro_liberty.tcl,$(FLOW_RTL) $(MACRO_NAMES) $(CELL_LIBS_SLOW))
+	$(call content_stamp,$(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) $(TOOLS_MK) flow/macro_liberty.tcl,$(FLOW_RTL) $(MACRO_NAMES) $(CELL_LIBS_SLOW) grade $(GRADE))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha $(MACRO_LIBS)
 	@echo "$(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log"
@@ -132,7 +132,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
 gds: $(FLOW_DIR)/6_final.gds
 
 # Committed copy of the feed points, which the sign-off configuration includes
-signoff/rsb.sources.toml: $(FLOW_DIR)/pdn.odb
+signoff/$(SIGNOFF_NAME).sources.toml: $(FLOW_DIR)/pdn.odb
 	cp $(FLOW_DIR)/power_sources.toml $@
 
 # Checks on the placed design

@@ -5,9 +5,9 @@
 
 include tools/tools.mk
 
-INTEGRATION_DIR ?= build/integration
+INTEGRATION_DIR ?= $(BUILD)/integration
 INTEGRATION_DB ?= $(FLOW_DIR)/6_final.odb
-INTEGRATION_SPEF_DIR ?= build/signoff/rsb/parasitics
+INTEGRATION_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 INTEGRATION_MACRO_LIBS ?= $(MACRO_LIBS)
 INTEGRATION_THREADS ?= 4
 

@@ -7,7 +7,7 @@ VIEWS_DB ?= $(FLOW_DIR)/6_final.odb
 VIEWS_SOURCE_DIR = $(patsubst %/,%,$(dir $(VIEWS_DB)))
 VIEWS_GDS ?= $(VIEWS_SOURCE_DIR)/6_final.gds
 VIEWS_LIB_DIR ?= $(VIEWS_SOURCE_DIR)/lib
-VIEWS_DIR ?= build/views
+VIEWS_DIR ?= $(BUILD)/views
 VIEWS_MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(VIEWS_LIB_DIR)/$(macro).lib)
 
 VIEWS_MODES := func shift

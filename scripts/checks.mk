@@ -4,7 +4,7 @@ include tools/tools.mk
 include tools/sim.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(BUILD)/checks
 CHECK_ENV := PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_SIM_ENV)
 
 .PHONY: checks check-cases reset-x reset-x-rtl reset-x-netlist reset-x-case scan-shift scan-shift-cases \
@@ -21,8 +21,8 @@ scan-shift layout-targets layout-targets-cases: THREADS := $(CHECK_THREADS)
 power-targets power-targets-case: THREADS := $(CHECK_SIM_PIPE_THREADS)
 
 # Four-state reset, on the synthesized netlist or, with RESET_X_DB, on the netlist of a layout
-RESET_X_NETLIST ?= build/synth/rsb.v
-RESET_X_DB ?= build/flow/6_final.odb
+RESET_X_NETLIST ?= $(SYNTH_DIR)/rsb.v
+RESET_X_DB ?= $(FLOW_DIR)/6_final.odb
 
 reset-x: reset-x-rtl reset-x-netlist
 
@@ -48,8 +48,8 @@ reset-x-case:
 	  --expect-unknown rx_tready --out $(CHECKS_DIR)/reset_x/case
 
 # Scan shift through every chain of a stitched layout
-SCAN_DB ?= build/flow/6_final.odb
-SCAN_ORDER ?= build/flow/scan_chains.txt
+SCAN_DB ?= $(FLOW_DIR)/6_final.odb
+SCAN_ORDER ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_CASES := broken:2 gated:1 short_order:3
 
 scan-shift:
@@ -74,7 +74,7 @@ scan-shift-cases:
 
 # Layout targets at every corner and mode: clock gating, SLVT share and utilization once,
 # insertion delay and clock-pin slew in each
-LAYOUT_DEF ?= build/flow/6_final.def
+LAYOUT_DEF ?= $(FLOW_DIR)/6_final.def
 LAYOUT_SPEF ?=
 LAYOUT_SCENES := SS:func FF:func TT:func SS:shift FF:shift TT:shift
 LAYOUT_CASES := layout_ungated_flops:clock_gated_flops layout_slvt_swap:slvt_share \
@@ -125,8 +125,8 @@ layout-targets-cases:
 # Power at the typical corner over the idle, quarter-load and full-load windows of the testbench.
 # The netlist and the layout must come from the same stage. Layout files are never prerequisites
 # here, so that no check starts a layout stage.
-POWER_DB ?= build/flow/6_final.odb
-POWER_DEF ?= build/flow/6_final.def
+POWER_DB ?= $(FLOW_DIR)/6_final.odb
+POWER_DEF ?= $(FLOW_DIR)/6_final.def
 POWER_SPEF ?=
 POWER_DIR := $(CHECKS_DIR)/power
 POWER_NETLIST := $(POWER_DIR)/rsb.v
@@ -148,7 +148,8 @@ power-activity:
 	@test -f $(POWER_DB) || { echo "power-activity: no database $(POWER_DB)"; exit 1; }
 	env CHECK_DB=$(POWER_DB) CHECK_NETLIST=$(POWER_NETLIST) \
 	  $(call pnr_run,scripts/write_netlist.tcl,$(POWER_DIR)/write_netlist.log)
-	env $(CHECK_ENV) scripts/power_activity.py --netlist $(POWER_NETLIST) --out $(POWER_DIR)/activity
+	env $(CHECK_ENV) scripts/power_activity.py --netlist $(POWER_NETLIST) --out $(POWER_DIR)/activity \
+	  --period-ns $(CORE_PERIOD_NS)
 
 # $(call power_report,RUN,FOLDER,CASE,ENVIRONMENT)
 # The simulator writes each window's activity into a pipe that the report reads as it comes, since
@@ -156,7 +157,7 @@ power-activity:
 power_report = echo "scripts/power_report.tcl $(1) > $(2)/$(1).log" && \
   activity=$(POWER_DIR)/activity/$(1).vcd && rm -f $$activity && mkfifo $$activity && \
   { env PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_SIM_PIPE_ENV) scripts/power_activity.py --netlist $(POWER_NETLIST) \
-    --out $(POWER_DIR)/activity --record $(1) --longest-ns $(POWER_LONGEST_NS) --start-offset-ns $(POWER_START_OFFSET_NS) \
+    --out $(POWER_DIR)/activity --record $(1) --period-ns $(CORE_PERIOD_NS) --longest-ns $(POWER_LONGEST_NS) --start-offset-ns $(POWER_START_OFFSET_NS) \
     > $(2)/$(1)_activity.log 2>&1 & } && recorder=$$! && \
   { env $(POWER_ENV) $(4) CHECK_RUN=$(1) CHECK_VCD=$$activity CHECK_CASE=$(3) CHECK_WORK_DIR=$(2) \
     $(call pnr_run,scripts/power_report.tcl,$(2)/$(1).log) || echo "power report $(1) failed"; } && \

@@ -27,8 +27,13 @@ def fail(message):
     sys.exit(1)
 
 
+# clk_core period in ns that the bench applies (+period_ns); None keeps the bench's own default
+PERIOD_NS = None
+
+
 def run(command, file_list, test, log, extra):
-    argv = shlex.split(command.format(files=file_list, top=TOP)) + [f"+test={test}"] + extra
+    period = [f"+period_ns={PERIOD_NS}"] if PERIOD_NS is not None else []
+    argv = shlex.split(command.format(files=file_list, top=TOP)) + [f"+test={test}"] + period + extra
     with open(log, "w") as stream:
         try:
             result = subprocess.run(argv, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT, timeout=3600)
@@ -129,7 +134,10 @@ def main():
                         help="record at most this much of a window from its steady start; 0 records the rest of it")
     parser.add_argument("--start-offset-ns", type=float, default=0.0,
                         help="open a window with traffic this long after its steady start")
+    parser.add_argument("--period-ns", type=float, help="clk_core period of the speed grade, passed to the bench")
     args = parser.parse_args()
+    global PERIOD_NS
+    PERIOD_NS = args.period_ns
 
     command = os.environ.get("CHECK_SIM_COMMAND")
     library = os.environ.get("CHECK_SIM_LIBRARY")
@@ -137,6 +145,8 @@ def main():
     problem = None
     if not command or not library:
         problem = "CHECK_SIM_COMMAND and CHECK_SIM_LIBRARY must be set"
+    elif args.period_ns is not None and args.period_ns <= 0:
+        problem = "--period-ns must be positive"
     elif args.longest_ns < 0 or args.start_offset_ns < 0:
         problem = "--longest-ns and --start-offset-ns must not be negative"
     if problem:

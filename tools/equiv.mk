@@ -2,7 +2,7 @@
 #
 # Include after flow/flow.mk, whose libraries, folders and stages this uses.
 
-EQUIV_DIR := build/equiv
+EQUIV_DIR := $(BUILD)/equiv
 EQUIV_STAGE ?= final
 EQUIV_BUDGET_S ?= 3600
 EQUIV_CASE_BUDGET_S ?= 1200
