@@ -23,7 +23,7 @@ REPAIR_DB ?= $(FLOW_DIR)/6_final.odb
 REPAIR_ROUTE_DB ?= $(FLOW_DIR)/route.odb
 REPAIR_CTS_DB ?= $(FLOW_DIR)/cts.odb
 REPAIR_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
-REPAIR_SPEF_DIR ?= build/signoff/rsb/parasitics
+REPAIR_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 
 .PHONY: repair-report
 
@@ -35,3 +35,21 @@ repair-report:
 	$(call layout_run,flow/report_repair.tcl,$(REPAIR_DIR)/route.log,REPAIR_PART=route REPAIR_DB=$(REPAIR_ROUTE_DB) REPAIR_REPORT=$(REPAIR_DIR)/route.rpt)
 	$(call layout_run,flow/report_repair.tcl,$(REPAIR_DIR)/layout.log,REPAIR_PART=layout REPAIR_DB=$(REPAIR_DB) REPAIR_NETLIST=$(REPAIR_NETLIST) REPAIR_SPEF_DIR=$(REPAIR_SPEF_DIR) REPAIR_REPORT=$(REPAIR_DIR)/layout.rpt)
 	@cat $(REPAIR_DIR)/cts.rpt $(REPAIR_DIR)/route.rpt $(REPAIR_DIR)/layout.rpt
+
+# Setup endpoints of a layout under a slack bound, by the class of their worst path, at SS in
+# func; GRADE_SPEF_DIR names the parasitics of a sign-off run of that layout, or GRADE_SPEF_DIR=extract
+# takes the flow's own extraction
+GRADE_REPORT_DIR ?= $(BUILD)/grade
+GRADE_DB ?= $(FLOW_DIR)/6_final.odb
+GRADE_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
+GRADE_SLACK_PS ?= 17
+.PHONY: grade-report
+grade-report:
+	@mkdir -p $(GRADE_REPORT_DIR)
+	@for file in $(GRADE_DB) $(if $(filter extract,$(GRADE_SPEF_DIR)),,$(GRADE_SPEF_DIR)/SS.spef); do \
+	  test -f $$file || { echo "grade-report: no file $$file"; exit 1; }; done
+	@echo "flow/report_grade.tcl > $(GRADE_REPORT_DIR)/grade.log"
+	@env GRADE_DB=$(GRADE_DB) GRADE_SPEF=$(if $(filter extract,$(GRADE_SPEF_DIR)),extract,$(GRADE_SPEF_DIR)/SS.spef) PLATFORM_DIR=$(PLATFORM_DIR) GRADE_LIBS="$(CELL_LIBS_SLOW) $(MACRO_LIBS)" \
+	  GRADE_REPORT=$(GRADE_REPORT_DIR)/grade.rpt GRADE_SLACK_PS=$(GRADE_SLACK_PS) FLOW_SDC=$(FLOW_SDC) SIGNOFF_MODE=func \
+	  $(call pnr_run,flow/report_grade.tcl,$(GRADE_REPORT_DIR)/grade.log)
+	@cat $(GRADE_REPORT_DIR)/grade.rpt
