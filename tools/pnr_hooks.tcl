@@ -13,8 +13,13 @@ proc keep_reset_gates {} {
 }
 
 # Setup and hold repair on extracted wires, routing and extracting again after each round
-proc repair_routed {setup_margin hold_margin extraction_rules} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+# A limit margin above 0 (percent) asks its slew and load repair for that much room on every net
+proc repair_routed {setup_margin hold_margin extraction_rules {limit_margin 0}} {
+  set design_args {}
+  if {$limit_margin > 0} {
+    set design_args [list -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin]]
+  }
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$design_args \
     -extract_args [list -ext_model_file $extraction_rules] -route_args {-droute_end_iter 64}
 }
 
