@@ -135,7 +135,98 @@ foreach net [$block getNets] {
 }
 puts "Clock trunk: $trunk_nets nets with the double rule"
 
+# Clock buffers over the M5 strap pairs
+# A tree buffer draws more current than any other cell, through the thin M1 and M2 rails to the
+# nearest via stacks at the M5 straps. Each buffer moves along its row, by at most half the strap
+# pitch, to stand across a VDD and VSS strap pair, and stays there while the rest is legalized.
+if {$clock_buffers_on_straps} {
+  foreach net_name {VDD VSS} {
+    set centres($net_name) {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        lappend centres($net_name) [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+    set centres($net_name) [lsort -integer -unique $centres($net_name)]
+  }
+  set pair_gap [expr {[to_dbu [dict get $m5_strap spacing]] + [to_dbu [dict get $m5_strap width]]}]
+  set pair_centres {}
+  foreach power $centres(VDD) {
+    foreach ground $centres(VSS) {
+      if {abs($ground - $power) == $pair_gap} {
+        lappend pair_centres [expr {($power + $ground) / 2}]
+      }
+    }
+  }
+  set pair_centres [lsort -integer -unique $pair_centres]
+  if {![llength $pair_centres]} {
+    error "cts: no M5 straps of VDD to put the clock buffers on"
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set core_left [[$block getCoreArea] xMin]
+  set row_spans {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set fixed_spans {}
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] ne "FIRM" && ![$other isFixed]} continue
+    if {[[$other getMaster] isBlock]} continue
+    set box [$other getBBox]
+    dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set taken {}
+  set moved 0
+  set kept 0
+  set held {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $clock_buffers} continue
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set centre [expr {$x + $width / 2}]
+    set nearest [lsort -integer -index 1 [lmap pair $pair_centres {list $pair [expr {abs($pair - $centre)}]}]]
+    set placed 0
+    foreach candidate [lrange $nearest 0 1] {
+      lassign $candidate pair distance
+      set left [expr {$core_left + round(double($pair - $width / 2 - $core_left) / $site_width) * $site_width}]
+      if {[dict exists $taken "$y $pair"]} continue
+      set inside 0
+      foreach span [expr {[dict exists $row_spans $y] ? [dict get $row_spans $y] : {}}] {
+        if {$left >= [lindex $span 0] && $left + $width <= [lindex $span 1]} {
+          set inside 1
+        }
+      }
+      if {!$inside} continue
+      foreach span [expr {[dict exists $fixed_spans $y] ? [dict get $fixed_spans $y] : {}}] {
+        if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+          set inside 0
+        }
+      }
+      if {!$inside} continue
+      $inst setLocation $left $y
+      dict set taken "$y $pair" 1
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+      incr moved
+      set placed 1
+      break
+    }
+    if {!$placed} {
+      incr kept
+    }
+  }
+  puts "Clock buffers: $moved over an M5 strap pair, $kept left where they were"
+}
+
 detailed_placement
+if {$clock_buffers_on_straps} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
 global_connect
 
 # The tree builder sizes gates by load from every threshold: the tree goes back to SLVT, and

@@ -80,7 +80,7 @@ if {$setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin && $lim
     detailed_placement
     global_route -end_incremental
   }
-  repair_routed $eco_setup_margin $eco_hold_margin $extraction_rules
+  repair_routed $eco_setup_margin $eco_hold_margin $extraction_rules $eco_limit_margin
   detailed_placement
   filler_placement $fill_cells
   global_connect

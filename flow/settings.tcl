@@ -144,3 +144,21 @@ set eco_setup_margin 19
 # Margin on the slew and load limits when the ECO repairs the scan enable and test mode trees, in
 # percent, since our extraction reads those nets a little lighter than sign-off's
 set eco_slew_margin 15
+# Margin on the slew and load limits of every net in the routed repair, in percent
+set eco_limit_margin 0
+
+# Tree buffers stay where the tree builder put them, or (1) move onto the M5 strap pairs
+set clock_buffers_on_straps 0
+
+# Speed grade
+# RSB_GRADE selects the grade as in constraints/rsb.sdc. The 1.0625 GHz grade ("base") keeps the
+# settings above, with which release 1.1 was built; the 1.15 GHz grade ("fast") changes these.
+set speed_grade [expr {[info exists ::env(RSB_GRADE)] && $::env(RSB_GRADE) ne "" ? $::env(RSB_GRADE) : "base"}]
+if {$speed_grade ni {base fast}} {
+  error "settings: unknown speed grade $speed_grade"
+}
+if {$speed_grade eq "fast"} {
+  # The grade's first layout left one detoured two-pin net 15% over its slew limit in sign-off
+  # (0.367 ns against 0.32), which our extraction had read within the limit
+  set eco_limit_margin 15
+}
