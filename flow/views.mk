@@ -11,8 +11,8 @@ VIEWS_DIR ?= $(BUILD)/views
 VIEWS_MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(VIEWS_LIB_DIR)/$(macro).lib)
 
 VIEWS_MODES := func shift
+VIEWS_CORNERS := SS FF
 VIEWS_MODEL_MODE := func
-VIEWS_MODEL_CORNERS := SS FF
 
 # $(call views_libs,CORNER)
 views_libs = $(if $(filter SS,$(1)),$(CELL_LIBS_SLOW),$(CELL_LIBS_FAST)) $(VIEWS_MACRO_LIBS)
@@ -38,22 +38,25 @@ $(VIEWS_DIR)/physical.sha: $(VIEWS_DIR)/layout.sha flow-stamps
 $(VIEWS_PHYSICAL) &: $(VIEWS_DIR)/physical.sha $(VIEWS_DIR)/$(TOP).odb
 	$(call layout_run,flow/views.tcl,$(VIEWS_DIR)/views.log,$(VIEWS_ENV))
 
-# Constraints of each mode, and the same without port drivers for the timing models
-VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+# Constraints of each mode at each corner, and the same without port drivers for the timing
+# models, each in a session with that corner alone, so that the port budgets count from that
+# corner's mean clock arrival. A stem such as func_SS names the mode and the corner.
+VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 
 $(VIEWS_DIR)/sdc.sha: $(VIEWS_DIR)/physical.sha flow-stamps
-	$(call content_stamp,$< flow/views_sdc.tcl $(FLOW_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl,$(CELL_LIBS_SLOW) $(CELL_LIBS_FAST))
+	$(call content_stamp,$< flow/views_sdc.tcl $(FLOW_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl,$(CELL_LIBS_SLOW) $(CELL_LIBS_FAST) grade $(GRADE))
 
 $(VIEWS_SDC): $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/sdc.sha $(VIEWS_DIR)/$(TOP).lef
-	$(call layout_run,flow/views_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log,$(VIEWS_ENV) SIGNOFF_MODE=$*)
+	$(call layout_run,flow/views_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log,$(VIEWS_ENV) SIGNOFF_MODE=$(firstword $(subst _, ,$*)) \
+	  VIEWS_CORNER=$(lastword $(subst _, ,$*)) VIEWS_LIBS="$(call views_libs,$(lastword $(subst _, ,$*)))")
 
 # Timing models, each corner in a session of its own
-VIEWS_MODELS := $(foreach corner,$(VIEWS_MODEL_CORNERS),$(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib)
+VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib)
 
 $(VIEWS_DIR)/model.sha: $(VIEWS_DIR)/sdc.sha flow-stamps
 	$(call content_stamp,$< flow/views_model.tcl,)
 
-$(VIEWS_MODELS): $(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_%.lib: $(VIEWS_DIR)/model.sha $(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE).sdc
+$(VIEWS_MODELS): $(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_%.lib: $(VIEWS_DIR)/model.sha $(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_%.sdc
 	$(call layout_run,flow/views_model.tcl,$(VIEWS_DIR)/model_$*.log,$(VIEWS_ENV) SIGNOFF_MODE=$(VIEWS_MODEL_MODE) \
 	  VIEWS_CORNER=$* VIEWS_LIBS="$(call views_libs,$*)" VIEWS_MODEL=$@)
 
@@ -69,16 +72,16 @@ VIEWS_COMPARE_DIR := $(VIEWS_DIR)/compare
 views-compare: views
 	@rm -rf $(VIEWS_COMPARE_DIR)
 	@mkdir -p $(VIEWS_COMPARE_DIR)
-	@$(foreach corner,$(VIEWS_MODEL_CORNERS), \
+	@$(foreach corner,$(VIEWS_CORNERS), \
 	  echo "flow/views_compare.tcl block and model at $(corner) > $(VIEWS_COMPARE_DIR)/*_$(corner).log" && \
 	  $(call views_session,block,$(corner),$(VIEWS_COMPARE_DIR)/block_$(corner).log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) VIEWS_COMPARE_DIR=$(VIEWS_COMPARE_DIR)) && \
 	  $(call views_session,model,$(corner),$(VIEWS_COMPARE_DIR)/model_$(corner).log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) VIEWS_COMPARE_DIR=$(VIEWS_COMPARE_DIR) \
 	    VIEWS_MODEL=$(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib) && ) true
-	@$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_MODEL_CORNERS),$(foreach sdc,$(VIEWS_DIR)/$(TOP)_$(mode).sdc $(FLOW_SDC), \
+	@$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(foreach sdc,$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc $(FLOW_SDC), \
 	  echo "flow/views_compare.tcl reads $(sdc) at $(corner) > $(VIEWS_COMPARE_DIR)/sdc_$(mode)_$(corner)_$(notdir $(sdc)).log" && \
 	  $(call views_session,sdc,$(corner),$(VIEWS_COMPARE_DIR)/sdc_$(mode)_$(corner)_$(notdir $(sdc)).log,SIGNOFF_MODE=$(mode) \
 	    VIEWS_COMPARE_DIR=$(VIEWS_COMPARE_DIR) VIEWS_SDC=$(sdc)) && ))) true
-	scripts/views_compare.py --dir $(VIEWS_COMPARE_DIR) --corners $(VIEWS_MODEL_CORNERS) --modes $(VIEWS_MODES)
+	scripts/views_compare.py --dir $(VIEWS_COMPARE_DIR) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES)
 
 # A model written with ideal clocks, and a pin moved to the wrong edge, must both fail
 VIEWS_CASE_DIR := $(VIEWS_DIR)/case

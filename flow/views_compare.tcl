@@ -2,8 +2,8 @@
 # written constraints read back on their own
 #
 # VIEWS_SIDE picks the session: block (the routed layout with its parasitics), model (the
-# Liberty model and the abstract under a wrapper), or sdc (a mode's written constraints alone).
-# Each writes a table that scripts/views_compare.py judges.
+# Liberty model and the abstract under a wrapper), or sdc (the written constraints of a mode and
+# corner alone, or the project's). Each writes a table that scripts/views_compare.py judges.
 
 source flow/settings.tcl
 set views_dir $::env(VIEWS_DIR)
@@ -20,7 +20,7 @@ set edge_ps 40
 set load_ff 20
 
 proc apply_port_drivers {} {
-  set channel [open $::views_dir/${::design_top}_$::view_mode.sdc]
+  set channel [open $::views_dir/${::design_top}_${::view_mode}_$::corner.sdc]
   set drivers 0
   foreach line [split [read $channel] "\n"] {
     if {[string match "set_driving_cell *" $line]} {
@@ -30,7 +30,7 @@ proc apply_port_drivers {} {
   }
   close $channel
   if {!$drivers} {
-    error "views: no port drivers in $::views_dir/${::design_top}_$::view_mode.sdc"
+    error "views: no port drivers in $::views_dir/${::design_top}_${::view_mode}_$::corner.sdc"
   }
 }
 
@@ -133,7 +133,7 @@ if {$side eq "block"} {
   }
   read_db $views_dir/$design_top.odb
   read_spef $views_dir/${design_top}_$corner.spef
-  read_sdc $views_dir/${design_top}_${view_mode}_model.sdc
+  read_sdc $views_dir/${design_top}_${view_mode}_${corner}_model.sdc
   # The timer takes up the constraints' port loads only with a fresh read of the parasitics
   read_spef $views_dir/${design_top}_$corner.spef
   write_port_figures $compare_dir/block_$corner.tsv
@@ -204,7 +204,7 @@ if {$side eq "model"} {
 
   # The model stands for everything inside the block, so the constraints lose what names its
   # insides: the reference registers of the port budgets and the memories' derates
-  set channel [open $views_dir/${design_top}_${view_mode}_model.sdc]
+  set channel [open $views_dir/${design_top}_${view_mode}_${corner}_model.sdc]
   set lines {}
   foreach line [split [read $channel] "\n"] {
     if {[string match "*get_lib_cells*" $line] || [string match "*get_pins*" $line] && ![string match "*-reference_pin*" $line]} continue
@@ -212,7 +212,7 @@ if {$side eq "model"} {
     lappend lines $line
   }
   close $channel
-  set top_sdc $compare_dir/top_${view_mode}.sdc
+  set top_sdc $compare_dir/top_${view_mode}_$corner.sdc
   set channel [open $top_sdc w]
   puts $channel [join $lines "\n"]
   close $channel

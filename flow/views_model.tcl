@@ -12,7 +12,7 @@ foreach lib $::env(VIEWS_LIBS) {
 }
 read_db $views_dir/$design_top.odb
 read_spef $views_dir/${design_top}_$corner.spef
-read_sdc $views_dir/${design_top}_${view_mode}_model.sdc
+read_sdc $views_dir/${design_top}_${view_mode}_${corner}_model.sdc
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   puts "views: reading the bad input $::env(CHECK_CASE) as well"
   read_sdc $::env(CHECK_CASE)
