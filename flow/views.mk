@@ -83,7 +83,8 @@ views-compare: views
 	    VIEWS_COMPARE_DIR=$(VIEWS_COMPARE_DIR) VIEWS_SDC=$(sdc)) && ))) true
 	scripts/views_compare.py --dir $(VIEWS_COMPARE_DIR) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES)
 
-# A model written with ideal clocks, and a pin moved to the wrong edge, must both fail
+# A model written with ideal clocks, a pin moved to the wrong edge, and written constraints with
+# the ring inputs' delay moved, must each fail
 VIEWS_CASE_DIR := $(VIEWS_DIR)/case
 VIEWS_CASE_MODEL := $(VIEWS_CASE_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_SS.lib
 
@@ -95,9 +96,18 @@ views-compare-case: views
 	$(call views_session,block,SS,$(VIEWS_CASE_DIR)/block_SS.log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) VIEWS_COMPARE_DIR=$(VIEWS_CASE_DIR))
 	$(call views_session,model,SS,$(VIEWS_CASE_DIR)/model_SS.log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) VIEWS_COMPARE_DIR=$(VIEWS_CASE_DIR) \
 	  VIEWS_MODEL=$(VIEWS_CASE_MODEL) CHECK_CASE=tests/cases/views_pin_east.tcl)
-	@if scripts/views_compare.py --dir $(VIEWS_CASE_DIR) --corners SS > $(VIEWS_CASE_DIR)/verdict.txt; then \
+	$(call views_session,sdc,SS,$(VIEWS_CASE_DIR)/sdc_$(VIEWS_MODEL_MODE)_SS_written.log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) \
+	  VIEWS_COMPARE_DIR=$(VIEWS_CASE_DIR) VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_SS.sdc CHECK_CASE=tests/cases/views_ring_input_early.tcl)
+	$(call views_session,sdc,SS,$(VIEWS_CASE_DIR)/sdc_$(VIEWS_MODEL_MODE)_SS_project.log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) \
+	  VIEWS_COMPARE_DIR=$(VIEWS_CASE_DIR) VIEWS_SDC=$(FLOW_SDC))
+	@if scripts/views_compare.py --dir $(VIEWS_CASE_DIR) --corners SS --modes $(VIEWS_MODEL_MODE) > $(VIEWS_CASE_DIR)/verdict.txt; then \
 	  cat $(VIEWS_CASE_DIR)/verdict.txt; echo "FAIL views_compare passed the bad inputs"; exit 1; fi
-	@grep -E '^FAIL (timing SS constraints,|lef )' $(VIEWS_CASE_DIR)/verdict.txt
+	@grep -E '^FAIL (timing SS constraints,|lef |sdc )' $(VIEWS_CASE_DIR)/verdict.txt
 	@grep -q '^FAIL timing SS constraints, ' $(VIEWS_CASE_DIR)/verdict.txt || { echo "FAIL views_compare: the ideal-clock model was not caught"; exit 1; }
 	@grep -q '^FAIL lef ' $(VIEWS_CASE_DIR)/verdict.txt || { echo "FAIL views_compare: the moved pin was not caught"; exit 1; }
-	@echo "PASS views_compare fails both bad inputs"
+	@grep -q '^FAIL sdc $(VIEWS_MODEL_MODE) SS ring_\* inputs setup ' $(VIEWS_CASE_DIR)/verdict.txt && \
+	  grep -q '^FAIL sdc $(VIEWS_MODEL_MODE) SS ring_\* inputs hold ' $(VIEWS_CASE_DIR)/verdict.txt || \
+	  { echo "FAIL views_compare: the moved ring input delays were not caught in setup and hold"; exit 1; }
+	@! grep -E '^FAIL sdc ' $(VIEWS_CASE_DIR)/verdict.txt | grep -v ' ring_\* inputs ' || \
+	  { echo "FAIL views_compare: groups other than the ring inputs differ under the moved file"; exit 1; }
+	@echo "PASS views_compare fails all three bad inputs"

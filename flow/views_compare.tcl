@@ -282,6 +282,10 @@ if {$side eq "sdc"} {
   } else {
     set label written
   }
+  if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    puts "views: applying the bad input $::env(CHECK_CASE)"
+    source $::env(CHECK_CASE)
+  }
   read_sdc $source
   read_spef $views_dir/${design_top}_$corner.spef
   foreach failure $failures {
@@ -295,5 +299,53 @@ if {$side eq "sdc"} {
   puts $channel [join [list $label $source [in_ps [sta::worst_slack_cmd max]] [in_ps [sta::worst_slack_cmd min]] \
                          [in_ps [sta::total_negative_slack_cmd max]] [in_ps [sta::total_negative_slack_cmd min]] \
                          [llength $failures]] "\t"]
+  close $channel
+
+  # Worst setup and hold slack of each port group and of the paths between registers, by the
+  # clock and check at the endpoint, from the worst path to every endpoint. The block's worst
+  # slack alone hides a group whose budget moved but whose paths are not the block's worst.
+  set channel [open $compare_dir/sdc_groups_${view_mode}_${corner}_$label.tsv w]
+  puts $channel [join {group direction side clock check ports endpoints ps startpoint endpoint} "\t"]
+  set groups {}
+  foreach prefix {rx desc hw db hdr cr cpl ring scan} {
+    foreach direction {input output} {
+      lappend groups ${prefix}_* $direction [get_ports -quiet -filter "direction == $direction" ${prefix}_*]
+    }
+  }
+  lappend groups internal register [all_registers -clock_pins]
+  foreach {group direction objects} $groups {
+    foreach delay {max min} {
+      set side [expr {$delay eq "max" ? "setup" : "hold"}]
+      set path_ends {}
+      if {$direction eq "input" && [llength $objects]} {
+        set path_ends [find_timing_paths -from $objects -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1]
+      } elseif {$direction eq "output" && [llength $objects]} {
+        set path_ends [find_timing_paths -to $objects -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1]
+      } elseif {$direction eq "register"} {
+        set path_ends [find_timing_paths -from $objects -to [all_registers -data_pins] -path_delay $delay \
+                         -group_path_count 10000000 -endpoint_path_count 1]
+      }
+      set worst {}
+      set counts {}
+      foreach path_end $path_ends {
+        set clock [expr {[$path_end target_clk] eq "NULL" ? "none" : [get_name [$path_end target_clk]]}]
+        set check [expr {[$path_end is_path_delay] ? "max_delay" : [string map {" " _} [$path_end check_role]]}]
+        set key [list $clock $check]
+        set slack [$path_end slack]
+        dict incr counts $key
+        if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+          dict set worst $key [list $slack [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
+        }
+      }
+      if {![dict size $worst]} {
+        puts $channel [join [list $group $direction $side - - [llength $objects] 0 - - -] "\t"]
+      }
+      dict for {key figure} $worst {
+        lassign $figure slack startpoint endpoint
+        puts $channel [join [list $group $direction $side {*}$key [llength $objects] [dict get $counts $key] \
+                               [in_ps $slack] $startpoint $endpoint] "\t"]
+      }
+    }
+  }
   close $channel
 }

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Timing models against the routed block, the abstract's pins against the interface, and the
-written constraints against the project's, from the tables of flow/views_compare.tcl."""
+written constraints against the project's, port group by port group, from the tables of
+flow/views_compare.tcl."""
 
 import argparse
 import collections
@@ -176,7 +177,40 @@ def check_abstract(folder, lines):
     return failures
 
 
-def check_constraints(folder, mode, corner, lines):
+# Groups of the written constraints' comparison: each interface's inputs and outputs, and the
+# paths between registers
+SDC_PORT_GROUPS = ["rx", "desc", "hw", "db", "hdr", "cr", "cpl", "ring", "scan"]
+SDC_GROUPS = [(f"{prefix}_*", direction) for prefix in SDC_PORT_GROUPS for direction in ("input", "output")]
+SDC_GROUPS.append(("internal", "register"))
+SDC_SIDES = ("setup", "hold")
+
+
+def group_name(group, direction):
+    return "register to register" if direction == "register" else f"{group} {direction}s"
+
+
+def read_group_slacks(path):
+    """{(group, direction, side): {(clock, check): (ps, endpoints, startpoint, endpoint)}} and the
+    port count of each group"""
+    slacks = collections.defaultdict(dict)
+    ports = {}
+    for row in read_table(path):
+        key = (row["group"], row["direction"], row["side"])
+        ports[key[:2]] = int(row["ports"])
+        if row["clock"] == "-":
+            if row["endpoints"] != "0" or row["ps"] != "-":
+                raise CheckError(f"{path}: a row without a clock has paths: {row}")
+            slacks.setdefault(key, {})
+            continue
+        try:
+            value = float(row["ps"])
+        except ValueError as error:
+            raise CheckError(f"{path}: unreadable slack in {row}") from error
+        slacks[key][(row["clock"], row["check"])] = (value, int(row["endpoints"]), row["startpoint"], row["endpoint"])
+    return slacks, ports
+
+
+def check_constraints(folder, mode, corner, lines, sdc_table, empty_groups):
     path = folder / f"sdc_{mode}_{corner}.tsv"
     if not path.is_file():
         raise CheckError(f"no table {path}")
@@ -197,8 +231,47 @@ def check_constraints(folder, mode, corner, lines):
         difference = float(written[index]) - float(project[index])
         verdict = "PASS" if abs(difference) <= TOLERANCE_PS else "FAIL"
         failures += verdict == "FAIL"
-        lines.append(f"{verdict} sdc {mode} {corner} {name}: worst slack {float(written[index]):.2f} ps from the written "
-                     f"file, {float(project[index]):.2f} ps from the project's, {difference:+.2f} ps")
+        lines.append(f"{verdict} sdc {mode} {corner} block {name}: worst slack {float(written[index]):.2f} ps from the "
+                     f"written file, {float(project[index]):.2f} ps from the project's, {difference:+.2f} ps")
+
+    # Group by group, each clock and check at the endpoint on its own
+    tables = {label: read_group_slacks(folder / f"sdc_groups_{mode}_{corner}_{label}.tsv") for label in ("written", "project")}
+    (written_slacks, written_ports), (project_slacks, project_ports) = tables["written"], tables["project"]
+    unknown = (set(written_ports) | set(project_ports)) - set(SDC_GROUPS)
+    if unknown:
+        raise CheckError(f"constraints of {mode} at {corner}: groups that the comparison does not know: {sorted(unknown)}")
+    for group, direction in SDC_GROUPS:
+        if written_ports.get((group, direction)) != project_ports.get((group, direction)):
+            raise CheckError(f"constraints of {mode} at {corner}: the two sessions count other ports in {group} {direction}")
+        for side in SDC_SIDES:
+            key = (group, direction, side)
+            label = f"sdc {mode} {corner} {group_name(group, direction)} {side}"
+            if key not in written_slacks or key not in project_slacks:
+                raise CheckError(f"{label}: no row in the table of {'the written file' if key not in written_slacks else 'the project'}")
+            written_figures, project_figures = written_slacks[key], project_slacks[key]
+            if not written_figures and not project_figures:
+                ports = written_ports[(group, direction)]
+                reason = "the block has no such ports" if ports == 0 else f"no timed path under either file ({ports} ports)"
+                lines.append(f"NONE {label}: {reason}")
+                empty_groups[0] += 1
+                sdc_table[(mode, corner, group_name(group, direction), side, "-", "-")] = None
+                continue
+            for clock, check in sorted(set(written_figures) | set(project_figures)):
+                if (clock, check) not in written_figures or (clock, check) not in project_figures:
+                    only = "written file" if (clock, check) in written_figures else "project's"
+                    lines.append(f"FAIL {label} {clock} {check}: paths only under the {only} constraints")
+                    failures += 1
+                    continue
+                written_ps, endpoints, startpoint, endpoint = written_figures[(clock, check)]
+                project_ps, project_endpoints, _, _ = project_figures[(clock, check)]
+                difference = written_ps - project_ps
+                verdict = "PASS" if abs(difference) <= TOLERANCE_PS else "FAIL"
+                failures += verdict == "FAIL"
+                counts = f"{endpoints} endpoints" if endpoints == project_endpoints else \
+                         f"{endpoints} and {project_endpoints} endpoints"
+                lines.append(f"{verdict} {label} {clock} {check}: worst slack {written_ps:.2f} ps written, "
+                             f"{project_ps:.2f} ps project, {difference:+.2f} ps, {counts}, {startpoint} to {endpoint}")
+                sdc_table[(mode, corner, group_name(group, direction), side, clock, check)] = (written_ps, project_ps, difference)
     return failures
 
 
@@ -214,6 +287,8 @@ def main():
 
     lines = []
     table = collections.defaultdict(dict)
+    sdc_table = {}
+    empty_groups = [0]
     failures = 0
     try:
         for corner in args.corners:
@@ -222,7 +297,7 @@ def main():
         failures += check_abstract(args.dir, lines)
         for mode in args.modes:
             for corner in args.corners:
-                failures += check_constraints(args.dir, mode, corner, lines)
+                failures += check_constraints(args.dir, mode, corner, lines, sdc_table, empty_groups)
     except (CheckError, OSError, IndexError, KeyError, ValueError) as error:
         lines.append(f"FAIL views_compare: {error}")
         failures += 1
@@ -236,8 +311,16 @@ def main():
         summary.append("\t".join([name, kind, clock] + cells))
     (args.dir / "summary.tsv").write_text("\n".join(summary) + "\n")
 
+    # Written constraints against the project's, group by group, for the run record
+    summary = ["\t".join(["mode", "corner", "group", "side", "clock", "check", "written ps", "project ps", "difference ps"])]
+    for key, figures in sorted(sdc_table.items()):
+        cells = [f"{figures[0]:.2f}", f"{figures[1]:.2f}", f"{figures[2]:+.2f}"] if figures else ["none", "none", "-"]
+        summary.append("\t".join(list(key) + cells))
+    (args.dir / "sdc_summary.tsv").write_text("\n".join(summary) + "\n")
+
     verdict = "PASS" if not failures else "FAIL"
-    lines.append(f"{verdict} views_compare: {failures} failures, tolerance {TOLERANCE_PS} ps")
+    empty = f", {empty_groups[0]} constraint groups without paths (NONE)" if empty_groups[0] else ""
+    lines.append(f"{verdict} views_compare: {failures} failures, tolerance {TOLERANCE_PS} ps{empty}")
     (args.dir / "report.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 0 if not failures else 1
