@@ -11,8 +11,8 @@ VIEWS_DIR ?= $(BUILD)/views
 VIEWS_MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(VIEWS_LIB_DIR)/$(macro).lib)
 
 VIEWS_MODES := func shift
+VIEWS_CORNERS := SS FF
 VIEWS_MODEL_MODE := func
-VIEWS_MODEL_CORNERS := SS FF
 
 # $(call views_libs,CORNER)
 views_libs = $(if $(filter SS,$(1)),$(CELL_LIBS_SLOW),$(CELL_LIBS_FAST)) $(VIEWS_MACRO_LIBS)
@@ -38,22 +38,25 @@ $(VIEWS_DIR)/physical.sha: $(VIEWS_DIR)/layout.sha flow-stamps
 $(VIEWS_PHYSICAL) &: $(VIEWS_DIR)/physical.sha $(VIEWS_DIR)/$(TOP).odb
 	$(call layout_run,flow/views.tcl,$(VIEWS_DIR)/views.log,$(VIEWS_ENV))
 
-# Constraints of each mode, and the same without port drivers for the timing models
-VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+# Constraints of each mode at each corner, and the same without port drivers for the timing
+# models, each in a session with that corner alone, so that the port budgets count from that
+# corner's mean clock arrival. A stem such as func_SS names the mode and the corner.
+VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 
 $(VIEWS_DIR)/sdc.sha: $(VIEWS_DIR)/physical.sha flow-stamps
-	$(call content_stamp,$< flow/views_sdc.tcl $(FLOW_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl,$(CELL_LIBS_SLOW) $(CELL_LIBS_FAST))
+	$(call content_stamp,$< flow/views_sdc.tcl $(FLOW_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl,$(CELL_LIBS_SLOW) $(CELL_LIBS_FAST) grade $(GRADE))
 
 $(VIEWS_SDC): $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/sdc.sha $(VIEWS_DIR)/$(TOP).lef
-	$(call layout_run,flow/views_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log,$(VIEWS_ENV) SIGNOFF_MODE=$*)
+	$(call layout_run,flow/views_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log,$(VIEWS_ENV) SIGNOFF_MODE=$(firstword $(subst _, ,$*)) \
+	  VIEWS_CORNER=$(lastword $(subst _, ,$*)) VIEWS_LIBS="$(call views_libs,$(lastword $(subst _, ,$*)))")
 
 # Timing models, each corner in a session of its own
-VIEWS_MODELS := $(foreach corner,$(VIEWS_MODEL_CORNERS),$(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib)
+VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib)
 
 $(VIEWS_DIR)/model.sha: $(VIEWS_DIR)/sdc.sha flow-stamps
 	$(call content_stamp,$< flow/views_model.tcl,)
 
-$(VIEWS_MODELS): $(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_%.lib: $(VIEWS_DIR)/model.sha $(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE).sdc
+$(VIEWS_MODELS): $(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_%.lib: $(VIEWS_DIR)/model.sha $(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_%.sdc
 	$(call layout_run,flow/views_model.tcl,$(VIEWS_DIR)/model_$*.log,$(VIEWS_ENV) SIGNOFF_MODE=$(VIEWS_MODEL_MODE) \
 	  VIEWS_CORNER=$* VIEWS_LIBS="$(call views_libs,$*)" VIEWS_MODEL=$@)
 
@@ -69,18 +72,19 @@ VIEWS_COMPARE_DIR := $(VIEWS_DIR)/compare
 views-compare: views
 	@rm -rf $(VIEWS_COMPARE_DIR)
 	@mkdir -p $(VIEWS_COMPARE_DIR)
-	@$(foreach corner,$(VIEWS_MODEL_CORNERS), \
+	@$(foreach corner,$(VIEWS_CORNERS), \
 	  echo "flow/views_compare.tcl block and model at $(corner) > $(VIEWS_COMPARE_DIR)/*_$(corner).log" && \
 	  $(call views_session,block,$(corner),$(VIEWS_COMPARE_DIR)/block_$(corner).log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) VIEWS_COMPARE_DIR=$(VIEWS_COMPARE_DIR)) && \
 	  $(call views_session,model,$(corner),$(VIEWS_COMPARE_DIR)/model_$(corner).log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) VIEWS_COMPARE_DIR=$(VIEWS_COMPARE_DIR) \
 	    VIEWS_MODEL=$(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib) && ) true
-	@$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_MODEL_CORNERS),$(foreach sdc,$(VIEWS_DIR)/$(TOP)_$(mode).sdc $(FLOW_SDC), \
+	@$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(foreach sdc,$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc $(FLOW_SDC), \
 	  echo "flow/views_compare.tcl reads $(sdc) at $(corner) > $(VIEWS_COMPARE_DIR)/sdc_$(mode)_$(corner)_$(notdir $(sdc)).log" && \
 	  $(call views_session,sdc,$(corner),$(VIEWS_COMPARE_DIR)/sdc_$(mode)_$(corner)_$(notdir $(sdc)).log,SIGNOFF_MODE=$(mode) \
 	    VIEWS_COMPARE_DIR=$(VIEWS_COMPARE_DIR) VIEWS_SDC=$(sdc)) && ))) true
-	scripts/views_compare.py --dir $(VIEWS_COMPARE_DIR) --corners $(VIEWS_MODEL_CORNERS) --modes $(VIEWS_MODES)
+	scripts/views_compare.py --dir $(VIEWS_COMPARE_DIR) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES)
 
-# A model written with ideal clocks, and a pin moved to the wrong edge, must both fail
+# A model written with ideal clocks, a pin moved to the wrong edge, and written constraints with
+# the ring inputs' delay moved, must each fail
 VIEWS_CASE_DIR := $(VIEWS_DIR)/case
 VIEWS_CASE_MODEL := $(VIEWS_CASE_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_SS.lib
 
@@ -92,9 +96,18 @@ views-compare-case: views
 	$(call views_session,block,SS,$(VIEWS_CASE_DIR)/block_SS.log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) VIEWS_COMPARE_DIR=$(VIEWS_CASE_DIR))
 	$(call views_session,model,SS,$(VIEWS_CASE_DIR)/model_SS.log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) VIEWS_COMPARE_DIR=$(VIEWS_CASE_DIR) \
 	  VIEWS_MODEL=$(VIEWS_CASE_MODEL) CHECK_CASE=tests/cases/views_pin_east.tcl)
-	@if scripts/views_compare.py --dir $(VIEWS_CASE_DIR) --corners SS > $(VIEWS_CASE_DIR)/verdict.txt; then \
+	$(call views_session,sdc,SS,$(VIEWS_CASE_DIR)/sdc_$(VIEWS_MODEL_MODE)_SS_written.log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) \
+	  VIEWS_COMPARE_DIR=$(VIEWS_CASE_DIR) VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_SS.sdc CHECK_CASE=tests/cases/views_ring_input_early.tcl)
+	$(call views_session,sdc,SS,$(VIEWS_CASE_DIR)/sdc_$(VIEWS_MODEL_MODE)_SS_project.log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) \
+	  VIEWS_COMPARE_DIR=$(VIEWS_CASE_DIR) VIEWS_SDC=$(FLOW_SDC))
+	@if scripts/views_compare.py --dir $(VIEWS_CASE_DIR) --corners SS --modes $(VIEWS_MODEL_MODE) > $(VIEWS_CASE_DIR)/verdict.txt; then \
 	  cat $(VIEWS_CASE_DIR)/verdict.txt; echo "FAIL views_compare passed the bad inputs"; exit 1; fi
-	@grep -E '^FAIL (timing SS constraints,|lef )' $(VIEWS_CASE_DIR)/verdict.txt
+	@grep -E '^FAIL (timing SS constraints,|lef |sdc )' $(VIEWS_CASE_DIR)/verdict.txt
 	@grep -q '^FAIL timing SS constraints, ' $(VIEWS_CASE_DIR)/verdict.txt || { echo "FAIL views_compare: the ideal-clock model was not caught"; exit 1; }
 	@grep -q '^FAIL lef ' $(VIEWS_CASE_DIR)/verdict.txt || { echo "FAIL views_compare: the moved pin was not caught"; exit 1; }
-	@echo "PASS views_compare fails both bad inputs"
+	@grep -q '^FAIL sdc $(VIEWS_MODEL_MODE) SS ring_\* inputs setup ' $(VIEWS_CASE_DIR)/verdict.txt && \
+	  grep -q '^FAIL sdc $(VIEWS_MODEL_MODE) SS ring_\* inputs hold ' $(VIEWS_CASE_DIR)/verdict.txt || \
+	  { echo "FAIL views_compare: the moved ring input delays were not caught in setup and hold"; exit 1; }
+	@! grep -E '^FAIL sdc ' $(VIEWS_CASE_DIR)/verdict.txt | grep -v ' ring_\* inputs ' || \
+	  { echo "FAIL views_compare: groups other than the ring inputs differ under the moved file"; exit 1; }
+	@echo "PASS views_compare fails all three bad inputs"
