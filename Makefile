@@ -34,7 +34,7 @@ include tools/equiv.mk
 include scripts/checks.mk
 include flow/integration.mk
 
-.PHONY: help layout-picture ci ci-function ci-equiv signoff-run bench mutants coverage lock early signoff clean
+.PHONY: help layout-picture ci ci-function ci-grade ci-equiv signoff-run bench mutants coverage lock early signoff clean
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -68,7 +68,16 @@ coverage: | $(BUILD)
 
 # Checks on every landing, each with its own log and a pass/fail count
 ci:
-	scripts/run_steps.sh $(BUILD)/ci ci-function place flow-checks flow-check-cases ci-equiv early
+	scripts/run_steps.sh $(BUILD)/ci ci-function ci-grade place flow-checks flow-check-cases ci-equiv early
+
+# The 1.15 GHz grade's configuration: its design description as generated, its lock and design
+# checks, and a description with the other grade's period that must fail
+ci-grade: | $(BUILD)
+	scripts/grade_design.py --grade fast --out designs/rsb_fast.json --check
+	@if scripts/grade_design.py --grade fast --out tests/cases/grade_design_base_period.json --check; then \
+	  echo "FAIL grade_design passed tests/cases/grade_design_base_period.json"; exit 1; fi
+	signoff validate signoff/rsb_fast.toml
+	signoff run signoff/rsb_fast.toml --only lock,design --out $(BUILD)/signoff-grade
 
 # CI proves the placed netlist, the last of the flow that it runs
 ci-equiv:
