@@ -72,8 +72,8 @@ set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 4.856 pitch 10.8 offset 1.0}
 
-# VDD and VSS bumps stand 25 um apart in x and y, a multiple of half this pitch, so every
-# bump has a strap of its own rail under its centre
+# VDD and VSS bumps stand 25 um apart in x and y, an odd multiple of half this pitch, so every
+# bump has a strap of its own rail under its centre (the fast grade halves the pitch, below)
 set top_strap_width 1.6
 set top_strap_pitch 10.0
 set m6_m7_cut_pitch 0.078
@@ -161,4 +161,13 @@ if {$speed_grade eq "fast"} {
   # The grade's first layout left one detoured two-pin net 15% over its slew limit in sign-off
   # (0.367 ns against 0.32), which our extraction had read within the limit
   set eco_limit_margin 15
+  # At the grade's power the release 1.1 grid dropped 2.50% on VSS (limit 2.4%), at a tree buffer
+  # 21 um below the nearest VSS bump row. M8 and M9 straps at half the pitch put three straps of
+  # each rail under every bump's landing instead of one, and halve the distance between straps
+  # of a rail: the drop fell to 1.54%. The landings no longer centre on a strap of their own rail,
+  # which flow/power_sources.tcl does not need.
+  set top_strap_pitch 5.0
+  # With that grid the tree buffers still read up to 9.8 mV, against 1.6 mV for the average cell,
+  # from their own current on the rails: over a strap pair they read at most 6.8 mV
+  set clock_buffers_on_straps 1
 }
