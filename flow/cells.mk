@@ -53,3 +53,12 @@ grade-report:
 	  GRADE_REPORT=$(GRADE_REPORT_DIR)/grade.rpt GRADE_SLACK_PS=$(GRADE_SLACK_PS) FLOW_SDC=$(FLOW_SDC) SIGNOFF_MODE=func \
 	  $(call pnr_run,flow/report_grade.tcl,$(GRADE_REPORT_DIR)/grade.log)
 	@cat $(GRADE_REPORT_DIR)/grade.rpt
+
+# Threshold share and leakage at TT after each layout stage
+VT_STAGES ?= place cts route 6_final
+VT_LIBS = $(subst _SS_,_TT_,$(CELL_LIBS_SLOW))
+.PHONY: vt-report
+vt-report:
+	@mkdir -p $(CELLS_DIR)
+	scripts/vt_report.py --libs $(VT_LIBS) --out $(CELLS_DIR)/vt.rpt \
+	  --stage $(foreach stage,$(VT_STAGES),$(stage)=$(FLOW_DIR)/$(stage).def)
