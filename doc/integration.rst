@@ -636,16 +636,20 @@ Hand-off views
      - final netlist
    * - ``rsb_SS.spef``, ``rsb_TT.spef``, ``rsb_FF.spef``
      - parasitics at each corner
-   * - ``rsb_func.sdc``, ``rsb_shift.sdc``
-     - constraints of each mode, written after the clock tree, standing alone
+   * - ``rsb_func_SS.sdc``, ``rsb_func_FF.sdc``, ``rsb_shift_SS.sdc``, ``rsb_shift_FF.sdc``
+     - constraints of each mode and corner, written after the clock tree in a session with that
+       corner alone, standing alone (``*_model.sdc``: the same without port drivers, from which
+       the timing models were written)
 
 runs/views-4.rst compares the views of the signoff-6 layout with the block. The timing models agree
 with the block within 1.15 ps at every port group, under the views' own constraints, with 40 ps
 edges and 20 fF, and with the project's port drivers, so the top needs no margin at the block's
 ports for the models' sake. The abstract has each pin on its interface's edge and layers. The
-views' parasitics come from the flow's own extraction, which gives the whole block about 9 ps less
-setup slack at SS than sign-off's (22.3 against 31.6 ps) and the same hold slack at FF within
-0.5 ps, so a top that reads them sees the block slightly worse than sign-off did. Apart from that,
+views' parasitics come from the place-and-route tool's extraction, which gives the whole block about
+9 ps less setup slack at SS than sign-off's (22.3 against 31.6 ps) and the same hold slack at FF
+within 0.5 ps, so a top that reads them sees the block slightly worse than sign-off did. That
+extraction reads 8.3% more capacitance than sign-off's (runs/views-5.rst); OpenROAD's, from the same
+script, gave sign-off's parasitics exactly. Apart from that,
 the pin capacitance above and the open items below, no figure in these notes was taken from the
 views.
 
@@ -678,10 +682,10 @@ Open items
   In the shift mode the pins drive their domains' registers directly. That bound of 10 ns was not
   measured on the signoff-6 layout. On signoff-5 the block took at most 867.5 ps (``rst_core_n``)
   and 1,469.8 ps (``rst_ring_n``) of it at SS.
-* The written constraints (``rsb_func.sdc``, ``rsb_shift.sdc``) count the port budgets from one
-  reference register for both corners. On this layout the ``clk_ring`` register they name is clocked
-  4.5 ps earlier at SS than the one that the project's constraints take at SS alone. Under the
-  written files the ring inputs therefore have 4.5 ps more setup slack at SS in both modes, and
-  3.7 ps less hold slack at SS in the functional mode (runs/views-4.rst). A top that times the
-  block at SS with the written files must keep 4.5 ps of setup margin at ``ring_in_*``. The
-  ``clk_core`` ports agree within 1.4 ps, and the 2.2 ps at FF of signoff-5 is gone.
+* The written constraints of release 1.1 (``rsb_func.sdc``, ``rsb_shift.sdc``) counted the port
+  budgets from one reference register chosen with both corners loaded, which gave the ring inputs
+  4.5 ps more setup slack at SS than the project's constraints (runs/views-4.rst). The views now
+  carry one file for each mode and corner, written with that corner alone, and ``make
+  views-compare`` compares them with the project's constraints port group by port group: on the
+  signoff-6 layout all 182 group figures agree (runs/views-5.rst), where the release 1.1 files
+  differed by more than 2 ps in 64 of them.

@@ -167,6 +167,9 @@ if {$speed_grade eq "fast"} {
   # of a rail: the drop fell to 1.54%. The landings no longer centre on a strap of their own rail,
   # which flow/power_sources.tcl does not need.
   set top_strap_pitch 5.0
+  # Straps of 1 um and wider need 1 um between them on M8 and M9 (the technology LEF's spacing
+  # table): 1.6 um straps at 2.5 um left 0.9 um and 192 router markers, so they narrow to 1.44 um
+  set top_strap_width 1.44
   # With that grid the tree buffers still read up to 9.8 mV, against 1.6 mV for the average cell,
   # from their own current on the rails: over a strap pair they read at most 6.8 mV
   set clock_buffers_on_straps 1
