@@ -12,7 +12,8 @@ status, counters, the drain control and the memory BIST.
 
 The port and register behaviour is specified in doc/interface.rst. This document describes how the
 block is built: its units, pipelines, sizes, floorplan, clocks and power. The block is hardened flat
-as one level, ``rsb``, in ASAP7 at 1.0625 GHz.
+as one level, ``rsb``, in ASAP7 at 1.0625 GHz, and in a second speed grade at 1.15 GHz (Speed grade
+1.15 GHz, below).
 
 Units
 -----
@@ -716,6 +717,150 @@ M7 straps at 10.8 um, and M8 and M9 straps at 10 um, 1.6 um wide. VDD bumps stan
 VSS bumps on the same grid moved 25 um in x and y, with both arrays centred on the die, so that every
 rail has a bump row and column within about 40 um of every edge. Each bump's 16 um landing covers
 its rail's M9 straps, and those points are the feed points given to sign-off.
+
+Speed grade 1.15 GHz
+--------------------
+
+The block has a second speed grade at 1.15 GHz (clk_core period 869.565 ps), with the same RTL,
+outline, bumps and testbench, and its own layout in build/fast (``GRADE=fast`` on every make goal,
+configuration signoff/rsb_fast.toml). Its limits are those of the 1.0625 GHz grade but for the
+period, the clk_core port budgets at the same fraction of the period (ingress 351.1 ps, descriptor
+push 388.0 ps, host write 434.2 ps, core-cluster ports 462.0 ps) and the memories' enabled power at
+the same energy a cycle (4.329, 3.788 and 2.165 mW). The constraints take the grade from
+``RSB_GRADE``, and the flow's settings (flow/settings.tcl, Speed grade) list what the grade changes.
+The 1.0625 GHz grade keeps release 1.1's settings: ``make gds`` of it gives release 1.1's final DEF
+byte for byte.
+
+Where the grade fails first
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's layout was timed under the grade's constraints by ``signoff run
+signoff/rsb_fast.toml --only timing`` (its own output folder) and by ``make grade-report`` (flow/
+report_grade.tcl), which sorts every endpoint under the grade's 17 ps setup target by the class of
+its worst path: ports, memory access (a macro starts or ends it), high-fanout select (a net on it
+reaches 32 or more registers through buffers), long wire (a driver and a load on it 60 um apart or
+more), logic inside one unit, logic across units. Sign-off read -39.97 ps at SS in the functional
+mode, with 58 of 45,104 endpoints failing (-0.986 ns in all); hold stays at +11.6 ps, since the
+period does not enter it. The worst path is the DMA writer's free count (``current_addr[0]`` to
+``free_count[2]``), 13 cells.
+
+.. list-table:: Endpoints of release 1.1's layout under 17 ps at SS, func, at 1.15 GHz
+   :header-rows: 1
+
+   * - Class
+     - Under 17 ps
+     - Failing
+     - Worst (ps)
+     - Cells on the median path
+   * - Ports
+     - 1
+     - 0
+     - +13.8
+     - 12
+   * - Memory access
+     - 0
+     - 0
+     - -
+     - -
+   * - High-fanout select
+     - 29
+     - 24
+     - -40.8
+     - 17
+   * - Long wire
+     - 0
+     - 0
+     - -
+     - -
+   * - Logic inside a unit
+     - 54
+     - 31
+     - -39.4
+     - 17
+   * - Logic across units
+     - 12
+     - 5
+     - -23.9
+     - 19
+
+These figures are on sign-off's parasitics; our extraction puts 117 endpoints under 17 ps and 86
+failing, worst -49.4 ps, in the same classes. The selects that fail are control fans: the free
+count's address bit (40 registers), the chain walker's descriptor word bit 65 into the planner's
+offset and remaining counts (53), and the scoreboard's tag pointers (up to 162). None of them is one of
+the 512-bit data selects, no memory access fails, and no path with a long wire comes within 17 ps:
+the macros and channels that the floorplan sets do not limit the grade. The failing logic is 16 to
+24 cells deep within the header buffer's slot search, the DMA writer's reader and cutter, and the
+scoreboard's pick.
+
+At the grade's power the release 1.1 grid drops 2.50% on VSS (17.5 mV at a leaf tree buffer at
+(202.9, 25.4) um, between the staging macros u_st6 and u_st7 on the south edge) and 1.71% on VDD,
+with 111.04 mW in sign-off's power check (``--only power,ir``). The worst spot lies 21 um below the
+southern row of VSS bumps, and the die's southern and northern strips are fed from one side only.
+Cells under a VSS bump read 2.4 to 4.2 mV there, the cells within 3 um of the worst buffer 9.4 mV,
+and the buffer itself 17.5 mV. Each bump landed on a single M9 strap of its rail, since the
+straps of a rail stood 10 um apart under a 16 um landing.
+
+What each change was expected to buy, and what it bought (runs/layout-1.2.rst):
+
+* Synthesis at the grade's period, which the constraints give it: the deep control paths mapped for
+  the shorter period. It gave 68,287 cells against 68,231, and the equivalence check still passes.
+* The same flow and margins at the new period (tree 10 ps, ECO 19 ps of setup on our extraction,
+  above the grade's target of 2% of the period, 17.4 ps; our extraction reads setup worse than
+  sign-off's, runs/views-5.rst). The failing endpoints are all logic, so no register, macro move or channel change was
+  planned: repair was expected to close them, and the grade's first layout (trial A) read +30.8 ps
+  at SS in sign-off's timing, with hold +9.2 ps at FF.
+* A 15% margin on slew and load in the routed repair. Trial A left one two-pin slew buffer net,
+  detoured round the staging macros, 15% over its slew limit in sign-off (0.367 against 0.32 ns)
+  while our extraction read it within the limit. With the margin, sign-off's electrical check
+  passes.
+* M8 and M9 straps at half the pitch (5 um for each rail), 1.44 um wide. Three straps of each rail
+  now lie under every bump landing, and the straps of a rail stand half as far apart. Expected: a
+  drop well under 2.4%; trial G1 read 1.54% on VSS and 1.35% on VDD. Straps 1.6 um wide at that
+  pitch leave 0.9 um between them, where the technology LEF asks 1 um for straps of 1 um and
+  wider, so they narrowed to 1.44 um.
+* Tree buffers stood over the M5 strap pairs. A tree buffer draws 37 to 53 uW at full load, the
+  most of any cell, through rails of 18 nm to the via stacks at the M5 straps. Moving each by at
+  most half the strap pitch onto a VDD and VSS pair was expected to take most of its own drop
+  away: the tree buffers' worst drop fell from 9.8 to 6.8 mV (trials G1 and G2), while the block's
+  worst spot, now away from the tree, stayed at 1.55%.
+
+Thresholds follow slack through the repair steps: timing-driven placement leaves the netlist alone
+(Repair in release 1.1), the tree stage's setup repair swaps and sizes on the failing paths and
+power recovery gives slack above the margin back to slower thresholds, and the ECO repairs on
+extracted wires. ``make vt-report`` gives the SLVT share and the leakage at TT after each stage:
+
+.. list-table:: Thresholds after each stage (``make vt-report``)
+   :header-rows: 1
+
+   * - Stage
+     - SLVT share, 1.1
+     - Leakage at TT, 1.1 (uW)
+     - SLVT share, 1.15 GHz
+     - Leakage at TT, 1.15 GHz (uW)
+   * - Placement
+     - 1.13%
+     - 34.3
+     - 2.03%
+     - 44.5
+   * - Clock tree and repair
+     - 4.51%
+     - 141.7
+     - 5.07%
+     - 152.4
+   * - Global and detailed route
+     - 4.67%
+     - 143.7
+     - 5.13%
+     - 153.8
+   * - ECO (final)
+     - 4.65%
+     - 144.1
+     - 5.11%
+     - 154.2
+
+The clock tree is all SLVT (its buffers and gates, about 2,970 cells) and carries most of the
+leakage at both grades. The grade's own swaps add about 340 SLVT cells and 10 uW at TT, against a
+28% cap on the share.
 
 RTL freeze
 ----------
