@@ -862,6 +862,59 @@ The clock tree is all SLVT (its buffers and gates, about 2,970 cells) and carrie
 leakage at both grades. The grade's own swaps add about 340 SLVT cells and 10 uW at TT, against a
 28% cap on the share.
 
+What the grade costs
+~~~~~~~~~~~~~~~~~~~~
+
+``make cells`` counts each grade's final layout against the netlist it was built from (release 1.1:
+run signoff-6; 1.15 GHz: run signoff-7, whose layout trial G3 is):
+
+.. list-table:: Placed cells by cause
+   :header-rows: 1
+
+   * - Cause
+     - Release 1.1
+     - 1.15 GHz
+   * - Synthesized standard cells
+     - 68,231
+     - 68,287
+   * - Taken out by the layout (buffers, inverters and other logic)
+     - -837
+     - -720
+   * - Resized (counted above)
+     - 4,471
+     - 4,621
+   * - Moved to another threshold (counted above)
+     - 4,230
+     - 4,984
+   * - Port buffers and tie copies
+     - 1,915
+     - 1,915
+   * - Clock tree buffers
+     - 687
+     - 696
+   * - Hold buffers (at and before macro inputs, flop data and scan inputs)
+     - 1,164
+     - 1,099
+   * - Setup repair (buffers, inverter pairs, rebuilt logic)
+     - 3,253
+     - 2,798
+   * - Slew and load repair buffers
+     - 2,640
+     - 2,546
+   * - Scan enable and test mode tree
+     - 421
+     - 447
+   * - Placed standard cells
+     - 77,474
+     - 77,068
+
+The grade adds no register: the RTL is release 1.1's, and its 20,246 flops and 2,248 clock gates are
+the same. What it costs is in thresholds and sizes: 754 more cells moved to another threshold and
+150 more resized, with the SLVT share at 5.11% against 4.65%. Its setup repair is smaller than
+release 1.1's (2,798 cells against 3,253), from a netlist synthesized for the shorter period, and
+the grade ends with 406 fewer placed cells. Which of the synthesis and the grid change (the
+layouts differ in both) gave the smaller repair was not separated.
+
 RTL freeze
 ----------
 
