@@ -111,3 +111,12 @@ views-compare-case: views
 	@! grep -E '^FAIL sdc ' $(VIEWS_CASE_DIR)/verdict.txt | grep -v ' ring_\* inputs ' || \
 	  { echo "FAIL views_compare: groups other than the ring inputs differ under the moved file"; exit 1; }
 	@echo "PASS views_compare fails all three bad inputs"
+	@mkdir -p $(VIEWS_CASE_DIR)/m9
+	@cp $(VIEWS_DIR)/$(TOP).odb $(VIEWS_CASE_DIR)/m9/
+	@echo "flow/views.tcl with tests/cases/views_signal_m9.tcl > $(VIEWS_CASE_DIR)/m9/views.log"
+	@if env $(FLOW_ENV) VIEWS_DIR=$(VIEWS_CASE_DIR)/m9 CHECK_CASE=tests/cases/views_signal_m9.tcl \
+	  $(call pnr_run,flow/views.tcl,$(VIEWS_CASE_DIR)/m9/views.log); then \
+	  echo "FAIL views: the abstract check passed a signal wire on M9"; exit 1; fi
+	@grep -q 'signal routing on M8 or M9\|M9 carries' $(VIEWS_CASE_DIR)/m9/views.log || \
+	  { echo "FAIL views: stopped on the M9 wire without its verdict"; exit 1; }
+	@echo "PASS views fails the signal wire on M9"

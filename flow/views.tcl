@@ -3,6 +3,10 @@
 source flow/settings.tcl
 set views_dir $::env(VIEWS_DIR)
 read_db $views_dir/$design_top.odb
+# A bad input for the checks below (tests/cases)
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  source $::env(CHECK_CASE)
+}
 
 # Abstract
 # Every layer in use is blocked over the whole block, M9 included, although the only M9 metal
@@ -38,8 +42,33 @@ write_abstract_lef -bloat_occupied_layers $bloated_lef
 
 set pin_straps [lef_layer_rects $detailed_lef PIN M9]
 set m9_obstructions [lef_layer_rects $detailed_lef OBS M9]
-if {![llength $pin_straps] || $pin_straps ne $m9_obstructions} {
-  error "views: M9 carries [llength $m9_obstructions] shapes but [llength $pin_straps] pin straps"
+if {![llength $pin_straps]} {
+  error "views: the abstract has no M9 pin straps"
+}
+if {$pin_straps ne $m9_obstructions} {
+  # Straps about a micron apart (the 1.15 GHz grade's grid) come out of the abstract writer as one
+  # merged obstruction. Then the routed wires themselves must show that no signal net reaches M8
+  # or M9: no wire or via of the DEF's regular nets names either layer.
+  set scan_def $views_dir/${design_top}_m9_scan.def
+  write_def $scan_def
+  set channel [open $scan_def]
+  set in_nets 0
+  set signal_m9 0
+  while {[gets $channel line] >= 0} {
+    if {[string match "NETS *" $line]} {
+      set in_nets 1
+    } elseif {[string match "END NETS*" $line]} {
+      set in_nets 0
+    } elseif {$in_nets && [regexp {\m(M8|M9)\M|\mV8|via8_9} $line]} {
+      incr signal_m9
+    }
+  }
+  close $channel
+  file delete $scan_def
+  if {$signal_m9} {
+    error "views: $signal_m9 lines of signal routing on M8 or M9, beside the supply straps"
+  }
+  puts "views: [llength $pin_straps] M9 pin straps came out as [llength $m9_obstructions] obstructions; no signal net uses M8 or M9"
 }
 foreach layer $power_only_layers {
   if {![llength [lef_layer_rects $bloated_lef OBS $layer]]} {
