@@ -130,6 +130,8 @@ POWER_DEF ?= $(FLOW_DIR)/6_final.def
 POWER_SPEF ?=
 POWER_DIR := $(CHECKS_DIR)/power
 POWER_NETLIST := $(POWER_DIR)/rsb.v
+# The memories' enabled power of the grade
+POWER_LIMITS := signoff/$(SIGNOFF_NAME).limits.toml
 POWER_SCOPE := rsb_power_top/bench/dut
 
 # A window with traffic opens at steady state, one longest write response after the first
@@ -168,7 +170,7 @@ power-targets: power-activity
 	@$(call power_report,idle,$(POWER_DIR)/reports,)
 	@$(call power_report,quarter,$(POWER_DIR)/reports,)
 	@$(call power_report,workload,$(POWER_DIR)/reports,)
-	scripts/power_targets.py --reports $(POWER_DIR)/reports
+	scripts/power_targets.py --reports $(POWER_DIR)/reports --limits $(POWER_LIMITS)
 
 # Power of the full-load window by the cause of each cell
 power-classes: power-activity
@@ -187,7 +189,7 @@ power-targets-case: power-activity
 	  done; \
 	done
 	@$(call power_report,idle,$(POWER_DIR)/case,tests/cases/power_gates_open.tcl)
-	@if scripts/power_targets.py --reports $(POWER_DIR)/case > $(POWER_DIR)/case/verdict.txt; then \
+	@if scripts/power_targets.py --reports $(POWER_DIR)/case --limits $(POWER_LIMITS) > $(POWER_DIR)/case/verdict.txt; then \
 	  cat $(POWER_DIR)/case/verdict.txt; echo "FAIL power_targets bad input tests/cases/power_gates_open.tcl passed"; exit 1; fi
 	@cat $(POWER_DIR)/case/verdict.txt
 	@grep -q "^FAIL power_idle:" $(POWER_DIR)/case/verdict.txt || { echo "FAIL power_targets bad input: no FAIL power_idle"; exit 1; }
@@ -196,5 +198,5 @@ power-targets-case: power-activity
 # Table of the three windows for doc/power.rst, from the reports of the last power-targets run
 power-table:
 	@test -f $(POWER_DIR)/reports/workload.log || { echo "power-table: run make power-targets first"; exit 1; }
-	scripts/power_table.py --reports $(POWER_DIR)/reports --windows $(POWER_DIR)/activity/windows.txt \
+	scripts/power_table.py --reports $(POWER_DIR)/reports --limits $(POWER_LIMITS) --windows $(POWER_DIR)/activity/windows.txt \
 	  --out $(POWER_DIR)/table.rst --layout "$(POWER_DEF) $(if $(POWER_SPEF),with $(POWER_SPEF),with the report's own extraction)"

@@ -5,7 +5,7 @@ import argparse
 import pathlib
 import sys
 
-from power_targets import IDLE_LIMIT_PCT, QUARTER_LIMIT_PCT, read_report
+from power_targets import IDLE_LIMIT_PCT, QUARTER_LIMIT_PCT, read_report, use_limits
 
 RUNS = {"idle": "Idle", "quarter": "Quarter load", "workload": "Full load"}
 STDCELL_GROUPS = {"clock": "Clock tree", "sequential": "Registers", "combinational": "Logic"}
@@ -37,7 +37,10 @@ def main():
     parser.add_argument("--windows", required=True, help="windows.txt of power-activity")
     parser.add_argument("--out", required=True, help="reStructuredText file to write")
     parser.add_argument("--layout", required=True, help="layout and parasitics that the reports read")
+    parser.add_argument("--limits", help="limits file whose [power] macro_mw gives the memories' enabled power")
     args = parser.parse_args()
+    if args.limits:
+        use_limits(args.limits)
     folder = pathlib.Path(args.reports)
 
     windows = {}

@@ -6,7 +6,8 @@ import pathlib
 import re
 import sys
 
-# Memory power when enabled every cycle, in mW; a disabled cycle costs 5% of it
+# Memory power when enabled every cycle, in mW; a disabled cycle costs 5% of it. A speed grade's
+# limits file gives its own figures under [power] macro_mw (--limits).
 MACRO_MW = {"fakeram_256x128": 4.0, "fakeram7_64x256": 3.5, "fakeram7_128x64": 2.0}
 DISABLED_SHARE = 0.05
 MACRO_COUNT = 14
@@ -19,6 +20,21 @@ def fail(message):
     print(f"power_targets: {message}")
     print("FAIL power_targets")
     sys.exit(1)
+
+
+def use_limits(path):
+    """Take the memories' enabled power from a limits file's [power] macro_mw."""
+    import tomllib
+    try:
+        with open(path, "rb") as handle:
+            figures = tomllib.load(handle).get("power", {}).get("macro_mw")
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"cannot read {path}: {error}")
+    if not isinstance(figures, dict) or set(figures) != set(MACRO_MW):
+        fail(f"{path} gives no [power] macro_mw for each of {sorted(MACRO_MW)}")
+    MACRO_MW.update({name: float(value) for name, value in figures.items()})
+    print("NOTE power_targets: memory power from " + path + ": "
+          + ", ".join(f"{name} {MACRO_MW[name]:g} mW" for name in sorted(MACRO_MW)))
 
 
 def read_report(path, run):
@@ -62,7 +78,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True,
                         help="folder with the report and the activity log of each run (idle.log, idle_activity.log, ...)")
+    parser.add_argument("--limits", help="limits file whose [power] macro_mw gives the memories' enabled power")
     args = parser.parse_args()
+    if args.limits:
+        use_limits(args.limits)
     folder = pathlib.Path(args.reports)
 
     power = {}
