@@ -1,18 +1,23 @@
 # Braunite-RSB: receive scatter buffer
 
 The receive scatter buffer is one of the two receive slices of a dual-400GbE SmartNIC, built in ASAP7
-at 1.0625 GHz. It takes packets from the parser as a 512-bit AXI4-Stream, keeps the first 128 bytes of
+at 1.0625 GHz and, as a second speed grade with its own layout, at 1.15 GHz. It takes packets from the parser as a 512-bit AXI4-Stream, keeps the first 128 bytes of
 each packet in one of 64 header slots and rings a doorbell to the core cluster as soon as they land,
 stages the payload in 32 KB of SRAM, and scatters it into host buffers with 512-bit AXI4 writes,
 realigned to any byte address. A scoreboard collects the out-of-order write responses and sends one
 128-bit completion per packet, in order within each receive queue. A register ring on its own 100 MHz
 clock reaches status, counters, the drain control and a memory BIST over all 14 SRAM macros.
 
-![Routed block](runs/rsb_layout.png)
+![Routed block, 1.0625 GHz](runs/rsb_layout.png)
 
-The picture is the final layout of release 1.1 (run signoff-6): the 14 memories by name, the
-standard cells and the M7 to M9 supply straps, drawn by `make flow-route-picture` and scaled by
-`make layout-picture`.
+The picture is the final layout of release 1.1 and of the 1.0625 GHz grade of release 1.2 (runs
+signoff-6 and signoff-8): the 14 memories by name, the standard cells and the M7 to M9 supply straps,
+drawn by `make flow-route-picture` and scaled by `make layout-picture`.
+
+![Routed block, 1.15 GHz](runs/rsb_fast_layout.png)
+
+The 1.15 GHz grade (run signoff-7) has the same outline, macros and pins, and M8 and M9 supply
+straps at half the pitch (`make flow-route-picture GRADE=fast`).
 
 The block is hardened flat as one level, `rsb`. doc/plan.rst describes how it is built (units,
 pipelines, floorplan, clocks, power), doc/interface.rst specifies its ports and registers,
