@@ -320,6 +320,155 @@ in other logic (1,489 more cells, 0.26 mW) and the rise in the memories' Liberty
 (0.25 mW) were not broken down. Only the full-load window was run by class, and glitches are
 counted in neither release.
 
+Speed grade 1.15 GHz
+--------------------
+
+The 1.15 GHz grade (doc/plan.rst, Speed grade 1.15 GHz) was measured with the windows, the power
+wrapper and the scripts of release 1.0, on the final layout of run signoff-7 (``make checks`` with
+``GRADE=fast``, the power report's own extraction). Two things differ. The bench runs at the grade's
+period (``+period_ns=0.869565``, scripts/power_activity.py's ``--period-ns``), so each window holds
+the same cycles in less time. The memories count the grade's enabled power, 4.329, 3.788 and
+2.165 mW, the same energy a cycle as 4.0, 3.5 and 2.0 mW at 1.0625 GHz. The check in signoff-7 still
+took the 1.0625 GHz figures for the memories and gave 35.90% at quarter load; commit 16857ac takes
+them from the grade's limits file, and the same reports then give the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 11 11 11 11 11 11 12
+
+   * - Window
+     - Grade
+     - Clock tree (mW)
+     - Registers (mW)
+     - Logic (mW)
+     - Memories (mW)
+     - Leakage (mW)
+     - Total (mW)
+     - Standard cells (mW)
+   * - Idle
+     - 1.0625 GHz (1.1)
+     - 0.211
+     - 0.022
+     - 0.002
+     - 2.600
+     - 0.133
+     - 2.968
+     - 0.368
+   * - Idle
+     - 1.15 GHz
+     - 0.244
+     - 0.024
+     - 0.002
+     - 2.814
+     - 0.143
+     - 3.226
+     - 0.412
+   * - Quarter load
+     - 1.0625 GHz (1.1)
+     - 6.190
+     - 9.074
+     - 4.447
+     - 9.843
+     - 0.121
+     - 29.676
+     - 19.833
+   * - Quarter load
+     - 1.15 GHz
+     - 7.071
+     - 9.813
+     - 4.737
+     - 10.654
+     - 0.129
+     - 32.404
+     - 21.750
+   * - Full load
+     - 1.0625 GHz (1.1)
+     - 13.010
+     - 21.105
+     - 17.586
+     - 31.535
+     - 0.115
+     - 83.352
+     - 51.817
+   * - Full load
+     - 1.15 GHz
+     - 14.756
+     - 22.867
+     - 18.707
+     - 34.139
+     - 0.122
+     - 90.591
+     - 56.451
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - Target
+     - Limit
+     - 1.0625 GHz (signoff-6)
+     - 1.15 GHz (signoff-7)
+   * - Idle standard-cell power against full load
+     - at most 15%
+     - 0.71% (0.368 of 51.817 mW)
+     - 0.73% (0.412 of 56.451 mW)
+   * - Quarter-load total power against full load
+     - at most 40%
+     - 35.60% (29.676 of 83.352 mW)
+     - 35.77% (32.404 of 90.591 mW)
+
+The grade meets both targets. Its recorded windows run 1,000.0 beats and 42.3 completions per 1,000
+cycles at full load (1.0625 GHz: 1,000.0 and 41.6) and 250.5 and 10.4 at quarter load (248.7 and
+9.8); the 5 us windows hold about 5,750 cycles here against 5,300. Standard-cell power at full load
+rises by 8.9%, against 8.2% for the clock alone: the clock tree and the registers rise by 13.4% and
+8.3%, and the logic by 6.4%. The leakage rises by 6%, from the faster thresholds that the grade
+took (doc/plan.rst, Speed grade 1.15 GHz).
+
+``make power-classes GRADE=fast`` ran the full-load window again on the same layout with the
+grade's period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.0625 GHz (signoff-6), mW
+     - 1.15 GHz (signoff-7), mW
+   * - Flops
+     - 21.109
+     - 22.871
+   * - Clock tree buffers
+     - 8.186
+     - 9.332
+   * - Clock gates
+     - 4.915
+     - 5.518
+   * - Hold buffers
+     - 0.292
+     - 0.265
+   * - Delay cells at inputs
+     - 0.267
+     - 0.262
+   * - Setup repair
+     - 2.467
+     - 2.433
+   * - Slew and load repair
+     - 4.920
+     - 5.143
+   * - Port buffers
+     - 0.870
+     - 1.059
+   * - Other logic
+     - 8.789
+     - 9.569
+   * - Standard cells
+     - 51.817
+     - 56.452
+
+The clock tree buffers rise by 14%, more than the clock: the grade's tree has nine more buffers,
+and its buffers stand over the M5 strap pairs, up to 2.7 um from where the tree builder put them.
+Which of the two adds the power was not separated. Setup repair draws less than at 1.0625 GHz with
+455 fewer cells.
+
 Steady state
 ------------
 
