@@ -1,0 +1,67 @@
+views-6: hand-off views of the 1.15 GHz grade against the block
+================================================================
+
+The views of the 1.15 GHz grade were built in the clone of run signoff-7 (runs/signoff-7.rst) at
+commit c837820, with ``make views GRADE=fast``, on the layout of signoff-7. ``make views-compare
+GRADE=fast THREADS=4`` and ``make views-compare-case GRADE=fast THREADS=4`` then ran there. The
+scripts are those of views-5 (runs/views-5.rst): constraints written for each mode and corner in a
+session with that corner alone, and the written constraints compared with the project's port group
+by port group.
+
+The abstract
+------------
+
+The grade's M9 straps stand 1.06 um apart, and the abstract writer returns them as one merged M9
+obstruction where the 1.0625 GHz grade gets one obstruction a strap. views.tcl then proves from the
+routed nets that no signal wire or via reaches M8 or M9, and says so in its log:
+
+::
+
+   views: 120 M9 pin straps came out as 1 obstructions; no signal net uses M8 or M9
+
+The bad input tests/cases/views_signal_m9.tcl adds an M9 wire to a signal net, and the check stops on
+it (``make views-compare-case``):
+
+::
+
+   Error: views.tcl, 72 views: 1 lines of signal routing on M8 or M9, beside the supply straps
+   PASS views fails the signal wire on M9
+
+The LEF check passed: 2,046 signal pins, each on its interface's edge and layers.
+
+Written constraints against the project's
+-----------------------------------------
+
+All 190 group figures agree to 0.00 ps in both modes at SS and FF (setup and hold of the inputs and
+outputs of every port group on each clock, and of the register-to-register paths). The ``scan_*``
+outputs have no timed path in the functional mode under either file (NONE, 4 items), as on the
+1.0625 GHz grade. The moved ring input delays of the bad input fail the ring inputs by +5.00 ps of
+setup and -5.00 ps of hold at SS.
+
+Timing models against the block
+-------------------------------
+
+Every model figure lies within 1.00 ps of the block but one, under the three conditions of views-4
+(the constraints' edges with 5 fF, 40 ps edges with 20 fF, the project's port drivers with 20 fF):
+
+::
+
+   FAIL timing FF 40 ps edges, 20 fF, hw_* input setup clk_core: 10 ports, block 31.0 ps, model 31.0 ps,
+        largest difference -2.65 ps at hw_awready
+
+At FF with 40 ps edges the block gives ``hw_awready`` 16.61 ps of setup slack to
+``u_dma_writer.u_window.addresses_ahead[2]`` and the model 13.96 ps. With the constraints' edges the
+two read 12.36 and 11.44 ps (-0.92 ps), and with the port drivers 12.28 and 11.28 ps (-1.00 ps). The
+model reads less slack than the block, so a top that uses it is pessimistic there by 2.65 ps. Why the
+block's slack at this port rises with the slower edge while the model's setup table does not follow
+was not traced. ``make views-compare`` therefore ends in FAIL on this one item, which is listed as
+open.
+
+Verdict
+-------
+
+``make views-compare GRADE=fast``: FAIL, 1 failure (the model item above), 4 groups without paths.
+``make views-compare-case GRADE=fast``: PASS, all three bad inputs of the comparison fail, and the
+signal wire on M9 fails the abstract check. The views' parasitics come from the place-and-route
+tool's extraction, whose heavier capacitance views-5 measured on the 1.0625 GHz grade; it was not
+measured again on this grade.
