@@ -31,60 +31,85 @@ decided something.
 utilization at 1.6:1. The RTL changes after the freeze are listed in doc/plan.rst with their
 reasons.
 
-**Status: signed off, release 1.1.** One clean `make signoff SIGNOFF_FLAGS=--record` of commit
-e73e814 in a fresh clone (run signoff-6) built the layout from synthesis to GDS, gave SIGNOFF PASS
-with 28 checks passed and recorded runs/signoff.csv, built the hand-off views, and passed every
-project check and failed every bad input as it should. tb/pending, the one list of open items, holds
-the two release 1.1 targets that were missed.
+**Status: signed off, release 1.2, in two speed grades.** The 1.15 GHz grade: one clean `make
+signoff GRADE=fast SIGNOFF_FLAGS=--record` in a fresh clone (run signoff-7) built its layout from
+synthesis to GDS and gave SIGNOFF PASS with 28 checks passed against signoff/rsb_fast.limits.toml,
+and its views, project checks and bad inputs passed there at commit c837820 (runs/signoff-7.rst).
+The 1.0625 GHz grade: one clean `make signoff SIGNOFF_FLAGS=--record` at commit c837820 (run
+signoff-8) rebuilt release 1.1's layout byte for byte and gave SIGNOFF PASS (runs/signoff-8.rst).
+tb/pending, the one list of open items, holds what was missed.
+
+**Release 1.2** is commit RELEASE_COMMIT. It adds the 1.15 GHz speed grade: the same RTL, testbench,
+outline, bumps and macros, synthesized and laid out at 869.565 ps with its own settings (doc/plan.rst,
+Speed grade 1.15 GHz, and runs/layout-1.2.rst): a slew and load margin in the routed repair, M8 and
+M9 straps at half the pitch, and tree buffers over the M5 strap pairs. The 1.0625 GHz grade keeps
+release 1.1's settings and layout. The hand-off views now carry constraints for each mode and corner,
+compared with the project's port group by port group (runs/views-5.rst, runs/views-6.rst).
+RELEASE_RUN
+
+**Building each grade.** `make signoff` builds and signs off the 1.0625 GHz grade in build/ with
+signoff/rsb.toml; `make signoff GRADE=fast` builds and signs off the 1.15 GHz grade in build/fast with
+signoff/rsb_fast.toml and designs/rsb_fast.json (written from design.json by
+scripts/grade_design.py). Every other goal takes `GRADE=fast` the same way, and neither grade's build
+touches the other's. The constraints (constraints/rsb.sdc) and the flow's settings take the grade
+from `RSB_GRADE`, which the Makefile sets.
 
 **Release 1.1** is commit 11115c9, the commit that records run signoff-6. It keeps the RTL, the
 testbench and the synthesis of release 1.0 and changes the layout flow at the causes of its repair
-(doc/plan.rst, Repair in release 1.1, and runs/layout-1.1.rst): the scan chains follow the clock tree, inputs that miss hold get a delay cell as
-their port buffer, input buffers stand at their pins, the scan enable has a planned tree, timing
-repair runs on the legal placement and on extracted wires only, and power recovery follows the
-tree's hold repair. `signoff run signoff/rsb.toml --release` on signoff-6's build at that commit
-gave SIGNOFF PASS with 29 checks, every figure as recorded (runs/release-1.1.rst).
+(doc/plan.rst, Repair in release 1.1, and runs/layout-1.1.rst). `signoff run signoff/rsb.toml
+--release` on signoff-6's build at that commit gave SIGNOFF PASS with 29 checks, every figure as
+recorded (runs/release-1.1.rst).
 
 **Release 1.0** is commit 9cff77d (runs/release-1.0.rst). It is rebuilt by checking out that commit
 in a fresh clone and running `make signoff` there. `make gds` from such a checkout gave release 1.0's
-final DEF byte for byte, and sign-off's lock check passed on it (runs/release-1.1.rst). Its figures
-stay in the table below.
+final DEF byte for byte, and sign-off's lock check passed on it (runs/release-1.1.rst).
 
 ## Targets and measured results
 
 Release 1.0's figures are from run signoff-5 (runs/signoff-5.rst), the clean `make signoff` of commit
-e097802, whose layout is release 1.0's. Release 1.1's are from run signoff-6 (runs/signoff-6.rst).
-The rows under **Release 1.1** are the targets that release 1.1 added.
+e097802, whose layout is release 1.0's. Release 1.1's are from run signoff-6 (runs/signoff-6.rst);
+the 1.0625 GHz grade of release 1.2 has the same layout byte for byte, and run signoff-8 gave the
+same sign-off figures. The 1.15 GHz grade's are from run signoff-7 (runs/signoff-7.rst) and the
+checks run in its clone at commit c837820; its limits are those of the 1.0625 GHz grade but for the
+period (869.565 ps), the clk_core port budgets (the same fraction of the period) and the memories'
+enabled power (the same energy a cycle). The rows under **Release 1.1** are the targets that release
+1.1 added, which release 1.2 did not set for the new grade.
 
-| Target | Limit | Release 1.0 (signoff-5) | Release 1.1 (signoff-6) | Measured by |
-|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | `make signoff` |
-| Setup, both modes, SS and FF, 5% OCV | slack at least 0 | +58.6 ps (func, SS) | +31.6 ps (func, SS) | sign-off |
-| Hold, both modes, SS and FF | slack at least 0 | +11.3 ps (FF); +12.5 ps at the worst port | +11.6 ps (FF); +14.4 ps (`scan_in[6]`, FF) at the worst port | sign-off; `make integration-ports` |
-| clk_core insertion delay at SS, memory clock pins included | at most 350 ps | 286.6 ps (TT 225.2, FF 195.1) | 289.0 ps (TT 228.1, FF 197.2) | `make layout-targets` |
-| Flops behind clock gates | at least 92% | 99.40% of 20,246 | 99.40% of 20,246 | `make layout-targets` |
-| SLVT share of standard cells | at most 28% | 5.88% | 4.65% | `make layout-targets` |
-| Static IR drop at peak load | at most 2.4% (3% at 1.25 times peak) | 2.168% (15.2 mV), estimate | 2.312% (16.2 mV), estimate | sign-off |
-| Idle standard-cell power against full load | at most 15% | 0.75% (0.386 of 51.248 mW), estimate | 0.71% (0.368 of 51.817 mW), estimate | `make power-targets` |
-| Quarter-load total power against full load | at most 40% | 35.82% (29.655 of 82.783 mW), estimate | 35.60% (29.676 of 83.352 mW), estimate | `make power-targets` |
-| Ingress throughput, 1,500-byte packets | at least 1000 beats per 1,000 cycles | 1000.0 | 1000.0 | bench `workload` in sign-off |
-| Doorbell rate, 64-byte packets | at least 500 per 1,000 cycles | 501.9 | 501.9 | bench `doorbell` in sign-off |
-| Doorbell after the header's last beat | at most 5 cycles | 4 | 4 | assertion in every bench run |
-| Completion after the last write response | at most 6 cycles | 5 | 5 | assertion in every bench run |
-| No control output unknown after reset | none | none, on the RTL and the final netlist | none, on the RTL and the final netlist | `make reset-x` |
-| Scan shift through every chain | every chain | 8 chains pass | 8 chains pass | `make scan-shift` |
-| BIST on the final netlist | passes | passes in sign-off's gate simulation (24 of 24 runs) | passes in sign-off's gate simulation (24 of 24 runs) | sign-off |
-| Router markers | 0 | 0 | 0 | sign-off |
-| Placed standard cells | about 50,000 in the requirements | 81,718 | 77,474 | `make cells` |
-| **Release 1.1** | | | | |
-| Hold buffers before flop data and scan inputs | at most 1,000 | 3,678 | 584 | `make cells` |
-| Hold slack at FF, both modes, ports included | at least +6 ps | +11.3 ps | +11.6 ps; +14.4 ps (`scan_in[6]`, FF) at the worst port | sign-off; `make integration-ports` |
-| Setup repair cells (buffers, inverter pairs, rebuilt logic) | at most 3,800 | 7,558 | 3,253 | `make cells` |
-| Setup slack, func at SS, after the ECO | at least +19 ps | +58.6 ps | +31.6 ps | sign-off |
-| SLVT share | not above release 1.0's | 5.88% | 4.65% | `make layout-targets` |
-| Placed standard cells | at most 75,000 | 81,718 | 77,474, missed (tb/pending) | `make cells` |
-| Standard-cell power at full load | at least 5% below 1.0's (48.69 mW) | 51.248 mW, estimate | 51.817 mW (+1.1%), estimate, missed (tb/pending) | `make power-targets` |
-| CI on a clean checkout | under 20 minutes | 10 min 17 s | 10 min 21 s, 6 of 6 steps (fresh clone of cf26f02, whose flow is that of e73e814) | `.ci/run` |
+| Target | Limit | Release 1.0 (signoff-5) | Release 1.1 and 1.2 at 1.0625 GHz (signoff-6, signoff-8) | Release 1.2 at 1.15 GHz (signoff-7) | Measured by |
+|---|---|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks (rsb_fast) | `make signoff` |
+| Setup, both modes, SS and FF, 5% OCV | slack at least 0 | +58.6 ps (func, SS) | +31.6 ps (func, SS) | +31.1 ps (func, SS) | sign-off |
+| Hold, both modes, SS and FF | slack at least 0 | +11.3 ps (FF); +12.5 ps at the worst port | +11.6 ps (FF); +14.4 ps (`scan_in[6]`, FF) at the worst port | +10.2 ps (FF); +14.7 ps (`ring_in_data[55]`, FF) at the worst port | sign-off; `make integration-ports` |
+| clk_core insertion delay at SS, memory clock pins included | at most 350 ps | 286.6 ps (TT 225.2, FF 195.1) | 289.0 ps (TT 228.1, FF 197.2) | 298.1 ps (TT 237.3, FF 206.5) | `make layout-targets` |
+| Flops behind clock gates | at least 92% | 99.40% of 20,246 | 99.40% of 20,246 | 99.40% of 20,246 | `make layout-targets` |
+| SLVT share of standard cells | at most 28% | 5.88% | 4.65% | 5.11% | `make layout-targets` |
+| Static IR drop at peak load | at most 2.4% (3% at 1.25 times peak) | 2.168% (15.2 mV), estimate | 2.312% (16.2 mV), estimate | 1.54% (10.8 mV, VSS; VDD 1.21%), estimate | sign-off |
+| Idle standard-cell power against full load | at most 15% | 0.75% (0.386 of 51.248 mW), estimate | 0.71% (0.368 of 51.817 mW), estimate | 0.73% (0.412 of 56.451 mW), estimate | `make power-targets` |
+| Quarter-load total power against full load | at most 40% | 35.82% (29.655 of 82.783 mW), estimate | 35.60% (29.676 of 83.352 mW), estimate | 35.77% (32.404 of 90.591 mW), estimate | `make power-targets` |
+| Ingress throughput, 1,500-byte packets | at least 1000 beats per 1,000 cycles | 1000.0 | 1000.0 | 1000.0 | bench `workload` in sign-off |
+| Doorbell rate, 64-byte packets | at least 500 per 1,000 cycles | 501.9 | 501.9 | 501.9 | bench `doorbell` in sign-off |
+| Doorbell after the header's last beat | at most 5 cycles | 4 | 4 | 4 | assertion in every bench run |
+| Completion after the last write response | at most 6 cycles | 5 | 5 | 5 | assertion in every bench run |
+| No control output unknown after reset | none | none, on the RTL and the final netlist | none, on the RTL and the final netlist | none, on the RTL and the final netlist | `make reset-x` |
+| Scan shift through every chain | every chain | 8 chains pass | 8 chains pass | 8 chains pass | `make scan-shift` |
+| BIST on the final netlist | passes | passes in sign-off's gate simulation (24 of 24 runs) | passes in sign-off's gate simulation (24 of 24 runs) | passes in sign-off's gate simulation (24 of 24 runs) | sign-off |
+| Router markers | 0 | 0 | 0 | 0 | sign-off |
+| Placed standard cells | about 50,000 in the requirements | 81,718 | 77,474 | 77,068 | `make cells` |
+| **Release 1.1** | | | | | |
+| Hold buffers before flop data and scan inputs | at most 1,000 | 3,678 | 584 | 602 | `make cells` |
+| Hold slack at FF, both modes, ports included | at least +6 ps | +11.3 ps | +11.6 ps; +14.4 ps (`scan_in[6]`, FF) at the worst port | - | sign-off; `make integration-ports` |
+| Setup repair cells (buffers, inverter pairs, rebuilt logic) | at most 3,800 | 7,558 | 3,253 | 2,798 | `make cells` |
+| Setup slack, func at SS, after the ECO | at least +19 ps | +58.6 ps | +31.6 ps | - | sign-off |
+| SLVT share | not above release 1.0's | 5.88% | 4.65% | - | `make layout-targets` |
+| Placed standard cells | at most 75,000 | 81,718 | 77,474, missed (tb/pending) | 77,068 | `make cells` |
+| Standard-cell power at full load | at least 5% below 1.0's (48.69 mW) | 51.248 mW, estimate | 51.817 mW (+1.1%), estimate, missed (tb/pending) | 56.451 mW, estimate (the grade's own clock) | `make power-targets` |
+| CI on a clean checkout | under 20 minutes | 10 min 17 s | 10 min 21 s, 6 of 6 steps (fresh clone of cf26f02, whose flow is that of e73e814) | CI_FAST | `.ci/run` |
+| **Release 1.2, 1.15 GHz grade** | | | | | |
+| Setup slack, func at SS, after the ECO | at least +17 ps (2% of 869.6 ps) | - | - | +31.1 ps | sign-off |
+| Hold slack at FF, both modes, ports included | at least +6 ps | - | - | +10.2 ps; +14.7 ps (`ring_in_data[55]`) at the worst port | sign-off; `make integration-ports GRADE=fast` |
+| Static IR drop on each rail at the grade's peak load | at most 2.4% | - | 2.50% on VSS with release 1.1's grid (runs/layout-1.2.rst) | VSS 1.54%, VDD 1.21%, estimate | sign-off |
+| Written constraints against the project's, port group by port group | within 2 ps | - | all 182 figures (views-5) | all 190 figures (views-6) | `make views-compare` |
+| Timing models against the block | within 2 ps | within 3.4 ps, six items over (views-2) | within 1.15 ps (views-4, views-5) | within 1.00 ps but one item, -2.65 ps (views-6, tb/pending) | `make views-compare` |
 
 Figures marked as estimates rest on the fakeram timing and power views, which exist at the typical
 corner only. The power figures use 5 us of each bench window from steady state on the final
@@ -108,16 +133,21 @@ The BIST runs March C- over all 14 macros. It is started and read through the re
   real read by one cycle. tb/formal/staging_read_proof.py proves by k-induction that it changes no
   output, with a late-loading register as its failing case. It rests on no datapath access in BIST
   mode, which the RTL's drain and lock rules give and the bench supports but no proof covers.
-- The timing models of release 1.1 agree with the block within 1.15 ps under the views' own
-  constraints, with 40 ps input edges and with the project's port drivers, now that the input
-  buffers stand at their pins and the models carry the pin wire's delay at each edge
-  (runs/views-4.rst). `make views-compare` fails on one item: the constraints written for the views
-  take their port budgets from a reference register chosen with both corners loaded, which sits 3.6
-  ps early at SS, so they give the ring inputs 4.5 ps more setup at SS, and 3.7 ps less hold in the
-  functional mode, than the project's constraints. The comparison of the written constraints looks
-  at the whole block's worst slack only, so the functional mode hides the same difference. The
-  views' own parasitics read setup about 9 ps worse than sign-off's (not investigated). The reset
-  ports' bounds into registers cannot be carried by a model.
+- Views: the constraints written for the views now come one file for each mode and corner, written
+  with that corner alone, and `make views-compare` compares them with the project's constraints port
+  group by port group. They agree in every figure on both grades (runs/views-5.rst,
+  runs/views-6.rst). The 1.0625 GHz grade's comparison passes. On the 1.15 GHz grade one model item
+  is over the 2 ps tolerance: `hw_awready` setup at FF with 40 ps input edges, where the model reads
+  2.65 ps less slack than the block (pessimistic); why the block's slack rises with the slower edge
+  there was not traced (tb/pending). The views' parasitics read setup about 8.5 ps worse than
+  sign-off's because the place-and-route tool's extraction gives 8.3% more capacitance; OpenROAD's
+  extraction with the same script reproduces sign-off's parasitics, and the views keep the team's
+  tool (runs/views-5.rst). The reset ports' bounds into registers cannot be carried by a model.
+- The 1.15 GHz grade's first-failing classes were logic paths; no register, macro move or channel
+  change was needed, and the grade's deepest paths close by repair with +31.1 ps. Which of the
+  synthesis at the shorter period and the grid change gave the grade's smaller setup repair was not
+  separated, nor whether the tree buffers' move onto the strap pairs or the tree's nine more buffers
+  raised the clock tree's power by 14% against 8.2% for the clock (doc/power.rst).
 - The second equivalence bad input (an AND2 made OR2 deep in the core) ends with no answer after 20
   to 39 minutes. It still fails the check but names no difference, so CI runs only the conclusive
   case.
@@ -131,16 +161,18 @@ The BIST runs March C- over all 14 macros. It is started and read through the re
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing (also `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the flow's own checks, equivalence and the early sign-off |
-| `make signoff` | the layout from the committed files to GDS, the whole sign-off, then the project's own checks |
+| `make ci` | the checks of every landing (also `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks, the 1.15 GHz grade's configuration, lock and design checks, the flow through placement, the flow's own checks, equivalence and the early sign-off |
+| `make signoff` | the layout from the committed files to GDS, the whole sign-off, then the project's own checks; `GRADE=fast` (on this and every goal) for the 1.15 GHz grade in build/fast |
 | `make bench` | the testbench runs on the RTL |
 | `make synth`, `make place`, `make gds` | synthesis, layout through placement, layout to GDS |
 | `make checks` | the project's own checks: reset, scan shift, layout and power targets |
-| `make views` | the hand-off views: database, GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode |
+| `make views` | the hand-off views: database, GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode and corner |
 | `make cells`, `make repair-report` | the cell count by unit and cause, and where the repair cells go by path and net class |
+| `make grade-report`, `make vt-report` | setup endpoints under 17 ps by the class of their path; threshold share and leakage after each layout stage |
 | `make integration`, `make power-table`, `make power-classes` | the port and pin reports of doc/integration.rst, the power table, the full-load power by cell cause |
 | `make model` | the protocol models (needs the `rumur` package, outside CI) |
 
 The sign-off command `signoff` is a tool that the project needs, installed on the build machine, and
-configured in signoff/rsb.toml with the locked limits in signoff/rsb.limits.toml. The tools that run
+configured in signoff/rsb.toml with the locked limits in signoff/rsb.limits.toml, and for the
+1.15 GHz grade in signoff/rsb_fast.toml with signoff/rsb_fast.limits.toml. The tools that run
 each step, and their versions, are listed in tools/README.rst. Build results go to `build/`.
