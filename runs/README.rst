@@ -197,3 +197,53 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router and deck)
      - 13,340 cells, core 57,266
      - release-1.1.rst
+   * - views-5
+     - 42cecda
+     - views of signoff-6 with constraints for each mode and corner, compared port group by port group: all 182 group figures agree, pass; the views' parasitics read 8.5 ps worse setup (extraction's capacitance)
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-5.rst
+   * - grade-1
+     - 5e1f35c
+     - release 1.1's layout under the 1.15 GHz grade's constraints (signoff --only timing, --only power,ir): 58 endpoints fail, VSS drop 2.50%
+     - -40.0 (sign-off)
+     - -986
+     - +11.6 (sign-off)
+     - as signoff-6
+     - as signoff-6
+     - as signoff-6
+     - layout-1.2.rst
+   * - layout-1.2
+     - 5e1f35c to 6b38552
+     - trials of the 1.15 GHz grade from synthesis to GDS (A, G1, G2, G3); sign-off runs with --only and a whole working-copy run of G2
+     - +20.0 to +22.3 (own extraction); +30.8 (sign-off, A)
+     - 0
+     - +9.6 to +11.2 (own extraction)
+     - not read
+     - 0 (router) in A and G3; 192 supply-strap spacing markers in G1 and G2
+     - 76,708 to 77,068 cells
+     - layout-1.2.rst
+   * - signoff-7
+     - 6b38552, c837820
+     - 1.15 GHz grade, clean make signoff GRADE=fast: layout, SIGNOFF PASS with --record; views, project checks and bad inputs at c837820
+     - +31.1 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - not read
+     - 0 (router and deck)
+     - 13,320 cells, core 57,266
+     - signoff-7.rst
+   * - views-6
+     - c837820
+     - hand-off views of signoff-7 against the block; written constraints agree in all 190 group figures; one model item 2.65 ps pessimistic (listed miss)
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-6.rst
