@@ -497,6 +497,34 @@ included. The memory power is a fixed figure per macro, so the drop is an estima
 counts every memory as enabled on every cycle for the drop. doc/power.rst gives the block's power at idle, quarter and full load
 with each memory's enabled cycles only, and how it is estimated.
 
+The 1.15 GHz grade
+------------------
+
+The block also comes as a 1.15 GHz grade (``clk_core`` period 869.565 ps, doc/plan.rst, Speed grade
+1.15 GHz), built by ``make signoff GRADE=fast`` and signed off in run signoff-7. Its outline, macro
+placement, pins and bump positions are those above. What the chip sees differently:
+
+* Port budgets on ``clk_core`` keep their fraction of the period: ingress 351.1 ps, descriptor push
+  388.0 ps, host write 434.2 ps, and 462.0 ps at the doorbell, header read, slot credit and
+  completion ports. The ring keeps 5 ns. ``make integration-ports GRADE=fast`` on signoff-7's layout
+  and parasitics gave the worst setup slack at a port at SS in the functional mode as +32.1 ps
+  (``rx_tuser[8]``) and the worst hold slack at a port at FF as +14.7 ps (``ring_in_data[55]``);
+  the flops behind each port group lie within -13.3 and +18.5 ps of the mean clock arrival.
+* The clock tree's insertion at SS is 298.1 ps to the latest sink, memory clock pins included (TT
+  237.3, FF 206.5 ps; ``make layout-targets GRADE=fast``).
+* M8 and M9 straps stand at half the pitch, 5 um for each net, and are 1.44 um wide: 60 M9 straps of
+  VDD from x = 5.941 to 300.941 and 60 of VSS from 8.441 to 303.441, the whole core height. A VDD
+  bump's landing covers the VDD straps at its centre and 5 um either side (27 feed points); a VSS
+  bump's covers the VSS straps 2.5 and 7.5 um either side of its centre (36 feed points), 648 for
+  each net. The straps stand 1.06 um apart, and the abstract gives M9 as one
+  obstruction with 120 pin straps in it (runs/views-6.rst).
+* Sign-off found a static drop of 1.54% (10.8 mV) on VSS and 1.21% (8.5 mV) on VDD at the grade's
+  full-load workload (111.13 mW at the typical corner, the memories at 4.329, 3.788 and 2.165 mW
+  each), against 2.50% for release 1.1's grid at the same load.
+* The hand-off views of the grade are built into build/fast/views with the same files as above
+  (runs/views-6.rst). One model figure is 2.65 ps pessimistic (``hw_awready`` setup at FF with 40 ps
+  edges); the rest are within 1.00 ps.
+
 Scan
 ----
 
