@@ -39,13 +39,12 @@ The 1.0625 GHz grade: one clean `make signoff SIGNOFF_FLAGS=--record` at commit 
 signoff-8) rebuilt release 1.1's layout byte for byte and gave SIGNOFF PASS (runs/signoff-8.rst).
 tb/pending, the one list of open items, holds what was missed.
 
-**Release 1.2** is commit RELEASE_COMMIT. It adds the 1.15 GHz speed grade: the same RTL, testbench,
+**Release 1.2** is the commit that records runs signoff-7 and signoff-8 in runs/signoff.csv. It adds the 1.15 GHz speed grade: the same RTL, testbench,
 outline, bumps and macros, synthesized and laid out at 869.565 ps with its own settings (doc/plan.rst,
 Speed grade 1.15 GHz, and runs/layout-1.2.rst): a slew and load margin in the routed repair, M8 and
 M9 straps at half the pitch, and tree buffers over the M5 strap pairs. The 1.0625 GHz grade keeps
 release 1.1's settings and layout. The hand-off views now carry constraints for each mode and corner,
 compared with the project's port group by port group (runs/views-5.rst, runs/views-6.rst).
-RELEASE_RUN
 
 **Building each grade.** `make signoff` builds and signs off the 1.0625 GHz grade in build/ with
 signoff/rsb.toml; `make signoff GRADE=fast` builds and signs off the 1.15 GHz grade in build/fast with
@@ -103,7 +102,7 @@ enabled power (the same energy a cycle). The rows under **Release 1.1** are the 
 | SLVT share | not above release 1.0's | 5.88% | 4.65% | - | `make layout-targets` |
 | Placed standard cells | at most 75,000 | 81,718 | 77,474, missed (tb/pending) | 77,068 | `make cells` |
 | Standard-cell power at full load | at least 5% below 1.0's (48.69 mW) | 51.248 mW, estimate | 51.817 mW (+1.1%), estimate, missed (tb/pending) | 56.451 mW, estimate (the grade's own clock) | `make power-targets` |
-| CI on a clean checkout | under 20 minutes | 10 min 17 s | 10 min 21 s, 6 of 6 steps (fresh clone of cf26f02, whose flow is that of e73e814) | CI_FAST | `.ci/run` |
+| CI on a clean checkout | under 20 minutes | 10 min 17 s | 10 min 21 s, 6 of 6 steps (fresh clone of cf26f02, whose flow is that of e73e814) | 11 min 50 s, 7 of 7 steps (fresh clone of cb36396) | `.ci/run` |
 | **Release 1.2, 1.15 GHz grade** | | | | | |
 | Setup slack, func at SS, after the ECO | at least +17 ps (2% of 869.6 ps) | - | - | +31.1 ps | sign-off |
 | Hold slack at FF, both modes, ports included | at least +6 ps | - | - | +10.2 ps; +14.7 ps (`ring_in_data[55]`) at the worst port | sign-off; `make integration-ports GRADE=fast` |
