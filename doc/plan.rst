@@ -803,7 +803,9 @@ straps of a rail stood 10 um apart under a 16 um landing.
 What each change was expected to buy, and what it bought (runs/layout-1.2.rst):
 
 * Synthesis at the grade's period, which the constraints give it: the deep control paths mapped for
-  the shorter period. It gave 68,287 cells against 68,231, and the equivalence check still passes.
+  the shorter period. It gave 68,287 cells against 68,231. ``make equiv GRADE=fast`` proved the
+  grade's final netlist (signoff-7's layout) equal to the RTL, and sign-off's equiv and rtl checks
+  passed in signoff-7.
 * The same flow and margins at the new period (tree 10 ps, ECO 19 ps of setup on our extraction,
   above the grade's target of 2% of the period, 17.4 ps; our extraction reads setup worse than
   sign-off's, runs/views-5.rst). The failing endpoints are all logic, so no register, macro move or channel change was
