@@ -819,7 +819,9 @@ What each change was expected to buy, and what it bought (runs/layout-1.2.rst):
   now lie under every bump landing, and the straps of a rail stand half as far apart. Expected: a
   drop well under 2.4%; trial G1 read 1.54% on VSS and 1.35% on VDD. Straps 1.6 um wide at that
   pitch leave 0.9 um between them, where the technology LEF asks 1 um for straps of 1 um and
-  wider, so they narrowed to 1.44 um.
+  wider, so they narrowed to 1.44 um. In sign-off (signoff-7) the worst spot moved to a slew repair
+  buffer at (202.5, 5.4) um on the south edge, 10.8 mV (1.54%) on VSS, and to (76.5, 167.7) um on
+  the north edge on VDD, 8.5 mV (1.21%); DRC, LVS and routing passed there, with no router marker.
 * Tree buffers stood over the M5 strap pairs. A tree buffer draws 37 to 53 uW at full load, the
   most of any cell, through rails of 18 nm to the via stacks at the M5 straps. Moving each by at
   most half the strap pitch onto a VDD and VSS pair was expected to take most of its own drop
