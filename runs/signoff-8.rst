@@ -24,3 +24,11 @@ there, whose layout step found everything up to date.
    SIGNOFF PASS rsb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Every sign-off figure of the grade is therefore that of signoff-6 (runs/signoff-6.rst).
+
+The rest of ``make signoff`` passed in the same clone: the hand-off views (29 s), the project's
+checks (reset-x on the RTL and the final netlist, scan shift of all 8 chains, layout targets with
+289.0 ps of insertion at SS and 4.65% SLVT, power targets with idle at 0.71% and quarter load at
+35.60%), and every bad input of check-cases. ``make views-compare`` and ``make views-compare-case``
+then passed there on those views: no item over 2 ps, the written constraints equal to the
+project's in every port group, four groups without paths (the scan outputs in the functional mode),
+and every bad input failing, the signal wire on M9 included.
