@@ -247,3 +247,23 @@ column says otherwise. Each run has its record beside this file.
      -
      -
      - views-6.rst
+   * - signoff-8
+     - de843f6, c837820
+     - 1.0625 GHz grade at release 1.2, clean make signoff: release 1.1's layout byte for byte, SIGNOFF PASS with an equal record, views, checks, bad inputs and views-compare pass
+     - +31.6 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - as signoff-6
+     - 0 (router and deck)
+     - 13,340 cells, core 57,266
+     - signoff-8.rst
+   * - release-1.2
+     - 81a12f3
+     - signoff run --release of the 1.15 GHz grade on signoff-7's build at the released commit: SIGNOFF PASS, record equal
+     - +31.1 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - as signoff-7
+     - 0 (router and deck)
+     - 13,320 cells, core 57,266
+     - release-1.2.rst

@@ -39,12 +39,14 @@ The 1.0625 GHz grade: one clean `make signoff SIGNOFF_FLAGS=--record` at commit 
 signoff-8) rebuilt release 1.1's layout byte for byte and gave SIGNOFF PASS (runs/signoff-8.rst).
 tb/pending, the one list of open items, holds what was missed.
 
-**Release 1.2** is the commit that records runs signoff-7 and signoff-8 in runs/signoff.csv. It adds the 1.15 GHz speed grade: the same RTL, testbench,
+**Release 1.2** is commit 81a12f3, the commit that records runs signoff-7 and signoff-8 in runs/signoff.csv. It adds the 1.15 GHz speed grade: the same RTL, testbench,
 outline, bumps and macros, synthesized and laid out at 869.565 ps with its own settings (doc/plan.rst,
 Speed grade 1.15 GHz, and runs/layout-1.2.rst): a slew and load margin in the routed repair, M8 and
 M9 straps at half the pitch, and tree buffers over the M5 strap pairs. The 1.0625 GHz grade keeps
 release 1.1's settings and layout. The hand-off views now carry constraints for each mode and corner,
 compared with the project's port group by port group (runs/views-5.rst, runs/views-6.rst).
+`signoff run signoff/rsb_fast.toml --release` on signoff-7's build at that commit gave SIGNOFF PASS
+with 29 checks, every figure as recorded (runs/release-1.2.rst).
 
 **Building each grade.** `make signoff` builds and signs off the 1.0625 GHz grade in build/ with
 signoff/rsb.toml; `make signoff GRADE=fast` builds and signs off the 1.15 GHz grade in build/fast with
