@@ -1,10 +1,10 @@
 # Braunite-RSB: receive scatter buffer
 
 The receive scatter buffer is one of the two receive slices of a dual-400GbE SmartNIC, built in ASAP7
-at 1.0625 GHz and, as a second speed grade with its own layout, at 1.15 GHz. It takes packets from the parser as a 512-bit AXI4-Stream, keeps the first 128 bytes of
-each packet in one of 64 header slots and rings a doorbell to the core cluster as soon as they land,
-stages the payload in 32 KB of SRAM, and scatters it into host buffers with 512-bit AXI4 writes,
-realigned to any byte address. A scoreboard collects the out-of-order write responses and sends one
+at 1.0625 GHz and, as a second speed grade with its own layout, at 1.15 GHz. It takes packets from
+the parser as a 512-bit AXI4-Stream, keeps the first 128 bytes of each packet in one of 64 header
+slots and rings a doorbell to the core cluster as soon as they land, stages the payload in 32 KB of
+SRAM, and scatters it into host buffers with 512-bit AXI4 writes, realigned to any byte address. A scoreboard collects the out-of-order write responses and sends one
 128-bit completion per packet, in order within each receive queue. A register ring on its own 100 MHz
 clock reaches status, counters, the drain control and a memory BIST over all 14 SRAM macros.
 
@@ -39,8 +39,8 @@ The 1.0625 GHz grade: one clean `make signoff SIGNOFF_FLAGS=--record` at commit 
 signoff-8) rebuilt release 1.1's layout byte for byte and gave SIGNOFF PASS (runs/signoff-8.rst).
 tb/pending, the one list of open items, holds what was missed.
 
-**Release 1.2** is commit 81a12f3, the commit that records runs signoff-7 and signoff-8 in runs/signoff.csv. It adds the 1.15 GHz speed grade: the same RTL, testbench,
-outline, bumps and macros, synthesized and laid out at 869.565 ps with its own settings (doc/plan.rst,
+**Release 1.2** is commit 81a12f3, the commit that records runs signoff-7 and signoff-8 in
+runs/signoff.csv. It adds the 1.15 GHz speed grade: the same RTL, testbench, outline, bumps and macros, synthesized and laid out at 869.565 ps with its own settings (doc/plan.rst,
 Speed grade 1.15 GHz, and runs/layout-1.2.rst): a slew and load margin in the routed repair, M8 and
 M9 straps at half the pitch, and tree buffers over the M5 strap pairs. The 1.0625 GHz grade keeps
 release 1.1's settings and layout. The hand-off views now carry constraints for each mode and corner,
