@@ -259,7 +259,7 @@ column says otherwise. Each run has its record beside this file.
      - signoff-8.rst
    * - release-1.2
      - 81a12f3
-     - signoff run --release of the 1.15 GHz grade on signoff-7's build at the released commit: SIGNOFF PASS, record equal
+     - signoff run --release of both grades (1.15 GHz on signoff-7's build, 1.0625 GHz on signoff-8's): SIGNOFF PASS, records equal
      - +31.1 (sign-off)
      - 0
      - +10.2 (sign-off)

@@ -21,10 +21,18 @@ its build:
 tb/pending held three project rows then (the two release 1.1 targets and the 1.15 GHz grade's one
 views item), none of them a sign-off check.
 
-The 1.0625 GHz grade's layout is release 1.1's byte for byte (runs/signoff-8.rst), and its
-``signoff run signoff/rsb.toml --release`` passed on that layout at release 1.1 (runs/release-1.1.rst).
-Signoff-8 gave SIGNOFF PASS on it at commit c837820, with a record equal to runs/signoff.csv; the
-release bars were not run again on it at 81a12f3.
+The 1.0625 GHz grade's layout is release 1.1's byte for byte (runs/signoff-8.rst). The clone of
+signoff-8 was brought to commit 61af439 (records and documents only after 81a12f3), and ``signoff run
+signoff/rsb.toml --release --out build/signoff-release-base`` ran on its build:
+
+::
+
+   PASS  record       24 of 24 items passed, 0 s
+   figures: ... power_mw=102.59 period_ns=0.94118 setup_slack_ns=0.031637 hold_slack_ns=0.011612 ...
+   SIGNOFF PASS rsb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` with an empty HOME) passed 7 of 7 steps on fresh clones of cb36396 (11 min 50 s) and
+of 61af439 (13 min 13 s, beside the release run above).
 
 README figures against the runs
 -------------------------------

@@ -45,8 +45,9 @@ Speed grade 1.15 GHz, and runs/layout-1.2.rst): a slew and load margin in the ro
 M9 straps at half the pitch, and tree buffers over the M5 strap pairs. The 1.0625 GHz grade keeps
 release 1.1's settings and layout. The hand-off views now carry constraints for each mode and corner,
 compared with the project's port group by port group (runs/views-5.rst, runs/views-6.rst).
-`signoff run signoff/rsb_fast.toml --release` on signoff-7's build at that commit gave SIGNOFF PASS
-with 29 checks, every figure as recorded (runs/release-1.2.rst).
+`signoff run signoff/rsb_fast.toml --release` on signoff-7's build at that commit, and `signoff run
+signoff/rsb.toml --release` on signoff-8's build, each gave SIGNOFF PASS with 29 checks, every
+figure as recorded (runs/release-1.2.rst).
 
 **Building each grade.** `make signoff` builds and signs off the 1.0625 GHz grade in build/ with
 signoff/rsb.toml; `make signoff GRADE=fast` builds and signs off the 1.15 GHz grade in build/fast with
