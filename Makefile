@@ -6,22 +6,32 @@ SHELL := /bin/bash
 
 # Speed grade: GRADE=base, the default, is the 1.0625 GHz grade in build/; GRADE=fast is the
 # 1.15 GHz grade in build/fast. Each has its own configuration, design description and sign-off
-# name, and the constraints read the grade from RSB_GRADE.
+# name, and the constraints read the grade from RSB_GRADE. GRADE=eco1 is ECO 1 of the 1.0625 GHz
+# grade in build/eco1: the RTL and bench patched by eco/, and its layout a metal-only change of
+# the grade's routed database (eco/eco.mk).
 GRADE ?= base
 ifeq ($(GRADE),base)
 BUILD := build
 SIGNOFF_NAME := rsb
 DESIGN_JSON := design.json
+export RSB_GRADE := base
 else ifeq ($(GRADE),fast)
 BUILD := build/fast
 SIGNOFF_NAME := rsb_fast
 DESIGN_JSON := designs/rsb_fast.json
+export RSB_GRADE := fast
+else ifeq ($(GRADE),eco1)
+BUILD := build/eco1
+SIGNOFF_NAME := rsb_eco1
+DESIGN_JSON := designs/rsb_eco1.json
+export RSB_GRADE := base
+ECO_SOURCE := $(BUILD)/src
+FLOW_RTL := $(ECO_SOURCE)/rtl/rsb_pkg.sv $(filter-out $(ECO_SOURCE)/rtl/rsb_pkg.sv,$(sort $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(wildcard rtl/*.sv))))
 else
-$(error GRADE is base or fast, not $(GRADE))
+$(error GRADE is base, fast or eco1, not $(GRADE))
 endif
 CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_DIR := build/signoff/$(SIGNOFF_NAME)
-export RSB_GRADE := $(GRADE)
 # The clk_core period of the grade, in ns, for the project's own simulations
 CORE_PERIOD_NS := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk_core"][0])')
 
@@ -33,6 +43,7 @@ include model/model.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include flow/integration.mk
+include eco/eco.mk
 
 .PHONY: help layout-picture ci ci-function ci-grade ci-equiv signoff-run bench mutants coverage lock early signoff clean
 

@@ -359,6 +359,30 @@ discarded, it takes no slot, tag, staging or sequence number, rings no doorbell,
 completion, and counts in ``CNT_BAD_QUEUE``. It still waits for the drain bit and lock like any
 other packet.
 
+*From ECO 1 on:* a receive queue can be disabled in ``QUEUE_ENABLE`` (register ring, 0x0108). The
+enable bit of a packet's queue is read in the ``clk_core`` cycle in which the packet's first beat
+is accepted on rx (``rx_tvalid`` and ``rx_tready`` both high at the rising edge), and decides the
+packet's fate then:
+
+* A packet whose queue is disabled at that edge is discarded as a packet with a bad queue number
+  is: all its beats are accepted and dropped, it takes no slot, tag, staging or sequence number,
+  rings no doorbell, sends no completion, and counts once in ``CNT_BAD_QUEUE``. Like any other
+  packet it still waits for the drain bit and lock at its first beat.
+* A packet whose queue is enabled at that edge is handled as before. If it then waits for
+  admission (its first beat held in the input buffer), it waits and is admitted and delivered in
+  whole even if its queue is disabled while it waits; a later enable does not rescue a packet
+  that was accepted while its queue was disabled.
+* A write to ``QUEUE_ENABLE`` takes effect at the end of the ``clk_core`` cycle in which the core
+  carries out the access (the cycle that raises its acknowledge). A first beat accepted at that
+  rising edge or an earlier one is governed by the old value, and one accepted at any later edge
+  by the new value. Every first beat accepted after the write's response has left the ring node
+  is therefore governed by the new value, and a first beat accepted while the write is on the
+  ring by either.
+* Descriptor pushes to a disabled queue are taken as before, and its descriptors stay held until
+  a packet of the queue uses them or the drain reclaims them. Disabling a queue changes nothing
+  for packets already admitted, for the doorbell, header, host-write and completion sides, or
+  for the drain, which reclaims a disabled queue's descriptors like any other's.
+
 Beats 0 and 1 go to the header slot as they arrive (bytes 0 to 63, then 64 to 127), whatever
 their ``rx_tkeep``. Beat ``k`` for ``k`` of 2 or more goes to staging if ``k - 2 < R`` and is
 dropped otherwise.
@@ -607,6 +631,13 @@ answered with BAD_ADDRESS.
      - RO
      - Bits 5:0 ``NUM_QUEUES``, bits 13:8 ``E``, bits 23:16 header slots (64), bits 31:24
        write IDs (64)
+   * - 0x0108
+     - ``QUEUE_ENABLE``
+     - core
+     - RW
+     - From ECO 1 on. Bit ``q`` enables receive queue ``q`` for ``q`` below ``NUM_QUEUES``
+       (bits 7:0 in this build); the other bits read zero and ignore writes. All ones after the
+       core reset. See Packets and admission for when a write takes effect.
    * - 0x0110
      - ``CNT_PACKETS``
      - core
@@ -616,7 +647,7 @@ answered with BAD_ADDRESS.
      - ``CNT_BAD_QUEUE``
      - core
      - RO
-     - Packets discarded for their queue number
+     - Packets discarded for their queue number, or, from ECO 1 on, for a disabled queue
    * - 0x0112
      - ``CNT_LENGTH_ERROR``
      - core

@@ -34,7 +34,7 @@ FLOW_ENV := FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LE
 # $(call layout_run,SCRIPT,LOG,VARIABLES)
 layout_run = @echo "$(1) > $(2)" && env $(FLOW_ENV) $(3) $(call pnr_run,$(1),$(2))
 
-.PHONY: synth floorplan pdn place cts route eco gds flow-checks flow-check-cases flow-picture flow-route-picture flow-stamps
+.PHONY: synth floorplan pdn place cts route timing-eco gds flow-checks flow-check-cases flow-picture flow-route-picture flow-stamps
 
 # $(call content_stamp,FILES,TEXT)
 define content_stamp
@@ -120,7 +120,7 @@ $(FLOW_DIR)/eco.sha: $(FLOW_DIR)/route.sha flow-stamps
 $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/eco.sha $(FLOW_DIR)/route.odb
 	$(call layout_run,flow/eco.tcl,$(FLOW_DIR)/eco.log,ECO_SPEF_DIR=$(ECO_SPEF_DIR))
 
-eco: $(FLOW_DIR)/6_final.def
+timing-eco: $(FLOW_DIR)/6_final.def
 
 # GDS from the final DEF and the kit's cell layouts
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

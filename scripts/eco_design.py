@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Write the design description of an ECO from design.json.
+
+The ECO's RTL and bench are copies of rtl/ and tb/ with the patches in eco/ applied, in the ECO's
+build folder. The description names those copies, and adds the ECO's own bench runs. With --check
+the committed file must equal what this script writes; a difference or a missing file fails.
+"""
+import argparse
+import json
+import sys
+
+ECOS = {
+    "eco1": {
+        "source": "build/eco1/src",
+        "runs": ["+test=queue_enable"],
+    }
+}
+
+
+def eco_design(base, eco):
+    design = json.loads(json.dumps(base))
+    source = ECOS[eco]["source"]
+
+    def moved(path):
+        if not (path.startswith("rtl/") or path.startswith("tb/")):
+            raise SystemExit(f"eco_design: {path} is outside rtl/ and tb/")
+        return f"{source}/{path}"
+
+    design["files"] = [moved(path) for path in design["files"]]
+    design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+    design["model"] = moved(design["model"])
+    for run in ECOS[eco]["runs"]:
+        if run in design["bench"]["plusargs"]:
+            raise SystemExit(f"eco_design: design.json already runs {run}")
+        design["bench"]["plusargs"].append(run)
+    return json.dumps(design, indent=2) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--base", default="design.json")
+    parser.add_argument("--eco", default="eco1", choices=sorted(ECOS))
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--check", action="store_true")
+    args = parser.parse_args()
+    with open(args.base) as handle:
+        text = eco_design(json.load(handle), args.eco)
+    if args.check:
+        try:
+            with open(args.out) as handle:
+                committed = handle.read()
+        except OSError as error:
+            print(f"ECO DESIGN FAIL: {error}")
+            return 1
+        if committed != text:
+            print(f"ECO DESIGN FAIL: {args.out} differs from what {sys.argv[0]} writes from {args.base}")
+            return 1
+        print(f"ECO DESIGN PASS: {args.out} equals its generated text")
+        return 0
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
