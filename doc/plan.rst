@@ -977,3 +977,58 @@ it had and builds a planned tree (flow/scan_enable_tree.tcl): the pins are split
 most 64 by halving along the longer side, each box gets a BUFx12f at its centre, and the buffers are
 grouped the same way in boxes of 12 until the port drives at most 12. That gives about 385 buffers
 on three levels, where slew repair had built about 1,100 small ones.
+
+ECO 1: receive queue enable
+---------------------------
+
+ECO 1 adds ``QUEUE_ENABLE`` (register ring, 0x0108; Receive scatter buffer interface, sections
+Register ring and Packets and admission) to the 1.0625 GHz grade as a metal-only change. rtl/ and
+tb/ stay as released; eco/rtl.patch and eco/tb.patch are applied to copies in build/eco1/src
+(``make eco-src``), and ``GRADE=eco1`` builds, checks and signs off the result as ``rsb_eco1``.
+
+RTL. The change is written so that its logic maps onto few spare gates and keeps every existing
+register:
+
+* ``rsb_core_regs`` holds eight new flops, ``queue_enable``, set to ones by the unit's delayed
+  core reset (``reset_q``) and loaded from ``access_wdata[7:0]`` in the cycle that takes a write
+  to exactly 0x0108. A read of 0x0108 ORs the bits onto the read select, which is zero for an
+  address whose low five bits are 0x08, and the map check counts the address as present. Its
+  clock is the unit's gated clock, which runs in every cycle that takes an access and while
+  ``reset_q`` is high.
+* ``rsb_splitter`` looks the enable bit up with the port's queue number (``rx_tuser[16:14]``) as
+  the beat enters the skid buffer, and ORs its complement onto bit 4 of the queue number that the
+  beat carries. A first beat taken while its queue is disabled therefore reaches the head with a
+  queue number of 16 or more, and the admission's existing bad-queue path discards it and counts
+  it; the packet's other beats carry marks that nothing reads. The decision is made at
+  acceptance, so a packet that waits for admission keeps it whatever the register does meanwhile.
+  This needs ``NUM_QUEUES`` of 16 or less; a build with more queues carries a flag with each
+  beat instead (``g_queue_flag``), which this build does not elaborate and no run has simulated.
+* No other unit changes. Drain, lock and BIST gate ``rx_tready`` as before; the BIST does not
+  touch the register, and the core reset sets it to all ones.
+
+Gates. The added logic, as mapped by flow/eco1.tcl onto spare cells (eco/eco1_gates.tcl lists
+each gate with its inputs, which are named by the pins of existing cells):
+
+* Address match for 0x0108 from the ``access_addr`` flops' inverted outputs: 2 inverters and a
+  balanced tree of 15 two-input NAND and NOR gates.
+* Write strobe: the take signal (the enable of the clock gate in front of ``access_rdata``), the
+  match and ``access_write``: a NAND2, a NOR2 and an inverter for its complement.
+* Per bit: OA21 and OAI21 give the next value with the reset (2 x 8); an inverter and an AO21 OR
+  the bit onto the read data flop's input (2 x 8); the error flop's input is ANDed with the
+  match's complement (NOR2 and inverter).
+* Ingress: an 8:1 select of the flops' inverted outputs by ``rx_tuser[16:14]`` from AO22 gates
+  with inverted selects (7 AO22 and 3 inverters), and the OR onto the ``rx_tuser[18]`` buffer's
+  loads (NOR2 and inverter): 66 gates and 8 flops in all.
+
+The new flops are spare scan flops; their clock pins move from the spare's tree leaf to a leaf
+of ``rsb_core_regs``' gated clock near them. They join the scan chain that passes nearest (their
+SI from the link before, their output to the next flop's SI), which the chain order allows since
+any flop of the domain may sit anywhere in a chain; the chain order file is rewritten with them.
+
+Timing. The lookup is on an input path: ``rx_tuser`` has the specification's 380 ps input budget
+before the clock's mean arrival, and the select adds five gates (about 100 to 140 ps at SS)
+ahead of the skid buffer's input select. The select gates go next to the port buffers, and the
+flops next to the splitter's beat registers and the register block between them. The address
+match is a ring-to-core crossing path (bounded by one core period) like the existing map check.
+Hold at the new ports' paths is at least the existing paths' through the same port buffers plus
+the added gates.
