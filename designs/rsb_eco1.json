@@ -82,8 +82,7 @@
       "+test=bist",
       "+test=order",
       "+test=order +seed=7",
-      "+test=stress",
-      "+test=queue_enable"
+      "+test=stress"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2,8 +2,9 @@
 """Write the design description of an ECO from design.json.
 
 The ECO's RTL and bench are copies of rtl/ and tb/ with the patches in eco/ applied, in the ECO's
-build folder. The description names those copies, and adds the ECO's own bench runs. With --check
-the committed file must equal what this script writes; a difference or a missing file fails.
+build folder, and the description names those copies with the released bench's runs. (The ECO's
+own tests are an extra bench in its sign-off configuration.) With --check the committed file must
+equal what this script writes; a difference or a missing file fails.
 """
 import argparse
 import json
@@ -12,7 +13,6 @@ import sys
 ECOS = {
     "eco1": {
         "source": "build/eco1/src",
-        "runs": ["+test=queue_enable"],
     }
 }
 
@@ -29,10 +29,6 @@ def eco_design(base, eco):
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
-    for run in ECOS[eco]["runs"]:
-        if run in design["bench"]["plusargs"]:
-            raise SystemExit(f"eco_design: design.json already runs {run}")
-        design["bench"]["plusargs"].append(run)
     return json.dumps(design, indent=2) + "\n"
 
 

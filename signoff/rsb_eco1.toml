@@ -10,6 +10,13 @@ synth = "build/eco1/synth/rsb.v"
 def = "build/eco1/flow/6_final.def"
 gds = "build/eco1/flow/6_final.gds"
 
+# The ECO's own tests: the patched bench's queue_enable runs, beside the released bench's runs
+[[extra_bench]]
+top = "rsb_tb"
+files = ["build/eco1/src/tb/rsb_memory_fault_pkg.sv", "build/eco1/src/tb/rsb_ref_pkg.sv", "build/eco1/src/tb/rsb_tb_pkg.sv", "build/eco1/src/tb/rsb_tb_parser.sv", "build/eco1/src/tb/rsb_tb_host.sv", "build/eco1/src/tb/rsb_tb_cluster.sv", "build/eco1/src/tb/rsb_tb_pusher.sv", "build/eco1/src/tb/rsb_tb_monitor.sv", "build/eco1/src/tb/rsb_tb.sv"]
+plusargs = ["+test=queue_enable"]
+timescale = "1ns/1ps"
+
 # The ECO starts from the grade's routed database and may change metal only
 [frozen]
 start = "build/flow/6_final.odb"
