@@ -62,3 +62,27 @@ vt-report:
 	@mkdir -p $(CELLS_DIR)
 	scripts/vt_report.py --libs $(VT_LIBS) --out $(CELLS_DIR)/vt.rpt \
 	  --stage $(foreach stage,$(VT_STAGES),$(stage)=$(FLOW_DIR)/$(stage).def)
+
+# Spare cells of a layout: count by type, share of the placed cells and reach from every row
+# site, against the targets (SPARES PASS or SPARES FAIL); the case removes the groups around the
+# middle of the core and must fail on reach
+SPARES_DIR ?= $(BUILD)/spares
+SPARES_DB ?= $(FLOW_DIR)/6_final.odb
+
+.PHONY: spares-report spares-case
+
+spares-report:
+	@mkdir -p $(SPARES_DIR)
+	@test -f $(SPARES_DB) || { echo "spares-report: no database $(SPARES_DB)"; exit 1; }
+	$(call layout_run,flow/report_spares.tcl,$(SPARES_DIR)/spares.log,SPARES_DB=$(SPARES_DB) SPARES_REPORT=$(SPARES_DIR)/spares.rpt)
+	@cat $(SPARES_DIR)/spares.rpt
+
+spares-case:
+	@mkdir -p $(SPARES_DIR)
+	@test -f $(SPARES_DB) || { echo "spares-case: no database $(SPARES_DB)"; exit 1; }
+	@echo "flow/report_spares.tcl on tests/cases/spares_group_removed.tcl > $(SPARES_DIR)/case.log"
+	@if env $(FLOW_ENV) SPARES_DB=$(SPARES_DB) SPARES_REPORT=$(SPARES_DIR)/case.rpt SPARES_CASE=tests/cases/spares_group_removed.tcl \
+	  $(call pnr_run,flow/report_spares.tcl,$(SPARES_DIR)/case.log); then \
+	  echo "report_spares passed the bad input tests/cases/spares_group_removed.tcl"; exit 1; fi
+	@grep -q "SPARES FAIL: .*farther than 25 um" $(SPARES_DIR)/case.rpt || { echo "report_spares stopped on the case without its reach verdict"; exit 1; }
+	@grep "SPARES FAIL" $(SPARES_DIR)/case.rpt

@@ -79,7 +79,7 @@ pdn: $(FLOW_DIR)/pdn.odb
 
 # Placement and its timing in both modes
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/pdn.sha flow-stamps
-	$(call content_stamp,$< flow/settings.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/stage_report.tcl $(FLOW_SDC),)
+	$(call content_stamp,$< flow/settings.tcl flow/load.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/stage_report.tcl $(FLOW_SDC),)
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha $(FLOW_DIR)/pdn.odb
 	$(call layout_run,flow/place.tcl,$(FLOW_DIR)/place.log)

@@ -17,6 +17,9 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 # Scan chains by the global placement, before any repair
 source flow/scan_stitch.tcl
 
+# Spare cells where the rows are farthest from a group and the logic is densest
+source flow/spares.tcl
+
 # Input buffers stand at their pins. Placement drew many of them towards their loads, up to 80 um
 # into the block, which left that wire to the driver outside and to the timing models.
 set core [$block getCoreArea]

@@ -367,6 +367,22 @@ proc hold_kind {inst} {
   return "hold buffers without a load"
 }
 
+# A spare cell is in use when its output drives a load
+proc spare_in_use {inst} {
+  if {[is_tie [master_name $inst]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc report_layout {channel} {
   set block [ord::get_db_block]
   set synthesized [netlist_masters $::netlist_file]
@@ -386,6 +402,8 @@ proc report_layout {channel} {
       set kind [expr {[string match PHY_EDGE_ROW* $name] ? "end caps" : "taps"}]
     } elseif {[is_fill $master]} {
       set kind fill
+    } elseif {[regexp {^spare_g[0-9]+_} $name]} {
+      set kind [expr {[spare_in_use $inst] ? "spare cells used by an ECO" : "spare cells"}]
     } elseif {[dict exists $synthesized $name]} {
       dict set present $name 1
       set before [dict get $synthesized $name]
@@ -444,7 +462,8 @@ proc report_layout {channel} {
     "hold buffers in logic before clock gates" "hold buffers at output ports"
     "hold buffers in logic before output ports" "hold buffers without a load"
     "setup repair buffers" "setup repair inverters" "setup repair gate copies" "setup repair rebuilt logic"
-    "slew and load repair buffers" "scan enable and test mode tree buffers" unclassified
+    "slew and load repair buffers" "scan enable and test mode tree buffers" "spare cells used by an ECO"
+    unclassified
   }
 
   puts $channel "Placed cells of $::layout_file against the synthesized netlist $::netlist_file\n"
@@ -466,6 +485,9 @@ proc report_layout {channel} {
   }
   set placed [expr {$kept + $added}]
   print_row $channel "placed cells, taps and fill left out" [group $placed]
+  set spares [count $counts "spare cells"]
+  print_row $channel "spare cells not in use, outside the count above" [group $spares]
+  print_row $channel "placed cells with the spare cells" [group [expr {$placed + $spares}]]
   foreach kind {taps "end caps" fill macros} {
     print_row $channel "not counted: $kind" [group [count $counts $kind]]
   }

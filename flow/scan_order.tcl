@@ -11,6 +11,8 @@ set block [ord::get_db_block]
 set core_chains 7
 set ring_chain 7
 set synchronizer_pattern {(^|\.)u_\w*_sync\.(first|q|release_first|release_synced|release_register)\$}
+# Spare flops (flow/spares.tcl) stay out of every chain until an ECO uses them
+set spare_pattern {^spare_g}
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -31,7 +33,7 @@ proc tree_node {net} {
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
     if {[string match SDFH* $master] && $pin eq "CLK"} {
-      if {![regexp $::synchronizer_pattern [$inst getName]]} {
+      if {![regexp $::synchronizer_pattern [$inst getName]] && ![regexp $::spare_pattern [$inst getName]]} {
         lassign [centre $inst] x y
         lappend own [list $inst $x $y]
         set x_total [expr {$x_total + $x}]
@@ -117,7 +119,8 @@ set ring_order [lindex [tree_order [[$block findBTerm clk_ring] getNet]] 0]
 # Every scan flop that placement stitched is ordered again
 set stitched 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![regexp $synchronizer_pattern [$inst getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![regexp $synchronizer_pattern [$inst getName]]
+      && ![regexp $spare_pattern [$inst getName]]} {
     incr stitched
   }
 }

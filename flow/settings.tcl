@@ -150,6 +150,32 @@ set eco_limit_margin 0
 # Tree buffers stay where the tree builder put them, or (1) move onto the M5 strap pairs
 set clock_buffers_on_straps 0
 
+# Spare cells (doc/plan.rst, Spare cells): one group's cell types and numbers, in RVT like the
+# control logic that they would extend. ASAP7 has no mux cell, so AO22 with an inverter is the
+# 2:1 mux.
+set spare_mix {
+  SDFHx1_ASAP7_75t_R 2
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  INVx1_ASAP7_75t_R 2
+  AO21x1_ASAP7_75t_R 1
+  OA21x2_ASAP7_75t_R 1
+  AOI21x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R 1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_ties 1
+# Every row site within this distance of a group's centre, so that it lies within 25 um of the
+# group's nearest cell once the cells are legal
+set spare_reach_design 23.5
+# Spare cells as a share of the cells placed at global placement, which grow by about a tenth
+# through the tree and the repairs: about 1.5% of the final count
+set spare_share 0.017
+set spare_bin_um 5.0
+
 # Speed grade
 # RSB_GRADE selects the grade as in constraints/rsb.sdc. The 1.0625 GHz grade ("base") keeps the
 # settings above, with which release 1.1 was built; the 1.15 GHz grade ("fast") changes these.

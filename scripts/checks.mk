@@ -12,10 +12,10 @@ CHECK_ENV := PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_SIM_ENV)
 
 # Each check runs whatever the others gave, with its own log
 checks:
-	scripts/run_steps.sh $(CHECKS_DIR)/steps reset-x-rtl reset-x-netlist scan-shift layout-targets power-targets
+	scripts/run_steps.sh $(CHECKS_DIR)/steps reset-x-rtl reset-x-netlist scan-shift layout-targets power-targets spares-report
 
 check-cases:
-	scripts/run_steps.sh $(CHECKS_DIR)/cases reset-x-case scan-shift-cases layout-targets-cases power-targets-case
+	scripts/run_steps.sh $(CHECKS_DIR)/cases reset-x-case scan-shift-cases layout-targets-cases power-targets-case spares-case
 
 scan-shift layout-targets layout-targets-cases: THREADS := $(CHECK_THREADS)
 power-targets power-targets-case: THREADS := $(CHECK_SIM_PIPE_THREADS)
