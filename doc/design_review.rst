@@ -178,3 +178,187 @@ and by reading the layout's reports, and each fix changed the RTL or the flow.
      - low
      - Port buffers are kept through every repair, and the scan outputs get their own.
      - sign-off's electrical check
+
+ECO 1: receive queue enable
+---------------------------
+
+ECO 1 was reviewed from its sources before any bench run. The review read the specification's ECO 1
+parts (Packets and admission, and the ``QUEUE_ENABLE`` row of Register ring), the plan's section on
+ECO 1, eco/rtl.patch and the three units that it patches. Each case below was worked through the
+specification and the patched RTL cycle by cycle. Three things were run besides the reading: a lint
+of the patched splitter and register block at ``NUM_QUEUES`` of 8, 12, 16, 17 and 32 (lint only,
+with the unused-signal warnings and one warning on a package field name turned off, and clean), a
+timing session at SS in the functional mode on the grade's routed database (build/flow/6_final.odb)
+with the SS parasitics of its sign-off run, and a query of that database for spare cells. Nothing
+was simulated. The queue_enable bench run that signoff/rsb_eco1.toml names does not exist yet, since
+eco/tb.patch is not in the tree, so every bench scenario below is still to be written.
+
+The first five findings need a change to the plan or the specification. The rest were found correct
+by reading and only need the test or run that is named.
+
+* The routed database has no spare cells. The plan maps 66 gates and 8 flops onto spare cells, and
+  the frozen table of ``rsb_eco1`` allows no cell to be added, removed, moved or resized. The
+  database that the ECO starts from holds none. No instance in it is named or connected as a spare,
+  every core cell's output drives a load (apart from the unused second outputs of 12 full adders),
+  and nothing in flow/ places spare cells. flow/eco1.tcl and eco/eco1_gates.tcl, which the plan
+  names, are not in the tree either. As planned, the ECO cannot be made in metal alone. The plan
+  must choose between a layout rebuilt with spare cells, which is a new base-layer release, and new
+  cells in the fill space, which the frozen table and its goals forbid. This is a fault in the plan,
+  and it blocks the ECO. The plan's gate list itself was checked by hand and is sound. With flops
+  that have only an inverted output, an OA21 of the strobe's complement, the data's complement and
+  the reset's complement, then an OAI21 with the strobe and the flop's output, give the reset value
+  or the loaded value, and the counts add up to 66 gates.
+
+  Test or run: sign-off's frozen check (goals ``cells_added``, ``cells_removed``, ``cells_moved``
+  and ``cells_resized`` all 0) on the ECO layout, and the equivalence check of its netlist against
+  the patched RTL.
+
+* The ingress margin of the lookup is not shown. The plan gives the select as five gates of about
+  100 to 140 ps at SS, but no slack for the path. On the routed database at SS, ``rx_tuser[18]`` has
+  157.3 ps of setup slack into ``head_beat[18]`` and 207.9 ps into ``spare_beat[18]``. Its port
+  buffer's output settles at 684.3 ps from the launching edge, that of ``rx_tuser[14]`` at 678.6 ps
+  and that of ``rx_tuser[16]`` at 697.9 ps, since its buffer sits about 53 um further in than the
+  others. Through its inverted select, ``rx_tuser[14]`` passes six added gates (an inverter, three
+  AO22, the NOR2 and the inverter), and the NOR2 and inverter also lengthen ``rx_tuser[18]``'s own
+  path. The plan's estimate would leave 17 to 57 ps at SS. The AO32 gates already on these paths
+  take 54 to 139 ps each on this layout, where wires are long, so the added ones may well take more
+  than the plan assumes. A metal-only change has no cell to add or resize, so a negative slack could
+  not be repaired. This is a fault in the plan. It must give the slack of a trial mapping before the
+  ECO is committed, and the 380 ps input budget stays as it is.
+
+  Test or run: sign-off's slack check on the ECO layout, both corners and both modes, with the paths
+  from ``rx_tuser[14]`` to ``rx_tuser[18]`` into ``head_beat[18]`` and ``spare_beat[18]`` reported.
+
+* New scan links cannot take hold buffers. Whatever cells the eight flops end up on, each joins a
+  core chain with a link in and a link out, and those links may cross from the register block's leaf
+  to another leaf. Links across leaves needed hold buffers in earlier releases, and no buffer can be
+  added in metal. This is a gap in the plan, which should pick the insertion point by the links'
+  shift-mode hold and not by distance alone.
+
+  Test or run: sign-off's shift-mode hold at FF and its scan shift check on the ECO layout, with the
+  rewritten chain order file.
+
+* A disabled queue's packet waits for more than the drain bit and the lock. The specification says
+  that it "still waits for the drain bit and lock at its first beat", which reads as if it waited
+  for nothing else. The splitter holds every first beat at the port while a header slot, a tag or a
+  job credit is known to be missing (``entry_blocked``), whatever its queue. So with all 64 slots
+  held by the cluster, no packet of a disabled queue is discarded until a slot comes back. The RTL
+  is unchanged from the release here, and a bad queue number behaves the same way. The specification
+  is unclear and should say that a discarded packet's first beat waits at the port like any other
+  first beat, and the bench's checker must not expect a prompt discard.
+
+  Test or run: to be covered by the queue_enable bench run: every slot held by the cluster while
+  packets of a disabled queue arrive. Each is accepted only after a slot credit, counts once in
+  ``CNT_BAD_QUEUE`` and reaches neither the doorbell nor the host.
+
+* The rule for a write's response ignores a core reset. The specification says that every first beat
+  accepted after the write's response has left the ring node is governed by the new value. That
+  holds only for an OK answer and only until the next core reset, which sets every bit. A write can
+  be taken in the first cycle of the synchronized core reset, since only the delayed ``reset_q``
+  blocks the take, so it may be answered OK and is overwritten at the next edge. A write answered
+  ``CORE_RESET`` never takes effect after the reset, because the core takes a request only after
+  seeing it low since its own reset. The RTL is correct. The specification should qualify the
+  sentence and list the enables among what the core reset restores (Core reset alone), because
+  software must write ``QUEUE_ENABLE`` again after every core reset, the one that ends a BIST lock
+  included.
+
+  Test or run: to be covered by the queue_enable bench run: a write of 0 to ``QUEUE_ENABLE`` started
+  at each ring cycle around the fall of ``rst_core_n``. After the release the register reads 0xFF
+  and a packet on every queue is admitted.
+
+* The decision is made at acceptance for a first beat at the head. The mark on bit 4 of the queue
+  number comes from the enable flops and ``rx_tuser[16:14]`` ahead of the skid buffer, so the
+  register's value before the accepting edge decides, as specified. A first beat that waits at the
+  head for staging keeps the mark it was taken with, and is admitted whole once staging frees up,
+  whatever the register does meanwhile. Confirmed correct.
+
+  Test or run: to be covered by the queue_enable bench run: staging filled so that a long packet's
+  first beat waits at the head, its queue disabled while it waits, then staging released. The packet
+  is admitted, rings its doorbell and completes as usual.
+
+* The spare entry keeps its own decision. A beat enters the spare entry only behind a first beat
+  that waits at the head, and the closure review's fix holds the second beat of a waiting packet at
+  the port, so the spare entry can only hold the next packet's first beat behind a waiting one-beat
+  packet. The spare beat takes its mark at its own accepting edge and carries it to the head.
+  Confirmed correct.
+
+  Test or run: to be covered by the queue_enable bench run: a one-beat packet waiting at the head
+  for a job credit and the next packet's first beat in the spare entry, once with that packet's
+  queue disabled while it waits (it is admitted) and once with its queue enabled while it waits
+  after being taken disabled (it is discarded and counted once).
+
+* A write takes effect at the acknowledge edge, also in mid-packet and between back-to-back packets.
+  The enables load in the cycle that takes the access, at the edge that raises ``access_ack``. A
+  first beat accepted at that edge sees the old value and one at the next edge the new one. Only a
+  first beat's mark is read (``queue_ok`` counts only at the head's first beat), so a packet in
+  progress finishes whole whichever way it was decided. Confirmed correct.
+
+  Test or run: to be covered by the queue_enable bench run: back-to-back short packets on one queue
+  while a write that disables it is on the ring. The checker accepts either outcome for first beats
+  accepted between the write frame's arrival and its response, requires the old outcome before and
+  the new after, requires the outcome to switch exactly once, and requires every packet in progress
+  to complete whole.
+
+* ``CNT_BAD_QUEUE`` counts a discarded packet exactly once. The discard is taken at the head's first
+  beat only, the later beats leave with ``keep_packet`` low and write no header or staging, and one
+  event reaches the counter per packet, one-beat packets included. Queue numbers 8 to 15 whose low
+  three bits select a disabled queue become 24 to 31 and are still bad, counted once. A discarded
+  packet takes no sequence number. The counter does not tell a disabled queue from a bad queue
+  number, which the specification accepts. Confirmed correct.
+
+  Test or run: to be covered by the queue_enable bench run: packets of 1, 2, 3 and 200 beats on a
+  disabled queue, mixed with queue numbers 8 and 31. ``CNT_BAD_QUEUE`` rises by the number of
+  packets, and ``CNT_PACKETS``, the doorbells, the completions and the next admitted packet's
+  sequence number do not move for them.
+
+* The register map gains exactly 0x0108. The address matches on all 16 bits, and the read select's
+  low five bits (0x08) meet no other register and no counter (0x10 to 0x18), so the OR returns
+  exactly the enables. Bits 31:8 read zero and ignore writes. 0x0105, 0x010f and 0x0119 stay
+  unmapped, as do 0x0106, 0x0107 and 0x0109 to 0x010e, and their error flag is unchanged. The ring
+  node passes all of page 0x01 to the core, so 0x0108 reaches it, and a write is answered OK with
+  zero data. Confirmed correct.
+
+  Test or run: to be covered by the queue_enable bench run: a read of 0x0108 after reset returns
+  0x000000FF, a write of 0xFFFFFF5A reads back as 0x0000005A, and reads and writes at 0x0105,
+  0x0107, 0x0109, 0x010f and 0x0119 are answered ``BAD_ADDRESS`` and leave ``QUEUE_ENABLE`` as it
+  was.
+
+* The reset value lands before any packet, and the first write after reset is kept. The enables are
+  set by ``reset_q``, and the register block's clock gate is opened by the core reset and kept open
+  by ``reset_q``. After the release the core takes its first access in the second cycle after
+  ``reset_q`` falls at the earliest, so the reset and a write never meet, and ``rx_tready`` rises
+  after the register already holds ones. A ring reset alone keeps the register, and a write in
+  flight at a ring reset may or may not have taken effect, as for ``CTRL``. Confirmed correct.
+
+  Test or run: to be covered by the queue_enable bench run: a write of 0 as the first access after a
+  core reset, with the next packet discarded, and a ring reset at each cycle of a write, after which
+  the register reads either the old or the new value.
+
+* Drain and BIST are unchanged by the enables. The drain holds first beats of every queue, a
+  disabled packet in progress is taken and discarded whole, and the splitter is not idle until its
+  last beat. A disabled queue's descriptors stay held until the flush, which returns their credits
+  before ``STATUS.DRAINED`` rises. The BIST does not touch the register, a write during the lock
+  takes effect and reads back, and the core reset that ends the lock sets every bit. Confirmed
+  correct.
+
+  Test or run: to be covered by the queue_enable bench run: descriptors pushed to a disabled queue,
+  then a drain, with a credit returned for each and ``DRAINED`` rising, and a write of 0x5A followed
+  by drain and BIST, reading 0x5A during and after the BIST and 0xFF after the core reset.
+
+* The enable flops are clocked whenever they must be, and their paths are constrained. A taken
+  access always has the register block's gate open, since ``take`` implies the pending handshake in
+  its enable. The flops feed the splitter's input buffer from the register block's gated clock
+  within one period, and the address match is a ring-to-core path under the existing one-period
+  bound, which is set by clock and so covers the new endpoints. Confirmed correct by reading.
+
+  Test or run: sign-off's crossings and slack checks on the ECO layout, and the four-state reset
+  check (``make reset-x``) on the patched RTL and the ECO netlist.
+
+* The branch for more than 16 queues (``g_queue_flag``) reads right but is not simulated. Its flag
+  follows the beats through the head and spare loads and is ANDed into ``queue_ok``. It has no
+  reset, but it is read only with a valid head. The mark branch also holds below 16 queues that are
+  not a power of two. At 12 queues the padded enable bits mark queues 12 to 15, which are bad
+  anyway. Both branches pass the lint above, and neither has run in a bench.
+
+  Test or run: to be covered by the queue_enable bench run at ``NUM_QUEUES`` of 32 (flag branch) and
+  16 (the largest mark build), with the scenarios above.
