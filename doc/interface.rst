@@ -70,8 +70,8 @@ rises.
 Core reset alone
    Every core-domain register returns to its reset state: all header slots, tags, write IDs and
    staging beats are free, every descriptor queue is empty and has ``E`` credits at the pusher,
-   the sequence number and the counters are zero, the drain bit is clear, and the ports are
-   unlocked. A core reset cuts host write bursts, header read bursts and completions in progress,
+   the sequence number and the counters are zero, the drain bit is clear, every receive queue is
+   enabled (from ECO 1 on), and the ports are unlocked. A core reset cuts host write bursts, header read bursts and completions in progress,
    so it is legal only after a drain (see Drain) or together with the reset of the neighbours.
    A ring access that reaches the core while the core is in reset is answered with status
    ``CORE_RESET``. The ring node and its own registers keep their state.
@@ -367,7 +367,9 @@ packet's fate then:
 * A packet whose queue is disabled at that edge is discarded as a packet with a bad queue number
   is: all its beats are accepted and dropped, it takes no slot, tag, staging or sequence number,
   rings no doorbell, sends no completion, and counts once in ``CNT_BAD_QUEUE``. Like any other
-  packet it still waits for the drain bit and lock at its first beat.
+  packet, and like a packet with a bad queue number, its first beat is still held at the port
+  while the drain bit or the lock is set, or while a header slot, a tag or a DMA writer job is
+  missing, so a disabled queue's packets are not discarded sooner than others are admitted.
 * A packet whose queue is enabled at that edge is handled as before. If it then waits for
   admission (its first beat held in the input buffer), it waits and is admitted and delivered in
   whole even if its queue is disabled while it waits; a later enable does not rescue a packet
@@ -375,9 +377,10 @@ packet's fate then:
 * A write to ``QUEUE_ENABLE`` takes effect at the end of the ``clk_core`` cycle in which the core
   carries out the access (the cycle that raises its acknowledge). A first beat accepted at that
   rising edge or an earlier one is governed by the old value, and one accepted at any later edge
-  by the new value. Every first beat accepted after the write's response has left the ring node
-  is therefore governed by the new value, and a first beat accepted while the write is on the
-  ring by either.
+  by the new value. Every first beat accepted after an OK response to the write has left the ring
+  node is therefore governed by the new value until the next core reset, and a first beat
+  accepted while the write is on the ring by either. A core reset sets every bit again, so
+  software writes the register after each core reset.
 * Descriptor pushes to a disabled queue are taken as before, and its descriptors stay held until
   a packet of the queue uses them or the drain reclaims them. Disabling a queue changes nothing
   for packets already admitted, for the doorbell, header, host-write and completion sides, or
