@@ -65,3 +65,39 @@ Verdict
 signal wire on M9 fails the abstract check. The views' parasitics come from the place-and-route
 tool's extraction, whose heavier capacitance views-5 measured on the 1.0625 GHz grade; it was not
 measured again on this grade.
+
+hw_awready at FF with 40 ps edges
+---------------------------------
+
+The comparison's figure at an input is a setup time at the pin (data delay less the capture clock's
+latency, plus the flop's setup), so a larger figure means less slack. The model reads 2.65 ps less
+than the block and is optimistic at this port, not pessimistic as stated above. With the model
+constraints, a plain input delay of 434.2 ps and 40 ps edges on ``hw_awready`` and ``clk_core``, a
+session of the place-and-route tool on this layout gave 390.75 ps of slack in the block and
+393.41 ps with the model.
+
+The block's worst path runs from a falling ``hw_awready`` through ``input114`` (BUFx3),
+``rebuffer40402`` and NAND2 ``_093241_`` into three chained FAx1 carries, then from CON to SN of
+``_099165_``, an output-to-output arc of the asap7 cell, and through ``_099166_`` to a rising D of
+``addresses_ahead[2]``. The 40 ps edges add 9.36 ps of data delay (``input114`` 12.60 to 20.98 ps,
+port wire 1.53 to 2.21 ps) and 5.11 ps of capture latency (``clkbuf_0_clk_core`` 9.56 to 14.70 ps),
+so the figure rises from 12.36 to 16.61 ps. The cells' tables start at 5 ps, and ``input114/A``
+sees 4.62 ps under the ideal edge and 44.6 ps under the 40 ps edge. Both 0 and 40 ps are points on
+both axes of the model's table, so the model reads them without interpolation.
+
+The model follows the edges (its fall table rises by 4.26 ps from 0 to 40 ps, the block's figure by
+4.25 ps), but at both points it holds the block's worst path that avoids the CON to SN arc of
+``_099165_``, into a falling D of ``addresses_ahead[3]`` (9.70 and 13.96 ps). With that flop's
+setup check disabled, write_timing_model gave 0.93 and 5.57 ps for a rising and a falling input,
+which the block gives exactly with the arc disabled, against 3.45 and 12.36 ps with it. Under the
+constraints' edges the model's worst figure is the rising input (11.44 ps, equal to the block's),
+which hid most of the loss (-0.92 ps).
+
+Over the 3,172 setup and hold figures of the inputs at FF under ideal edges, taken at the flops' D
+pins, this is the only one that the model reads below the block, and disabling CON to SN in all 143
+FAx1 cells moves the block's figures at ``hw_awready`` alone. The views scripts are not changed,
+because the loss is inside the writer and the tables could be mended only from the block's own
+timing, which the comparison checks them against. The item stays open as a limitation of the model
+writer. Stand-alone netlists of one and of three chained FAx1 cells did not isolate it further,
+since there the writer read 1.2 to 32.6 ps above the timer with or without the arc. SS was not
+traced.
