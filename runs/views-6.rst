@@ -49,13 +49,14 @@ Every model figure lies within 1.00 ps of the block but one, under the three con
    FAIL timing FF 40 ps edges, 20 fF, hw_* input setup clk_core: 10 ports, block 31.0 ps, model 31.0 ps,
         largest difference -2.65 ps at hw_awready
 
-At FF with 40 ps edges the block gives ``hw_awready`` 16.61 ps of setup slack to
+At FF with 40 ps edges the block gives ``hw_awready`` a setup figure of 16.61 ps into
 ``u_dma_writer.u_window.addresses_ahead[2]`` and the model 13.96 ps. With the constraints' edges the
 two read 12.36 and 11.44 ps (-0.92 ps), and with the port drivers 12.28 and 11.28 ps (-1.00 ps). The
-model reads less slack than the block, so a top that uses it is pessimistic there by 2.65 ps. Why the
-block's slack at this port rises with the slower edge while the model's setup table does not follow
-was not traced. ``make views-compare`` therefore ends in FAIL on this one item, which is listed as
-open.
+figure is the time that the pin needs before the clock (a larger figure is less slack), so the model
+is optimistic there by 2.65 ps; an earlier text of this record read it as slack and pessimism. The
+section "hw_awready at FF with 40 ps edges" below traces it to the model writer, which leaves out
+the block's paths through one full adder's output-to-output arc. ``make views-compare`` therefore
+ends in FAIL on this one item, which is listed as open.
 
 Verdict
 -------
@@ -71,7 +72,7 @@ hw_awready at FF with 40 ps edges
 
 The comparison's figure at an input is a setup time at the pin (data delay less the capture clock's
 latency, plus the flop's setup), so a larger figure means less slack. The model reads 2.65 ps less
-than the block and is optimistic at this port, not pessimistic as stated above. With the model
+than the block and is optimistic at this port, not pessimistic as first read. With the model
 constraints, a plain input delay of 434.2 ps and 40 ps edges on ``hw_awready`` and ``clk_core``, a
 session of the place-and-route tool on this layout gave 390.75 ps of slack in the block and
 393.41 ps with the model.
