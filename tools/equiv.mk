@@ -12,10 +12,10 @@ EQUIV_BAD_CASES ?= tests/cases/equiv_output_gate.tcl
 EQUIV_SLOW_CASES := tests/cases/equiv_one_gate.tcl
 
 # Sources, top and clocks of the design description
-EQUIV_RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
-EQUIV_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-EQUIV_CLOCKS := $(shell python3 -c 'import json; print(*[clock["port"] for clock in json.load(open("design.json"))["clocks"]])')
-EQUIV_RESETS := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(*[reset["port"] + "=" + str(int(reset["active"] == "high")) for reset in [d["reset"]] + d.get("more_resets", [])])')
+EQUIV_RTL := $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])')
+EQUIV_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+EQUIV_CLOCKS := $(shell python3 -c 'import json; print(*[clock["port"] for clock in json.load(open("$(DESIGN_JSON)"))["clocks"]])')
+EQUIV_RESETS := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(*[reset["port"] + "=" + str(int(reset["active"] == "high")) for reset in [d["reset"]] + d.get("more_resets", [])])')
 
 # Scan: shift held off, and the chain outputs left out of both sides
 EQUIV_CONSTANTS := scan_en=0
@@ -30,8 +30,8 @@ EQUIV_DB_TARGET := $(if $(filter final,$(EQUIV_STAGE)),$(FLOW_DIR)/6_final.def,$
 .PHONY: equiv equiv-case
 
 # Reference: the RTL as word-level cells, nothing optimised
-$(EQUIV_REFERENCE): design.json $(EQUIV_RTL) $(MACRO_LIBS) $(TOOLS_MK) tools/equiv.mk
-	@test -n "$(EQUIV_RTL)" -a -n "$(EQUIV_TOP)" || { echo "reference: no sources or top in design.json"; exit 1; }
+$(EQUIV_REFERENCE): $(DESIGN_JSON) $(EQUIV_RTL) $(MACRO_LIBS) $(TOOLS_MK) tools/equiv.mk
+	@test -n "$(EQUIV_RTL)" -a -n "$(EQUIV_TOP)" || { echo "reference: no sources or top in $(DESIGN_JSON)"; exit 1; }
 	@mkdir -p $(@D)
 	@echo "reference > $(@D)/reference.log"
 	@rm -f $@ $@.boxes
