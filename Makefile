@@ -31,6 +31,8 @@ else
 $(error GRADE is base, fast or eco1, not $(GRADE))
 endif
 CONFIG := signoff/$(SIGNOFF_NAME).toml
+# The project's own simulations read the sources and bench of the configuration's description
+export RSB_DESIGN_JSON := $(DESIGN_JSON)
 SIGNOFF_DIR := build/signoff/$(SIGNOFF_NAME)
 # The clk_core period of the grade, in ns, for the project's own simulations
 CORE_PERIOD_NS := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk_core"][0])')
@@ -45,7 +47,7 @@ include scripts/checks.mk
 include flow/integration.mk
 include eco/eco.mk
 
-.PHONY: help layout-picture ci ci-function ci-grade ci-equiv signoff-run bench mutants coverage lock early signoff clean
+.PHONY: help layout-picture ci ci-function ci-grade ci-eco ci-equiv eco-signoff signoff-run bench mutants coverage lock early signoff clean
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -79,7 +81,7 @@ coverage: | $(BUILD)
 
 # Checks on every landing, each with its own log and a pass/fail count
 ci:
-	scripts/run_steps.sh $(BUILD)/ci ci-function ci-grade place flow-checks flow-check-cases ci-equiv early
+	scripts/run_steps.sh $(BUILD)/ci ci-function ci-grade ci-eco place flow-checks flow-check-cases ci-equiv early
 
 # The 1.15 GHz grade's configuration: its design description as generated, its lock and design
 # checks, and a description with the other grade's period that must fail
@@ -89,6 +91,17 @@ ci-grade: | $(BUILD)
 	  echo "FAIL grade_design passed tests/cases/grade_design_base_period.json"; exit 1; fi
 	signoff validate signoff/rsb_fast.toml
 	signoff run signoff/rsb_fast.toml --only lock,design --out $(BUILD)/signoff-grade
+
+# ECO 1's configuration: its design description as generated (the released one must fail that
+# comparison), its lock and design checks, and the patched RTL under the released bench and the
+# ECO's own tests
+ci-eco: | $(BUILD)
+	scripts/eco_design.py --eco eco1 --out designs/rsb_eco1.json --check
+	@if scripts/eco_design.py --eco eco1 --out design.json --check; then \
+	  echo "FAIL eco_design passed design.json"; exit 1; fi
+	signoff validate signoff/rsb_eco1.toml
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/rsb_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-eco
 
 # CI proves the placed netlist, the last of the flow that it runs
 ci-equiv:
@@ -109,8 +122,19 @@ layout-picture:
 
 # Whole sign-off: the layout from the committed files, the command, the hand-off views, then the
 # project's own checks
+# make signoff of the 1.0625 GHz grade goes on to ECO 1 on its database (GRADE=eco1)
+SIGNOFF_STEPS := gds signoff-run views checks check-cases
+ifeq ($(GRADE),base)
+SIGNOFF_STEPS += eco-signoff
+else ifeq ($(GRADE),eco1)
+SIGNOFF_STEPS := eco-src synth gds signoff-run views views-compare checks check-cases
+endif
+
 signoff:
-	scripts/run_steps.sh $(BUILD)/signoff-steps gds signoff-run views checks check-cases
+	scripts/run_steps.sh $(BUILD)/signoff-steps $(SIGNOFF_STEPS)
+
+eco-signoff:
+	$(MAKE) --no-print-directory GRADE=eco1 signoff
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=

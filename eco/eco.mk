@@ -39,7 +39,31 @@ eco-design:
 eco-bench: $(ECO_BUILD)/src/applied
 	signoff run signoff/rsb_eco1.toml --only lock,design,bench --out $(ECO_BUILD)/signoff-bench
 
+# The ECO from any grade's command line: the patched RTL's synthesis, then the layout
+.PHONY: eco
+eco:
+	$(MAKE) --no-print-directory GRADE=eco1 synth gds
+
 ifeq ($(GRADE),eco1)
 # Synthesis of the patched copy, with the release's script and settings
 $(SYNTH_DIR)/inputs.sha: $(ECO_BUILD)/src/applied
+
+# The start: the 1.0625 GHz grade's routed database with its spare cells, and its chain order
+ECO_START := build/flow/6_final.odb
+ECO_START_ORDER := build/flow/scan_chains.txt
+
+.PHONY: eco-start
+eco-start:
+	$(MAKE) --no-print-directory GRADE=base gds
+
+$(FLOW_DIR)/eco1.sha: eco-start flow-stamps
+	$(call content_stamp,$(ECO_START) $(ECO_START_ORDER) eco/eco1_gates.tcl flow/eco1.tcl flow/settings.tcl flow/load.tcl flow/stage_report.tcl $(FLOW_SDC),$(CELL_LIBS_FAST))
+
+# The metal-only change, which writes the final database, DEF, netlist and chain order
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/eco1.sha $(MACRO_LIBS)
+	$(call layout_run,flow/eco1.tcl,$(FLOW_DIR)/eco1.log,ECO_START=$(ECO_START) ECO_GATES=eco/eco1_gates.tcl ECO_SCAN_ORDER=$(ECO_START_ORDER))
 endif
+
+# The patched copies come from the applied patches
+$(ECO_BUILD)/src/rtl/%.sv: $(ECO_BUILD)/src/applied ;
+$(ECO_BUILD)/src/tb/%.sv: $(ECO_BUILD)/src/applied ;

@@ -18,7 +18,31 @@
      .idle(splitter_idle),
      .slot_avail(slot_avail),
      .slot_next(slot_next),
-@@ -498,6 +502,7 @@
+@@ -458,6 +462,7 @@
+   logic access_request;
+   logic access_write;
+   logic [15:0] access_addr;
++  logic access_queue_enable;
+   logic [31:0] access_wdata;
+   logic access_ack;
+   logic [31:0] access_rdata;
+@@ -474,6 +479,7 @@
+     .access_request(access_request),
+     .access_write(access_write),
+     .access_addr(access_addr),
++    .access_queue_enable(access_queue_enable),
+     .access_wdata(access_wdata),
+     .access_ack(access_ack),
+     .access_rdata(access_rdata),
+@@ -491,6 +497,7 @@
+     .access_request(access_request),
+     .access_write(access_write),
+     .access_addr(access_addr),
++    .access_queue_enable(access_queue_enable),
+     .access_wdata(access_wdata),
+     .access_ack(access_ack),
+     .access_rdata(access_rdata),
+@@ -498,6 +505,7 @@
      .drain(drain),
      .lock(lock),
      .flush(flush),
@@ -38,7 +62,15 @@
  module rsb_core_regs #(
    parameter int NUM_QUEUES = 8
  ) (
-@@ -24,6 +25,7 @@
+@@ -15,6 +16,7 @@
+   input  logic access_request,
+   input  logic access_write,
+   input  logic [15:0] access_addr,
++  input  logic access_queue_enable,  // the held address is QUEUE_ENABLE's (ECO 1)
+   input  logic [31:0] access_wdata,
+   output logic access_ack,
+   output logic [31:0] access_rdata,
+@@ -24,6 +26,7 @@
    output logic drain,
    output logic lock,
    output logic flush,
@@ -46,20 +78,12 @@
    input  logic splitter_idle,
    input  logic header_idle,
    input  logic chain_empty,
-@@ -58,6 +60,7 @@
-   localparam logic [15:0] ADDRESS_BIST_START = 16'h0102;
-   localparam logic [15:0] ADDRESS_BIST_RESULT = 16'h0103;
-   localparam logic [15:0] ADDRESS_CONFIG = 16'h0104;
-+  localparam logic [15:0] ADDRESS_QUEUE_ENABLE = 16'h0108;
-   localparam logic [15:0] ADDRESS_COUNTERS = 16'h0110;
- 
-   localparam logic [31:0] CONFIG_VALUE = {8'd64, 8'd64, 2'b00, 6'(ENTRIES), 2'b00, 6'(NUM_QUEUES)};
 @@ -168,16 +171,20 @@
    // Register read
    // The address comes straight from the ring side, so the data select uses only its low five bits
    // and the map check runs beside it. Data read at an unmapped address is dropped with the error.
-+  // QUEUE_ENABLE (ECO 1) is selected by its whole address, the one match that its write uses too,
-+  // and its value is ORed onto the select's, which is zero at its low five bits.
++  // QUEUE_ENABLE (ECO 1) is selected by the ring node's match of its whole address, which its
++  // write uses too, and its value is ORed onto the select's, which is zero at its low five bits.
    localparam int REGISTERS = 5;
  
    logic [31:0] read_value;
@@ -71,7 +95,7 @@
    assign register_hit = (access_addr[15:4] == ADDRESS_CTRL[15:4]) & (access_addr[3:0] < 4'(REGISTERS));
    assign counter_hit = (access_addr[15:4] == ADDRESS_COUNTERS[15:4]) & (access_addr[3:0] < 4'(COUNTERS));
 -  assign address_hit = register_hit | counter_hit;
-+  assign queue_enable_hit = access_addr == ADDRESS_QUEUE_ENABLE;
++  assign queue_enable_hit = access_queue_enable;
 +  assign address_hit = register_hit | counter_hit | queue_enable_hit;
  
    always_comb begin
@@ -107,6 +131,40 @@
    // Gate enable
    logic handshake_pending;
  
+--- a/rtl/rsb_ring_node.sv
++++ b/rtl/rsb_ring_node.sv
+@@ -19,6 +19,7 @@
+   output logic access_request,
+   output logic access_write,
+   output logic [15:0] access_addr,
++  output logic access_queue_enable,
+   output logic [31:0] access_wdata,
+   input  logic access_ack,
+   input  logic [31:0] access_rdata,
+@@ -28,6 +29,7 @@
+   localparam logic [31:0] RING_ID = 32'h5253_4231;
+   localparam logic [15:0] ADDRESS_RING_ID = 16'h0000;
+   localparam logic [15:0] ADDRESS_SCRATCH = 16'h0001;
++  localparam logic [15:0] ADDRESS_QUEUE_ENABLE = 16'h0108;
+   localparam logic [7:0] CORE_PAGE = 8'h01;
+ 
+   localparam logic [5:0] STATUS_OK = 6'd0;
+@@ -235,11 +237,14 @@
+     end
+   end
+ 
+-  // The request fields stay unchanged until the core's acknowledge has fallen
++  // The request fields stay unchanged until the core's acknowledge has fallen. The match of
++  // QUEUE_ENABLE's address (ECO 1) is made here in the ring's long cycle and crosses as one held
++  // bit like the address, since the address's high bits lie far from the register block.
+   always_ff @(posedge clk) begin
+     if (start_core) begin
+       access_write <= held_write;
+       access_addr <= held_addr;
++      access_queue_enable <= held_addr == ADDRESS_QUEUE_ENABLE;
+       access_wdata <= held_data;
+     end
+   end
 --- a/rtl/rsb_splitter.sv
 +++ b/rtl/rsb_splitter.sv
 @@ -2,6 +2,8 @@

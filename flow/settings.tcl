@@ -151,20 +151,22 @@ set eco_limit_margin 0
 set clock_buffers_on_straps 0
 
 # Spare cells (doc/plan.rst, Spare cells): one group's cell types and numbers, in RVT like the
-# control logic that they would extend. ASAP7 has no mux cell, so AO22 with an inverter is the
-# 2:1 mux.
+# control logic that they would extend. Logic at the smallest drive that the control logic uses,
+# inverters and buffers stronger, since an ECO's gates lie farther apart than synthesis placed
+# them. ASAP7 has no mux cell, so AO22 with an inverter is the 2:1 mux.
 set spare_mix {
   SDFHx1_ASAP7_75t_R 2
   NAND2x1_ASAP7_75t_R 2
   NOR2x1_ASAP7_75t_R 2
-  INVx1_ASAP7_75t_R 2
+  INVx2_ASAP7_75t_R 2
   AO21x1_ASAP7_75t_R 1
   OA21x2_ASAP7_75t_R 1
   AOI21x1_ASAP7_75t_R 1
   OAI21x1_ASAP7_75t_R 1
-  AO22x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 2
   XOR2x1_ASAP7_75t_R 1
   BUFx2_ASAP7_75t_R 1
+  BUFx4_ASAP7_75t_R 1
 }
 set spare_tie_cell TIELOx1_ASAP7_75t_R
 set spare_ties 1
@@ -175,6 +177,9 @@ set spare_reach_design 23.5
 # through the tree and the repairs: about 1.5% of the final count
 set spare_share 0.017
 set spare_bin_um 5.0
+# A functional ECO takes a spare of a gate's type within this distance of the point that
+# balances the gate's connections, and otherwise builds the gate from two-input gates there
+set eco_reach_um 40.0
 
 # Speed grade
 # RSB_GRADE selects the grade as in constraints/rsb.sdc. The 1.0625 GHz grade ("base") keeps the

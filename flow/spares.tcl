@@ -160,7 +160,7 @@ foreach centre $centres {
   set tie_cells {}
   for {set t 0} {$t < $spare_ties} {incr t} {
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie_cell] "${prefix}_tie$t"]
-    set net [odb::dbNet_create $block "${prefix}_tie$t"]
+    set net [odb::dbNet_create $block "${prefix}_low$t"]
     [$tie findITerm L] connect $net
     lappend ties $net
     lappend tie_cells $tie

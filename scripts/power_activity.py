@@ -170,7 +170,7 @@ def main():
     print(result.stdout.strip())
     if result.returncode != 0:
         fail(result.stderr.strip())
-    bench = json.loads((ROOT / "design.json").read_text())["bench"]["files"]
+    bench = json.loads((ROOT / os.environ.get("RSB_DESIGN_JSON", "design.json")).read_text())["bench"]["files"]
     sources = [library.format(path=model) for model in kit] + MEMORY_MODELS + [str(netlist)] + bench + [WRAPPER]
     file_list.write_text("\n".join(sources) + "\n")
     windows_of(command, file_list, out)

@@ -69,7 +69,7 @@ def main():
         fail("CHECK_SIM_LIBRARY is not set")
     sources = [library.format(path=model) for model in kit] + ["tb/rsb_memory_fault_pkg.sv"] + MEMORY_MODELS
     if args.design == "rtl":
-        files = json.loads((ROOT / "design.json").read_text())["files"]
+        files = json.loads((ROOT / os.environ.get("RSB_DESIGN_JSON", "design.json")).read_text())["files"]
         sources += patched_rtl(files, args.patch, out) if args.patch else files
     else:
         if not args.netlist:

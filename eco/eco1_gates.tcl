@@ -1,0 +1,123 @@
+# ECO 1 (receive queue enable): the logic that eco/rtl.patch adds, as gates on spare cells
+#
+# flow/eco1.tcl reads this list. A tap names an existing net by a pin of an existing cell; a gate
+# or flop drives a new net named after its output; connect moves a pin of an existing cell to a
+# new net, and move_loads moves every load of a tap to a new net. Gate types are those of the
+# spare groups, with ASAP7's pin names. Only the inverted output QN of a flop exists.
+
+set ring_flop {u_ring_node.%s$_DFFE_PP_}
+
+# The access, as the ring node holds it for the core: write flag and data, inverted
+eco_tap write_flag_n pin [format $ring_flop access_write] QN
+eco_tap wdata_n0 pin [format $ring_flop "access_wdata\[0\]"] QN
+
+# Write data bits 7:1. The released register block reads bit 0 alone, so synthesis kept only bit
+# 0 of the ring node's held and access data. Two spare flops a bit bring them back, each on the
+# gated clock of its register's bit 0, from the frame's data bit behind the ring port's buffers.
+for {set k 1} {$k < 8} {incr k} {
+  eco_tap frame$k port "ring_in_data\[$k\]"
+  eco_flop held$k "u_ring_node.held_data\[$k\]" frame$k held_n$k [format $ring_flop "held_data\[0\]"]
+  eco_gate held_inv$k INV [list A held_n$k] held$k
+  eco_flop wdata$k "u_ring_node.access_wdata\[$k\]" held$k wdata_n$k [format $ring_flop "access_wdata\[0\]"]
+}
+
+# The register block: the handshake registers that decide whether an access is taken in this
+# cycle (request synchronized, armed, not yet acknowledged, neither reset), its delayed reset, and
+# the read data and error inputs as they are. The take signal itself arrives late (it passes the
+# reset's wide buffer tree), so the write strobe is built from the registers again.
+eco_tap request_n pin {u_core_regs.u_request_sync.q$_DFF_P_} QN
+eco_tap armed_n pin {u_core_regs.armed$_DFFE_PP_} QN
+eco_tap ack_n pin {u_core_regs.access_ack$_DFFE_PP_} QN
+eco_tap ring_reset_n pin {u_core_regs.u_ring_reset_sync.q$_DFF_P_} QN
+eco_tap reset_n pin {u_core_regs.reset_q$_DFF_P_} QN
+for {set q 0} {$q < 8} {incr q} {
+  eco_tap rdata$q pin "u_core_regs.access_rdata\[$q\]\$_DFFE_PP_" D
+}
+eco_tap error pin {u_core_regs.access_error$_DFFE_PP_} D
+
+# The ingress: the queue number bits as the port's logic reads them, behind the port buffer and
+# any buffers or inverter pairs that follow it
+foreach bit {14 15 16 18} {
+  eco_tap rx$bit port "rx_tuser\[$bit\]"
+}
+
+# Address match of 0x0108 (bits 8 and 3 ones, the rest zeros), made in the ring node from the
+# held address, in the ring's cycle, and held with the address for the core in one spare flop on
+# the address's gated clock: a balanced tree of NAND2 and NOR2 over sixteen signals that are high
+# on a match
+for {set bit 0} {$bit < 16} {incr bit} {
+  eco_tap held_addr_n$bit pin [format $ring_flop "held_addr\[$bit\]"] QN
+}
+eco_gate held_one8 INV {A held_addr_n8} held_addr8
+eco_gate held_one3 INV {A held_addr_n3} held_addr3
+set match_inputs {held_addr_n15 held_addr_n14 held_addr_n13 held_addr_n12 held_addr_n11 held_addr_n10
+                  held_addr_n9 held_addr8 held_addr_n7 held_addr_n6 held_addr_n5 held_addr_n4 held_addr3
+                  held_addr_n2 held_addr_n1 held_addr_n0}
+for {set i 0} {$i < 8} {incr i} {
+  eco_gate match_a$i NAND2 [list A [lindex $match_inputs [expr {2 * $i}]] B [lindex $match_inputs [expr {2 * $i + 1}]]] match_a$i
+}
+for {set i 0} {$i < 4} {incr i} {
+  eco_gate match_b$i NOR2 [list A match_a[expr {2 * $i}] B match_a[expr {2 * $i + 1}]] match_b$i
+}
+for {set i 0} {$i < 2} {incr i} {
+  eco_gate match_c$i NAND2 [list A match_b[expr {2 * $i}] B match_b[expr {2 * $i + 1}]] match_c$i
+}
+eco_gate match NOR2 {A match_c0 B match_c1} held_match
+eco_flop access_match "u_ring_node.access_queue_enable" held_match hit_n [format $ring_flop "access_addr\[0\]"]
+eco_gate hit_inv INV {A hit_n} hit
+# The read data inputs take the match through a buffer
+eco_gate hit_buffer BUF {A hit} hit_b
+
+# Write strobe: taken (request, armed, no acknowledge, no reset, no ring reset), a write and
+# matched, buffered to each half of the bits in both polarities
+eco_gate taken_a NOR2 {A request_n B armed_n} request_armed
+eco_gate taken_b NAND2 {A ack_n B reset_n} busy_or_reset
+eco_gate taken_c NOR2 {A busy_or_reset B write_flag_n} idle_write
+eco_gate taken_d NAND2 {A request_armed B idle_write} not_taken_write
+eco_gate taken_e NAND2 {A hit B ring_reset_n} not_hit_ring
+eco_gate write_strobe NOR2 {A not_taken_write B not_hit_ring} write
+eco_gate write_buffer0 BUF {A write} write0
+eco_gate write_buffer1 BUF {A write} write1
+eco_gate write_inverse0 INV {A write} write_n0
+eco_gate write_inverse1 INV {A write} write_n1
+
+# The delayed reset's complement, buffered away from its register, which drives the block's reset
+# tree
+eco_gate reset_buffer BUF {A reset_n} keep_reset_n
+
+# Each enable bit: one after reset, loaded on the write, else held.
+#   p = ~reset & ~(write & wdata)      OA21 of the complements
+#   d = ~((write | ~q) & p)            OAI21
+# Read: the bit is ORed onto the read data input on a match (AO21); the error input is cleared
+# on a match.
+for {set q 0} {$q < 8} {incr q} {
+  set half [expr {$q / 4}]
+  eco_gate hold$q OA21 [list A1 write_n$half A2 wdata_n$q B keep_reset_n] keep$q
+  eco_gate next$q OAI21 [list A1 write$half A2 enable_n$q B keep$q] next$q
+  eco_flop enable$q "u_core_regs.queue_enable\[$q\]" next$q enable_n$q {u_core_regs.reset_q$_DFF_P_}
+  eco_gate enable_inv$q INV [list A enable_n$q] enable$q
+  eco_gate read$q AO21 [list A1 hit_b A2 enable$q B rdata$q] rdata_new$q
+  eco_connect "u_core_regs.access_rdata\[$q\]\$_DFFE_PP_" D rdata_new$q
+  # The inverted bit travels to the ingress select through a buffer
+  eco_gate enable_buffer$q BUF [list A enable_n$q] enable_far_n$q
+}
+eco_gate error_inv INV {A error} error_n
+eco_gate error_clear NOR2 {A error_n B hit} error_new
+eco_connect {u_core_regs.access_error$_DFFE_PP_} D error_new
+
+# Ingress: the inverted enable of the port's queue, selected by rx_tuser[16:14] (AO22 with the
+# select's complement is the 2:1 mux), ORed onto bit 18 (queue number bit 4) in front of every
+# load of that bit
+eco_gate rx_sel14 INV {A rx14} rx14_n
+eco_gate rx_sel15 INV {A rx15} rx15_n
+eco_gate rx_sel16 INV {A rx16} rx16_n
+for {set k 0} {$k < 4} {incr k} {
+  eco_gate off_a$k AO22 [list A1 rx14_n A2 enable_far_n[expr {2 * $k}] B1 rx14 B2 enable_far_n[expr {2 * $k + 1}]] off_a$k
+}
+for {set k 0} {$k < 2} {incr k} {
+  eco_gate off_b$k AO22 [list A1 rx15_n A2 off_a[expr {2 * $k}] B1 rx15 B2 off_a[expr {2 * $k + 1}]] off_b$k
+}
+eco_gate off AO22 {A1 rx16_n A2 off_b0 B1 rx16 B2 off_b1} queue_off
+eco_gate mark_n NOR2 {A rx18 B queue_off} mark_n
+eco_gate mark INV {A mark_n} mark
+eco_move_loads rx18 mark
