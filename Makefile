@@ -101,7 +101,7 @@ ci-eco: | $(BUILD)
 	  echo "FAIL eco_design passed design.json"; exit 1; fi
 	signoff validate signoff/rsb_eco1.toml
 	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/rsb_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-eco
+	signoff run signoff/rsb_eco1.toml --only lock,design,bench,coverage --out $(BUILD)/signoff-eco
 
 # CI proves the placed netlist, the last of the flow that it runs
 ci-equiv:

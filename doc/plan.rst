@@ -978,57 +978,93 @@ most 64 by halving along the longer side, each box gets a BUFx12f at its centre,
 grouped the same way in boxes of 12 until the port drives at most 12. That gives about 385 buffers
 on three levels, where slew repair had built about 1,100 small ones.
 
+Spare cells
+-----------
+
+Both grades carry spare cells from release 1.3 on, so that a late functional change can be made in
+metal alone (flow/spares.tcl, settings in flow/settings.tcl).
+
+Mix. A group holds the cell types that the control logic uses most, at the drive it uses, in RVT
+like that logic (RVT is 86% of the placed cells): two scan flops (SDFHx1, the design's flop, so a
+new register can join a chain), two NAND2x1 and two NOR2x1, two INVx2, AO21x1, OA21x2, AOI21x1
+and OAI21x1 (the AND-OR and OR-AND forms), two AO22x1 (ASAP7 has no mux cell; AO22 with an
+inverted select is the 2:1 mux, and a select tree needs several), an XOR2x1, and a BUFx2 and a
+BUFx4. Inverters and buffers are a size up, since an ECO's gates lie farther apart than synthesis
+placed them; ECO 1 (below) showed that, in its first mapping, x1 gates driving 40 to 80 um
+wires took 150 to 280 ps each at SS. One TIELOx1 ties every input of its group low; outputs are
+open, and the flops' clock pins hang on the clock net of the nearest placed flop, so that the tree
+builder gives them a leaf and they run only when that flop's clock runs. Tie nets are named
+``spare_gNN_low0``: a net named like its tie cell made the parasitics' node names ambiguous, and
+sign-off then found the tie nets without parasitics and could not read the netlist.
+
+Placement. After global placement, groups go first where the rows are farthest from every group
+so far (the first at the densest logic), until every row site lies within 23.5 um of a group's
+centre, then where logic density times the distance to the nearest group is highest, until the
+spare cells are 1.7% of the cells placed at that point and at least eight such density groups are
+in. The legalizer then takes free sites; spares other than flops are kept from the repairs, and
+flops stay free for the tree builder. The scan chains leave spare flops out.
+
+Count and reach (``make spares-report``, flow/report_spares.tcl, which measures every row and
+every second site to the nearest cell of a group and fails on a share outside 1 to 2%, fewer than
+64 spare flops or a site beyond 25 um; ``make spares-case`` removes the groups around the middle
+of the core and must fail): see the release 1.3 runs in runs/README.rst for the figures of each
+grade.
+
+Largest change one group holds: two register bits with a load enable and a synchronous set or
+clear (a flop, OA21 and OAI21 each, as ECO 1's enable bits), or about eleven gates of logic (a
+four-input match and a 2:1 select with its inverter, say), or one buffered wire of 60 to 100 um.
+A change larger than that spreads over neighbouring groups, as ECO 1 does.
+
 ECO 1: receive queue enable
 ---------------------------
 
 ECO 1 adds ``QUEUE_ENABLE`` (register ring, 0x0108; Receive scatter buffer interface, sections
 Register ring and Packets and admission) to the 1.0625 GHz grade as a metal-only change. rtl/ and
 tb/ stay as released; eco/rtl.patch and eco/tb.patch are applied to copies in build/eco1/src
-(``make eco-src``), and ``GRADE=eco1`` builds, checks and signs off the result as ``rsb_eco1``.
+(``make eco-src``), and ``GRADE=eco1`` synthesizes the patched copy with the release's script and
+settings, makes the layout change (``make eco``) and signs it off as ``rsb_eco1``.
 
 RTL. The change is written so that its logic maps onto few spare gates and keeps every existing
 register:
 
+* ``rsb_ring_node`` holds one more bit with the address that it presents to the core,
+  ``access_queue_enable``, loaded with it from the held address's match of 0x0108. The match is
+  made in the ring's 10 ns cycle and crosses as one held bit like the address: the address's
+  high bits sit beside the ring's side of the block, 180 um from the register block, and a
+  match made at the register block (the first mapping) arrived 1.4 ns after the ring's edge,
+  against the crossing bound of one core period.
 * ``rsb_core_regs`` holds eight new flops, ``queue_enable``, set to ones by the unit's delayed
-  core reset (``reset_q``) and loaded from ``access_wdata[7:0]`` in the cycle that takes a write
-  to exactly 0x0108. A read of 0x0108 ORs the bits onto the read select, which is zero for an
-  address whose low five bits are 0x08, and the map check counts the address as present. Its
-  clock is the unit's gated clock, which runs in every cycle that takes an access and while
-  ``reset_q`` is high.
+  core reset (``reset_q``) and loaded from ``access_wdata[7:0]`` at the end of the cycle that
+  takes a write with that bit set. A read ORs the bits onto the read select, which is zero at
+  0x08 in the low five bits, and the map check counts the address as present. Their clock is the
+  unit's gated clock, which runs in every cycle that takes an access and while ``reset_q`` is
+  high. The released register block reads only bit 0 of the write data, so synthesis kept only
+  bit 0 of the ring node's held and presented data; bits 7 to 1 come back as two flops a bit.
 * ``rsb_splitter`` looks the enable bit up with the port's queue number (``rx_tuser[16:14]``) as
   the beat enters the skid buffer, and ORs its complement onto bit 4 of the queue number that the
   beat carries. A first beat taken while its queue is disabled therefore reaches the head with a
   queue number of 16 or more, and the admission's existing bad-queue path discards it and counts
-  it; the packet's other beats carry marks that nothing reads. The decision is made at
-  acceptance, so a packet that waits for admission keeps it whatever the register does meanwhile.
-  This needs ``NUM_QUEUES`` of 16 or less; a build with more queues carries a flag with each
-  beat instead (``g_queue_flag``), which this build does not elaborate and no run has simulated.
-* No other unit changes. Drain, lock and BIST gate ``rx_tready`` as before; the BIST does not
-  touch the register, and the core reset sets it to all ones.
+  it; the packet's other beats carry marks that nothing reads. This needs ``NUM_QUEUES`` of 16 or
+  less; a build with more queues carries a flag with each beat instead (``g_queue_flag``), which
+  this build does not elaborate and no run has simulated.
 
-Gates. The added logic, as mapped by flow/eco1.tcl onto spare cells (eco/eco1_gates.tcl lists
-each gate with its inputs, which are named by the pins of existing cells):
+Gates. eco/eco1_gates.tcl lists the added logic as taps (existing nets named by a pin of an
+existing cell), gates and flops; flow/eco1.tcl places each where its connections balance, takes
+the free spare of its type nearest that point within 40 um, else another spare type that serves
+(an AO22 for an AO21, an AOI21 for a NAND2 or NOR2), else builds it from NAND2, NOR2 and
+inverters there. New flops are drawn to their clock gate, take the nearest leaf of the named
+register's gated clock, and join the chain of that clock at the link with the shortest detour;
+the chain order file is rewritten. The list: the 0x0108 match in the ring node (a tree of 15
+NAND2 and NOR2 and two inverters) into one spare flop; seven held and seven presented data bits
+(14 flops, 7 inverters); the write strobe from the handshake registers themselves (the take
+signal arrives late through the reset's buffer tree); per bit an OA21 and OAI21 for the next
+value, an inverter and an AO21 onto the read data input, and a buffer towards the ingress; the
+error input cleared on a match; and at the ingress an 8:1 select of AO22 gates with inverted
+selects and the OR onto the queue number's bit 4 in front of its loads.
 
-* Address match for 0x0108 from the ``access_addr`` flops' inverted outputs: 2 inverters and a
-  balanced tree of 15 two-input NAND and NOR gates.
-* Write strobe: the take signal (the enable of the clock gate in front of ``access_rdata``), the
-  match and ``access_write``: a NAND2, a NOR2 and an inverter for its complement.
-* Per bit: OA21 and OAI21 give the next value with the reset (2 x 8); an inverter and an AO21 OR
-  the bit onto the read data flop's input (2 x 8); the error flop's input is ANDed with the
-  match's complement (NOR2 and inverter).
-* Ingress: an 8:1 select of the flops' inverted outputs by ``rx_tuser[16:14]`` from AO22 gates
-  with inverted selects (7 AO22 and 3 inverters), and the OR onto the ``rx_tuser[18]`` buffer's
-  loads (NOR2 and inverter): 66 gates and 8 flops in all.
-
-The new flops are spare scan flops; their clock pins move from the spare's tree leaf to a leaf
-of ``rsb_core_regs``' gated clock near them. They join the scan chain that passes nearest (their
-SI from the link before, their output to the next flop's SI), which the chain order allows since
-any flop of the domain may sit anywhere in a chain; the chain order file is rewritten with them.
-
-Timing. The lookup is on an input path: ``rx_tuser`` has the specification's 380 ps input budget
-before the clock's mean arrival, and the select adds five gates (about 100 to 140 ps at SS)
-ahead of the skid buffer's input select. The select gates go next to the port buffers, and the
-flops next to the splitter's beat registers and the register block between them. The address
-match is a ring-to-core crossing path (bounded by one core period) like the existing map check.
-Hold at the new ports' paths is at least the existing paths' through the same port buffers plus
-the added gates.
+Timing. The ingress select is on the ``rx_tuser`` input path, whose specification budget leaves
+about 460 ps at SS for the port buffer, the added select and the skid buffer's existing input
+select. The released path has 124 ps of setup slack into ``head_beat[18]``. Three x1 AO22 levels,
+two inverters and the OR take 250 ps even with the gates side by side, and the spare groups near
+the port lie 20 to 40 um apart, which makes each level 90 to 150 ps. The runs of ECO 1 record what
+this left (runs/eco-1.rst).

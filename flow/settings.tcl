@@ -176,6 +176,8 @@ set spare_reach_design 23.5
 # Spare cells as a share of the cells placed at global placement, which grow by about a tenth
 # through the tree and the repairs: about 1.5% of the final count
 set spare_share 0.017
+# Groups placed by logic density beyond those that reach needs
+set spare_density_groups 8
 set spare_bin_um 5.0
 # A functional ECO takes a spare of a gate's type within this distance of the point that
 # balances the gate's connections, and otherwise builds the gate from two-input gates there

@@ -4,7 +4,7 @@
 # can be made in metal alone (doc/plan.rst, Spare cells). Groups go where the standard-cell rows
 # are farthest from every group so far, until every row site lies within spare_reach_design of a
 # group's centre, and then where the placed logic is densest and farthest from a group, until the
-# spare share is reached. Each group's inputs are tied low through its own tie cells and its
+# spare share is reached, and at least spare_density_groups more. Each group's inputs are tied low through its own tie cells and its
 # outputs are left open; its flops hang on the clock net of the nearest placed flop, so that the
 # tree builder gives them a leaf and they run only when that flop's clock runs.
 
@@ -110,6 +110,7 @@ set reach_groups [llength $centres]
 # Density: more groups where density times distance to the nearest group is highest
 set group_cells [expr {[tcl::mathop::+ {*}[dict values $spare_mix]] + $spare_ties}]
 set wanted [expr {int(ceil($spare_share * $placed_cells / (1.0 - $spare_share) / $group_cells))}]
+set wanted [expr {max($wanted, $reach_groups + $spare_density_groups)}]
 while {[llength $centres] < $wanted} {
   set best -1
   set best_score -1
