@@ -11,16 +11,6 @@ set ring_flop {u_ring_node.%s$_DFFE_PP_}
 eco_tap write_flag_n pin [format $ring_flop access_write] QN
 eco_tap wdata_n0 pin [format $ring_flop "access_wdata\[0\]"] QN
 
-# Write data bits 7:1. The released register block reads bit 0 alone, so synthesis kept only bit
-# 0 of the ring node's held and access data. Two spare flops a bit bring them back, each on the
-# gated clock of its register's bit 0, from the frame's data bit behind the ring port's buffers.
-for {set k 1} {$k < 8} {incr k} {
-  eco_tap frame$k port "ring_in_data\[$k\]"
-  eco_flop held$k "u_ring_node.held_data\[$k\]" frame$k held_n$k [format $ring_flop "held_data\[0\]"]
-  eco_gate held_inv$k INV [list A held_n$k] held$k
-  eco_flop wdata$k "u_ring_node.access_wdata\[$k\]" held$k wdata_n$k [format $ring_flop "access_wdata\[0\]"]
-}
-
 # The register block: the handshake registers that decide whether an access is taken in this
 # cycle (request synchronized, armed, not yet acknowledged, neither reset), its delayed reset, and
 # the read data and error inputs as they are. The take signal itself arrives late (it passes the
@@ -37,7 +27,7 @@ eco_tap error pin {u_core_regs.access_error$_DFFE_PP_} D
 
 # The ingress: the queue number bits as the port's logic reads them, behind the port buffer and
 # any buffers or inverter pairs that follow it
-foreach bit {14 15 16 18} {
+foreach bit {14 15 16} {
   eco_tap rx$bit port "rx_tuser\[$bit\]"
 }
 
@@ -64,25 +54,29 @@ for {set i 0} {$i < 2} {incr i} {
 }
 eco_gate match NOR2 {A match_c0 B match_c1} held_match
 eco_flop access_match "u_ring_node.access_queue_enable" held_match hit_n [format $ring_flop "access_addr\[0\]"]
-eco_gate hit_inv INV {A hit_n} hit
+eco_gate match_buffer BUF {A hit_n} hit_n_near
+eco_gate hit_inv INV {A hit_n_near} hit
 # The read data inputs take the match through a buffer
 eco_gate hit_buffer BUF {A hit} hit_b
 
-# Write strobe: taken (request, armed, no acknowledge, no reset, no ring reset), a write and
-# matched, buffered to each half of the bits in both polarities
+# Write strobe: taken (request, armed, no acknowledge, no ring reset; the core reset needs no term,
+# since it sets every bit whatever the strobe), a write and the match. The handshake registers
+# are beside the register block and settle early; the write flag and the match cross from the
+# ring node and enter two gates before the strobe.
 eco_gate taken_a NOR2 {A request_n B armed_n} request_armed
-eco_gate taken_b NAND2 {A ack_n B reset_n} busy_or_reset
-eco_gate taken_c NOR2 {A busy_or_reset B write_flag_n} idle_write
-eco_gate taken_d NAND2 {A request_armed B idle_write} not_taken_write
-eco_gate taken_e NAND2 {A hit B ring_reset_n} not_hit_ring
-eco_gate write_strobe NOR2 {A not_taken_write B not_hit_ring} write
+eco_gate ack_inv INV {A ack_n} ack
+eco_gate ring_reset_inv INV {A ring_reset_n} ring_reset
+eco_gate taken_b NOR2 {A ack B ring_reset} idle
+eco_gate taken_c NAND2 {A request_armed B idle} not_taken
+eco_gate write_match NOR2 {A write_flag_n B hit_n_near} write_match
+eco_gate write_match_inv INV {A write_match} no_write_match
+eco_gate write_strobe NOR2 {A not_taken B no_write_match} write
 eco_gate write_buffer0 BUF {A write} write0
 eco_gate write_buffer1 BUF {A write} write1
 eco_gate write_inverse0 INV {A write} write_n0
 eco_gate write_inverse1 INV {A write} write_n1
 
-# The delayed reset's complement, buffered away from its register, which drives the block's reset
-# tree
+# The delayed reset's complement for the bits, buffered away from its register
 eco_gate reset_buffer BUF {A reset_n} keep_reset_n
 
 # Each enable bit: one after reset, loaded on the write, else held.
@@ -98,16 +92,34 @@ for {set q 0} {$q < 8} {incr q} {
   eco_gate enable_inv$q INV [list A enable_n$q] enable$q
   eco_gate read$q AO21 [list A1 hit_b A2 enable$q B rdata$q] rdata_new$q
   eco_connect "u_core_regs.access_rdata\[$q\]\$_DFFE_PP_" D rdata_new$q
-  # The inverted bit travels to the ingress select through a buffer
-  eco_gate enable_buffer$q BUF [list A enable_n$q] enable_far_n$q
+  # The inverted bit travels 100 um to the ingress select through two buffers
+  eco_gate enable_buffer$q BUF [list A enable_n$q] enable_mid_n$q
+  eco_gate enable_repeater$q BUF [list A enable_mid_n$q] enable_far_n$q
 }
+# Write data bits 7:1. The released register block reads bit 0 alone, so synthesis kept only bit
+# 0 of the ring node's held and access data. Two spare flops a bit bring them back, each on the
+# gated clock of its register's bit 0, from the frame's data bit behind the ring port's buffers.
+for {set k 1} {$k < 8} {incr k} {
+  eco_tap frame$k port "ring_in_data\[$k\]"
+  # A buffer keeps the port's hold margin at the new flop, which the port's own path does not give
+  eco_gate frame_delay$k BUF [list A frame$k] frame_late$k
+  eco_flop held$k "u_ring_node.held_data\[$k\]" frame_late$k held_n$k [format $ring_flop "held_data\[0\]"]
+  eco_gate held_inv$k INV [list A held_n$k] held$k
+  eco_flop wdata$k "u_ring_node.access_wdata\[$k\]" held$k wdata_n$k [format $ring_flop "access_wdata\[0\]"]
+}
+
 eco_gate error_inv INV {A error} error_n
 eco_gate error_clear NOR2 {A error_n B hit} error_new
 eco_connect {u_core_regs.access_error$_DFFE_PP_} D error_new
 
 # Ingress: the inverted enable of the port's queue, selected by rx_tuser[16:14] (AO22 with the
-# select's complement is the 2:1 mux), ORed onto bit 18 (queue number bit 4) in front of every
-# load of that bit
+# select's complement is the 2:1 mux). The mark on bit 18 (queue number bit 4) is made at the two
+# skid buffer registers' inputs, where the port's bit 18 reaches them, so that the select adds
+# one gate there instead of passing the registers' input selects:
+#   spare_beat[18]: next = s & rx | x & s | y & rx (y loads from the port, x keeps s), so with
+#     the mark on rx the next value gains off & (s | y)
+#   head_beat[18]: next = p & h | z & (w & rx | v & s) (w selects the port), so it gains
+#     off & z & w
 eco_gate rx_sel14 INV {A rx14} rx14_n
 eco_gate rx_sel15 INV {A rx15} rx15_n
 eco_gate rx_sel16 INV {A rx16} rx16_n
@@ -118,6 +130,19 @@ for {set k 0} {$k < 2} {incr k} {
   eco_gate off_b$k AO22 [list A1 rx15_n A2 off_a[expr {2 * $k}] B1 rx15 B2 off_a[expr {2 * $k + 1}]] off_b$k
 }
 eco_gate off AO22 {A1 rx16_n A2 off_b0 B1 rx16 B2 off_b1} queue_off
-eco_gate mark_n NOR2 {A rx18 B queue_off} mark_n
-eco_gate mark INV {A mark_n} mark
-eco_move_loads rx18 mark
+
+eco_tap spare18_n pin {u_splitter.spare_beat[18]$_DFFE_PP_} QN
+eco_tap spare_load pin _111566_ B2
+eco_tap spare_next pin {u_splitter.spare_beat[18]$_DFFE_PP_} D
+eco_gate spare_load_inv INV {A spare_load} spare_load_n
+eco_gate spare_mark_when NAND2 {A spare18_n B spare_load_n} spare_mark_when
+eco_gate spare_mark AO21 {A1 queue_off A2 spare_mark_when B spare_next} spare_next_marked
+eco_connect {u_splitter.spare_beat[18]$_DFFE_PP_} D spare_next_marked
+
+eco_tap head_load pin _105652_ B2
+eco_tap head_from_port pin _089011_ A1
+eco_tap head_next pin {u_splitter.head_beat[18]$_DFFE_PP_} D
+eco_gate head_mark_when_n NAND2 {A head_load B head_from_port} head_mark_when_n
+eco_gate head_mark_when INV {A head_mark_when_n} head_mark_when
+eco_gate head_mark AO21 {A1 queue_off A2 head_mark_when B head_next} head_next_marked
+eco_connect {u_splitter.head_beat[18]$_DFFE_PP_} D head_next_marked

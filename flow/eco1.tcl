@@ -164,6 +164,32 @@ proc port_nets {port} {
   return $found
 }
 
+proc nearest_copy {net point} {
+  lassign $point px py
+  set best $net
+  set best_distance [expr {hypot([lindex [net_point $net] 0] - $px, [lindex [net_point $net] 1] - $py)}]
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item current parity
+    if {!$parity} {
+      lassign [net_point $current] x y
+      if {hypot($x - $px, $y - $py) < $best_distance} {
+        set best $current
+        set best_distance [expr {hypot($x - $px, $y - $py)}]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend queue [list [[[$iterm getInst] findITerm Y] getNet] [expr {$parity ^ [string match INV* $master]}]]
+      }
+    }
+  }
+  return $best
+}
+
 # Signals: taps are existing nets, the rest are made
 set signal_net {}
 set tap_point {}
@@ -177,6 +203,12 @@ foreach tap $taps {
     }
     gate_enable {
       set net [[[clock_gate_of [find_inst [lindex $arguments 0]]] findITerm ENA] getNet]
+    }
+    copy_near {
+      # The copy of a pin's value, behind buffers and inverter pairs, whose driver lies nearest
+      # to a named cell: a wide net's far end instead of its driver
+      lassign $arguments inst pin near
+      set net [nearest_copy [[[find_inst $inst] findITerm $pin] getNet] [pin_point [lindex [[find_inst $near] getITerms] 0]]]
     }
     port {
       set nets [port_nets [lindex $arguments 0]]
@@ -349,9 +381,15 @@ set beyond_reach {}
 set substituted {}
 set reach [expr {$eco_reach_um * $dbu}]
 balance 200
+# Flops take their spares in the order of the list, before any gate
 set order {}
+set flop_rank 2000
 dict for {name data} $nodes {
-  lappend order [list $name [expr {[dict get $data type] eq "SDFH" ? 1000 : [llength [node_neighbours $name]]}]]
+  if {[dict get $data type] eq "SDFH"} {
+    lappend order [list $name [incr flop_rank -1]]
+  } else {
+    lappend order [list $name [llength [node_neighbours $name]]]
+  }
 }
 set queue [lmap item [lsort -integer -decreasing -index 1 $order] {lindex $item 0}]
 while {[llength $queue]} {
