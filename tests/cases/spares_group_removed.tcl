@@ -21,6 +21,11 @@ foreach inst [$block getInsts] {
   if {[string match spare_g* [$inst getName]]
       && hypot([$box xMin] - [lindex $centre 0], [$box yMin] - [lindex $centre 1]) < [ord::microns_to_dbu 30.0]} {
     $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
     odb::dbInst_destroy $inst
   }
 }
