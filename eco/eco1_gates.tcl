@@ -53,7 +53,9 @@ for {set i 0} {$i < 2} {incr i} {
   eco_gate match_c$i NAND2 [list A match_b[expr {2 * $i}] B match_b[expr {2 * $i + 1}]] match_c$i
 }
 eco_gate match NOR2 {A match_c0 B match_c1} held_match
-eco_flop access_match "u_ring_node.access_queue_enable" held_match hit_n [format $ring_flop "access_addr\[0\]"]
+eco_flop access_match "u_ring_node.access_queue_enable" held_match hit_n [format $ring_flop "access_addr\[0\]"] {} hit_n_scan
+# The chain goes on from a buffer of its own, which keeps its wire off the match's path
+eco_gate match_scan BUF {A hit_n} hit_n_scan
 eco_gate match_buffer BUF {A hit_n} hit_n_near
 eco_gate hit_inv INV {A hit_n_near} hit
 # The read data inputs take the match through a buffer
@@ -84,16 +86,17 @@ eco_gate reset_buffer BUF {A reset_n} keep_reset_n
 #   d = ~((write | ~q) & p)            OAI21
 # Read: the bit is ORed onto the read data input on a match (AO21); the error input is cleared
 # on a match.
+# Each bit's gates go to the group of its flop (the cluster bit$q) where that group has them.
 for {set q 0} {$q < 8} {incr q} {
   set half [expr {$q / 4}]
-  eco_gate hold$q OA21 [list A1 write_n$half A2 wdata_n$q B keep_reset_n] keep$q
-  eco_gate next$q OAI21 [list A1 write$half A2 enable_n$q B keep$q] next$q
-  eco_flop enable$q "u_core_regs.queue_enable\[$q\]" next$q enable_n$q {u_core_regs.reset_q$_DFF_P_}
-  eco_gate enable_inv$q INV [list A enable_n$q] enable$q
-  eco_gate read$q AO21 [list A1 hit_b A2 enable$q B rdata$q] rdata_new$q
+  eco_gate hold$q OA21 [list A1 write_n$half A2 wdata_n$q B keep_reset_n] keep$q bit$q
+  eco_gate next$q OAI21 [list A1 write$half A2 enable_n$q B keep$q] next$q bit$q
+  eco_flop enable$q "u_core_regs.queue_enable\[$q\]" next$q enable_n$q {u_core_regs.reset_q$_DFF_P_} bit$q
+  eco_gate enable_inv$q INV [list A enable_n$q] enable$q bit$q
+  eco_gate read$q AO21 [list A1 hit_b A2 enable$q B rdata$q] rdata_new$q bit$q
   eco_connect "u_core_regs.access_rdata\[$q\]\$_DFFE_PP_" D rdata_new$q
   # The inverted bit travels 100 um to the ingress select through two buffers
-  eco_gate enable_buffer$q BUF [list A enable_n$q] enable_mid_n$q
+  eco_gate enable_buffer$q BUF [list A enable_n$q] enable_mid_n$q bit$q
   eco_gate enable_repeater$q BUF [list A enable_mid_n$q] enable_far_n$q
 }
 # Write data bits 7:1. The released register block reads bit 0 alone, so synthesis kept only bit
@@ -146,3 +149,15 @@ eco_gate head_mark_when_n NAND2 {A head_load B head_from_port} head_mark_when_n
 eco_gate head_mark_when INV {A head_mark_when_n} head_mark_when
 eco_gate head_mark AO21 {A1 queue_off A2 head_mark_when B head_next} head_next_marked
 eco_connect {u_splitter.head_beat[18]$_DFFE_PP_} D head_next_marked
+
+# Both skid registers of bit 18 take their clock through spare buffers (the spare register through
+# two), each 40 to 50 ps later at SS, which gives the select that time; their outputs' paths had
+# 105 ps (head) and 600 ps (spare) of setup slack and their inputs 68 and 54 ps of hold at FF
+# before the ECO
+eco_tap spare18_clock pin {u_splitter.spare_beat[18]$_DFFE_PP_} CLK
+eco_gate spare18_clock_delay BUF {A spare18_clock} spare18_clock_later
+eco_gate spare18_clock_delay2 BUF {A spare18_clock_later} spare18_clock_late
+eco_connect {u_splitter.spare_beat[18]$_DFFE_PP_} CLK spare18_clock_late
+eco_tap head18_clock pin {u_splitter.head_beat[18]$_DFFE_PP_} CLK
+eco_gate head18_clock_delay BUF {A head18_clock} head18_clock_late
+eco_connect {u_splitter.head_beat[18]$_DFFE_PP_} CLK head18_clock_late

@@ -65,8 +65,8 @@ set flops {}
 set connections {}
 set moves {}
 proc eco_tap {signal kind args} { lappend ::taps [list $signal $kind $args] }
-proc eco_gate {name type pins output} { lappend ::gates [list $name $type $pins $output] }
-proc eco_flop {name register d qn clock_of} { lappend ::flops [list $name $register $d $qn $clock_of] }
+proc eco_gate {name type pins output {cluster ""}} { lappend ::gates [list $name $type $pins $output $cluster] }
+proc eco_flop {name register d qn clock_of {cluster ""} {scan_out ""}} { lappend ::flops [list $name $register $d $qn $clock_of $cluster $scan_out] }
 proc eco_connect {inst pin signal} { lappend ::connections [list $inst $pin $signal] }
 proc eco_move_loads {tap signal} { lappend ::moves [list $tap $signal] }
 source $::env(ECO_GATES)
@@ -234,19 +234,19 @@ foreach tap $taps {
 # as a node with its inputs and output
 set nodes {}
 foreach gate $gates {
-  lassign $gate name type pins output
-  dict set nodes $name [list type $type pins $pins output $output]
+  lassign $gate name type pins output cluster
+  dict set nodes $name [list type $type pins $pins output $output cluster $cluster]
 }
 foreach flop $flops {
-  lassign $flop name register d qn clock_of
-  dict set nodes $name [list type SDFH pins [list D $d] output $qn register $register clock_of $clock_of]
+  lassign $flop name register d qn clock_of cluster
+  dict set nodes $name [list type SDFH pins [list D $d] output $qn register $register clock_of $clock_of cluster $cluster]
 }
 
 # A flop is drawn to its clock gate too, four times as hard as to a new gate, so that it stays in
 # its clock's part of the block
 set clock_points {}
 foreach flop $flops {
-  lassign $flop name register d qn clock_of
+  lassign $flop name register d qn clock_of cluster
   set point [pin_point [[clock_gate_of [find_inst $clock_of]] findITerm GCLK]]
   dict set clock_points $name [list $point $point $point $point]
 }
@@ -373,6 +373,43 @@ proc take_spare {type x y reach} {
   return [list $best $best_distance]
 }
 
+proc take_spare_in_group {type group x y} {
+  global free
+  if {![dict exists $free $type]} {
+    return ""
+  }
+  foreach inst [dict get $free $type] {
+    if {[string match ${group}_* [$inst getName]]} {
+      lassign [pin_point [lindex [$inst getITerms] 0]] ix iy
+      dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $inst]
+      return [list $inst [expr {hypot($ix - $x, $iy - $y)}]]
+    }
+  }
+  return ""
+}
+set cluster_group {}
+proc take_spare_apart {x y reach} {
+  global free cluster_group
+  set taken [dict values $cluster_group]
+  set best ""
+  set best_distance 1e18
+  foreach inst [dict get $free SDFH] {
+    regexp {^(spare_g[0-9]+)_} [$inst getName] -> group
+    if {$group in $taken} continue
+    lassign [pin_point [lindex [$inst getITerms] 0]] ix iy
+    set d [expr {hypot($ix - $x, $iy - $y)}]
+    if {$d < $best_distance} {
+      set best $inst
+      set best_distance $d
+    }
+  }
+  if {$best eq "" || $best_distance > $reach} {
+    return ""
+  }
+  dict set free SDFH [lsearch -all -inline -not -exact [dict get $free SDFH] $best]
+  return [list $best $best_distance]
+}
+
 # Assignment: flops first, then gates with the most connections first
 set position {}
 set assigned {}
@@ -397,7 +434,20 @@ while {[llength $queue]} {
   set data [dict get $nodes $name]
   set type [dict get $data type]
   lassign [dict get $position $name] x y
-  set choice [take_spare $type $x $y $reach]
+  # A gate of a cluster takes a spare of the group where its cluster began, where there is one
+  set cluster [expr {[dict exists $data cluster] ? [dict get $data cluster] : ""}]
+  set choice ""
+  if {$cluster ne "" && [dict exists $cluster_group $cluster]} {
+    set choice [take_spare_in_group $type [dict get $cluster_group $cluster] $x $y]
+  }
+  if {$choice eq "" && $type eq "SDFH" && $cluster ne ""} {
+    # A cluster's flop takes a group that no other cluster has, so that its gates find room there,
+    # up to 1.75 times the reach away
+    set choice [take_spare_apart $x $y [expr {1.75 * $reach}]]
+  }
+  if {$choice eq ""} {
+    set choice [take_spare $type $x $y $reach]
+  }
   if {$choice eq "" && $type eq "SDFH"} {
     # A flop cannot be built from gates: the nearest free spare flop, wherever it is
     set choice [take_spare $type $x $y 1e18]
@@ -452,6 +502,10 @@ while {[llength $queue]} {
   }
   lassign $choice spare distance
   dict set assigned $name [list $spare $distance]
+  if {$cluster ne "" && ![dict exists $cluster_group $cluster]} {
+    regexp {^(spare_g[0-9]+)_} [$spare getName] -> group
+    dict set cluster_group $cluster $group
+  }
   dict set position $name [pin_point [lindex [$spare getITerms] 0]]
   balance 50
 }
@@ -551,7 +605,7 @@ close $channel
 
 set flop_report {}
 foreach flop $flops {
-  lassign $flop name register d qn clock_of
+  lassign $flop name register d qn clock_of cluster scan_out
   if {![dict exists $assigned $name]} {
     error "eco1: flop $name has no spare"
   }
@@ -594,7 +648,8 @@ foreach flop $flops {
   lassign $best_link chain index a b
   connect_pin [$spare findITerm SI] [[$a findITerm QN] getNet]
   connect_pin [$spare findITerm SE] [[$b findITerm SE] getNet]
-  connect_pin [$b findITerm SI] [signal_net_of $qn]
+  # The chain goes on from the flop's output, or from a buffered copy of it where the list names one
+  connect_pin [$b findITerm SI] [signal_net_of [expr {$scan_out ne "" ? $scan_out : $qn}]]
   dict set chains $chain [linsert [dict get $chains $chain] [expr {$index + 1}] [$spare getName]]
   lappend flop_report [format "%s (%s) on %s: clock leaf %s at %.1f um, scan chain %d after %s" $name $register \
     [$spare getName] [$best getName] [expr {$best_distance / $dbu}] $chain [$a getName]]
