@@ -17,9 +17,11 @@ files = ["build/eco1/src/tb/rsb_memory_fault_pkg.sv", "build/eco1/src/tb/rsb_ref
 plusargs = ["+test=queue_enable"]
 timescale = "1ns/1ps"
 
-# The ECO starts from the grade's routed database and may change metal only
+# The ECO starts from the grade's routed database and may change metal only. The start is that
+# database's DEF, since sign-off's reader takes no database of the place-and-route tool's newer
+# schema.
 [frozen]
-start = "build/flow/6_final.odb"
+start = "build/flow/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "ECO 1 is made in metal alone: every cell, spare cells and fill included, stays as placed, and the ports, their pins and the outline stay"
 
@@ -135,3 +137,8 @@ reason = "held by the ring node from the request until the acknowledge falls, an
 scheme = "qualified"
 from = ["u_core_regs.access_rdata", "u_core_regs.access_error"]
 reason = "held by the core from the acknowledge until the request falls, and loaded by the ring node only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["spare_g57_sdfhx1_0", "spare_g05_sdfhx1_0", "spare_g33_sdfhx1_0", "spare_g33_sdfhx1_1", "spare_g12_sdfhx1_1", "spare_g22_sdfhx1_0", "spare_g45_sdfhx1_0", "spare_g45_sdfhx1_1"]
+reason = "ECO 1's spare flops that hold u_ring_node.access_queue_enable (spare_g57_sdfhx1_0) and access_wdata[7:1] (flow/eco1.tcl, build/eco1/flow/eco1_spares.rpt): loaded with the address and data by the ring node and held from the request until the acknowledge falls, and used by the core only after its synchronized request, as the released access fields are"
