@@ -513,6 +513,92 @@ report's own extraction of the routed wires (run checks-1): idle 0.76% and quart
 (29.6 of 83.3 mW). Those runs differ in length and extraction as well as start, so they are not
 set against the rows above.
 
+Spare cells in release 1.3
+--------------------------
+
+Release 1.3 puts spare cells into both grades' layouts (doc/plan.rst, Spare cells): 71 groups,
+1,278 cells at 1.0625 GHz and 76 groups, 1,368 cells at 1.15 GHz. Their inputs are tied low and
+their outputs open, so they switch nothing; their flops' clock pins hang on the gated clock of
+the nearest placed flop and take clock pin power whenever that clock runs. Their leakage, from
+the kit's RVT typical views (each cell's leakage averaged over its input states, the way the
+report takes it), is about 2.5 nW a group: 0.18 uW at 1.0625 GHz and 0.19 uW at 1.15 GHz, or
+0.15% of the standard cells' leakage in the full-load window.
+
+The windows, wrapper and scripts are those of release 1.0; the figures are the clean
+``make signoff`` runs of release 1.3 (``make power-targets power-table`` in their clones, on the
+report's own extraction of the final layouts with the spare cells in; build/checks/power/table.rst
+there).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 12 12 12 12
+
+   * - Window, grade
+     - Clock tree (mW)
+     - Registers (mW)
+     - Logic (mW)
+     - Memories (mW)
+     - Leakage (mW)
+     - Total (mW)
+     - Standard cells (mW)
+   * - Idle, 1.0625 GHz
+     - 0.206
+     - 0.022
+     - 0.002
+     - 2.600
+     - 0.134
+     - 2.963
+     - 0.363
+   * - Quarter load, 1.0625 GHz
+     - 6.320
+     - 9.142
+     - 4.539
+     - 9.843
+     - 0.121
+     - 29.964
+     - 20.122
+   * - Full load, 1.0625 GHz
+     - 13.165
+     - 21.248
+     - 17.939
+     - 31.535
+     - 0.116
+     - 84.003
+     - 52.468
+   * - Idle, 1.15 GHz
+     - 0.242
+     - 0.024
+     - 0.002
+     - 2.814
+     - 0.143
+     - 3.225
+     - 0.411
+   * - Quarter load, 1.15 GHz
+     - 6.979
+     - 9.869
+     - 4.692
+     - 10.654
+     - 0.130
+     - 32.325
+     - 21.671
+   * - Full load, 1.15 GHz
+     - 14.623
+     - 22.984
+     - 18.527
+     - 34.139
+     - 0.124
+     - 90.397
+     - 56.258
+
+Idle standard-cell power is 0.69% of full load at 1.0625 GHz and 0.73% at 1.15 GHz (at most 15%),
+and quarter-load total power 35.67% and 35.76% (at most 40%). At 1.0625 GHz the full-load
+standard cells take 0.651 mW (1.3%) more than release 1.1's layout (51.817 mW): the clock tree
+0.155 mW, the registers 0.143 mW and the logic 0.353 mW. The spare cells' own share is their
+flops' clock pins, 142 of 20,388 sinks; the rest follows from a new placement, since the groups
+go in after global placement and the legalizer and every later step then start from a different
+placement (placed cells by cause in runs/signoff-10.rst). At 1.15 GHz the full-load standard
+cells take 0.193 mW less than release 1.2's layout (56.451 mW).
+
 Running again
 -------------
 

@@ -73,27 +73,28 @@ eco_gate taken_c NAND2 {A request_armed B idle} not_taken
 eco_gate write_match NOR2 {A write_flag_n B hit_n_near} write_match
 eco_gate write_match_inv INV {A write_match} no_write_match
 eco_gate write_strobe NOR2 {A not_taken B no_write_match} write
-eco_gate write_buffer0 BUF {A write} write0
-eco_gate write_buffer1 BUF {A write} write1
-eco_gate write_inverse0 INV {A write} write_n0
-eco_gate write_inverse1 INV {A write} write_n1
+for {set k 0} {$k < 4} {incr k} {
+  eco_gate write_buffer$k BUF {A write} write$k
+}
 
-# The delayed reset's complement for the bits, buffered away from its register
+# The delayed reset for the bits, buffered away from its register
 eco_gate reset_buffer BUF {A reset_n} keep_reset_n
+eco_gate reset_inverse INV {A keep_reset_n} keep_reset
 
 # Each enable bit: one after reset, loaded on the write, else held.
-#   p = ~reset & ~(write & wdata)      OA21 of the complements
+#   p = ~(write & wdata | reset)       AOI21, with the data bit inverted back from its flop
 #   d = ~((write | ~q) & p)            OAI21
-# Read: the bit is ORed onto the read data input on a match (AO21); the error input is cleared
-# on a match.
-# Each bit's gates go to the group of its flop (the cluster bit$q) where that group has them.
+# Read: the bit is ORed onto the read data input on a match (AO21, beside the read data flop);
+# the error input is cleared on a match. A bit's own gates go to its flop's group (the cluster
+# bit$q) where that group has them; each write buffer serves two bits.
 for {set q 0} {$q < 8} {incr q} {
-  set half [expr {$q / 4}]
-  eco_gate hold$q OA21 [list A1 write_n$half A2 wdata_n$q B keep_reset_n] keep$q bit$q
-  eco_gate next$q OAI21 [list A1 write$half A2 enable_n$q B keep$q] next$q bit$q
+  set pair [expr {$q / 2}]
+  eco_gate data_inv$q INV [list A wdata_n$q] wdata$q
+  eco_gate hold$q AOI21 [list A1 write$pair A2 wdata$q B keep_reset] keep$q bit$q
+  eco_gate next$q OAI21 [list A1 write$pair A2 enable_n$q B keep$q] next$q bit$q
   eco_flop enable$q "u_core_regs.queue_enable\[$q\]" next$q enable_n$q {u_core_regs.reset_q$_DFF_P_} bit$q
-  eco_gate enable_inv$q INV [list A enable_n$q] enable$q bit$q
-  eco_gate read$q AO21 [list A1 hit_b A2 enable$q B rdata$q] rdata_new$q bit$q
+  eco_gate enable_inv$q INV [list A enable_n$q] enable$q
+  eco_gate read$q AO21 [list A1 hit_b A2 enable$q B rdata$q] rdata_new$q
   eco_connect "u_core_regs.access_rdata\[$q\]\$_DFFE_PP_" D rdata_new$q
   # The inverted bit travels 100 um to the ingress select through two buffers
   eco_gate enable_buffer$q BUF [list A enable_n$q] enable_mid_n$q bit$q
@@ -161,3 +162,9 @@ eco_connect {u_splitter.spare_beat[18]$_DFFE_PP_} CLK spare18_clock_late
 eco_tap head18_clock pin {u_splitter.head_beat[18]$_DFFE_PP_} CLK
 eco_gate head18_clock_delay BUF {A head18_clock} head18_clock_late
 eco_connect {u_splitter.head_beat[18]$_DFFE_PP_} CLK head18_clock_late
+
+# The held tag's bit 5 has the least hold margin at the ring port (1.7 ps short at FF once the
+# new held flops load its clock leaf): a spare buffer in front of its data input
+eco_tap tag5 pin {u_ring_node.held_tag[5]$_DFFE_PP_} D
+eco_gate tag5_delay BUF {A tag5} tag5_late
+eco_connect {u_ring_node.held_tag[5]$_DFFE_PP_} D tag5_late

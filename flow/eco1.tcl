@@ -388,6 +388,66 @@ proc take_spare_in_group {type group x y} {
   return ""
 }
 set cluster_group {}
+# Clock leaves: the nets below a gate's output, through buffers, that reach scan flops
+proc clock_leaves {gate} {
+  set leaves {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set cell [$iterm getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match SDFH* $master] && ![string match spare_g* [$cell getName]]} {
+        dict set leaves [$net getName] $net
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend queue [[$cell findITerm Y] getNet]
+      }
+    }
+  }
+  dict values $leaves
+}
+
+proc leaf_points {name} {
+  global nodes leaf_cache
+  set register [dict get $nodes $name clock_of]
+  if {![dict exists $leaf_cache $register]} {
+    set points {}
+    foreach leaf [clock_leaves [clock_gate_of [find_inst $register]]] {
+      lappend points [net_point $leaf]
+    }
+    dict set leaf_cache $register $points
+  }
+  dict get $leaf_cache $register
+}
+set leaf_cache {}
+proc take_flop_spare {name x y apart} {
+  global free cluster_group dbu
+  set taken [dict values $cluster_group]
+  set best ""
+  set best_score 1e18
+  set leaves [leaf_points $name]
+  foreach inst [dict get $free SDFH] {
+    regexp {^(spare_g[0-9]+)_} [$inst getName] -> group
+    if {$apart && $group in $taken} continue
+    lassign [pin_point [lindex [$inst getITerms] 0]] ix iy
+    set leaf_distance 1e18
+    foreach point $leaves {
+      set leaf_distance [expr {min($leaf_distance, hypot($ix - [lindex $point 0], $iy - [lindex $point 1]))}]
+    }
+    set score [expr {$leaf_distance + 0.25 * hypot($ix - $x, $iy - $y)}]
+    if {$score < $best_score} {
+      set best $inst
+      set best_score $score
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  dict set free SDFH [lsearch -all -inline -not -exact [dict get $free SDFH] $best]
+  lassign [pin_point [lindex [$best getITerms] 0]] ix iy
+  return [list $best [expr {hypot($ix - $x, $iy - $y)}]]
+}
 proc take_spare_apart {x y reach} {
   global free cluster_group
   set taken [dict values $cluster_group]
@@ -439,6 +499,12 @@ while {[llength $queue]} {
   set choice ""
   if {$cluster ne "" && [dict exists $cluster_group $cluster]} {
     set choice [take_spare_in_group $type [dict get $cluster_group $cluster] $x $y]
+  }
+  if {$choice eq "" && $type eq "SDFH"} {
+    # A flop takes the free spare flop that is nearest a leaf of its clock, counting its distance
+    # from the balanced point a quarter as much, so that its clock stub stays short; a cluster's
+    # flop takes a group that no other cluster has
+    set choice [take_flop_spare $name $x $y [expr {$cluster ne ""}]]
   }
   if {$choice eq "" && $type eq "SDFH" && $cluster ne ""} {
     # A cluster's flop takes a group that no other cluster has, so that its gates find room there,
@@ -572,25 +638,6 @@ foreach connection $connections {
   connect_pin [[find_inst $inst] findITerm $pin] [signal_net_of $signal]
 }
 
-# Clock leaves: the nets below a gate's output, through buffers, that reach scan flops
-proc clock_leaves {gate} {
-  set leaves {}
-  set queue [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set cell [$iterm getInst]
-      set master [[$cell getMaster] getName]
-      if {[string match SDFH* $master] && ![string match spare_g* [$cell getName]]} {
-        dict set leaves [$net getName] $net
-      } elseif {[regexp {^(BUF|HB)} $master]} {
-        lappend queue [[$cell findITerm Y] getNet]
-      }
-    }
-  }
-  dict values $leaves
-}
 
 # Scan chains as placement wrote them
 set chains {}
@@ -604,6 +651,28 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 set flop_report {}
+set clock_isolation {}
+set clock_buffers {}
+# A flop this far from its clock leaf's driver would take its clock through a buffer of its own;
+# the spare flops are chosen by their distance to a leaf instead, which left none that far
+set eco_clock_stub_um 1000.0
+proc nearest_scan_enable {x y} {
+  global block
+  set best ""
+  set best_distance 1e18
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} continue
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL"} continue
+    lassign [pin_point [$inst findITerm SE]] ix iy
+    set d [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$d < $best_distance} {
+      set best $net
+      set best_distance $d
+    }
+  }
+  return $best
+}
 foreach flop $flops {
   lassign $flop name register d qn clock_of cluster scan_out
   if {![dict exists $assigned $name]} {
@@ -623,8 +692,30 @@ foreach flop $flops {
       set best_distance $dist
     }
   }
+  # A flop far from its leaf's driver takes its clock through a spare buffer beside that driver,
+  # one for each such leaf, so that the leaf itself keeps its load and the latency of its sinks
+  if {$best_distance > $eco_clock_stub_um * $dbu} {
+    if {![dict exists $clock_isolation [$best getName]]} {
+      lassign [net_point $best] lx ly
+      set choice [take_spare BUF $lx $ly $reach]
+      if {$choice eq ""} {
+        # No spare buffer there: the flop hangs on the leaf itself, and the report says so
+        dict set clock_isolation [$best getName] $best
+        lappend clock_buffers "none after [$best getName]: no spare buffer within $eco_reach_um um"
+      } else {
+        set buffer [lindex $choice 0]
+        set isolated [odb::dbNet_create $block "eco1_clock_[llength [dict keys $clock_isolation]]"]
+        connect_pin [$buffer findITerm A] $best
+        connect_pin [$buffer findITerm Y] $isolated
+        dict set clock_isolation [$best getName] $isolated
+        lappend clock_buffers "[$buffer getName] after [$best getName]"
+      }
+    }
+    set best [dict get $clock_isolation [$best getName]]
+  }
   connect_pin [$spare findITerm CLK] $best
-  # Scan: the link between two flops of the same gated clock with the shortest detour
+  # Scan: the link between two flops of the same gated clock that is nearest the new flop (the sum
+  # of the two new links)
   set best_link ""
   set best_detour 1e18
   dict for {chain members} $chains {
@@ -635,7 +726,8 @@ foreach flop $flops {
       lassign [pin_point [$a findITerm QN]] ax ay
       lassign [pin_point [$b findITerm SI]] bx by
       lassign $here hx hy
-      set detour [expr {hypot($ax - $hx, $ay - $hy) + hypot($hx - $bx, $hy - $by) - hypot($ax - $bx, $ay - $by)}]
+      # The wire that the new flop drives counts as much as the one it takes
+      set detour [expr {hypot($ax - $hx, $ay - $hy) + hypot($hx - $bx, $hy - $by)}]
       if {$detour < $best_detour} {
         set best_detour $detour
         set best_link [list $chain $i $a $b]
@@ -647,7 +739,8 @@ foreach flop $flops {
   }
   lassign $best_link chain index a b
   connect_pin [$spare findITerm SI] [[$a findITerm QN] getNet]
-  connect_pin [$spare findITerm SE] [[$b findITerm SE] getNet]
+  # Scan enable from the tree's net that reaches the nearest chain flop
+  connect_pin [$spare findITerm SE] [nearest_scan_enable [lindex $here 0] [lindex $here 1]]
   # The chain goes on from the flop's output, or from a buffered copy of it where the list names one
   connect_pin [$b findITerm SI] [signal_net_of [expr {$scan_out ne "" ? $scan_out : $qn}]]
   dict set chains $chain [linsert [dict get $chains $chain] [expr {$index + 1}] [$spare getName]]
@@ -704,6 +797,8 @@ proc spares_report {} {
   puts $channel "\nFlops on a spare beyond $eco_reach_um um: [llength $beyond_reach] [join $beyond_reach { }]"
   puts $channel "\nFlops"
   puts $channel [join $flop_report "\n"]
+  puts $channel "\nClock buffers for flops beyond $::eco_clock_stub_um um of their leaf: [llength $::clock_buffers]"
+  puts $channel [join $::clock_buffers "\n"]
   close $channel
 }
 if {[catch spares_report message]} {

@@ -140,5 +140,5 @@ reason = "held by the core from the acknowledge until the request falls, and loa
 
 [[crossing]]
 scheme = "qualified"
-from = ["spare_g57_sdfhx1_0", "spare_g05_sdfhx1_0", "spare_g33_sdfhx1_0", "spare_g33_sdfhx1_1", "spare_g12_sdfhx1_1", "spare_g22_sdfhx1_0", "spare_g45_sdfhx1_0", "spare_g45_sdfhx1_1"]
-reason = "ECO 1's spare flops that hold u_ring_node.access_queue_enable (spare_g57_sdfhx1_0) and access_wdata[7:1] (flow/eco1.tcl, build/eco1/flow/eco1_spares.rpt): loaded with the address and data by the ring node and held from the request until the acknowledge falls, and used by the core only after its synchronized request, as the released access fields are"
+from = ["spare_g*_sdfhx1_*"]
+reason = "ECO 1's spare flops on clk_ring that hold u_ring_node.access_queue_enable and access_wdata[7:1] (which spares, build/eco1/flow/eco1_spares.rpt): loaded with the address and data by the ring node and held from the request until the acknowledge falls, and used by the core only after its synchronized request, as the released access fields are"
