@@ -681,6 +681,27 @@ script, gave sign-off's parasitics exactly. Apart from that,
 the pin capacitance above and the open items below, no figure in these notes was taken from the
 views.
 
+Release 1.3: spare cells and ECO 1
+-----------------------------------
+
+From release 1.3 on, the database handed off is that of ECO 1 on the 1.0625 GHz grade
+(build/eco1/flow/6_final.odb, .def, .gds and .v, made by ``make eco``). It adds the register
+``QUEUE_ENABLE`` at 0x0108 (core domain, read and write, all ones after the core reset; doc/
+interface.rst, Register ring and Packets and admission). Software that never writes it sees the
+block of release 1.2: every queue is enabled. A write takes effect for every packet whose first
+beat is accepted after the write's OK response; a core reset enables every queue again, so
+software writes the register after each core reset. The outline, pins, pin order, memories,
+cells and their places are those of the grade's release 1.3 layout with its spare cells; only
+metal changed (sign-off's frozen check). The 1.15 GHz grade takes no ECO in this release.
+
+Both grades carry spare cells (doc/plan.rst, Spare cells): groups of two scan flops and fourteen
+gates, tied low with outputs open, every row site within 25 um of a group. The spare flops hang on
+gated clocks of the block and count in its flops behind clock gates; they are on no scan chain
+until an ECO uses them.
+
+``make views GRADE=eco1`` writes ECO 1's views into build/eco1/views, with the same files as above,
+and ``make views-compare GRADE=eco1`` compares them with the ECO's layout (runs/signoff-10.rst).
+
 Open items
 ----------
 

@@ -1007,8 +1007,33 @@ flops stay free for the tree builder. The scan chains leave spare flops out.
 Count and reach (``make spares-report``, flow/report_spares.tcl, which measures every row and
 every second site to the nearest cell of a group and fails on a share outside 1 to 2%, fewer than
 64 spare flops or a site beyond 25 um; ``make spares-case`` removes the groups around the middle
-of the core and must fail): see the release 1.3 runs in runs/README.rst for the figures of each
-grade.
+of the core and must fail, and does, with 37,549 sites beyond 25 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade (run)
+     - Groups (reach, density)
+     - Spare cells
+     - Share of placed cells
+     - Spare flops
+     - Worst reach
+   * - 1.0625 GHz (signoff-10)
+     - 71 (63, 8)
+     - 1,278
+     - 1.62% of 78,888
+     - 142
+     - 22.33 um
+   * - 1.15 GHz (signoff-9)
+     - 76 (68, 8)
+     - 1,368
+     - 1.75% of 78,267
+     - 152
+     - 22.12 um
+
+Groups by density go where the placed logic is densest and farthest from a group; with the reach
+met first, the density rule chose only five groups at 1.0625 GHz and none at 1.15 GHz, so at
+least eight such groups are now placed in every grade.
 
 Largest change one group holds: two register bits with a load enable and a synchronous set or
 clear (a flop, OA21 and OAI21 each, as ECO 1's enable bits), or about eleven gates of logic (a

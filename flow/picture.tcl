@@ -61,6 +61,11 @@ if {$stage ne "place"} {
   }
 }
 
+# Spare cells, and the cells of a functional ECO on them, stand out in the highlight colour
+if {$stage ne "place"} {
+  select -type Inst -name "spare_g*" -highlight 0
+}
+
 # Without an area the offscreen window has no size yet, and nothing is drawn. Coarser than
 # 0.25 um a pixel, the viewer leaves the standard cells out.
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
