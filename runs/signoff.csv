@@ -1,26 +1,4 @@
 name,figure,value
-rsb,bench_doorbells_per_kcycle,501.9
-rsb,bench_idle_end_ns,4273
-rsb,bench_idle_start_ns,509
-rsb,bench_quarter_beats_per_kcycle,250.6
-rsb,bench_quarter_end_ns,27549
-rsb,bench_quarter_start_ns,512
-rsb,bench_rx_beats_per_kcycle,1000
-rsb,bench_workload_end_ns,45687
-rsb,bench_workload_start_ns,512
-rsb,cell_area_um2,13340.2
-rsb,core_area_um2,57265.9
-rsb,die_area_um2,59409.3
-rsb,excepted_endpoints,15402
-rsb,exceptions,8
-rsb,hold_slack_ns,0.011612
-rsb,max_delays_ns,10.9412
-rsb,period_ns,0.941176
-rsb,power_mw,102.595
-rsb,setup_slack_ns,0.031637
-rsb,synth_cells,68231
-rsb,timed_endpoints,92434
-rsb,wire_length_um,1.04605e+06
 rsb_fast,bench_doorbells_per_kcycle,501.9
 rsb_fast,bench_idle_end_ns,3958
 rsb_fast,bench_idle_start_ns,480
@@ -43,3 +21,25 @@ rsb_fast,setup_slack_ns,0.032755
 rsb_fast,synth_cells,68287
 rsb_fast,timed_endpoints,92434
 rsb_fast,wire_length_um,1.02556e+06
+rsb,bench_doorbells_per_kcycle,501.9
+rsb,bench_idle_end_ns,4273
+rsb,bench_idle_start_ns,509
+rsb,bench_quarter_beats_per_kcycle,250.6
+rsb,bench_quarter_end_ns,27549
+rsb,bench_quarter_start_ns,512
+rsb,bench_rx_beats_per_kcycle,1000
+rsb,bench_workload_end_ns,45687
+rsb,bench_workload_start_ns,512
+rsb,cell_area_um2,13507
+rsb,core_area_um2,57265.9
+rsb,die_area_um2,59409.3
+rsb,excepted_endpoints,15402
+rsb,exceptions,8
+rsb,hold_slack_ns,0.005509
+rsb,max_delays_ns,10.9412
+rsb,period_ns,0.941176
+rsb,power_mw,103.278
+rsb,setup_slack_ns,0.034637
+rsb,synth_cells,68231
+rsb,timed_endpoints,92434
+rsb,wire_length_um,1.05057e+06
