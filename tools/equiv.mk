@@ -41,7 +41,10 @@ $(EQUIV_REFERENCE): $(DESIGN_JSON) $(EQUIV_RTL) $(MACRO_LIBS) $(TOOLS_MK) tools/
 	@test -f $@ || { echo "reference: none written, see $(@D)/reference.log"; exit 1; }
 	@echo "reference findings: $$(cut -d' ' -f1 $(@D)/findings.txt | sort | uniq -c | xargs)"
 
-EQUIV_ENV = EQUIV_TOOL=$(EQUIV_TOOL) PNR_TOOL=$(PNR_TOOL) THREADS=$(THREADS) EQUIV_TOP=$(EQUIV_TOP) \
+# An ECO's register names for its spare flops
+EQUIV_RENAME ?= $(if $(filter eco1,$(GRADE)),$(FLOW_DIR)/eco1_registers.txt)
+
+EQUIV_ENV = EQUIV_RENAME=$(EQUIV_RENAME) EQUIV_TOOL=$(EQUIV_TOOL) PNR_TOOL=$(PNR_TOOL) THREADS=$(THREADS) EQUIV_TOP=$(EQUIV_TOP) \
   EQUIV_DB=$(EQUIV_DB) EQUIV_REFERENCE=$(EQUIV_REFERENCE) EQUIV_HINTS=$(SYNTH_DIR)/hints \
   EQUIV_LIBERTY="$(CELL_LIBS_SLOW) $(MACRO_LIBS)" EQUIV_CLOCKS="$(EQUIV_CLOCKS)" \
   EQUIV_RESETS="$(EQUIV_RESETS)" EQUIV_RESET_CYCLES=$(EQUIV_RESET_CYCLES) \

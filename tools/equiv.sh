@@ -10,7 +10,7 @@ mkdir -p "$run/in"
 
 # Netlist and its copy without the scan outputs
 echo "tools/equiv_netlist.tcl > $run/netlist.log"
-env EQUIV_DB="$EQUIV_DB" EQUIV_CASE="$EQUIV_CASE" EQUIV_REMOVED_PORTS="$EQUIV_REMOVED_PORTS" \
+env EQUIV_DB="$EQUIV_DB" EQUIV_CASE="$EQUIV_CASE" EQUIV_REMOVED_PORTS="$EQUIV_REMOVED_PORTS" EQUIV_RENAME="${EQUIV_RENAME:-}" \
   EQUIV_NETLIST="$run/$EQUIV_TOP.v" EQUIV_COPY="$run/in/net.v" \
   "$PNR_TOOL" -exit -no_splash -no_init -threads "$THREADS" -log "$run/netlist.log" tools/equiv_netlist.tcl > /dev/null
 

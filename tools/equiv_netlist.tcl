@@ -8,6 +8,26 @@ if {$::env(EQUIV_CASE) ne ""} {
   source $::env(EQUIV_CASE)
 }
 
+# A metal-only ECO implements new registers on spare flops, which keep the spares' names in the
+# layout: the netlist for the check takes the registers' names (EQUIV_RENAME, lines of
+# "INSTANCE REGISTER")
+if {[info exists ::env(EQUIV_RENAME)] && $::env(EQUIV_RENAME) ne ""} {
+  set channel [open $::env(EQUIV_RENAME)]
+  set renamed 0
+  while {[gets $channel line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line from to
+    set inst [$block findInst $from]
+    if {$inst eq "NULL"} {
+      error "equivalence netlist: no instance $from to rename"
+    }
+    $inst rename $to
+    incr renamed
+  }
+  close $channel
+  puts "Renamed $renamed ECO registers"
+}
+
 # Cells without signal pins
 set physical {}
 foreach inst [$block getInsts] {
