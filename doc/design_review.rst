@@ -362,3 +362,23 @@ by reading and only need the test or run that is named.
 
   Test or run: to be covered by the queue_enable bench run at ``NUM_QUEUES`` of 32 (flag branch) and
   16 (the largest mark build), with the scenarios above.
+
+Answers, release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+* No spare cells: both grades were laid out again with spare groups (doc/plan.rst, Spare cells)
+  before ECO 1 was mapped; the frozen check and its goals (no cell added, removed, moved or
+  resized) run in sign-off of ``rsb_eco1``.
+* Ingress timing: measured on the mapped layout, not estimated. The select was moved to the skid
+  registers' inputs (one AO21 after it) and those two registers take their clock through spare
+  buffers; sign-off reads +34.6 ps of setup over the whole ECO layout (runs/eco-1.rst).
+* Scan hold: each new flop joins the chain of its own gated clock at the link nearest to it;
+  sign-off's slack check in ``shift`` at FF passes (runs/eco-1.rst), and ``make scan-shift
+  GRADE=eco1`` shifts through the rewritten order.
+* A disabled queue's first beat held at the port like any other, and the core reset enabling every
+  queue again: both are now in the interface (Packets and admission, Core reset alone).
+* The bench run ``queue_enable`` (eco/tb.patch) covers reset value and read-back, the unmapped
+  addresses, disable and enable in mid-packet and in random traffic, the counts, a write carried
+  out right after a core reset, a change while a first beat waits for staging, and descriptors of a
+  disabled queue held, used and reclaimed. It does not see the core's acknowledge, so the edge
+  rule is checked outside the few cycles around each write, and no run builds 16 or 32 queues.

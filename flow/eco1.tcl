@@ -748,6 +748,15 @@ foreach flop $flops {
     [$spare getName] [$best getName] [expr {$best_distance / $dbu}] $chain [$a getName]]
 }
 
+# The register that each spare flop now implements, for the equivalence check's netlist
+set channel [open $flow_dir/eco1_registers.txt w]
+puts $channel "# spare flop, and the register of the patched RTL's synthesis that it implements"
+foreach flop $flops {
+  lassign $flop name register
+  puts $channel "[[lindex [dict get $assigned $name] 0] getName] $register\$_DFFE_PP_"
+}
+close $channel
+
 # Chain order with the new flops
 set channel [open $flow_dir/scan_chains.txt w]
 puts $channel $order_header

@@ -267,3 +267,33 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router and deck)
      - 13,320 cells, core 57,266
      - release-1.2.rst
+   * - signoff-9
+     - f79d950, 597bb46
+     - 1.15 GHz grade with spare cells, clean make signoff: SIGNOFF PASS (28), record written, views, checks and bad inputs pass (the spares case after its script's fix)
+     - +32.8 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - -
+     - 0 (router and deck)
+     - 13,477 cells, core 57,266
+     - signoff-9.rst
+   * - signoff-10
+     - fab02d2, f159a92
+     - 1.0625 GHz grade with spare cells, clean make signoff: SIGNOFF PASS (28), record written, views, checks and bad inputs pass; hold +5.5 ps at a ring port, 0.5 ps under the margin
+     - +34.6 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - -
+     - 0 (router and deck)
+     - 13,507 cells, core 57,266
+     - signoff-10.rst
+   * - eco-1
+     - b810474, e5cdcd0
+     - ECO 1 on signoff-10's database, metal only (155 spare cells, 282 nets routed again); sign-off of rsb_eco1 in signoff-10's clone
+     - ECO1_SETUP_ROW
+     - 0
+     - ECO1_HOLD_ROW
+     - -
+     - ECO1_DRC_ROW
+     - as signoff-10
+     - eco-1.rst
