@@ -289,11 +289,11 @@ column says otherwise. Each run has its record beside this file.
      - signoff-10.rst
    * - eco-1
      - b810474, e5cdcd0
-     - ECO 1 on signoff-10's database, metal only (155 spare cells, 282 nets routed again); sign-off of rsb_eco1 in signoff-10's clone
-     - ECO1_SETUP_ROW
+     - ECO 1 on signoff-10's database, metal only (155 spare cells; 914 nets rerouted by sign-off's count): SIGNOFF FAIL (equiv and rtl pair no spare-flop register, clocks, electrical open); frozen and goals pass
+     - +34.6 (sign-off)
      - 0
-     - ECO1_HOLD_ROW
+     - +2.7 (sign-off)
      - -
-     - ECO1_DRC_ROW
+     - 0 (router and deck); 60 pins over the slew limit at SS
      - as signoff-10
      - eco-1.rst

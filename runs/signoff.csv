@@ -43,3 +43,25 @@ rsb,setup_slack_ns,0.034637
 rsb,synth_cells,68231
 rsb,timed_endpoints,92434
 rsb,wire_length_um,1.05057e+06
+rsb_eco1,bench_doorbells_per_kcycle,501.9
+rsb_eco1,bench_idle_end_ns,4273
+rsb_eco1,bench_idle_start_ns,509
+rsb_eco1,bench_quarter_beats_per_kcycle,250.6
+rsb_eco1,bench_quarter_end_ns,27549
+rsb_eco1,bench_quarter_start_ns,512
+rsb_eco1,bench_rx_beats_per_kcycle,1000
+rsb_eco1,bench_workload_end_ns,45687
+rsb_eco1,bench_workload_start_ns,512
+rsb_eco1,cell_area_um2,13507
+rsb_eco1,core_area_um2,57265.9
+rsb_eco1,die_area_um2,59409.3
+rsb_eco1,excepted_endpoints,15434
+rsb_eco1,exceptions,8
+rsb_eco1,hold_slack_ns,0.002743
+rsb_eco1,max_delays_ns,10.9412
+rsb_eco1,period_ns,0.941176
+rsb_eco1,power_mw,103.326
+rsb_eco1,setup_slack_ns,0.034645
+rsb_eco1,synth_cells,68187
+rsb_eco1,timed_endpoints,92526
+rsb_eco1,wire_length_um,1.0605e+06

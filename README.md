@@ -8,11 +8,13 @@ SRAM, and scatters it into host buffers with 512-bit AXI4 writes, realigned to a
 128-bit completion per packet, in order within each receive queue. A register ring on its own 100 MHz
 clock reaches status, counters, the drain control and a memory BIST over all 14 SRAM macros.
 
-![Routed block, 1.0625 GHz](runs/rsb_layout.png)
+![Routed block, 1.0625 GHz, ECO 1](runs/rsb_eco1_layout.png)
 
-The picture is the final layout of release 1.1 and of the 1.0625 GHz grade of release 1.2 (runs
-signoff-6 and signoff-8): the 14 memories by name, the standard cells and the M7 to M9 supply straps,
-drawn by `make flow-route-picture` and scaled by `make layout-picture`.
+The picture is the database handed off from release 1.3: ECO 1 on the 1.0625 GHz grade (run
+signoff-10), with the 14 memories by name, the standard cells, the M7 to M9 supply straps and, in
+the highlight colour, the 71 spare cell groups, some of whose cells now carry ECO 1. It is drawn by
+`make flow-route-picture GRADE=eco1` and scaled by `make layout-picture`. Release 1.1's layout is
+in runs/rsb_layout.png.
 
 ![Routed block, 1.15 GHz](runs/rsb_fast_layout.png)
 
@@ -31,7 +33,14 @@ decided something.
 utilization at 1.6:1. The RTL changes after the freeze are listed in doc/plan.rst with their
 reasons.
 
-**Status: signed off, release 1.2, in two speed grades.** The 1.15 GHz grade: one clean `make
+**Status: release 1.3, spare cells in both grades and ECO 1 (receive queue enable).** Both grades
+were laid out again with spare cells and signed off with their own limits: the 1.15 GHz grade in
+run signoff-9 (SIGNOFF PASS, 28 checks) and the 1.0625 GHz grade in run signoff-10 (SIGNOFF PASS,
+28 checks). ECO 1 adds the `QUEUE_ENABLE` register as a metal-only change of the 1.0625 GHz
+grade's routed database (runs/eco-1.rst); its sign-off `rsb_eco1` gives SIGNOFF FAIL, open as listed (equiv, rtl, clocks, electrical). What is missed is
+listed in tb/pending and under Open items below.
+
+**Release 1.2 status (kept for reference): signed off in two speed grades.** The 1.15 GHz grade: one clean `make
 signoff GRADE=fast SIGNOFF_FLAGS=--record` in a fresh clone (run signoff-7) built its layout from
 synthesis to GDS and gave SIGNOFF PASS with 28 checks passed against signoff/rsb_fast.limits.toml,
 and its views, project checks and bad inputs passed there at commit c837820 (runs/signoff-7.rst).
@@ -49,8 +58,17 @@ compared with the project's port group by port group (runs/views-5.rst, runs/vie
 signoff/rsb.toml --release` on signoff-8's build, each gave SIGNOFF PASS with 29 checks, every
 figure as recorded (runs/release-1.2.rst).
 
+**Release 1.3** adds spare cells to both grades (doc/plan.rst, Spare cells) and ECO 1 (doc/plan.rst,
+ECO 1: receive queue enable). The ECO is made the way every later change is to be made: rtl/ and tb/
+stay as released, eco/rtl.patch and eco/tb.patch are applied to copies in build/eco1/src by make,
+the patched RTL is synthesized with the release's script and settings, and flow/eco1.tcl maps the
+added logic (eco/eco1_gates.tcl) onto spare cells of the routed database and routes only the nets
+that it touches. The database handed off is ECO 1's (build/eco1/flow/6_final.odb, with its DEF,
+GDS, netlist and views). The 1.15 GHz grade takes no ECO in this release.
+
 **Building each grade.** `make signoff` builds and signs off the 1.0625 GHz grade in build/ with
-signoff/rsb.toml; `make signoff GRADE=fast` builds and signs off the 1.15 GHz grade in build/fast with
+signoff/rsb.toml, then makes ECO 1 on its database and signs that off with signoff/rsb_eco1.toml
+(`GRADE=eco1`, build/eco1; `make eco` builds the ECO alone); `make signoff GRADE=fast` builds and signs off the 1.15 GHz grade in build/fast with
 signoff/rsb_fast.toml and designs/rsb_fast.json (written from design.json by
 scripts/grade_design.py). Every other goal takes `GRADE=fast` the same way, and neither grade's build
 touches the other's. The constraints (constraints/rsb.sdc) and the flow's settings take the grade
@@ -122,8 +140,54 @@ repair.
 The BIST runs March C- over all 14 macros. It is started and read through the register ring
 (doc/interface.rst), and takes 4,488 clk_core cycles, 4.22 us at 1.0625 GHz (doc/integration.rst).
 
+### Release 1.3
+
+Spare cells and ECO 1. The 1.0625 GHz grade's figures are from run signoff-10 (runs/signoff-10.rst),
+the clean `make signoff` of commit fab02d2 in a fresh clone, whose sign-off step ran again in the
+same clone at commit f159a92 (the layout's inputs unchanged); ECO 1's from the ECO part, run again
+in that clone at commit e5cdcd0 with the final mapping; the 1.15 GHz
+grade's from run signoff-9 (runs/signoff-9.rst).
+
+| Target | Limit | 1.0625 GHz with spares (signoff-10) | ECO 1 (signoff-10, rsb_eco1) | 1.15 GHz with spares (signoff-9) | Measured by |
+|---|---|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF FAIL: equiv, rtl, clocks fail, electrical open; 25 passed (frozen and goals among them) | SIGNOFF PASS, 28 checks | `make signoff` |
+| Setup slack, func at SS | at least +19 ps (+17 ps at 1.15 GHz) | +34.6 ps | +34.6 ps | +32.8 ps | sign-off |
+| Hold slack at FF, both modes, ports included | at least +6 ps | +5.5 ps (`ring_in_data[53]`), missed (tb/pending) | +2.7 ps, missed (tb/pending) | +10.9 ps | sign-off |
+| clk_core insertion at SS, memory clock pins included | at most 350 ps | 295.1 ps | 338.2 ps | 302.2 ps | `make layout-targets` |
+| Static drop at peak load | at most 2.4% | 2.20% (15.4 mV, VSS), estimate | 2.21%, estimate | 1.51% (VSS; VDD 1.25%), estimate | sign-off |
+| Router markers | 0 | 0 | 0 | 0 | sign-off |
+| Spare cells | 1 to 2% of placed cells | 1,278 in 71 groups, 1.62% of 78,888 | 1,123 left unused (155 in use) | 1,368 in 76 groups, 1.75% of 78,267 | `make spares-report` |
+| Spare flops | at least 64 | 142 | 119 left | 152 | `make spares-report` |
+| Row sites within reach of a group | every site within 25 um | worst 22.33 um | - | worst 22.12 um | `make spares-report` |
+| Cells added, removed, moved, resized by the ECO | 0 each | - | 0 added, 0 removed, 0 moved, 0 resized; 914 nets rerouted | - | sign-off's frozen check and goals |
+| Flops behind clock gates | at least 92% | 99.39% of 20,388 | 99.40% of 20,388 | 99.39% of 20,398 | `make layout-targets` |
+| SLVT share | at most 28% | 4.66% | 4.66% | 5.11% | `make layout-targets` |
+| Idle standard-cell power against full load | at most 15% | 0.69% (0.363 of 52.468 mW), estimate | 0.70%, estimate | 0.73% (0.411 of 56.258 mW), estimate | `make power-targets` |
+| Quarter-load total power against full load | at most 40% | 35.67% (29.964 of 84.003 mW), estimate | 35.67% (84.051 mW full load), estimate | 35.76% (32.325 of 90.397 mW), estimate | `make power-targets` |
+| No control output unknown after reset | none | none, RTL and final netlist | none, patched RTL and ECO netlist | none, RTL and final netlist | `make reset-x` |
+| Scan shift through every chain | every chain | 8 chains pass | 8 chains pass (23 new flops in chains 0 and 7) | 8 chains pass | `make scan-shift` |
+| Placed cells | about 50,000 in the requirements | 77,610 and 1,278 spare cells | same cells | 76,899 and 1,368 spare cells | `make cells` |
+
 ## Open items
 
+- ECO 1 is not signed off (tb/pending, runs/eco-1.rst). Sign-off of `rsb_eco1` gave SIGNOFF FAIL
+  with 25 checks passed, the frozen check and its goals among them (no cell added, removed, moved or
+  resized). Open: equivalence and the RTL comparison pair none of the 21 registers that the ECO
+  implements on spare flops, which keep the spares' names, and the project's own equivalence run
+  gave no answer in 29 minutes, so the ECO has no proof; 60 pins over the slew limit at SS on wires
+  that x1 spares drive across the register block's corner; the skid registers of bit 18, clocked
+  later for the ingress select, 79 ps off the rx port registers' mean arrival (at most 47 ps), and
+  13 spare flops' clock pins at 72 ps of slew at TT; hold +2.7 ps against the 6 ps margin; two
+  timing-model items of views-compare; the reset-x bad input, whose patch is written for rtl/. The
+  patched RTL passes the locked bench and the ECO's own run, its mutants and coverage pass in the
+  ECO's sign-off, the ECO netlist passes gate simulation, reset-x and scan shift, and setup is
+  +34.6 ps.
+- Hold margin of the 1.0625 GHz grade with spares: +5.5 ps at FF against the +6 ps kept since
+  release 1.1, on the ring port path `ring_in_data[53]` into `u_ring_node.held_tag[5]` (release 1.2:
+  +11.6 ps, worst port +14.4 ps). The spare groups go in after global placement and change every
+  later step's start; the flow's hold repair on its own extraction left this port path 0.5 ps short
+  of the margin at sign-off. Sign-off's slack check passes. Not re-run for lack of time
+  (tb/pending).
 - Placed cells: release 1.1 has 77,474 cells against the 75,000 that it aimed at. 2,640 slew and
   load repair buffers remain, most of them on long wires that the floorplan sets, and the three
   trials aimed at the rest gave more cells (runs/layout-1.1.rst, Not reached).
@@ -139,9 +203,11 @@ The BIST runs March C- over all 14 macros. It is started and read through the re
   with that corner alone, and `make views-compare` compares them with the project's constraints port
   group by port group. They agree in every figure on both grades (runs/views-5.rst,
   runs/views-6.rst). The 1.0625 GHz grade's comparison passes. On the 1.15 GHz grade one model item
-  is over the 2 ps tolerance: `hw_awready` setup at FF with 40 ps input edges, where the model reads
-  2.65 ps less slack than the block (pessimistic); why the block's slack rises with the slower edge
-  there was not traced (tb/pending). The views' parasitics read setup about 8.5 ps worse than
+  is over the 2 ps tolerance: `hw_awready` setup at FF with 40 ps input edges, where the model's
+  setup figure is 2.65 ps below the block's, so the model is optimistic there (release 1.2 read it
+  as pessimistic). The timing-model writer leaves out the block's paths through one full adder's
+  output-to-output arc (CON to SN); no other of the 3,172 input figures at FF is affected
+  (runs/views-6.rst, tb/pending). The views' parasitics read setup about 8.5 ps worse than
   sign-off's because the place-and-route tool's extraction gives 8.3% more capacitance; OpenROAD's
   extraction with the same script reproduces sign-off's parasitics, and the views keep the team's
   tool (runs/views-5.rst). The reset ports' bounds into registers cannot be carried by a model.
@@ -164,7 +230,9 @@ The BIST runs March C- over all 14 macros. It is started and read through the re
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing (also `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks, the 1.15 GHz grade's configuration, lock and design checks, the flow through placement, the flow's own checks, equivalence and the early sign-off |
-| `make signoff` | the layout from the committed files to GDS, the whole sign-off, then the project's own checks; `GRADE=fast` (on this and every goal) for the 1.15 GHz grade in build/fast |
+| `make signoff` | the layout from the committed files to GDS, the whole sign-off, then the project's own checks, then the same for ECO 1 on that layout; `GRADE=fast` (on this and every goal) for the 1.15 GHz grade in build/fast, `GRADE=eco1` for ECO 1 alone in build/eco1 |
+| `make eco`, `make eco-src`, `make eco-bench` | ECO 1's layout on the grade's routed database; its patched RTL and bench; the patched bench |
+| `make spares-report` | spare cells by type, their share and the reach of every row site |
 | `make bench` | the testbench runs on the RTL |
 | `make synth`, `make place`, `make gds` | synthesis, layout through placement, layout to GDS |
 | `make checks` | the project's own checks: reset, scan shift, layout and power targets |
@@ -175,6 +243,7 @@ The BIST runs March C- over all 14 macros. It is started and read through the re
 | `make model` | the protocol models (needs the `rumur` package, outside CI) |
 
 The sign-off command `signoff` is a tool that the project needs, installed on the build machine, and
-configured in signoff/rsb.toml with the locked limits in signoff/rsb.limits.toml, and for the
-1.15 GHz grade in signoff/rsb_fast.toml with signoff/rsb_fast.limits.toml. The tools that run
+configured in signoff/rsb.toml with the locked limits in signoff/rsb.limits.toml, for the
+1.15 GHz grade in signoff/rsb_fast.toml with signoff/rsb_fast.limits.toml, and for ECO 1 in
+signoff/rsb_eco1.toml with signoff/rsb_eco1.limits.toml. ECO 1's sources are made with patch(1). The tools that run
 each step, and their versions, are listed in tools/README.rst. Build results go to `build/`.
