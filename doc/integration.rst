@@ -700,7 +700,7 @@ gated clocks of the block and count in its flops behind clock gates; they are on
 until an ECO uses them.
 
 ``make views GRADE=eco1`` writes ECO 1's views into build/eco1/views, with the same files as above,
-and ``make views-compare GRADE=eco1`` compares them with the ECO's layout (runs/signoff-10.rst).
+and ``make views-compare GRADE=eco1`` compares them with the ECO's layout; two model items are over tolerance (runs/eco-1.rst).
 
 Open items
 ----------

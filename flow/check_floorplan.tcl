@@ -258,6 +258,8 @@ foreach inst [$block getInsts] {
     incr plain
   } elseif {[string match SDFH* $master]} {
     incr scan
+    # Spare flops (flow/spares.tcl) keep their scan enable tied low until an ECO uses them
+    if {[string match spare_g* [$inst getName]]} continue
     if {![driven_from_port [[$inst findITerm SE] getNet] scan_en]} {
       incr unlinked
     }

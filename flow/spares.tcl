@@ -213,6 +213,9 @@ foreach centre $centres {
   incr group
 }
 
+# Supply pins of the new cells, by the grid's connection rules
+global_connect
+
 puts [format "Spare cells: %d groups (%d for reach, %d for density) of %d cells, %d cells, %.2f%% of %d placed cells with them" \
   $group $reach_groups [expr {$group - $reach_groups}] $group_cells $spare_cells \
   [expr {100.0 * $spare_cells / ($placed_cells + $spare_cells)}] [expr {$placed_cells + $spare_cells}]]
