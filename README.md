@@ -58,7 +58,9 @@ compared with the project's port group by port group (runs/views-5.rst, runs/vie
 signoff/rsb.toml --release` on signoff-8's build, each gave SIGNOFF PASS with 29 checks, every
 figure as recorded (runs/release-1.2.rst).
 
-**Release 1.3** adds spare cells to both grades (doc/plan.rst, Spare cells) and ECO 1 (doc/plan.rst,
+**Release 1.3** is the commit that records runs signoff-9, signoff-10 and eco-1; `signoff run
+--release` passed on both grades (29 checks each, every recorded figure within 2%) and was not run
+for ECO 1, whose sign-off failed (runs/release-1.3.rst). It adds spare cells to both grades (doc/plan.rst, Spare cells) and ECO 1 (doc/plan.rst,
 ECO 1: receive queue enable). The ECO is made the way every later change is to be made: rtl/ and tb/
 stay as released, eco/rtl.patch and eco/tb.patch are applied to copies in build/eco1/src by make,
 the patched RTL is synthesized with the release's script and settings, and flow/eco1.tcl maps the
@@ -167,6 +169,7 @@ grade's from run signoff-9 (runs/signoff-9.rst).
 | No control output unknown after reset | none | none, RTL and final netlist | none, patched RTL and ECO netlist | none, RTL and final netlist | `make reset-x` |
 | Scan shift through every chain | every chain | 8 chains pass | 8 chains pass (23 new flops in chains 0 and 7) | 8 chains pass | `make scan-shift` |
 | Placed cells | about 50,000 in the requirements | 77,610 and 1,278 spare cells | same cells | 76,899 and 1,368 spare cells | `make cells` |
+| CI on a clean checkout | under 20 minutes | 15 min 27 s, 8 of 8 steps (fresh clone of 5bcf084, ECO 1's lock, design, patched bench and coverage included) | | | `.ci/run` |
 
 ## Open items
 
