@@ -684,8 +684,10 @@ views.
 Release 1.3: spare cells and ECO 1
 -----------------------------------
 
-From release 1.3 on, the database handed off is that of ECO 1 on the 1.0625 GHz grade
-(build/eco1/flow/6_final.odb, .def, .gds and .v, made by ``make eco``). It adds the register
+The database handed off is the 1.0625 GHz grade with its spare cells as signed off in run
+signoff-10 (build/flow/6_final.odb, .def, .gds and .v, and build/views), until ECO 1's sign-off
+(``rsb_eco1``) passes; ECO 1's database (build/eco1/flow, made by ``make eco``) is not handed off
+while that sign-off fails. ECO 1 adds the register
 ``QUEUE_ENABLE`` at 0x0108 (core domain, read and write, all ones after the core reset; doc/
 interface.rst, Register ring and Packets and admission). Software that never writes it sees the
 block of release 1.2: every queue is enabled. A write takes effect for every packet whose first

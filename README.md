@@ -10,8 +10,8 @@ clock reaches status, counters, the drain control and a memory BIST over all 14 
 
 ![Routed block, 1.0625 GHz, ECO 1](runs/rsb_eco1_layout.png)
 
-The picture is the database handed off from release 1.3: ECO 1 on the 1.0625 GHz grade (run
-signoff-10), with the 14 memories by name, the standard cells, the M7 to M9 supply straps and, in
+The picture is ECO 1 on the 1.0625 GHz grade (run signoff-10), which is not handed off while its
+sign-off fails (see Database handed off below), with the 14 memories by name, the standard cells, the M7 to M9 supply straps and, in
 the highlight colour, the 71 spare cell groups, some of whose cells now carry ECO 1. It is drawn by
 `make flow-route-picture GRADE=eco1` and scaled by `make layout-picture`. Release 1.1's layout is
 in runs/rsb_layout.png.
@@ -65,8 +65,12 @@ ECO 1: receive queue enable). The ECO is made the way every later change is to b
 stay as released, eco/rtl.patch and eco/tb.patch are applied to copies in build/eco1/src by make,
 the patched RTL is synthesized with the release's script and settings, and flow/eco1.tcl maps the
 added logic (eco/eco1_gates.tcl) onto spare cells of the routed database and routes only the nets
-that it touches. The database handed off is ECO 1's (build/eco1/flow/6_final.odb, with its DEF,
-GDS, netlist and views). The 1.15 GHz grade takes no ECO in this release.
+that it touches. The 1.15 GHz grade takes no ECO in this release.
+
+**Database handed off.** Until `rsb_eco1` gives SIGNOFF PASS, the database handed off is the
+1.0625 GHz grade with spare cells as signed off in run signoff-10 (build/flow/6_final.odb, with its
+DEF, GDS, netlist and views; `make signoff` builds it). ECO 1's database (build/eco1/flow) is not
+handed off while its sign-off fails.
 
 **Building each grade.** `make signoff` builds and signs off the 1.0625 GHz grade in build/ with
 signoff/rsb.toml, then makes ECO 1 on its database and signs that off with signoff/rsb_eco1.toml
