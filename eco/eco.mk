@@ -56,12 +56,12 @@ ECO_START_ORDER := build/flow/scan_chains.txt
 eco-start:
 	$(MAKE) --no-print-directory GRADE=base gds
 
-$(FLOW_DIR)/eco1.sha: eco-start flow-stamps
-	$(call content_stamp,$(ECO_START) $(ECO_START_ORDER) eco/eco1_gates.tcl flow/eco1.tcl flow/settings.tcl flow/load.tcl flow/stage_report.tcl $(FLOW_SDC),$(CELL_LIBS_FAST))
+$(FLOW_DIR)/eco1.sha: eco-start flow-stamps $(SYNTH_DIR)/$(TOP).v
+	$(call content_stamp,$(ECO_START) $(ECO_START_ORDER) $(SYNTH_DIR)/$(TOP).v eco/eco1_gates.tcl flow/eco1.tcl flow/settings.tcl flow/load.tcl flow/stage_report.tcl $(FLOW_SDC),$(CELL_LIBS_FAST))
 
 # The metal-only change, which writes the final database, DEF, netlist and chain order
 $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/eco1.sha $(MACRO_LIBS)
-	$(call layout_run,flow/eco1.tcl,$(FLOW_DIR)/eco1.log,ECO_START=$(ECO_START) ECO_GATES=eco/eco1_gates.tcl ECO_SCAN_ORDER=$(ECO_START_ORDER))
+	$(call layout_run,flow/eco1.tcl,$(FLOW_DIR)/eco1.log,ECO_START=$(ECO_START) ECO_GATES=eco/eco1_gates.tcl ECO_SCAN_ORDER=$(ECO_START_ORDER) ECO_SYNTH=$(SYNTH_DIR)/$(TOP).v)
 endif
 
 # The patched copies come from the applied patches

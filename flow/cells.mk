@@ -71,10 +71,13 @@ SPARES_DB ?= $(FLOW_DIR)/6_final.odb
 
 .PHONY: spares-report spares-case
 
+# An ECO's spare flops renamed to its registers' names count as spares in use
+SPARES_RENAMED := $(if $(filter eco1,$(GRADE)),$(FLOW_DIR)/eco1_registers.txt)
+
 spares-report:
 	@mkdir -p $(SPARES_DIR)
 	@test -f $(SPARES_DB) || { echo "spares-report: no database $(SPARES_DB)"; exit 1; }
-	$(call layout_run,flow/report_spares.tcl,$(SPARES_DIR)/spares.log,SPARES_DB=$(SPARES_DB) SPARES_REPORT=$(SPARES_DIR)/spares.rpt)
+	$(call layout_run,flow/report_spares.tcl,$(SPARES_DIR)/spares.log,SPARES_DB=$(SPARES_DB) SPARES_REPORT=$(SPARES_DIR)/spares.rpt SPARES_RENAMED=$(SPARES_RENAMED))
 	@cat $(SPARES_DIR)/spares.rpt
 
 spares-case:

@@ -8,10 +8,19 @@
 # clock whose detour is shortest. No cell is added, moved, resized or removed, and fill stays:
 # only connections change, and only the nets whose connections changed are routed again.
 #
-# Writes 6_final.odb, .def and .v, the chain order, and eco1_spares.rpt (each gate's spare and
-# its distances), eco1_nets.rpt (the nets routed again) and the slack before and after.
+# After the route, repair rounds take the pins over the slew limit and the endpoints short of the
+# hold margin (own extraction, with an allowance for its difference from sign-off's) and mend them
+# with spare buffers: a buffer beside the driver of each long wire, and one before each endpoint
+# short of hold; the touched nets are routed again, until none is left or the rounds run out.
+# Each spare flop that implements a register is renamed in place to that register's instance name
+# in the patched RTL's synthesis (same master, site and orientation), so that equivalence pairs it
+# by name.
+#
+# Writes 6_final.odb, .def and .v, the chain order, eco1_spares.rpt (each gate's spare and its
+# distances, the renamed flops, the repairs), eco1_nets.rpt (the nets routed again) and the slack
+# before and after.
 
-foreach name {ECO_START ECO_GATES ECO_SCAN_ORDER} {
+foreach name {ECO_START ECO_GATES ECO_SCAN_ORDER ECO_SYNTH} {
   if {![info exists ::env($name)]} {
     error "eco1: set $name"
   }
@@ -29,6 +38,23 @@ set_extraction_rules_file $extraction_rules
 set dbu [ord::microns_to_dbu 1.0]
 
 set start_cells [llength [$block getInsts]]
+
+# A flop farther than this from the driver of its clock leaf takes its clock through a spare
+# buffer beside it: a 40 to 50 um stub from a leaf gave up to 72 ps of clock slew at TT (limit 60)
+set eco_clock_stub_um 18.0
+# Repair targets on the script's own extraction. Slew: 85% of each pin's limit (sign-off read up to
+# 0.59 ns where this extraction read about 0.58 on the same layout, so the margin covers the
+# difference and the router's detours). Hold: the 6 ps margin that the ECO keeps plus 4 ps, since
+# this extraction read ECO 1's worst hold 2.6 ps better than sign-off did. Setup: a hold buffer goes
+# only before an endpoint with at least this much setup slack at SS.
+set eco_slew_share 0.85
+set eco_hold_target_ps 10.0
+set eco_hold_setup_room_ps 80.0
+set eco_repair_rounds 4
+# A repair or clock buffer goes within this distance of the driver that it relieves
+set eco_buffer_reach_um 35.0
+# Long wires: a new connection longer than this from its driver gets a repeater
+set eco_repeat_um 55.0
 set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 scene_slacks $flow_dir/eco1_before_slack.rpt "Routed grade with spares, before ECO 1, own extraction"
@@ -46,6 +72,7 @@ set alternates {
   NOR2  {{AOI21 {A1 A A2 A B B}}}
   INV   {{NAND2 {A A B A}} {NOR2 {A A B A}} {AOI21 {A1 A A2 A}}}
   AO21  {{AO22 {A1 A1 A2 A2 B1 B B2 B}}}
+  BUF   {{XOR2 {A A}}}
 }
 # Each complex type in two-input gates and inverters: {name type inputs output} with the gate's
 # own pins and output as the signals IN.pin and OUT
@@ -69,6 +96,14 @@ proc eco_gate {name type pins output {cluster ""}} { lappend ::gates [list $name
 proc eco_flop {name register d qn clock_of {cluster ""} {scan_out ""}} { lappend ::flops [list $name $register $d $qn $clock_of $cluster $scan_out] }
 proc eco_connect {inst pin signal} { lappend ::connections [list $inst $pin $signal] }
 proc eco_move_loads {tap signal} { lappend ::moves [list $tap $signal] }
+# Gates drawn to a point on the line between two references (a tap or an instance), at a fraction
+# of the way from the first
+set anchors {}
+proc eco_anchor {names from to fraction} {
+  foreach name $names {
+    dict set ::anchors $name [list $from $to $fraction]
+  }
+}
 source $::env(ECO_GATES)
 
 proc find_inst {name} {
@@ -230,6 +265,22 @@ foreach tap $taps {
   dict set tap_weight $signal [expr {$kind eq "port" ? 4 : 2}]
 }
 
+# Anchor points, each counted eight times among a gate's connections
+proc reference_point {reference} {
+  if {[dict exists $::tap_point $reference]} {
+    return [dict get $::tap_point $reference]
+  }
+  return [pin_point [lindex [[find_inst $reference] getITerms] 0]]
+}
+set anchor_points {}
+dict for {name anchor} $anchors {
+  lassign $anchor from to fraction
+  lassign [reference_point $from] fx fy
+  lassign [reference_point $to] tx ty
+  set point [list [expr {$fx + $fraction * ($tx - $fx)}] [expr {$fy + $fraction * ($ty - $fy)}]]
+  dict set anchor_points $name [lrepeat 8 $point]
+}
+
 # Gates with their decompositions written out where needed come later; first every gate and flop
 # as a node with its inputs and output
 set nodes {}
@@ -242,12 +293,12 @@ foreach flop $flops {
   dict set nodes $name [list type SDFH pins [list D $d] output $qn register $register clock_of $clock_of cluster $cluster]
 }
 
-# A flop is drawn to its clock gate too, four times as hard as to a new gate, so that it stays in
-# its clock's part of the block
+# A flop is drawn to the register whose gated clock it shares, four times as hard as to a new
+# gate, so that it stays beside that register's clock leaves
 set clock_points {}
 foreach flop $flops {
   lassign $flop name register d qn clock_of cluster
-  set point [pin_point [[clock_gate_of [find_inst $clock_of]] findITerm GCLK]]
+  set point [pin_point [[find_inst $clock_of] findITerm CLK]]
   dict set clock_points $name [list $point $point $point $point]
 }
 
@@ -291,6 +342,9 @@ proc node_neighbours {name} {
   }
   if {[dict exists $::clock_points $name]} {
     lappend points {*}[dict get $::clock_points $name]
+  }
+  if {[dict exists $::anchor_points $name]} {
+    lappend points {*}[dict get $::anchor_points $name]
   }
   dict for {other data} $nodes {
     foreach {pin signal} [dict get $data pins] {
@@ -435,7 +489,7 @@ proc take_flop_spare {name x y apart} {
     foreach point $leaves {
       set leaf_distance [expr {min($leaf_distance, hypot($ix - [lindex $point 0], $iy - [lindex $point 1]))}]
     }
-    set score [expr {$leaf_distance + 0.25 * hypot($ix - $x, $iy - $y)}]
+    set score [expr {$leaf_distance + hypot($ix - $x, $iy - $y)}]
     if {$score < $best_score} {
       set best $inst
       set best_score $score
@@ -470,6 +524,92 @@ proc take_spare_apart {x y reach} {
   return [list $best $best_distance]
 }
 
+# Spares that pass their input on: buffers, and gates with their inputs joined (an exclusive OR
+# with its other input tied low). Strong ones relieve a long wire, weak ones delay a short path.
+set buffer_kinds {
+  strong {{BUFx4* BUF {A}} {BUFx2* BUF {A}} {OA21x2* OA21 {A1 A2 B}}}
+  weak   {{BUFx2* BUF {A}} {XOR2* XOR2 {A}} {AO21* AO21 {A1 A2 B}} {OA21* OA21 {A1 A2 B}} {BUFx4* BUF {A}}}
+}
+# The nearest free spare of the first kind that has one within the limit: {cell distance inputs}
+proc take_buffer {x y kinds limit} {
+  global free
+  foreach kind [dict get $::buffer_kinds $kinds] {
+    lassign $kind pattern type inputs
+    if {![dict exists $free $type]} continue
+    set best ""
+    set best_distance 1e18
+    foreach inst [dict get $free $type] {
+      if {![string match $pattern [[$inst getMaster] getName]]} continue
+      lassign [pin_point [lindex [$inst getITerms] 0]] ix iy
+      set d [expr {hypot($ix - $x, $iy - $y)}]
+      if {$d < $best_distance} {
+        set best $inst
+        set best_distance $d
+      }
+    }
+    if {$best ne "" && $best_distance <= $limit} {
+      dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $best]
+      dict set ::eco_cells $best 1
+      return [list $best $best_distance $inputs]
+    }
+  }
+  return ""
+}
+proc connect_buffer {choice in out} {
+  lassign $choice cell distance inputs
+  foreach pin $inputs {
+    connect_pin [$cell findITerm $pin] $in
+  }
+  connect_pin [$cell findITerm Y] $out
+}
+set eco_cells {}
+
+# Clock of each new flop: the nearest leaf of the gated clock of its listed register. Once every
+# flop has its spare, a flop farther than eco_clock_stub_um from its leaf's driver is given a spare
+# buffer beside that driver, one for each such leaf and the stronger where one is free, before any
+# gate takes the buffers there: the leaf then carries one short stub, and the buffer drives the
+# long wire with a sharp edge.
+set clock_plan {}
+set clock_buffer_of {}
+proc nearest_leaf {spare clock_of} {
+  set here [pin_point [$spare findITerm CLK]]
+  set best ""
+  set best_distance 1e18
+  foreach leaf [clock_leaves [clock_gate_of [find_inst $clock_of]]] {
+    lassign [net_point $leaf] lx ly
+    set dist [expr {hypot($lx - [lindex $here 0], $ly - [lindex $here 1])}]
+    if {$dist < $best_distance} {
+      set best $leaf
+      set best_distance $dist
+    }
+  }
+  list $best $best_distance
+}
+# A leaf whose driver is x6 or stronger and drives at most four sinks drives a far flop's stub
+# itself: a buffer would delay the flop's clock, which takes hold margin from the ring port's
+# paths into the new held-data flops
+proc strong_leaf {leaf} {
+  set driver [driver_of $leaf]
+  if {$driver eq ""} {
+    return 0
+  }
+  set sinks [expr {[llength [$leaf getITerms]] - 1}]
+  expr {[regexp {x(6|8|10|12|16)f?_ASAP7} [[[$driver getInst] getMaster] getName]] && $sinks <= 4}
+}
+proc plan_clocks {} {
+  global flops assigned clock_plan clock_buffer_of eco_clock_stub_um eco_buffer_reach_um dbu
+  foreach flop $flops {
+    lassign $flop name register d qn clock_of
+    lassign [nearest_leaf [lindex [dict get $assigned $name] 0] $clock_of] leaf distance
+    dict set clock_plan $name [list $leaf $distance]
+    if {$distance > $eco_clock_stub_um * $dbu && ![strong_leaf $leaf] && ![dict exists $clock_buffer_of [$leaf getName]]} {
+      lassign [net_point $leaf] lx ly
+      dict set clock_buffer_of [$leaf getName] [take_buffer $lx $ly strong [expr {$eco_buffer_reach_um * $dbu}]]
+    }
+  }
+}
+set clocks_planned 0
+
 # Assignment: flops first, then gates with the most connections first
 set position {}
 set assigned {}
@@ -493,6 +633,10 @@ while {[llength $queue]} {
   set queue [lassign $queue name]
   set data [dict get $nodes $name]
   set type [dict get $data type]
+  if {$type ne "SDFH" && !$clocks_planned} {
+    plan_clocks
+    set clocks_planned 1
+  }
   lassign [dict get $position $name] x y
   # A gate of a cluster takes a spare of the group where its cluster began, where there is one
   set cluster [expr {[dict exists $data cluster] ? [dict get $data cluster] : ""}]
@@ -501,15 +645,11 @@ while {[llength $queue]} {
     set choice [take_spare_in_group $type [dict get $cluster_group $cluster] $x $y]
   }
   if {$choice eq "" && $type eq "SDFH"} {
-    # A flop takes the free spare flop that is nearest a leaf of its clock, counting its distance
-    # from the balanced point a quarter as much, so that its clock stub stays short; a cluster's
-    # flop takes a group that no other cluster has
-    set choice [take_flop_spare $name $x $y [expr {$cluster ne ""}]]
-  }
-  if {$choice eq "" && $type eq "SDFH" && $cluster ne ""} {
-    # A cluster's flop takes a group that no other cluster has, so that its gates find room there,
-    # up to 1.75 times the reach away
-    set choice [take_spare_apart $x $y [expr {1.75 * $reach}]]
+    # A flop takes the free spare flop with the least sum of its distances from a leaf of its
+    # clock and from the balanced point, so that neither its clock stub nor its data wires grow
+    # long (a far stub gets a clock buffer below). Clusters may
+    # share a group: keeping each in a group of its own spread the enable bits over 100 um.
+    set choice [take_flop_spare $name $x $y 0]
   }
   if {$choice eq ""} {
     set choice [take_spare $type $x $y $reach]
@@ -538,7 +678,17 @@ while {[llength $queue]} {
   }
   if {$choice eq ""} {
     if {![dict exists $decompositions $type]} {
-      error "eco1: no spare $type within $eco_reach_um um of [format {(%.1f, %.1f)} [expr {$x / $dbu}] [expr {$y / $dbu}]] for $name"
+      # Nothing of the type or its alternates within the reach: the nearest one, wherever it is
+      set choice [take_spare $type $x $y 1e18]
+      if {$choice eq ""} {
+        error "eco1: no spare $type left for $name"
+      }
+      lappend beyond_reach $name
+      lassign $choice spare distance
+      dict set assigned $name [list $spare $distance]
+      dict set position $name [pin_point [lindex [$spare getITerms] 0]]
+      balance 50
+      continue
     }
     # Built from two-input gates and inverters: the parts replace the node
     set pins [dict get $data pins]
@@ -651,11 +801,10 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 set flop_report {}
-set clock_isolation {}
 set clock_buffers {}
-# A flop this far from its clock leaf's driver would take its clock through a buffer of its own;
-# the spare flops are chosen by their distance to a leaf instead, which left none that far
-set eco_clock_stub_um 1000.0
+set clock_isolation {}
+# Spares used outside the list's gates: clock buffers and the repairs' buffers
+set extra_spares {}
 proc nearest_scan_enable {x y} {
   global block
   set best ""
@@ -680,38 +829,27 @@ foreach flop $flops {
   }
   set spare [lindex [dict get $assigned $name] 0]
   set here [pin_point [$spare findITerm CLK]]
-  # Clock: nearest leaf of the gated clock that clocks the named register
+  # Clock: the planned leaf, through the buffer planned for it where the flop is far from its driver
   set gate [clock_gate_of [find_inst $clock_of]]
-  set best ""
-  set best_distance 1e18
-  foreach leaf [clock_leaves $gate] {
-    lassign [net_point $leaf] lx ly
-    set dist [expr {hypot($lx - [lindex $here 0], $ly - [lindex $here 1])}]
-    if {$dist < $best_distance} {
-      set best $leaf
-      set best_distance $dist
-    }
-  }
-  # A flop far from its leaf's driver takes its clock through a spare buffer beside that driver,
-  # one for each such leaf, so that the leaf itself keeps its load and the latency of its sinks
-  if {$best_distance > $eco_clock_stub_um * $dbu} {
-    if {![dict exists $clock_isolation [$best getName]]} {
-      lassign [net_point $best] lx ly
-      set choice [take_spare BUF $lx $ly $reach]
+  lassign [dict get $clock_plan $name] best best_distance
+  if {$best_distance > $eco_clock_stub_um * $dbu && [dict exists $clock_buffer_of [$best getName]]} {
+    set leaf [$best getName]
+    if {![dict exists $clock_isolation $leaf]} {
+      set choice [dict get $clock_buffer_of $leaf]
       if {$choice eq ""} {
-        # No spare buffer there: the flop hangs on the leaf itself, and the report says so
-        dict set clock_isolation [$best getName] $best
-        lappend clock_buffers "none after [$best getName]: no spare buffer within $eco_reach_um um"
+        dict set clock_isolation $leaf $best
+        lappend clock_buffers "$leaf: none, no spare buffer within $eco_buffer_reach_um um of its driver"
       } else {
-        set buffer [lindex $choice 0]
-        set isolated [odb::dbNet_create $block "eco1_clock_[llength [dict keys $clock_isolation]]"]
-        connect_pin [$buffer findITerm A] $best
-        connect_pin [$buffer findITerm Y] $isolated
-        dict set clock_isolation [$best getName] $isolated
-        lappend clock_buffers "[$buffer getName] after [$best getName]"
+        lassign $choice buffer distance
+        set isolated [odb::dbNet_create $block "eco1_clock_[dict size $clock_isolation]"]
+        connect_buffer $choice $best $isolated
+        dict set clock_isolation $leaf $isolated
+        lappend ::extra_spares [list $buffer "clock buffer after $leaf"]
+        lappend clock_buffers [format "%s after %s, %.1f um from its driver" [$buffer getName] $leaf [expr {$distance / $dbu}]]
       }
     }
-    set best [dict get $clock_isolation [$best getName]]
+    lappend clock_buffers [format "  %s %.1f um from the driver of %s" $name [expr {$best_distance / $dbu}] $leaf]
+    set best [dict get $clock_isolation $leaf]
   }
   connect_pin [$spare findITerm CLK] $best
   # Scan: the link between two flops of the same gated clock that is nearest the new flop (the sum
@@ -748,26 +886,173 @@ foreach flop $flops {
     [$spare getName] [$best getName] [expr {$best_distance / $dbu}] $chain [$a getName]]
 }
 
-# The register that each spare flop now implements, for the equivalence check's netlist
-set channel [open $flow_dir/eco1_registers.txt w]
-puts $channel "# spare flop, and the register of the patched RTL's synthesis that it implements"
+# Each spare flop takes the instance name of the register that it implements in the patched RTL's
+# synthesis (ECO_SYNTH): the one instance there whose name is the register's, then '$' and the
+# synthesis's cell kind. Master, site and orientation stay; the list goes into the spares report
+# and eco1_registers.txt.
+set channel [open $::env(ECO_SYNTH)]
+set synth_text [read $channel]
+close $channel
+set renamed {}
+set spare_names {}
 foreach flop $flops {
   lassign $flop name register
-  puts $channel "[[lindex [dict get $assigned $name] 0] getName] $register\$_DFFE_PP_"
+  set spare [lindex [dict get $assigned $name] 0]
+  # Every instance whose escaped name starts so: the blank that ends the name, then its pin list
+  set key "\\$register\$"
+  set found {}
+  set at [string first $key $synth_text]
+  while {$at >= 0} {
+    set end [string first " " $synth_text $at]
+    if {[regexp {^\s*\(} [string range $synth_text $end [expr {$end + 8}]]]} {
+      lappend found [string range $synth_text [expr {$at + 1}] [expr {$end - 1}]]
+    }
+    set at [string first $key $synth_text [expr {$at + 1}]]
+  }
+  set found [lsort -unique $found]
+  if {[llength $found] != 1} {
+    error "eco1: $register is [llength $found] instances in $::env(ECO_SYNTH): $found"
+  }
+  set instance [lindex $found 0]
+  if {[$block findInst $instance] ne "NULL"} {
+    error "eco1: an instance $instance is already in the database"
+  }
+  set original [$spare getName]
+  if {![$spare rename $instance]} {
+    error "eco1: cannot rename $original to $instance"
+  }
+  dict set spare_names $original $instance
+  lappend renamed [list $original $instance [[$spare getMaster] getName]]
+}
+unset synth_text
+set channel [open $flow_dir/eco1_registers.txt w]
+puts $channel "# spare flop, and the register of the patched RTL's synthesis that it implements and whose name it now has"
+foreach item $renamed {
+  lassign $item original instance
+  puts $channel "$original $instance"
 }
 close $channel
 
-# Chain order with the new flops
+# Chain order with the new flops, by their new names
 set channel [open $flow_dir/scan_chains.txt w]
 puts $channel $order_header
 foreach chain [lsort -integer [dict keys $chains]] {
   set place 0
   foreach inst [dict get $chains $chain] {
+    if {[dict exists $spare_names $inst]} {
+      set inst [dict get $spare_names $inst]
+    }
     puts $channel "$chain $place $inst"
     incr place
   }
 }
 close $channel
+
+# Long wires: a new connection that reaches more than eco_repeat_um from a weak driver (x1, x2 or
+# a fraction) gets a strong buffering spare (BUFx4, BUFx2, OA21x2 with its inputs joined, in that
+# order of preference) about 40 um along the way to the
+# far loads (never more than half the way), with the loads nearer to it than to the driver moved
+# onto it; the buffer's own net is looked at again, so that a very long wire gets a chain. Clock
+# nets are left to the clock buffers above.
+proc manhattan {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+dict for {name choice} $assigned {
+  dict set eco_cells [lindex $choice 0] 1
+}
+set repeat_report {}
+# The weakest drivers with the longest wires first, so that they find the buffers near them
+set ranked {}
+foreach net [dict values $touched] {
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  set here [pin_point $driver]
+  set span 0
+  foreach iterm [$net getITerms] {
+    set span [expr {max($span, [manhattan $here [pin_point $iterm]])}]
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  lappend ranked [list $net [expr {$span * ([regexp {xp[0-9]+_ASAP7} $master] ? 10 : 1)}]]
+}
+set repeat_queue [lmap item [lsort -real -decreasing -index 1 $ranked] {lindex $item 0}]
+set repeat_count 0
+while {[llength $repeat_queue]} {
+  set repeat_queue [lassign $repeat_queue net]
+  set name [$net getName]
+  if {[$net getSigType] eq "CLOCK" || [string match eco1_clock_* $name] || [string match clknet* $name]} continue
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  set master [[[$driver getInst] getMaster] getName]
+  if {![regexp {x(1|2|p[0-9]+)_ASAP7} $master]} continue
+  # A fractional-strength driver (the ports' hold buffers) gets its repeater at a shorter reach
+  set limit [expr {([regexp {xp[0-9]+_ASAP7} $master] ? 30.0 : $eco_repeat_um) * $dbu}]
+  set here [pin_point $driver]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![string match eco1_* $name] && ![dict exists $eco_cells [$iterm getInst]]} continue
+    if {[manhattan $here [pin_point $iterm]] > $limit} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} continue
+  set tx 0.0
+  set ty 0.0
+  foreach iterm $far {
+    lassign [pin_point $iterm] x y
+    set tx [expr {$tx + $x}]
+    set ty [expr {$ty + $y}]
+  }
+  set target [list [expr {$tx / [llength $far]}] [expr {$ty / [llength $far]}]]
+  set span [manhattan $here $target]
+  set step [expr {min(40.0 * $dbu, $span / 2.0)}]
+  # The free strong buffering spare nearest the point that far along the way, each weaker kind
+  # counted 5 um further
+  set best ""
+  set best_cost 1e18
+  set rank 0
+  foreach kind [dict get $buffer_kinds strong] {
+    lassign $kind pattern type inputs
+    if {[dict exists $free $type]} {
+      foreach inst [dict get $free $type] {
+        if {![string match $pattern [[$inst getMaster] getName]]} continue
+        set point [pin_point [lindex [$inst getITerms] 0]]
+        set detour [expr {[manhattan $here $point] + [manhattan $point $target] - $span}]
+        set cost [expr {abs([manhattan $here $point] - $step) + $detour + $rank * 5 * $dbu}]
+        if {$cost < $best_cost} {
+          set best [list $inst 0 $inputs $type]
+          set best_cost $cost
+        }
+      }
+    }
+    incr rank
+  }
+  if {$best eq "" || $best_cost > 30 * $dbu} {
+    lappend repeat_report [format "%s (%s, %.0f um to its far loads): no spare buffer along the way, left" $name $master [expr {$span / $dbu}]]
+    continue
+  }
+  set choice [lrange $best 0 2]
+  set type [lindex $best 3]
+  set best [lindex $best 0]
+  dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $best]
+  dict set eco_cells $best 1
+  set point [pin_point [lindex [$best getITerms] 0]]
+  set repeated [odb::dbNet_create $block "eco1_repeat_[incr repeat_count]"]
+  set moved 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![string match eco1_* $name] && ![dict exists $eco_cells [$iterm getInst]]} continue
+    if {[manhattan $point [pin_point $iterm]] < [manhattan $here [pin_point $iterm]]} {
+      connect_pin $iterm $repeated
+      incr moved
+    }
+  }
+  connect_buffer $choice $net $repeated
+  lappend extra_spares [list $best "repeater on $name"]
+  lappend repeat_report [format "%s driven by %s (%s), %.0f um to its far loads: %s %.0f um along takes %d loads" \
+    $name [[$driver getInst] getName] $master [expr {$span / $dbu}] [$best getName] [expr {[manhattan $here $point] / $dbu}] $moved]
+  lappend repeat_queue $repeated
+}
 
 # Spares report, written before the route
 proc spares_report {} {
@@ -803,11 +1088,13 @@ proc spares_report {} {
   foreach item $decomposed {
     puts $channel [join $item " "]
   }
-  puts $channel "\nFlops on a spare beyond $eco_reach_um um: [llength $beyond_reach] [join $beyond_reach { }]"
+  puts $channel "\nGates and flops on a spare beyond $eco_reach_um um: [llength $beyond_reach] [join $beyond_reach { }]"
   puts $channel "\nFlops"
   puts $channel [join $flop_report "\n"]
-  puts $channel "\nClock buffers for flops beyond $::eco_clock_stub_um um of their leaf: [llength $::clock_buffers]"
+  puts $channel "\nClock buffers for flops beyond $::eco_clock_stub_um um of their leaf's driver"
   puts $channel [join $::clock_buffers "\n"]
+  puts $channel "\nLong wires (over $::eco_repeat_um um from a weak driver) and their repeaters: [llength $::repeat_report]"
+  puts $channel [join $::repeat_report "\n"]
   close $channel
 }
 if {[catch spares_report message]} {
@@ -817,13 +1104,16 @@ if {[catch spares_report message]} {
 
 # Route the touched nets again: wires off, then the incremental global route and the detailed
 # router, which routes the nets that have no wires
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+proc route_touched {} {
+  foreach net [dict values $::touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  global_route -end_incremental
 }
-global_route -end_incremental
+route_touched
 
 # A trial (ECO_TRIAL=1) stops here with the global routes' estimate of the slack
 if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) ne ""} {
@@ -836,6 +1126,200 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) ne ""} {
 }
 detailed_route -droute_end_iter 64 -verbose 1
 puts "Router violations: [detailed_route_num_drvs]"
+
+# Repair rounds with spare buffers, on the routed nets and the script's own extraction
+dict for {name choice} $assigned {
+  dict set eco_cells [lindex $choice 0] 1
+}
+proc pin_iterm {name} {
+  set slash [string last / $name]
+  set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  return [expr {$iterm eq "NULL" ? "" : $iterm}]
+}
+proc net_length_um {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_point $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($::dbu)}
+}
+# Pins over a share of their slew limit at SS: the limit of each pin is the library's 320 ps, so
+# the check runs with the design's limit set to the share, and the violators are read back
+proc slew_pins {share} {
+  set limit [sta::max_slew_check_limit]
+  set_max_transition [expr {$share * 320.0}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scene func_slow
+  set text [sta::redirect_string_end]
+  set_max_transition 320.0 [current_design]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin lim slew slack]} {
+      dict set pins $pin $slew
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco1: unread slew line: $line"
+    }
+  }
+  return $pins
+}
+proc setup_slack_at {pin} {
+  set worst 1e9
+  foreach scene {func_slow shift_slow} {
+    foreach path [find_timing_paths -scene $scene -path_delay max -to $pin -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+# Endpoints short of the hold target at FF in either mode, each with its worst slack
+proc hold_endpoints {target} {
+  set ends {}
+  foreach scene {func_fast shift_fast} {
+    foreach path [find_timing_paths -scene $scene -path_delay min -slack_max $target -group_path_count 10000 -endpoint_path_count 1] {
+      set pin [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
+        dict set ends $pin $slack
+      }
+    }
+  }
+  return $ends
+}
+set repair_report {}
+set all_touched $touched
+for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  set over [slew_pins $eco_slew_share]
+  set short [hold_endpoints $eco_hold_target_ps]
+  lappend repair_report "Round $round: [dict size $over] pins over [expr {round($eco_slew_share * 320)}] ps at SS, [dict size $short] endpoints under +$eco_hold_target_ps ps at FF"
+  if {![dict size $over] && ![dict size $short]} {
+    break
+  }
+  if {$round == $eco_repair_rounds} {
+    dict for {pin slew} $over {
+      lappend repair_report [format "  left: %s slew %.1f ps" $pin $slew]
+    }
+    dict for {pin slack} $short {
+      lappend repair_report [format "  left: %s hold %+.1f ps" $pin $slack]
+    }
+    break
+  }
+  set touched {}
+  global_route -start_incremental
+  # Long wires: the nets of the pins over the limit, each driven again by a spare buffer beside its
+  # driver, the stronger where one is free. An ECO net moves all its loads to the buffer; a net of
+  # the database moves only the spare cells that the ECO hung on it.
+  set nets {}
+  dict for {pin slew} $over {
+    set iterm [pin_iterm $pin]
+    if {$iterm eq ""} {
+      lappend repair_report "  slew $pin: no such pin in the database"
+      continue
+    }
+    set net [$iterm getNet]
+    if {![dict exists $nets [$net getName]] || $slew > [lindex [dict get $nets [$net getName]] 1]} {
+      dict set nets [$net getName] [list $net $slew $pin]
+    }
+  }
+  dict for {name item} $nets {
+    lassign $item net slew pin
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      lappend repair_report [format "  slew %s (%.1f ps) on %s: driven by a port, left" $pin $slew $name]
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[string match eco1_* $name] || [dict exists $eco_cells [$iterm getInst]]} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} {
+      lappend repair_report [format "  slew %s (%.1f ps) on %s: no load of the ECO on it, left" $pin $slew $name]
+      continue
+    }
+    set length [net_length_um $net]
+    lassign [pin_point $driver] dx dy
+    set choice [take_buffer $dx $dy strong [expr {$eco_buffer_reach_um * $dbu}]]
+    if {$choice eq ""} {
+      # None that near: the nearest within the gates' reach, which still halves the wire
+      set choice [take_buffer $dx $dy strong $reach]
+    }
+    if {$choice eq ""} {
+      lappend repair_report [format "  slew %s (%.1f ps) on %s: no spare buffer free within %.0f um of its driver, left" $pin $slew $name $eco_reach_um]
+      continue
+    }
+    lassign $choice buffer distance
+    set repeated [odb::dbNet_create $block "eco1_repeat_${round}_[dict size $touched]"]
+    foreach iterm $loads {
+      connect_pin $iterm $repeated
+    }
+    connect_buffer $choice $net $repeated
+    lappend extra_spares [list $buffer "repeater of $name"]
+    lappend repair_report [format "  slew %s %.1f ps: net %s (%.0f um across) driven by %s (%s); %s %.1f um from it now drives %d loads" \
+      $pin $slew $name $length [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] [$buffer getName] \
+      [expr {$distance / $dbu}] [llength $loads]]
+  }
+  # Hold: a spare buffer, the weaker where one is free, before each endpoint short of the target
+  # that has room in setup
+  dict for {pin slack} $short {
+    set iterm [pin_iterm $pin]
+    if {$iterm eq ""} {
+      lappend repair_report [format "  hold %s %+.1f ps: a port or no such pin, left" $pin $slack]
+      continue
+    }
+    set room [setup_slack_at [get_pins $pin]]
+    if {$room < $eco_hold_setup_room_ps} {
+      lappend repair_report [format "  hold %s %+.1f ps: setup slack %.1f ps leaves no room, left" $pin $slack $room]
+      continue
+    }
+    lassign [pin_point $iterm] px py
+    set choice [take_buffer $px $py weak $reach]
+    if {$choice eq ""} {
+      lappend repair_report [format "  hold %s %+.1f ps: no spare buffering cell within %.0f um, left" $pin $slack $eco_reach_um]
+      continue
+    }
+    lassign $choice buffer distance
+    set net [$iterm getNet]
+    set delayed [odb::dbNet_create $block "eco1_hold_${round}_[dict size $touched]"]
+    connect_pin $iterm $delayed
+    connect_buffer $choice $net $delayed
+    lappend extra_spares [list $buffer "hold buffer of $pin"]
+    lappend repair_report [format "  hold %s %+.1f ps (setup %.1f ps): %s %.1f um away before it" $pin $slack $room \
+      [$buffer getName] [expr {$distance / $dbu}]]
+  }
+  route_touched
+  detailed_route -droute_end_iter 64 -verbose 1
+  puts "Router violations after repair round $round: [detailed_route_num_drvs]"
+  set all_touched [dict merge $all_touched $touched]
+}
+set touched $all_touched
+set channel [open $flow_dir/eco1_repairs.rpt w]
+puts $channel "ECO 1 repairs with spare buffers (slew over [expr {round($eco_slew_share * 320)}] ps at SS, hold under +$eco_hold_target_ps ps at FF, own extraction)"
+puts $channel [join $repair_report "\n"]
+puts $channel "\nSpares used outside the list's gates: [llength $extra_spares]"
+foreach item $extra_spares {
+  lassign $item spare purpose
+  puts $channel "[$spare getName] ([[$spare getMaster] getName]): $purpose"
+}
+puts $channel "\nSpare flops renamed to the registers that they implement: [llength $renamed]"
+foreach item $renamed {
+  puts $channel [join $item " "]
+}
+close $channel
 
 # Nothing placed may differ from the start
 if {[llength [$block getInsts]] != $start_cells} {
@@ -852,7 +1336,7 @@ foreach name [lsort [dict keys $touched]] {
   puts $channel $name
 }
 close $channel
-puts "ECO 1: [dict size $assigned] spares used, [llength $decomposed] gates built from two-input gates, [dict size $touched] nets routed again"
+puts "ECO 1: [expr {[dict size $assigned] + [llength $extra_spares]}] spares used ([llength $extra_spares] of them clock, repeater and hold buffers), [llength $decomposed] gates built from two-input gates, [llength $renamed] flops renamed, [dict size $touched] nets routed again"
 
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 scene_slacks $flow_dir/eco1_slack.rpt "ECO 1, own extraction"

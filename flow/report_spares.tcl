@@ -5,6 +5,8 @@
 # no site is more than 0.11 um from one measured. The targets: spare cells 1 to 2% of the placed
 # standard cells, at least 64 spare flops, and no site farther than 25 um. SPARES PASS or
 # SPARES FAIL ends the report. SPARES_CASE names a script that damages the layout first.
+# SPARES_RENAMED names an ECO's list of spare flops renamed to the registers that they implement
+# (spare name, then new name, a pair a line): those count as spares of their groups, in use.
 
 foreach name {SPARES_DB SPARES_REPORT} {
   if {![info exists ::env($name)]} {
@@ -21,6 +23,19 @@ set reach_limit_um 25.0
 set share_range {1.0 2.0}
 set flops_min 64
 
+set renamed {}
+if {[info exists ::env(SPARES_RENAMED)] && $::env(SPARES_RENAMED) ne ""} {
+  set channel [open $::env(SPARES_RENAMED)]
+  while {[gets $channel line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 2} {
+      error "report_spares: unread line in $::env(SPARES_RENAMED): $line"
+    }
+    dict set renamed [lindex $line 1] [lindex $line 0]
+  }
+  close $channel
+}
+
 set placed 0
 set spares 0
 set spare_flops 0
@@ -32,7 +47,11 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[$master isBlock] || [$master isFiller] || [regexp {^(TAPCELL|DECAP|FILLER)} $name]} continue
   incr placed
-  if {![regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} continue
+  set spare_name [$inst getName]
+  if {[dict exists $renamed $spare_name]} {
+    set spare_name [dict get $renamed $spare_name]
+  }
+  if {![regexp {^(spare_g[0-9]+)_} $spare_name -> group]} continue
   incr spares
   dict incr by_type $name
   if {[string match SDFH* $name]} {

@@ -42,9 +42,12 @@ else
 	env $(CHECK_ENV) scripts/reset_x.py --design netlist --netlist $(RESET_X_NETLIST) --out $(CHECKS_DIR)/reset_x/netlist
 endif
 
-# A control register without its reset must be reported unknown
+# A control register without its reset must be reported unknown. ECO 1's RTL is the patched copy
+# in build/eco1/src, whose splitter the ECO changed, so its case is written against that copy.
+RESET_X_CASE := tests/cases/reset_x_spare_valid_no_reset$(if $(filter eco1,$(GRADE)),_eco1).patch
+
 reset-x-case:
-	env $(CHECK_ENV) scripts/reset_x.py --design rtl --patch tests/cases/reset_x_spare_valid_no_reset.patch \
+	env $(CHECK_ENV) scripts/reset_x.py --design rtl --patch $(RESET_X_CASE) \
 	  --expect-unknown rx_tready --out $(CHECKS_DIR)/reset_x/case
 
 # Scan shift through every chain of a stitched layout

@@ -25,13 +25,18 @@ start = "build/flow/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "ECO 1 is made in metal alone: every cell, spare cells and fill included, stays as placed, and the ports, their pins and the outline stay"
 
+# The 23 spare flops that implement the ECO's registers are renamed in place to those registers'
+# names (same master, site and orientation), so that equivalence pairs them by name. The frozen
+# table's base_layers still holds every cell below metal where it was; the goals count a renamed
+# cell as one removed and one added, so each allows the 23 renamed flops and no more
+# (build/eco1/flow/eco1_registers.txt lists them).
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 23
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 23
 
 [[goal]]
 figure = "cells_moved"
@@ -130,15 +135,10 @@ reason = "request and acknowledge of the four-phase register handshake, each a l
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.access_addr", "u_ring_node.access_wdata", "u_ring_node.access_write"]
+from = ["u_ring_node.access_addr", "u_ring_node.access_wdata", "u_ring_node.access_write", "u_ring_node.access_queue_enable"]
 reason = "held by the ring node from the request until the acknowledge falls, and used by the core only after its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_regs.access_rdata", "u_core_regs.access_error"]
 reason = "held by the core from the acknowledge until the request falls, and loaded by the ring node only after its synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["spare_g*_sdfhx1_*"]
-reason = "ECO 1's spare flops on clk_ring that hold u_ring_node.access_queue_enable and access_wdata[7:1] (which spares, build/eco1/flow/eco1_spares.rpt): loaded with the address and data by the ring node and held from the request until the acknowledge falls, and used by the core only after its synchronized request, as the released access fields are"
