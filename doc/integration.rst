@@ -522,8 +522,9 @@ placement, pins and bump positions are those above. What the chip sees different
   full-load workload (111.13 mW at the typical corner, the memories at 4.329, 3.788 and 2.165 mW
   each), against 2.50% for release 1.1's grid at the same load.
 * The hand-off views of the grade are built into build/fast/views with the same files as above
-  (runs/views-6.rst). One model figure is 2.65 ps pessimistic (``hw_awready`` setup at FF with 40 ps
-  edges); the rest are within 1.00 ps.
+  (runs/views-6.rst). One model figure is 2.65 ps optimistic (``hw_awready`` setup at FF with 40 ps
+  edges: the model asks 2.65 ps less than the block needs), since the timing-model writer leaves
+  out the block's paths through one FAx1's CON to SN arc; the rest are within 1.00 ps.
 
 Scan
 ----

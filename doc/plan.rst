@@ -1076,20 +1076,44 @@ register:
 Gates. eco/eco1_gates.tcl lists the added logic as taps (existing nets named by a pin of an
 existing cell), gates and flops; flow/eco1.tcl places each where its connections balance, takes
 the free spare of its type nearest that point within 40 um, else another spare type that serves
-(an AO22 for an AO21, an AOI21 for a NAND2 or NOR2), else builds it from NAND2, NOR2 and
-inverters there. New flops are drawn to their clock gate, take the nearest leaf of the named
-register's gated clock, and join the chain of that clock at the link with the shortest detour;
-the chain order file is rewritten. The list: the 0x0108 match in the ring node (a tree of 15
-NAND2 and NOR2 and two inverters) into one spare flop; seven held and seven presented data bits
-(14 flops, 7 inverters); the write strobe from the handshake registers themselves (the take
-signal arrives late through the reset's buffer tree); per bit an OA21 and OAI21 for the next
-value, an inverter and an AO21 onto the read data input, and a buffer towards the ingress; the
-error input cleared on a match; and at the ingress an 8:1 select of AO22 gates with inverted
-selects and the OR onto the queue number's bit 4 in front of its loads.
+(an AO22 for an AO21, an AOI21 for a NAND2 or NOR2, an exclusive OR with one input low for a
+buffer), else builds it from NAND2, NOR2 and inverters there. The list: the 0x0108 match in the
+ring node (a tree of 15 NAND2 and NOR2 and two inverters) into one spare flop; seven held and
+seven presented data bits (14 flops, 7 inverters, and 7 AO22 that keep a held bit on the take
+select's complement, as synthesis built bit 0: the held fields' gated clock serves more
+registers than the held data); the write strobe from the handshake registers themselves (the
+take signal arrives late through the reset's buffer tree); per bit an AOI21 and OAI21 for the
+next value, and an inverter and an AO21 onto the read data input; the error input cleared on a
+match; and at the ingress an 8:1 select of AO22 gates with inverted selects, its last level made
+twice, and the OR onto the queue number's bit 4 in front of each skid register.
+
+Flops. Each new flop takes the free spare flop with the least sum of its distances from a leaf of
+the named register's gated clock and from its balanced point (drawn four times as hard to that
+register as to a gate), and joins the chain of that clock at the link with the shortest detour;
+the chain order file is rewritten. A flop farther than 18 um from its leaf's driver hangs on a
+spare buffer placed beside that driver, unless the leaf's driver is x6 or stronger with at most
+four sinks. Each spare flop is then renamed in place to the instance name of the register that it
+implements in the patched RTL's synthesis (same master, site and orientation), so that
+equivalence pairs it by name; sign-off's goals count each of the 23 as one cell removed and one
+added, and the frozen table still holds every cell below metal where it was.
+
+Wires and hold. Before the route, every new connection that reaches more than 55 um from a weak
+driver (30 um from the ports' fractional hold buffers) gets a strong buffering spare (BUFx4,
+BUFx2, or OA21x2 with its inputs joined) about 40 um along the way, and the buffer's own net is
+looked at again. After the route, up to four rounds on the script's own extraction take each pin
+over 85% of the slew limit at SS whose net carries the ECO's loads, and give it a strong buffer
+beside its driver, and take each endpoint under +10 ps of hold at FF in either mode that has
+80 ps of setup room, and put a weak buffering spare in front of it; the touched nets are routed
+again after each round. The held tag's bit 5, which the grade's sign-off reads at +5.5 ps and
+this extraction above +10 ps, gets its hold buffer from the list.
 
 Timing. The ingress select is on the ``rx_tuser`` input path, whose specification budget leaves
 about 460 ps at SS for the port buffer, the added select and the skid buffer's existing input
-select. The released path has 124 ps of setup slack into ``head_beat[18]``. Three x1 AO22 levels,
-two inverters and the OR take 250 ps even with the gates side by side, and the spare groups near
-the port lie 20 to 40 um apart, which makes each level 90 to 150 ps. The runs of ECO 1 record what
-this left (runs/eco-1.rst).
+select. The released path has 124 ps of setup slack into ``head_beat[18]``. Release 1.3 closed it
+by clocking both skid registers of bit 18 through spare buffers, which put them 79 ps off the rx
+port registers' mean clock arrival (the bound is 47 ps). Release 1.4 keeps every port register on
+its leaf and places each level of the select further along the line from the port's buffer to
+the spare skid register (anchors in the list), with two inverters of bit 14 and the last level
+made twice, so that every stage drives a short wire and the long wires carry the enable bits,
+which have a whole cycle. The RTL is unchanged; the runs of ECO 1 record the figures
+(runs/eco-1.rst).

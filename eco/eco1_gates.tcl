@@ -177,3 +177,10 @@ eco_gate head_mark_when_n NAND2 {A head_load B head_from_port} head_mark_when_n
 eco_gate head_mark_when INV {A head_mark_when_n} head_mark_when
 eco_gate head_mark AO21 {A1 queue_off_head A2 head_mark_when B head_next} head_next_marked
 eco_connect {u_splitter.head_beat[18]$_DFFE_PP_} D head_next_marked
+
+# The held tag's bit 5 has the least hold margin at the ring port: +5.5 ps at FF in the grade's
+# sign-off, where this script's own extraction reads more than +10 ps, so its hold repair passes it
+# by. A spare buffer in front of its data input gives it the +6 ps margin.
+eco_tap tag5 pin {u_ring_node.held_tag[5]$_DFFE_PP_} D
+eco_gate tag5_delay BUF {A tag5} tag5_late
+eco_connect {u_ring_node.held_tag[5]$_DFFE_PP_} D tag5_late

@@ -160,6 +160,8 @@ flow-check-cases: $(FLOW_DIR)/place.odb
 # final layout into another folder
 PICTURE_DEF ?= $(FLOW_DIR)/6_final.def
 PICTURE_DIR ?= $(FLOW_DIR)
+# An ECO's spare flops under their registers' names are drawn as spares in use
+PICTURE_RENAMED ?= $(if $(filter eco1,$(GRADE)),$(FLOW_DIR)/eco1_registers.txt)
 
 flow-picture: $(FLOW_DIR)/place.odb
 	@echo "flow/picture.tcl > $(FLOW_DIR)/picture.log"
@@ -169,5 +171,5 @@ flow-picture: $(FLOW_DIR)/place.odb
 flow-route-picture: $(PICTURE_DEF)
 	@mkdir -p $(PICTURE_DIR)
 	@echo "flow/picture.tcl > $(PICTURE_DIR)/route_picture.log"
-	@env $(FLOW_ENV) FLOW_STAGE=6_final PICTURE_DEF=$< PICTURE_FILE=$(PICTURE_DIR)/6_final.png \
+	@env $(FLOW_ENV) FLOW_STAGE=6_final PICTURE_DEF=$< PICTURE_FILE=$(PICTURE_DIR)/6_final.png PICTURE_RENAMED=$(PICTURE_RENAMED) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture.tcl > $(PICTURE_DIR)/route_picture.log 2>&1

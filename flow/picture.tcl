@@ -61,9 +61,59 @@ if {$stage ne "place"} {
   }
 }
 
-# Spare cells, and the cells of a functional ECO on them, stand out in the highlight colour
+# Spare cells stand out in one highlight colour, and those that a functional ECO uses in another,
+# each also ringed: a spare whose output drives a net, and each spare flop that PICTURE_RENAMED (the ECO's
+# list of spare and register names) says now carries a register's name. Names with brackets are
+# found by a pattern with those characters left open.
 if {$stage ne "place"} {
-  select -type Inst -name "spare_g*" -highlight 0
+  set used {}
+  set unused {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match spare_g* $name] || [string match TIE* [[$inst getMaster] getName]]} continue
+    set in_use 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        set in_use 1
+      }
+    }
+    if {$in_use} {
+      lappend used $name
+    } else {
+      lappend unused $name
+    }
+  }
+  if {[info exists ::env(PICTURE_RENAMED)] && $::env(PICTURE_RENAMED) ne ""} {
+    set channel [open $::env(PICTURE_RENAMED)]
+    while {[gets $channel line] >= 0} {
+      if {[string match #* $line] || [llength $line] != 2} continue
+      lappend used [string map {\[ * \] * $ * \\ *} [lindex $line 1]]
+    }
+    close $channel
+  }
+  foreach name $unused {
+    select -type Inst -name $name -highlight 0
+  }
+  foreach name $used {
+    select -type Inst -name $name -highlight 3
+  }
+  # At the README's scale a single cell is two pixels: a ring marks each one in use
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set mark 0
+    foreach pattern $used {
+      if {[string match $pattern $name]} {
+        set mark 1
+        break
+      }
+    }
+    if {!$mark} continue
+    set box [$inst getBBox]
+    add_label -position [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+      -anchor center -size 16 -color magenta o
+  }
+  puts "picture: [llength $unused] spare cells unused, [llength $used] in use"
 }
 
 # Without an area the offscreen window has no size yet, and nothing is drawn. Coarser than

@@ -239,7 +239,7 @@ column says otherwise. Each run has its record beside this file.
      - signoff-7.rst
    * - views-6
      - c837820
-     - hand-off views of signoff-7 against the block; written constraints agree in all 190 group figures; one model item 2.65 ps pessimistic (listed miss)
+     - hand-off views of signoff-7 against the block; written constraints agree in all 190 group figures; one model item 2.65 ps optimistic, traced to the timing-model writer (listed miss)
      -
      -
      -
@@ -297,3 +297,13 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router and deck); 60 pins over the slew limit at SS
      - as signoff-10
      - eco-1.rst
+   * - views-7
+     - bbe1477
+     - ECO 1's views against its layout (release 1.3 mapping): views-compare fails the two hw_awready model items at SS (-3.05 and -2.23 ps), traced to the timing-model writer's dropped CON to SN arc as in views-6 (listed miss)
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-7.rst
