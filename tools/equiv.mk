@@ -7,7 +7,7 @@ EQUIV_STAGE ?= final
 EQUIV_BUDGET_S ?= 3600
 EQUIV_CASE_BUDGET_S ?= 1200
 EQUIV_RESET_CYCLES ?= 1
-EQUIV_BAD_CASES ?= tests/cases/equiv_output_gate.tcl
+EQUIV_BAD_CASES ?= tests/cases/equiv_output_gate.tcl $(if $(filter eco1,$(GRADE)),tests/cases/equiv_eco1_write_strobe.tcl)
 # The changed AND2 gets no answer within any budget tried, so it runs only when named
 EQUIV_SLOW_CASES := tests/cases/equiv_one_gate.tcl
 
@@ -44,22 +44,39 @@ $(EQUIV_REFERENCE): $(DESIGN_JSON) $(EQUIV_RTL) $(MACRO_LIBS) $(TOOLS_MK) tools/
 # An ECO's register names for its spare flops
 EQUIV_RENAME ?= $(if $(filter eco1,$(GRADE)),$(FLOW_DIR)/eco1_registers.txt)
 
-EQUIV_ENV = EQUIV_RENAME=$(EQUIV_RENAME) EQUIV_TOOL=$(EQUIV_TOOL) PNR_TOOL=$(PNR_TOOL) THREADS=$(THREADS) EQUIV_TOP=$(EQUIV_TOP) \
-  EQUIV_DB=$(EQUIV_DB) EQUIV_REFERENCE=$(EQUIV_REFERENCE) EQUIV_HINTS=$(SYNTH_DIR)/hints \
+# A metal-only ECO is proved in two steps: its synthesis netlist against the RTL with its hints,
+# then the layout against that netlist with the registers paired by name. The paired proof names a
+# wrong next state at once, where the search from reset of a single proof can run out of time.
+EQUIV_THROUGH_SYNTH ?= $(if $(filter eco1,$(GRADE)),1)
+EQUIV_SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+EQUIV_ENV = EQUIV_TOOL=$(EQUIV_TOOL) PNR_TOOL=$(PNR_TOOL) THREADS=$(THREADS) EQUIV_TOP=$(EQUIV_TOP) \
+  EQUIV_REFERENCE=$(EQUIV_REFERENCE) EQUIV_HINTS=$(SYNTH_DIR)/hints EQUIV_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
   EQUIV_LIBERTY="$(CELL_LIBS_SLOW) $(MACRO_LIBS)" EQUIV_CLOCKS="$(EQUIV_CLOCKS)" \
   EQUIV_RESETS="$(EQUIV_RESETS)" EQUIV_RESET_CYCLES=$(EQUIV_RESET_CYCLES) \
   EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" EQUIV_REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S)
 
-equiv: $(EQUIV_REFERENCE) $(EQUIV_DB_TARGET)
-	@test -f $(SYNTH_DIR)/hints/hints.lec || { echo "equivalence: synthesis wrote no hints in $(SYNTH_DIR)/hints"; exit 1; }
-	@env $(EQUIV_ENV) EQUIV_RUN=$(EQUIV_DIR)/$(EQUIV_STAGE) EQUIV_CASE= tools/equiv.sh
+# The layout's database against the RTL, or against the synthesis netlist in a chain
+EQUIV_LAYOUT_ENV = $(EQUIV_ENV) EQUIV_DB=$(EQUIV_DB) EQUIV_RENAME=$(EQUIV_RENAME) \
+  EQUIV_GOLDEN_NETLIST=$(if $(EQUIV_THROUGH_SYNTH),$(EQUIV_SYNTH_NETLIST))
 
-# Each bad input must make the same check fail, with a difference or with no proof
-equiv-case: $(EQUIV_REFERENCE) $(EQUIV_DB_TARGET)
+equiv: $(EQUIV_REFERENCE) $(EQUIV_DB_TARGET) $(if $(EQUIV_THROUGH_SYNTH),$(EQUIV_SYNTH_NETLIST))
+	@test -f $(SYNTH_DIR)/hints/hints.lec || { echo "equivalence: synthesis wrote no hints in $(SYNTH_DIR)/hints"; exit 1; }
+ifneq ($(EQUIV_THROUGH_SYNTH),)
+	@echo "equivalence: synthesis netlist against the RTL"
+	@env $(EQUIV_ENV) EQUIV_DB= EQUIV_RENAME= EQUIV_GOLDEN_NETLIST= EQUIV_VERILOG=$(EQUIV_SYNTH_NETLIST) \
+	  EQUIV_RUN=$(EQUIV_DIR)/synth EQUIV_CASE= tools/equiv.sh
+	@echo "equivalence: layout against the synthesis netlist, registers paired by name"
+endif
+	@env $(EQUIV_LAYOUT_ENV) EQUIV_RUN=$(EQUIV_DIR)/$(EQUIV_STAGE) EQUIV_CASE= tools/equiv.sh
+
+# Each bad input must make the same check fail, with a difference or with no proof. In a chain
+# the cases change the layout, so only its link runs.
+equiv-case: $(EQUIV_REFERENCE) $(EQUIV_DB_TARGET) $(if $(EQUIV_THROUGH_SYNTH),$(EQUIV_SYNTH_NETLIST))
 	@test -f $(SYNTH_DIR)/hints/hints.lec || { echo "equivalence: synthesis wrote no hints in $(SYNTH_DIR)/hints"; exit 1; }
 	@for case in $(EQUIV_BAD_CASES); do \
 	  run=$(EQUIV_DIR)/case_$$(basename $$case .tcl); \
-	  if env $(EQUIV_ENV) EQUIV_BUDGET_S=$(EQUIV_CASE_BUDGET_S) EQUIV_RUN=$$run EQUIV_CASE=$$case tools/equiv.sh; then \
+	  if env $(EQUIV_LAYOUT_ENV) EQUIV_BUDGET_S=$(EQUIV_CASE_BUDGET_S) EQUIV_RUN=$$run EQUIV_CASE=$$case tools/equiv.sh; then \
 	    echo "equivalence passed the bad input $$case"; exit 1; fi; \
 	  status=$$(cat $$run/eqcheck.rc 2> /dev/null || echo none); \
 	  case $$status in \

@@ -1,31 +1,53 @@
-# Netlists of a layout database for the equivalence check
+# Netlists of a layout database or a synthesis netlist for the equivalence check
 
-read_db $::env(EQUIV_DB)
+if {[info exists ::env(EQUIV_DB)] && $::env(EQUIV_DB) ne ""} {
+  read_db $::env(EQUIV_DB)
+} else {
+  foreach lef $::env(EQUIV_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(EQUIV_VERILOG)
+  link_design $::env(EQUIV_TOP)
+}
 set block [ord::get_db_block]
 
 # Bad input for the check's own test
-if {$::env(EQUIV_CASE) ne ""} {
+if {[info exists ::env(EQUIV_CASE)] && $::env(EQUIV_CASE) ne ""} {
   source $::env(EQUIV_CASE)
 }
 
-# A metal-only ECO implements new registers on spare flops, which keep the spares' names in the
-# layout: the netlist for the check takes the registers' names (EQUIV_RENAME, lines of
-# "INSTANCE REGISTER")
+# A metal-only ECO implements new registers on spare flops. The netlist for the check takes the
+# registers' names (EQUIV_RENAME, lines of "INSTANCE REGISTER"). A line whose spare already
+# carries the register's name, or that names the register alone, is left as it is, but the
+# register must be there.
 if {[info exists ::env(EQUIV_RENAME)] && $::env(EQUIV_RENAME) ne ""} {
   set channel [open $::env(EQUIV_RENAME)]
   set renamed 0
+  set in_place 0
   while {[gets $channel line] >= 0} {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} continue
     lassign $line from to
-    set inst [$block findInst $from]
-    if {$inst eq "NULL"} {
-      error "equivalence netlist: no instance $from to rename"
+    if {$to eq ""} {
+      set to $from
     }
-    $inst rename $to
-    incr renamed
+    set inst [$block findInst $from]
+    if {$from ne $to && $inst ne "NULL"} {
+      if {[$block findInst $to] ne "NULL"} {
+        error "equivalence netlist: both $from and $to are instances"
+      }
+      $inst rename $to
+      incr renamed
+    } elseif {[$block findInst $to] ne "NULL"} {
+      incr in_place
+    } else {
+      error "equivalence netlist: neither $from nor $to is an instance"
+    }
   }
   close $channel
-  puts "Renamed $renamed ECO registers"
+  if {$renamed + $in_place == 0} {
+    error "equivalence netlist: no register in $::env(EQUIV_RENAME)"
+  }
+  puts "ECO registers: $renamed renamed, $in_place named in the layout"
 }
 
 # Cells without signal pins
