@@ -133,6 +133,14 @@ proc net_point {net} {
   set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
   list [$box xMin] [$box yMin]
 }
+# The input through which a clock buffer passes the clock: A, or A1 of a gate used as a buffer
+proc clock_input {cell} {
+  set input [$cell findITerm A]
+  if {$input eq "NULL"} {
+    set input [$cell findITerm A1]
+  }
+  return $input
+}
 # The clock gate in front of a register, through the tree's buffers, or "" for a register on a
 # clock port's tree
 proc clock_gate_or_none {inst} {
@@ -151,7 +159,7 @@ proc clock_gate_or_none {inst} {
       dict set ::gate_cache $inst $cell
       return $cell
     }
-    set net [[$cell findITerm A] getNet]
+    set net [[clock_input $cell] getNet]
   }
 }
 set gate_cache {}
@@ -166,7 +174,7 @@ proc clock_gate_of {inst} {
     if {[string match ICG* [[$cell getMaster] getName]]} {
       return $cell
     }
-    set net [[$cell findITerm A] getNet]
+    set net [[clock_input $cell] getNet]
   }
 }
 # A port's value as its logic reads it: behind buffers and inverter pairs, every net that feeds
@@ -442,7 +450,8 @@ proc take_spare_in_group {type group x y} {
   return ""
 }
 set cluster_group {}
-# Clock leaves: the nets below a gate's output, through buffers, that reach scan flops
+# Clock leaves: the nets below a gate's output, through buffers, that reach flops or further clock
+# gates
 proc clock_leaves {gate} {
   set leaves {}
   set queue [list [[$gate findITerm GCLK] getNet]]
@@ -452,23 +461,42 @@ proc clock_leaves {gate} {
       if {[$iterm isOutputSignal]} continue
       set cell [$iterm getInst]
       set master [[$cell getMaster] getName]
-      if {[string match SDFH* $master] && ![string match spare_g* [$cell getName]]} {
-        dict set leaves [$net getName] $net
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+      if {[regexp {^(BUF|HB)} $master]} {
         lappend queue [[$cell findITerm Y] getNet]
+      } elseif {![string match spare_g* [$cell getName]]} {
+        # A net that clocks a flop or a further clock gate is a leaf of this gated clock
+        dict set leaves [$net getName] $net
       }
     }
   }
   dict values $leaves
 }
 
+# A leaf that drives a far flop's stub itself: an x12 or x16 driver with up to 24 sinks, an x6 to
+# x10 driver with up to eight, or an x4 driver with up to two. A weak leaf counts 30 um further when
+# a flop looks for its leaf, so that a far flop hangs on a strong leaf without a buffer (a buffer
+# after a weak leaf put ECO 1's enable bits 374 ps after the clock port at SS, against 350 ps).
+proc strong_leaf {leaf} {
+  set driver [driver_of $leaf]
+  if {$driver eq ""} {
+    return 0
+  }
+  set sinks [expr {[llength [$leaf getITerms]] - 1}]
+  set master [[$driver getInst] getMaster]
+  set name [$master getName]
+  expr {([regexp {x(12|16)f?_ASAP7} $name] && $sinks <= 24) || ([regexp {x(6|8|10)f?_ASAP7} $name] && $sinks <= 8) ||
+        ([regexp {x4f?_ASAP7} $name] && $sinks <= 2)}
+}
+proc leaf_penalty {leaf} {
+  expr {[strong_leaf $leaf] ? 0.0 : 30.0 * $::dbu}
+}
 proc leaf_points {name} {
   global nodes leaf_cache
   set register [dict get $nodes $name clock_of]
   if {![dict exists $leaf_cache $register]} {
     set points {}
     foreach leaf [clock_leaves [clock_gate_of [find_inst $register]]] {
-      lappend points [net_point $leaf]
+      lappend points [concat [net_point $leaf] [leaf_penalty $leaf]]
     }
     dict set leaf_cache $register $points
   }
@@ -487,7 +515,7 @@ proc take_flop_spare {name x y apart} {
     lassign [pin_point [lindex [$inst getITerms] 0]] ix iy
     set leaf_distance 1e18
     foreach point $leaves {
-      set leaf_distance [expr {min($leaf_distance, hypot($ix - [lindex $point 0], $iy - [lindex $point 1]))}]
+      set leaf_distance [expr {min($leaf_distance, hypot($ix - [lindex $point 0], $iy - [lindex $point 1]) + [lindex $point 2])}]
     }
     set score [expr {$leaf_distance + hypot($ix - $x, $iy - $y)}]
     if {$score < $best_score} {
@@ -571,41 +599,47 @@ set eco_cells {}
 # long wire with a sharp edge.
 set clock_plan {}
 set clock_buffer_of {}
+set leaf_load {}
 proc nearest_leaf {spare clock_of} {
   set here [pin_point [$spare findITerm CLK]]
   set best ""
   set best_distance 1e18
+  set best_score 1e18
   foreach leaf [clock_leaves [clock_gate_of [find_inst $clock_of]]] {
     lassign [net_point $leaf] lx ly
     set dist [expr {hypot($lx - [lindex $here 0], $ly - [lindex $here 1])}]
-    if {$dist < $best_distance} {
+    # Each new flop already on a leaf counts 10 um, so that far flops spread over the leaves
+    set load [expr {[dict exists $::leaf_load [$leaf getName]] ? [dict get $::leaf_load [$leaf getName]] : 0}]
+    set score [expr {$dist + [leaf_penalty $leaf] + $load * 10.0 * $::dbu}]
+    if {$score < $best_score} {
       set best $leaf
       set best_distance $dist
+      set best_score $score
     }
   }
   list $best $best_distance
 }
-# A leaf whose driver is x6 or stronger and drives at most four sinks drives a far flop's stub
-# itself: a buffer would delay the flop's clock, which takes hold margin from the ring port's
-# paths into the new held-data flops
-proc strong_leaf {leaf} {
-  set driver [driver_of $leaf]
-  if {$driver eq ""} {
-    return 0
-  }
-  set sinks [expr {[llength [$leaf getITerms]] - 1}]
-  expr {[regexp {x(6|8|10|12|16)f?_ASAP7} [[[$driver getInst] getMaster] getName]] && $sinks <= 4}
-}
+# A flop beyond the stub distance from its leaf's driver hangs on that leaf directly where the leaf
+# is strong, and through one buffer beside a weak leaf's driver. On this script's extraction with
+# the typical libraries, release 1.3's mapping read 84 to 91 ps of clock slew at TT where sign-off
+# read up to 72.6 ps (eight enable bits behind one buffer after a weak leaf), and 65 to 71 ps where
+# sign-off read under 60 ps (seven data flops on one x6 leaf with 2 sinks, stubs of 23 to 67 um).
 proc plan_clocks {} {
   global flops assigned clock_plan clock_buffer_of eco_clock_stub_um eco_buffer_reach_um dbu
   foreach flop $flops {
     lassign $flop name register d qn clock_of
     lassign [nearest_leaf [lindex [dict get $assigned $name] 0] $clock_of] leaf distance
-    dict set clock_plan $name [list $leaf $distance]
-    if {$distance > $eco_clock_stub_um * $dbu && ![strong_leaf $leaf] && ![dict exists $clock_buffer_of [$leaf getName]]} {
-      lassign [net_point $leaf] lx ly
-      dict set clock_buffer_of [$leaf getName] [take_buffer $lx $ly strong [expr {$eco_buffer_reach_um * $dbu}]]
+    dict incr ::leaf_load [$leaf getName]
+    if {$distance <= $eco_clock_stub_um * $dbu || [strong_leaf $leaf]} {
+      dict set clock_plan $name [list $leaf $distance]
+      continue
     }
+    set key [$leaf getName]
+    if {![dict exists $clock_buffer_of $key]} {
+      lassign [net_point $leaf] lx ly
+      dict set clock_buffer_of $key [take_buffer $lx $ly strong [expr {$eco_buffer_reach_um * $dbu}]]
+    }
+    dict set clock_plan $name [list $leaf $distance $key]
   }
 }
 set clocks_planned 0
@@ -829,27 +863,28 @@ foreach flop $flops {
   }
   set spare [lindex [dict get $assigned $name] 0]
   set here [pin_point [$spare findITerm CLK]]
-  # Clock: the planned leaf, through the buffer planned for it where the flop is far from its driver
+  # Clock: the planned leaf, through the buffer planned for the flop's group where the flop is far
+  # from the leaf's driver
   set gate [clock_gate_of [find_inst $clock_of]]
-  lassign [dict get $clock_plan $name] best best_distance
-  if {$best_distance > $eco_clock_stub_um * $dbu && [dict exists $clock_buffer_of [$best getName]]} {
+  lassign [dict get $clock_plan $name] best best_distance key
+  if {$key ne ""} {
     set leaf [$best getName]
-    if {![dict exists $clock_isolation $leaf]} {
-      set choice [dict get $clock_buffer_of $leaf]
+    if {![dict exists $clock_isolation $key]} {
+      set choice [dict get $clock_buffer_of $key]
       if {$choice eq ""} {
-        dict set clock_isolation $leaf $best
-        lappend clock_buffers "$leaf: none, no spare buffer within $eco_buffer_reach_um um of its driver"
+        dict set clock_isolation $key $best
+        lappend clock_buffers "$key: none, no spare buffer within $eco_buffer_reach_um um of its driver"
       } else {
         lassign $choice buffer distance
         set isolated [odb::dbNet_create $block "eco1_clock_[dict size $clock_isolation]"]
         connect_buffer $choice $best $isolated
-        dict set clock_isolation $leaf $isolated
+        dict set clock_isolation $key $isolated
         lappend ::extra_spares [list $buffer "clock buffer after $leaf"]
-        lappend clock_buffers [format "%s after %s, %.1f um from its driver" [$buffer getName] $leaf [expr {$distance / $dbu}]]
+        lappend clock_buffers [format "%s after %s" [$buffer getName] $leaf]
       }
     }
     lappend clock_buffers [format "  %s %.1f um from the driver of %s" $name [expr {$best_distance / $dbu}] $leaf]
-    set best [dict get $clock_isolation $leaf]
+    set best [dict get $clock_isolation $key]
   }
   connect_pin [$spare findITerm CLK] $best
   # Scan: the link between two flops of the same gated clock that is nearest the new flop (the sum
