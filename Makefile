@@ -127,7 +127,8 @@ SIGNOFF_STEPS := gds signoff-run views checks check-cases
 ifeq ($(GRADE),base)
 SIGNOFF_STEPS += eco-signoff
 else ifeq ($(GRADE),eco1)
-SIGNOFF_STEPS := eco-src synth gds signoff-run views views-compare checks check-cases
+# ECO 1 adds the project's equivalence proof of its netlist against the patched RTL and its bad inputs
+SIGNOFF_STEPS := eco-src synth gds signoff-run views views-compare checks check-cases equiv equiv-case
 endif
 
 signoff:
