@@ -948,7 +948,9 @@ foreach flop $flops {
   if {[llength $found] != 1} {
     error "eco1: $register is [llength $found] instances in $::env(ECO_SYNTH): $found"
   }
-  set instance [lindex $found 0]
+  # Brackets escaped as in the database's own register names, which its DEF writes as \[ and \];
+  # a plain bracket there reads as a bus bit, and the instance no longer matches its nets
+  set instance [string map {[ \\[ ] \\]} [lindex $found 0]]
   if {[$block findInst $instance] ne "NULL"} {
     error "eco1: an instance $instance is already in the database"
   }

@@ -28,10 +28,12 @@ if {[info exists ::env(SPARES_RENAMED)] && $::env(SPARES_RENAMED) ne ""} {
   set channel [open $::env(SPARES_RENAMED)]
   while {[gets $channel line] >= 0} {
     if {[string match #* $line] || [string trim $line] eq ""} continue
-    if {[llength $line] != 2} {
+    # Split, not read as a list, so that the escaped brackets of a name stay as the database has them
+    set fields [lsearch -all -inline -not -exact [split [string trim $line] " "] ""]
+    if {[llength $fields] != 2} {
       error "report_spares: unread line in $::env(SPARES_RENAMED): $line"
     }
-    dict set renamed [lindex $line 1] [lindex $line 0]
+    dict set renamed [lindex $fields 1] [lindex $fields 0]
   }
   close $channel
 }
