@@ -84,8 +84,11 @@ eco_gate reset_inverse INV {A reset_n} keep_reset
 # clock's enable serves more registers than the held data, so, as synthesis built bit 0 (the AO32
 # in front of its flop), a held bit loads the frame's data bit behind the ring port's buffers on
 # the take select and keeps its value on the select's complement; the access data bit loads the
-# held bit on its own clock's enable alone. Each bit's gates and flops go to one group (the
-# cluster ring$k) where it has them.
+# held bit on its own clock's enable alone. That enable is the RTL's start of a core access, which
+# loads the presented address too, and synthesis gave the two fields gates of their own: a
+# presented data bit takes a leaf of either gate (five leaves beside the register block, where the
+# data field's gate has one), and equivalence holds it to the data field's enable. Each bit's gates
+# and flops go to one group (the cluster ring$k) where it has them.
 eco_tap held_keep_tap pin _089680_ A1
 eco_tap held_load_tap pin _089680_ B2
 # The selects reach the seven new gates through buffers, which keep the load off the released
@@ -101,7 +104,7 @@ for {set k 1} {$k < 8} {incr k} {
   eco_gate held_next$k AO22 [list A1 held_keep A2 held$k B1 frame$k B2 $load] held_next$k ring$k
   eco_flop held$k "u_ring_node.held_data\[$k\]" held_next$k held_n$k [format $ring_flop "held_data\[0\]"] ring$k
   eco_gate held_inv$k INV [list A held_n$k] held$k ring$k
-  eco_flop wdata$k "u_ring_node.access_wdata\[$k\]" held$k wdata_n$k [format $ring_flop "access_wdata\[0\]"] ring$k
+  eco_flop wdata$k "u_ring_node.access_wdata\[$k\]" held$k wdata_n$k [list [format $ring_flop "access_wdata\[0\]"] [format $ring_flop "access_addr\[0\]"]] ring$k
 }
 
 # Each enable bit: one after reset, loaded on the write, else held.

@@ -49,6 +49,11 @@ set eco_clock_stub_um 18.0
 # only before an endpoint with at least this much setup slack at SS.
 set eco_slew_share 0.85
 set eco_hold_target_ps 10.0
+# Paths from an input port into a register on a clock leaf that took new flops get 12 ps more:
+# sign-off read the ring port's path into a new held-data flop at +3.2 ps where this extraction
+# read +15.9 ps (its leaf 10 ps slower there with the new stubs, and another reference register
+# for the port's latency)
+set eco_hold_port_extra_ps 12.0
 set eco_hold_setup_room_ps 80.0
 set eco_repair_rounds 4
 # A repair or clock buffer goes within this distance of the driver that it relieves
@@ -306,7 +311,7 @@ foreach flop $flops {
 set clock_points {}
 foreach flop $flops {
   lassign $flop name register d qn clock_of cluster
-  set point [pin_point [[find_inst $clock_of] findITerm CLK]]
+  set point [pin_point [[find_inst [lindex $clock_of 0]] findITerm CLK]]
   dict set clock_points $name [list $point $point $point $point]
 }
 
@@ -495,7 +500,7 @@ proc leaf_points {name} {
   set register [dict get $nodes $name clock_of]
   if {![dict exists $leaf_cache $register]} {
     set points {}
-    foreach leaf [clock_leaves [clock_gate_of [find_inst $register]]] {
+    foreach leaf [clock_leaves_of $register] {
       lappend points [concat [net_point $leaf] [leaf_penalty $leaf]]
     }
     dict set leaf_cache $register $points
@@ -503,6 +508,16 @@ proc leaf_points {name} {
   dict get $leaf_cache $register
 }
 set leaf_cache {}
+# The leaves of the gated clocks of one or more registers whose clock gates share one enable
+proc clock_leaves_of {registers} {
+  set leaves {}
+  foreach register $registers {
+    foreach leaf [clock_leaves [clock_gate_of [find_inst $register]]] {
+      dict set leaves [$leaf getName] $leaf
+    }
+  }
+  dict values $leaves
+}
 proc take_flop_spare {name x y apart} {
   global free cluster_group dbu
   set taken [dict values $cluster_group]
@@ -605,7 +620,7 @@ proc nearest_leaf {spare clock_of} {
   set best ""
   set best_distance 1e18
   set best_score 1e18
-  foreach leaf [clock_leaves [clock_gate_of [find_inst $clock_of]]] {
+  foreach leaf [clock_leaves_of $clock_of] {
     lassign [net_point $leaf] lx ly
     set dist [expr {hypot($lx - [lindex $here 0], $ly - [lindex $here 1])}]
     # Each new flop already on a leaf counts 10 um, so that far flops spread over the leaves
@@ -619,27 +634,55 @@ proc nearest_leaf {spare clock_of} {
   }
   list $best $best_distance
 }
-# A flop beyond the stub distance from its leaf's driver hangs on that leaf directly where the leaf
-# is strong, and through one buffer beside a weak leaf's driver. On this script's extraction with
-# the typical libraries, release 1.3's mapping read 84 to 91 ps of clock slew at TT where sign-off
-# read up to 72.6 ps (eight enable bits behind one buffer after a weak leaf), and 65 to 71 ps where
-# sign-off read under 60 ps (seven data flops on one x6 leaf with 2 sinks, stubs of 23 to 67 um).
+# A leaf carries new flops directly, nearest first, while each stub is at most 45 um (55 um from an
+# x12 or x16 driver) and the new wire on it at most 120 um (200 um from an x12 or x16 driver). Each
+# of the rest hangs on a spare buffer (BUFx4, else BUFx2) within 15 um of it, whose edge then
+# reaches the flop's clock pin over a short wire; a flop takes the leaf of its clock gate nearest
+# it with each new flop already on a leaf counted 10 um, so that the stubs spread over the leaves.
+# Sign-off read 72.3 ps of clock slew at TT (limit 60) at data flops hung directly on an x6 leaf
+# with stubs of 23 to 67 um (330 um of new wire), and 72.6 ps at eight enable bits that shared one
+# buffer beside a weak leaf's driver; this script's extraction with the typical libraries read
+# 70.3 ps at the first, 65 ps at the end of a single 69 um stub from an x12 leaf, and the leaf's
+# own registers 64 ps once seven far stubs ended on buffers beside the flops instead.
+set buffer_kinds [dict merge $buffer_kinds {clock {{BUFx4* BUF {A}} {BUFx2* BUF {A}}}}]
 proc plan_clocks {} {
   global flops assigned clock_plan clock_buffer_of eco_clock_stub_um eco_buffer_reach_um dbu
+  set by_leaf {}
   foreach flop $flops {
     lassign $flop name register d qn clock_of
-    lassign [nearest_leaf [lindex [dict get $assigned $name] 0] $clock_of] leaf distance
+    set spare [lindex [dict get $assigned $name] 0]
+    lassign [nearest_leaf $spare $clock_of] leaf distance
     dict incr ::leaf_load [$leaf getName]
-    if {$distance <= $eco_clock_stub_um * $dbu || [strong_leaf $leaf]} {
-      dict set clock_plan $name [list $leaf $distance]
-      continue
+    dict lappend by_leaf [$leaf getName] [list $name $leaf $distance [pin_point [$spare findITerm CLK]]]
+  }
+  dict for {leaf_name items} $by_leaf {
+    set leaf [lindex [lindex $items 0] 1]
+    set strong [expr {[driver_of $leaf] ne "" && [regexp {x(12|16)f?_ASAP7} [[[[driver_of $leaf] getInst] getMaster] getName]]}]
+    set stub_limit [expr {($strong ? 55.0 : 45.0) * $dbu}]
+    set wire_limit [expr {($strong ? 200.0 : 120.0) * $dbu}]
+    if {![strong_leaf $leaf]} {
+      set stub_limit [expr {$eco_clock_stub_um * $dbu}]
+      set wire_limit $stub_limit
     }
-    set key [$leaf getName]
-    if {![dict exists $clock_buffer_of $key]} {
-      lassign [net_point $leaf] lx ly
-      dict set clock_buffer_of $key [take_buffer $lx $ly strong [expr {$eco_buffer_reach_um * $dbu}]]
+    set wire 0.0
+    set rest {}
+    foreach item [lsort -real -index 2 $items] {
+      lassign $item name leaf distance here
+      if {$distance <= $eco_clock_stub_um * $dbu || ($distance <= $stub_limit && $wire + $distance <= $wire_limit)} {
+        set wire [expr {$wire + $distance}]
+        dict set clock_plan $name [list $leaf $distance]
+      } else {
+        lappend rest $item
+      }
     }
-    dict set clock_plan $name [list $leaf $distance $key]
+    # Each remaining flop hangs on a spare buffer of its own beside it
+    foreach item $rest {
+      lassign $item name leaf distance here
+      set key "$leaf_name $name"
+      lassign $here fx fy
+      dict set clock_buffer_of $key [take_buffer $fx $fy clock [expr {15.0 * $dbu}]]
+      dict set clock_plan $name [list $leaf $distance $key]
+    }
   }
 }
 set clocks_planned 0
@@ -836,6 +879,8 @@ close $channel
 
 set flop_report {}
 set clock_buffers {}
+# Clock nets that took new flops
+set eco_leaves {}
 set clock_isolation {}
 # Spares used outside the list's gates: clock buffers and the repairs' buffers
 set extra_spares {}
@@ -865,7 +910,6 @@ foreach flop $flops {
   set here [pin_point [$spare findITerm CLK]]
   # Clock: the planned leaf, through the buffer planned for the flop's group where the flop is far
   # from the leaf's driver
-  set gate [clock_gate_of [find_inst $clock_of]]
   lassign [dict get $clock_plan $name] best best_distance key
   if {$key ne ""} {
     set leaf [$best getName]
@@ -873,7 +917,7 @@ foreach flop $flops {
       set choice [dict get $clock_buffer_of $key]
       if {$choice eq ""} {
         dict set clock_isolation $key $best
-        lappend clock_buffers "$key: none, no spare buffer within $eco_buffer_reach_um um of its driver"
+        lappend clock_buffers "$key: none, no spare buffer within 15 um of the flop"
       } else {
         lassign $choice buffer distance
         set isolated [odb::dbNet_create $block "eco1_clock_[dict size $clock_isolation]"]
@@ -887,6 +931,9 @@ foreach flop $flops {
     set best [dict get $clock_isolation $key]
   }
   connect_pin [$spare findITerm CLK] $best
+  dict set eco_leaves [$best getName] 1
+  # The clock gate of the leaf taken, for the scan link below
+  set gate [clock_gate_of $spare]
   # Scan: the link between two flops of the same gated clock that is nearest the new flop (the sum
   # of the two new links)
   set best_link ""
@@ -958,7 +1005,8 @@ foreach flop $flops {
   if {![$spare rename $instance]} {
     error "eco1: cannot rename $original to $instance"
   }
-  dict set spare_names $original $instance
+  # The chain order names registers as the flow's order file does, without the escapes
+  dict set spare_names $original [lindex $found 0]
   lappend renamed [list $original $instance [[$spare getMaster] getName]]
 }
 unset synth_text
@@ -1221,12 +1269,23 @@ proc setup_slack_at {pin} {
   return $worst
 }
 # Endpoints short of the hold target at FF in either mode, each with its worst slack
-proc hold_endpoints {target} {
+proc hold_endpoints {target extra} {
   set ends {}
   foreach scene {func_fast shift_fast} {
-    foreach path [find_timing_paths -scene $scene -path_delay min -slack_max $target -group_path_count 10000 -endpoint_path_count 1] {
-      set pin [get_full_name [get_property $path endpoint]]
+    foreach path [find_timing_paths -scene $scene -path_delay min -slack_max [expr {$target + $extra}] -group_path_count 10000 -endpoint_path_count 10] {
+      set start [get_full_name [get_property $path startpoint]]
+      set limit $target
+      if {[llength [get_ports -quiet $start]]} {
+        set iterm [pin_iterm [get_full_name [get_property $path endpoint]]]
+        if {$iterm ne "" && [set clock [[$iterm getInst] findITerm CLK]] ne "NULL" && [$clock getNet] ne "NULL" &&
+            [dict exists $::eco_leaves [[$clock getNet] getName]]} {
+          set limit [expr {$target + $extra}]
+        }
+      }
       set slack [get_property $path slack]
+      if {$slack >= $limit} continue
+      # The endpoint's margin below its limit, so that a port path is ranked with the rest
+      set pin [get_full_name [get_property $path endpoint]]
       if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
         dict set ends $pin $slack
       }
@@ -1239,7 +1298,7 @@ set all_touched $touched
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   extract_parasitics -for_timing -ext_model_file $extraction_rules
   set over [slew_pins $eco_slew_share]
-  set short [hold_endpoints $eco_hold_target_ps]
+  set short [hold_endpoints $eco_hold_target_ps $eco_hold_port_extra_ps]
   lappend repair_report "Round $round: [dict size $over] pins over [expr {round($eco_slew_share * 320)}] ps at SS, [dict size $short] endpoints under +$eco_hold_target_ps ps at FF"
   if {![dict size $over] && ![dict size $short]} {
     break
