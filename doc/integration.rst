@@ -682,28 +682,45 @@ script, gave sign-off's parasitics exactly. Apart from that,
 the pin capacitance above and the open items below, no figure in these notes was taken from the
 views.
 
-Release 1.3: spare cells and ECO 1
------------------------------------
+Release 1.4: ECO 1 handed off
+-----------------------------
 
-The database handed off is the 1.0625 GHz grade with its spare cells as signed off in run
-signoff-10 (build/flow/6_final.odb, .def, .gds and .v, and build/views), until ECO 1's sign-off
-(``rsb_eco1``) passes; ECO 1's database (build/eco1/flow, made by ``make eco``) is not handed off
-while that sign-off fails. ECO 1 adds the register
-``QUEUE_ENABLE`` at 0x0108 (core domain, read and write, all ones after the core reset; doc/
-interface.rst, Register ring and Packets and admission). Software that never writes it sees the
-block of release 1.2: every queue is enabled. A write takes effect for every packet whose first
-beat is accepted after the write's OK response; a core reset enables every queue again, so
-software writes the register after each core reset. The outline, pins, pin order, memories,
-cells and their places are those of the grade's release 1.3 layout with its spare cells; only
-metal changed (sign-off's frozen check). The 1.15 GHz grade takes no ECO in this release.
+From release 1.4 on, the database handed off is that of ECO 1 on the 1.0625 GHz grade
+(build/eco1/flow/6_final.odb, .def, .gds and .v, made by ``make eco``, and its views in
+build/eco1/views), signed off as ``rsb_eco1`` in run signoff-11 (runs/signoff-11.rst). Release
+1.3's grade with its spare cells (run signoff-10) is its start and stays signed off as ``rsb``.
+ECO 1 adds the register ``QUEUE_ENABLE`` at 0x0108 (core domain, read and write, all ones after
+the core reset; doc/interface.rst, Register ring and Packets and admission). Software that never
+writes it sees the block of release 1.2: every queue is enabled. A write takes effect for every
+packet whose first beat is accepted after the write's OK response; a core reset enables every
+queue again, so software writes the register after each core reset.
+
+What the integrator sees change against release 1.3's grade:
+
+* The outline, pins, pin order, memories, cells and their places are those of the grade's release
+  1.3 layout with its spare cells; only metal changed (sign-off's frozen check keeps every layer
+  below metal, fill included).
+* 23 spare flops carry registers of the ECO and take those registers' instance names (for example
+  ``u_core_regs.queue_enable[0]$_DFFE_PP_`` for ``spare_g40_sdfhx1_0``; the list is
+  build/eco1/flow/eco1_registers.txt and runs/eco-1.rst). A script that names spare cells by
+  ``spare_g*`` finds those 23 no more; the remaining spare cells keep their names.
+* Scan chains 0 and 7 are longer by the 8 enable bits and by the match and 14 data bits, in the
+  order of build/eco1/flow/scan_chains.txt; the chains' ports are unchanged.
+* Timing at the ports: the rx ports' registers keep their leaves (no register is clocked through
+  an added buffer for timing), and every port group's figure in the views is written from the
+  ECO's layout.
+
+The 1.15 GHz grade takes no ECO; its database is release 1.3's (run signoff-9).
 
 Both grades carry spare cells (doc/plan.rst, Spare cells): groups of two scan flops and fourteen
 gates, tied low with outputs open, every row site within 25 um of a group. The spare flops hang on
 gated clocks of the block and count in its flops behind clock gates; they are on no scan chain
-until an ECO uses them.
+until an ECO uses them. After ECO 1, 1,101 spare cells of the 1.0625 GHz grade are still unused
+(119 flops among them).
 
 ``make views GRADE=eco1`` writes ECO 1's views into build/eco1/views, with the same files as above,
-and ``make views-compare GRADE=eco1`` compares them with the ECO's layout; two model items are over tolerance (runs/eco-1.rst).
+and ``make views-compare GRADE=eco1`` compares them with the ECO's layout; two hw_awready model
+items are over the 2 ps tolerance, traced to the timing-model writer (runs/views-7.rst).
 
 Open items
 ----------

@@ -1090,12 +1090,16 @@ twice, and the OR onto the queue number's bit 4 in front of each skid register.
 Flops. Each new flop takes the free spare flop with the least sum of its distances from a leaf of
 the named register's gated clock and from its balanced point (drawn four times as hard to that
 register as to a gate), and joins the chain of that clock at the link with the shortest detour;
-the chain order file is rewritten. A flop farther than 18 um from its leaf's driver hangs on a
-spare buffer placed beside that driver, unless the leaf's driver is x6 or stronger with at most
-four sinks. Each spare flop is then renamed in place to the instance name of the register that it
-implements in the patched RTL's synthesis (same master, site and orientation), so that
-equivalence pairs it by name; sign-off's goals count each of the 23 as one cell removed and one
-added, and the frozen table still holds every cell below metal where it was.
+the chain order file is rewritten. A presented data bit may take a leaf of the presented address's
+gate as well as its own (one enable, the RTL's start of a core access; equivalence holds it to
+it). A flop takes the nearest leaf, a weak one (an x12 or x16 driver with more than 24 sinks, x6 to
+x10 with more than eight, x4 with more than two, or a weaker driver) counted 30 um further and each new flop already on a leaf 10 um, so that the stubs spread. A leaf carries
+new flops directly up to 45 um a stub (55 um from an x12 driver) and 120 um of new wire (200 um
+from an x12 driver); each farther flop hangs on a spare buffer within 15 um of it. Each spare flop
+is then renamed in place to the instance name of the register that it implements in the patched
+RTL's synthesis (same master, site and orientation, brackets escaped as the database writes every
+register), so that equivalence pairs it by name; sign-off's goals count each of the 23 as one cell
+removed and one added, and the frozen table still holds every cell below metal where it was.
 
 Wires and hold. Before the route, every new connection that reaches more than 55 um from a weak
 driver (30 um from the ports' fractional hold buffers) gets a strong buffering spare (BUFx4,
@@ -1104,8 +1108,10 @@ looked at again. After the route, up to four rounds on the script's own extracti
 over 85% of the slew limit at SS whose net carries the ECO's loads, and give it a strong buffer
 beside its driver, and take each endpoint under +10 ps of hold at FF in either mode that has
 80 ps of setup room, and put a weak buffering spare in front of it; the touched nets are routed
-again after each round. The held tag's bit 5, which the grade's sign-off reads at +5.5 ps and
-this extraction above +10 ps, gets its hold buffer from the list.
+again after each round; a path from an input port into a leaf that took new flops keeps 12 ps
+more, since sign-off read such a path 12.7 ps worse than this extraction. The held tag's bit 5,
+which the grade's sign-off reads at +5.5 ps and this extraction above +10 ps, gets its hold buffer
+from the list.
 
 Timing. The ingress select is on the ``rx_tuser`` input path, whose specification budget leaves
 about 460 ps at SS for the port buffer, the added select and the skid buffer's existing input

@@ -288,8 +288,8 @@ column says otherwise. Each run has its record beside this file.
      - 13,507 cells, core 57,266
      - signoff-10.rst
    * - eco-1
-     - b810474, e5cdcd0
-     - ECO 1 on signoff-10's database, metal only (155 spare cells; 914 nets rerouted by sign-off's count): SIGNOFF FAIL (equiv and rtl pair no spare-flop register, clocks, electrical open); frozen and goals pass
+     - b810474, e5cdcd0; 0fb184b
+     - ECO 1 on signoff-10's database, metal only. Release 1.3 mapping (155 spare cells; 914 nets rerouted by sign-off's count): SIGNOFF FAIL (equiv and rtl pair no spare-flop register, clocks, electrical open). Release 1.4 mapping (177 spare cells, 23 flops renamed to their registers; 681 nets rerouted): SIGNOFF PASS in signoff-11
      - +34.6 (sign-off)
      - 0
      - +2.7 (sign-off)
@@ -307,3 +307,13 @@ column says otherwise. Each run has its record beside this file.
      -
      -
      - views-7.rst
+   * - signoff-11
+     - 0fb184b
+     - clean make signoff: the 1.0625 GHz grade with spare cells (release 1.3's layout byte for byte) SIGNOFF PASS (28), and ECO 1 on it SIGNOFF PASS (29) with records written; views, checks, bad inputs and the ECO's equivalence proof pass; the ECO's views-compare fails its two listed hw_awready items
+     - +34.6 (sign-off, both)
+     - 0
+     - +5.5 (rsb), +7.1 (rsb_eco1)
+     - -
+     - 0 (router and deck)
+     - 13,507 cells, core 57,266
+     - signoff-11.rst

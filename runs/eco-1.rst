@@ -1,13 +1,178 @@
 eco-1: receive queue enable, metal only, on the 1.0625 GHz grade
 ================================================================
 
-ECO 1 (doc/plan.rst, ECO 1: receive queue enable) was made by ``make eco`` (flow/eco1.tcl with
+ECO 1 (doc/plan.rst, ECO 1: receive queue enable) is made by ``make eco`` (flow/eco1.tcl with
 eco/eco1_gates.tcl) on the routed database of the 1.0625 GHz grade with its spare cells
-(build/flow/6_final.odb). The layout below is that of commit b810474 (e5cdcd0 only adds the
-register list); signoff-10's clone built it byte for byte again (runs/signoff-10.rst).
+(build/flow/6_final.odb). This record gives release 1.4's mapping, as built at commit 0fb184b and
+signed off in run signoff-11 (runs/signoff-11.rst); release 1.3's mapping, which failed sign-off,
+follows at the end with what it missed.
+
+Release 1.4 mapping
+-------------------
+
+177 spare cells in 25 of the 71 groups carry the change: 23 flops, 111 gates of the list (two of
+them built from two-input gates) and 43 buffering cells that the script added (25 repeaters on
+long wires before the route and 2 after it, 11 clock buffers and 5 hold buffers). The script took
+the wires off the 297 nets whose connections changed; no cell was added, moved, resized or
+removed, and fill stayed. Spares in use by master, from ``make spares-report GRADE=eco1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Used of
+     - Carries
+   * - SDFHx1
+     - 23 of 142
+     - 8 enable bits, the held match, 7 held and 7 presented write data bits
+   * - INVx2
+     - 31 of 142
+     - list inverters
+   * - NAND2x1
+     - 23 of 142
+     - match tree, write strobe, inverters where no INVx2 was near
+   * - AO22x1
+     - 19 of 142
+     - ingress select (8 with its last level twice), held-data keep/take selects (7), read ORs
+       where no AO21 was near (4)
+   * - BUFx4
+     - 19 of 71
+     - repeaters and clock buffers
+   * - BUFx2
+     - 14 of 71
+     - list buffers, repeaters and clock buffers
+   * - NOR2x1
+     - 12 of 142
+     - match tree, write strobe
+   * - OA21x2
+     - 11 of 71
+     - repeaters (inputs joined)
+   * - OAI21x1, AOI21x1, AO21x1
+     - 8, 6, 6 of 71
+     - next value of each enable bit, read ORs
+   * - XOR2x1
+     - 5 of 71
+     - hold buffers (other input tied low)
+
+A list gate lies a median 20.0 um from the point that balances its connections (90% within
+44.4 um, at most 60.4 um), and its longest connection is a median 53.5 um (at most 137 um). Twelve
+gates took another type that serves and two AOI21 were built from two-input gates, where nothing
+of the type lay within 40 um.
+
+Registers. Each spare flop that implements a register of the patched RTL was renamed in place to
+that register's instance name in the patched synthesis (build/eco1/flow/eco1_registers.txt):
+
+::
+
+   spare_g02_sdfhx1_1  u_ring_node.access_queue_enable$_DFFE_PP_
+   spare_g02_sdfhx1_0  u_ring_node.held_data[1]$_DFFE_PP_      spare_g39_sdfhx1_0  u_ring_node.access_wdata[1]$_DFFE_PP_
+   spare_g39_sdfhx1_1  u_ring_node.held_data[2]$_DFFE_PP_      spare_g57_sdfhx1_0  u_ring_node.access_wdata[2]$_DFFE_PP_
+   spare_g38_sdfhx1_1  u_ring_node.held_data[3]$_DFFE_PP_      spare_g38_sdfhx1_0  u_ring_node.access_wdata[3]$_DFFE_PP_
+   spare_g57_sdfhx1_1  u_ring_node.held_data[4]$_DFFE_PP_      spare_g16_sdfhx1_0  u_ring_node.access_wdata[4]$_DFFE_PP_
+   spare_g20_sdfhx1_1  u_ring_node.held_data[5]$_DFFE_PP_      spare_g20_sdfhx1_0  u_ring_node.access_wdata[5]$_DFFE_PP_
+   spare_g16_sdfhx1_1  u_ring_node.held_data[6]$_DFFE_PP_      spare_g14_sdfhx1_1  u_ring_node.access_wdata[6]$_DFFE_PP_
+   spare_g14_sdfhx1_0  u_ring_node.held_data[7]$_DFFE_PP_      spare_g40_sdfhx1_1  u_ring_node.access_wdata[7]$_DFFE_PP_
+   spare_g40_sdfhx1_0  u_core_regs.queue_enable[0]$_DFFE_PP_   spare_g42_sdfhx1_0  u_core_regs.queue_enable[1]$_DFFE_PP_
+   spare_g42_sdfhx1_1  u_core_regs.queue_enable[2]$_DFFE_PP_   spare_g28_sdfhx1_1  u_core_regs.queue_enable[3]$_DFFE_PP_
+   spare_g28_sdfhx1_0  u_core_regs.queue_enable[4]$_DFFE_PP_   spare_g22_sdfhx1_0  u_core_regs.queue_enable[5]$_DFFE_PP_
+   spare_g22_sdfhx1_1  u_core_regs.queue_enable[6]$_DFFE_PP_   spare_g47_sdfhx1_1  u_core_regs.queue_enable[7]$_DFFE_PP_
+
+The database and its DEF write the brackets escaped (``\[1\]``), as they write every register of
+the block; a first build that wrote them plain left 74 nets at those flops without parasitics in
+sign-off's extraction, which reads a plain bracket as a bus bit.
+
+Clocks. The enable bits hang on leaves of the register block's gated clock, the presented data
+bits on leaves of the presented data's or the presented address's gate (the same enable, the RTL's
+start of a core access), the held bits and the match on their registers' gates. A leaf carries new
+flops directly up to 45 um a stub (55 um from an x12 driver) and 120 um of new wire (200 um from
+an x12 driver); the eleven other flops each hang on a spare buffer within 15 um of it. No port
+register takes a buffer for timing: the skid registers of bit 18 stay on their leaves.
+
+Long wires. Before the route, 25 new connections that reached more than 55 um from a weak driver
+(30 um from the ports' hold buffers) got a strong buffering spare about 40 um along the way: three
+ring port data bits to their held flops, seven enable bits' wires to the ingress select and the
+read ORs, the data bits' wires between the ring node's registers and the register block, the match
+and the write strobe. After the route, four repair rounds on the script's own
+extraction (build/eco1/flow/eco1_repairs.rpt) took the pins over 85% of the slew limit at SS on
+nets that carry the ECO's loads (41 pins in the first round, none of the ECO's left over 300 ps in
+the last) and the endpoints short of the hold target: five held-data inputs on the ring port
+(``held_data[0]``, ``[3]`` to ``[5]`` and ``[7]``), each given an exclusive OR with its other input
+low in front of it.
+
+Timing before and after
+-----------------------
+
+Own extraction (flow/eco1.tcl's reports):
+
+::
+
+   Routed grade with spares, before ECO 1    setup func SS +26.0 ps   hold FF +11.1 ps
+   ECO 1, release 1.4 mapping                 setup func SS +26.0 ps   hold FF +11.1 ps
+
+The worst paths before and after are the grade's own (setup ``u_header_buffer.unclaimed[0]`` to
+``slot_next[0]``, hold ``u_splitter.job[37]`` into the job store). The ingress select's worst path,
+``rx_tuser[14]`` to ``u_splitter.head_beat[18]``, has +34.7 ps on this extraction (the path into
+``spare_beat[18]`` more than +60 ps) with both skid registers on their own leaves.
+
+Sign-off
+--------
+
+Run signoff-11 (runs/signoff-11.rst) made this layout in a fresh clone of commit 0fb184b, the same
+DEF byte for byte as the working copy's, and signed it off with ``SIGNOFF_FLAGS=--record``:
+
+::
+
+   PASS  frozen       5 of 5 items passed        base layers, ports, pins, pin order and outline kept
+   PASS  goals        7 of 7 items passed        cells_added 23, cells_removed 23 (the renamed flops),
+                                                 cells_moved 0, cells_resized 0; nets_rerouted 681
+   PASS  equiv        6 of 6 items passed        20,287 of 20,287 registers' next states equal to the
+                                                 patched synthesis, 1,185 outputs, 2,385 macro inputs
+   PASS  rtl          7 of 7 items passed        20,281 of 20,287 next states proved equal to the patched
+                                                 RTL, no difference in 64 random runs of 20,000 cycles
+   PASS  electrical   13 of 13 items passed      0 pins over; worst slew _091155_/A2 0.294 ns at SS (a
+                                                 net of the grade, as in signoff-10)
+   PASS  clocks       16 of 16 items passed      rx port registers within 19.2 ps of their mean arrival
+                                                 at SS (at most 47); clock slew at TT 52.6 ps at
+                                                 u_core_regs.queue_enable[1] (at most 60)
+   PASS  slack        42 of 42 items passed      setup +34.6 ps (func SS), hold +7.1 ps (FF, both modes)
+   PASS  bench, coverage, mutants, gatesim, crossings, routing, drc, lvs, power, ir (2.20%), ...
+   SIGNOFF PASS rsb_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Worst paths at sign-off: setup ``u_header_buffer.unclaimed[0]`` to ``slot_next[0]`` (+34.6 ps, the
+grade's own path), hold ``ring_in_data[55]`` to ``u_ring_node.held_tag[7]`` (+7.1 ps) and
+``u_ring_node.response_data[3]`` to ``held_data[0]`` (+7.3 ps). Against the grade's own sign-off
+(signoff-10 and signoff-11, ``rsb``): setup +34.6 ps before and after; hold +5.5 ps before
+(``held_tag[5]``, which the list's spare buffer takes to more than +7.1 ps) and +7.1 ps after;
+insertion at SS 295.1 ps before and 339.0 ps after (``make layout-targets``, the latest sink an
+enable bit behind its clock buffer); drop 2.20% before and after; clock slew at TT 51.7 ps before
+and 52.6 ps after. Sign-off counts 681 nets whose wiring changed, against the 297 whose wires the
+script took off: the router moved 384 neighbours' wires.
+
+``make equiv GRADE=eco1`` proves the ECO's netlist equal to the patched RTL in two proofs (the
+patched synthesis against the RTL, then the ECO's netlist against that synthesis with registers
+paired by name), and its bad inputs (one ECO gate changed; an output gate) give differences
+(tools/README.rst, runs/signoff-11.rst). ``make views-compare GRADE=eco1`` fails the two hw_awready
+model items that runs/views-7.rst traces to the timing-model writer.
+
+
+Release 1.3 mapping (superseded)
+--------------------------------
+
+The rest of this record is release 1.3's, kept for what its mapping missed. Besides the items
+below, its seven new held-data flops loaded the frame's data bits whenever their clock gate
+opened, where the RTL loads them only on the take select: synthesis splits that register's load
+condition between the clock gate and an AO32 in front of bit 0's D input. Sign-off's equivalence,
+once it paired the registers by name, named exactly these seven next states as different, and the
+project's equivalence run did the same in 27 s. A gate-level simulation written for the purpose
+and not kept in the repository reached an output with it: QUEUE_ENABLE written with 0x01 while
+the previous access was still finishing, then a write of 0xFE refused as busy, read back 0xFF on
+that netlist and 0x01 on the patched RTL. The ECO's own test (the patched bench's queue_enable
+run) runs on the RTL only, and sign-off's gate simulation runs the locked bench, which never writes
+QUEUE_ENABLE, so no test ran the ECO's behaviour on its netlist; the equivalence proofs now cover
+that. Release 1.4 adds the take select's AO22 to each held bit.
 
 Mapping
--------
+^^^^^^^
 
 155 spare cells carry the change: 23 flops and 132 gates in 27 of the 71 groups. The script took
 the wires off the 282 nets whose connections changed; no cell was added, moved, resized or removed.
@@ -48,7 +213,7 @@ the enable bits, chain 7 for the ring side); the chain order is rewritten in
 build/eco1/flow/scan_chains.txt, and ``make scan-shift GRADE=eco1`` shifts through it.
 
 Timing before and after
------------------------
+^^^^^^^^^^^^^^^^^^^^^^^
 
 Sign-off: setup +34.6 ps before (signoff-10) and after; hold +5.5 ps before, +2.7 ps after (the
 spare buffer before ``held_tag[5]`` lifted the port path that was worst before, and the new held
@@ -60,7 +225,7 @@ flops moved the ring port paths into their leaves). Own extraction (flow/eco1.tc
    ECO 1                                      setup func SS +26.0 ps   hold FF  +5.3 ps
 
 Sign-off
---------
+^^^^^^^^
 
 ``make eco-signoff SIGNOFF_FLAGS=--record`` (``make signoff GRADE=eco1``) ran in signoff-10's clone
 at commit e5cdcd0 on the layout above (the same DEF, byte for byte, as the working copy's):
@@ -98,7 +263,7 @@ inputs, the reset-x case fails to apply its patch (written for rtl/) to the patc
 model optimistic, as runs/views-6.rst traces on the other grade).
 
 What the mappings found
------------------------
+^^^^^^^^^^^^^^^^^^^^^^^
 
 The first mappings made the address match at the register block from the address flops, whose
 high bits sit 180 um away beside the ring's side of the block, and tapped the late take signal:

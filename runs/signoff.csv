@@ -1,26 +1,4 @@
 name,figure,value
-rsb_fast,bench_doorbells_per_kcycle,501.9
-rsb_fast,bench_idle_end_ns,3958
-rsb_fast,bench_idle_start_ns,480
-rsb_fast,bench_quarter_beats_per_kcycle,250.6
-rsb_fast,bench_quarter_end_ns,25462
-rsb_fast,bench_quarter_start_ns,482
-rsb_fast,bench_rx_beats_per_kcycle,1000
-rsb_fast,bench_workload_end_ns,42220
-rsb_fast,bench_workload_start_ns,482
-rsb_fast,cell_area_um2,13477.1
-rsb_fast,core_area_um2,57265.9
-rsb_fast,die_area_um2,59409.3
-rsb_fast,excepted_endpoints,15400
-rsb_fast,exceptions,8
-rsb_fast,hold_slack_ns,0.010904
-rsb_fast,max_delays_ns,10.8696
-rsb_fast,period_ns,0.869565
-rsb_fast,power_mw,110.933
-rsb_fast,setup_slack_ns,0.032755
-rsb_fast,synth_cells,68287
-rsb_fast,timed_endpoints,92434
-rsb_fast,wire_length_um,1.02556e+06
 rsb,bench_doorbells_per_kcycle,501.9
 rsb,bench_idle_end_ns,4273
 rsb,bench_idle_start_ns,509
@@ -55,13 +33,35 @@ rsb_eco1,bench_workload_start_ns,512
 rsb_eco1,cell_area_um2,13507
 rsb_eco1,core_area_um2,57265.9
 rsb_eco1,die_area_um2,59409.3
-rsb_eco1,excepted_endpoints,15434
+rsb_eco1,excepted_endpoints,15448
 rsb_eco1,exceptions,8
-rsb_eco1,hold_slack_ns,0.002743
+rsb_eco1,hold_slack_ns,0.007094
 rsb_eco1,max_delays_ns,10.9412
 rsb_eco1,period_ns,0.941176
-rsb_eco1,power_mw,103.326
-rsb_eco1,setup_slack_ns,0.034645
+rsb_eco1,power_mw,103.302
+rsb_eco1,setup_slack_ns,0.034635
 rsb_eco1,synth_cells,68187
 rsb_eco1,timed_endpoints,92526
-rsb_eco1,wire_length_um,1.0605e+06
+rsb_eco1,wire_length_um,1.05953e+06
+rsb_fast,bench_doorbells_per_kcycle,501.9
+rsb_fast,bench_idle_end_ns,3958
+rsb_fast,bench_idle_start_ns,480
+rsb_fast,bench_quarter_beats_per_kcycle,250.6
+rsb_fast,bench_quarter_end_ns,25462
+rsb_fast,bench_quarter_start_ns,482
+rsb_fast,bench_rx_beats_per_kcycle,1000
+rsb_fast,bench_workload_end_ns,42220
+rsb_fast,bench_workload_start_ns,482
+rsb_fast,cell_area_um2,13477.1
+rsb_fast,core_area_um2,57265.9
+rsb_fast,die_area_um2,59409.3
+rsb_fast,excepted_endpoints,15400
+rsb_fast,exceptions,8
+rsb_fast,hold_slack_ns,0.010904
+rsb_fast,max_delays_ns,10.8696
+rsb_fast,period_ns,0.869565
+rsb_fast,power_mw,110.933
+rsb_fast,setup_slack_ns,0.032755
+rsb_fast,synth_cells,68287
+rsb_fast,timed_endpoints,92434
+rsb_fast,wire_length_um,1.02556e+06

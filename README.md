@@ -10,11 +10,11 @@ clock reaches status, counters, the drain control and a memory BIST over all 14 
 
 ![Routed block, 1.0625 GHz, ECO 1](runs/rsb_eco1_layout.png)
 
-The picture is ECO 1 on the 1.0625 GHz grade (run signoff-10), which is not handed off while its
-sign-off fails (see Database handed off below), with the 14 memories by name, the standard cells, the M7 to M9 supply straps and, in
-the highlight colour, the 71 spare cell groups, some of whose cells now carry ECO 1. It is drawn by
-`make flow-route-picture GRADE=eco1` and scaled by `make layout-picture`. Release 1.1's layout is
-in runs/rsb_layout.png.
+The picture is the database handed off from release 1.4: ECO 1 on the 1.0625 GHz grade (run
+signoff-11), with the 14 memories by name, the standard cells, the M7 to M9 supply straps, the
+unused spare cells in green and the 177 spare cells that ECO 1 uses in magenta, each ringed. It is
+drawn by `make flow-route-picture GRADE=eco1` and scaled by `make layout-picture`. Release 1.1's
+layout is in runs/rsb_layout.png.
 
 ![Routed block, 1.15 GHz](runs/rsb_fast_layout.png)
 
@@ -33,12 +33,21 @@ decided something.
 utilization at 1.6:1. The RTL changes after the freeze are listed in doc/plan.rst with their
 reasons.
 
-**Status: release 1.3, spare cells in both grades and ECO 1 (receive queue enable).** Both grades
-were laid out again with spare cells and signed off with their own limits: the 1.15 GHz grade in
-run signoff-9 (SIGNOFF PASS, 28 checks) and the 1.0625 GHz grade in run signoff-10 (SIGNOFF PASS,
-28 checks). ECO 1 adds the `QUEUE_ENABLE` register as a metal-only change of the 1.0625 GHz
-grade's routed database (runs/eco-1.rst); its sign-off `rsb_eco1` gives SIGNOFF FAIL, open as listed (equiv, rtl, clocks, electrical). What is missed is
-listed in tb/pending and under Open items below.
+**Status: release 1.4, ECO 1 (receive queue enable) signed off in metal alone and handed off.**
+One clean `make signoff SIGNOFF_FLAGS=--record` in a fresh clone (run signoff-11) built the
+1.0625 GHz grade with spare cells (SIGNOFF PASS as `rsb`, the layout of release 1.3 byte for byte)
+and made ECO 1 on its routed database, which gave SIGNOFF PASS as `rsb_eco1` with 29 checks passed:
+no cell added, moved or resized, 23 spare flops renamed in place to the registers they implement,
+equivalence and the RTL comparison pairing every register, no pin over the slew limit, every port
+register within the port skew bound and every clock pin within the clock slew limit, hold +7.1 ps
+and setup +34.6 ps. `make equiv GRADE=eco1` proves the ECO's netlist equal to the patched RTL
+(runs/eco-1.rst, runs/signoff-11.rst). The 1.15 GHz grade stays as released in 1.3 (run
+signoff-9). What is missed is listed in tb/pending and under Open items below.
+
+**Release 1.3 status (kept for reference).** Both grades were laid out again with spare cells and
+signed off with their own limits: the 1.15 GHz grade in run signoff-9 (SIGNOFF PASS, 28 checks) and
+the 1.0625 GHz grade in run signoff-10 (SIGNOFF PASS, 28 checks). ECO 1's first mapping gave
+SIGNOFF FAIL (equiv, rtl, clocks, electrical; runs/eco-1.rst, Release 1.3 mapping).
 
 **Release 1.2 status (kept for reference): signed off in two speed grades.** The 1.15 GHz grade: one clean `make
 signoff GRADE=fast SIGNOFF_FLAGS=--record` in a fresh clone (run signoff-7) built its layout from
@@ -67,10 +76,20 @@ the patched RTL is synthesized with the release's script and settings, and flow/
 added logic (eco/eco1_gates.tcl) onto spare cells of the routed database and routes only the nets
 that it touches. The 1.15 GHz grade takes no ECO in this release.
 
-**Database handed off.** Until `rsb_eco1` gives SIGNOFF PASS, the database handed off is the
-1.0625 GHz grade with spare cells as signed off in run signoff-10 (build/flow/6_final.odb, with its
-DEF, GDS, netlist and views; `make signoff` builds it). ECO 1's database (build/eco1/flow) is not
-handed off while its sign-off fails.
+**Release 1.4** is the commit that records run signoff-11 in runs/signoff.csv (runs/release-1.4.rst).
+It maps ECO 1 again on the same routed database, with the same RTL patch: the spare flops take
+their registers' names, the ingress select sits along the path from the rx port to the skid
+registers so that no port register is clocked later for it, long wires get spare buffers before
+the route and the last slew and hold misses are mended by spare buffers in repair rounds on the
+routed database, and far flops take their clock through a spare buffer beside them (doc/plan.rst,
+ECO 1: receive queue enable). The first mapping's held-data bits loaded on their clock gate alone,
+which equivalence named and this mapping mends (runs/eco-1.rst). `make signoff` of the ECO also
+runs the project's equivalence proof and its bad inputs.
+
+**Database handed off.** ECO 1's database on the 1.0625 GHz grade: build/eco1/flow/6_final.odb
+with its DEF, GDS and netlist, and its views in build/eco1/views, as `make signoff` (or `make eco`
+after the grade's `make gds`) builds them; signed off as `rsb_eco1` in run signoff-11
+(doc/integration.rst, Release 1.4). The 1.15 GHz grade's database is release 1.3's.
 
 **Building each grade.** `make signoff` builds and signs off the 1.0625 GHz grade in build/ with
 signoff/rsb.toml, then makes ECO 1 on its database and signs that off with signoff/rsb_eco1.toml
@@ -175,26 +194,53 @@ grade's from run signoff-9 (runs/signoff-9.rst).
 | Placed cells | about 50,000 in the requirements | 77,610 and 1,278 spare cells | same cells | 76,899 and 1,368 spare cells | `make cells` |
 | CI on a clean checkout | under 20 minutes | 15 min 27 s, 8 of 8 steps (fresh clone of 5bcf084, ECO 1's lock, design, patched bench and coverage included) | | | `.ci/run` |
 
+### Release 1.4
+
+ECO 1 handed off. Both columns are from run signoff-11 (runs/signoff-11.rst), the clean `make
+signoff SIGNOFF_FLAGS=--record` of commit 0fb184b in a fresh clone: the 1.0625 GHz grade with
+spare cells (`rsb`, the layout of release 1.3 byte for byte) and ECO 1 on its database
+(`rsb_eco1`), with the project's checks in that clone. The 1.15 GHz grade keeps release 1.3's
+figures (table above).
+
+| Target | Limit | 1.0625 GHz with spares (signoff-11, rsb) | ECO 1, handed off (signoff-11, rsb_eco1) | Measured by |
+|---|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | `make signoff` |
+| Equivalence of the ECO's netlist with the patched RTL | proved | - | proved: sign-off pairs all 20,287 registers (equiv all proved equal to the patched synthesis; rtl 20,281 proved and no difference in 64 random runs); `make equiv GRADE=eco1` proved in two proofs | sign-off's equiv and rtl; `make equiv GRADE=eco1` |
+| Cells added, removed, moved, resized by the ECO | moved and resized 0; added and removed at most the 23 renamed flops | - | 23 added, 23 removed (the renamed flops), 0 moved, 0 resized; 681 nets rerouted | sign-off's frozen check and goals |
+| Setup slack, func at SS | at least +19 ps | +34.6 ps | +34.6 ps | sign-off |
+| Hold slack at FF, both modes, ports included | at least +6 ps | +5.5 ps (`ring_in_data[53]`), missed (tb/pending) | +7.1 ps (`ring_in_data[55]` into `held_tag[7]`) | sign-off |
+| Pins over the slew and load limits | 0 at every corner | 0 | 0 | sign-off's electrical check |
+| rx port registers off the mean clock arrival at SS | at most 47 ps | 18.7 ps | 19.2 ps | sign-off's clocks check |
+| Clock slew at the register clock pins at TT | at most 60 ps | 51.7 ps | 52.6 ps | sign-off's clocks check |
+| clk_core insertion at SS, memory clock pins included | at most 350 ps | 295.1 ps | 339.0 ps | `make layout-targets` |
+| Static drop at peak load | at most 2.4% | 2.20% (15.4 mV, VSS), estimate | 2.20% (15.4 mV, VSS), estimate | sign-off |
+| Router markers | 0 | 0 | 0 | sign-off |
+| Spare cells | 1 to 2% of placed cells | 1,278 in 71 groups, 1.62% of 78,888 | 177 in use, 1,101 left (119 flops) | `make spares-report` |
+| Flops behind clock gates | at least 92% | 99.39% of 20,388 | 99.39% of 20,388 | `make layout-targets` |
+| SLVT share | at most 28% | 4.66% | 4.66% | `make layout-targets` |
+| Idle standard-cell power against full load | at most 15% | 0.69%, estimate | 0.70%, estimate | `make power-targets` |
+| Quarter-load total power against full load | at most 40% | 35.67% (84.003 mW full load), estimate | 35.67% (84.031 mW full load), estimate | `make power-targets` |
+| No control output unknown after reset | none | none, RTL and final netlist | none, patched RTL and ECO netlist | `make reset-x` |
+| Scan shift through every chain | every chain | 8 chains pass | 8 chains pass (23 new flops in chains 0 and 7) | `make scan-shift` |
+| CI on a clean checkout | under 20 minutes | 11 min 42 s, 8 of 8 steps (fresh clone of 0f65811) | | `.ci/run` |
+
 ## Open items
 
-- ECO 1 is not signed off (tb/pending, runs/eco-1.rst). Sign-off of `rsb_eco1` gave SIGNOFF FAIL
-  with 25 checks passed, the frozen check and its goals among them (no cell added, removed, moved or
-  resized). Open: equivalence and the RTL comparison pair none of the 21 registers that the ECO
-  implements on spare flops, which keep the spares' names, and the project's own equivalence run
-  gave no answer in 29 minutes, so the ECO has no proof; 60 pins over the slew limit at SS on wires
-  that x1 spares drive across the register block's corner; the skid registers of bit 18, clocked
-  later for the ingress select, 79 ps off the rx port registers' mean arrival (at most 47 ps), and
-  13 spare flops' clock pins at 72 ps of slew at TT; hold +2.7 ps against the 6 ps margin; two
-  timing-model items of views-compare; the reset-x bad input, whose patch is written for rtl/. The
-  patched RTL passes the locked bench and the ECO's own run, its mutants and coverage pass in the
-  ECO's sign-off, the ECO netlist passes gate simulation, reset-x and scan shift, and setup is
-  +34.6 ps.
-- Hold margin of the 1.0625 GHz grade with spares: +5.5 ps at FF against the +6 ps kept since
-  release 1.1, on the ring port path `ring_in_data[53]` into `u_ring_node.held_tag[5]` (release 1.2:
-  +11.6 ps, worst port +14.4 ps). The spare groups go in after global placement and change every
-  later step's start; the flow's hold repair on its own extraction left this port path 0.5 ps short
-  of the margin at sign-off. Sign-off's slack check passes. Not re-run for lack of time
-  (tb/pending).
+- ECO 1 (release 1.4) is signed off; two items stay open. `make views-compare GRADE=eco1` fails
+  two model items at `hw_awready` (setup at SS with 40 ps edges, -3.05 ps, and with the port
+  drivers, -2.23 ps; the model optimistic), traced to the timing-model writer, which leaves out the
+  paths through one full adder's CON to SN arc as on the 1.15 GHz grade (runs/views-7.rst,
+  tb/pending). The ECO's own test (the patched bench's queue_enable run) runs on the patched RTL
+  only, and sign-off's gate simulation runs the locked bench, which never writes QUEUE_ENABLE:
+  only the equivalence proofs hold the ECO's netlist to the RTL, which is how release 1.3's
+  mapping fault was found (runs/eco-1.rst).
+- Hold margin of the 1.0625 GHz grade with spares (`rsb`): +5.5 ps at FF against the +6 ps kept
+  since release 1.1, on the ring port path `ring_in_data[53]` into `u_ring_node.held_tag[5]`
+  (release 1.2: +11.6 ps, worst port +14.4 ps), in runs signoff-10 and signoff-11. The spare groups
+  go in after global placement and change every later step's start; the flow's hold repair on its
+  own extraction left this port path 0.5 ps short of the margin at sign-off. Sign-off's slack check
+  passes. The database handed off, ECO 1's, meets the margin (+7.1 ps; a spare buffer in front of
+  `held_tag[5]`); the grade's own layout was not built again (tb/pending).
 - Placed cells: release 1.1 has 77,474 cells against the 75,000 that it aimed at. 2,640 slew and
   load repair buffers remain, most of them on long wires that the floorplan sets, and the three
   trials aimed at the rest gave more cells (runs/layout-1.1.rst, Not reached).
@@ -239,6 +285,7 @@ grade's from run signoff-9 (runs/signoff-9.rst).
 | `make ci` | the checks of every landing (also `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks, the 1.15 GHz grade's configuration, lock and design checks, the flow through placement, the flow's own checks, equivalence and the early sign-off |
 | `make signoff` | the layout from the committed files to GDS, the whole sign-off, then the project's own checks, then the same for ECO 1 on that layout; `GRADE=fast` (on this and every goal) for the 1.15 GHz grade in build/fast, `GRADE=eco1` for ECO 1 alone in build/eco1 |
 | `make eco`, `make eco-src`, `make eco-bench` | ECO 1's layout on the grade's routed database; its patched RTL and bench; the patched bench |
+| `make equiv`, `make equiv-case` | the project's equivalence proof of the final netlist against the RTL, and its bad inputs (`GRADE=eco1`: two proofs, the patched RTL against its synthesis and the ECO's netlist against that synthesis with registers paired by name) |
 | `make spares-report` | spare cells by type, their share and the reach of every row site |
 | `make bench` | the testbench runs on the RTL |
 | `make synth`, `make place`, `make gds` | synthesis, layout through placement, layout to GDS |
