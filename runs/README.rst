@@ -317,3 +317,13 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router and deck)
      - 13,507 cells, core 57,266
      - signoff-11.rst
+   * - release-1.4
+     - e9cf0a4
+     - signoff run --release on signoff-11's build: rsb_eco1 SIGNOFF PASS (30) and rsb SIGNOFF PASS (29), records equal within 2%; rsb_fast on release 1.3's build of its grade SIGNOFF PASS (29)
+     - +34.6 (sign-off, both)
+     - 0
+     - +7.1 (rsb_eco1), +5.5 (rsb)
+     - -
+     - 0 (router and deck)
+     - 13,507 cells, core 57,266
+     - release-1.4.rst

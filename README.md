@@ -76,7 +76,10 @@ the patched RTL is synthesized with the release's script and settings, and flow/
 added logic (eco/eco1_gates.tcl) onto spare cells of the routed database and routes only the nets
 that it touches. The 1.15 GHz grade takes no ECO in this release.
 
-**Release 1.4** is the commit that records run signoff-11 in runs/signoff.csv (runs/release-1.4.rst).
+**Release 1.4** is commit e9cf0a4, the commit that records run signoff-11 in runs/signoff.csv.
+`signoff run --release` at that commit on signoff-11's build gave SIGNOFF PASS for `rsb_eco1` (30
+checks), for `rsb` (29 checks) and, on release 1.3's build of that grade, for `rsb_fast` (29
+checks), every recorded figure within 2% (runs/release-1.4.rst).
 It maps ECO 1 again on the same routed database, with the same RTL patch: the spare flops take
 their registers' names, the ingress select sits along the path from the rx port to the skid
 registers so that no port register is clocked later for it, long wires get spare buffers before
