@@ -8,7 +8,9 @@ SHELL := /bin/bash
 # 1.15 GHz grade in build/fast. Each has its own configuration, design description and sign-off
 # name, and the constraints read the grade from RSB_GRADE. GRADE=eco1 is ECO 1 of the 1.0625 GHz
 # grade in build/eco1: the RTL and bench patched by eco/, and its layout a metal-only change of
-# the grade's routed database (eco/eco.mk).
+# the grade's routed database (eco/eco.mk). GRADE=compact is the derivative of the 1.0625 GHz grade in
+# a smaller outline (doc/plan.rst, Compact outline) in build/compact: ECO 1's patched RTL, laid out
+# anew, with the layout settings of its outline (RSB_OUTLINE, flow/settings.tcl).
 GRADE ?= base
 ifeq ($(GRADE),base)
 BUILD := build
@@ -27,8 +29,16 @@ DESIGN_JSON := designs/rsb_eco1.json
 export RSB_GRADE := base
 ECO_SOURCE := $(BUILD)/src
 FLOW_RTL := $(ECO_SOURCE)/rtl/rsb_pkg.sv $(filter-out $(ECO_SOURCE)/rtl/rsb_pkg.sv,$(sort $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(wildcard rtl/*.sv))))
+else ifeq ($(GRADE),compact)
+BUILD := build/compact
+SIGNOFF_NAME := rsb_compact
+DESIGN_JSON := designs/rsb_compact.json
+export RSB_GRADE := base
+export RSB_OUTLINE := compact
+ECO_SOURCE := $(BUILD)/src
+FLOW_RTL := $(ECO_SOURCE)/rtl/rsb_pkg.sv $(filter-out $(ECO_SOURCE)/rtl/rsb_pkg.sv,$(sort $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(wildcard rtl/*.sv))))
 else
-$(error GRADE is base, fast or eco1, not $(GRADE))
+$(error GRADE is base, fast, eco1 or compact, not $(GRADE))
 endif
 CONFIG := signoff/$(SIGNOFF_NAME).toml
 # The project's own simulations read the sources and bench of the configuration's description

@@ -4,8 +4,15 @@
 # applied; rtl/ and tb/ stay as released. Its layout is a metal-only change of the grade's routed
 # database with its spare cells.
 
+# The compact derivative (GRADE=compact) takes the same patches into its own build folder, and
+# eco/compact_tb.patch on top of them for its bench
+ifeq ($(GRADE),compact)
+ECO_BUILD := build/compact
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/compact_tb.patch)
+else
 ECO_BUILD := build/eco1
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+endif
 ECO_ORIGINALS := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/models/*.sv))
 
 .PHONY: eco-src eco-design eco-bench
@@ -44,9 +51,12 @@ eco-bench: $(ECO_BUILD)/src/applied
 eco:
 	$(MAKE) --no-print-directory GRADE=eco1 synth gds
 
-ifeq ($(GRADE),eco1)
+ifneq ($(filter eco1 compact,$(GRADE)),)
 # Synthesis of the patched copy, with the release's script and settings
 $(SYNTH_DIR)/inputs.sha: $(ECO_BUILD)/src/applied
+endif
+
+ifeq ($(GRADE),eco1)
 
 # The start: the 1.0625 GHz grade's routed database with its spare cells, and its chain order
 ECO_START := build/flow/6_final.odb

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the design description of an ECO from design.json.
+"""Write the design description of an ECO, or of the compact derivative that carries ECO 1, from design.json.
 
 The ECO's RTL and bench are copies of rtl/ and tb/ with the patches in eco/ applied, in the ECO's
 build folder, and the description names those copies with the released bench's runs. (The ECO's
@@ -13,7 +13,11 @@ import sys
 ECOS = {
     "eco1": {
         "source": "build/eco1/src",
-    }
+    },
+    # The compact derivative: ECO 1's patched sources in its own build folder
+    "compact": {
+        "source": "build/compact/src",
+    },
 }
 
 
