@@ -17,16 +17,19 @@ BUILD := build
 SIGNOFF_NAME := rsb
 DESIGN_JSON := design.json
 export RSB_GRADE := base
+export RSB_OUTLINE := released
 else ifeq ($(GRADE),fast)
 BUILD := build/fast
 SIGNOFF_NAME := rsb_fast
 DESIGN_JSON := designs/rsb_fast.json
 export RSB_GRADE := fast
+export RSB_OUTLINE := released
 else ifeq ($(GRADE),eco1)
 BUILD := build/eco1
 SIGNOFF_NAME := rsb_eco1
 DESIGN_JSON := designs/rsb_eco1.json
 export RSB_GRADE := base
+export RSB_OUTLINE := released
 ECO_SOURCE := $(BUILD)/src
 FLOW_RTL := $(ECO_SOURCE)/rtl/rsb_pkg.sv $(filter-out $(ECO_SOURCE)/rtl/rsb_pkg.sv,$(sort $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(wildcard rtl/*.sv))))
 else ifeq ($(GRADE),compact)

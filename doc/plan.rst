@@ -1123,3 +1123,180 @@ the spare skid register (anchors in the list), with two inverters of bit 14 and 
 made twice, so that every stage drives a short wire and the long wires carry the enable bits,
 which have a whole cycle. The RTL is unchanged; the runs of ECO 1 record the figures
 (runs/eco-1.rst).
+
+Compact outline
+---------------
+
+The compact derivative (configuration ``rsb_compact``, ``GRADE=compact``, build/compact) is the
+1.0625 GHz block in an outline about 14% smaller, for a chip whose slot for this slice is smaller.
+It carries ECO 1's function in its RTL (the patched copies of eco/, so rtl/ stays as released), the
+same 14 macros, ``NUM_QUEUES`` 8, every unit, the same clocks, uncertainty, port budgets, modes and
+scan chains. Its layout settings are the released ones but for those that the outline changes
+(flow/settings.tcl, Outline, selected by ``RSB_OUTLINE``); the macros and pins are placed by
+flow/floorplan_compact.tcl. The released outline's layouts put about 35% of the area outside the
+macros under standard cells, left the east third sparse and crowded the logic into the central band,
+and the long wires of that floorplan carry release 1.1's two missed targets (placed cells and
+full-load power). This outline is laid out anew from the data flow, so it also tests that cause.
+
+Outline. 62% starting utilization of the frozen RTL's first synthesis (about 30,350 um2 of macros
+and synthesized cells, which filled 53% of the released core) at 1.6:1 with the long side
+horizontal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Released outline
+     - Compact outline
+   * - Core (sites x rows)
+     - 5,603 x 701, 302.562 x 189.270 um
+     - 5,184 x 648, 279.936 x 174.960 um
+   * - Core area
+     - 57,266 um2
+     - 48,978 um2
+   * - Die (2.16 um margin)
+     - 306.882 x 193.590 um, 59,409 um2
+     - 284.256 x 179.280 um, 50,961 um2 (the specification's bound is 51,100 um2)
+   * - Free area outside the macros
+     - 38,040 um2
+     - 29,752 um2
+   * - Start utilization of the frozen RTL
+     - 0.530
+     - 0.620
+   * - Start utilization of ECO 1's patched synthesis (19,226 + 10,877 um2)
+     - 0.526
+     - 0.615
+   * - Standard cells over the free area, at release 1.4's final 13,507 um2
+     - 35.5%
+     - 45.4%
+
+The floorplan stops above 0.65 at the start, the same margin over the planned start as the released
+outline keeps (0.56 over 0.53).
+
+Data flow. A beat enters on the west; the splitter writes beats 0 and 1 to a header slot and later
+beats to staging, 512 bits each. The staging reader takes 512-bit beats out of the staging macros,
+and the rotator and the write data slice carry them to the host write port on the east. The header
+buffer answers header reads and sends doorbells on the north; the scoreboard takes write responses
+from the east and sends completions on the north; the chain walker takes descriptor pushes from
+the south; the ring node, core registers and BIST sit by the ring port on the south. Each macro
+stands by the units that read and write it:
+
+- Staging pairs along the south edge, from x = 44.9 to 243.9 um: every beat's write arrives from the
+  splitter on the west and every read leaves toward the east, so the row spans the block under the
+  logic band with the write bus entering at its west end and the read data leaving at its east end.
+  The row stops 38.2 um short of the east edge, and that corner (38.2 x 84 um) holds the rotator and
+  the write data slice, next to the host write pins.
+- The descriptor macro at x = 28.2 um with its pins facing west, into a 26 um strip at the south-west
+  corner that holds the chain walker, ring node, core registers and BIST (783 um2 of synthesized
+  cells), with the descriptor, ring and scan pins under it. Its back meets the back of the first
+  staging macro, so no channel is lost between them.
+- The header pairs flush with the north edge from the west corner (x = 2.2 to 180.2 um), above the
+  splitter, since every header write comes from it and the header read and doorbell paths go north.
+- The north pins between the header row and the context macro (x = 182.4 to 224.2 um), with the core
+  clock and reset in their middle where the released order has them.
+- The context macro flush with the north edge at x = 225.3 um, pins west, facing the completion path
+  under the north pins; the scoreboard takes the north-east corner east of it and the east end of the
+  band, between the write-response pins and the completion pins.
+
+Channels. Each channel is sized from its macros' pin counts as in the released outline (a register
+per pin and five hold buffers per input at 60% density, or the wires of every pin turning onto the
+layers above, whichever is wider): 16.3 um between a staging pair (266 pins each, wires 8.5 um,
+cells 5.8 um, and at least a tapped row) and 22.5 um between a header pair (520 pins each, cells
+20.4 um, wires 16.6 um). The descriptor macro's 266 pins face the 26 um strip, wider than its own
+channel (16.3 um). The context macro (137 pins) faces the 42 um stretch under the north pins.
+
+Pins. Each side keeps the released pin order, which the floorplan reads from the released
+floorplan and checks after placing (and sign-off's frozen table checks against the released final
+layout). Each side's pins stand together, alternating between the side's two pin layers, each at
+least two tracks from the last pin on its layer: the 598 ingress pins on the west between the macro
+rows (78.2 to 129.2 um), the 669 host write pins on the east beside the write data corner (42.2 to
+102.2 um), the 486 north pins in two stretches on either side of the core clock and reset
+(182.4 to 224.2 um), and the 291 south pins under the south-west strip (3.2 to 27.1 um). Signals
+route on M2 to M7; M8 and M9 carry power only.
+
+Logic by region. The synthesized cell area of each unit (patched synthesis, attributed as in Cell
+count), placed where its macros and ports put it; the final layout adds about a quarter (release
+1.4: 10,877 um2 synthesized, 13,507 um2 placed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Free area (um2)
+     - Units
+     - Synthesized cells (um2)
+     - Share
+   * - South-west strip
+     - 2,186
+     - chain walker 325, core registers 231, ring node 113, BIST 55, top and shared 59
+     - 783
+     - 36%
+   * - Staging channels (4 x 16.3 x 84 um)
+     - 5,477
+     - staging 817, half the staging reader 494
+     - 1,311
+     - 24%
+   * - South-east corner
+     - 3,209
+     - rotator 490, write data slice 720
+     - 1,210
+     - 38%
+   * - Band between the rows (44.2 x 279.9 um)
+     - 12,370
+     - splitter 1,109, half the reader 494, the writer's control (jobs, plans, planner, cutter,
+       records, address, end, window and its top) 1,845, half the header buffer 847, part of the
+       scoreboard 1,000
+     - 5,295
+     - 43%
+   * - Header channels (2 x 22.5 x 46.8 um)
+     - 2,106
+     - half the header buffer 847
+     - 847
+     - 40%
+   * - Under the north pins (42 x 46.8 um)
+     - 2,110
+     - scoreboard's completion path and part of its tables 700
+     - 700
+     - 33%
+   * - North-east corner and the context channel
+     - 1,876
+     - the rest of the scoreboard 731
+     - 731
+     - 39%
+   * - Whole core
+     - 29,334
+     -
+     - 10,877
+     - 37%
+
+No region is more than 6 points above the mean (37%); the staging channels are the emptiest, as in
+the released outline, since their width is set by the macro pins' wires and the hold buffers that
+the memory inputs take after the tree. The released outline's band was 58.4 um high; this one is
+44.2 um, with about 920 horizontal tracks on M4 and 690 on M6 (2,110 in the released band). The
+three 512-bit buses that run east-west (staging write data, staging read data, header write data)
+overlap over the west half of the staging row, 1,536 wires there at most; the macros block only M1
+to M4, so M6 over the staging row (84 um, 1,310 tracks) and over the header row (46.8 um, 730
+tracks) carries them as well. The global route's congestion map over the band's west half is the
+first thing to read at each trial.
+
+Grid. The same power in 14.2% less die area is about 16% more power per um2. At release 1.4's grid
+the drop would scale from 2.20% (signoff-11) to about 2.56%, over the 2.4% limit. Release 1.2's
+M8 and M9 straps at half the pitch (5 um, 1.44 um wide) took the 1.15 GHz grade from 2.50% to
+1.54%, a factor of 0.62, which gives about 1.6% here; the tree buffers stand on the M5 strap pairs
+as in that grade. The bumps stay at a 50 um pitch with both arrays centred on the new die: VDD at
+x = 17.1 + 50k and y = 14.6 + 50k um (24 bumps), VSS 25 um on in both (15 bumps), so each rail
+has a bump row and column within 40 um of every core edge, as in the released outline.
+
+Clock. The core clock enters in the middle of the north pins (x = 203.3 um), and the tree's root
+point stands below it in the middle of the band (y = 108.2 um). The farthest register is at the
+south-west corner, about 308 um from the root point against about 265 um in the released outline;
+at the tree's wire and buffer figures that costs about 15 ps of insertion over the released tree
+(295.1 ps in signoff-10), so about 310 ps of the 350 ps budget, memory clock pins included. The
+ingress and host write ports' hold follows the insertion at their registers, and the port delay
+cells of the released flow stay.
+
+Spare cells follow the same rules (every row site within 25 um of a group, 1 to 2% of the placed
+cells, at least 64 spare flops).
+
+Each floorplan tried is judged at placement and global route from the congestion map, the layout
+picture, the worst paths and the repair counts beside the released outline's (runs/layout-1.5.rst).

@@ -108,26 +108,6 @@ proc channel_width {inst facing} {
   snap_up $width $site_width
 }
 
-# All fakeram pins are on the west edge in R0. In a pair the west macro is mirrored (MY),
-# so both pin edges face the channel between them.
-
-# Descriptor macro at the south-west corner, pins east
-set x $core_left
-foreach inst $descriptor {
-  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation MY -exact
-  set x [expr {$x + [to_um [[$inst getMaster] getWidth]] + [channel_width $inst 1]}]
-}
-
-# Staging macros in facing pairs along the south edge, pairs back to back
-foreach {west east} $staging {
-  set width [to_um [[$west getMaster] getWidth]]
-  place_macro -macro_name [$west getName] -location [list $x $core_bottom] -orientation MY -exact
-  set x [expr {$x + $width + [channel_width $west 2]}]
-  place_macro -macro_name [$east getName] -location [list $x $core_bottom] -orientation R0 -exact
-  set x [expr {$x + $width}]
-}
-set south_row_end $x
-
 # A macro whose top meets the core's top edge has its pins off the M4 tracks, which the
 # router cannot reach, so it moves down to the next height that puts them on a track
 set m4_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
@@ -149,95 +129,120 @@ proc north_macro_y {master} {
   expr {$m4_origin + $tracks * $m4_pitch - $pin_offset}
 }
 
-# Header macros in facing pairs along the north edge
-set x [snap_up [expr {$core_left + $header_west_offset}] $site_width]
-foreach {west east} $header {
-  set master [$west getMaster]
-  set width [to_um [$master getWidth]]
-  set y [north_macro_y $master]
-  place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY -exact
-  set x [expr {$x + $width + [channel_width $west 2]}]
-  place_macro -macro_name [$east getName] -location [list $x $y] -orientation R0 -exact
-  set x [expr {$x + $width}]
-}
-set north_row_end $x
+# Macros, taps and pins: the released outline here, the compact outline's in its own file
+if {$floorplan_style eq "compact"} {
+  source flow/floorplan_compact.tcl
+} else {
+  # All fakeram pins are on the west edge in R0. In a pair the west macro is mirrored (MY),
+  # so both pin edges face the channel between them.
 
-# Context macro at the north-east corner, pins west
-foreach inst $context {
-  set master [$inst getMaster]
-  set x [expr {$core_right - [to_um [$master getWidth]]}]
-  set y [north_macro_y $master]
-  if {$x < $north_row_end + [channel_width $inst 1]} {
-    error "floorplan: the context macro meets the header row"
+  # Descriptor macro at the south-west corner, pins east
+  set x $core_left
+  foreach inst $descriptor {
+    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation MY -exact
+    set x [expr {$x + [to_um [[$inst getMaster] getWidth]] + [channel_width $inst 1]}]
   }
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
-}
-if {$south_row_end > $core_right} {
-  error "floorplan: the south macro row ends at $south_row_end, past the core edge at $core_right"
-}
 
-foreach inst [concat $descriptor $staging $header $context] {
-  $inst setPlacementStatus FIRM
-}
+  # Staging macros in facing pairs along the south edge, pairs back to back
+  foreach {west east} $staging {
+    set width [to_um [[$west getMaster] getWidth]]
+    place_macro -macro_name [$west getName] -location [list $x $core_bottom] -orientation MY -exact
+    set x [expr {$x + $width + [channel_width $west 2]}]
+    place_macro -macro_name [$east getName] -location [list $x $core_bottom] -orientation R0 -exact
+    set x [expr {$x + $width}]
+  }
+  set south_row_end $x
 
-# Rows, taps and keep-outs
-tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  # Header macros in facing pairs along the north edge
+  set x [snap_up [expr {$core_left + $header_west_offset}] $site_width]
+  foreach {west east} $header {
+    set master [$west getMaster]
+    set width [to_um [$master getWidth]]
+    set y [north_macro_y $master]
+    place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY -exact
+    set x [expr {$x + $width + [channel_width $west 2]}]
+    place_macro -macro_name [$east getName] -location [list $x $y] -orientation R0 -exact
+    set x [expr {$x + $width}]
+  }
+  set north_row_end $x
 
-# Pins
-set die [$block getDieArea]
-set die_centre [expr {([to_um [$die xMin]] + [to_um [$die xMax]]) / 2}]
-set die_top [to_um [$die yMax]]
+  # Context macro at the north-east corner, pins west
+  foreach inst $context {
+    set master [$inst getMaster]
+    set x [expr {$core_right - [to_um [$master getWidth]]}]
+    set y [north_macro_y $master]
+    if {$x < $north_row_end + [channel_width $inst 1]} {
+      error "floorplan: the context macro meets the header row"
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  }
+  if {$south_row_end > $core_right} {
+    error "floorplan: the south macro row ends at $south_row_end, past the core edge at $core_right"
+  }
 
-# The core clock enters at the middle of the north edge, the nearest edge point to the
-# middle of the logic band between the header and staging rows, and its reset beside it
-set offset 0.0
-foreach name $core_clock_pins {
-  place_pin -pin_name $name -layer [lindex $vertical_pin_layers 0] -location [list [expr {$die_centre + $offset}] $die_top] -force_to_die_boundary
-  set offset [expr {$offset + 1.0}]
-}
+  foreach inst [concat $descriptor $staging $header $context] {
+    $inst setPlacementStatus FIRM
+  }
 
-foreach {side patterns} $pin_sides {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
+  # Rows, taps and keep-outs
+  tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+  # Pins
+  set die [$block getDieArea]
+  set die_centre [expr {([to_um [$die xMin]] + [to_um [$die xMax]]) / 2}]
+  set die_top [to_um [$die yMax]]
+
+  # The core clock enters at the middle of the north edge, the nearest edge point to the
+  # middle of the logic band between the header and staging rows, and its reset beside it
+  set offset 0.0
+  foreach name $core_clock_pins {
+    place_pin -pin_name $name -layer [lindex $vertical_pin_layers 0] -location [list [expr {$die_centre + $offset}] $die_top] -force_to_die_boundary
+    set offset [expr {$offset + 1.0}]
+  }
+
+  foreach {side patterns} $pin_sides {
+    set names {}
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+      }
+    }
+    set_io_pin_constraint -pin_names $names -region $side:*
+  }
+
+  # Keep pins off the edges that macros cover on the pin layers
+  set exclusions {}
+  foreach inst [concat $descriptor $context] {
+    set box [$inst getBBox]
+    set low [to_um [$box yMin]]
+    set high [to_um [$box yMax]]
+    if {[to_um [$box xMin]] <= $core_left} {
+      lappend exclusions -exclude left:$low-$high
+    }
+    if {[to_um [$box xMax]] >= $core_right} {
+      lappend exclusions -exclude right:$low-$high
     }
   }
-  set_io_pin_constraint -pin_names $names -region $side:*
-}
-
-# Keep pins off the edges that macros cover on the pin layers
-set exclusions {}
-foreach inst [concat $descriptor $context] {
-  set box [$inst getBBox]
-  set low [to_um [$box yMin]]
-  set high [to_um [$box yMax]]
-  if {[to_um [$box xMin]] <= $core_left} {
-    lappend exclusions -exclude left:$low-$high
+  # and off the south and north edges along the staging and header rows. Their channels
+  # carry the macro pin wires, and the margin under the macros is too narrow to lead wires
+  # along it, so the pins there take the descriptor channel and the edges past the rows.
+  foreach {side row} [list bottom $staging top $header] {
+    set low [to_um [[[lindex $row 0] getBBox] xMin]]
+    set high [to_um [[[lindex $row end] getBBox] xMax]]
+    lappend exclusions -exclude $side:$low-$high
   }
-  if {[to_um [$box xMax]] >= $core_right} {
-    lappend exclusions -exclude right:$low-$high
+  foreach inst [concat $descriptor $context] {
+    set box [$inst getBBox]
+    if {[to_um [$box yMin]] <= $core_bottom} {
+      lappend exclusions -exclude bottom:[to_um [$box xMin]]-[to_um [$box xMax]]
+    }
+    if {[to_um [$box yMax]] >= $core_top} {
+      lappend exclusions -exclude top:[to_um [$box xMin]]-[to_um [$box xMax]]
+    }
   }
+  place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers {*}$exclusions
 }
-# and off the south and north edges along the staging and header rows. Their channels
-# carry the macro pin wires, and the margin under the macros is too narrow to lead wires
-# along it, so the pins there take the descriptor channel and the edges past the rows.
-foreach {side row} [list bottom $staging top $header] {
-  set low [to_um [[[lindex $row 0] getBBox] xMin]]
-  set high [to_um [[[lindex $row end] getBBox] xMax]]
-  lappend exclusions -exclude $side:$low-$high
-}
-foreach inst [concat $descriptor $context] {
-  set box [$inst getBBox]
-  if {[to_um [$box yMin]] <= $core_bottom} {
-    lappend exclusions -exclude bottom:[to_um [$box xMin]]-[to_um [$box xMax]]
-  }
-  if {[to_um [$box yMax]] >= $core_top} {
-    lappend exclusions -exclude top:[to_um [$box xMin]]-[to_um [$box xMax]]
-  }
-}
-place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers {*}$exclusions
 
 # Scan flops
 source flow/scan_swap.tcl

@@ -59,9 +59,21 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha $(MACRO_LIBS)
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
-# Floorplan with macros, pins, taps and scan flops
+# Floorplan with macros, pins, taps and scan flops. The compact outline places its macros and pins
+# in a file of its own, and reads the pin order of each side from the released floorplan.
+FLOORPLAN_INPUTS :=
+ifeq ($(GRADE),compact)
+FLOORPLAN_INPUTS := flow/floorplan_compact.tcl build/flow/floorplan.def
+
+.PHONY: released-floorplan
+released-floorplan:
+	$(MAKE) --no-print-directory GRADE=base floorplan
+
+$(FLOW_DIR)/floorplan.sha: released-floorplan
+endif
+
 $(FLOW_DIR)/floorplan.sha: $(SYNTH_DIR)/inputs.sha flow-stamps
-	$(call content_stamp,$< flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl,)
+	$(call content_stamp,$< flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl $(FLOORPLAN_INPUTS),)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha $(SYNTH_DIR)/$(TOP).v
 	$(call layout_run,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log)

@@ -207,3 +207,46 @@ if {$speed_grade eq "fast"} {
   # from their own current on the rails: over a strap pair they read at most 6.8 mV
   set clock_buffers_on_straps 1
 }
+
+# Outline
+# RSB_OUTLINE selects the outline. "released" keeps the settings above. "compact" is the derivative
+# in the smaller outline of doc/plan.rst, Compact outline: 62% starting utilization of the frozen
+# RTL's first synthesis at 1.6:1, its macros and pins placed from the data flow
+# (flow/floorplan_compact.tcl), and the grid at the power density that the smaller area gives.
+set floorplan_style released
+set outline [expr {[info exists ::env(RSB_OUTLINE)] && $::env(RSB_OUTLINE) ne "" ? $::env(RSB_OUTLINE) : "released"}]
+if {$outline ni {released compact}} {
+  error "settings: unknown outline $outline"
+}
+if {$outline eq "compact"} {
+  set floorplan_style compact
+  # 5,184 sites by 648 rows: a core of 279.936 x 174.960 um, 48,978 um2, and a die of
+  # 284.256 x 179.280 um, 50,961 um2
+  set core_sites 5184
+  set core_rows 648
+  set die_width 284.256
+  set die_height 179.280
+  set utilization 0.62
+  # The patched synthesis fills 0.606 of this core; the same margin over the start as the
+  # released outline keeps
+  set max_start_utilization 0.65
+
+  # South row, west to east: a logic strip for the chain walker, ring node, core registers and
+  # BIST with the south pins under it, the descriptor macro with its pins facing that strip, then
+  # the staging pairs, which leave the south-east corner to the write data path
+  set compact_south_west_strip 26.0
+  # North row: the header pairs from the west corner, then the north pins, then the context macro
+  # with its pins facing them
+  set compact_north_pin_span 44.0
+  # Pins of each side keep the released order, read from the released outline's floorplan
+  set compact_pin_order_def build/flow/floorplan.def
+  # East pins centre on this height above the core's bottom, by the write data path's corner
+  set compact_east_pin_centre 70.0
+
+  # Power density about 16% above the released outline's (doc/plan.rst, Compact outline): M8 and
+  # M9 straps at half the pitch, narrowed for the wide-metal spacing, and tree buffers on the M5
+  # strap pairs, as the 1.15 GHz grade has them
+  set top_strap_pitch 5.0
+  set top_strap_width 1.44
+  set clock_buffers_on_straps 1
+}
