@@ -60,7 +60,7 @@ include scripts/checks.mk
 include flow/integration.mk
 include eco/eco.mk
 
-.PHONY: help layout-picture ci ci-function ci-grade ci-eco ci-equiv eco-signoff signoff-run bench mutants coverage lock early signoff clean
+.PHONY: help layout-picture ci ci-function ci-grade ci-eco ci-compact ci-equiv eco-signoff signoff-run bench mutants coverage lock early signoff clean
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -70,7 +70,8 @@ help:
 	@echo "make views     hand-off views of the final layout: abstract, models, netlists, parasitics, constraints"
 	@echo "make views-compare  the timing models and the abstract against the routed block"
 	@echo "make signoff   every level from a clean checkout to GDS, then the whole sign-off"
-	@echo "               (GRADE=fast for the 1.15 GHz grade in build/fast; the default is 1.0625 GHz)"
+	@echo "               (GRADE=fast for the 1.15 GHz grade in build/fast; the default is 1.0625 GHz;"
+	@echo "               GRADE=eco1 for ECO 1 in build/eco1; GRADE=compact for the compact derivative in build/compact)"
 	@echo "make model     protocol models (outside CI)"
 
 $(BUILD):
@@ -94,7 +95,7 @@ coverage: | $(BUILD)
 
 # Checks on every landing, each with its own log and a pass/fail count
 ci:
-	scripts/run_steps.sh $(BUILD)/ci ci-function ci-grade ci-eco place flow-checks flow-check-cases ci-equiv early
+	scripts/run_steps.sh $(BUILD)/ci ci-function ci-grade ci-eco ci-compact place flow-checks flow-check-cases ci-equiv early
 
 # The 1.15 GHz grade's configuration: its design description as generated, its lock and design
 # checks, and a description with the other grade's period that must fail
@@ -115,6 +116,16 @@ ci-eco: | $(BUILD)
 	signoff validate signoff/rsb_eco1.toml
 	$(MAKE) --no-print-directory eco-src
 	signoff run signoff/rsb_eco1.toml --only lock,design,bench,coverage --out $(BUILD)/signoff-eco
+
+# The compact derivative's configuration: its design description as generated (ECO 1's must fail
+# that comparison), its lock and design checks
+ci-compact: | $(BUILD)
+	scripts/eco_design.py --eco compact --out designs/rsb_compact.json --check
+	@if scripts/eco_design.py --eco compact --out designs/rsb_eco1.json --check; then \
+	  echo "FAIL eco_design passed designs/rsb_eco1.json as the compact description"; exit 1; fi
+	signoff validate signoff/rsb_compact.toml
+	$(MAKE) --no-print-directory GRADE=compact eco-src
+	signoff run signoff/rsb_compact.toml --only lock,design --out $(BUILD)/signoff-compact
 
 # CI proves the placed netlist, the last of the flow that it runs
 ci-equiv:
@@ -144,8 +155,18 @@ else ifeq ($(GRADE),eco1)
 SIGNOFF_STEPS := eco-src synth gds signoff-run views views-compare checks check-cases equiv equiv-case
 endif
 
+# The compact derivative builds the released grade's layout first, which its frozen table compares
+# the ports and each side's pin order against, then its own from the patched RTL
+ifeq ($(GRADE),compact)
+SIGNOFF_STEPS := released-gds eco-src synth gds signoff-run views views-compare checks check-cases equiv equiv-case
+endif
+
 signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps $(SIGNOFF_STEPS)
+
+.PHONY: released-gds
+released-gds:
+	$(MAKE) --no-print-directory GRADE=base gds
 
 eco-signoff:
 	$(MAKE) --no-print-directory GRADE=eco1 signoff

@@ -4,6 +4,13 @@
 # pins are on the west edge in R0; in a pair the west macro is mirrored (MY), so both pin edges
 # face the channel between them.
 
+# Macros facing one channel hold the same bits of the data (flow/settings.tcl, Outline)
+set staging [lmap index $compact_staging_order { lindex $staging $index }]
+set header [lmap index $compact_header_order { lindex $header $index }]
+if {[llength [lsort -unique $staging]] != 8 || [llength [lsort -unique $header]] != 4} {
+  error "floorplan: the compact macro orders do not name every staging and header macro once"
+}
+
 # South row. The west strip holds the chain walker, ring node, core registers and BIST, with
 # the descriptor push, ring and scan pins under it. The descriptor macro faces that strip, and
 # its back meets the back of the first staging pair.

@@ -235,6 +235,13 @@ if {$outline eq "compact"} {
   # BIST with the south pins under it, the descriptor macro with its pins facing that strip, then
   # the staging pairs, which leave the south-east corner to the write data path
   set compact_south_west_strip 26.0
+  # Macros facing one channel hold the same bits: the staging macros u_stK and u_stK+4 hold the
+  # same 16 bytes of even and odd beats, so each channel takes one 128-bit slice of the write data
+  # and gives one slice of the read data through its bank select, and nothing crosses between
+  # channels; the header macros u_hb0 and u_hb2 take bytes 0 to 31 of a header beat, u_hb1 and
+  # u_hb3 bytes 32 to 63. Indices into the macros sorted by name, west to east, in facing pairs.
+  set compact_staging_order {0 4 1 5 2 6 3 7}
+  set compact_header_order {0 2 1 3}
   # North row: the header pairs from the west corner, then the north pins, then the context macro
   # with its pins facing them
   set compact_north_pin_span 44.0
