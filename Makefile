@@ -56,6 +56,7 @@ include tools/equiv.mk
 include scripts/checks.mk
 include flow/integration.mk
 include eco/eco.mk
+include scripts/gate_bench.mk
 
 .PHONY: help layout-picture ci ci-function ci-grade ci-eco ci-equiv eco-signoff signoff-run bench mutants coverage lock early signoff clean
 
@@ -138,7 +139,7 @@ ifeq ($(GRADE),base)
 SIGNOFF_STEPS += eco-signoff
 else ifeq ($(GRADE),eco1)
 # ECO 1 adds the project's equivalence proof of its netlist against the patched RTL and its bad inputs
-SIGNOFF_STEPS := eco-src synth gds signoff-run views views-compare checks check-cases equiv equiv-case
+SIGNOFF_STEPS := eco-src synth gds signoff-run views views-compare checks check-cases equiv equiv-case gate-queue-enable gate-queue-enable-case
 endif
 
 signoff:
