@@ -73,7 +73,7 @@
     "plusargs": [
       "+test=workload",
       "+test=doorbell",
-      "+test=idle",
+      "+test=idle +then=queue_enable",
       "+test=quarter",
       "+test=resets",
       "+test=errors",

@@ -2,8 +2,9 @@
 """Write the design description of an ECO, or of the compact derivative that carries ECO 1, from design.json.
 
 The ECO's RTL and bench are copies of rtl/ and tb/ with the patches in eco/ applied, in the ECO's
-build folder, and the description names those copies with the released bench's runs. (The ECO's
-own tests are an extra bench in its sign-off configuration.) With --check the committed file must
+build folder, and the description names those copies with the released bench's runs. (ECO 1's
+own tests are an extra bench in its sign-off configuration. The compact derivative runs them as
+the second test of one of those runs instead, with +then.) With --check the committed file must
 equal what this script writes; a difference or a missing file fails.
 """
 import argparse
@@ -14,9 +15,12 @@ ECOS = {
     "eco1": {
         "source": "build/eco1/src",
     },
-    # The compact derivative: ECO 1's patched sources in its own build folder
+    # The compact derivative: ECO 1's patched sources in its own build folder. Its bench
+    # (eco/compact_tb.patch) lets the idle run go on to the queue_enable test, since the twelve
+    # runs that a description may hold are all taken.
     "compact": {
         "source": "build/compact/src",
+        "then": {"+test=idle": "queue_enable"},
     },
 }
 
@@ -33,6 +37,13 @@ def eco_design(base, eco):
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
+
+    then = ECOS[eco].get("then", {})
+    runs = design["bench"]["plusargs"]
+    for run, test in then.items():
+        if run not in runs:
+            raise SystemExit(f"eco_design: no run {run} in {runs}")
+        runs[runs.index(run)] = f"{run} +then={test}"
     return json.dumps(design, indent=2) + "\n"
 
 
