@@ -77,6 +77,10 @@ def main():
     text = log.read_text(errors="replace")
     lines = [line for line in text.splitlines() if line.strip()]
     failures = [line for line in lines if FAILURE.search(line)]
+
+    # The bench prints its finding, with the time and cycles, on the line before BENCH FAIL
+    findings = [lines[index - 1] for index, line in enumerate(lines) if "BENCH FAIL" in line and index > 0]
+    shown = findings + [line for line in failures if "BENCH FAIL" not in line]
     bench_failed = any("BENCH FAIL" in line for line in lines)
     passed = bool(lines) and lines[-1].strip() == "BENCH PASS" and not failures and result.returncode == 0
     print(f"FIGURE gate_bench_seconds {seconds:.1f}")
@@ -89,7 +93,7 @@ def main():
             print("\n".join(lines[-20:]))
             fail(name, f"the run on the bad input ended with exit code {result.returncode} and no BENCH FAIL, "
                        f"so the bench did not judge it (log {log})")
-        for line in failures[:6]:
+        for line in shown[:6]:
             print(line)
         print(f"PASS gate_bench {name}: the bad input fails the run")
         return
@@ -100,7 +104,7 @@ def main():
         print(f"PASS gate_bench {name}")
         return
     if failures:
-        for line in failures[:6]:
+        for line in shown[:6]:
             print(line)
     elif not lines or lines[-1].strip() != "BENCH PASS":
         print("\n".join(lines[-20:]))
