@@ -155,6 +155,149 @@ paired by name), and its bad inputs (one ECO gate changed; an output gate) give 
 model items that runs/views-7.rst traces to the timing-model writer.
 
 
+Gate-level run of the ECO's own test
+------------------------------------
+
+Sign-off's gate simulation runs the design description's twelve runs, and none of them writes
+QUEUE_ENABLE. The patched bench's ``+test=queue_enable`` run, the extra bench of
+signoff/rsb_eco1.toml, ran on the patched RTL alone. ``make gate-queue-enable GRADE=eco1`` runs it
+on the netlist of the ECO's final database. The netlist is written from
+build/eco1/flow/6_final.odb by scripts/write_netlist.tcl, as for the reset and scan checks, and
+scripts/gate_bench.py runs it in the simulator with the kit's RVT cell models, the memory models of
+tb/models and the patched bench in build/eco1/src/tb. The run is four-state from an unknown start,
+without cell timing, at the grade's clk_core period (``+period_ns=0.941176``, added last as
+sign-off adds it). The bench ties scan_en and scan_in low and holds test_mode low. The run passes
+when its last line is BENCH PASS, no line reports BENCH FAIL or an error, and the simulator exits
+with 0. A missing database or netlist, a build failure, a time-out (1,800 s) or a log that ends
+otherwise fails. ``make gate-queue-enable-case`` runs the same on a netlist written with a bad input
+applied to the database (tests/cases/gate_bench_netlist.tcl), and passes only when the bench
+itself fails the run. Both goals are steps of ``make signoff GRADE=eco1``.
+
+The database is the one handed off in release 1.4, copied from the main build folder (sha256
+``39909b22...``). The netlist written from it equals, byte for byte, the 6_final.v that
+flow/eco1.tcl wrote beside it. Runs at commit d55e02e with four threads, the eco1 goals through
+the sign-off step runner (``make signoff GRADE=eco1 SIGNOFF_STEPS="gate-queue-enable
+gate-queue-enable-case"``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Netlist
+     - Result
+     - Simulation
+   * - ``make gate-queue-enable GRADE=eco1``
+     - final database
+     - BENCH PASS
+     - 4.2 s (goal 7 s)
+   * - ``make gate-queue-enable-case GRADE=eco1``
+     - write strobe gate ``spare_g14_nor2x1_1`` (net eco1_write) made a NAND2
+       (tests/cases/equiv_eco1_write_strobe.tcl)
+     - BENCH FAIL at 293 ns, so the goal passes
+     - 1.1 s (goal 4 s)
+   * - the same with ``GATE_BENCH_CASE=tests/cases/gate_bench_enable_bit.tcl``
+     - ``u_core_regs.queue_enable[3]`` loads its own QN
+     - BENCH FAIL at 293 ns, so the goal passes
+     - 1.3 s
+   * - ``make gate-queue-enable GRADE=compact GATE_BENCH_DB=``
+     - compact derivative's synthesis netlist (equal to ECO 1's)
+     - BENCH PASS
+     - 3.2 s
+
+The run on the handed-off netlist:
+
+::
+
+   run queue_enable, seed 1, clk_core period 0.941176 ns
+   random enables: 40 writes, 118 packets discarded for a disabled queue, 11 disabled in flight (1 in mid-packet)
+   write to QUEUE_ENABLE around the core reset: 0 CORE_RESET answers before it was carried out
+   checked 668 packets, 557 bursts, 0 header beats, 371 doorbell and 306 completion latencies
+   BENCH PASS
+
+So the queue_enable test finds no functional miss in release 1.4's netlist. The patched RTL in the
+same simulator printed the same four lines, figure for figure. Sign-off's Verilator runs of the RTL
+give 38 writes and 93 discards (668 packets, 609 bursts), so that difference comes with the
+simulator, not with the netlist.
+
+Both bad inputs end the run with the same finding, before the test body writes QUEUE_ENABLE:
+
+::
+
+   [293000] core cycle 311, ring cycle 29: ring_out_data is unknown out of reset
+   BENCH FAIL
+
+We did not trace which register carries the unknown. In four states the bench sees it on the ring
+output, 293 ns into the run. To see that the test also catches them by value, we ran the three netlists by
+hand from a two-state start with random values (one seed), which the goals do not use. The good
+netlist passed, the write strobe case failed with ``register 0108 reads 00000000, expected
+0000003c`` at 2,563 ns and the enable bit case with ``register 0108 reads 00000008, expected
+00000000`` at 463 ns.
+
+Not checked here: other starts and seeds, and timing, since cells and wires have no delay in these
+runs. The released bench's runs on this netlist are sign-off's gate simulation (signoff-11) and
+were not repeated. A whole ``make signoff GRADE=eco1`` with the two new steps was not run.
+
+The compact derivative
+^^^^^^^^^^^^^^^^^^^^^^
+
+The compact derivative (GRADE=compact) carries the patched RTL, and its sign-off is to run the
+queue_enable test in its own runs. The twelve runs that a design description may hold are taken,
+so eco/compact_tb.patch lets a run go on to a second test (``+then=NAME``) after the first one's
+end-of-run checks, from both resets as at a run's start, with the model, the neighbours, the
+settings and the random stream started again. scripts/eco_design.py writes the idle run as
+``+test=idle +then=queue_enable`` into designs/rsb_compact.json. signoff/rsb_compact.toml does not
+exist yet, so the bench was built by hand with Verilator (``--binary --timing``, the kit's cell
+models for the cells that the RTL instantiates) on build/compact/src, and on a copy with
+tests/cases/bench_queue_enable_write_ignored.patch applied, which drops QUEUE_ENABLE's write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Result
+     - Simulated
+     - Wall
+   * - ``+test=idle``
+     - patched
+     - BENCH PASS
+     - 5 us
+     - 0.06 s
+   * - ``+test=idle +then=queue_enable``
+     - patched
+     - BENCH PASS
+     - 39 us
+     - 0.37 s
+   * - ``+test=queue_enable``
+     - patched
+     - BENCH PASS
+     - 34 us
+     - 0.37 s
+   * - ``+test=idle``
+     - write dropped
+     - BENCH PASS
+     - 5 us
+     - 0.06 s
+   * - ``+test=idle +then=queue_enable``
+     - write dropped
+     - BENCH FAIL at 5,623 ns, ``register 0108 reads 000000ff, expected 00000000``
+     - 6 us
+     - 0.07 s
+   * - ``+test=queue_enable``
+     - write dropped
+     - BENCH FAIL at 463 ns, the same finding
+     - 0.5 us
+     - under 0.01 s
+
+Each of the twelve runs with ``+then=queue_enable`` added passed on the patched RTL, and the
+combined idle run passed from three random starts (``+verilator+rand+reset+2``, seeds 1 to 3).
+In three alternating timings, the twelve runs of the description took 5.6 to 6.0 s one after
+another as released, and 6.1 to 6.5 s with the idle run carrying the test (a first pair, 6.8 and
+6.7 s, is left out as a warm-up). The compact synthesis netlist
+also passed the combined run in the simulator (``GATE_BENCH_RUN="+test=idle +then=queue_enable"``,
+2.3 s).
+
+
 Release 1.3 mapping (superseded)
 --------------------------------
 
