@@ -59,6 +59,7 @@ include tools/equiv.mk
 include scripts/checks.mk
 include flow/integration.mk
 include eco/eco.mk
+include scripts/gate_bench.mk
 
 .PHONY: help layout-picture ci ci-function ci-grade ci-eco ci-compact ci-equiv eco-signoff signoff-run bench mutants coverage lock early signoff clean
 
@@ -152,7 +153,7 @@ ifeq ($(GRADE),base)
 SIGNOFF_STEPS += eco-signoff
 else ifeq ($(GRADE),eco1)
 # ECO 1 adds the project's equivalence proof of its netlist against the patched RTL and its bad inputs
-SIGNOFF_STEPS := eco-src synth gds signoff-run views views-compare checks check-cases equiv equiv-case
+SIGNOFF_STEPS := eco-src synth gds signoff-run views views-compare checks check-cases equiv equiv-case gate-queue-enable gate-queue-enable-case
 endif
 
 # The compact derivative builds the released grade's layout first, which its frozen table compares
