@@ -159,7 +159,7 @@ endif
 # The compact derivative builds the released grade's layout first, which its frozen table compares
 # the ports and each side's pin order against, then its own from the patched RTL
 ifeq ($(GRADE),compact)
-SIGNOFF_STEPS := released-gds eco-src synth gds signoff-run views views-compare checks check-cases equiv equiv-case
+SIGNOFF_STEPS := released-gds eco-src synth gds signoff-run views views-compare checks check-cases equiv equiv-case gate-queue-enable gate-queue-enable-case
 endif
 
 signoff:
