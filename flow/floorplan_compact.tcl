@@ -31,8 +31,8 @@ set south_row_end $x
 puts [format "Floorplan: south row %.1f to %.1f um, %.1f um left to the east edge" \
   $south_row_start $south_row_end [expr {$core_right - $south_row_end}]]
 
-# North row. The header pairs stand from the west corner, above the splitter; the north pins
-# follow them, then the context macro with its pins facing the completion path under those pins.
+# North row. The header pairs stand from the west corner, above the splitter, and the north pins
+# follow them. The context macro faces west, from the north-east corner (or right after the pins).
 set x $core_left
 foreach {west east} $header {
   set master [$west getMaster]
@@ -48,10 +48,10 @@ set north_pins_start [expr {$north_row_end + 2 * $macro_halo}]
 set north_pins_end [snap_up [expr {$north_row_end + $compact_north_pin_span}] $site_width]
 foreach inst $context {
   set master [$inst getMaster]
-  set x [expr {$north_pins_end + $macro_halo}]
+  set x [expr {$compact_context_east ? $core_right - [to_um [$master getWidth]] : $north_pins_end + $macro_halo}]
   set y [north_macro_y $master]
-  if {$x + [to_um [$master getWidth]] > $core_right - [channel_width $inst 1]} {
-    error "floorplan: the context macro leaves no channel to the east edge"
+  if {$x - [channel_width $inst 1] < $north_pins_end || $x + [to_um [$master getWidth]] > $core_right} {
+    error "floorplan: the context macro leaves its pins no channel"
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
 }

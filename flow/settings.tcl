@@ -227,7 +227,7 @@ if {$outline eq "compact"} {
   set die_width 284.256
   set die_height 179.280
   set utilization 0.62
-  # The patched synthesis fills 0.606 of this core; the same margin over the start as the
+  # The patched synthesis fills 0.615 of this core; the same margin over the start as the
   # released outline keeps
   set max_start_utilization 0.65
 
@@ -242,13 +242,18 @@ if {$outline eq "compact"} {
   # u_hb3 bytes 32 to 63. Indices into the macros sorted by name, west to east, in facing pairs.
   set compact_staging_order {0 4 1 5 2 6 3 7}
   set compact_header_order {0 2 1 3}
-  # North row: the header pairs from the west corner, then the north pins, then the context macro
-  # with its pins facing them
+  # North row: the header pairs from the west corner, then the north pins; the context macro stands
+  # in the north-east corner with its pins facing west, so that the scoreboard, which reads it, can
+  # spread between it and the completion pins (with the macro right after the pins, that corner
+  # stayed empty and the scoreboard crowded under the pins)
   set compact_north_pin_span 44.0
+  set compact_context_east 1
   # Pins of each side keep the released order, read from the released outline's floorplan
   set compact_pin_order_def build/flow/floorplan.def
-  # East pins centre on this height above the core's bottom, by the write data path's corner
-  set compact_east_pin_centre 70.0
+  # East pins centre on this height above the core's bottom, the middle of the east edge: the host
+  # write data at their south end by the write data path's corner, the write responses at their
+  # north end toward the scoreboard
+  set compact_east_pin_centre 87.5
 
   # Power density about 16% above the released outline's (doc/plan.rst, Compact outline): M8 and
   # M9 straps at half the pitch, narrowed for the wide-metal spacing, and tree buffers on the M5
