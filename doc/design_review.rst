@@ -382,3 +382,73 @@ Answers, release 1.3
   out right after a core reset, a change while a first beat waits for staging, and descriptors of a
   disabled queue held, used and reclaimed. It does not see the core's acknowledge, so the edge
   rule is checked outside the few cycles around each write, and no run builds 16 or 32 queues.
+
+Compact outline
+---------------
+
+The plan's section Compact outline (doc/plan.rst) was reviewed before its first placement by
+reading it against the derivative's requirements, the specification and the code that builds it
+(flow/floorplan_compact.tcl, flow/settings.tcl, flow/cts.tcl, flow/pdn.tcl), and by counting from
+the floorplan it built and from the released layouts (release 1.4's final DEF and the drop and
+power maps of its sign-off). No layout tool was run for the review; one placement of the first
+floorplan (F1) existed and was read too. The review stopped at five serious faults. Each is given
+with the case worked, the test or run that covers it, and what the runs of the derivative showed
+(runs/layout-1.5.rst names each floorplan, F1 to F4).
+
+* The south-east corner is about half the area that the east data path fills. The plan gave the
+  38.2 x 84 um corner (3,209 um2) the rotator and the write data slice only, but the path into it
+  also holds the reader's FIFO (2,560 flops) and the beat pair at the writer's top (1,016 flops).
+  The released layout put all of it into its corner (2,743 um2 of cells, 46% full against a 35.5%
+  mean); the same in the compact corner would fill 85%. F1's placement filled the corner to 57%,
+  spread the FIFO from x = 70 to 252 um, and left the north-east corner at 4%.
+
+  Test or run: cell area by region at each placement, and the setup paths through the FIFO and the
+  beat pair at sign-off. F2 gave each staging channel one 128-bit slice (below), so the FIFO follows
+  the slices along the row; F3 centred the east pins on the east edge. F3's placement: south-east
+  corner 52%, band 48%, mean 44%; the north-east corner stays nearly empty (3%) with the context
+  macro in it, and no path through the FIFO or the beat pair is among the worst at sign-off.
+
+* The two targets that the outline tests have no estimate. Without a figure for the recovered
+  cells and power, the plan cannot say whether the outline meets at most 75,000 placed cells and
+  48.69 mW at full load; from F1's placement the same growth to the final layout gave about 77,300
+  cells.
+
+  Test or run: ``make cells`` and ``make power-targets`` on every complete layout of the derivative.
+  F1: 78,278 cells without spares. F2, after the bank-slice pairing: 75,626 cells and 49.176 mW.
+  F3: 75,144 cells and 49.239 mW. The released outline: 77,610 cells and 52.468 mW.
+
+* The drop at the south-east corner and east edge was not estimated. VSS has 15 bumps against 18,
+  the east-most VSS column stands 40 um from the core's east edge against 13.8 um, and the corner's
+  logic draws about 42% more per um2 than the released corner's; a scaling gave 1.8 to 2.3% against
+  the plan's 1.6%.
+
+  Test or run: sign-off's power and drop checks on each routed trial, with the worst spot read. F2:
+  VSS 1.86%, VDD 1.37%, both at a repair buffer at (126.3, 4.1) um, at the south edge in the
+  second staging channel, not in the south-east corner. F3: VSS 1.71%, VDD 1.38% at the same spot.
+
+* Port hold. The released flow already read +5.5 ps at a ring port against the +6 ps margin, the
+  ring clock and pins move, and the root point (x = 203.3 um) puts the ingress registers about
+  166 um from it against 98 um.
+
+  Test or run: sign-off's hold check at FF in both modes, every port included, and its port
+  register skew. F2: worst hold +10.5 ps (between scoreboard registers), port register skew
+  23.7 ps at SS (limit 47). F3: worst hold +8.9 ps. The port hold of the signed-off layout is in
+  runs/signoff-12.rst.
+
+* The congestion check counted the wrong buses and looked in the wrong place. The header and staging
+  write data are the same 512 nets of the splitter, so at most 1,024 wires run east-west over the
+  staging row's west half, and the pressure is where the staging read data enter the east corner.
+
+  Test or run: the global route's congestion report of each trial. F1: 669 gcell edges above the
+  derated capacity, F2 and F3: 225 and 206 (the released layout: 1,077), 0 router markers in every
+  trial. The plan's bus count is corrected.
+
+Minor points: the plan's 15 ps of added insertion was not derived (the tree stage read 292 to 296 ps
+in every trial, sign-off's mean arrival 243 ps in F2); the region table is an estimate, not a
+constraint (the fill by region is measured instead); it left out the 421 um2 beside the context
+macro; the settings comment gave 0.606 for the start utilization where the floorplan reads 0.615
+(corrected); the pin order is read from the released floorplan, and sign-off's frozen check
+compares every side's order with the released final layout, so a drift would fail there; the kept
+order comes from the released placement and not from the new data flow, which matters little over
+stretches of 24 to 51 um; and the power density rises 28% per um2 of free area, against the 16% per
+um2 of die that the plan gave.

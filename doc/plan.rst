@@ -1184,33 +1184,41 @@ stands by the units that read and write it:
 - Staging pairs along the south edge, from x = 44.9 to 243.9 um: every beat's write arrives from the
   splitter on the west and every read leaves toward the east, so the row spans the block under the
   logic band with the write bus entering at its west end and the read data leaving at its east end.
-  The row stops 38.2 um short of the east edge, and that corner (38.2 x 84 um) holds the rotator and
-  the write data slice, next to the host write pins.
+  The macros facing one channel hold the same 16 bytes of even and odd beats (``u_stK`` with
+  ``u_stK+4``), so each channel takes one 128-bit slice of the write data and gives one slice of the
+  read data through its bank select, and no bit crosses from one channel to another. The row stops
+  38.2 um short of the east edge, and that corner (38.2 x 84 um) holds the rotator and the write
+  data slice, next to the host write pins, with the reader's FIFO and the beat pair along the row
+  and the band above it.
 - The descriptor macro at x = 28.2 um with its pins facing west, into a 26 um strip at the south-west
   corner that holds the chain walker, ring node, core registers and BIST (783 um2 of synthesized
   cells), with the descriptor, ring and scan pins under it. Its back meets the back of the first
   staging macro, so no channel is lost between them.
 - The header pairs flush with the north edge from the west corner (x = 2.2 to 180.2 um), above the
   splitter, since every header write comes from it and the header read and doorbell paths go north.
+  ``u_hb0`` faces ``u_hb2`` (bytes 0 to 31 of a header beat) and ``u_hb1`` faces ``u_hb3``
+  (bytes 32 to 63), so each write bit reaches one header channel.
 - The north pins between the header row and the context macro (x = 182.4 to 224.2 um), with the core
   clock and reset in their middle where the released order has them.
-- The context macro flush with the north edge at x = 225.3 um, pins west, facing the completion path
-  under the north pins; the scoreboard takes the north-east corner east of it and the east end of the
-  band, between the write-response pins and the completion pins.
+- The context macro in the north-east corner (x = 265.4 um), pins west; the scoreboard, which writes
+  and reads it, takes the stretch under the north pins and the east end of the band, between the
+  write-response pins and the completion pins.
 
 Channels. Each channel is sized from its macros' pin counts as in the released outline (a register
 per pin and five hold buffers per input at 60% density, or the wires of every pin turning onto the
 layers above, whichever is wider): 16.3 um between a staging pair (266 pins each, wires 8.5 um,
 cells 5.8 um, and at least a tapped row) and 22.5 um between a header pair (520 pins each, cells
 20.4 um, wires 16.6 um). The descriptor macro's 266 pins face the 26 um strip, wider than its own
-channel (16.3 um). The context macro (137 pins) faces the 42 um stretch under the north pins.
+channel (16.3 um). The context macro (137 pins) faces the 85 um stretch between the header row and
+it.
 
 Pins. Each side keeps the released pin order, which the floorplan reads from the released
 floorplan and checks after placing (and sign-off's frozen table checks against the released final
 layout). Each side's pins stand together, alternating between the side's two pin layers, each at
 least two tracks from the last pin on its layer: the 598 ingress pins on the west between the macro
-rows (78.2 to 129.2 um), the 669 host write pins on the east beside the write data corner (42.2 to
-102.2 um), the 486 north pins in two stretches on either side of the core clock and reset
+rows (78.2 to 129.2 um), the 669 host write pins in the middle of the east edge (59.7 to 119.7 um,
+the write data at their south end by the write data corner, the write responses at their north end
+toward the scoreboard), the 486 north pins in two stretches on either side of the core clock and reset
 (182.4 to 224.2 um), and the 291 south pins under the south-west strip (3.2 to 27.1 um). Signals
 route on M2 to M7; M8 and M9 carry power only.
 
@@ -1269,15 +1277,23 @@ count), placed where its macros and ports put it; the final layout adds about a 
      - 10,877
      - 37%
 
-No region is more than 6 points above the mean (37%); the staging channels are the emptiest, as in
-the released outline, since their width is set by the macro pins' wires and the hold buffers that
-the memory inputs take after the tree. The released outline's band was 58.4 um high; this one is
-44.2 um, with about 920 horizontal tracks on M4 and 690 on M6 (2,110 in the released band). The
-three 512-bit buses that run east-west (staging write data, staging read data, header write data)
-overlap over the west half of the staging row, 1,536 wires there at most; the macros block only M1
-to M4, so M6 over the staging row (84 um, 1,310 tracks) and over the header row (46.8 um, 730
-tracks) carries them as well. The global route's congestion map over the band's west half is the
-first thing to read at each trial.
+The table was the estimate before the first placement (the context macro then stood right after
+the north pins, and the table leaves out the 421 um2 beside it). No region was to be more than 6
+points above the mean (37%); the staging channels are the emptiest, as in the released outline,
+since their width is set by the macro pins' wires and the hold buffers that the memory inputs take
+after the tree. The placer does not follow such a table, so each trial measures the fill instead.
+The floorplan as built (F3 in runs/layout-1.5.rst) placed the cells at the placement stage thus:
+south-west strip 38%, staging row with its channels 42%, south-east corner 52%, band 48%, under the
+header row 33%, under the north pins 57% (the scoreboard), north-east corner beside the context
+macro 3%, whole core 44%.
+
+The released outline's band was 58.4 um high; this one is 44.2 um, with about 920 horizontal
+tracks on M4 and 690 on M6 (2,110 in the released band). The splitter's write data reach the header
+and the staging macros on the same 512 nets, and the staging read data leave the channels as 512
+bits once each channel's bank select has taken its slice, so at most about 1,024 wires run
+east-west over the staging row; the macros block only M1 to M4, so M6 over the staging row (84 um,
+1,310 tracks) and over the header row (46.8 um, 730 tracks) carries them as well. The global route's
+congestion report, the layout picture and the repair counts are read at each trial.
 
 Grid. The same power in 14.2% less die area is about 16% more power per um2. At release 1.4's grid
 the drop would scale from 2.20% (signoff-11) to about 2.56%, over the 2.4% limit. Release 1.2's
