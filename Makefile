@@ -141,9 +141,11 @@ early: $(BUILD)/flow/place.odb
 # Small layout picture for the README, from the flow's full-size picture
 LAYOUT_PICTURE ?= runs/rsb_route.png
 LAYOUT_PICTURE_OUT ?= runs/rsb_layout.png
+# 640 pixels across the released die (306.882 um); the compact die (284.256 um) at the same scale
+LAYOUT_PICTURE_WIDTH ?= $(if $(filter compact,$(GRADE)),593,640)
 
 layout-picture:
-	convert $(LAYOUT_PICTURE) -resize 640x $(LAYOUT_PICTURE_OUT)
+	convert $(LAYOUT_PICTURE) -resize $(LAYOUT_PICTURE_WIDTH)x $(LAYOUT_PICTURE_OUT)
 
 # Whole sign-off: the layout from the committed files, the command, the hand-off views, then the
 # project's own checks

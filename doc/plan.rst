@@ -1301,7 +1301,10 @@ M8 and M9 straps at half the pitch (5 um, 1.44 um wide) took the 1.15 GHz grade 
 1.54%, a factor of 0.62, which gives about 1.6% here; the tree buffers stand on the M5 strap pairs
 as in that grade. The bumps stay at a 50 um pitch with both arrays centred on the new die: VDD at
 x = 17.1 + 50k and y = 14.6 + 50k um (24 bumps), VSS 25 um on in both (15 bumps), so each rail
-has a bump row and column within 40 um of every core edge, as in the released outline.
+has a bump row and column within 40 um of every core edge (the released outline's east VSS column
+stood 13.8 um from its edge). Measured (runs/layout-1.5.rst): F2 1.86% on VSS and F3 1.71%, with
+VDD at 1.37 and 1.38%, both at a repair buffer by the south edge in the second staging channel,
+(126.4, 4.9) um, and not in the corners.
 
 Clock. The core clock enters in the middle of the north pins (x = 203.3 um), and the tree's root
 point stands below it in the middle of the band (y = 108.2 um). The farthest register is at the
@@ -1309,7 +1312,13 @@ south-west corner, about 308 um from the root point against about 265 um in the 
 at the tree's wire and buffer figures that costs about 15 ps of insertion over the released tree
 (295.1 ps in signoff-10), so about 310 ps of the 350 ps budget, memory clock pins included. The
 ingress and host write ports' hold follows the insertion at their registers, and the port delay
-cells of the released flow stay.
+cells of the released flow stay. Measured: the tree stage's estimate gave 292 to 296 ps in every
+trial, and ``make layout-targets`` on the layout signed off gives 282.1 ps at SS, memory clock pins
+included; the worst port hold at FF is +9.9 ps (``ring_in_data[62]``). The estimate above missed
+one effect: in F1 the output registers of the north and east ports stood near the root and were
+clocked before the mean arrival that the port budgets count from, which took 1,128 hold buffers;
+in F2, after the bank-slice pairing, no output port took one (the cause of that change was not
+separated).
 
 Spare cells follow the same rules (every row site within 25 um of a group, 1 to 2% of the placed
 cells, at least 64 spare flops).

@@ -327,3 +327,33 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router and deck)
      - 13,507 cells, core 57,266
      - release-1.4.rst
+   * - layout-1.5 F1
+     - 897c012
+     - compact derivative, the plan as first written (macros paired by name): routed setup -11.5 ps and 117 slew misses on bank-select nets crossing two channels; 78,278 cells without spares
+     - -11.5 (our extraction, routed)
+     - -
+     - +0.7 (our extraction, routed)
+     - 669 edges above derated capacity, none short
+     - 0 (router)
+     - 78,278 cells, core 48,978
+     - layout-1.5.rst
+   * - layout-1.5 F2
+     - 557cddd
+     - staging macros u_stK facing u_stK+4, header u_hb0 facing u_hb2: global-route wire 1.263 to 1.020 m; whole sign-off passed all but the record (build/compact/so-f2)
+     - +32.8 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - 225 edges above derated capacity, none short
+     - 0 (router and deck)
+     - 75,626 cells, 13,361 um2
+     - layout-1.5.rst
+   * - layout-1.5 F3
+     - 14ec479
+     - context macro in the north-east corner, east pins centred: the routed database needs no repair; the derivative's floorplan. F4a (tree buffers off the straps) and F4b (no tree-stage setup margin) on it gave more cells
+     - +45.8 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 206 edges above derated capacity, none short
+     - 0 (router and deck)
+     - 75,144 cells, 13,351 um2
+     - layout-1.5.rst

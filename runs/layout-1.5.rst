@@ -124,4 +124,16 @@ Figures beside the released outline
    * - Full-load standard-cell power at TT
      - 52.468 mW
      - 49.239 mW (target 48.69 mW)
-     - slew and setup repair: 4.92 to 2.52 and 2.47 to 1.00 mW (F2 against release 1.1's classes)
+     - slew and setup repair: 4.92 to 2.44 and 2.47 to 1.02 mW (F3 against release 1.1's classes);
+       flops 21.0 mW, clock tree 9.0 mW (release 1.1: 8.2) and clock gates 4.9 mW did not fall
+
+Released layouts rebuilt
+------------------------
+
+At commit 7bed8ee, with every change that the derivative made to shared files (flow/settings.tcl's
+Outline section behind ``RSB_OUTLINE``, flow/floorplan.tcl's branch, flow/flow.mk, the Makefile),
+each released layout was built again from an empty build folder and compared with its release:
+``make gds`` gave signoff-11's final DEF of ``rsb`` byte for byte, then ``make eco`` gave
+signoff-11's final DEF of ``rsb_eco1`` byte for byte, and ``make gds GRADE=fast`` gave release
+1.3's final DEF of ``rsb_fast`` byte for byte. Run signoff-12 built ``rsb``'s layout again at
+526fbfa (its first step), with the same DEF.
