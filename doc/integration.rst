@@ -722,6 +722,116 @@ until an ECO uses them. After ECO 1, 1,101 spare cells of the 1.0625 GHz grade a
 and ``make views-compare GRADE=eco1`` compares them with the ECO's layout; two hw_awready model
 items are over the 2 ps tolerance, traced to the timing-model writer (runs/views-7.rst).
 
+Release 1.5: the compact derivative
+-----------------------------------
+
+Release 1.5 adds a derivative for a smaller slot: the same block at 1.0625 GHz with ECO 1 in its RTL
+(``QUEUE_ENABLE`` as in Release 1.4 above), laid out anew in an outline 14% smaller
+(doc/plan.rst, Compact outline) and signed off as ``rsb_compact`` in run signoff-12
+(runs/signoff-12.rst). Its database is build/compact/flow/6_final.odb with its DEF, GDS and
+netlist, made by ``make signoff GRADE=compact`` (or ``make gds GRADE=compact``), and its views are
+in build/compact/views with the same files as the released block's. Ports, their directions and
+each side's pin order are the released block's; sign-off's frozen check compares them with the
+released final layout. The pin positions, the outline and the bumps are new. The figures below
+are from ``make integration-pins GRADE=compact`` and ``make integration-ports GRADE=compact`` on
+the layout signed off in signoff-12 (the same layout as trial F3, with the parasitics of its
+sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+     - Area (um2)
+   * - Die
+     - 0, 0
+     - 284.256, 179.280
+     - 284.256 x 179.280
+     - 50,961.4
+   * - Core, 648 rows of 5,184 ``asap7sc7p5t`` sites
+     - 2.160, 2.160
+     - 282.096, 177.120
+     - 279.936 x 174.960
+     - 48,977.6
+
+Pins, in um along the edge from the die origin (layers as in the released block: M4 and M6 on the
+west and east edges, M5 and M7 on the north and south, a bus's bits alternating between the two):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 10 52
+
+   * - Edge
+     - Interface
+     - Pins
+     - Along the edge (um)
+   * - North, y = 179.280 (M5 245, M7 243)
+     - ``clk_core``, ``rst_core_n``
+     - 2
+     - 203.292, 204.300 (M5)
+   * -
+     - Doorbell ``db_*``
+     - 66
+     - 187.600 to 201.036 (``db_data[63:48]`` tied low among them)
+   * -
+     - Header read ``hdr_*``
+     - 282
+     - ``hdr_rdata`` 189.328 to 218.896; address, length and handshakes 197.392 to 206.480; the
+       unused ``hdr_araddr[4:0]`` at 182.364 to 182.480 and 223.952 to 224.080
+   * -
+     - Slot credit ``cr_*``
+     - 8
+     - 196.496 to 201.168
+   * -
+     - Completion ``cpl_*``
+     - 130
+     - ``cpl_data[64:0]`` and ``cpl_valid``, ``cpl_ready`` at 218.988 to 223.884; the tied
+       ``cpl_data[127:65]`` at 182.556 to 188.112
+   * - East, x = 284.256 (M4 335, M6 334)
+     - Host write ``hw_*``
+     - 669
+     - ``hw_wdata`` 59.792 to 105.564, ``hw_wstrb`` 105.680 to 117.328, AW channel 106.576 to
+       118.736, B channel 118.812 to 119.532; the unused ``hw_bresp[0]`` at 59.676
+   * - South, y = 0 (M5 146, M7 145)
+     - Descriptor push ``desc_*``
+     - 141
+     - 3.180 to 13.020; of the ignored ``desc_data[127:80]``, 20 bits at 24.784 to 26.316
+   * -
+     - Register ring ``ring_*``, ``clk_ring``, ``rst_ring_n``
+     - 132
+     - 13.136 to 24.012 (``clk_ring`` 18.780, ``rst_ring_n`` 17.872)
+   * -
+     - Scan and test
+     - 18
+     - ``scan_en`` 18.704, ``test_mode`` 18.300, ``scan_out`` 24.144 to 24.684, ``scan_in``
+       26.384 to 26.988
+   * - West, x = 0 (M4 299, M6 299)
+     - Ingress ``rx_*``
+     - 598
+     - 78.204 to 129.104
+
+Each side's pins stand together where their logic is, so no interface is split across the die as
+``hdr_rdata`` and the ring buses are in the released block. The supply pins are the M9 straps: 55
+VDD and 55 VSS straps, 1.440 um wide and 5 um apart (VDD from x = 7.128, VSS from 9.628 um). The
+grid expects bumps at a 50 um pitch, both arrays centred on the die: 24 VDD bumps at x = 17.128 +
+50k (k = 0 to 5) and y = 14.640 + 50k (k = 0 to 3), and 15 VSS bumps at x = 42.128 + 50k (k = 0 to
+4) and y = 39.640 + 50k (k = 0 to 2), each with a 16 um landing over the straps of its rail.
+Sign-off found a static drop of 1.71% (12.0 mV) on VSS and 1.38% on VDD at the peak load, at a
+repair buffer at (126.4, 4.9) um by the south edge.
+
+Clocks and ports (``make integration-ports GRADE=compact``, sign-off's parasitics): the mean clock
+arrival at the ``clk_core`` flops is 237.5 ps at SS and 156.1 ps at FF, and at the ``clk_ring``
+flops 78.6 and 49.0 ps; the port budgets count from those means, as for the released block. The
+worst hold slack at any port is 9.9 ps at FF on ``ring_in_data[62]``; the worst setup slack at a
+port is 48.2 ps at SS on ``desc_valid``. The port register skew is within the specification's
+bound in every group (sign-off's clocks check).
+
+``make views GRADE=compact`` writes the views into build/compact/views, and ``make views-compare
+GRADE=compact`` compares them with the block: every item agrees within the 2 ps tolerance (no
+failure, 4 constraint groups without paths).
+
 Open items
 ----------
 

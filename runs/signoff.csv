@@ -21,6 +21,28 @@ rsb,setup_slack_ns,0.034637
 rsb,synth_cells,68231
 rsb,timed_endpoints,92434
 rsb,wire_length_um,1.05057e+06
+rsb_compact,bench_doorbells_per_kcycle,501.9
+rsb_compact,bench_idle_end_ns,4273
+rsb_compact,bench_idle_start_ns,509
+rsb_compact,bench_quarter_beats_per_kcycle,250.6
+rsb_compact,bench_quarter_end_ns,27549
+rsb_compact,bench_quarter_start_ns,512
+rsb_compact,bench_rx_beats_per_kcycle,1000
+rsb_compact,bench_workload_end_ns,45687
+rsb_compact,bench_workload_start_ns,512
+rsb_compact,cell_area_um2,13350.5
+rsb_compact,core_area_um2,48977.6
+rsb_compact,die_area_um2,50961.4
+rsb_compact,excepted_endpoints,15446
+rsb_compact,exceptions,8
+rsb_compact,hold_slack_ns,0.008883
+rsb_compact,max_delays_ns,10.9412
+rsb_compact,period_ns,0.941176
+rsb_compact,power_mw,99.0916
+rsb_compact,setup_slack_ns,0.045817
+rsb_compact,synth_cells,68187
+rsb_compact,timed_endpoints,92474
+rsb_compact,wire_length_um,846916
 rsb_eco1,bench_doorbells_per_kcycle,501.9
 rsb_eco1,bench_idle_end_ns,4273
 rsb_eco1,bench_idle_start_ns,509

@@ -1,16 +1,26 @@
 # Braunite-RSB: receive scatter buffer
 
 The receive scatter buffer is one of the two receive slices of a dual-400GbE SmartNIC, built in ASAP7
-at 1.0625 GHz and, as a second speed grade with its own layout, at 1.15 GHz. It takes packets from
+at 1.0625 GHz and, as a second speed grade with its own layout, at 1.15 GHz. From release 1.5 it also
+comes as a compact derivative at 1.0625 GHz in an outline 14% smaller, with ECO 1 in its RTL. It takes packets from
 the parser as a 512-bit AXI4-Stream, keeps the first 128 bytes of each packet in one of 64 header
 slots and rings a doorbell to the core cluster as soon as they land, stages the payload in 32 KB of
 SRAM, and scatters it into host buffers with 512-bit AXI4 writes, realigned to any byte address. A scoreboard collects the out-of-order write responses and sends one
 128-bit completion per packet, in order within each receive queue. A register ring on its own 100 MHz
 clock reaches status, counters, the drain control and a memory BIST over all 14 SRAM macros.
 
-![Routed block, 1.0625 GHz, ECO 1](runs/rsb_eco1_layout.png)
+| Released outline, 306.9 x 193.6 um: ECO 1 (signoff-11) | Compact outline, 284.3 x 179.3 um (signoff-12) |
+|---|---|
+| ![Routed block, released outline, ECO 1](runs/rsb_eco1_layout.png) | ![Routed block, compact outline](runs/rsb_compact_layout.png) |
 
-The picture is the database handed off from release 1.4: ECO 1 on the 1.0625 GHz grade (run
+Both pictures are at the same scale (about 2.09 pixels a um), with the 14 memories by name, the
+standard cells, the M7 to M9 supply straps and the unused spare cells in green. The compact
+derivative (right, `make flow-route-picture GRADE=compact`, scaled by `make layout-picture
+GRADE=compact`) puts the staging macros that hold the same bytes of even and odd beats face to face
+(`u_st0` with `u_st4`, and so on), the header macros from the north-west corner and the context
+macro in the north-east corner (doc/plan.rst, Compact outline).
+
+The left picture is the database handed off for the released outline from release 1.4: ECO 1 on the 1.0625 GHz grade (run
 signoff-11), with the 14 memories by name, the standard cells, the M7 to M9 supply straps, the
 unused spare cells in green and the 177 spare cells that ECO 1 uses in magenta, each ringed. It is
 drawn by `make flow-route-picture GRADE=eco1` and scaled by `make layout-picture`. Release 1.1's
@@ -33,7 +43,31 @@ decided something.
 utilization at 1.6:1. The RTL changes after the freeze are listed in doc/plan.rst with their
 reasons.
 
-**Status: release 1.4, ECO 1 (receive queue enable) signed off in metal alone and handed off.**
+**Status: release 1.5, the compact derivative signed off.** One clean `make signoff GRADE=compact
+SIGNOFF_FLAGS=--record` in a fresh clone (run signoff-12) built the released 1.0625 GHz grade's
+layout (byte for byte release 1.4's start, for the frozen comparison), synthesized ECO 1's patched
+RTL and laid it out anew in the compact outline (core 279.936 x 174.960 um, die 50,961 um2 against
+the bound of 51,100 um2), and gave SIGNOFF PASS as `rsb_compact`: ports and each side's pin order
+as released (sign-off's frozen check), setup +45.8 ps, hold +8.9 ps at FF, insertion 282.1 ps, drop
+1.71%, 0 router markers, and the bench's twelve runs, one of which writes QUEUE_ENABLE, on the RTL,
+the synthesized and the final netlist. Its views, the project's checks and their bad inputs,
+`make equiv GRADE=compact` and the queue_enable run on the final netlist pass
+(runs/signoff-12.rst). Two targets of the derivative are missed by a little and listed in
+tb/pending with their causes: 75,144 placed cells without spares against 75,000, and 49.239 mW at
+full load against 48.69 mW (released outline: 77,610 cells and 52.468 mW; runs/layout-1.5.rst).
+ECO 1's own test now also runs on ECO 1's final netlist (`make gate-queue-enable GRADE=eco1`, part
+of `make signoff GRADE=eco1`), and passes (runs/eco-1.rst). `rsb`, `rsb_fast` and `rsb_eco1` stay
+as released: their final DEFs were rebuilt byte for byte at commit 7bed8ee from empty build
+folders.
+
+**Databases handed off.** For the released outline (306.9 x 193.6 um): ECO 1's database on the
+1.0625 GHz grade, build/eco1/flow/6_final.odb with its DEF, GDS and netlist and its views in
+build/eco1/views (`rsb_eco1`, run signoff-11). For the compact outline (284.3 x 179.3 um): the
+derivative's database, build/compact/flow/6_final.odb with its DEF, GDS and netlist and its views in
+build/compact/views (`rsb_compact`, run signoff-12; doc/integration.rst, Release 1.5). Both carry
+QUEUE_ENABLE. The 1.15 GHz grade's database is release 1.3's.
+
+**Release 1.4 status (kept for reference): ECO 1 (receive queue enable) signed off in metal alone and handed off.**
 One clean `make signoff SIGNOFF_FLAGS=--record` in a fresh clone (run signoff-11) built the
 1.0625 GHz grade with spare cells (SIGNOFF PASS as `rsb`, the layout of release 1.3 byte for byte)
 and made ECO 1 on its routed database, which gave SIGNOFF PASS as `rsb_eco1` with 29 checks passed:
@@ -89,10 +123,9 @@ ECO 1: receive queue enable). The first mapping's held-data bits loaded on their
 which equivalence named and this mapping mends (runs/eco-1.rst). `make signoff` of the ECO also
 runs the project's equivalence proof and its bad inputs.
 
-**Database handed off.** ECO 1's database on the 1.0625 GHz grade: build/eco1/flow/6_final.odb
-with its DEF, GDS and netlist, and its views in build/eco1/views, as `make signoff` (or `make eco`
-after the grade's `make gds`) builds them; signed off as `rsb_eco1` in run signoff-11
-(doc/integration.rst, Release 1.4). The 1.15 GHz grade's database is release 1.3's.
+**Release 1.4 database (kept for reference).** ECO 1's database on the 1.0625 GHz grade, as `make
+signoff` (or `make eco` after the grade's `make gds`) builds it; it stays the database handed off
+for the released outline.
 
 **Building each grade.** `make signoff` builds and signs off the 1.0625 GHz grade in build/ with
 signoff/rsb.toml, then makes ECO 1 on its database and signs that off with signoff/rsb_eco1.toml
@@ -100,7 +133,13 @@ signoff/rsb.toml, then makes ECO 1 on its database and signs that off with signo
 signoff/rsb_fast.toml and designs/rsb_fast.json (written from design.json by
 scripts/grade_design.py). Every other goal takes `GRADE=fast` the same way, and neither grade's build
 touches the other's. The constraints (constraints/rsb.sdc) and the flow's settings take the grade
-from `RSB_GRADE`, which the Makefile sets.
+from `RSB_GRADE`, which the Makefile sets. `make signoff GRADE=compact` builds the compact
+derivative in build/compact with signoff/rsb_compact.toml and designs/rsb_compact.json (written
+from design.json by scripts/eco_design.py): the released grade's layout first (the frozen
+comparison's start), then ECO 1's patched copies (eco/rtl.patch, eco/tb.patch and
+eco/compact_tb.patch, applied in build/compact/src), their synthesis and the layout in the compact
+outline, which the flow's settings take from `RSB_OUTLINE` (flow/settings.tcl, Outline; its
+default keeps the released outline).
 
 **Release 1.1** is commit 11115c9, the commit that records run signoff-6. It keeps the RTL, the
 testbench and the synthesis of release 1.0 and changes the layout flow at the causes of its repair
@@ -227,16 +266,65 @@ figures (table above).
 | Scan shift through every chain | every chain | 8 chains pass | 8 chains pass (23 new flops in chains 0 and 7) | `make scan-shift` |
 | CI on a clean checkout | under 20 minutes | 11 min 42 s, 8 of 8 steps (fresh clone of 0f65811) | | `.ci/run` |
 
+### Release 1.5: the compact derivative
+
+The derivative's targets against the released outline's figures (the grade with spares, run
+signoff-11, `rsb`). The compact column is run signoff-12 at commit 526fbfa, whose layout is that of
+trial F3 (runs/layout-1.5.rst) byte for byte.
+
+| Target | Limit | Released outline (signoff-11, rsb) | Compact derivative (signoff-12, rsb_compact) | Measured by |
+|---|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (frozen ports and pin order included) | `make signoff GRADE=compact` |
+| Die area | at most 51,100 um2 | 59,409 um2 | 50,961 um2 (284.256 x 179.280 um) | sign-off's goals |
+| Setup slack, func at SS | at least +19 ps | +34.6 ps | +45.8 ps | sign-off |
+| Hold slack at FF, both modes, ports included | at least +6 ps | +5.5 ps (`ring_in_data[53]`), missed (tb/pending) | +8.9 ps (`u_splitter.spare_beat[410]` into `u_hb2.rdata[161]`); +9.9 ps (`ring_in_data[62]`) at the worst port | sign-off; `make integration-ports GRADE=compact` |
+| clk_core insertion at SS, memory clock pins included | at most 350 ps | 295.1 ps | 282.1 ps (TT 220.6, FF 189.1) | `make layout-targets` |
+| Static drop at peak load, each rail | at most 2.4% | 2.20% (VSS), estimate | 1.71% VSS (12.0 mV), 1.38% VDD, estimate | sign-off |
+| Router markers | 0 | 0 | 0 | sign-off |
+| Flops behind clock gates | at least 92% | 99.39% of 20,388 | 99.39% of 20,405 | `make layout-targets` |
+| SLVT share | at most 28% and not above 5.88% | 4.66% | 4.83% | `make layout-targets` |
+| Idle standard-cell power against full load | at most 15% | 0.69%, estimate | 0.82% (0.405 of 49.239 mW), estimate | `make power-targets` |
+| Quarter-load total power against full load | at most 40% | 35.67%, estimate | 36.19% (29.232 of 80.774 mW), estimate | `make power-targets` |
+| Throughput: ingress beats, doorbells per 1,000 cycles | at least 1000 and 500 | 1000.0, 501.9 | 1000.0, 501.9 | bench in sign-off |
+| Scan shift through every chain | every chain | 8 chains pass | 8 chains pass | `make scan-shift` |
+| No control output unknown after reset | none | none | none, patched RTL and final netlist | `make reset-x` |
+| BIST on the final netlist | passes | passes | passes (sign-off's gate simulation, 24 of 24 runs) | sign-off |
+| Equivalence with the patched RTL | proved, bad input fails | - | proved in 21 s; the bad input fails with a difference | `make equiv GRADE=compact` |
+| QUEUE_ENABLE on the final netlist | passes | - | the idle run carries the queue_enable test in sign-off's bench and gate simulation; `make gate-queue-enable` passes, its bad input fails | sign-off; `make gate-queue-enable GRADE=compact` |
+| Spare cells | 1 to 2% of placed cells, at least 64 flops, every site within 25 um | 1.62%, 142 flops, 22.33 um | 1,224 in 68 groups, 1.60% of 76,368; 136 flops; worst 21.20 um | `make spares-report` |
+| Placed standard cells without spares | at most 75,000 | 77,610 | 75,144, missed (tb/pending) | `make cells` |
+| Full-load standard-cell power at TT | at most 48.69 mW | 52.468 mW, estimate | 49.239 mW, estimate, missed (tb/pending) | `make power-targets` |
+| Wire length | - | 1.051 m | 0.847 m | sign-off |
+| Slew and load repair buffers | - | 2,649 | 1,907 | `make cells` |
+| Hold buffers | - | 1,526 | 331 | `make cells` |
+| Setup repair cells | - | 3,226 | 3,112 | `make cells` |
+| Clock tree buffers | - | 681 | 759 | `make cells` |
+| Views against the block | within 2 ps | - | every item (views-compare, 0 failures) | `make views-compare GRADE=compact` |
+
+The floorplan changed the wire length (bank-slice pairing of the staging macros took 19% off the
+global route's wire between trials F1 and F2), the slew and load buffers and the hold buffers (F1's
+1,128 hold buffers before output ports came from port registers clocked before the mean arrival);
+the setup repair (mostly in the scoreboard) and the clock tree buffers stayed about as they were
+(runs/layout-1.5.rst).
+
 ## Open items
 
-- ECO 1 (release 1.4) is signed off; two items stay open. `make views-compare GRADE=eco1` fails
-  two model items at `hw_awready` (setup at SS with 40 ps edges, -3.05 ps, and with the port
-  drivers, -2.23 ps; the model optimistic), traced to the timing-model writer, which leaves out the
-  paths through one full adder's CON to SN arc as on the 1.15 GHz grade (runs/views-7.rst,
-  tb/pending). The ECO's own test (the patched bench's queue_enable run) runs on the patched RTL
-  only, and sign-off's gate simulation runs the locked bench, which never writes QUEUE_ENABLE:
-  only the equivalence proofs hold the ECO's netlist to the RTL, which is how release 1.3's
-  mapping fault was found (runs/eco-1.rst).
+- The compact derivative misses two targets by a little (tb/pending): 75,144 placed cells without
+  spares against at most 75,000, and 49.239 mW of standard-cell power at full load against at most
+  48.69 mW. The floorplan took 2,466 cells and 3.2 mW off the released outline's figures, mostly in
+  slew, load and hold buffers; the scoreboard's setup repair, the flops, the clock tree and the clock
+  gates do not follow the floorplan, and the routed hold repair alone moved the count by 370 to
+  500 cells between the five layouts tried (runs/layout-1.5.rst). The rows are keyed
+  `release_1.5:rsb_compact_*`: sign-off reads a row keyed `rsb_compact:` as one of its own checks and
+  refuses one that names no check.
+- ECO 1 (release 1.4) is signed off. `make views-compare GRADE=eco1` fails two model items at
+  `hw_awready` (setup at SS with 40 ps edges, -3.05 ps, and with the port drivers, -2.23 ps; the
+  model optimistic), traced to the timing-model writer, which leaves out the paths through one full
+  adder's CON to SN arc as on the 1.15 GHz grade (runs/views-7.rst, tb/pending). The ECO's own
+  queue_enable run now also runs on ECO 1's final netlist, one four-state start without cell
+  delays (`make gate-queue-enable GRADE=eco1`); its two bad inputs fail on an unknown ring output
+  out of reset before the test's first QUEUE_ENABLE write, and on the register's read-back value
+  from a two-state start (runs/eco-1.rst).
 - Hold margin of the 1.0625 GHz grade with spares (`rsb`): +5.5 ps at FF against the +6 ps kept
   since release 1.1, on the ring port path `ring_in_data[53]` into `u_ring_node.held_tag[5]`
   (release 1.2: +11.6 ps, worst port +14.4 ps), in runs signoff-10 and signoff-11. The spare groups
@@ -285,9 +373,11 @@ figures (table above).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing (also `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks, the 1.15 GHz grade's configuration, lock and design checks, the flow through placement, the flow's own checks, equivalence and the early sign-off |
+| `make ci` | the checks of every landing (also `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks, the 1.15 GHz grade's, ECO 1's and the compact derivative's configuration, lock and design checks, the flow through placement, the flow's own checks, equivalence and the early sign-off |
 | `make signoff` | the layout from the committed files to GDS, the whole sign-off, then the project's own checks, then the same for ECO 1 on that layout; `GRADE=fast` (on this and every goal) for the 1.15 GHz grade in build/fast, `GRADE=eco1` for ECO 1 alone in build/eco1 |
 | `make eco`, `make eco-src`, `make eco-bench` | ECO 1's layout on the grade's routed database; its patched RTL and bench; the patched bench |
+| `make signoff GRADE=compact` | the compact derivative: the released grade's layout (the frozen comparison's start), ECO 1's patched RTL synthesized and laid out in the compact outline in build/compact, the whole sign-off of `rsb_compact`, views, the project's checks, equivalence and the queue_enable run on the final netlist |
+| `make gate-queue-enable`, `make gate-queue-enable-case` | the patched bench's queue_enable run on the final netlist of `GRADE=eco1` or `GRADE=compact`, and its bad input |
 | `make equiv`, `make equiv-case` | the project's equivalence proof of the final netlist against the RTL, and its bad inputs (`GRADE=eco1`: two proofs, the patched RTL against its synthesis and the ECO's netlist against that synthesis with registers paired by name) |
 | `make spares-report` | spare cells by type, their share and the reach of every row site |
 | `make bench` | the testbench runs on the RTL |
@@ -302,5 +392,6 @@ figures (table above).
 The sign-off command `signoff` is a tool that the project needs, installed on the build machine, and
 configured in signoff/rsb.toml with the locked limits in signoff/rsb.limits.toml, for the
 1.15 GHz grade in signoff/rsb_fast.toml with signoff/rsb_fast.limits.toml, and for ECO 1 in
-signoff/rsb_eco1.toml with signoff/rsb_eco1.limits.toml. ECO 1's sources are made with patch(1). The tools that run
+signoff/rsb_eco1.toml with signoff/rsb_eco1.limits.toml, and for the compact derivative in
+signoff/rsb_compact.toml with signoff/rsb_compact.limits.toml. ECO 1's sources are made with patch(1). The tools that run
 each step, and their versions, are listed in tools/README.rst. Build results go to `build/`.
