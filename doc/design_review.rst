@@ -406,7 +406,8 @@ with the case worked, the test or run that covers it, and what the runs of the d
   beat pair at sign-off. F2 gave each staging channel one 128-bit slice (below), so the FIFO follows
   the slices along the row; F3 centred the east pins on the east edge. F3's placement: south-east
   corner 52%, band 48%, mean 44%; the north-east corner stays nearly empty (3%) with the context
-  macro in it, and no path through the FIFO or the beat pair is among the worst at sign-off.
+  macro in it. At sign-off (signoff-12) the worst setup path at SS is in the splitter (+45.8 ps),
+  not on the FIFO or the beat pair; the other paths of that region were not listed one by one.
 
 * The two targets that the outline tests have no estimate. Without a figure for the recovered
   cells and power, the plan cannot say whether the outline meets at most 75,000 placed cells and
