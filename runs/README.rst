@@ -357,3 +357,23 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router and deck)
      - 75,144 cells, 13,351 um2
      - layout-1.5.rst
+   * - signoff-12
+     - 526fbfa
+     - clean make signoff GRADE=compact: the released grade's layout (signoff-11's byte for byte), ECO 1's patched RTL in the compact outline, rsb_compact SIGNOFF PASS (29) with its record written; views, views-compare, checks, bad inputs, equivalence and the queue_enable run on the final netlist pass (13 of 13 steps)
+     - +45.8 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 206 edges above derated capacity, none short
+     - 0 (router and deck)
+     - 75,144 cells, 13,351 um2, core 48,978
+     - signoff-12.rst
+   * - release-1.5
+     - 4c086ad
+     - signoff run --release in signoff-12's clone: rsb_compact SIGNOFF PASS (30), rsb SIGNOFF PASS (29), rsb_eco1 SIGNOFF PASS (30), records equal within 2%
+     - +45.8 (rsb_compact), +34.6 (rsb, rsb_eco1)
+     - 0
+     - +8.9 (rsb_compact), +5.5 (rsb), +7.1 (rsb_eco1)
+     - -
+     - 0 (router and deck)
+     - as signoff-12 and signoff-11
+     - release-1.5.rst

@@ -92,11 +92,22 @@ Repair counts (``make cells GRADE=compact`` on the same layout), beside the rele
 The project's steps in the same clone
 -------------------------------------
 
+The whole run ended with 13 of 13 steps passed (``scripts/run_steps.sh``):
+
+::
+
+   PASS released-gds (245 s)         PASS views (31 s)            PASS equiv (41 s)
+   PASS eco-src (1 s)                PASS views-compare (27 s)    PASS equiv-case (273 s)
+   PASS synth (8 s)                  PASS checks (597 s)          PASS gate-queue-enable (10 s)
+   PASS gds (132 s)                  PASS check-cases (99 s)      PASS gate-queue-enable-case (5 s)
+   PASS signoff-run (1424 s)
+
 See the step logs in build/compact/signoff-steps: views and ``make views-compare GRADE=compact``
 (every item within 2 ps), ``make checks GRADE=compact`` (reset-x on the patched RTL and the final
 netlist, scan shift through all 8 chains, layout targets with insertion 282.1 ps at SS, 99.39% of
 20,405 flops gated and SLVT 4.83%, power targets with idle 0.82% and quarter 36.19% of full load,
 and spares: 1,224 cells in 68 groups, 1.60%, 136 flops, every row site within 21.20 um), ``make
 check-cases GRADE=compact``, ``make equiv GRADE=compact`` and its bad input, and ``make
-gate-queue-enable GRADE=compact`` with its bad input. Their results are listed in
-runs/release-1.5.rst.
+gate-queue-enable GRADE=compact`` with its bad input (the run passes on the final netlist; with
+``queue_enable[3]`` loading its own output the bench fails it). The equivalence proof took 35 s
+and its bad input (an output gate changed) failed with a difference.

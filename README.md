@@ -67,6 +67,12 @@ derivative's database, build/compact/flow/6_final.odb with its DEF, GDS and netl
 build/compact/views (`rsb_compact`, run signoff-12; doc/integration.rst, Release 1.5). Both carry
 QUEUE_ENABLE. The 1.15 GHz grade's database is release 1.3's.
 
+**Release 1.5** is commit 4c086ad, the commit that records run signoff-12 in runs/signoff.csv.
+In signoff-12's clone at that commit, `signoff run --release` gave SIGNOFF PASS for `rsb_compact`
+(30 checks), for `rsb` (29 checks, on the released grade's layout that signoff-12 rebuilt) and for
+`rsb_eco1` (30 checks, on `make eco` there), every recorded figure within 2%
+(runs/release-1.5.rst).
+
 **Release 1.4 status (kept for reference): ECO 1 (receive queue enable) signed off in metal alone and handed off.**
 One clean `make signoff SIGNOFF_FLAGS=--record` in a fresh clone (run signoff-11) built the
 1.0625 GHz grade with spare cells (SIGNOFF PASS as `rsb`, the layout of release 1.3 byte for byte)
