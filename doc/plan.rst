@@ -1204,6 +1204,27 @@ stands by the units that read and write it:
   and reads it, takes the stretch under the north pins and the east end of the band, between the
   write-response pins and the completion pins.
 
+Sketch of the outline as built (north up, not to scale; x and y in um from the core's lower-left
+corner; ``ch`` a channel that two macros face, ``>`` and ``<`` the side that a macro's pins face):
+
+::
+
+      x:  0                   91                  180        224         265   280
+      175 +----------------------------------------+-----------+-------------+-----+
+          | hb0 > ch < hb2     hb1 > ch < hb3     | north     |             |< ctx |
+          | (bytes 0 to 31)    (bytes 32 to 63)   | pins      |             |      |
+      130 +----------------------------------------+ cpl db hdr cr clk rst  +------+
+     west |                                                                        | east
+     pins |  splitter     header buffer     writer's control     scoreboard        | pins
+    78 to |  band, 44 um high: reader FIFO and beat pair above the slices          | 60 to
+      129 |                                                                        | 120
+       86 +--+-----+-------------+-------------+-------------+-------------+-------+
+          |SW| <d  |  st0>ch<st4 |  st1>ch<st5 |  st2>ch<st6 |  st3>ch<st7 | SE    |
+          |  | e   |   slice 0   |   slice 1   |   slice 2   |   slice 3   | rot.  |
+          |  | s   |             |             |             |             | data  |
+        0 +--+-----+-------------+-------------+-------------+-------------+-------+
+           south pins, x 3 to 27
+
 Channels. Each channel is sized from its macros' pin counts as in the released outline (a register
 per pin and five hold buffers per input at 60% density, or the wires of every pin turning onto the
 layers above, whichever is wider): 16.3 um between a staging pair (266 pins each, wires 8.5 um,
