@@ -68,7 +68,8 @@ rsb_compact:placed_cells must name one check of this configuration``), so the de
 are keyed ``release_1.5:rsb_compact_placed_cells`` and ``release_1.5:rsb_compact_full_load_power``.
 
 CI: ``.ci/run`` with an empty HOME on a fresh clone of 526fbfa (the flow of signoff-12) passed 9 of
-9 steps in 11 min 43 s, the derivative's configuration, lock and design checks among them.
+9 steps in 11 min 43 s, the derivative's configuration, lock and design checks among them; on a
+fresh clone of 2c1dcef (the release's records added) it passed 9 of 9 steps in 13 min 7 s.
 
 README figures against the runs
 -------------------------------

@@ -306,6 +306,7 @@ trial F3 (runs/layout-1.5.rst) byte for byte.
 | Setup repair cells | - | 3,226 | 3,112 | `make cells` |
 | Clock tree buffers | - | 681 | 759 | `make cells` |
 | Views against the block | within 2 ps | - | every item (views-compare, 0 failures) | `make views-compare GRADE=compact` |
+| CI on a clean checkout | under 20 minutes | 11 min 42 s (release 1.4) | 13 min 7 s, 9 of 9 steps, the derivative's configuration, lock and design checks among them (fresh clone of 2c1dcef) | `.ci/run` |
 
 The floorplan changed the wire length (bank-slice pairing of the staging macros took 19% off the
 global route's wire between trials F1 and F2), the slew and load buffers and the hold buffers (F1's
