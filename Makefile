@@ -10,7 +10,10 @@ SHELL := /bin/bash
 # grade in build/eco1: the RTL and bench patched by eco/, and its layout a metal-only change of
 # the grade's routed database (eco/eco.mk). GRADE=compact is the derivative of the 1.0625 GHz grade in
 # a smaller outline (doc/plan.rst, Compact outline) in build/compact: ECO 1's patched RTL, laid out
-# anew, with the layout settings of its outline (RSB_OUTLINE, flow/settings.tcl).
+# anew, with the layout settings of its outline (RSB_OUTLINE, flow/settings.tcl). GRADE=st256 is the
+# derivative of the compact one whose staging store is four 256x256 macros (doc/plan.rst, Staging in
+# 256x256 macros) in build/st256: ECO 1's patched RTL with eco/st256_rtl.patch on top, laid out in
+# the compact outline with its own macro places (RSB_OUTLINE=st256); 10 macros (RSB_MACRO_COUNT).
 GRADE ?= base
 ifeq ($(GRADE),base)
 BUILD := build
@@ -40,8 +43,17 @@ export RSB_GRADE := base
 export RSB_OUTLINE := compact
 ECO_SOURCE := $(BUILD)/src
 FLOW_RTL := $(ECO_SOURCE)/rtl/rsb_pkg.sv $(filter-out $(ECO_SOURCE)/rtl/rsb_pkg.sv,$(sort $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(wildcard rtl/*.sv))))
+else ifeq ($(GRADE),st256)
+BUILD := build/st256
+SIGNOFF_NAME := rsb_st256
+DESIGN_JSON := designs/rsb_st256.json
+export RSB_GRADE := base
+export RSB_OUTLINE := st256
+ECO_SOURCE := $(BUILD)/src
+FLOW_RTL := $(ECO_SOURCE)/rtl/rsb_pkg.sv $(filter-out $(ECO_SOURCE)/rtl/rsb_pkg.sv,$(sort $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(wildcard rtl/*.sv)) $(ECO_SOURCE)/rtl/rsb_sram_256x256.sv))
+export RSB_MACRO_COUNT := 10
 else
-$(error GRADE is base, fast, eco1 or compact, not $(GRADE))
+$(error GRADE is base, fast, eco1, compact or st256, not $(GRADE))
 endif
 CONFIG := signoff/$(SIGNOFF_NAME).toml
 # The project's own simulations read the sources and bench of the configuration's description
@@ -61,7 +73,7 @@ include flow/integration.mk
 include eco/eco.mk
 include scripts/gate_bench.mk
 
-.PHONY: help layout-picture ci ci-function ci-grade ci-eco ci-compact ci-equiv eco-signoff signoff-run bench mutants coverage lock early signoff clean
+.PHONY: help layout-picture ci ci-function ci-grade ci-eco ci-compact ci-st256 ci-equiv eco-signoff signoff-run bench mutants coverage lock early signoff clean
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -72,7 +84,8 @@ help:
 	@echo "make views-compare  the timing models and the abstract against the routed block"
 	@echo "make signoff   every level from a clean checkout to GDS, then the whole sign-off"
 	@echo "               (GRADE=fast for the 1.15 GHz grade in build/fast; the default is 1.0625 GHz;"
-	@echo "               GRADE=eco1 for ECO 1 in build/eco1; GRADE=compact for the compact derivative in build/compact)"
+	@echo "               GRADE=eco1 for ECO 1 in build/eco1; GRADE=compact for the compact derivative in build/compact;"
+	@echo "               GRADE=st256 for the derivative with 256x256 staging macros in build/st256)"
 	@echo "make model     protocol models (outside CI)"
 
 $(BUILD):
@@ -96,7 +109,7 @@ coverage: | $(BUILD)
 
 # Checks on every landing, each with its own log and a pass/fail count
 ci:
-	scripts/run_steps.sh $(BUILD)/ci ci-function ci-grade ci-eco ci-compact place flow-checks flow-check-cases ci-equiv early
+	scripts/run_steps.sh $(BUILD)/ci ci-function ci-grade ci-eco ci-compact ci-st256 place flow-checks flow-check-cases ci-equiv early
 
 # The 1.15 GHz grade's configuration: its design description as generated, its lock and design
 # checks, and a description with the other grade's period that must fail
@@ -128,6 +141,16 @@ ci-compact: | $(BUILD)
 	$(MAKE) --no-print-directory GRADE=compact eco-src
 	signoff run signoff/rsb_compact.toml --only lock,design --out $(BUILD)/signoff-compact
 
+# The derivative with 256x256 staging macros: its design description as generated (the compact
+# one's must fail that comparison), its lock and design checks
+ci-st256: | $(BUILD)
+	scripts/eco_design.py --eco st256 --out designs/rsb_st256.json --check
+	@if scripts/eco_design.py --eco st256 --out designs/rsb_compact.json --check; then \
+	  echo "FAIL eco_design passed designs/rsb_compact.json as the st256 description"; exit 1; fi
+	signoff validate signoff/rsb_st256.toml
+	$(MAKE) --no-print-directory GRADE=st256 eco-src
+	signoff run signoff/rsb_st256.toml --only lock,design --out $(BUILD)/signoff-st256
+
 # CI proves the placed netlist, the last of the flow that it runs
 ci-equiv:
 	$(MAKE) --no-print-directory equiv equiv-case EQUIV_STAGE=place
@@ -141,8 +164,8 @@ early: $(BUILD)/flow/place.odb
 # Small layout picture for the README, from the flow's full-size picture
 LAYOUT_PICTURE ?= runs/rsb_route.png
 LAYOUT_PICTURE_OUT ?= runs/rsb_layout.png
-# 640 pixels across the released die (306.882 um); the compact die (284.256 um) at the same scale
-LAYOUT_PICTURE_WIDTH ?= $(if $(filter compact,$(GRADE)),593,640)
+# 640 pixels across the released die (306.882 um); the compact die (284.256 um, both derivatives) at the same scale
+LAYOUT_PICTURE_WIDTH ?= $(if $(filter compact st256,$(GRADE)),593,640)
 
 layout-picture:
 	convert $(LAYOUT_PICTURE) -resize $(LAYOUT_PICTURE_WIDTH)x $(LAYOUT_PICTURE_OUT)
@@ -158,9 +181,9 @@ else ifeq ($(GRADE),eco1)
 SIGNOFF_STEPS := eco-src synth gds signoff-run views views-compare checks check-cases equiv equiv-case gate-queue-enable gate-queue-enable-case
 endif
 
-# The compact derivative builds the released grade's layout first, which its frozen table compares
+# The compact derivatives build the released grade's layout first, which its frozen table compares
 # the ports and each side's pin order against, then its own from the patched RTL
-ifeq ($(GRADE),compact)
+ifneq ($(filter compact st256,$(GRADE)),)
 SIGNOFF_STEPS := released-gds eco-src synth gds signoff-run views views-compare checks check-cases equiv equiv-case gate-queue-enable gate-queue-enable-case
 endif
 

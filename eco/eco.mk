@@ -9,6 +9,12 @@
 ifeq ($(GRADE),compact)
 ECO_BUILD := build/compact
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/compact_tb.patch)
+else ifeq ($(GRADE),st256)
+# The derivative with 256x256 staging macros takes the compact derivative's patches, then its own:
+# the staging store's macro organization (eco/st256_rtl.patch) and the bench's stuck staging bit
+# in the wider macro (eco/st256_tb.patch)
+ECO_BUILD := build/st256
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/compact_tb.patch eco/st256_rtl.patch eco/st256_tb.patch
 else
 ECO_BUILD := build/eco1
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
@@ -51,7 +57,7 @@ eco-bench: $(ECO_BUILD)/src/applied
 eco:
 	$(MAKE) --no-print-directory GRADE=eco1 synth gds
 
-ifneq ($(filter eco1 compact,$(GRADE)),)
+ifneq ($(filter eco1 compact st256,$(GRADE)),)
 # Synthesis of the patched copy, with the release's script and settings
 $(SYNTH_DIR)/inputs.sha: $(ECO_BUILD)/src/applied
 endif

@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {$master eq "fakeram_256x128" && [string match *u_staging* $name]} {
+  if {$master in {fakeram_256x128 fakeram7_256x256} && [string match *u_staging* $name]} {
     lappend staging $inst
   } elseif {$master eq "fakeram_256x128" && [string match *u_chain_walker* $name]} {
     lappend descriptor $inst

@@ -5,9 +5,10 @@
 # face the channel between them.
 
 # Macros facing one channel hold the same bits of the data (flow/settings.tcl, Outline)
+set staging_count [llength $staging]
 set staging [lmap index $compact_staging_order { lindex $staging $index }]
 set header [lmap index $compact_header_order { lindex $header $index }]
-if {[llength [lsort -unique $staging]] != 8 || [llength [lsort -unique $header]] != 4} {
+if {[llength [lsort -unique $staging]] != $staging_count || [llength [lsort -unique $header]] != 4} {
   error "floorplan: the compact macro orders do not name every staging and header macro once"
 }
 
@@ -23,7 +24,7 @@ foreach inst $descriptor {
 foreach {west east} $staging {
   set width [to_um [[$west getMaster] getWidth]]
   place_macro -macro_name [$west getName] -location [list $x $core_bottom] -orientation MY -exact
-  set x [expr {$x + $width + [channel_width $west 2]}]
+  set x [expr {$x + $width + max([channel_width $west 2], [snap_up $compact_staging_channel_min $site_width])}]
   place_macro -macro_name [$east getName] -location [list $x $core_bottom] -orientation R0 -exact
   set x [expr {$x + $width}]
 }

@@ -60,10 +60,10 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha $(MACRO_LIBS)
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
-# Floorplan with macros, pins, taps and scan flops. The compact outline places its macros and pins
-# in a file of its own, and reads the pin order of each side from the released floorplan.
+# Floorplan with macros, pins, taps and scan flops. The compact outline (both derivatives) places
+# its macros and pins in a file of its own, and reads the pin order of each side from the released floorplan.
 FLOORPLAN_INPUTS :=
-ifeq ($(GRADE),compact)
+ifneq ($(filter compact st256,$(GRADE)),)
 FLOORPLAN_INPUTS := flow/floorplan_compact.tcl build/flow/floorplan.def
 
 .PHONY: released-floorplan

@@ -87,8 +87,10 @@ def main():
     if missing:
         print(f"gds: no layout for {len(missing)} cells, such as {', '.join(missing[:5])}", file=sys.stderr)
         return 1
-    if memories != 14 or cuts == 0:
-        print("gds: expected 14 memories and the signal vias", file=sys.stderr)
+    # 14 memories, or the count that the configuration's RSB_MACRO_COUNT gives
+    expected = int(os.environ.get("RSB_MACRO_COUNT", "14"))
+    if memories != expected or cuts == 0:
+        print(f"gds: expected {expected} memories and the signal vias", file=sys.stderr)
         return 1
 
     writer = db.SaveLayoutOptions()

@@ -215,10 +215,12 @@ if {$speed_grade eq "fast"} {
 # (flow/floorplan_compact.tcl), and the grid at the power density that the smaller area gives.
 set floorplan_style released
 set outline [expr {[info exists ::env(RSB_OUTLINE)] && $::env(RSB_OUTLINE) ne "" ? $::env(RSB_OUTLINE) : "released"}]
-if {$outline ni {released compact}} {
+if {$outline ni {released compact st256}} {
   error "settings: unknown outline $outline"
 }
-if {$outline eq "compact"} {
+# "st256" is the compact outline with the staging store in four 256x256 macros: the settings of
+# "compact", then those below it that the macros change
+if {$outline in {compact st256}} {
   set floorplan_style compact
   # 5,184 sites by 648 rows: a core of 279.936 x 174.960 um, 48,978 um2, and a die of
   # 284.256 x 179.280 um, 50,961 um2
@@ -242,6 +244,8 @@ if {$outline eq "compact"} {
   # u_hb3 bytes 32 to 63. Indices into the macros sorted by name, west to east, in facing pairs.
   set compact_staging_order {0 4 1 5 2 6 3 7}
   set compact_header_order {0 2 1 3}
+  # A staging channel is at least this wide (um), besides its width from the macros' pins
+  set compact_staging_channel_min 0.0
   # North row: the header pairs from the west corner, then the north pins; the context macro stands
   # in the north-east corner with its pins facing west, so that the scoreboard, which reads it, can
   # spread between it and the completion pins (with the macro right after the pins, that corner
@@ -261,4 +265,18 @@ if {$outline eq "compact"} {
   set top_strap_pitch 5.0
   set top_strap_width 1.44
   set clock_buffers_on_straps 1
+}
+if {$outline eq "st256"} {
+  # Staging in 256x256 macros (doc/plan.rst, Staging in 256x256 macros). Sorted by name the
+  # macros are u_st0 and u_st2 (bank 0) and u_st4 and u_st6 (bank 1); u_st0 faces u_st4 (bytes 0
+  # to 31 of even and odd beats) and u_st2 faces u_st6 (bytes 32 to 63), so each channel takes
+  # one 256-bit slice of the write data and gives one of the read data through its bank select
+  set compact_staging_order {0 2 1 3}
+  # Each staging channel carries twice the data nets of a compact one (two 256x256 macros of 523
+  # pins face it): it takes the width of the header channels, whose macros have as many pins and
+  # route, over the 18.9 um that the pins' wires alone ask for
+  set compact_staging_channel_min 22.5
+  # The north pins spread from the header row to the context macro's channel, so that the
+  # scoreboard spreads under them into the north-east corner
+  set compact_north_pin_span 68.0
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the design description of an ECO, or of the compact derivative that carries ECO 1, from design.json.
+"""Write the design description of an ECO, or of a compact derivative that carries ECO 1, from design.json.
 
 The ECO's RTL and bench are copies of rtl/ and tb/ with the patches in eco/ applied, in the ECO's
 build folder, and the description names those copies with the released bench's runs. (ECO 1's
@@ -22,6 +22,14 @@ ECOS = {
         "source": "build/compact/src",
         "then": {"+test=idle": "queue_enable"},
     },
+    # The derivative with the staging store in four 256x256 macros: the compact derivative's
+    # sources with eco/st256_rtl.patch on top, which adds the wider macro's wrapper, and the macro
+    "st256": {
+        "source": "build/st256/src",
+        "then": {"+test=idle": "queue_enable"},
+        "add_files": {"rtl/rsb_sram_256x128.sv": "rtl/rsb_sram_256x256.sv"},
+        "add_macros": {"fakeram_256x128": "fakeram7_256x256"},
+    },
 }
 
 
@@ -37,6 +45,12 @@ def eco_design(base, eco):
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
+
+    # Files and macros that the patches add, each after the one named
+    for after, added in ECOS[eco].get("add_files", {}).items():
+        design["files"].insert(design["files"].index(moved(after)) + 1, moved(added))
+    for after, added in ECOS[eco].get("add_macros", {}).items():
+        design["macros"].insert(design["macros"].index(after) + 1, added)
 
     then = ECOS[eco].get("then", {})
     runs = design["bench"]["plusargs"]

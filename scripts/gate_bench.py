@@ -2,6 +2,7 @@
 """One run of the testbench on a gate-level netlist, judged as a bench run on the RTL."""
 
 import argparse
+import json
 import os
 import pathlib
 import re
@@ -12,7 +13,9 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TOP = "rsb_tb"
-MEMORY_MODELS = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_128x64.sv"]
+# The memory models of the configuration's macros, in the order of its design description
+MEMORY_MODELS = [f"tb/models/{macro}.sv" for macro in json.loads((ROOT /
+    os.environ.get("RSB_DESIGN_JSON", "design.json")).read_text())["macros"]]
 TIMEOUT_S = 1800
 
 # Lines that fail a run wherever they stand

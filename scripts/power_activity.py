@@ -14,7 +14,9 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TOP = "rsb_power_top"
 WRAPPER = "tests/power/rsb_power_top.sv"
-MEMORY_MODELS = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_128x64.sv"]
+# The memory models of the configuration's macros, in the order of its design description
+MEMORY_MODELS = [f"tb/models/{macro}.sv" for macro in json.loads((ROOT /
+    os.environ.get("RSB_DESIGN_JSON", "design.json")).read_text())["macros"]]
 RUNS = {"idle": "idle", "quarter": "quarter", "workload": "workload"}
 
 # Runs whose window opens at steady state, once completions return; idle has no traffic to settle

@@ -2,15 +2,18 @@
 """Idle and quarter-load power against full load, from the power reports of the three windows."""
 
 import argparse
+import os
 import pathlib
 import re
 import sys
 
 # Memory power when enabled every cycle, in mW; a disabled cycle costs 5% of it. A speed grade's
-# limits file gives its own figures under [power] macro_mw (--limits).
+# limits file gives its own figures under [power] macro_mw (--limits), which then replace these.
 MACRO_MW = {"fakeram_256x128": 4.0, "fakeram7_64x256": 3.5, "fakeram7_128x64": 2.0}
 DISABLED_SHARE = 0.05
-MACRO_COUNT = 14
+# Memories in the block: 14, or the count that the configuration's RSB_MACRO_COUNT gives (10 where
+# the staging store is four 256x256 macros)
+MACRO_COUNT = int(os.environ.get("RSB_MACRO_COUNT", "14"))
 MIN_ANNOTATED_PCT = 95.0
 IDLE_LIMIT_PCT = 15.0
 QUARTER_LIMIT_PCT = 40.0
@@ -30,8 +33,9 @@ def use_limits(path):
             figures = tomllib.load(handle).get("power", {}).get("macro_mw")
     except (OSError, tomllib.TOMLDecodeError) as error:
         fail(f"cannot read {path}: {error}")
-    if not isinstance(figures, dict) or set(figures) != set(MACRO_MW):
-        fail(f"{path} gives no [power] macro_mw for each of {sorted(MACRO_MW)}")
+    if not isinstance(figures, dict) or not figures:
+        fail(f"{path} gives no [power] macro_mw")
+    MACRO_MW.clear()
     MACRO_MW.update({name: float(value) for name, value in figures.items()})
     print("NOTE power_targets: memory power from " + path + ": "
           + ", ".join(f"{name} {MACRO_MW[name]:g} mW" for name in sorted(MACRO_MW)))

@@ -14,7 +14,9 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 BENCH = "tests/reset_x/rsb_reset_x_tb.sv"
 TOP = "rsb_reset_x_tb"
-MEMORY_MODELS = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_128x64.sv"]
+# The memory models of the configuration's macros, in the order of its design description
+MEMORY_MODELS = [f"tb/models/{macro}.sv" for macro in json.loads((ROOT /
+    os.environ.get("RSB_DESIGN_JSON", "design.json")).read_text())["macros"]]
 
 
 def fail(message):

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import json
 import os
 import pathlib
 import re
@@ -14,7 +15,9 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 BENCH = "tests/scan/rsb_scan_shift_tb.sv"
 TOP = "rsb_scan_shift_tb"
 CHAINS = 8
-MEMORY_MODELS = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_128x64.sv"]
+# The memory models of the configuration's macros, in the order of its design description
+MEMORY_MODELS = [f"tb/models/{macro}.sv" for macro in json.loads((ROOT /
+    os.environ.get("RSB_DESIGN_JSON", "design.json")).read_text())["macros"]]
 SCAN_CELL = re.compile(r"^\s*SDF\w+_ASAP7_75t_\w+\s+(\\\S+|\w+)\s*\(", re.MULTILINE)
 
 
