@@ -648,6 +648,150 @@ specified doorbell rate when the cluster takes every doorbell at once, but doc/i
 the queue eight words, which cover the cluster's own pace. The rotator stage covers no loop, and
 taking it out is a question of timing, not of depth.
 
+Staging in 256x256 macros, by unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the derivative ``rsb_st256`` (section Staging in 256x256 macros below:
+ECO 1's patched RTL with the staging store in four 256x256 macros) beside the compact derivative's
+(ECO 1's patched RTL, the synthesis of run signoff-12), by unit as in Cell count, with each unit's
+synthesized cell area (``make cells-netlist`` for the counts; the areas by the same attribution
+from the cells' footprints). Units other than the staging unit are the same RTL and differ only by
+how synthesis drew them anew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Compact: cells
+     - Compact: um2
+     - 256x256 staging: cells
+     - 256x256 staging: um2
+   * - ``u_splitter``
+     - 7,414
+     - 1,108.7
+     - 7,432
+     - 1,112.7
+   * - ``u_header_buffer``
+     - 9,076
+     - 1,694.3
+     - 9,077
+     - 1,695.3
+   * - ``u_staging``
+     - 4,370
+     - 817.3
+     - 4,183
+     - 786.1
+   * - ``u_chain_walker``
+     - 2,273
+     - 324.7
+     - 2,269
+     - 324.5
+   * - ``u_dma_writer`` alone
+     - 3,539
+     - 596.5
+     - 3,540
+     - 596.5
+   * - ``u_dma_writer.u_jobs``
+     - 1,355
+     - 282.2
+     - 1,353
+     - 281.9
+   * - ``u_dma_writer.u_planner``
+     - 506
+     - 71.4
+     - 515
+     - 71.6
+   * - ``u_dma_writer.u_plans``
+     - 1,888
+     - 316.0
+     - 1,883
+     - 314.8
+   * - ``u_dma_writer.u_reader``
+     - 4,133
+     - 987.8
+     - 4,147
+     - 988.5
+   * - ``u_dma_writer.u_cutter``
+     - 1,713
+     - 244.6
+     - 1,732
+     - 245.3
+   * - ``u_dma_writer.u_records``
+     - 552
+     - 88.4
+     - 553
+     - 88.5
+   * - ``u_dma_writer.u_record_slice``
+     - 348
+     - 54.3
+     - 347
+     - 54.3
+   * - ``u_dma_writer.u_address``
+     - 428
+     - 70.9
+     - 425
+     - 70.7
+   * - ``u_dma_writer.u_end``
+     - 343
+     - 59.5
+     - 341
+     - 59.3
+   * - ``u_dma_writer.u_window``
+     - 394
+     - 61.0
+     - 391
+     - 60.9
+   * - ``u_dma_writer.u_rotator``
+     - 3,334
+     - 489.5
+     - 3,317
+     - 488.9
+   * - ``u_dma_writer.u_data``
+     - 4,832
+     - 719.9
+     - 4,832
+     - 719.8
+   * - ``u_scoreboard``
+     - 18,409
+     - 2,431.5
+     - 18,482
+     - 2,440.6
+   * - ``u_ring_node``
+     - 777
+     - 113.1
+     - 772
+     - 113.3
+   * - ``u_core_regs``
+     - 1,633
+     - 230.5
+     - 1,610
+     - 229.9
+   * - ``u_mbist``
+     - 361
+     - 55.2
+     - 350
+     - 54.4
+   * - Top level
+     - 144
+     - 14.8
+     - 143
+     - 14.7
+   * - Shared between units
+     - 365
+     - 44.4
+     - 361
+     - 43.7
+   * - Total (flops: compact 20,269, this derivative 20,205)
+     - 68,187
+     - 10,876.5
+     - 68,055
+     - 10,856.2
+
+The staging unit loses 187 cells, 64 of them flops (the BIST command and read-enable registers of
+four wrappers) and 17 clock gates, and 31 um2; the whole netlist 132 cells and 20 um2. Macros are
+19,162 um2 against 19,226 um2 (four 256x256 at 2,793 um2 in place of eight 256x128 at 1,404.5 um2).
+
+
 Floorplan
 ---------
 
@@ -1346,3 +1490,205 @@ cells, at least 64 spare flops).
 
 Each floorplan tried is judged at placement and global route from the congestion map, the layout
 picture, the worst paths and the repair counts beside the released outline's (runs/layout-1.5.rst).
+
+Staging in 256x256 macros
+-------------------------
+
+The derivative ``rsb_st256`` (``GRADE=st256``, build/st256) is the compact derivative with its 32 KB
+staging store built from four fakeram7_256x256 macros, two a bank, in place of eight
+fakeram_256x128: 10 macros in all, for a chip whose memory compiler offers the 256x256 single-port
+macro. The 256x256 macro is 33.25 x 84.0 um (the area of two 256x128 side by side), has its 523
+signal pins on its west edge on M4 with the data pins every 0.144 um (the 256x128's every
+0.288 um), and in the kit's timing view the same clock energy and timing as the 256x128. Everything
+else is the compact derivative's: the outline, ``NUM_QUEUES`` 8, every other unit and macro, the
+clocks, uncertainty, port budgets, modes and scan chains, and the ports and each side's pin order
+as released.
+
+RTL. ECO 1's patched RTL with one further change, the staging store's macro organization, made as a
+patch on ECO 1's patch (eco/st256_rtl.patch, applied by make to the copies in build/st256/src after
+eco/rtl.patch): a wrapper ``rsb_sram_256x256`` (the 256x128 wrapper at 256 bits, with the same
+BIST port and read register), and in ``rsb_staging`` bank 0 as ``u_st0`` (bytes 0 to 31 of the
+beat) and ``u_st2`` (bytes 32 to 63), bank 1 as ``u_st4`` and ``u_st6``. The depth (256 rows a
+bank), the banks, the even and odd interleave, the write-wins schedule, the two-cycle read and the
+registered bank select are unchanged, so throughput and latency are the compact derivative's. A
+patch, not a parameter, because rtl/ then stays the released text: every released configuration's
+synthesis reads the same files, byte for byte, with no new parameter to prove inert, and the
+derivative already takes ECO 1 the same way. Each 256x256 macro takes the instance name and the
+BIST number of the lower of the two 256x128 macros whose bits it holds, so that a BIST result
+names the same bank and the same first byte in both organizations (doc/interface.rst, Memory
+BIST). Its bench is the compact derivative's with the stuck staging bit of the bist run moved into
+the upper half of ``u_st4`` (eco/st256_tb.patch); tb/models/fakeram7_256x256.sv models the macro
+from its ports and timing view, with the stuck-at hook of the others.
+
+First synthesis. The patched RTL synthesizes to 68,055 cells, 20,205 of them flops and 2,205 clock
+gates, and 10,856 um2 of standard cells besides 19,162 um2 of macros; the compact derivative's
+patched synthesis gave 68,187 cells, 20,269 flops, 2,222 gates and 10,877 um2 (Sizes, Staging in
+256x256 macros, by unit). The difference is the staging unit's: four wrappers in place of eight
+take 64 BIST command and read-enable flops and 17 clock gates off, and the unit goes from 817 to
+786 um2.
+
+Outline. The compact outline: core 279.936 x 174.960 um (5,184 sites by 648 rows), die
+284.256 x 179.280 um, 50,961 um2 (the specification's bound is 51,100 um2), each interface on its
+side with each side's released pin order, the same bump arrays, and M8 and M9 for power only.
+Macros 19,162 um2 and synthesized cells 10,856 um2 start at 0.613 utilization (compact 0.615).
+
+Data flow and macro places. Release 1.5's rule holds: macros facing one channel hold the same bits,
+so a channel takes one slice of the write data and gives one slice of the read data through the
+bank select, and nothing crosses between channels. ``u_st0`` faces ``u_st4`` (bytes 0 to 31 of even
+and odd beats) and ``u_st2`` faces ``u_st6`` (bytes 32 to 63). Each channel therefore takes a
+256-bit slice of the write data, which drives both macros' 256 write pins, and takes the 2 x 256
+read outputs into the wrappers' read registers, whose bank select gives the slice's 256 read bits:
+about 1,024 data nets at each channel, twice F3's (runs/layout-1.5.rst). The south row, west to
+east, in x from the die's lower-left corner (the core starts at 2.16 um):
+
+- South-west strip, 2.2 to 28.2 um, as in F3: the chain walker, ring node, core registers and BIST,
+  with the south pins (3.2 to 27.1 um) under it.
+- Descriptor macro, 28.2 to 44.9 um, pins west into the strip; its back meets ``u_st0``'s.
+- ``u_st0`` (mirrored, pins east) 44.9 to 78.2 um, channel A 78.2 to 100.7 um, ``u_st4`` 100.7 to
+  133.9 um; its back meets ``u_st2``'s (mirrored) 133.9 to 167.2 um, channel B 167.2 to 189.7 um,
+  ``u_st6`` 189.7 to 222.9 um.
+- South-east corner, 222.9 to 282.1 um (59.2 x 84 um, 21 um wider than F3's 38.2 um): the staging
+  read path toward the east edge, that is the rotator, the write data slice and the part of the
+  reader's beat FIFO that does not sit along the row, next to the host write pins (59.7 to
+  119.7 um on the east edge, the write data at their south end).
+
+The splitter's write bus enters the row from the band at channel A (bytes 0 to 31) and channel B
+(bytes 32 to 63); the read slices leave the channels toward the south-east corner, channel A's
+over ``u_st4``, ``u_st2``, channel B and ``u_st6`` on M6 (the macros block M1 to M4 only). Going
+from four channels to two takes 36 um out of the row's channels; the corner takes it, since the
+read path, the rotator and the write data slice are the units that the east edge waits on.
+
+North row as in F3 but for the pins: the header pairs from the west corner (2.2 to 180.2 um,
+``u_hb0`` facing ``u_hb2`` and ``u_hb1`` facing ``u_hb3``), the context macro in the north-east
+corner (265.4 to 282.1 um, pins west). The north pins now take the whole stretch from the header
+row to the context macro's channel, 182.4 to 248.2 um (F3: 182.4 to 224.2 um), with the core clock
+and reset in their middle at 215.3 um: F3 left the corner between its north pins and the context
+macro at 3% and the region under its pins at 57%, and the completion and credit pins spread over
+the stretch pull the scoreboard's output side east into that corner.
+
+Channels. The pin rule of release 1.5 (a register per pin and five hold buffers per input at 60%
+density, or the wires of every pin turning onto three layers at 0.048 um, whichever is wider)
+gives 18.9 um for a 256x256 pair: the wires of 2 x 522 pins (16.7 um), wider than their cells
+(11.4 um). The header pairs have as many pins (2 x 520) on a shorter edge and a 22.5 um channel
+(their cells set it) and routed in every compact trial; each staging channel also passes the
+slice's write bus and read bus, about 530 nets, north into the band, against about 260 in a F3
+channel (18 nets a um of channel against 32 at 16.7 um). So each staging channel is 22.5 um, the
+header channels' width (``compact_staging_channel_min``), at 14 nets a um of channel. The
+descriptor macro's 266 pins face the 26 um strip; the context macro's 137 pins face the 17 um
+between the north pins and it and the band below.
+
+Logic by region. Synthesized cell area of each unit (this derivative's first synthesis, attributed
+as in Cell count), placed where its macros and ports put it; the final layout adds about a quarter.
+No region is to be more than 6 points from the mean (36%). The table is the estimate before the
+first placement; each trial measures the placed fill by region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (die um)
+     - Free area (um2)
+     - Units
+     - Synthesized cells (um2)
+     - Share
+   * - South-west strip (2.2 to 28.2, 2.2 to 86.2)
+     - 2,186
+     - chain walker 325, core registers 230, ring node 113, BIST 54, top and shared 58
+     - 780
+     - 36%
+   * - Staging channels (2 x 22.5 x 84)
+     - 3,780
+     - staging 786, half the staging reader 494
+     - 1,280
+     - 34%
+   * - South-east corner (222.9 to 282.1, 2.2 to 86.2)
+     - 4,973
+     - half the staging reader 494, rotator 489, write data slice 720
+     - 1,703
+     - 34%
+   * - Band between the rows (44.2 x 279.9)
+     - 12,372
+     - splitter 1,113, the writer's control (jobs, plans, planner, cutter, records, address, end,
+       window and its top) 1,845, half the header buffer 848, the scoreboard's response side 1,000
+     - 4,806
+     - 39%
+   * - Header channels (2 x 22.5 x 46.8)
+     - 2,106
+     - half the header buffer 848
+     - 848
+     - 40%
+   * - North pins to the east edge (180.2 to 282.1, 130.3 to 177.1, context macro out)
+     - 4,408
+     - the rest of the scoreboard 1,441 (completion path, tables, context access)
+     - 1,441
+     - 33%
+   * - Whole core
+     - 29,816
+     -
+     - 10,856
+     - 36%
+
+F3's placement filled the south-west strip to 38%, the staging row with its channels to 42%, the
+south-east corner to 52% and the band to 48%: the band and the corner took more than the estimate,
+and the wider corner here is what takes the difference.
+
+Band and congestion. The band (44.2 um high, about 920 horizontal tracks on M4 and 690 on M6) is
+F3's. The splitter's 512 write nets run east over it to the two channels and the header channels;
+the read slices (512 bits) run east from the channels to the corner over the staging row on M6
+(84 um, 1,310 tracks), so at most about 1,024 wires cross any x over the south row and the band,
+as in F3. The 512-bit paths add no crossing: they stay in slices. F3's global route had 206 gcell
+edges over capacity; each trial reads the congestion report, its map and the layout picture.
+
+Grid. At peak load each 256x256 macro counts 8.0 mW for IR (the limits' figure: the two 256x128
+whose bits it holds), so the four staging macros draw the same 32 mW as the eight, over the same
+area, with their M4 supply rails (109 of each rail, as on the 256x128, across a macro twice as
+wide) fed by twice as many M5 and M6 straps each; standard cells are as in F3. The compact grid
+stays: M8 and M9 straps at 5 um, 1.44 um wide, the tree buffers on the M5 strap pairs, the same
+bumps. F3's drop was 1.71% on VSS and 1.38% on VDD, at a repair buffer by the south edge in a
+staging channel; expected here 1.7 to 1.9%, under the 2.4% limit, with the worst spot again in a
+staging channel, now one of two, each carrying twice the nets.
+
+Clock. The core clock enters at 215.3 um on the north edge (F3: 203.3 um) and the tree's root point
+stands below it in the band. The farthest register, at the south-west corner, is about 320 um from
+the root against 308 in F3, about 3 ps more at the tree's figures; F3's insertion was 282.1 ps at SS
+(memory clock pins included), so about 285 to 295 ps against 350. There are 10 memory clock pins
+in place of 14, each behind its gate and two tree levels as before.
+
+Hold. The ports' hold follows the insertion at their registers, as in F3 (worst port +9.9 ps at
+FF). The tree stage repairs hold on the placement estimate with a 10 ps target; between F3, F4a
+and F4b the routed repair alone moved the cell count by 370 to 500 cells. Before each detailed
+route, the hold slack of each endpoint at the tree stage on the estimate is compared with the
+same endpoint's on the routed extraction, by path class (input ports, memory inputs, flop data
+from flops, scan inputs, output ports), by flow/hold_classes.tcl, and the tree stage's hold target
+is set from it: each class's target is what the estimate has to read for the routed extraction
+to read the routed repair's 6 ps margin, so that the tree stage buys the hold that routing takes
+away and no more.
+
+Spare cells follow the same rules: every row site within 25 um of a group, 1 to 2% of the placed
+cells, at least 64 spare flops.
+
+Sketch of the floorplan (north up, not to scale; x in um from the die's lower-left corner; ``ch`` a
+channel that two macros face, ``>`` and ``<`` the side that a macro's pins face):
+
+::
+
+      x:  2                   91                180    215   248      265   282
+      177 +----------------------------------------+-----------------+----+-----+
+          | hb0 > ch < hb2     hb1 > ch < hb3     | north pins,     |    |<ctx |
+          | (bytes 0 to 31)    (bytes 32 to 63)   | clk and rst at  |    |     |
+      130 +----------------------------------------+ their middle    +----+-----+
+     west |                                                                      | east
+     pins |  splitter   header buffer   writer's control   scoreboard's response | pins
+    78 to |  band, 44 um high                                            side    | 60 to
+      129 |                                                                      | 120
+       86 +--+-----+---------------------+---------------------+---------------+
+          |SW| <d  |  st0 > ch A < st4   |  st2 > ch B < st6   |  south-east   |
+          |  | e   |  bytes 0 to 31      |  bytes 32 to 63     |  corner:      |
+          |  | s   |  of even and odd    |  of even and odd    |  reader,      |
+          |  |     |  beats              |  beats              |  rotator,     |
+          |  |     |                     |                     |  write data   |
+        2 +--+-----+---------------------+---------------------+---------------+
+        x: 2  28   45    78      101   134    167     190   223             282
+           south pins, x 3 to 27
+
+Each floorplan tried is judged at placement and global route from the congestion map, the layout
+picture, the worst paths and the repair counts beside signoff-12's (runs/layout-1.6.rst).
