@@ -64,3 +64,18 @@ Against the README
 Every figure agrees. The listed misses of the README stand as they were: mutant 93 survives with
 its proof, and ``make views-compare`` fails on six items of 2 to 3.4 ps (runs/views-2.rst), which
 was not rerun here.
+
+
+Status as recorded in README
+----------------------------
+
+Before the README was rewritten as a hand-off document, it carried the paragraphs below on
+this release. Their wording is unchanged, but for references to other parts of the README,
+which now name the file that holds them.
+
+Release 1.0 is commit 9cff77d (runs/release-1.0.rst). It is rebuilt by checking out that commit in a
+fresh clone and running ``make signoff`` there. ``make gds`` from such a checkout gave release 1.0's
+final DEF byte for byte, and sign-off's lock check passed on it (runs/release-1.1.rst).
+
+Release 1.0's figures (signoff-5) stand in the README's target table of releases 1.0 to 1.2, which
+runs/release-1.2.rst keeps (Targets as recorded in README at release 1.2).

@@ -63,3 +63,20 @@ Release 1.0 stays commit 9cff77d. A fresh clone of it, checked out at 9cff77d, b
 ``make gds THREADS=6`` in 5.8 minutes, and its final DEF is byte for byte that of release-1.0.
 Sign-off's lock check passed on that checkout against the current lock. The whole sign-off of
 release 1.0 was not run again here (runs/release-1.0.rst has it).
+
+
+Status as recorded in README
+----------------------------
+
+Before the README was rewritten as a hand-off document, it carried the paragraphs below on
+this release. Their wording is unchanged, but for references to other parts of the README,
+which now name the file that holds them.
+
+Release 1.1 is commit 11115c9, the commit that records run signoff-6. It keeps the RTL, the
+testbench and the synthesis of release 1.0 and changes the layout flow at the causes of its repair
+(doc/plan.rst, Repair in release 1.1, and runs/layout-1.1.rst). ``signoff run signoff/rsb.toml
+--release`` on signoff-6's build at that commit gave SIGNOFF PASS with 29 checks, every figure as
+recorded (runs/release-1.1.rst).
+
+Release 1.1's figures (signoff-6) stand in the README's target table of releases 1.0 to 1.2, which
+runs/release-1.2.rst keeps (Targets as recorded in README at release 1.2).
