@@ -717,6 +717,45 @@ overwrites descriptors and headers. ``BIST_BUSY`` is high while it runs, and ``B
 numbered 0 to 7 for staging, 8 for the descriptor memory, 9 to 12 for the header memories and
 13 for the packet context memory.
 
+Staging in four 256x256 memories (configuration ``rsb_st256``). The BIST covers the 10 memories of
+that configuration: four 256x256 staging memories, the descriptor, header and context memories as
+above. It is started and read exactly as above, through ``BIST_START``, ``STATUS`` and
+``BIST_RESULT``, with the same March C- sequence, since every staging memory still has 256 rows,
+and it takes the same number of cycles. ``BIST_RESULT`` bits 3:0 keep the numbering above, so that
+a number names the same memory function, bank and first byte in both organizations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Memory in ``rsb_st256``
+     - Bits held
+   * - 0
+     - staging ``u_st0``
+     - bank 0 (even beats), bytes 0 to 31
+   * - 2
+     - staging ``u_st2``
+     - bank 0, bytes 32 to 63
+   * - 4
+     - staging ``u_st4``
+     - bank 1 (odd beats), bytes 0 to 31
+   * - 6
+     - staging ``u_st6``
+     - bank 1, bytes 32 to 63
+   * - 1, 3, 5, 7
+     - none
+     - never reported
+   * - 8; 9 to 12; 13
+     - descriptor; header; context
+     - as above
+
+Each 256x256 memory answers to the number of the lower of the two 256x128 memories whose bits it
+holds: a failing bit in bytes 16 to 31 of an even beat, which memory 1 reported in the released
+organization, is reported as memory 0, and so on. The numbers 1, 3, 5 and 7 name no memory: they
+are never reported, and a result always has bit 4 clear or one of the numbers 0, 2, 4, 6 and 8 to
+13 in bits 3:0. Where several memories fail on the same read, the lowest number is reported, as
+above.
+
 Where requests meet
 -------------------
 
