@@ -89,3 +89,26 @@ spares-case:
 	  echo "report_spares passed the bad input tests/cases/spares_group_removed.tcl"; exit 1; fi
 	@grep -q "SPARES FAIL: .*farther than 25 um" $(SPARES_DIR)/case.rpt || { echo "report_spares stopped on the case without its reach verdict"; exit 1; }
 	@grep "SPARES FAIL" $(SPARES_DIR)/case.rpt
+
+# Hold slack at FF by path class: the tree stage's database on the placement estimate against the
+# routed database (before its repair) on our extraction, and the tree stage's hold target that each
+# class would have needed (doc/plan.rst, Staging in 256x256 macros, Hold). HOLD_CTS_DB and
+# HOLD_ROUTE_DB name the databases of another layout.
+HOLD_DIR ?= $(BUILD)/hold
+HOLD_CTS_DB ?= $(FLOW_DIR)/cts.odb
+HOLD_ROUTE_DB ?= $(FLOW_DIR)/route.odb
+HOLD_BOUND_PS ?= 25
+
+.PHONY: hold-classes hold-classes-case
+
+hold-classes:
+	@mkdir -p $(HOLD_DIR)
+	$(call layout_run,flow/hold_classes.tcl,$(HOLD_DIR)/cts.log,HOLD_DB=$(HOLD_CTS_DB) HOLD_WIRES=placement HOLD_REPORT=$(HOLD_DIR)/cts.txt HOLD_BOUND_PS=$(HOLD_BOUND_PS))
+	$(call layout_run,flow/hold_classes.tcl,$(HOLD_DIR)/route.log,HOLD_DB=$(HOLD_ROUTE_DB) HOLD_WIRES=extract HOLD_REPORT=$(HOLD_DIR)/route.txt HOLD_BOUND_PS=$(HOLD_BOUND_PS))
+	scripts/hold_classes.py --estimate $(HOLD_DIR)/cts.txt --routed $(HOLD_DIR)/route.txt | tee $(HOLD_DIR)/classes.txt
+
+# The comparison must fail on a report cut off before its last line
+hold-classes-case:
+	@if scripts/hold_classes.py --estimate tests/cases/hold_classes_truncated.txt --routed tests/cases/hold_classes_truncated.txt; then \
+	  echo "FAIL hold_classes passed tests/cases/hold_classes_truncated.txt"; exit 1; fi
+	@echo "PASS hold-classes-case: the truncated report fails"

@@ -263,10 +263,12 @@ proc port_slack {port delay scenes} {
   }
   return $worst
 }
+# The ports' own hold target, where an outline sets one (flow/settings.tcl), else the stage's
+set port_target [expr {[info exists port_hold_margin] ? $port_hold_margin : $hold_margin}]
 set delay_ports 0
 foreach port [get_ports -filter "direction == input"] {
   set hold [port_slack $port min {func_fast shift_fast}]
-  if {$hold >= $hold_margin} continue
+  if {$hold >= $port_target} continue
   if {[port_slack $port max {func_slow shift_slow}] < $port_delay_setup_room} continue
   set buffer ""
   foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
@@ -278,7 +280,7 @@ foreach port [get_ports -filter "direction == input"] {
   if {$buffer eq ""} continue
   set chosen [lindex $port_delay_cells end-1]
   foreach {cell gain} $port_delay_cells {
-    if {$hold + $gain >= $hold_margin} {
+    if {$hold + $gain >= $port_target} {
       set chosen $cell
       break
     }

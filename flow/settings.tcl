@@ -279,4 +279,11 @@ if {$outline eq "st256"} {
   # The north pins spread from the header row to the context macro's channel, so that the
   # scoreboard spreads under them into the north-east corner
   set compact_north_pin_span 68.0
+  # Hold targets of the tree stage from the estimate against the routed extraction, by path class
+  # (flow/hold_classes.tcl on F3's tree-stage and routed databases, runs/layout-1.6.rst): for 90%
+  # of each class to read the routed repair's 6 ps, flops needed 6.6 ps on the estimate, scan
+  # inputs 6.3, memory inputs 8.0 and input ports 14.8. The stage repairs to 8 ps, and the input
+  # ports' delay cells, which replace the port buffer and add no cell, aim at 15 ps.
+  set hold_margin 8
+  set port_hold_margin 15
 }
