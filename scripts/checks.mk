@@ -44,8 +44,9 @@ endif
 
 # A control register without its reset must be reported unknown. ECO 1's RTL is the patched copy
 # in build/eco1/src, whose splitter the ECO changed, so its case is written against that copy; the
-# compact derivative's case is the same change to its own copy in build/compact/src.
-RESET_X_CASE := tests/cases/reset_x_spare_valid_no_reset$(if $(filter eco1 compact,$(GRADE)),_$(GRADE)).patch
+# compact derivatives' cases are the same change to their own copies in build/compact/src and
+# build/st256/src.
+RESET_X_CASE := tests/cases/reset_x_spare_valid_no_reset$(if $(filter eco1 compact st256,$(GRADE)),_$(GRADE)).patch
 
 reset-x-case:
 	env $(CHECK_ENV) scripts/reset_x.py --design rtl --patch $(RESET_X_CASE) \

@@ -12,9 +12,9 @@ GATE_BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("$(DE
 GATE_BENCH_DB ?= $(FLOW_DIR)/6_final.odb
 GATE_BENCH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
-# ECO 1's write strobe gate made its dual. The compact derivative is laid out from the patched RTL
-# and has no gate of that name, so its bad input loses the writes to one enable bit instead.
-GATE_BENCH_CASE ?= tests/cases/$(if $(filter compact,$(GRADE)),gate_bench_enable_bit,equiv_eco1_write_strobe).tcl
+# ECO 1's write strobe gate made its dual. The compact derivatives are laid out from the patched RTL
+# and have no gate of that name, so their bad input loses the writes to one enable bit instead.
+GATE_BENCH_CASE ?= tests/cases/$(if $(filter compact st256,$(GRADE)),gate_bench_enable_bit,equiv_eco1_write_strobe).tcl
 
 # $(call gate_bench_run,NETLIST,FOLDER,OPTIONS)
 gate_bench_run = env $(CHECK_ENV) scripts/gate_bench.py --netlist $(1) --bench $(GATE_BENCH_FILES) \
@@ -23,7 +23,7 @@ gate_bench_run = env $(CHECK_ENV) scripts/gate_bench.py --netlist $(1) --bench $
 gate-queue-enable gate-queue-enable-case: THREADS := $(CHECK_THREADS)
 
 gate-queue-enable: $(ECO_BUILD)/src/applied
-	@test -n "$(filter eco1 compact,$(GRADE))" || { echo "gate-queue-enable: only GRADE=eco1 or compact has the queue_enable run"; exit 1; }
+	@test -n "$(filter eco1 compact st256,$(GRADE))" || { echo "gate-queue-enable: only GRADE=eco1, compact or st256 has the queue_enable run"; exit 1; }
 	@mkdir -p $(GATE_BENCH_DIR)/design
 	@rm -f $(GATE_BENCH_DIR)/design/rsb.v
 ifneq ($(GATE_BENCH_DB),)
@@ -38,7 +38,7 @@ endif
 
 # The same run on the layout with the bad input applied must be failed by the bench
 gate-queue-enable-case: $(ECO_BUILD)/src/applied
-	@test -n "$(filter eco1 compact,$(GRADE))" || { echo "gate-queue-enable-case: only GRADE=eco1 or compact has the queue_enable run"; exit 1; }
+	@test -n "$(filter eco1 compact st256,$(GRADE))" || { echo "gate-queue-enable-case: only GRADE=eco1, compact or st256 has the queue_enable run"; exit 1; }
 	@test -f "$(GATE_BENCH_DB)" || { echo "gate-queue-enable-case: no database '$(GATE_BENCH_DB)' for the bad input"; exit 1; }
 	@mkdir -p $(GATE_BENCH_DIR)/case
 	@rm -f $(GATE_BENCH_DIR)/case/rsb.v
