@@ -46,4 +46,13 @@ gate-queue-enable-case: $(ECO_BUILD)/src/applied
 	  $(call pnr_run,tests/cases/gate_bench_netlist.tcl,$(GATE_BENCH_DIR)/case/write_netlist.log)
 	@grep '^Bad input' $(GATE_BENCH_DIR)/case/write_netlist.log || { echo "gate-queue-enable-case: $(GATE_BENCH_CASE) changed nothing"; exit 1; }
 	$(call gate_bench_run,$(GATE_BENCH_DIR)/case/rsb.v,$(GATE_BENCH_DIR)/case,--expect-fail)
-	@echo "PASS gate-queue-enable-case: $(GATE_BENCH_CASE) fails the queue_enable run"
+	@echo "PASS gate-queue-enable-case: $(GATE_BENCH_CASE) fails the $(GATE_BENCH_RUN) run"
+
+# The derivative with 256x256 staging macros numbers them 0, 2, 4 and 6 (doc/interface.rst, Memory
+# BIST), and its bist run puts a stuck bit into each. On the final netlist with the BIST error bits
+# of memories 2 and 6 swapped, that run must fail.
+.PHONY: bist-map-case
+bist-map-case:
+	@test "$(GRADE)" = st256 || { echo "bist-map-case: only GRADE=st256 has the 256x256 staging memories"; exit 1; }
+	$(MAKE) --no-print-directory gate-queue-enable-case GATE_BENCH_RUN=+test=bist \
+	  GATE_BENCH_CASE=tests/cases/bist_map_swapped.tcl GATE_BENCH_DIR=$(BUILD)/checks/bist_map
