@@ -1555,8 +1555,9 @@ east, in x from the die's lower-left corner (the core starts at 2.16 um):
 The splitter's write bus enters the row from the band at channel A (bytes 0 to 31) and channel B
 (bytes 32 to 63); the read slices leave the channels toward the south-east corner, channel A's
 over ``u_st4``, ``u_st2``, channel B and ``u_st6`` on M6 (the macros block M1 to M4 only). Going
-from four channels to two takes 36 um out of the row's channels; the corner takes it, since the
-read path, the rotator and the write data slice are the units that the east edge waits on.
+from four channels of 16.3 um to two of 22.5 um takes 20.2 um out of the row (its east end moves
+21.0 um west); the corner takes it, since the read path, the rotator and the write data slice are
+the units that the east edge waits on.
 
 North row as in F3 but for the pins: the header pairs from the west corner (2.2 to 180.2 um,
 ``u_hb0`` facing ``u_hb2`` and ``u_hb1`` facing ``u_hb3``), the context macro in the north-east
@@ -1568,12 +1569,15 @@ the stretch pull the scoreboard's output side east into that corner.
 
 Channels. The pin rule of release 1.5 (a register per pin and five hold buffers per input at 60%
 density, or the wires of every pin turning onto three layers at 0.048 um, whichever is wider)
-gives 18.9 um for a 256x256 pair: the wires of 2 x 522 pins (16.7 um), wider than their cells
-(11.4 um). The header pairs have as many pins (2 x 520) on a shorter edge and a 22.5 um channel
-(their cells set it) and routed in every compact trial; each staging channel also passes the
-slice's write bus and read bus, about 530 nets, north into the band, against about 260 in a F3
-channel (18 nets a um of channel against 32 at 16.7 um). So each staging channel is 22.5 um, the
-header channels' width (``compact_staging_channel_min``), at 14 nets a um of channel. The
+gives 18.9 um for a 256x256 pair: the wires of 2 x 522 pins (16.7 um; the flow counts the signal
+pins without the clock, 522 of the macro's 523), wider than their cells (11.4 um). The header pairs
+have as many pins (2 x 520) on a shorter edge and a 22.5 um channel (their cells set it) and routed
+in every compact trial; each staging channel also passes the slice's write bus and read bus, about
+530 nets, north into the band, against about 260 in a F3 channel. So each staging channel is
+22.5 um, the header channels' width (``compact_staging_channel_min``). That is still about 26 of
+these nets a um inside the halos against about 18 in F3 (the design review's count; the wire rule
+with the crossing nets added would ask 25.2 um), so the channels' congestion is measured at each
+trial's global route. The
 descriptor macro's 266 pins face the 26 um strip; the context macro's 137 pins face the 17 um
 between the north pins and it and the band below.
 
@@ -1641,7 +1645,8 @@ edges over capacity; each trial reads the congestion report, its map and the lay
 Grid. At peak load each 256x256 macro counts 8.0 mW for IR (the limits' figure: the two 256x128
 whose bits it holds), so the four staging macros draw the same 32 mW as the eight, over the same
 area, with their M4 supply rails (109 of each rail, as on the 256x128, across a macro twice as
-wide) fed by twice as many M5 and M6 straps each; standard cells are as in F3. The compact grid
+wide) joined to the M5 straps that cross them, twice as many a macro; standard cells are as in
+F3. The compact grid
 stays: M8 and M9 straps at 5 um, 1.44 um wide, the tree buffers on the M5 strap pairs, the same
 bumps. F3's drop was 1.71% on VSS and 1.38% on VDD, at a repair buffer by the south edge in a
 staging channel; expected here 1.7 to 1.9%, under the 2.4% limit, with the worst spot again in a
@@ -1659,9 +1664,12 @@ and F4b the routed repair alone moved the cell count by 370 to 500 cells. Before
 route, the hold slack of each endpoint at the tree stage on the estimate is compared with the
 same endpoint's on the routed extraction, by path class (input ports, memory inputs, flop data
 from flops, scan inputs, output ports), by flow/hold_classes.tcl, and the tree stage's hold target
-is set from it: each class's target is what the estimate has to read for the routed extraction
-to read the routed repair's 6 ps margin, so that the tree stage buys the hold that routing takes
-away and no more.
+is set from it: each class's target is what the estimate has to read for 90% of the class to read
+the routed repair's 6 ps margin on the routed extraction, so that the tree stage buys the hold
+that routing takes away and no more. The tree stage has one hold margin for every endpoint, the
+port delay cells (which replace a port buffer) a target of their own, and memory inputs one set as
+hold uncertainty at the memory clock pins for the stage's repair alone (flow/cts.tcl); the
+targets chosen and the comparisons behind them are in flow/settings.tcl and runs/layout-1.6.rst.
 
 Spare cells follow the same rules: every row site within 25 um of a group, 1 to 2% of the placed
 cells, at least 64 spare flops.

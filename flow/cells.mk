@@ -98,12 +98,15 @@ HOLD_DIR ?= $(BUILD)/hold
 HOLD_CTS_DB ?= $(FLOW_DIR)/cts.odb
 HOLD_ROUTE_DB ?= $(FLOW_DIR)/route.odb
 HOLD_BOUND_PS ?= 25
+# The estimate's report reaches further, so that every endpoint that the routed report lists has
+# its estimate figure (an endpoint comfortable on the estimate and short once routed counts too)
+HOLD_CTS_BOUND_PS ?= 60
 
 .PHONY: hold-classes hold-classes-case
 
 hold-classes:
 	@mkdir -p $(HOLD_DIR)
-	$(call layout_run,flow/hold_classes.tcl,$(HOLD_DIR)/cts.log,HOLD_DB=$(HOLD_CTS_DB) HOLD_WIRES=placement HOLD_REPORT=$(HOLD_DIR)/cts.txt HOLD_BOUND_PS=$(HOLD_BOUND_PS))
+	$(call layout_run,flow/hold_classes.tcl,$(HOLD_DIR)/cts.log,HOLD_DB=$(HOLD_CTS_DB) HOLD_WIRES=placement HOLD_REPORT=$(HOLD_DIR)/cts.txt HOLD_BOUND_PS=$(HOLD_CTS_BOUND_PS))
 	$(call layout_run,flow/hold_classes.tcl,$(HOLD_DIR)/route.log,HOLD_DB=$(HOLD_ROUTE_DB) HOLD_WIRES=extract HOLD_REPORT=$(HOLD_DIR)/route.txt HOLD_BOUND_PS=$(HOLD_BOUND_PS))
 	scripts/hold_classes.py --estimate $(HOLD_DIR)/cts.txt --routed $(HOLD_DIR)/route.txt | tee $(HOLD_DIR)/classes.txt
 

@@ -295,7 +295,38 @@ estimate_parasitics -placement
 
 # Repair at both corners in both modes, so that the shift paths get hold repair too
 repair_timing -setup -setup_margin $setup_margin
+# Memory inputs keep their own hold target where an outline sets one (flow/settings.tcl): for this
+# repair alone, the memory clock pins take the difference as hold uncertainty. An uncertainty set
+# on a pin replaces the clock's there, so the clock's own is measured first, on one memory's worst
+# hold path with the pin's uncertainty set to 0.
+set memory_clock_pins {}
+if {[info exists memory_hold_margin] && $memory_hold_margin > $hold_margin} {
+  set memory_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match fakeram* [[$inst getMaster] getName]]} {
+      lappend memory_cells [$inst getName]
+      lappend memory_clock_pins [get_pins [$inst getName]/clk]
+    }
+  }
+  proc memory_hold_slack {cell} {
+    set path [lindex [find_timing_paths -to [get_pins $cell/addr_in*] -path_delay min -scenes func_fast] 0]
+    if {$path eq ""} {
+      error "cts: no hold path to the address pins of $cell"
+    }
+    get_property $path slack
+  }
+  set probe [lindex $memory_cells 0]
+  set before [memory_hold_slack $probe]
+  set_clock_uncertainty -hold 0 [get_pins $probe/clk]
+  set clock_hold_uncertainty [expr {[memory_hold_slack $probe] - $before}]
+  set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $memory_hold_margin - $hold_margin}] $memory_clock_pins
+  puts [format "Hold: memory inputs repaired to %s ps at %d memory clock pins (clock hold uncertainty %.1f ps)" \
+    $memory_hold_margin [llength $memory_clock_pins] $clock_hold_uncertainty]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[llength $memory_clock_pins]} {
+  unset_clock_uncertainty -hold $memory_clock_pins
+}
 # Power recovery gives the setup slack above the margin back for leakage and area, with slower
 # thresholds and smaller cells. The ECO checks hold again on extracted wires.
 repair_timing -recover_power 100 -setup_margin $setup_margin

@@ -280,10 +280,14 @@ if {$outline eq "st256"} {
   # scoreboard spreads under them into the north-east corner
   set compact_north_pin_span 68.0
   # Hold targets of the tree stage from the estimate against the routed extraction, by path class
-  # (flow/hold_classes.tcl on F3's tree-stage and routed databases, runs/layout-1.6.rst): for 90%
-  # of each class to read the routed repair's 6 ps, flops needed 6.6 ps on the estimate, scan
-  # inputs 6.3, memory inputs 8.0 and input ports 14.8. The stage repairs to 8 ps, and the input
-  # ports' delay cells, which replace the port buffer and add no cell, aim at 15 ps.
+  # (make hold-classes, runs/layout-1.6.rst). On F3's databases, for 90% of each class to read the
+  # routed repair's 6 ps, flops needed 6.6 ps on the estimate, scan inputs 6.3, memory inputs 8.0
+  # and input ports 14.8; on this outline's first layout (F1, tree stage at 8 ps) flops 6.6, scan
+  # 6.4, output ports 7.7, input ports 15.6 and memory inputs 16.8, whose address pins lost 12 to
+  # 22 ps to routing and took 291 routed hold buffers. The stage repairs to 8 ps, memory inputs to
+  # 17 ps, and the input ports' delay cells, which replace the port buffer and add no cell, aim at
+  # 16 ps.
   set hold_margin 8
-  set port_hold_margin 15
+  set memory_hold_margin 17
+  set port_hold_margin 16
 }

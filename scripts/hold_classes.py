@@ -6,8 +6,10 @@ Reads two reports of flow/hold_classes.tcl: the tree stage's database on the pla
 class it gives the endpoints in both, how far the routed slack moved from the estimate (routed
 minus estimate: negative is worse once routed), and the estimate target that would have left 90%
 of the class's endpoints at or above the routed repair's margin (--margin, 6 ps): the margin minus
-the class's 10th percentile of that move. A report without its last line, or with a line that it
-cannot read, fails.
+the class's 10th percentile of that move. The estimate's report should reach further than the
+routed one, so that an endpoint short once routed has its estimate figure; the endpoints under the
+margin that it lacks are counted. A report without its last line, or with a line that it cannot
+read, fails.
 """
 import argparse
 import collections
@@ -74,8 +76,9 @@ def main():
         else:
             print(f"{cls:<12} {0:>6} {routed_short[cls]:>8} {'-':>8} {'-':>8} {'-':>8} {'-':>8}")
     only_routed = sum(1 for name in routed if name not in estimate)
-    print(f"endpoints in the routed report alone: {only_routed}; in the estimate alone: "
-          f"{sum(1 for name in estimate if name not in routed)}")
+    short_alone = sum(1 for name, (cls, slack) in routed.items() if slack < args.margin and name not in estimate)
+    print(f"endpoints in the routed report alone: {only_routed} ({short_alone} of them under the margin); "
+          f"in the estimate alone: {sum(1 for name in estimate if name not in routed)}")
     if not targets:
         raise SystemExit("HOLD CLASSES FAIL: no endpoint is in both reports")
     print("PASS hold_classes")
