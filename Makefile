@@ -186,6 +186,10 @@ endif
 ifneq ($(filter compact st256,$(GRADE)),)
 SIGNOFF_STEPS := released-gds eco-src synth gds signoff-run views views-compare checks check-cases equiv equiv-case gate-queue-enable gate-queue-enable-case
 endif
+# The derivative with 256x256 staging macros adds the bad input of its BIST numbering
+ifeq ($(GRADE),st256)
+SIGNOFF_STEPS += bist-map-case
+endif
 
 signoff:
 	scripts/run_steps.sh $(BUILD)/signoff-steps $(SIGNOFF_STEPS)
