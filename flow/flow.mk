@@ -22,9 +22,9 @@ CELL_LIBS_SLOW := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 CELL_LIBS_FAST := $(subst _SS_,_FF_,$(CELL_LIBS_SLOW))
 
-# Macros that the RTL instantiates. The released RTL names them too, so a patched copy that is not
-# written yet still gives the list.
-MACRO_NAMES := $(sort $(shell grep -ho '\bfakeram[0-9]*_[0-9]*x[0-9]*\b' $(wildcard $(FLOW_RTL)) rtl/*.sv 2>/dev/null))
+# Macros of the configuration, as its design description lists them, so that a patched copy that
+# is not written yet (a clean build) gives the same list
+MACRO_NAMES := $(sort $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["macros"])'))
 MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(FLOW_DIR)/lib/$(macro).lib)
 
