@@ -453,3 +453,81 @@ compares every side's order with the released final layout, so a drift would fai
 order comes from the released placement and not from the new data flow, which matters little over
 stretches of 24 to 51 um; and the power density rises 28% per um2 of free area, against the 16% per
 um2 of die that the plan gave.
+
+Staging in 256x256 macros
+-------------------------
+
+The plan's section Staging in 256x256 macros (doc/plan.rst) was reviewed before any trial of its
+floorplan was read, against the derivative's requirements, the specification (doc/interface.rst,
+including its Memory BIST section) and the records that the plan rests on (runs/layout-1.5.rst,
+runs/signoff-12.rst), with the code that builds it (flow/settings.tcl, flow/floorplan_compact.tcl,
+flow/pdn.tcl, eco/st256_rtl.patch, eco/st256_tb.patch, tb/models) and the kit's abstracts and
+timing views of the four macro types. No layout tool was run for the review; the fill by region of
+a first placement (F1) and its floorplan log existed and were read too. The review stopped at five
+serious faults. Each is given with the case worked, the test or run that covers it, and what the
+trials showed (runs/layout-1.6.rst names each trial).
+
+* The logic-by-region estimate hides the north imbalance and did not learn from F3. Its row "north
+  pins to the east edge" (33%) joins the two regions that F3 left at 57% (under the north pins)
+  and 3% (beside the context macro), and every row is raw synthesized area, although F3's placement
+  ran 7 to 18 points over the estimate in the channels, the corner and under the pins. F1's
+  placement read 56.1% under the north pins and 19.7% in the corner beside the context macro,
+  against a 43.8% core, and the south-west strip and header row about 12 points under it.
+
+  Test or run: the fill of each region at every placement, with the regions under the north pins,
+  beside the context macro and each staging channel apart, and the scoreboard's setup repair after
+  route. Results under runs/layout-1.6.rst, trials F1 and F2.
+
+* Port hold rests on a ring-port figure, and the plan changes what F1 of the compact outline
+  changed. The +9.9 ps it cites is ``ring_in_data[62]`` on the south edge; the only evidence for the
+  core-clock ports is that the compact F1 took 1,128 hold buffers before ``hw_wdata``, ``hdr_rdata``
+  and ``cpl_data`` and F2 none, with the cause not separated. This plan moves the clock root 12 um
+  east, spreads the north outputs on both sides of it and brings the south-east corner, with the
+  write data slice, to within about 30 um of the root point; and the input ports lose the most hold
+  between the estimate and the route.
+
+  Test or run: hold buffers before output ports at the tree stage and after the routed repair
+  (``make cells``), and sign-off's port register skew and port hold. F1 and F1b: no hold buffer at
+  an output port and 0 to 21 in logic before them; the sign-off figures are in runs/signoff-13.rst.
+
+* The hold-target method cannot run as written before a floorplan's first route, it left open which
+  run, statistic and mechanism set the targets, and the comparison counted only endpoints present
+  in both reports, so an endpoint comfortable on the estimate and short once routed was missed; and
+  lowering the tree stage's margin is the direction that earlier trials found costlier.
+
+  Test or run: ``make hold-classes`` now lists the estimate out to 60 ps against 25 ps routed and
+  counts routed misses without an estimate (none in F1 or F1b). F3's databases gave the first
+  targets (flops 6.6 ps, scan 6.3, memory inputs 8.0, input ports 14.8); F1, routed with 8 ps at
+  the tree stage, found the memory inputs' address pins 12 to 22 ps worse once routed (target
+  16.8 ps) and took 291 routed hold buffers for 4 endpoints; F1b, with the memory inputs at 17 ps
+  through hold uncertainty at their clock pins and port delay cells at 16 ps, routed at +7.4 ps
+  hold and needed no routed repair (74,749 cells without spares against F1's 74,885).
+
+* The 22.5 um staging channel is not justified by the plan's own figures: about 530 crossing nets
+  in 22.5 um is denser than F3's 260 in 16.3 um, the wire rule with them added asks 25.2 um, the
+  256x256's read pins sit at its south end, up to 84 um from the band, and the read slices were
+  sent both north into the band and east over the macros, where no repeater can stand.
+
+  Test or run: the global route's congestion report by region, and the slew and load repair of
+  the routed layout. F1 and F1b: 125 and 121 gcell edges above the derated capacity (F3: 206),
+  none in channel A and 9 in channel B, the rest in the band and over the header row as in F3; 0
+  router markers; slew and load buffers 1,808 and 1,812 (F3 1,907). The channels were left at
+  22.5 um.
+
+* The BIST test showed one of the four staging macros: the bench's single staging fault moved to
+  ``u_st4``, so the connections of ``u_st0``, ``u_st2`` and ``u_st6`` to the BIST's error bits,
+  the lower half of a 256x256 and a stuck-at-1 in one were never failed, and a wrong number would
+  pass.
+
+  Test or run: the bist run now puts a stuck bit into every staging memory, both halves and both
+  values, expecting 0, 2, 4 and 6 (eco/st256_tb.patch), on the RTL, the synthesized and the final
+  netlist in sign-off's bench and gate simulation; ``make bist-map-case`` runs it on the final
+  netlist with the error bits of memories 2 and 6 swapped, and the run fails ("BIST_RESULT
+  0000c916, expected memory 2 at address 201").
+
+Minor points, each taken into the plan: the channel arithmetic (four channels to two take 20.2 um,
+not 36 um); the pin count (the flow's 522 signal pins without the clock, the macro's 523); the
+macros' supply pins join the M5 straps only; the drop estimate of 1.7 to 1.9% was not derived
+(sign-off's drop map of each routed trial is read instead); 12 um more to the root is about 4 ps of
+insertion, not 3; and the interface has no per-memory BIST selection, so a released memory number
+has only a result-number answer (doc/interface.rst, Memory BIST, says so).

@@ -749,8 +749,9 @@ a number names the same memory function, bank and first byte in both organizatio
      - descriptor; header; context
      - as above
 
-Each 256x256 memory answers to the number of the lower of the two 256x128 memories whose bits it
-holds: a failing bit in bytes 16 to 31 of an even beat, which memory 1 reported in the released
+The BIST has no per-memory selection in either organization: ``BIST_START`` always runs every
+memory, so a memory number appears only in ``BIST_RESULT``. Each 256x256 memory answers to the
+number of the lower of the two 256x128 memories whose bits it holds: a failing bit in bytes 16 to 31 of an even beat, which memory 1 reported in the released
 organization, is reported as memory 0, and so on. The numbers 1, 3, 5 and 7 name no memory: they
 are never reported, and a result always has bit 4 clear or one of the numbers 0, 2, 4, 6 and 8 to
 13 in bits 3:0. Where several memories fail on the same read, the lowest number is reported, as
