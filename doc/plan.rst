@@ -1635,6 +1635,15 @@ F3's placement filled the south-west strip to 38%, the staging row with its chan
 south-east corner to 52% and the band to 48%: the band and the corner took more than the estimate,
 and the wider corner here is what takes the difference.
 
+As placed (F1 and F1b, the floorplan kept; runs/layout-1.6.rst): south-west strip 31.7%, staging
+row with its channels 46.2% (channel A 49.1%, channel B 43.2%), south-east corner 45.6%, band 45.8%,
+header channels 32.1%, north pins to the east edge 46.0%, whole core 43.8%. Within the north row the
+scoreboard stays under the completion pins: 56.1% under them and 19.7% in the corner beside the
+context macro (F3: 57% and 3%). Trial F2 put the context macro low on the east edge and ran the
+north pins over it to 278 um; that moved those two regions to 53.3% and 27.5% and cost 482 hold
+buffers at the tree stage, so it was not kept. The south-west strip and the header channels stay
+about 12 points under the mean, as their widths come from the pins that they serve.
+
 Band and congestion. The band (44.2 um high, about 920 horizontal tracks on M4 and 690 on M6) is
 F3's. The splitter's 512 write nets run east over it to the two channels and the header channels;
 the read slices (512 bits) run east from the channels to the corner over the staging row on M6

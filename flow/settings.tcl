@@ -282,12 +282,17 @@ if {$outline eq "st256"} {
   # Hold targets of the tree stage from the estimate against the routed extraction, by path class
   # (make hold-classes, runs/layout-1.6.rst). On F3's databases, for 90% of each class to read the
   # routed repair's 6 ps, flops needed 6.6 ps on the estimate, scan inputs 6.3, memory inputs 8.0
-  # and input ports 14.8; on this outline's first layout (F1, tree stage at 8 ps) flops 6.6, scan
-  # 6.4, output ports 7.7, input ports 15.6 and memory inputs 16.8, whose address pins lost 12 to
-  # 22 ps to routing and took 291 routed hold buffers. The stage repairs to 8 ps, memory inputs to
-  # 17 ps, and the input ports' delay cells, which replace the port buffer and add no cell, aim at
-  # 16 ps.
+  # and input ports 14.8 (12.7 and 20.8 for the last two once the estimate's report reached 60 ps);
+  # on this outline's first layout (F1, tree stage at 8 ps) flops 6.6, scan 6.4, output ports 7.7,
+  # input ports 15.6 and memory inputs 16.8, whose address pins lost 12 to 22 ps to routing and
+  # took 291 routed hold buffers. The stage repairs to 8 ps, memory inputs to 17 ps, and the input
+  # ports' delay cells, which replace the port buffer and add no cell, aim at 16 ps.
   set hold_margin 8
   set memory_hold_margin 17
   set port_hold_margin 16
+  # The routed repair keeps 10 ps on our extraction: sign-off read the port path rx_tuser[14] into
+  # u_splitter.spare_beat[14] at +3.8 ps at FF where our extraction read +7.4 ps and our timer on
+  # sign-off's parasitics +6.6 ps (sign-off counts the port budgets from its own mean clock
+  # arrival), against the +6 ps that the derivative keeps at FF
+  set eco_hold_margin 10
 }
