@@ -265,36 +265,49 @@ proc port_slack {port delay scenes} {
 }
 # The ports' own hold target, where an outline sets one (flow/settings.tcl), else the stage's
 set port_target [expr {[info exists port_hold_margin] ? $port_hold_margin : $hold_margin}]
-set delay_ports 0
-foreach port [get_ports -filter "direction == input"] {
-  set hold [port_slack $port min {func_fast shift_fast}]
-  if {$hold >= $port_target} continue
-  if {[port_slack $port max {func_slow shift_slow}] < $port_delay_setup_room} continue
-  set buffer ""
-  foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} {
-      set buffer [get_full_name $cell]
-    }
+proc port_delay_pass {} {
+  foreach name {port_target port_delay_setup_room port_delay_cells} {
+    upvar #0 $name $name
   }
-  if {$buffer eq ""} continue
-  set chosen [lindex $port_delay_cells end-1]
-  foreach {cell gain} $port_delay_cells {
-    if {$hold + $gain >= $port_target} {
-      set chosen $cell
-      break
+  set delay_ports 0
+  foreach port [get_ports -filter "direction == input"] {
+    set hold [port_slack $port min {func_fast shift_fast}]
+    if {$hold >= $port_target} continue
+    if {[port_slack $port max {func_slow shift_slow}] < $port_delay_setup_room} continue
+    set buffer ""
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} {
+        set buffer [get_full_name $cell]
+      }
     }
+    if {$buffer eq ""} continue
+    set chosen [lindex $port_delay_cells end-1]
+    foreach {cell gain} $port_delay_cells {
+      if {$hold + $gain >= $port_target} {
+        set chosen $cell
+        break
+      }
+    }
+    unset_dont_touch $buffer
+    replace_cell $buffer $chosen
+    set_dont_touch $buffer
+    incr delay_ports
   }
-  unset_dont_touch $buffer
-  replace_cell $buffer $chosen
-  set_dont_touch $buffer
-  incr delay_ports
+  return $delay_ports
 }
+set delay_ports [port_delay_pass]
 puts "Input delay cells: $delay_ports port buffers"
 estimate_parasitics -placement
 
 # Repair at both corners in both modes, so that the shift paths get hold repair too
 repair_timing -setup -setup_margin $setup_margin
+# Setup repair speeds up port paths too, so an outline may look at the port delay cells again
+# (flow/settings.tcl); a port buffer already replaced keeps its delay cell
+if {[info exists port_delay_after_setup] && $port_delay_after_setup} {
+  puts "Input delay cells after setup repair: [port_delay_pass] port buffers"
+  estimate_parasitics -placement
+}
 # Memory inputs keep their own hold target where an outline sets one (flow/settings.tcl): for this
 # repair alone, the memory clock pins take the difference as hold uncertainty. An uncertainty set
 # on a pin replaces the clock's there, so the clock's own is measured first, on one memory's worst

@@ -290,9 +290,14 @@ if {$outline eq "st256"} {
   set hold_margin 8
   set memory_hold_margin 17
   set port_hold_margin 16
-  # The routed repair keeps 10 ps on our extraction: sign-off read the port path rx_tuser[14] into
-  # u_splitter.spare_beat[14] at +3.8 ps at FF where our extraction read +7.4 ps and our timer on
-  # sign-off's parasitics +6.6 ps (sign-off counts the port budgets from its own mean clock
-  # arrival), against the +6 ps that the derivative keeps at FF
-  set eco_hold_margin 10
+  # Sign-off read the port path rx_tuser[14] into u_splitter.spare_beat[14] at +3.8 ps at FF in F1b
+  # where our extraction read +7.4 ps and our timer on sign-off's parasitics +6.6 ps (sign-off
+  # counts the port budgets from its own mean clock arrival), against the +6 ps that the derivative
+  # keeps at FF. The port had 109.6 ps of setup slack at SS, under the 150 ps that a port delay
+  # cell asks, and on the estimate it read 16 ps or more until the setup repair sped its path up, so
+  # it took none. A routed repair to 10 ps instead (F1c) added 336 hold buffers for 11 endpoints.
+  # Here ports with 100 ps of setup slack take a delay cell, and the ports are looked at again
+  # after the setup repair.
+  set port_delay_setup_room 100
+  set port_delay_after_setup 1
 }
