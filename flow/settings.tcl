@@ -285,19 +285,18 @@ if {$outline eq "st256"} {
   # and input ports 14.8 (12.7 and 20.8 for the last two once the estimate's report reached 60 ps);
   # on this outline's first layout (F1, tree stage at 8 ps) flops 6.6, scan 6.4, output ports 7.7,
   # input ports 15.6 and memory inputs 16.8, whose address pins lost 12 to 22 ps to routing and
-  # took 291 routed hold buffers. The stage repairs to 8 ps, memory inputs to 17 ps, and the input
-  # ports' delay cells, which replace the port buffer and add no cell, aim at 16 ps.
+  # took 291 routed hold buffers. The stage repairs to 8 ps and memory inputs to 17 ps.
   set hold_margin 8
   set memory_hold_margin 17
-  set port_hold_margin 16
-  # Sign-off read the port path rx_tuser[14] into u_splitter.spare_beat[14] at +3.8 ps at FF in F1b
-  # where our extraction read +7.4 ps and our timer on sign-off's parasitics +6.6 ps (sign-off
-  # counts the port budgets from its own mean clock arrival), against the +6 ps that the derivative
-  # keeps at FF. The port had 109.6 ps of setup slack at SS, under the 150 ps that a port delay
-  # cell asks, and on the estimate it read 16 ps or more until the setup repair sped its path up, so
-  # it took none. A routed repair to 10 ps instead (F1c) added 336 hold buffers for 11 endpoints.
-  # Here ports with 100 ps of setup slack take a delay cell, and the ports are looked at again
-  # after the setup repair.
+  # Input ports: their delay cells replace the port buffer and add no cell. Sign-off read input
+  # ports 3 to 8 ps under our extraction at FF, since it counts the port budgets from its own mean
+  # clock arrival (F1b: rx_tuser[14] into u_splitter.spare_beat[14] +3.8 ps, our extraction +7.4
+  # ps, our timer on sign-off's parasitics +6.6 ps; F1e: rx_tdata[299] +4.7 ps), against the
+  # +6 ps that the derivative keeps. So the delay cells aim 10 ps above the class's 16 ps, ports
+  # with 100 ps of setup slack (rx_tuser[14] had 109.6 ps, under the released 150) take one, and
+  # the ports are looked at again after the setup repair, which sped rx_tuser[14]'s path up below
+  # its target. A routed repair to 10 ps instead (F1c) had added 336 hold buffers for 11 endpoints.
+  set port_hold_margin 26
   set port_delay_setup_room 100
   set port_delay_after_setup 1
 }
