@@ -15,6 +15,8 @@ SHELL := /bin/bash
 # 256x256 macros) in build/st256: ECO 1's patched RTL with eco/st256_rtl.patch on top, laid out in
 # the compact outline with its own macro places (RSB_OUTLINE=st256); 10 macros (RSB_MACRO_COUNT).
 GRADE ?= base
+# Memories in the block, for the GDS and power checks: 14 unless the configuration has another count
+export RSB_MACRO_COUNT := 14
 ifeq ($(GRADE),base)
 BUILD := build
 SIGNOFF_NAME := rsb
@@ -51,7 +53,7 @@ export RSB_GRADE := base
 export RSB_OUTLINE := st256
 ECO_SOURCE := $(BUILD)/src
 FLOW_RTL := $(ECO_SOURCE)/rtl/rsb_pkg.sv $(filter-out $(ECO_SOURCE)/rtl/rsb_pkg.sv,$(sort $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(wildcard rtl/*.sv)) $(ECO_SOURCE)/rtl/rsb_sram_256x256.sv))
-export RSB_MACRO_COUNT := 10
+RSB_MACRO_COUNT := 10
 else
 $(error GRADE is base, fast, eco1, compact or st256, not $(GRADE))
 endif

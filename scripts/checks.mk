@@ -18,7 +18,7 @@ check-cases:
 	scripts/run_steps.sh $(CHECKS_DIR)/cases reset-x-case scan-shift-cases layout-targets-cases power-targets-case spares-case
 
 scan-shift layout-targets layout-targets-cases: THREADS := $(CHECK_THREADS)
-power-targets power-targets-case: THREADS := $(CHECK_SIM_PIPE_THREADS)
+power-targets power-targets-case power-liberty: THREADS := $(CHECK_SIM_PIPE_THREADS)
 
 # Four-state reset, on the synthesized netlist or, with RESET_X_DB, on the netlist of a layout
 RESET_X_NETLIST ?= $(SYNTH_DIR)/rsb.v
@@ -182,6 +182,18 @@ power-classes: power-activity
 	@mkdir -p $(POWER_DIR)/classes
 	@$(call power_report,workload,$(POWER_DIR)/classes,,POWER_CLASSES=1)
 	@grep -h "^CLASS" $(POWER_DIR)/classes/workload.log || { echo "power-classes: no classes in the report"; exit 1; }
+
+# The full-load window with the kit's own memory timing views, whose clock and pin energies and
+# leakage the flow's copies leave out (flow/macro_liberty.tcl): the memories' power by their
+# Liberty, beside the specification's figures that power-targets counts
+POWER_KIT_MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+POWER_KIT_LIBS_TT = $(call corner_libs,TT) $(POWER_KIT_MACRO_LIBS)
+
+.PHONY: power-liberty
+power-liberty: power-activity
+	@mkdir -p $(POWER_DIR)/liberty
+	@$(call power_report,workload,$(POWER_DIR)/liberty,,CHECK_LIBS_TT="$(POWER_KIT_LIBS_TT)" POWER_MEMORY_POWER=1)
+	@grep -h "^FIGURE power_workload_macro_\|^MACRO \|u_macro$$" $(POWER_DIR)/liberty/workload.log || { echo "power-liberty: no memory figures in the report"; exit 1; }
 
 # Clock gates held open in the idle window must fail the idle target. The quarter-load and
 # full-load reports are those of the last power-targets run.

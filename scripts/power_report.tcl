@@ -112,6 +112,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   lassign [get_property $pin activity] density duty origin
   puts "MACRO $name [[$inst getMaster] getName] $duty $origin"
+  # Each memory's own power by its timing view, when asked (internal, switching, leakage, total)
+  if {[info exists ::env(POWER_MEMORY_POWER)] && $::env(POWER_MEMORY_POWER) ne ""} {
+    report_power -instances [get_cells $name] -digits 6
+  }
 }
 
 puts "DONE power_report $run"
