@@ -488,7 +488,13 @@ trials showed (runs/layout-1.6.rst names each trial).
 
   Test or run: hold buffers before output ports at the tree stage and after the routed repair
   (``make cells``), and sign-off's port register skew and port hold. F1 and F1b: no hold buffer at
-  an output port and 0 to 21 in logic before them; the sign-off figures are in runs/signoff-13.rst.
+  an output port and 0 to 21 in logic before them, port register skew 17.5 ps at SS in F1b's
+  sign-off. The fault showed at the input ports instead: F1b's sign-off read +3.8 ps at FF on
+  ``rx_tuser[14]``, where our extraction read +7.4 ps, and F1e +4.7 ps on ``rx_tdata[299]``;
+  sign-off counts the port budgets from its own mean clock arrival. F1f aims the port delay cells
+  at 26 ps on the estimate and looks at the ports again after the setup repair: its sign-off slack
+  check read +10.6 ps at FF with no port under it (runs/layout-1.6.rst, Input port hold at
+  sign-off; the released-flow figures of the kept layout in runs/signoff-13.rst).
 
 * The hold-target method cannot run as written before a floorplan's first route, it left open which
   run, statistic and mechanism set the targets, and the comparison counted only endpoints present

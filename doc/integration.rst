@@ -832,6 +832,122 @@ bound in every group (sign-off's clocks check).
 GRADE=compact`` compares them with the block: every item agrees within the 2 ps tolerance (no
 failure, 4 constraint groups without paths).
 
+Release 1.6: staging in 256x256 macros
+--------------------------------------
+
+Release 1.6 adds a derivative of the compact block for a chip whose memory compiler offers the
+256x256 single-port macro: its 32 KB staging store is four fakeram7_256x256 in place of eight
+fakeram_256x128, 10 memories in all (doc/plan.rst, Staging in 256x256 macros), signed off as
+``rsb_st256`` in run signoff-13 (runs/signoff-13.rst). Its database is build/st256/flow/6_final.odb
+with its DEF, GDS and netlist, made by ``make signoff GRADE=st256`` (or ``make gds GRADE=st256``),
+and its views are in build/st256/views with the same files as the other configurations'. Its RTL is
+ECO 1's (``QUEUE_ENABLE``), and its ports, their directions and each side's pin order are the
+released block's, which sign-off's frozen check compares with the released final layout. The die,
+core, rows and bumps are the compact derivative's (Release 1.5 above). The figures below are from
+``make integration-pins GRADE=st256`` and ``make integration-ports GRADE=st256`` on the layout of
+run signoff-13, with the parasitics of its sign-off.
+
+Memories, in um from the die origin (all pins on the macro's west edge in R0; a mirrored macro
+faces east):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Lower left
+     - Orientation
+     - BIST number
+   * - ``u_staging.u_st0``, bank 0, bytes 0 to 31
+     - fakeram7_256x256 (33.25 x 84.0)
+     - 44.908, 2.160
+     - mirrored, pins east
+     - 0
+   * - ``u_staging.u_st4``, bank 1, bytes 0 to 31
+     - fakeram7_256x256
+     - 100.676, 2.160
+     - R0, pins west
+     - 4
+   * - ``u_staging.u_st2``, bank 0, bytes 32 to 63
+     - fakeram7_256x256
+     - 133.926, 2.160
+     - mirrored, pins east
+     - 2
+   * - ``u_staging.u_st6``, bank 1, bytes 32 to 63
+     - fakeram7_256x256
+     - 189.694, 2.160
+     - R0, pins west
+     - 6
+   * - ``u_chain_walker.u_desc_ram`` (descriptors)
+     - fakeram_256x128 (16.72 x 84.0)
+     - 28.188, 2.160
+     - R0, pins west
+     - 8
+   * - ``u_header_buffer.u_hb0`` to ``u_hb3``
+     - fakeram7_64x256 (33.25 x 46.8)
+     - ``u_hb0`` 2.160, ``u_hb2`` 57.928, ``u_hb1`` 91.178, ``u_hb3`` 146.946; y 130.320
+     - hb0 and hb1 mirrored, hb2 and hb3 R0
+     - 9 to 12
+   * - ``u_scoreboard.u_ctx_ram`` (packet contexts)
+     - fakeram7_128x64 (16.72 x 21.6)
+     - 265.376, 155.520
+     - R0, pins west
+     - 13
+
+The BIST numbers follow doc/interface.rst, Memory BIST: each 256x256 memory reports the number of
+the lower of the two 256x128 memories whose bits it holds, and 1, 3, 5 and 7 are never reported.
+Software that decodes ``BIST_RESULT`` for the released organization reads a staging number as the
+same bank and first byte.
+
+Pins. The west, east and south pins stand where the compact derivative has them (Release 1.5
+above, the same stretches to the um). The north pins spread over 182.4 to 248.2 um (compact: 182.4
+to 224.2 um), in the released order, the core clock at 215.292 um (M5) and its reset at 216.300 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - North interface
+     - Pins
+     - Along the edge (um)
+   * - Doorbell ``db_*``
+     - 66
+     - 190.672 to 212.076 (``db_data[63:48]`` tied low among them)
+   * - Header read ``hdr_*``
+     - 282
+     - ``hdr_rdata`` 193.424 to 200.364 and 205.968 to 239.504; address, length and handshakes
+       206.224 to 218.960; the unused ``hdr_araddr`` bits at 182.364 to 182.544 and 247.888 to
+       248.144
+   * - Slot credit ``cr_*``
+     - 8
+     - 204.880 to 212.240
+   * - Completion ``cpl_*``
+     - 130
+     - ``cpl_data[64:0]``, ``cpl_valid`` and ``cpl_ready`` at 239.628 to 247.740; the tied
+       ``cpl_data[127:65]`` at 182.652 to 191.504
+
+Supply pins and bumps are the compact derivative's (55 VDD and 55 VSS M9 straps, 1.440 um wide,
+5 um apart; 24 VDD and 15 VSS bumps at a 50 um pitch). Sign-off found a static drop of 1.77%
+(12.4 mV) on VSS and 1.36% on VDD at the peak load, each staging macro counted at 8.0 mW, at
+(99.3, 5.9) um by the south edge in the staging channel between ``u_st0`` and ``u_st4``.
+
+Clocks and ports (``make integration-ports GRADE=st256``, our timer on sign-off's parasitics): the
+mean clock arrival at the ``clk_core`` flops is 234.3 ps at SS and 153.9 ps at FF, and at the
+``clk_ring`` flops 90.2 and 56.0 ps. The worst setup slack at a port is 47.4 ps at SS on
+``hw_wready``; the worst hold slack at a port is 16.8 ps at FF on ``cr_slot[5]``. Sign-off's own
+timing counts the port budgets from its own mean arrival and read the input ports 3 to 8 ps lower
+than our timer in the trials (runs/layout-1.6.rst, Input port hold at sign-off); in signoff-13 no
+port is among its ten worst hold paths at FF, the tenth at +20.1 ps, and its port register skew is
+17.7 ps at SS (limit 47).
+
+``make views GRADE=st256`` writes the views into build/st256/views, and ``make views-compare
+GRADE=st256`` compares them with the block: every item but three agrees within the 2 ps tolerance.
+The three are ``hw_awready``'s input setup at SS, where the model reads 3.19 to 3.26 ps under the
+block (optimistic), for the cause traced on the 1.15 GHz grade and ECO 1: the timing-model writer
+leaves out the block's worst path, which runs through the CON to SN arc of one full adder
+(tb/pending, runs/signoff-13.rst). A chip that times this input from the model should keep 3.3 ps
+of margin there.
+
 Open items
 ----------
 

@@ -599,6 +599,136 @@ go in after global placement and the legalizer and every later step then start f
 placement (placed cells by cause in runs/signoff-10.rst). At 1.15 GHz the full-load standard
 cells take 0.193 mW less than release 1.2's layout (56.451 mW).
 
+Staging in 256x256 macros
+-------------------------
+
+The derivative ``rsb_st256`` (doc/plan.rst, Staging in 256x256 macros) was measured with the same
+windows, wrapper and scripts on the layout of run signoff-13 (``make checks GRADE=st256`` in its
+clone; the same final DEF as trial F1f of runs/layout-1.6.rst). The 256x256 staging macro counts
+8.0 mW enabled and 5% of that disabled, the two 256x128 macros whose bits it holds
+(signoff/rsb_st256.limits.toml); every other memory as before.
+
+.. Made by make power-table GRADE=st256 from build/st256/checks/power/reports of run signoff-13 on build/st256/flow/6_final.def with the report's own extraction
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Window
+     - Clock tree (mW)
+     - Registers (mW)
+     - Logic (mW)
+     - Memories (mW)
+     - Leakage (mW)
+     - Total (mW)
+     - Standard cells (mW)
+   * - Idle
+     - 0.216
+     - 0.022
+     - 0.002
+     - 2.600
+     - 0.130
+     - 2.971
+     - 0.371
+   * - Quarter load
+     - 6.114
+     - 9.080
+     - 3.447
+     - 9.843
+     - 0.118
+     - 28.601
+     - 18.758
+   * - Full load
+     - 12.909
+     - 21.018
+     - 13.578
+     - 31.535
+     - 0.111
+     - 79.151
+     - 47.616
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Target
+     - Limit
+     - Estimate
+   * - Idle standard-cell power against full load
+     - at most 15%
+     - 0.78% (0.371 of 47.616 mW)
+   * - Quarter-load total power against full load
+     - at most 40%
+     - 36.13% (28.601 of 79.151 mW)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 14 18 14 14
+
+   * - Run
+     - Bench window (ns)
+     - Steady from (ns)
+     - Recorded (ns)
+     - Beats per 1,000 cycles
+     - Completions per 1,000 cycles
+   * - Idle
+     - 509 to 4273
+     - 509
+     - 509 to 4273
+     - 0.0
+     - 0.0
+   * - Quarter load
+     - 512 to 27549
+     - 1716
+     - 1716 to 6716
+     - 248.7
+     - 9.8
+   * - Full load
+     - 512 to 45687
+     - 1706
+     - 1706 to 6706
+     - 1000.0
+     - 41.6
+
+Both targets are met. Beside the compact derivative (run signoff-12, the same windows) the
+standard cells draw 47.616 mW at full load against 49.239 mW: the clock tree 12.909 against 13.815
+mW, the logic 13.578 against 14.311 mW, the registers 21.018 against 20.992 mW. The derivative has
+four memory wrappers fewer (64 flops and 17 clock gates less in the staging unit), 10 memory clock
+pins against 14 and 654 tree buffers against 759, and 0.806 m of routed wire against 0.847 m; which
+of these took the clock tree's 0.9 mW was not separated.
+
+The memories' own power at full load was taken two ways: by the specification's figures, as the
+targets count it, and by the kit's timing views, whose clock-pin energy and leakage the flow's
+copies leave out (``make power-liberty``, the full-load window with the kit's own views, each
+memory's power by ``report_power -instances``). The staging memories are enabled in 91.7% of the
+window's cycles in both configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memories at full load
+     - Compact (signoff-12's layout)
+     - 256x256 staging (signoff-13's layout)
+   * - Staging, by the specification's figures
+     - 29.48 mW (8 x 4.0 mW)
+     - 29.48 mW (4 x 8.0 mW)
+   * - Staging, by the kit's timing views
+     - 22.33 mW (2.78 to 2.81 mW each)
+     - 11.29 mW (2.80 to 2.84 mW each)
+   * - All memories, by the specification's figures
+     - 31.54 mW
+     - 31.54 mW
+   * - All memories, by the kit's timing views
+     - 24.11 mW
+     - 13.08 mW
+
+By the specification's figures the memories change nothing: the 256x256 macro counts as the two
+256x128 whose bits it holds. By the kit's views the 256x256 macro draws what a 256x128 draws (the
+same clock-pin energy, 1.345 pJ an edge, and the same 0.129 mW of leakage), so the staging store
+draws half: 2.63 mW of each macro's figure is its clock pin's energy, and the wider write and read
+data add 0.02 to 0.08 mW a macro. The drop that sign-off measures counts each staging macro at its
+8.0 mW (1.77% on VSS in signoff-13, runs/signoff-13.rst).
+
 Running again
 -------------
 

@@ -377,3 +377,43 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router and deck)
      - as signoff-12 and signoff-11
      - release-1.5.rst
+   * - layout-1.6 F1
+     - db4d4f2
+     - st256 derivative, the plan as written, tree-stage hold 8 ps: address pins of u_st6 lost 12 to 22 ps to routing and the routed repair took 291 hold buffers for 4 endpoints
+     - +25.0 (our extraction, routed)
+     - -
+     - +1.2 (our extraction, routed)
+     - 125 edges above derated capacity, none short
+     - 0 (router)
+     - 74,885 cells
+     - layout-1.6.rst
+   * - layout-1.6 F1b
+     - bdd60cc
+     - F1 with memory inputs at 17 ps at the tree stage: no routed repair; whole sign-off passed all but the record, hold +3.8 ps at the port rx_tuser[14]
+     - +45.2 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 121 edges above derated capacity, none short
+     - 0 (router and deck)
+     - 74,749 cells, 47.540 mW full load
+     - layout-1.6.rst
+   * - layout-1.6 F2
+     - worktree on bdd60cc
+     - context macro low on the east edge and the north pins over it: north fill 53.3 and 27.5% (F1 56.1 and 19.7%), 482 more cells; not kept
+     - +31.2 (our extraction, routed)
+     - -
+     - +7.3 (our extraction, routed)
+     - 123 edges above derated capacity, none short
+     - 0 (router)
+     - 75,231 cells
+     - layout-1.6.rst
+   * - layout-1.6 F1c to F1f
+     - f2e82a5, 5da1b07
+     - input port hold at sign-off: routed repair to 10 ps (F1c, 336 hold buffers), port delay cells with 100 ps of setup room (F1d, no change) and again after the setup repair (F1e, +4.7 ps at rx_tdata[299]), aimed at 26 ps (F1f, kept)
+     - +32.4 (F1f, sign-off slack check)
+     - 0
+     - +10.6 (F1f, sign-off slack check)
+     - 134 edges above derated capacity (F1f), none short
+     - 0 (router)
+     - 74,899 cells (F1f)
+     - layout-1.6.rst

@@ -119,45 +119,115 @@ that the completion side of the scoreboard can spread east above the macro.
 F2 moved the north fill by 3 and 8 points and took 482 cells more, all of them hold buffers before
 the memory inputs at the tree stage, over the 75,144 that the derivative must not exceed; its
 smaller setup repair (3,355 against 4,697) came with a placement that the estimate read 33 ps
-tighter. F1b is the derivative's floorplan. Neither floorplan brought the regions under and beside
+tighter. F1b's floorplan is the derivative's (F1c to F1f below change only the hold targets).
+Neither floorplan brought the regions under and beside
 the north pins within 6 points of the core's mean: the scoreboard (3,603 cells) stays near the
 completion pins and the context macro wherever they stand.
 
+Input port hold at sign-off
+---------------------------
+
+Sign-off of F1b (a whole run in the working copy, its own folder) passed every check but the record
+(not made in a working run): setup +45.2 ps, drop 1.62% on VSS and 1.26% on VDD at (99.3, 4.3) um
+in channel A, 0 router markers, 0 pins over a limit, port register skew 17.5 ps at SS. Its hold at
+FF was +3.8 ps, on the input port path ``rx_tuser[14]`` into ``u_splitter.spare_beat[14]``, which
+our extraction read at +7.4 ps and our timer on sign-off's parasitics at +6.6 ps: sign-off counts
+the port budgets from its own mean clock arrival. The derivative keeps +6 ps at FF, ports
+included, so four more trials went after the input ports, each judged by ``signoff run
+--only slack,parasitics`` in its own folder:
+
+- F1c (on F1b): the routed repair to 10 ps on our extraction. It found 11 endpoints under 10 ps
+  (one port, ten scan links) and inserted 336 hold buffers, to +13.7 ps: 75,085 cells without
+  spares. Not kept.
+- F1d (on F1b): port delay cells for ports with 100 ps of setup slack at SS (released 150 ps;
+  ``rx_tuser[14]`` had 109.6 ps). The layout came out as F1b's: on the estimate that port read
+  16 ps or more when the delay cells were chosen, and the setup repair after them sped its path up.
+- F1e (commit f2e82a5): F1d and a second pass of the port delay cells after the setup repair,
+  which gave ``rx_tuser[14]`` its cell. Routed: setup +34.9 ps, hold +7.7 ps, no routed repair.
+  Sign-off's slack check: setup +44.0 ps, hold +4.7 ps at FF on ``rx_tdata[299]`` into
+  ``u_splitter.head_beat[383]``, then ``rx_tdata[487]`` at +5.5 ps.
+- F1f (commit 5da1b07): F1e with the port delay cells aiming at 26 ps on the estimate, 10 ps above
+  the class's 16 ps, for sign-off's reading 3 to 8 ps under ours. 764 delay cells (F1e 731).
+  Global route 134 gcell edges above the derated capacity; routed: setup +24.0 ps, hold +4.5 ps
+  (not a port), and the routed repair added 178 hold buffers. Sign-off's slack check: setup
+  +32.4 ps, hold +10.6 ps at FF on a scan link in the core registers, no port under it.
+  Cells without spares 74,899: hold 571, setup repair 4,422 (535 buffers, 801 inverters, 3,086
+  rebuilt cones), slew and load 1,816, clock tree 654; detailed route 0.806 m.
+
+F1f is the derivative's layout, and run signoff-13 built it again from a fresh clone
+(runs/signoff-13.rst). The routed hold repair moved the count by 178 to 336 cells between F1b, F1c
+and F1f, as it did between the compact trials.
+
 Figures beside the compact derivative
 -------------------------------------
+
+The layout kept (F1f) as run signoff-13 built and signed it off, beside the compact derivative's
+(F3, run signoff-12); repair counts by ``make cells``, power by ``make power-targets`` and ``make
+power-liberty`` (doc/power.rst, Staging in 256x256 macros).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Compact, F3 (signoff-12)
-     - 256x256 staging, F1b
+     - 256x256 staging, F1f (signoff-13)
    * - Memory clock pins
      - 14
      - 10
-   * - Wire length (detailed route)
+   * - Wire length (sign-off)
      - 0.847 m
-     - 0.807 m
+     - 0.806 m
    * - Gcell edges above the derated capacity
      - 206
-     - 121
+     - 134
    * - Slew and load repair buffers
      - 1,907
-     - 1,812
+     - 1,816
    * - Hold buffers
      - 331
-     - 393
+     - 571
    * - Setup repair cells
      - 3,112
-     - 4,697
+     - 4,422
    * - Clock tree buffers
      - 759
      - 654
    * - Placed cells without spares
      - 75,144
-     - 74,749
+     - 74,899
    * - Full-load standard-cell power at TT
      - 49.239 mW
-     - 47.540 mW (our extraction)
+     - 47.616 mW
+   * - Drop's worst spot
+     - 1.71% VSS at (126.4, 4.9) um, second staging channel
+     - 1.77% VSS at (99.3, 5.9) um, channel A
+   * - Staging macros at full load, by the specification's figures
+     - 29.48 mW
+     - 29.48 mW
+   * - Staging macros at full load, by the kit's timing views
+     - 22.33 mW
+     - 11.29 mW
 
-Sign-off figures of the layout kept are in runs/signoff-13.rst.
+What the memories changed: four wrappers fewer and 10 memory clock pins instead of 14, two staging
+channels instead of four and 41 mm less wire; the tree has 105 buffers fewer and the standard cells
+draw 1.62 mW less at full load (clock tree 12.91 against 13.82 mW). Against that, the setup repair
+grew by 1,310 cells (535 buffers, 801 inverters and 3,086 rebuilt cones), after a tree stage whose
+first misses were the DMA writer's clock gate enables (-126 ps worst, against F3's -47 ps), and the
+hold buffers by 240, half of them at the memory inputs, whose address pins lose 12 to 22 ps to
+routing. The drop is the same within 0.06 points: the staging macros draw the same 32 mW at peak by
+the limits, over the same area.
+
+Released layouts and syntheses rebuilt
+--------------------------------------
+
+At commit 5da1b07, with every change that the derivative made to shared files (flow/settings.tcl's
+st256 branch, flow/cts.tcl's port delay pass and memory hold target behind settings that the
+released outlines leave unset, flow/floorplan.tcl and flow/floorplan_compact.tcl, flow/flow.mk's
+macro list, flow/gds.py and the scripts' memory models and macro count from the configuration),
+each released layout was built again in a fresh clone with an empty build folder
+(``THREADS=4``): ``make gds`` gave signoff-12's final DEF of ``rsb`` byte for byte, then ``make
+eco`` gave signoff-12's final DEF of ``rsb_eco1``, ``make gds GRADE=fast`` release 1.3's final
+DEF of ``rsb_fast`` and ``make gds GRADE=compact`` signoff-12's final DEF of ``rsb_compact``, each
+byte for byte; the synthesized netlists of the four were equal to those of the same runs byte for
+byte. Run signoff-13 built ``rsb``'s layout again at the same commit (its first step), with the
+same DEF.
