@@ -87,3 +87,25 @@ rsb_fast,setup_slack_ns,0.032755
 rsb_fast,synth_cells,68287
 rsb_fast,timed_endpoints,92434
 rsb_fast,wire_length_um,1.02556e+06
+rsb_st256,bench_doorbells_per_kcycle,501.9
+rsb_st256,bench_idle_end_ns,4273
+rsb_st256,bench_idle_start_ns,509
+rsb_st256,bench_quarter_beats_per_kcycle,250.6
+rsb_st256,bench_quarter_end_ns,27549
+rsb_st256,bench_quarter_start_ns,512
+rsb_st256,bench_rx_beats_per_kcycle,1000
+rsb_st256,bench_workload_end_ns,45687
+rsb_st256,bench_workload_start_ns,512
+rsb_st256,cell_area_um2,13304.7
+rsb_st256,core_area_um2,48977.6
+rsb_st256,die_area_um2,50961.4
+rsb_st256,excepted_endpoints,15422
+rsb_st256,exceptions,8
+rsb_st256,hold_slack_ns,0.010566
+rsb_st256,max_delays_ns,10.9412
+rsb_st256,period_ns,0.941176
+rsb_st256,power_mw,97.5856
+rsb_st256,setup_slack_ns,0.032375
+rsb_st256,synth_cells,68055
+rsb_st256,timed_endpoints,92096
+rsb_st256,wire_length_um,806268
