@@ -700,15 +700,17 @@ of these took the clock tree's 0.9 mW was not separated.
 The memories' own power at full load was taken two ways: by the specification's figures, as the
 targets count it, and by the kit's timing views, whose clock-pin energy and leakage the flow's
 copies leave out (``make power-liberty``, the full-load window with the kit's own views, each
-memory's power by ``report_power -instances``). The staging memories are enabled in 91.7% of the
+memory's power by ``report_power -instances``; for the derivative on trial F1f's database in the
+working copy, whose final DEF equals signoff-13's byte for byte, and for the compact derivative on
+signoff-12's build). The staging memories are enabled in 91.7% of the
 window's cycles in both configurations.
 
 .. list-table::
    :header-rows: 1
 
    * - Memories at full load
-     - Compact (signoff-12's layout)
-     - 256x256 staging (signoff-13's layout)
+     - Compact (signoff-12)
+     - 256x256 staging (F1f, signoff-13's layout)
    * - Staging, by the specification's figures
      - 29.48 mW (8 x 4.0 mW)
      - 29.48 mW (4 x 8.0 mW)
