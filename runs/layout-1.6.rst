@@ -147,7 +147,7 @@ included, so four more trials went after the input ports, each judged by ``signo
   Sign-off's slack check: setup +44.0 ps, hold +4.7 ps at FF on ``rx_tdata[299]`` into
   ``u_splitter.head_beat[383]``, then ``rx_tdata[487]`` at +5.5 ps.
 - F1f (commit 5da1b07): F1e with the port delay cells aiming at 26 ps on the estimate, 10 ps above
-  the class's 16 ps, for sign-off's reading 3 to 8 ps under ours. 764 delay cells (F1e 731).
+  the class's 16 ps, for sign-off's reading 3 to 8 ps under ours. 765 delay cells (F1e 731).
   Global route 134 gcell edges above the derated capacity; routed: setup +24.0 ps, hold +4.5 ps
   (not a port), and the routed repair added 178 hold buffers. Sign-off's slack check: setup
   +32.4 ps, hold +10.6 ps at FF on a scan link in the core registers, no port under it.
