@@ -149,7 +149,10 @@ included, so four more trials went after the input ports, each judged by ``signo
 - F1f (commit 5da1b07): F1e with the port delay cells aiming at 26 ps on the estimate, 10 ps above
   the class's 16 ps, for sign-off's reading 3 to 8 ps under ours. 765 delay cells (F1e 731).
   Global route 134 gcell edges above the derated capacity; routed: setup +24.0 ps, hold +4.5 ps
-  (not a port), and the routed repair added 178 hold buffers. Sign-off's slack check: setup
+  on the scan-in path from a port into the first flop of a chain, and the routed repair added 178
+  hold buffers. ``make hold-classes`` on F1f afterwards: flops would have needed 6.8 ps on the
+  estimate, scan inputs 6.4, output ports 7.8, input ports 18.4 and memory inputs 27.6 (16
+  endpoints). Sign-off's slack check: setup
   +32.4 ps, hold +10.6 ps at FF on a scan link in the core registers, no port under it.
   Cells without spares 74,899: hold 571, setup repair 4,422 (535 buffers, 801 inverters, 3,086
   rebuilt cones), slew and load 1,816, clock tree 654; detailed route 0.806 m.
