@@ -417,3 +417,23 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router)
      - 74,899 cells (F1f)
      - layout-1.6.rst
+   * - signoff-13
+     - 01d5d9d
+     - clean make signoff GRADE=st256: the released grade's layout (signoff-12's byte for byte), the patched RTL with four 256x256 staging macros in the compact outline (trial F1f's DEF byte for byte), rsb_st256 SIGNOFF PASS (29) with its record written; checks, bad inputs, equivalence, the queue_enable and BIST numbering runs pass; views-compare fails three hw_awready items (13 of 14 steps)
+     - +32.4 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 134 edges above derated capacity, none short
+     - 0 (router and deck)
+     - 74,899 cells, 13,305 um2, core 48,978
+     - signoff-13.rst
+   * - release-1.6
+     - 4daeb57
+     - signoff run --release: rsb_st256 SIGNOFF PASS (30) in signoff-13's clone; rsb_compact (30), rsb (29) and rsb_eco1 (30) on builds made at 5da1b07 whose final DEFs equal signoff-12's; records equal within 2%; CI 10 of 10 in 12 min 27 s
+     - +32.4 (rsb_st256), +45.8 (rsb_compact), +34.6 (rsb, rsb_eco1)
+     - 0
+     - +10.6 (rsb_st256), +8.9 (rsb_compact), +5.5 (rsb), +7.1 (rsb_eco1)
+     - -
+     - 0 (router and deck)
+     - as signoff-13 and signoff-12
+     - release-1.6.rst
