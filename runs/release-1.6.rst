@@ -89,7 +89,9 @@ CI
 ``.ci/run`` with an empty HOME (``env -i`` with PATH and HOME only) on a fresh clone of 4daeb57
 passed 10 of 10 steps in 747 s (12 min 27 s): ci-function 270 s, ci-grade 6 s, ci-eco 47 s,
 ci-compact 7 s, ci-st256 6 s, place 37 s, flow-checks 2 s, flow-check-cases 2 s, ci-equiv 225 s,
-early 144 s. It ran beside the compact derivative's release run.
+early 144 s. It ran beside the compact derivative's release run. The same on a fresh clone of
+487f776, which adds the release records and this README, passed 10 of 10 steps in 672 s (11 min
+12 s); the commits after it change this record and the README only.
 
 README figures against their runs
 ---------------------------------

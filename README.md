@@ -90,7 +90,7 @@ runs/release-1.5.rst.
 
 CI (`.ci/run`) must pass on a clean checkout in under 20 minutes. On a fresh clone of 4daeb57 it
 passed 10 of 10 steps in 12 min 27 s, the derivatives' configuration, lock and design checks among
-them (runs/release-1.6.rst).
+them, and on one of 487f776 (the release records) in 11 min 12 s (runs/release-1.6.rst).
 
 ## Open items
 
