@@ -84,6 +84,7 @@ help:
 	@echo "make place     floorplan, power grid and placement"
 	@echo "make views     hand-off views of the final layout: abstract, models, netlists, parasitics, constraints"
 	@echo "make views-compare  the timing models and the abstract against the routed block"
+	@echo "make views-compare-arcs-case  the writer's models without flow/views_arcs.tcl must fail the comparison"
 	@echo "make signoff   every level from a clean checkout to GDS, then the whole sign-off"
 	@echo "               (GRADE=fast for the 1.15 GHz grade in build/fast; the default is 1.0625 GHz;"
 	@echo "               GRADE=eco1 for ECO 1 in build/eco1; GRADE=compact for the compact derivative in build/compact;"
@@ -178,9 +179,14 @@ layout-picture:
 SIGNOFF_STEPS := gds signoff-run views checks check-cases
 ifeq ($(GRADE),base)
 SIGNOFF_STEPS += eco-signoff
+else ifeq ($(GRADE),fast)
+# The 1.15 GHz database is handed off: its views are compared with it, and the writer's models
+# without flow/views_arcs.tcl must fail there
+SIGNOFF_STEPS := gds signoff-run views views-compare views-compare-arcs-case checks check-cases
 else ifeq ($(GRADE),eco1)
 # ECO 1 adds the project's equivalence proof of its netlist against the patched RTL and its bad inputs
-SIGNOFF_STEPS := eco-src synth gds signoff-run views views-compare checks check-cases equiv equiv-case gate-queue-enable gate-queue-enable-case
+SIGNOFF_STEPS := eco-src synth gds signoff-run views views-compare views-compare-arcs-case checks check-cases equiv equiv-case \
+  gate-queue-enable gate-queue-enable-case
 endif
 
 # The compact derivatives build the released grade's layout first, which its frozen table compares
@@ -188,9 +194,10 @@ endif
 ifneq ($(filter compact st256,$(GRADE)),)
 SIGNOFF_STEPS := released-gds eco-src synth gds signoff-run views views-compare checks check-cases equiv equiv-case gate-queue-enable gate-queue-enable-case
 endif
-# The derivative with 256x256 staging macros adds the bad input of its BIST numbering
+# The derivative with 256x256 staging macros adds the bad input of its BIST numbering,
+# and the writer's models without flow/views_arcs.tcl, which fail at its hw_awready
 ifeq ($(GRADE),st256)
-SIGNOFF_STEPS += bist-map-case
+SIGNOFF_STEPS += bist-map-case views-compare-arcs-case
 endif
 
 signoff:

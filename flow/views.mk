@@ -19,7 +19,7 @@ views_libs = $(if $(filter SS,$(1)),$(CELL_LIBS_SLOW),$(CELL_LIBS_FAST)) $(VIEWS
 
 VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) MACRO_LIBS="$(VIEWS_MACRO_LIBS)" SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR)
 
-.PHONY: views views-compare views-compare-case
+.PHONY: views views-compare views-compare-case views-compare-arcs-case
 
 # Database and GDS
 $(VIEWS_DIR)/layout.sha: flow-stamps $(VIEWS_GDS)
@@ -50,15 +50,28 @@ $(VIEWS_SDC): $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/sdc.sha $(VIEWS_DIR)/$(TOP
 	$(call layout_run,flow/views_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log,$(VIEWS_ENV) SIGNOFF_MODE=$(firstword $(subst _, ,$*)) \
 	  VIEWS_CORNER=$(lastword $(subst _, ,$*)) VIEWS_LIBS="$(call views_libs,$(lastword $(subst _, ,$*)))")
 
-# Timing models, each corner in a session of its own
+# Timing models, each corner in a session of its own: the writer's model with the port wires'
+# delay (flow/views_model.tcl, kept in written/), then the block's paths through arcs between two
+# outputs of a cell, which the writer leaves out (flow/views_arcs.tcl; runs/views-8.rst)
+VIEWS_WRITTEN_DIR := $(VIEWS_DIR)/written
 VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib)
+VIEWS_WRITTEN_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WRITTEN_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib)
 
 $(VIEWS_DIR)/model.sha: $(VIEWS_DIR)/sdc.sha flow-stamps
 	$(call content_stamp,$< flow/views_model.tcl,)
 
-$(VIEWS_MODELS): $(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_%.lib: $(VIEWS_DIR)/model.sha $(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_%.sdc
+$(VIEWS_WRITTEN_MODELS): $(VIEWS_WRITTEN_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_%.lib: $(VIEWS_DIR)/model.sha $(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_%.sdc
+	@mkdir -p $(VIEWS_WRITTEN_DIR)
 	$(call layout_run,flow/views_model.tcl,$(VIEWS_DIR)/model_$*.log,$(VIEWS_ENV) SIGNOFF_MODE=$(VIEWS_MODEL_MODE) \
 	  VIEWS_CORNER=$* VIEWS_LIBS="$(call views_libs,$*)" VIEWS_MODEL=$@)
+
+$(VIEWS_DIR)/arcs.sha: $(VIEWS_DIR)/model.sha flow-stamps
+	$(call content_stamp,$< flow/views_arcs.tcl,)
+
+$(VIEWS_MODELS): $(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_%.lib: $(VIEWS_DIR)/arcs.sha $(VIEWS_WRITTEN_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_%.lib
+	$(call layout_run,flow/views_arcs.tcl,$(VIEWS_DIR)/arcs_$*.log,$(VIEWS_ENV) SIGNOFF_MODE=$(VIEWS_MODEL_MODE) \
+	  VIEWS_CORNER=$* VIEWS_LIBS="$(call views_libs,$*)" VIEWS_WRITTEN=$(VIEWS_WRITTEN_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_$*.lib \
+	  VIEWS_MODEL=$@ VIEWS_ARCS_REPORT=$(VIEWS_WRITTEN_DIR)/arcs_$*.tsv)
 
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_PHYSICAL) $(VIEWS_SDC) $(VIEWS_MODELS)
 
@@ -120,3 +133,30 @@ views-compare-case: views
 	@grep -q 'signal routing on M8 or M9\|M9 carries' $(VIEWS_CASE_DIR)/m9/views.log || \
 	  { echo "FAIL views: stopped on the M9 wire without its verdict"; exit 1; }
 	@echo "PASS views fails the signal wire on M9"
+
+# The writer's models without flow/views_arcs.tcl must fail the comparison, at pins that the stage
+# moved and nowhere else. Where the stage moved no figure, the bad input is the model itself and
+# this stops.
+VIEWS_ARCS_CASE_DIR := $(VIEWS_DIR)/arcs_case
+
+views-compare-arcs-case: views
+	@rm -rf $(VIEWS_ARCS_CASE_DIR)
+	@mkdir -p $(VIEWS_ARCS_CASE_DIR)
+	@cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WRITTEN_DIR)/arcs_$(corner).tsv) | awk -F'\t' '$$1 !~ /^#/ && $$1 != "pin" && $$7 + 0 > 0 {print $$1}' | sort -u \
+	  > $(VIEWS_ARCS_CASE_DIR)/moved_pins.txt
+	@if [ ! -s $(VIEWS_ARCS_CASE_DIR)/moved_pins.txt ]; then \
+	  echo "FAIL views-compare-arcs-case: flow/views_arcs.tcl moved no figure here, so the writer's models are the models"; exit 1; fi
+	@echo "flow/views_arcs.tcl moved figures at: $$(tr '\n' ' ' < $(VIEWS_ARCS_CASE_DIR)/moved_pins.txt)"
+	@$(foreach corner,$(VIEWS_CORNERS), \
+	  echo "flow/views_compare.tcl block and the writer's model at $(corner) > $(VIEWS_ARCS_CASE_DIR)/*_$(corner).log" && \
+	  $(call views_session,block,$(corner),$(VIEWS_ARCS_CASE_DIR)/block_$(corner).log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) VIEWS_COMPARE_DIR=$(VIEWS_ARCS_CASE_DIR)) && \
+	  $(call views_session,model,$(corner),$(VIEWS_ARCS_CASE_DIR)/model_$(corner).log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) VIEWS_COMPARE_DIR=$(VIEWS_ARCS_CASE_DIR) \
+	    VIEWS_MODEL=$(VIEWS_WRITTEN_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib) && ) true
+	@if scripts/views_compare.py --dir $(VIEWS_ARCS_CASE_DIR) --corners $(VIEWS_CORNERS) > $(VIEWS_ARCS_CASE_DIR)/verdict.txt; then \
+	  cat $(VIEWS_ARCS_CASE_DIR)/verdict.txt; echo "FAIL views_compare passed the writer's models"; exit 1; fi
+	@grep '^FAIL timing ' $(VIEWS_ARCS_CASE_DIR)/verdict.txt || { cat $(VIEWS_ARCS_CASE_DIR)/verdict.txt; \
+	  echo "FAIL views_compare failed the writer's models on no timing item"; exit 1; }
+	@grep '^FAIL ' $(VIEWS_ARCS_CASE_DIR)/verdict.txt | grep -v '^FAIL views_compare: ' | while read -r line; do \
+	  pin=$${line##* at }; grep -qxF "$$pin" $(VIEWS_ARCS_CASE_DIR)/moved_pins.txt || { echo "FAIL not a moved pin: $$line"; exit 1; }; \
+	done
+	@echo "PASS views_compare fails the writer's models, at pins that flow/views_arcs.tcl moved alone"
