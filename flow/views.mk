@@ -82,6 +82,12 @@ views_session = env $(FLOW_ENV) $(VIEWS_ENV) VIEWS_SIDE=$(1) VIEWS_CORNER=$(2) V
 
 VIEWS_COMPARE_DIR := $(VIEWS_DIR)/compare
 
+# Block and model at every index of the tables that flow/views_arcs.tcl timed
+# $(call views_index,CORNER,DIR,MODEL,SIDES)
+views_index = $(foreach side,$(4),echo "flow/views_compare.tcl $(side) at the correction's indices at $(1) > $(2)/$(side)_index_$(1).log" && \
+  $(call views_session,$(side),$(1),$(2)/$(side)_index_$(1).log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) VIEWS_COMPARE_DIR=$(2) \
+    VIEWS_MODEL=$(3) VIEWS_INDEX_POINTS=$(VIEWS_WRITTEN_DIR)/arcs_$(1)_detail.tsv) && ) true
+
 views-compare: views
 	@rm -rf $(VIEWS_COMPARE_DIR)
 	@mkdir -p $(VIEWS_COMPARE_DIR)
@@ -89,12 +95,13 @@ views-compare: views
 	  echo "flow/views_compare.tcl block and model at $(corner) > $(VIEWS_COMPARE_DIR)/*_$(corner).log" && \
 	  $(call views_session,block,$(corner),$(VIEWS_COMPARE_DIR)/block_$(corner).log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) VIEWS_COMPARE_DIR=$(VIEWS_COMPARE_DIR)) && \
 	  $(call views_session,model,$(corner),$(VIEWS_COMPARE_DIR)/model_$(corner).log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) VIEWS_COMPARE_DIR=$(VIEWS_COMPARE_DIR) \
-	    VIEWS_MODEL=$(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib) && ) true
+	    VIEWS_MODEL=$(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib) && \
+	  $(call views_index,$(corner),$(VIEWS_COMPARE_DIR),$(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib,block model) && ) true
 	@$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(foreach sdc,$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc $(FLOW_SDC), \
 	  echo "flow/views_compare.tcl reads $(sdc) at $(corner) > $(VIEWS_COMPARE_DIR)/sdc_$(mode)_$(corner)_$(notdir $(sdc)).log" && \
 	  $(call views_session,sdc,$(corner),$(VIEWS_COMPARE_DIR)/sdc_$(mode)_$(corner)_$(notdir $(sdc)).log,SIGNOFF_MODE=$(mode) \
 	    VIEWS_COMPARE_DIR=$(VIEWS_COMPARE_DIR) VIEWS_SDC=$(sdc)) && ))) true
-	scripts/views_compare.py --dir $(VIEWS_COMPARE_DIR) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES)
+	scripts/views_compare.py --dir $(VIEWS_COMPARE_DIR) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) --index
 
 # A model written with ideal clocks, a pin moved to the wrong edge, and written constraints with
 # the ring inputs' delay moved, must each fail
@@ -134,29 +141,44 @@ views-compare-case: views
 	  { echo "FAIL views: stopped on the M9 wire without its verdict"; exit 1; }
 	@echo "PASS views fails the signal wire on M9"
 
-# The writer's models without flow/views_arcs.tcl must fail the comparison, at pins that the stage
-# moved and nowhere else. Where the stage moved no figure, the bad input is the model itself and
-# this stops.
+# Two bad inputs: the writer's models without flow/views_arcs.tcl, and the corrected models with the
+# writer's figure put back at every other figure that it moved. Both must fail the comparison, at
+# pins that the stage moved and nowhere else. Where the stage moved no figure, the writer's models
+# are the models and this stops.
 VIEWS_ARCS_CASE_DIR := $(VIEWS_DIR)/arcs_case
+VIEWS_ARCS_CASES := written half
 
 views-compare-arcs-case: views
 	@rm -rf $(VIEWS_ARCS_CASE_DIR)
-	@mkdir -p $(VIEWS_ARCS_CASE_DIR)
+	@mkdir -p $(addprefix $(VIEWS_ARCS_CASE_DIR)/,block $(VIEWS_ARCS_CASES))
 	@cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WRITTEN_DIR)/arcs_$(corner).tsv) | awk -F'\t' '$$1 !~ /^#/ && $$1 != "pin" && $$7 + 0 > 0 {print $$1}' | sort -u \
 	  > $(VIEWS_ARCS_CASE_DIR)/moved_pins.txt
 	@if [ ! -s $(VIEWS_ARCS_CASE_DIR)/moved_pins.txt ]; then \
 	  echo "FAIL views-compare-arcs-case: flow/views_arcs.tcl moved no figure here, so the writer's models are the models"; exit 1; fi
 	@echo "flow/views_arcs.tcl moved figures at: $$(tr '\n' ' ' < $(VIEWS_ARCS_CASE_DIR)/moved_pins.txt)"
 	@$(foreach corner,$(VIEWS_CORNERS), \
-	  echo "flow/views_compare.tcl block and the writer's model at $(corner) > $(VIEWS_ARCS_CASE_DIR)/*_$(corner).log" && \
-	  $(call views_session,block,$(corner),$(VIEWS_ARCS_CASE_DIR)/block_$(corner).log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) VIEWS_COMPARE_DIR=$(VIEWS_ARCS_CASE_DIR)) && \
-	  $(call views_session,model,$(corner),$(VIEWS_ARCS_CASE_DIR)/model_$(corner).log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) VIEWS_COMPARE_DIR=$(VIEWS_ARCS_CASE_DIR) \
-	    VIEWS_MODEL=$(VIEWS_WRITTEN_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib) && ) true
-	@if scripts/views_compare.py --dir $(VIEWS_ARCS_CASE_DIR) --corners $(VIEWS_CORNERS) > $(VIEWS_ARCS_CASE_DIR)/verdict.txt; then \
-	  cat $(VIEWS_ARCS_CASE_DIR)/verdict.txt; echo "FAIL views_compare passed the writer's models"; exit 1; fi
-	@grep '^FAIL timing ' $(VIEWS_ARCS_CASE_DIR)/verdict.txt || { cat $(VIEWS_ARCS_CASE_DIR)/verdict.txt; \
-	  echo "FAIL views_compare failed the writer's models on no timing item"; exit 1; }
-	@grep '^FAIL ' $(VIEWS_ARCS_CASE_DIR)/verdict.txt | grep -v '^FAIL views_compare: ' | while read -r line; do \
-	  pin=$${line##* at }; grep -qxF "$$pin" $(VIEWS_ARCS_CASE_DIR)/moved_pins.txt || { echo "FAIL not a moved pin: $$line"; exit 1; }; \
+	  cp $(VIEWS_WRITTEN_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib $(VIEWS_ARCS_CASE_DIR)/written/ && \
+	  tests/cases/views_arcs_half_written.py $(VIEWS_WRITTEN_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib \
+	    $(VIEWS_DIR)/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib $(VIEWS_ARCS_CASE_DIR)/half/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib && ) true
+	@$(foreach corner,$(VIEWS_CORNERS), \
+	  echo "flow/views_compare.tcl block at $(corner) > $(VIEWS_ARCS_CASE_DIR)/block/block_$(corner).log" && \
+	  $(call views_session,block,$(corner),$(VIEWS_ARCS_CASE_DIR)/block/block_$(corner).log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) \
+	    VIEWS_COMPARE_DIR=$(VIEWS_ARCS_CASE_DIR)/block) && \
+	  $(call views_index,$(corner),$(VIEWS_ARCS_CASE_DIR)/block,-,block) && ) true
+	@$(foreach case,$(VIEWS_ARCS_CASES),$(foreach corner,$(VIEWS_CORNERS), \
+	  cp $(VIEWS_ARCS_CASE_DIR)/block/*.tsv $(VIEWS_ARCS_CASE_DIR)/block/wrapper.v $(VIEWS_ARCS_CASE_DIR)/$(case)/ && \
+	  echo "flow/views_compare.tcl model ($(case)) at $(corner) > $(VIEWS_ARCS_CASE_DIR)/$(case)/model_$(corner).log" && \
+	  $(call views_session,model,$(corner),$(VIEWS_ARCS_CASE_DIR)/$(case)/model_$(corner).log,SIGNOFF_MODE=$(VIEWS_MODEL_MODE) \
+	    VIEWS_COMPARE_DIR=$(VIEWS_ARCS_CASE_DIR)/$(case) VIEWS_MODEL=$(VIEWS_ARCS_CASE_DIR)/$(case)/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib) && \
+	  $(call views_index,$(corner),$(VIEWS_ARCS_CASE_DIR)/$(case),$(VIEWS_ARCS_CASE_DIR)/$(case)/$(TOP)_$(VIEWS_MODEL_MODE)_$(corner).lib,model) && )) true
+	@for case in $(VIEWS_ARCS_CASES); do dir=$(VIEWS_ARCS_CASE_DIR)/$$case; \
+	  if scripts/views_compare.py --dir $$dir --corners $(VIEWS_CORNERS) --index > $$dir/verdict.txt; then \
+	    cat $$dir/verdict.txt; echo "FAIL views_compare passed the $$case models"; exit 1; fi; \
+	  grep '^FAIL index ' $$dir/verdict.txt || { cat $$dir/verdict.txt; echo "FAIL views_compare failed the $$case models at no table index"; exit 1; }; \
+	  grep '^FAIL timing ' $$dir/verdict.txt; \
+	  grep '^FAIL ' $$dir/verdict.txt | grep -v '^FAIL views_compare: ' | while read -r line; do \
+	    case "$$line" in "FAIL index "*) set -- $$line; pin=$$4;; *) pin=$${line##* at };; esac; \
+	    grep -qxF "$$pin" $(VIEWS_ARCS_CASE_DIR)/moved_pins.txt || { echo "FAIL not a moved pin: $$line"; exit 1; }; \
+	  done || exit 1; \
+	  echo "PASS views_compare fails the $$case models, at pins that flow/views_arcs.tcl moved alone"; \
 	done
-	@echo "PASS views_compare fails the writer's models, at pins that flow/views_arcs.tcl moved alone"

@@ -7,11 +7,15 @@
 # finds such arcs in the cells' Liberty, and times the block with every arc and with those arcs
 # disabled at every index of the model's own tables: the clock's edge on one axis, the port's own
 # edge (inputs) or load (outputs) on the other. Every port is timed both ways at every round; the
-# exact figures come from the ports that can reach or be reached through such an arc. Where the two
-# differ, the difference at each index is added to the written figure on the pessimistic side:
-# setup, hold and late output delays grow, early output delays shrink. A difference on the
-# optimistic side is never taken. The corrected model goes to VIEWS_MODEL, a table of what moved to
-# VIEWS_ARCS_REPORT. No pin, cell or figure is named here.
+# exact figures come from the inputs that reach such an arc. Where the two differ and the written
+# figure is the block's without the arcs, the difference at each index is added to it on the
+# pessimistic side (setup and hold grow); where the written figure is the block's with them, it
+# stands. Output tables are read by the timer with the constraints' derates and with the pin's own
+# capacitance on the load axis, so their figures are not the block's on the same scale: an output
+# behind such an arc stops the stage. The corrected model goes to VIEWS_MODEL, a table of what
+# moved to VIEWS_ARCS_REPORT, and every figure at every index of those inputs' tables to
+# *_detail.tsv, which flow/views_compare.tcl times again in the block and in the model read back.
+# No pin, cell or figure is named here.
 
 source flow/settings.tcl
 set views_dir $::env(VIEWS_DIR)
@@ -89,10 +93,14 @@ proc enable_arcs {} {
 # clock in that fan-in would put the arc into the clock's own paths, which this stage does not
 # model, so it stops there.
 set clock_ports {}
+set clock_port_of {}
 foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1 || [string first / [get_full_name [lindex $sources 0]]] >= 0} {
+    error "views: clock [get_name $clock] has no single port as its source"
   }
+  lappend clock_ports [get_full_name [lindex $sources 0]]
+  dict set clock_port_of [get_name $clock] [get_full_name [lindex $sources 0]]
 }
 set reach_inputs {}
 set reach_outputs {}
@@ -114,6 +122,9 @@ foreach port $reach_inputs {
   if {$port in $clock_ports} {
     error "views: clock port $port reaches an arc between two outputs, which this stage cannot correct"
   }
+}
+if {[llength $reach_outputs]} {
+  error "views: outputs behind an arc between two outputs ([join $reach_outputs {, }]), whose tables this stage does not correct"
 }
 puts "views: [llength $reach_inputs] inputs reach such an arc ([join $reach_inputs {, }]),\
   [llength $reach_outputs] outputs are reached from one ([join $reach_outputs {, }])"
@@ -214,6 +225,9 @@ foreach table $tables {
     set worse [expr {$delay eq "max" ? 1 : -1}]
   } else {
     # Clock tree latencies, pulse widths and periods hold no data path
+    if {$pin in $reach_inputs && $type ni {min_pulse_width minimum_period max_clock_tree_path min_clock_tree_path}} {
+      error "views: $pin has a $type table, which this stage does not time"
+    }
     continue
   }
   if {[string match *_falling $type] || $type eq "falling_edge"} {
@@ -264,44 +278,40 @@ foreach name [dict keys $port_values] {
   }
 }
 
-# Worst figure of each edge, check and clock at one port, as flow/views_compare.tcl takes it: at
-# an input the time it needs before (setup, recovery) or after (hold, removal) the clock edge at the
-# clock port; at an output the arrival after the launching edge.
+# Worst figure of each edge, check and clock at one input, as flow/views_compare.tcl takes it: the
+# time it needs before (setup, recovery) or after (hold, removal) the clock edge at the clock port,
+# the clock named by its port. A set_max_delay end counts its delay and margin, under max_delay.
 proc port_figures {name} {
   set port [get_ports $name]
   set figures {}
   foreach edge {rise fall} {
     foreach delay {max min} {
-      if {[get_property $port direction] eq "input"} {
-        set path_ends [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
-      } else {
-        set path_ends [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1000000 \
-                         -endpoint_path_count 10 -unique_paths_to_endpoint]
-      }
+      set path_ends [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
       foreach path_end $path_ends {
-        if {[$path_end target_clk] eq "NULL"} continue
-        set clock [get_name [$path_end target_clk]]
         set arrival [$path_end data_arrival_time]
-        if {[get_property $port direction] eq "input"} {
-          if {![$path_end is_check] || [$path_end is_path_delay]} continue
+        set data [expr {$arrival - [[[$path_end path] start_path] arrival]}]
+        if {[$path_end is_path_delay]} {
+          set role max_delay_$delay
+          set clock -
+          set value [expr {$data + [$path_end margin]}]
+        } elseif {[$path_end is_check]} {
+          if {[$path_end target_clk] eq "NULL"} {
+            error "views: a check of $name has no clock"
+          }
+          set clock [dict get $::clock_port_of [get_name [$path_end target_clk]]]
           set role [$path_end check_role]
-          set data [expr {$arrival - [[[$path_end path] start_path] arrival]}]
           set latency [$path_end target_clk_delay]
           if {$delay eq "max"} {
             set value [expr {$data - $latency + [$path_end margin] - [$path_end check_crpr]}]
           } else {
             set value [expr {$latency - $data + [$path_end margin] - [$path_end check_crpr]}]
           }
-          set larger 1
         } else {
-          if {![$path_end is_output_delay] || [string first / [get_full_name [$path_end startpoint]]] < 0} continue
-          set role clock_to_output_$delay
-          set value $arrival
-          set larger [expr {$delay eq "max"}]
+          continue
         }
         set value [in_ps $value]
         set key [list $edge $role $clock]
-        if {![dict exists $figures $key] || ($larger ? $value > [dict get $figures $key] : $value < [dict get $figures $key])} {
+        if {![dict exists $figures $key] || $value > [dict get $figures $key]} {
           dict set figures $key $value
         }
       }
@@ -343,10 +353,11 @@ foreach clock [dict keys $clock_lists] {
     error "views: the model's related pin $clock is no clock port of the block"
   }
 }
-set measured_ports [concat $reach_inputs $reach_outputs]
+set measured_ports $reach_inputs
 
 # measured: {arcs|without} port port_value clock clock_value edge role -> figure
 set measured {}
+set delay_paths {}
 set witness_moves {}
 set rounds 0
 set start [clock seconds]
@@ -380,7 +391,13 @@ for {set a 0} {$a < $rounds_a} {incr a} {
         if {![dict exists $round_port $name]} continue
         dict for {key value} [port_figures $name] {
           lassign $key edge role clock
-          if {![dict exists $round_clock $clock]} continue
+          if {$clock eq "-"} {
+            dict set delay_paths $state $name $a $b $edge $role $value
+            continue
+          }
+          if {![dict exists $round_clock $clock]} {
+            error "views: $name has a $role check on $clock, for which the model has no table"
+          }
           dict set measured $state $name [dict get $round_port $name] $clock [dict get $round_clock $clock] $edge $role $value
         }
       }
@@ -409,6 +426,50 @@ foreach name [dict keys $witness_moves] {
   }
 }
 
+# Every check that the block times at such an input has its table in the model
+set table_keys {}
+foreach table $figure_tables {
+  dict set table_keys [list [dict get $table pin] [dict get $table edge] [dict get $table role] [dict get $table clock]] 1
+}
+if {[dict exists $measured arcs]} {
+  dict for {name by_value} [dict get $measured arcs] {
+    dict for {port_value by_clock} $by_value {
+      dict for {clock by_clock_value} $by_clock {
+        dict for {clock_value by_edge} $by_clock_value {
+          dict for {edge by_role} $by_edge {
+            foreach role [dict keys $by_role] {
+              if {![dict exists $table_keys [list $name $edge $role $clock]]} {
+                error "views: the block has a $role check of $name ($edge) on $clock, for which the model has no table"
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+}
+
+# A set_max_delay path of such an input, which no table of the writer holds as a check, must not
+# move without the arcs: nothing here could correct it
+set delay_ports {}
+if {[dict exists $delay_paths arcs]} {
+  dict for {name rounds_of} [dict get $delay_paths arcs] {
+    dict set delay_ports $name 1
+    dict for {a by_b} $rounds_of {
+      dict for {b by_edge} $by_b {
+        dict for {edge by_role} $by_edge {
+          dict for {role value} $by_role {
+            set path [list without $name $a $b $edge $role]
+            if {![dict exists $delay_paths {*}$path] || abs([dict get $delay_paths {*}$path] - $value) > $resolution} {
+              error "views: the $role paths of $name ($edge) move without the arcs between outputs"
+            }
+          }
+        }
+      }
+    }
+  }
+}
+
 # Tables: the difference at each index, the written figure plus that difference on the pessimistic
 # side. A table whose clock or port was never timed at one of its indices stops the stage.
 proc table_rows {first last} {
@@ -425,11 +486,13 @@ proc format_value {value} {
 
 set detail [list [join {pin timing_type clock edge clock_value port_value written_ps with_arcs_ps without_arcs_ps model_ps} "\t"]]
 set report [list [join {pin kind timing_type clock edge figures moved writer_has_arcs optimistic_side_not_taken largest_ps \
-  at_clock_ps at_port_value optimistic_before_ps optimistic_after_ps} "\t"]]
+  at_clock_ps at_port_value written_optimistic_ps timing} "\t"]]
 set figures_all 0
 set figures_moved 0
 set figures_kept 0
 set figures_optimistic_side 0
+set figures_timed 0
+set figures_delay 0
 set tables_moved 0
 set moved_pins {}
 set largest_any {0 ""}
@@ -450,8 +513,8 @@ foreach table $figure_tables {
   set largest_at {}
   set kept 0
   set optimistic_side 0
+  set timed 0
   set gap_before 0
-  set gap_after 0
   set new_rows {}
   for {set row 0} {$row < [llength $rows]} {incr row} {
     set values [lindex $rows $row]
@@ -475,10 +538,11 @@ foreach table $figure_tables {
       lassign $found with_arcs without_arcs
       set written [lindex $values $column]
       if {$with_arcs eq "" && $without_arcs eq ""} {
-        # Neither timing has such a path: the written figure stands
+        # Neither timing has such a check: the written figure stands, and the table is listed below
         lappend new_values $written
         continue
       }
+      incr timed
       if {$with_arcs eq "" || $without_arcs eq ""} {
         error "views: $pin [dict get $table role] [dict get $table edge] at $clock_value / $port_value has a path\
           only [expr {$with_arcs eq "" ? "without" : "with"}] the arcs between outputs"
@@ -507,12 +571,8 @@ foreach table $figure_tables {
         }
       }
       set before [expr {$worse * ($with_arcs - $written)}]
-      set after [expr {$worse * ($with_arcs - $new_value)}]
       if {$before > $gap_before} {
         set gap_before $before
-      }
-      if {$after > $gap_after} {
-        set gap_after $after
       }
       lappend ::detail [join [list $pin [dict get $table type] [dict get $table clock] [dict get $table edge] $clock_value $port_value \
         $written [format %.2f $with_arcs] [format %.2f $without_arcs] $new_value] "\t"]
@@ -520,9 +580,17 @@ foreach table $figure_tables {
     }
     lappend new_rows [join $new_values ,]
   }
-  if {$gap_after > $match} {
-    error "views: the [dict get $table kind] table of $pin ([dict get $table type]) stays [format %.2f $gap_after] ps\
-      optimistic against the block with every arc"
+  # A table of such an input that no check times at any index: the writer made it from the
+  # input's set_max_delay paths, which must then not have moved, or it stops here
+  if {!$timed} {
+    if {![dict exists $delay_ports $pin]} {
+      error "views: the [dict get $table kind] table of $pin ([dict get $table type]) has no check in the block at any index"
+    }
+    set untimed_reason "set_max_delay paths, unchanged without the arcs"
+    incr figures_delay $count
+  } else {
+    set untimed_reason ""
+    incr figures_timed $count
   }
   incr figures_kept $kept
   incr figures_optimistic_side $optimistic_side
@@ -537,7 +605,7 @@ foreach table $figure_tables {
   }
   lappend report [join [list $pin [dict get $table kind] [dict get $table type] [dict get $table clock] [dict get $table edge] \
     $count $moved $kept $optimistic_side [format %.2f $largest] {*}[expr {[llength $largest_at] ? $largest_at : {- -}}] \
-    [format %.2f $gap_before] [format %.2f $gap_after]] "\t"]
+    [format %.2f $gap_before] [expr {$timed ? "timed at $timed indices" : $untimed_reason}]] "\t"]
 }
 
 # The corrected model, tables replaced from the last so that the line numbers hold
@@ -559,7 +627,9 @@ puts $channel [string trimright [join [linsert $lines 1 $note] "\n"] "\n"]
 close $channel
 
 set channel [open $report_file w]
-puts $channel "# $design_top $view_mode $corner: $summary; figures left as written: [expr {$figures_all - $figures_moved}]"
+puts $channel "# $design_top $view_mode $corner: $summary; figures left as written: [expr {$figures_all - $figures_moved}],\
+  of which [expr {$figures_timed - $figures_moved}] in tables timed both ways here, $figures_delay in tables of set_max_delay\
+  paths that do not move, [expr {$figures_all - $figures_timed - $figures_delay}] at ports that reach no such arc"
 puts $channel [join $report "\n"]
 close $channel
 set channel [open [file rootname $report_file]_detail.tsv w]

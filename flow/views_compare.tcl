@@ -126,6 +126,66 @@ proc write_port_figures {file} {
   puts "views: $count port figures in $file"
 }
 
+# Figures of the inputs behind an arc between two outputs of a cell at every index of their model
+# tables, from flow/views_arcs.tcl's detail: each round sets the clock's edge and the input's own,
+# as the model's table holds them. Rows: pin, timing type, clock port, edge, both edges, figure.
+set index_points [expr {[info exists ::env(VIEWS_INDEX_POINTS)] ? $::env(VIEWS_INDEX_POINTS) : ""}]
+set index_roles {
+  setup_rising {setup max} hold_rising {hold min} recovery_rising {recovery max} removal_rising {removal min}
+}
+
+proc write_index_figures {points file reread} {
+  set clock_port_of {}
+  foreach clock [all_clocks] {
+    dict set clock_port_of [get_name $clock] [get_full_name [lindex [get_property $clock sources] 0]]
+  }
+  set channel [open $points]
+  set rows [lrange [split [string trim [read $channel]] "\n"] 1 end]
+  close $channel
+  set rounds {}
+  foreach row $rows {
+    lassign [split $row "\t"] pin type clock edge clock_value port_value
+    if {![dict exists $::index_roles $type]} {
+      error "views: index point of $pin has the timing type $type"
+    }
+    dict lappend rounds [list $clock $clock_value $port_value] [list $pin $type $edge]
+  }
+  set out [open $file w]
+  puts $out [join {pin timing_type clock edge clock_value port_value ps} "\t"]
+  dict for {round items} $rounds {
+    lassign $round clock clock_value port_value
+    set_input_transition $clock_value [get_ports $clock]
+    foreach pin [lsort -unique [lmap item $items {lindex $item 0}]] {
+      set_input_transition $port_value [get_ports $pin]
+    }
+    if {$reread} {
+      read_spef $::views_dir/${::design_top}_$::corner.spef
+    }
+    foreach item [lsort -unique $items] {
+      lassign $item pin type edge
+      lassign [dict get $::index_roles $type] role delay
+      set worst ""
+      foreach path_end [find_timing_paths -${edge}_from [get_ports $pin] -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+        if {![$path_end is_check] || [$path_end is_path_delay] || [$path_end target_clk] eq "NULL"} continue
+        if {[$path_end check_role] ne $role || [dict get $clock_port_of [get_name [$path_end target_clk]]] ne $clock} continue
+        set data [expr {[$path_end data_arrival_time] - [[[$path_end path] start_path] arrival]}]
+        set latency [$path_end target_clk_delay]
+        if {$delay eq "max"} {
+          set value [expr {$data - $latency + [$path_end margin] - [$path_end check_crpr]}]
+        } else {
+          set value [expr {$latency - $data + [$path_end margin] - [$path_end check_crpr]}]
+        }
+        if {$worst eq "" || $value > $worst} {
+          set worst $value
+        }
+      }
+      puts $out [join [list $pin $type $clock $edge $clock_value $port_value [expr {$worst eq "" ? "-" : [in_ps $worst]}]] "\t"]
+    }
+  }
+  close $out
+  puts "views: [llength $rows] index points of [dict size $rounds] rounds in $file"
+}
+
 # Block
 if {$side eq "block"} {
   foreach lib $::env(VIEWS_LIBS) {
@@ -136,6 +196,10 @@ if {$side eq "block"} {
   read_sdc $views_dir/${design_top}_${view_mode}_${corner}_model.sdc
   # The timer takes up the constraints' port loads only with a fresh read of the parasitics
   read_spef $views_dir/${design_top}_$corner.spef
+  if {$index_points ne ""} {
+    write_index_figures $index_points $compare_dir/block_index_$corner.tsv 1
+    exit 0
+  }
   write_port_figures $compare_dir/block_$corner.tsv
 
   # The same away from the constraints' own edges and loads, where the model's tables interpolate
@@ -217,6 +281,10 @@ if {$side eq "model"} {
   puts $channel [join $lines "\n"]
   close $channel
   read_sdc $top_sdc
+  if {$index_points ne ""} {
+    write_index_figures $index_points $compare_dir/model_index_$corner.tsv 0
+    exit 0
+  }
   write_port_figures $compare_dir/model_$corner.tsv
 
   set_input_transition $edge_ps [all_inputs]

@@ -11,6 +11,9 @@ import sys
 
 # Largest difference between a model figure and the block's own that passes, in ps
 TOLERANCE_PS = 2.0
+# At the table indices of the inputs behind an arc between two outputs, which flow/views_arcs.tcl
+# corrects, the model may read below the block (optimistic) by the writer's rounding alone
+INDEX_OPTIMISM_PS = 0.05
 
 # Edge of each port group (doc/interface.rst, Ports; clocks and resets from doc/plan.rst, Floorplan)
 EXPECTED_SIDES = {
@@ -124,6 +127,56 @@ def compare_timing(folder, corner, suffix, lines, table):
                      f"model {model_worst:.1f} ps, largest difference {difference:+.2f} ps at {port}")
         table[(name, KIND_NAMES[kind], clock)][label] = (block_worst, model_worst, difference, len(figures))
     return failures
+
+
+def compare_index(folder, corner, lines):
+    """The model read back against the block at every index of the tables that flow/views_arcs.tcl
+    timed, one figure a table index (a setup or hold figure: the larger needs more)."""
+    block = read_index(folder / f"block_index_{corner}.tsv")
+    model = read_index(folder / f"model_index_{corner}.tsv")
+    if set(block) != set(model):
+        raise CheckError(f"index points differ between block and model at {corner}")
+    if not block:
+        lines.append(f"NOTE index {corner}: no input reaches an arc between two outputs, no index point")
+        return 0
+    failures = 0
+    tables = collections.defaultdict(list)
+    for key in block:
+        pin, timing_type, clock, edge, clock_value, port_value = key
+        tables[(pin, timing_type, clock, edge)].append((clock_value, port_value, block[key], model[key]))
+    for (pin, timing_type, clock, edge), points in sorted(tables.items()):
+        timed = [(c, p, b, m) for c, p, b, m in points if b is not None or m is not None]
+        if any(b is None or m is None for _, _, b, m in timed):
+            lines.append(f"FAIL index {corner} {pin} {timing_type} {edge} {clock}: a figure on one side only")
+            failures += 1
+            continue
+        if not timed:
+            lines.append(f"NOTE index {corner} {pin} {timing_type} {edge} {clock}: no check at any of "
+                         f"{len(points)} indices in either")
+            continue
+        low = min(timed, key=lambda item: item[3] - item[2])
+        high = max(timed, key=lambda item: item[3] - item[2])
+        bad = [item for item in timed if item[3] - item[2] < -INDEX_OPTIMISM_PS or abs(item[3] - item[2]) > TOLERANCE_PS]
+        verdict = "FAIL" if bad else "PASS"
+        failures += bool(bad)
+        lines.append(f"{verdict} index {corner} {pin} {timing_type} {edge} {clock}: {len(timed)} indices, model less "
+                     f"block {low[3] - low[2]:+.2f} ps at {low[0]} / {low[1]} to {high[3] - high[2]:+.2f} ps at "
+                     f"{high[0]} / {high[1]}" + (f", {len(bad)} out of bounds" if bad else ""))
+    return failures
+
+
+def read_index(path):
+    if not path.is_file():
+        raise CheckError(f"no table {path}")
+    with path.open() as handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        if reader.fieldnames is None or "ps" not in reader.fieldnames:
+            raise CheckError(f"table {path} has no header")
+        figures = {}
+        for row in reader:
+            key = (row["pin"], row["timing_type"], row["clock"], row["edge"], row["clock_value"], row["port_value"])
+            figures[key] = None if row["ps"] == "-" else float(row["ps"])
+    return figures
 
 
 def check_abstract(folder, lines):
@@ -280,6 +333,8 @@ def main():
     parser.add_argument("--dir", type=pathlib.Path, required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="*", default=[])
+    parser.add_argument("--index", action="store_true",
+                        help="also compare the figures at the table indices of flow/views_arcs.tcl")
     args = parser.parse_args()
     if not args.dir.is_dir():
         print(f"FAIL views_compare: no folder {args.dir}")
@@ -294,6 +349,8 @@ def main():
         for corner in args.corners:
             for suffix in CONDITIONS:
                 failures += compare_timing(args.dir, corner, suffix, lines, table)
+            if args.index:
+                failures += compare_index(args.dir, corner, lines)
         failures += check_abstract(args.dir, lines)
         for mode in args.modes:
             for corner in args.corners:
