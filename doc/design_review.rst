@@ -537,3 +537,64 @@ macros' supply pins join the M5 straps only; the drop estimate of 1.7 to 1.9% wa
 (sign-off's drop map of each routed trial is read instead); 12 um more to the root is about 4 ps of
 insertion, not 3; and the interface has no per-memory BIST selection, so a released memory number
 has only a result-number answer (doc/interface.rst, Memory BIST, says so).
+
+Timing models' arcs between two outputs
+---------------------------------------
+
+The stage that corrects the timing models for the writer's left-out arcs (flow/views_arcs.tcl,
+runs/views-8.rst) was reviewed before any model of a release was built with it, by a reviewer with
+no part in it, against the release's requirement: the correction found by timing the block with
+every arc and without the arcs between two outputs of a cell at every index of the model's own
+tables, no pin, cell or figure named, the model nowhere optimistic afterwards. The review ran its
+own probes on the ``rsb_st256`` layout of signoff-13 at SS (the stage unchanged, the written model
+timed at output indices in the comparison's model session, brute-force timing of all 2,044 data
+ports without the arcs, and two altered copies of the corrected model), and read the stage's
+outputs on the other three handed-off layouts. It found three serious faults:
+
+* Output tables were compared on the wrong scale. The stage took the number in an output's table as
+  the model's figure, but the timer reads the model with the constraints' derates (1.05 late, 0.95
+  early) and with the pin's own capacitance on the load axis: at ``hw_awvalid`` the table holds
+  506.38 ps, the timer reads 531.70 ps and the block gives 535.95 ps. Any layout where such an arc
+  reaches an output would have stopped the stage with a false "optimistic" verdict, or written the
+  difference one pin capacitance off. No layout reaches an output today, so that branch had never
+  run.
+
+  Test or run: the stage now stops on any output in the fan-out of such an arc ("outputs behind an
+  arc between two outputs ..., whose tables this stage does not correct"); output tables are
+  corrected by no step, and doc/integration.rst says so. On all four handed-off layouts the
+  fan-out holds no output (runs/views-8.rst).
+
+* Tables of a measured input that no timing reached were passed over in silence: ``rst_core_n``'s
+  setup table, which the writer makes from the input's ``set_max_delay`` paths, was counted as
+  examined with nothing moved; a clock named apart from its port, or a check without a table,
+  would have emptied the measurement with no error.
+
+  Test or run: the stage times ``set_max_delay`` ends as a role of their own and stops if they move
+  without the arcs; it stops on a table of such an input that no check reaches at any index unless
+  its ``set_max_delay`` paths are unchanged (then the report names that reason), on a check of the
+  block without a table in the model, on a clock whose source is not a single port, and on tables
+  of a timing type that it does not time. Its report now splits the figures left as written into
+  those timed both ways, those of unchanged ``set_max_delay`` paths and those of inputs that reach
+  no such arc.
+
+* The check of the correction was circular. The stage's own "optimistic after" figure came from its
+  in-memory values, bounded by its own gate, and the comparison's three conditions read
+  ``hw_awready`` at the two table cells (0/0 and 40/40 ps) that the stage had set from the block's
+  own timing. A copy of the corrected model with the writer's figures put back in 39 of the 64
+  corrected cells, each 3.19 ps optimistic, passed the comparison with no failure.
+
+  Test or run: the stage's detail table lists every index of every table that it timed, and
+  ``make views-compare`` now times block and model read back from the written Liberty at each of
+  those indices (flow/views_compare.tcl with ``VIEWS_INDEX_POINTS``); a model figure more than
+  0.05 ps under the block's (the writer's rounding) or 2 ps off either way fails. ``make
+  views-compare-arcs-case`` runs two bad inputs, the writer's models and the corrected models with
+  every other moved figure put back as written (tests/cases/views_arcs_half_written.py), and both
+  must fail, at moved pins only.
+
+Minor points: the 0.05 ps zone in which a written figure counts as the block's leaves up to 0.05 ps
+optimistic (the index comparison allows the same); a scalar or one-axis table of such an input stops
+the stage, which is the intent; flow/views.mk named runs/views-8.rst before it was written. Found
+sound by the review: FAx1's CON to SN is the only such arc in the cells used; the inputs that the
+fan-in names are the only ones whose figures move (brute force over 2,044 ports moved
+``hw_awready`` alone); rows and columns are read the right way round; the pessimistic side is right
+for setup and hold; and hold tables that already hold the arcs' paths are kept, not doubled.
