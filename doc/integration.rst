@@ -522,9 +522,9 @@ placement, pins and bump positions are those above. What the chip sees different
   full-load workload (111.13 mW at the typical corner, the memories at 4.329, 3.788 and 2.165 mW
   each), against 2.50% for release 1.1's grid at the same load.
 * The hand-off views of the grade are built into build/fast/views with the same files as above
-  (runs/views-6.rst). One model figure is 2.65 ps optimistic (``hw_awready`` setup at FF with 40 ps
-  edges: the model asks 2.65 ps less than the block needs), since the timing-model writer leaves
-  out the block's paths through one FAx1's CON to SN arc; the rest are within 1.00 ps.
+  (runs/views-6.rst). In release 1.2 one model figure was 2.65 ps optimistic (``hw_awready`` setup
+  at FF with 40 ps edges), since the timing-model writer leaves out the block's paths through one
+  FAx1's CON to SN arc; from release 1.7 the models carry those paths (Release 1.7 below).
 
 Scan
 ----
@@ -719,8 +719,10 @@ until an ECO uses them. After ECO 1, 1,101 spare cells of the 1.0625 GHz grade a
 (119 flops among them).
 
 ``make views GRADE=eco1`` writes ECO 1's views into build/eco1/views, with the same files as above,
-and ``make views-compare GRADE=eco1`` compares them with the ECO's layout; two hw_awready model
-items are over the 2 ps tolerance, traced to the timing-model writer (runs/views-7.rst).
+and ``make views-compare GRADE=eco1`` compares them with the ECO's layout. Up to release 1.6 two
+hw_awready model items were over the 2 ps tolerance, traced to the timing-model writer
+(runs/views-7.rst); from release 1.7 the models carry the paths that it leaves out (Release 1.7
+below).
 
 Release 1.5: the compact derivative
 -----------------------------------
@@ -941,12 +943,54 @@ port is among its ten worst hold paths at FF, the tenth at +20.1 ps, and its por
 17.7 ps at SS (limit 47).
 
 ``make views GRADE=st256`` writes the views into build/st256/views, and ``make views-compare
-GRADE=st256`` compares them with the block: every item but three agrees within the 2 ps tolerance.
-The three are ``hw_awready``'s input setup at SS, where the model reads 3.19 to 3.26 ps under the
-block (optimistic), for the cause traced on the 1.15 GHz grade and ECO 1: the timing-model writer
-leaves out the block's worst path, which runs through the CON to SN arc of one full adder
-(tb/pending, runs/signoff-13.rst). A chip that times this input from the model should keep 3.3 ps
-of margin there.
+GRADE=st256`` compares them with the block. In release 1.6 every item but three agreed within the
+2 ps tolerance; the three were ``hw_awready``'s input setup at SS, 3.19 to 3.26 ps optimistic, for
+the cause traced on the 1.15 GHz grade and ECO 1 (runs/signoff-13.rst). From release 1.7 the models
+carry those paths and need no margin (Release 1.7 below).
+
+Release 1.7: timing models with every arc
+-----------------------------------------
+
+Release 1.7 changes no layout: the final DEFs of ``rsb``, ``rsb_eco1``, ``rsb_fast``,
+``rsb_compact`` and ``rsb_st256`` were rebuilt byte for byte after the change (runs/release-1.7.rst).
+It changes the timing models of every handed-off database. The timing-model writer leaves out the
+block's setup paths through FAx1's CON to SN arc, an arc from one output of the cell to the other,
+and up to release 1.6 three model sets were optimistic at ``hw_awready`` by 2.4 to 3.3 ps at the
+comparison's conditions (8.7 ps at SS on ``rsb_eco1`` at every table index). ``make views`` now
+corrects each written model from the block's own timing (flow/views_arcs.tcl, runs/views-8.rst):
+the block is timed with every arc and without those arcs at each index of the model's own tables,
+and where the written figure is the block's without them the difference is added. The corrected
+Liberty says so in a note after its first line; the writer's model stays in views/written/ with the
+report and the index detail.
+
+What the chip sees change in the models, at ``hw_awready``'s setup table for a falling input alone
+(every other figure as written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - SS
+     - FF
+   * - ``rsb_eco1``
+     - +8.66 ps at every index
+     - +4.92 ps at every index
+   * - ``rsb_fast``
+     - +2.69 ps at every index
+     - +2.41 ps at every index
+   * - ``rsb_compact``
+     - none
+     - none
+   * - ``rsb_st256``
+     - +3.19 ps at every index
+     - none
+
+``make views-compare`` passes on all four with its 2 ps tolerance, and the model read back lies
+within 0.01 ps of the block at every index of the tables of the inputs behind such an arc. The
+chip needs no margin at ``hw_awready`` for the models' sake; the 3.3 ps asked in release 1.6 is
+withdrawn. Two limits stay: the models' output tables are not corrected by this step, which stops if
+an output lies behind such an arc (none does in these databases), and only the functional mode has
+models.
 
 Open items
 ----------

@@ -437,3 +437,24 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router and deck)
      - as signoff-13 and signoff-12
      - release-1.6.rst
+   * - views-8
+     - b00c070
+     - timing models corrected for the writer's left-out arcs between two outputs of a cell (flow/views_arcs.tcl, reviewed first: doc/design_review.rst); make views, views-compare and views-compare-arcs-case on rsb_fast, rsb_compact and rsb_st256 rebuilt byte for byte in a fresh clone: every comparison passes, hw_awready's setup moved +2.69/+2.41 ps (fast), +3.19 ps at SS (st256), nothing on compact; both bad inputs fail at hw_awready alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - as release 1.6
+     - views-8.rst
+   * - signoff-14
+     - b00c070
+     - clean make signoff GRADE=eco1 --record in a fresh clone: rsb and rsb_eco1 DEFs byte for byte release 1.6's, rsb_eco1 SIGNOFF PASS (29), its record rows unchanged; views-compare passes (hw_awready +8.66 ps at SS, +4.92 ps at FF), both correction bad inputs fail; checks, equiv, gate-queue-enable and their bad inputs pass (13 of 13 steps); full-load standard-cell power 52.496 mW
+     - +34.6 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - -
+     - 0 (router and deck)
+     - as signoff-11
+     - signoff-14.rst
+

@@ -4,6 +4,13 @@ release-1.3: spare cells in both grades, and ECO 1
 Release 1.3 records runs signoff-9 (1.15 GHz with spare cells), signoff-10 (1.0625 GHz with spare
 cells) and eco-1 (ECO 1 on signoff-10's database) in runs/signoff.csv.
 
+Release 1.3 is commit 3d150cd. This record did not name it when it was written; release 1.7 found it
+from the history of runs/signoff.csv: d769176 added the rows of signoff-9 (``rsb_fast``) and
+signoff-10 (``rsb``), and 3d150cd ("Release 1.3 records") added eco-1's rows of ``rsb_eco1``
+beside them, the last change to the file before release 1.4. The 1.15 GHz release run below ran at
+ea9bbf5, 3d150cd's parent, whose runs/signoff.csv already held signoff-9's rows; the 1.0625 GHz one
+ran at 5bcf084, which came after it.
+
 1.15 GHz grade. signoff-9's clone was brought to commit ea9bbf5 (its layout's inputs unchanged
 since f79d950; later commits touch the ECO, documents, records and checks only), and ``signoff run
 signoff/rsb_fast.toml --release`` ran on its build:
