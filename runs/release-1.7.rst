@@ -111,8 +111,34 @@ tb/pending loses release_1.2:views_compare_fast, release_1.3:eco1_views_compare 
 release_1.6:rsb_st256_views_compare, whose comparisons pass; doc/integration.rst withdraws the
 3.3 ps of margin asked at ``hw_awready``.
 
+Release runs
+------------
+
+Each ran at ede315b, one after the other, on a build whose layout inputs did not change from the
+commit that built it to ede315b (the commits between change the views scripts, documents, records
+and tb/pending; the final DEFs are those above).
+
+``rsb_eco1``: ``signoff run signoff/rsb_eco1.toml --release`` in signoff-14's clone, on its build:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 253 s
+   PASS  frozen       5 of 5 items passed, 297 s
+   PASS  lvs          7 of 7 items passed, 530 s
+   PASS  ir           2 of 2 items passed, 1049 s
+   PASS  drc          3 of 3 items passed, 1086 s
+   PASS  mutants      2 of 2 items passed, 1149 s
+   PASS  clocks       16 of 16 items passed, 1516 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS rsb_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +34.6 ps, hold +7.1 ps, 1.0595 m of wire and 103.3 mW, signoff-14's (and signoff-11's)
+figures.
+
 CI
 --
 
-The correction's bad inputs need a routed database, and CI stops at placement, so CI does not run
-them.
+``.ci/run`` with an empty HOME on a fresh clone of ede315b passed 10 of 10 steps in 912 s (15 min
+12 s), beside ``rsb_eco1``'s release run. The correction's bad inputs need a routed database, and
+CI stops at placement, so CI does not run them.

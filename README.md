@@ -187,3 +187,4 @@ holds its release runs, and its status and targets as the README gave them.
 | 1.4 | e9cf0a4 | signoff-11, release-1.4 | ECO 1 signed off in metal alone and handed off |
 | 1.5 | 4c086ad | signoff-12, release-1.5 | the compact derivative |
 | 1.6 | 4daeb57 | signoff-13, release-1.6 | the compact derivative with its staging store in four 256x256 macros (`rsb_st256`), and this README as a hand-off document |
+| 1.7 | ede315b | signoff-14, views-8, release-1.7 | timing models that carry the block's paths through arcs between two outputs of a cell, compared with the block at every table index; the views of every handed-off database compared; the figures missing from the record measured |
