@@ -136,6 +136,21 @@ and tb/pending; the final DEFs are those above).
 Setup +34.6 ps, hold +7.1 ps, 1.0595 m of wire and 103.3 mW, signoff-14's (and signoff-11's)
 figures.
 
+``rsb``: ``signoff run signoff/rsb.toml --release`` in the same clone, on its build of the grade:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 145 s
+   PASS  electrical   13 of 13 items passed, 247 s
+   PASS  slack        42 of 42 items passed, 255 s
+   PASS  ir           2 of 2 items passed, 772 s
+   PASS  drc          3 of 3 items passed, 936 s
+   PASS  clocks       16 of 16 items passed, 1428 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS rsb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +34.6 ps, hold +5.5 ps (the grade's own row in tb/pending), 1.0506 m of wire and 103.28 mW.
+
 CI
 --
 
