@@ -151,6 +151,22 @@ figures.
 
 Setup +34.6 ps, hold +5.5 ps (the grade's own row in tb/pending), 1.0506 m of wire and 103.28 mW.
 
+``rsb_fast``: ``signoff run signoff/rsb_fast.toml --release`` in the clone that rebuilt the other
+three layouts at c209c31 (brought to ede315b), on its build of release 1.3's database:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 172 s
+   PASS  slack        42 of 42 items passed, 242 s
+   PASS  gatesim      24 of 24 items passed, 734 s
+   PASS  drc          3 of 3 items passed, 943 s
+   PASS  ir           2 of 2 items passed, 1038 s
+   PASS  clocks       16 of 16 items passed, 1445 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS rsb_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +32.8 ps, hold +10.9 ps, 1.0256 m of wire and 110.93 mW, signoff-9's figures.
+
 CI
 --
 
