@@ -167,6 +167,24 @@ three layouts at c209c31 (brought to ede315b), on its build of release 1.3's dat
 
 Setup +32.8 ps, hold +10.9 ps, 1.0256 m of wire and 110.93 mW, signoff-9's figures.
 
+``rsb_compact``: ``signoff run signoff/rsb_compact.toml --release`` in the same clone, on its
+build, its frozen check against the released grade's DEF rebuilt there:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 191 s
+   PASS  slack        42 of 42 items passed, 220 s
+   PASS  frozen       2 of 2 items passed, 230 s
+   PASS  gatesim      24 of 24 items passed, 829 s
+   PASS  rtl          7 of 7 items passed, 877 s
+   PASS  ir           2 of 2 items passed, 1144 s
+   PASS  clocks       16 of 16 items passed, 1348 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS rsb_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +45.8 ps, hold +8.9 ps, 0.847 m of wire and 99.09 mW, signoff-12's figures.
+
 CI
 --
 
