@@ -457,4 +457,13 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router and deck)
      - as signoff-11
      - signoff-14.rst
-
+   * - release-1.7
+     - ede315b
+     - signoff run --release, one at a time: rsb_eco1 (30) and rsb (29) in signoff-14's clone; rsb_fast (29), rsb_compact (30) and rsb_st256 (30) in a fresh clone that rebuilt their layouts after the views change; every final DEF byte for byte release 1.6's; records equal (24 of 24 each); CI 10 of 10 in 15 min 12 s
+     - +34.6 (rsb, rsb_eco1), +32.8 (rsb_fast), +45.8 (rsb_compact), +32.4 (rsb_st256)
+     - 0
+     - +5.5 (rsb), +7.1 (rsb_eco1), +10.9 (rsb_fast), +8.9 (rsb_compact), +10.6 (rsb_st256)
+     - -
+     - 0 (router and deck)
+     - as signoff-9, signoff-11, signoff-12 and signoff-13
+     - release-1.7.rst

@@ -185,6 +185,26 @@ build, its frozen check against the released grade's DEF rebuilt there:
 
 Setup +45.8 ps, hold +8.9 ps, 0.847 m of wire and 99.09 mW, signoff-12's figures.
 
+``rsb_st256``: ``signoff run signoff/rsb_st256.toml --release`` in the same clone, on its build:
+
+::
+
+   PASS  slack        42 of 42 items passed, 213 s
+   PASS  equiv        6 of 6 items passed, 226 s
+   PASS  frozen       2 of 2 items passed, 231 s
+   PASS  gatesim      24 of 24 items passed, 901 s
+   PASS  rtl          7 of 7 items passed, 920 s
+   PASS  ir           2 of 2 items passed, 956 s
+   PASS  clocks       16 of 16 items passed, 1274 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS rsb_st256: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +32.4 ps, hold +10.6 ps, 0.806 m of wire and 97.59 mW, signoff-13's figures.
+
+Every configuration passes ``--release`` at ede315b, each record check comparing all 24 recorded
+figures, so no sign-off figure changed.
+
 CI
 --
 

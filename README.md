@@ -46,11 +46,11 @@ All run `clk_ring` at 100 MHz. The sign-off runs wrote their rows of runs/signof
 
 | Configuration | Outline | Macros | clk_core | RTL | Sign-off | Release runs | Handed off |
 |---|---|---|---|---|---|---|---|
-| `rsb` | released: core 302.562 x 189.270 um, die 306.882 x 193.590 um (59,409 um2) | 14 | 941.176 ps, 1.0625 GHz | released | signoff-11: SIGNOFF PASS, 28 checks | release-1.4, release-1.5, release-1.6: SIGNOFF PASS, 29 | no, superseded by `rsb_eco1` on the same layout |
-| `rsb_eco1` | released, metal-only change of `rsb` | 14 | 941.176 ps, 1.0625 GHz | ECO 1 patched in | signoff-11, and signoff-14 on the same layout: SIGNOFF PASS, 29 checks | release-1.4, release-1.5, release-1.6: SIGNOFF PASS, 30 | released outline at 1.0625 GHz |
-| `rsb_fast` | released, M8 and M9 straps at half the pitch | 14 | 869.565 ps, 1.15 GHz | released | signoff-9: SIGNOFF PASS, 28 checks | release-1.3, release-1.4: SIGNOFF PASS, 29 | 1.15 GHz grade (release 1.3's database) |
-| `rsb_compact` | compact: core 279.936 x 174.960 um, die 284.256 x 179.280 um (50,961 um2, bound 51,100), ports and pin order as released | 14 | 941.176 ps, 1.0625 GHz | ECO 1 patched in, laid out anew | signoff-12: SIGNOFF PASS, 29 checks | release-1.5, release-1.6: SIGNOFF PASS, 30 | compact outline, 256x128 staging macros |
-| `rsb_st256` | compact, as `rsb_compact`; its own macro places | 10 | 941.176 ps, 1.0625 GHz | ECO 1 and the 256x256 staging organization patched in (eco/st256_rtl.patch), laid out anew | signoff-13: SIGNOFF PASS, 29 checks | release-1.6: SIGNOFF PASS, 30 | compact outline, 256x256 staging macros |
+| `rsb` | released: core 302.562 x 189.270 um, die 306.882 x 193.590 um (59,409 um2) | 14 | 941.176 ps, 1.0625 GHz | released | signoff-11: SIGNOFF PASS, 28 checks | release-1.4 to release-1.7: SIGNOFF PASS, 29 | no, superseded by `rsb_eco1` on the same layout |
+| `rsb_eco1` | released, metal-only change of `rsb` | 14 | 941.176 ps, 1.0625 GHz | ECO 1 patched in | signoff-11, and signoff-14 on the same layout: SIGNOFF PASS, 29 checks | release-1.4 to release-1.7: SIGNOFF PASS, 30 | released outline at 1.0625 GHz |
+| `rsb_fast` | released, M8 and M9 straps at half the pitch | 14 | 869.565 ps, 1.15 GHz | released | signoff-9: SIGNOFF PASS, 28 checks | release-1.3, release-1.4, release-1.7: SIGNOFF PASS, 29 | 1.15 GHz grade (release 1.3's database) |
+| `rsb_compact` | compact: core 279.936 x 174.960 um, die 284.256 x 179.280 um (50,961 um2, bound 51,100), ports and pin order as released | 14 | 941.176 ps, 1.0625 GHz | ECO 1 patched in, laid out anew | signoff-12: SIGNOFF PASS, 29 checks | release-1.5, release-1.6, release-1.7: SIGNOFF PASS, 30 | compact outline, 256x128 staging macros |
+| `rsb_st256` | compact, as `rsb_compact`; its own macro places | 10 | 941.176 ps, 1.0625 GHz | ECO 1 and the 256x256 staging organization patched in (eco/st256_rtl.patch), laid out anew | signoff-13: SIGNOFF PASS, 29 checks | release-1.6, release-1.7: SIGNOFF PASS, 30 | compact outline, 256x256 staging macros |
 
 A handed-off database is `6_final.odb` with its DEF, GDS and netlist in build/eco1/flow,
 build/fast/flow, build/compact/flow or build/st256/flow, and its views are in build/eco1/views and
@@ -91,9 +91,10 @@ runs/release-1.5.rst.
 | QUEUE_ENABLE run on the final netlist | passes, bad input fails | passes, bad input fails, in a whole `make signoff GRADE=eco1` (signoff-14) | - | passes, bad input fails (signoff-12) | passes, bad input fails (signoff-13) | `make gate-queue-enable` |
 | Views against the block | within 2 ps; the timing models nowhere optimistic at a table index | every item; the corrected tables within 0.01 ps at every index (signoff-14) | every item, release 1.3's database compared for the first time (views-8) | every item, nothing to correct (views-8) | every item (views-8) | `make views-compare` |
 
-CI (`.ci/run`) must pass on a clean checkout in under 20 minutes. On a fresh clone of 4daeb57 it
-passed 10 of 10 steps in 12 min 27 s, the derivatives' configuration, lock and design checks among
-them, and on one of 487f776 (the release records) in 11 min 12 s (runs/release-1.6.rst).
+CI (`.ci/run`) must pass on a clean checkout in under 20 minutes. On a fresh clone of ede315b
+(release 1.7) it passed 10 of 10 steps in 15 min 12 s beside a release run, the derivatives'
+configuration, lock and design checks among them (runs/release-1.7.rst). The timing models'
+correction and its bad inputs need a routed database, so they run in `make signoff`, not in CI.
 
 ## Open items
 
