@@ -138,6 +138,10 @@ Other open items:
   raised its clock tree power by 14% (doc/plan.rst, What the grade costs, and doc/power.rst).
 - The views' parasitics read setup about 8.5 ps worse than sign-off's (runs/views-5.rst), and a
   timing model cannot carry the reset ports' bounds (doc/integration.rst, Open items).
+- The timing models' correction covers input tables: it stops if an output lies behind an arc
+  between two outputs of a cell (none does in the four databases), its index comparison allows
+  0.05 ps of optimism (the writer's rounding), and its bad inputs need a routed database, so CI does
+  not run them (runs/views-8.rst).
 
 runs/release-1.5.rst keeps these items as the README gave them at release 1.5, with their reasons.
 
