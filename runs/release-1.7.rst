@@ -209,5 +209,6 @@ CI
 --
 
 ``.ci/run`` with an empty HOME on a fresh clone of ede315b passed 10 of 10 steps in 912 s (15 min
-12 s), beside ``rsb_eco1``'s release run. The correction's bad inputs need a routed database, and
+12 s), beside ``rsb_eco1``'s release run, and on one of 00b00f9 (the release runs' records), alone,
+in 645 s (10 min 45 s). The correction's bad inputs need a routed database, and
 CI stops at placement, so CI does not run them.

@@ -92,8 +92,9 @@ runs/release-1.5.rst.
 | Views against the block | within 2 ps; the timing models nowhere optimistic at a table index | every item; the corrected tables within 0.01 ps at every index (signoff-14) | every item, release 1.3's database compared for the first time (views-8) | every item, nothing to correct (views-8) | every item (views-8) | `make views-compare` |
 
 CI (`.ci/run`) must pass on a clean checkout in under 20 minutes. On a fresh clone of ede315b
-(release 1.7) it passed 10 of 10 steps in 15 min 12 s beside a release run, the derivatives'
-configuration, lock and design checks among them (runs/release-1.7.rst). The timing models'
+(release 1.7) it passed 10 of 10 steps in 15 min 12 s beside a release run, and on one of 00b00f9
+in 10 min 45 s, the derivatives' configuration, lock and design checks among them
+(runs/release-1.7.rst). The timing models'
 correction and its bad inputs need a routed database, so they run in `make signoff`, not in CI.
 
 ## Open items
