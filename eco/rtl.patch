@@ -1,6 +1,6 @@
 --- a/rtl/rsb.sv
 +++ b/rtl/rsb.sv
-@@ -248,6 +248,9 @@
+@@ -279,6 +279,9 @@
    logic event_stray_credit;
    logic event_completion;
  
@@ -10,7 +10,7 @@
    // Memory BIST
    bist_cmd_t bist_cmd_256;
    bist_cmd_t bist_cmd_128;
-@@ -272,6 +275,7 @@
+@@ -303,6 +306,7 @@
      .rx_tlast(rx_tlast),
      .rx_tuser(rx_tuser),
      .stop(drain | lock),
@@ -18,7 +18,7 @@
      .idle(splitter_idle),
      .slot_avail(slot_avail),
      .slot_next(slot_next),
-@@ -458,6 +462,7 @@
+@@ -489,6 +493,7 @@
    logic access_request;
    logic access_write;
    logic [15:0] access_addr;
@@ -26,7 +26,7 @@
    logic [31:0] access_wdata;
    logic access_ack;
    logic [31:0] access_rdata;
-@@ -474,6 +479,7 @@
+@@ -505,6 +510,7 @@
      .access_request(access_request),
      .access_write(access_write),
      .access_addr(access_addr),
@@ -34,7 +34,7 @@
      .access_wdata(access_wdata),
      .access_ack(access_ack),
      .access_rdata(access_rdata),
-@@ -491,6 +497,7 @@
+@@ -522,6 +528,7 @@
      .access_request(access_request),
      .access_write(access_write),
      .access_addr(access_addr),
@@ -42,7 +42,7 @@
      .access_wdata(access_wdata),
      .access_ack(access_ack),
      .access_rdata(access_rdata),
-@@ -498,6 +505,7 @@
+@@ -529,6 +536,7 @@
      .drain(drain),
      .lock(lock),
      .flush(flush),

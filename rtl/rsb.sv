@@ -97,6 +97,37 @@ module rsb
     .reset(ring_reset)
   );
 
+  // Handshake outputs
+  // Each ready and valid output leaves through one AND gate with its domain's reset port, so
+  // that it falls as the port falls, before the reset reaches the registers behind it, and no
+  // transfer is taken while that logic is in reset. The same gate serves the test mode, whose
+  // reset also comes from the port.
+  logic rx_tready_unit;
+  logic db_valid_unit;
+  logic hdr_arready_unit;
+  logic hdr_rvalid_unit;
+  logic cr_ready_unit;
+  logic desc_ready_unit;
+  logic desc_credit_valid_unit;
+  logic hw_awvalid_unit;
+  logic hw_wvalid_unit;
+  logic hw_bready_unit;
+  logic cpl_valid_unit;
+  logic ring_out_valid_unit;
+
+  assign rx_tready = rx_tready_unit & rst_core_n;
+  assign db_valid = db_valid_unit & rst_core_n;
+  assign hdr_arready = hdr_arready_unit & rst_core_n;
+  assign hdr_rvalid = hdr_rvalid_unit & rst_core_n;
+  assign cr_ready = cr_ready_unit & rst_core_n;
+  assign desc_ready = desc_ready_unit & rst_core_n;
+  assign desc_credit_valid = desc_credit_valid_unit & rst_core_n;
+  assign hw_awvalid = hw_awvalid_unit & rst_core_n;
+  assign hw_wvalid = hw_wvalid_unit & rst_core_n;
+  assign hw_bready = hw_bready_unit & rst_core_n;
+  assign cpl_valid = cpl_valid_unit & rst_core_n;
+  assign ring_out_valid = ring_out_valid_unit & rst_ring_n;
+
   // Unit clock gates next to the root
   logic bist_active;
   logic gate_force;
@@ -266,7 +297,7 @@ module rsb
     .reset(core_reset),
     .clock_enable(splitter_enable),
     .rx_tvalid(rx_tvalid),
-    .rx_tready(rx_tready),
+    .rx_tready(rx_tready_unit),
     .rx_tdata(rx_tdata),
     .rx_tkeep(rx_tkeep),
     .rx_tlast(rx_tlast),
@@ -313,19 +344,19 @@ module rsb
     .header_data(header_data),
     .doorbell_push(doorbell_push),
     .doorbell_data(doorbell_data),
-    .db_valid(db_valid),
+    .db_valid(db_valid_unit),
     .db_ready(db_ready),
     .db_data(db_data),
     .hdr_arvalid(hdr_arvalid),
-    .hdr_arready(hdr_arready),
+    .hdr_arready(hdr_arready_unit),
     .hdr_araddr(hdr_araddr),
     .hdr_arlen(hdr_arlen),
-    .hdr_rvalid(hdr_rvalid),
+    .hdr_rvalid(hdr_rvalid_unit),
     .hdr_rready(hdr_rready),
     .hdr_rdata(hdr_rdata),
     .hdr_rlast(hdr_rlast),
     .cr_valid(cr_valid),
-    .cr_ready(cr_ready),
+    .cr_ready(cr_ready_unit),
     .cr_slot(cr_slot),
     .lock(lock),
     .idle(header_idle),
@@ -359,10 +390,10 @@ module rsb
     .clock_enable(chain_enable),
     .test_enable(scan_en),
     .desc_valid(desc_valid),
-    .desc_ready(desc_ready),
+    .desc_ready(desc_ready_unit),
     .desc_data(desc_data),
     .desc_queue(desc_queue),
-    .desc_credit_valid(desc_credit_valid),
+    .desc_credit_valid(desc_credit_valid_unit),
     .desc_credit_queue(desc_credit_queue),
     .request_valid(descriptor_request),
     .request_queue(descriptor_queue),
@@ -407,12 +438,12 @@ module rsb
     .job_end_valid(job_end_valid),
     .job_end_context(job_end_context),
     .job_end_ready(job_end_ready),
-    .hw_awvalid(hw_awvalid),
+    .hw_awvalid(hw_awvalid_unit),
     .hw_awready(hw_awready),
     .hw_awid(hw_awid),
     .hw_awaddr(hw_awaddr),
     .hw_awlen(hw_awlen),
-    .hw_wvalid(hw_wvalid),
+    .hw_wvalid(hw_wvalid_unit),
     .hw_wready(hw_wready),
     .hw_wdata(hw_wdata),
     .hw_wstrb(hw_wstrb),
@@ -440,10 +471,10 @@ module rsb
     .job_end_context(job_end_context),
     .job_end_ready(job_end_ready),
     .hw_bvalid(hw_bvalid),
-    .hw_bready(hw_bready),
+    .hw_bready(hw_bready_unit),
     .hw_bid(hw_bid),
     .hw_bresp(hw_bresp),
-    .cpl_valid(cpl_valid),
+    .cpl_valid(cpl_valid_unit),
     .cpl_ready(cpl_ready),
     .cpl_data(cpl_data),
     .idle(scoreboard_idle),
@@ -469,7 +500,7 @@ module rsb
     .core_reset(core_reset),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
-    .ring_out_valid(ring_out_valid),
+    .ring_out_valid(ring_out_valid_unit),
     .ring_out_data(ring_out_data),
     .access_request(access_request),
     .access_write(access_write),

@@ -3,6 +3,8 @@
 // of the job. Window j of a segment puts beat first_beat + j in the current position of the
 // rotator; the last window steps back one beat when all its bytes lie below the lane offset. After
 // a job's last window, or for a job cut short, the beats left in the FIFO are popped without output.
+// The cutter pushes each segment's record in the same cycle as its write address, so a segment's
+// data never waits for the address handshake on the host bus.
 module rsb_dma_window (
   input  logic clk,
   input  logic reset,
@@ -20,9 +22,6 @@ module rsb_dma_window (
   input  logic record_job_last,
   input  logic [7:0] record_job_beats,
   output logic record_pop,
-
-  // Write address transfers, which must lead their first data beat
-  input  logic address_sent,
 
   // Staged beats
   input  logic beat_ready,
@@ -46,7 +45,6 @@ module rsb_dma_window (
   logic [6:0] windows_left;
   logic [8:0] beat;
   logic [8:0] popped;
-  logic [3:0] addresses_ahead;
 
   logic [6:0] windows_now;
   logic [8:0] beat_now;
@@ -58,7 +56,6 @@ module rsb_dma_window (
   logic window_phase;
   logic drain_phase;
   logic drain_more;
-  logic address_ok;
   logic window_go;
   logic drain_go;
   logic drain_done;
@@ -86,9 +83,8 @@ module rsb_dma_window (
   assign window_phase = record_present & record_transfer & ~draining;
   assign drain_phase = record_present & (~record_transfer | draining);
   assign drain_more = popped != job_beats;
-  assign address_ok = ~first | (addresses_ahead != 4'd0);
 
-  assign window_go = advance & window_phase & address_ok & (~need_pop | beat_ready) & ~reset_q;
+  assign window_go = advance & window_phase & (~need_pop | beat_ready) & ~reset_q;
   assign drain_go = advance & drain_phase & drain_more & beat_ready & ~reset_q;
   assign drain_done = advance & drain_phase & ~drain_more & ~reset_q;
   assign window_pop = window_go & need_pop;
@@ -134,15 +130,6 @@ module rsb_dma_window (
     end
   end
 
-  // Write addresses sent and not yet followed by data
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      addresses_ahead <= 4'd0;
-    end else begin
-      addresses_ahead <= addresses_ahead + {3'd0, address_sent} - {3'd0, window_go & first};
-    end
-  end
-
   // Strobes
   assign low_mask = first ? ({64{1'b1}} << record_first_lane) : {64{1'b1}};
   assign high_mask = last_window ? ({64{1'b1}} >> (6'd63 - record_last_lane)) : {64{1'b1}};
@@ -167,6 +154,6 @@ module rsb_dma_window (
     end
   end
 
-  assign busy = command_valid | draining | ~first | (popped != 9'd0) | (addresses_ahead != 4'd0);
+  assign busy = command_valid | draining | ~first | (popped != 9'd0);
 
 endmodule

@@ -124,7 +124,6 @@ module rsb_dma_writer
   logic address_ready;
   logic address_valid;
   logic [77:0] address_out;
-  logic address_sent;
   logic end_push;
   context_t end_context;
   logic end_ready;
@@ -357,7 +356,6 @@ module rsb_dma_writer
 
   assign hw_awvalid = address_valid & ~hold;
   assign {hw_awid, hw_awaddr, hw_awlen} = address_out;
-  assign address_sent = address_valid & hw_awready;
 
   // Job end
   rsb_dma_slice #(
@@ -391,7 +389,6 @@ module rsb_dma_writer
     .record_job_last(record_out[8]),
     .record_job_beats(record_out[7:0]),
     .record_pop(record_pop),
-    .address_sent(address_sent),
     .beat_ready(beat_ready),
     .beat_claim(beat_claim),
     .command_valid(command_valid),
