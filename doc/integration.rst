@@ -164,7 +164,8 @@ Clocks
 
 The two clocks are asynchronous, and every crossing between them is inside the block, so the
 chip's constraints need no relation between them. In the scan shift mode both clock ports run at
-10 ns under the same names.
+10 ns under the same names. Either clock may stop under the conditions of doc/interface.rst, Clocks
+and resets, which also gives the ring's answers while ``clk_core`` is stopped.
 
 The mean arrivals are sign-off's, from the signoff-6 report, and the ``make integration-ports``
 sessions read the same within 0.1 ps (240.5 ps at SS and 159.5 ps at FF). The latest sink is the
@@ -424,9 +425,8 @@ and each must stay asserted for at least 100 ns while both clocks run. That cove
 ``clk_ring`` cycles for the other domain to see it, the synchronizer and reset pipeline, and the
 clock gate latches. Every ready and valid output of a domain is low during its reset and for up
 to eight cycles of its own clock after its reset pin rises. A neighbour may present a transfer
-from the first cycle after the release, and it is taken once ready rises. The ring node ignores
-every frame that arrives during the ring reset and in the first eight ``clk_ring`` cycles after
-it.
+from the first cycle after the release. doc/interface.rst, Clocks and resets, gives the edge by
+which it is taken and the ring frames that the node may drop around a ring reset.
 
 .. list-table::
    :header-rows: 1

@@ -64,8 +64,8 @@ A reset must stay asserted for at least 100 ns while both clocks run. That cover
 reset pipeline of its own domain, and the clock gate latches. During reset, and for up to eight
 cycles of its own clock after the reset port rises, every ready and valid output of that domain
 is low, so no port accepts a transfer while the logic behind it is in reset. A source may
-present a transfer in the first cycle after the reset port rises, and it is taken once ready
-rises.
+present a transfer in the first cycle after the reset port rises, and it is taken no later than
+the ninth rising edge of its clock after the port rises.
 
 Core reset alone
    Every core-domain register returns to its reset state: all header slots, tags, write IDs and
@@ -79,9 +79,10 @@ Core reset alone
 Ring reset alone
    The ring node drops any frame in flight and any access in progress, and returns to idle. The
    core-domain registers keep their state, and a core-side access that was in progress is
-   abandoned without effect on a second access. The ring has no ready signal, so the node
-   ignores every frame that arrives during the ring reset and in the first eight ``clk_ring``
-   cycles after ``rst_ring_n`` rises.
+   abandoned without effect on a second access. The ring has no ready signal, so the node drops
+   every frame that arrives during the ring reset, may drop any frame that arrives in the first
+   eight ``clk_ring`` cycles after ``rst_ring_n`` rises, and handles every frame that arrives at
+   the ninth rising edge or later.
 
 Both together
    The union of the two.
@@ -90,6 +91,15 @@ The register access crossing uses a four-phase handshake. Each domain's synchron
 passed to the other and clears both sides of the handshake, so a reset of either domain never
 replays an old access or creates a new one. The core side takes a request only after it has seen
 the request low since its own reset.
+
+Stopped clocks. ``clk_core`` may stop only while the block is drained (``STATUS.DRAINED`` is 1,
+see Drain) or while ``rst_core_n`` is low and has been low for at least the minimum reset length.
+While it is stopped, a ring access to a core-domain register is answered with CORE_RESET if
+``rst_core_n`` is low and with TIMEOUT otherwise. Whether a write answered with TIMEOUT takes effect
+once ``clk_core`` runs again is free. An access in progress when the clock starts again may still
+be answered with TIMEOUT, and every later access is answered as usual. ``clk_ring`` may stop while
+no register access is in progress (see Register ring), and traffic on the other ports goes on
+while it is stopped.
 
 Test mode. With ``test_mode`` at 1 and ``scan_en`` at 0 the block captures as in functional mode,
 but each reset port drives its domain's reset directly and the synchronizer is bypassed. The domain
@@ -341,7 +351,8 @@ Packets and admission
 A packet is the run of beats up to and including the beat with ``rx_tlast``. The first beat's
 ``rx_tuser`` gives its receive queue and its length in bytes. The packet's counted length is
 ``64 * (beats - 1)`` plus the number of ones in the last beat's ``rx_tkeep``, and saturates at
-16,383. The header is beats 0 and 1, which hold bytes 0 to 127. The payload is everything after
+16,383. Packets longer than 16,383 bytes are not allowed, since the TUSER length cannot describe
+them. The header is beats 0 and 1, which hold bytes 0 to 127. The payload is everything after
 byte 127, and goes to the host.
 
 The block reserves staging for the payload by the TUSER length, ``R = max(0, ceil((length -
@@ -349,15 +360,21 @@ The block reserves staging for the payload by the TUSER length, ``R = max(0, cei
 these hold: a header slot is free, the doorbell queue has room, a tag is free, ``R`` staging
 beats are free, the DMA writer's job queue has room, and the drain bit and the port lock are
 clear. Until then the packet waits. Its first beat may already have been taken into the
-block's two-beat input buffer, and ``rx_tready`` stays low for the beats after it. Once
-admitted, every further beat of the packet is accepted without waiting on any of these. Admission never depends on the host, the
-descriptors or the cluster except through these resources. The sequence number of an admitted
-packet counts admitted packets from zero after reset, modulo 65,536.
+block's two-beat input buffer. If the packet has further beats, ``rx_tready`` then stays low
+until it is admitted. A waiting packet of one beat leaves the port open, so the buffer's second
+entry can take the next packet's first beat. Once admitted, every further beat of the packet is
+accepted without waiting on any of these. Admission never depends on the host, the descriptors
+or the cluster except through these resources. The sequence number of an admitted packet counts
+admitted packets from zero after reset, modulo 65,536.
 
 A packet whose queue is ``NUM_QUEUES`` or more is not admitted. All its beats are accepted and
 discarded, it takes no slot, tag, staging or sequence number, rings no doorbell, sends no
-completion, and counts in ``CNT_BAD_QUEUE``. It still waits for the drain bit and lock like any
-other packet.
+completion, and counts in ``CNT_BAD_QUEUE`` and in no other counter, whatever its length. Its
+first beat is held at the port, as every packet's is, while the drain bit or the port lock is
+set, or while a header slot, room in the doorbell queue, a tag or a DMA writer job is missing. It
+never waits for staging and takes none of these. The port learns one cycle late that a slot, a
+tag or doorbell room has run out, so one more first beat can be taken after the last one has
+been allocated.
 
 *From ECO 1 on:* a receive queue can be disabled in ``QUEUE_ENABLE`` (register ring, 0x0108). The
 enable bit of a packet's queue is read in the ``clk_core`` cycle in which the packet's first beat
@@ -365,11 +382,7 @@ is accepted on rx (``rx_tvalid`` and ``rx_tready`` both high at the rising edge)
 packet's fate then:
 
 * A packet whose queue is disabled at that edge is discarded as a packet with a bad queue number
-  is: all its beats are accepted and dropped, it takes no slot, tag, staging or sequence number,
-  rings no doorbell, sends no completion, and counts once in ``CNT_BAD_QUEUE``. Like any other
-  packet, and like a packet with a bad queue number, its first beat is still held at the port
-  while the drain bit or the lock is set, or while a header slot, a tag or a DMA writer job is
-  missing, so a disabled queue's packets are not discarded sooner than others are admitted.
+  is, and its first beat waits at the port for the same conditions (see above).
 * A packet whose queue is enabled at that edge is handled as before. If it then waits for
   admission (its first beat held in the input buffer), it waits and is admitted and delivered in
   whole even if its queue is disabled while it waits; a later enable does not rescue a packet
@@ -401,7 +414,10 @@ Doorbell
 The doorbell for a packet is queued as soon as its header has landed, that is after beat 1, or
 after the last beat if the packet has only one. The doorbell queue holds eight words and
 leaves in admission order on ``db_valid`` and ``db_data``. A header read that is issued after
-the doorbell handshake always returns the new header.
+the doorbell handshake always returns the new header. A packet's doorbell and its completion
+leave independently, so the completion can come first, and its tag can be given to a new packet
+before that doorbell is taken. Two waiting doorbells can therefore carry the same tag, and the
+sequence number is what pairs a doorbell with its completion.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +449,9 @@ Header slots and reads
 
 The header space is 64 slots of 128 bytes at byte addresses ``128 * slot``. The block chooses
 the slot of each packet from the free slots, in an order that is free, and the doorbell gives
-it. A slot stays in use until the cluster returns it on ``cr_slot``. A credit for a slot that is
+it. A slot is in use from its packet's admission, before its doorbell is taken, until the
+cluster returns it on ``cr_slot``. A credit for a slot in use frees it even before its doorbell,
+so the cluster must return only slots that its doorbells gave it. A credit for a slot that is
 not in use is counted in ``CNT_STRAY_CREDIT`` and otherwise ignored. A slot returned by a credit
 on edge ``n`` can be given to a packet that is admitted on edge ``n + 1`` or later.
 
@@ -580,13 +598,14 @@ not for it to ``ring_out`` one cycle later, unchanged except for the hop count o
      - Write data, or zero
      - Read data, or zero for a write and for any status but OK
 
-The node serves one request at a time. A request that arrives while another is in progress is
-answered at once with BUSY. A response leaves in the first cycle in which the node forwards no
-other frame. A ring-domain register answers within 4 ring cycles. A core-domain register is
-reached through the handshake and answers within 16 ring cycles. While the core is in reset the
-answer is CORE_RESET, and after 64 ring cycles without an answer from the core it is TIMEOUT.
-A write to a read-only register is ignored and answered OK. An address not in the map is
-answered with BAD_ADDRESS.
+The node serves one request at a time. An access is in progress from the cycle in which its
+request arrives until its response has left the node, and a request that arrives while another
+is in progress is answered at once with BUSY. A response leaves in the first cycle in which the
+node forwards no other frame. A ring-domain register answers within 4 ring cycles. A
+core-domain register is reached through the handshake and answers within 16 ring cycles. While
+the core is in reset the answer is CORE_RESET, and after 64 ring cycles without an answer from
+the core it is TIMEOUT. A write to a read-only register is ignored and answered OK. An address
+not in the map is answered with BAD_ADDRESS.
 
 .. list-table::
    :header-rows: 1
