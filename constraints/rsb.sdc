@@ -125,20 +125,13 @@ set_output_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_out[7]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 
 # Asynchronous resets
-# Each reset port takes the clock of its synchronizer with no delay, so that every input has
-# a clock. The bound below replaces the clocked check. It ignores clock latency, so the
-# delay counts from the clock edge at the port and not from the mean arrival at the registers.
+# The resets assert asynchronously, at the synchronizers' clears and at the AND gates of their
+# domain's ready and valid outputs, and are released through the synchronizers. Each port takes
+# its domain's clock with no delay, so the recovery check at the synchronizers and the setup
+# check at the outputs, with the output budgets, bound its wire and buffers: a fall at or before
+# an edge of the clock at the block's clock pin stops every transfer from the next edge on.
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]
-# The resets assert asynchronously, at the synchronizers' clears and at the AND gates of their
-# domain's ready and valid outputs, and are released through their own synchronizers, so the
-# port has no clock. We bound its wire and buffers to one core period instead. On the paths to
-# the outputs the bound includes the output's budget, so that a transfer is not taken at an edge
-# of the neighbour that comes one period or more after the port falls: one core period for
-# rst_core_n, one ring period for rst_ring_n, whose only gated output is ring_out_valid.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_ring_n}]
-set_max_delay -ignore_clock_latency $ring_period -from [get_ports rst_ring_n] \
-  -to [get_ports ring_out_valid]
 # Without a launch clock there is no hold relation, and the synchronizers absorb the release.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
