@@ -221,9 +221,12 @@ pins. The clock uncertainty is 28 ps for setup and 8 ps for hold on both clocks.
      - test controller
      - half the period of the chain's clock
 
-The reset ports have no budget. Each is bounded inside the block by a maximum delay of one core
-period from the pin (10 ns in the shift mode), and the open items below give what the block leaves
-of it to the top.
+The reset ports have no budget of their own. Each is timed as an input of its domain's clock with
+no delay at the pin, so the block's recovery check at its synchronizer and the setup check at each
+ready and valid output, with that output's budget, bound the wire and gates inside. A fall of the
+port at or before a rising edge of its clock at the block's clock pin therefore stops every
+transfer from the next edge on. The timing models carry these checks and arcs like any other
+input's.
 
 The slack left at each port group was read with ``make integration-ports`` on the signoff-6
 layout, with sign-off's parasitics. The asap7 kit has one set of extraction rules, so the SS and
@@ -420,7 +423,8 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_ring_n`` are active low, asserted asynchronously and released through a
-two-flop synchronizer in their own domain. At power-up both are asserted while the clocks start,
+two-flop synchronizer in their own domain. Inside the block each port clears its synchronizer and
+gates its domain's ready and valid outputs, which fall with it. At power-up both are asserted while the clocks start,
 and each must stay asserted for at least 100 ns while both clocks run. That covers two
 ``clk_ring`` cycles for the other domain to see it, the synchronizer and reset pipeline, and the
 clock gate latches. Every ready and valid output of a domain is low during its reset and for up

@@ -12,7 +12,8 @@ This document is the reference for the block's behaviour at its ports and regist
 testbench and the reference model are written from it. All ports use the AXI valid and ready
 rules: a transfer happens on a rising edge of the port's clock where both are high, a source
 never withdraws valid or changes its payload before the transfer, and ready may wait for valid.
-Every output of the block is driven from a register.
+Every output of the block is driven from a register. Each ready and valid output then passes one
+AND gate with its domain's reset port, so that it falls with the port (see Clocks and resets).
 
 Parameters
 ----------
@@ -61,9 +62,13 @@ Clocks and resets
 
 A reset must stay asserted for at least 100 ns while both clocks run. That covers two
 ``clk_ring`` cycles for the other domain's synchronizer to see it, the synchronizer and
-reset pipeline of its own domain, and the clock gate latches. During reset, and for up to eight
-cycles of its own clock after the reset port rises, every ready and valid output of that domain
-is low, so no port accepts a transfer while the logic behind it is in reset. A source may
+reset pipeline of its own domain, and the clock gate latches. Every ready and valid output of a
+domain is low from the moment its reset port falls, during reset, and for up to eight cycles of
+its own clock after the reset port rises, so no port accepts a transfer while the logic behind it
+is in reset. The logic is reset at the first rising edge of its clock after the port falls. A
+neighbour whose port falls at or before a rising edge of the clock, as that edge reaches the
+block's clock pin, sees no transfer from the next edge on (doc/integration.rst, Resets, gives the
+bound). A source may
 present a transfer in the first cycle after the reset port rises, and it is taken no later than
 the ninth rising edge of its clock after the port rises.
 
@@ -507,8 +512,12 @@ start of the buffer, and each further buffer is taken when the current one is fu
 is one AXI write burst. It ends at the end of the payload, at the end of the buffer, or at a
 4 KB boundary of the host address, whichever comes first. A segment's ``hw_awaddr`` is the
 host address of its first byte, ``hw_awlen`` covers every 64-byte aligned window that it
-touches, and ``hw_wstrb`` marks exactly its bytes. Segments go out in payload order, AW before
-or with its first W beat. W beats follow the AW order with no interleaving. Each segment takes
+touches, and ``hw_wstrb`` marks exactly its bytes. Segments go out in payload order. W beats
+follow the AW order with no interleaving, and the block never waits for ``hw_awready`` before it
+presents a burst's ``hw_wvalid``, so a burst's data may lead its address. Two addresses can wait
+for their handshake, so the data of a burst waits for an address handshake only while the
+addresses of the two bursts before it are both still waiting, and their data has then all been
+presented. Each segment takes
 a free write ID. Any unused buffer space at the end of the last buffer stays unused.
 
 Unused buffer length is never reported: the completion gives the number of payload bytes

@@ -832,7 +832,9 @@ That holds only with SLVT tree buffers and gates, while the flops stay LVT or RV
 counts in the SLVT share of at most 28%.
 
 Each reset port is asserted asynchronously and released through a two-flop synchronizer in its own
-domain, followed by one plain register. Every unit registers that reset once more and resets its
+domain, followed by a third register, and the port clears all three. Each ready and valid output
+passes an AND gate with its domain's reset port, so it falls with the port, before the reset
+reaches the units and in either mode. Every unit registers that reset once more and resets its
 control registers synchronously, so the ASAP7 scan flop, which has no reset pin, serves every register
 but the synchronizers. Datapath registers carry no reset. In test mode the synchronizer is bypassed,
 so scan controls the reset.

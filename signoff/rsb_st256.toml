@@ -90,16 +90,16 @@ reason = "OKAY and EXOKAY are both a success and SLVERR and DECERR both an error
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset_sync.release_first", "u_core_reset_sync.release_synced"]
+to = ["u_core_reset_sync.release_first", "u_core_reset_sync.release_synced", "u_core_reset_sync.release_register"]
 modes = ["func"]
-reason = "the core reset port is asserted asynchronously and released through its two-flop synchronizer"
+reason = "the core reset port clears the three synchronizer registers asynchronously and is released through the first two"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
-to = ["u_ring_reset_sync.release_first", "u_ring_reset_sync.release_synced"]
+to = ["u_ring_reset_sync.release_first", "u_ring_reset_sync.release_synced", "u_ring_reset_sync.release_register"]
 modes = ["func"]
-reason = "the ring reset port is asserted asynchronously and released through its two-flop synchronizer"
+reason = "the ring reset port clears the three synchronizer registers asynchronously and is released through the first two"
 
 [[crossing]]
 scheme = "reset"
