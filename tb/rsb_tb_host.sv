@@ -38,7 +38,13 @@ module rsb_tb_host
   logic wlast_seen;
   logic bready_seen;
 
+  // WVALID mode: the address channel is ready only beside write data
+  bit aw_ready_with_w;
+  int aw_with_w_percent;
+
   initial begin
+    aw_ready_with_w = 0;
+    aw_with_w_percent = 100;
     awready = 0;
     wready = 0;
     bvalid = 0;
@@ -85,6 +91,16 @@ module rsb_tb_host
       end
     end
     return 0;
+  endfunction
+
+  function automatic logic address_ready();
+    if (!aw_ready_with_w) begin
+      return random.chance(aw_ready_percent);
+    end
+    if (wvalid !== 1'b1) begin
+      return 0;
+    end
+    return random.chance(aw_ready_percent * aw_with_w_percent / 100);
   endfunction
 
   always @(negedge clk) begin
@@ -166,9 +182,19 @@ module rsb_tb_host
       end
       responses_pending = due_cycle.size() + burst_id.size() + int'(bvalid);
 
-      // Ready for the next edge
-      awready <= random.chance(aw_ready_percent);
-      wready <= random.chance(w_ready_percent);
+      // Ready for the next edge. A burst's first beat is taken with its address at the earliest,
+      // though the block may offer it before.
+      begin
+        logic address_next;
+        logic data_next;
+        address_next = address_ready();
+        data_next = random.chance(w_ready_percent);
+        if (wvalid === 1'b1 && burst_id.size() == 0 && !(awvalid === 1'b1 && address_next)) begin
+          data_next = 0;
+        end
+        awready <= address_next;
+        wready <= data_next;
+      end
       aw_seen = awvalid;
       awid_seen = awid;
       awaddr_seen = awaddr;
