@@ -1394,11 +1394,63 @@ module rsb_tb;
     send_random(20, NUM_QUEUES, 1, 2000);
   endtask
 
+  // One packet to a slave that raises AWREADY only while WVALID is high, holds WREADY high and
+  // answers one cycle after the last beat. Its completion must leave within the limit.
+  task automatic run_write_data_first();
+    localparam int LIMIT = 5000;
+    rsb_packet packet;
+    bit [NUM_QUEUES-1:0] queues;
+    bit with_w;
+    int percent;
+    int first;
+    longint start;
+    queues = auto_queues;
+    with_w = u_host.aw_ready_with_w;
+    percent = u_host.aw_with_w_percent;
+
+    auto_queues = '0;
+    reset_both(first);
+    first_ring_access("write data first", first);
+    u_host.aw_ready_with_w = 1;
+    u_host.aw_with_w_percent = 100;
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    latency_min = 1;
+    latency_max = 1;
+    push_descriptor(0, 64'h0000_0004_0000_0000, 4096);
+    core_cycles(20);
+    if (model.descriptors_held(0) != 1) begin
+      fail($sformatf("write data first: queue 0 holds %0d descriptors", model.descriptors_held(0)));
+    end
+
+    packet = make_packet(0, 1000, 1000);
+    ingress.push_back(packet);
+    start = core_cycle;
+    while (packet.completion_seen_edge == NEVER && core_cycle - start < LIMIT) begin
+      core_cycles(1);
+    end
+    if (packet.completion_seen_edge == NEVER) begin
+      fail($sformatf("write data first: no completion %0d cycles after %s was sent, with %0d addresses and %0d bursts taken, hw_awvalid %b, hw_wvalid %b",
+                     LIMIT, packet.name(), model.segment_count, bursts_written, hw_awvalid, hw_wvalid));
+    end
+    if (packet.last_edge - packet.arrival_edge != 15 || packet.segments != 1) begin
+      fail($sformatf("write data first: beats on edges %0d to %0d, %0d segments", packet.arrival_edge,
+                     packet.last_edge, packet.segments));
+    end
+    wait_quiet("write data first");
+
+    defaults();
+    u_host.aw_ready_with_w = with_w;
+    u_host.aw_with_w_percent = percent;
+    auto_queues = queues;
+  endtask
+
   // Per-queue order: long before short, releases racing, random traffic
   task automatic run_order();
     int stalled;
     longint beats;
     watchdog_ns = 300_000.0;
+    run_write_data_first();
     core_cycles(400);
 
     latency_min = 300;
@@ -1559,6 +1611,7 @@ module rsb_tb;
       "drain": run_drain();
       "bist": run_bist();
       "order": run_order();
+      "write_data_first": run_write_data_first();
       "stress": run_stress();
       default: fail($sformatf("no run named %s", test));
     endcase
