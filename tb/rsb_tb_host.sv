@@ -38,13 +38,13 @@ module rsb_tb_host
   logic wlast_seen;
   logic bready_seen;
 
-  // WVALID mode: the address channel is ready only beside write data
+  // WVALID mode (+aw_ready_with_w): the address channel is ready only beside write data
   bit aw_ready_with_w;
   int aw_with_w_percent;
 
   initial begin
-    aw_ready_with_w = 0;
-    aw_with_w_percent = 100;
+    aw_ready_with_w = $test$plusargs("aw_ready_with_w");
+    aw_with_w_percent = 60;
     awready = 0;
     wready = 0;
     bvalid = 0;
