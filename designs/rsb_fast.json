@@ -81,7 +81,7 @@
       "+test=drain",
       "+test=bist",
       "+test=order",
-      "+test=order +seed=7",
+      "+test=order +seed=7 +aw_ready_with_w",
       "+test=stress"
     ]
   },

@@ -32,7 +32,7 @@ total time grows by the queue_enable test alone, whichever run carries it.
    end
  
    always @(posedge clk_core) begin
-@@ -1891,16 +1895,79 @@
+@@ -1943,16 +1947,80 @@
      queue_random(20, NUM_QUEUES, 1, 2000);
    endtask
  
@@ -57,6 +57,7 @@ total time grows by the queue_enable test alone, whichever run carries it.
 +      "drain": run_drain();
 +      "bist": run_bist();
 +      "order": run_order();
++      "write_data_first": run_write_data_first();
 +      "stress": run_stress();
 +      "queue_enable": run_queue_enable();
 +      default: fail($sformatf("no run named %s", test));
@@ -114,7 +115,7 @@ total time grows by the queue_enable test alone, whichever run carries it.
      model = new();
      clear_counts();
      defaults();
-@@ -1927,24 +1994,20 @@
+@@ -1979,25 +2047,20 @@
      if (test != "errors") begin
        auto_queues = '1;
      end
@@ -129,6 +130,7 @@ total time grows by the queue_enable test alone, whichever run carries it.
 -      "drain": run_drain();
 -      "bist": run_bist();
 -      "order": run_order();
+-      "write_data_first": run_write_data_first();
 -      "stress": run_stress();
 -      "queue_enable": run_queue_enable();
 -      default: fail($sformatf("no run named %s", test));

@@ -108,7 +108,7 @@
        if (in_flight.size() != 0) begin
 --- a/tb/rsb_tb.sv
 +++ b/tb/rsb_tb.sv
-@@ -1512,6 +1512,385 @@
+@@ -1564,6 +1564,385 @@
      send_mixed(count - count / 2, 3, 5);
    endtask
  
@@ -494,9 +494,9 @@
    // Run selection
    initial begin
      string test;
-@@ -1560,6 +1939,7 @@
-       "bist": run_bist();
+@@ -1613,6 +1992,7 @@
        "order": run_order();
+       "write_data_first": run_write_data_first();
        "stress": run_stress();
 +      "queue_enable": run_queue_enable();
        default: fail($sformatf("no run named %s", test));
