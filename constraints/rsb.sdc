@@ -132,7 +132,8 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 # an edge of the clock at the block's clock pin stops every transfer from the next edge on.
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]
-# Without a launch clock there is no hold relation, and the synchronizers absorb the release.
+# A reset's fall has no relation to the edge that its input delay names, so it has no hold
+# check, and the synchronizers absorb the release.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # Crossings between clk_core and clk_ring

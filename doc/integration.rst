@@ -225,8 +225,7 @@ The reset ports have no budget of their own. Each is timed as an input of its do
 no delay at the pin, so the block's recovery check at its synchronizer and the setup check at each
 ready and valid output, with that output's budget, bound the wire and gates inside. A fall of the
 port at or before a rising edge of its clock at the block's clock pin therefore stops every
-transfer from the next edge on. The timing models carry these checks and arcs like any other
-input's.
+transfer from the next edge on.
 
 The slack left at each port group was read with ``make integration-ports`` on the signoff-6
 layout, with sign-off's parasitics. The asap7 kit has one set of extraction rules, so the SS and
@@ -423,14 +422,23 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_ring_n`` are active low, asserted asynchronously and released through a
-two-flop synchronizer in their own domain. Inside the block each port clears its synchronizer and
-gates its domain's ready and valid outputs, which fall with it. At power-up both are asserted while the clocks start,
+two-flop synchronizer in their own domain. At power-up both are asserted while the clocks start,
 and each must stay asserted for at least 100 ns while both clocks run. That covers two
 ``clk_ring`` cycles for the other domain to see it, the synchronizer and reset pipeline, and the
-clock gate latches. Every ready and valid output of a domain is low during its reset and for up
-to eight cycles of its own clock after its reset pin rises. A neighbour may present a transfer
-from the first cycle after the release. doc/interface.rst, Clocks and resets, gives the edge by
-which it is taken and the ring frames that the node may drop around a ring reset.
+clock gate latches. Every ready and valid output of a domain is low from the fall of its reset
+pin, during its reset and for up to eight cycles of its own clock after the pin rises. A neighbour
+may present a transfer from the first cycle after the release. doc/interface.rst, Clocks and
+resets, gives the edge by which it is taken and the ring frames that the node may drop around a
+ring reset.
+
+Each ready and valid output passes an AND gate with its domain's reset pin, so it falls with the
+pin at any time in the cycle, while the logic behind it is reset by the third edge. A fall at or
+before a rising edge of the clock at the block's clock pin stops every transfer from the next
+edge on (Port budgets gives the bound). A neighbour that stays out of reset sees the outputs fall
+within the cycle of a later fall, so the transfer at the first edge after it may be taken on its
+side and is then lost in the block's reset: for a reset of one domain alone, its neighbours
+present no transfer in the cycle of the fall, or count that one as lost. On ``ring_out`` the
+next node may or may not take the frame that was leaving in that cycle.
 
 .. list-table::
    :header-rows: 1

@@ -65,10 +65,10 @@ A reset must stay asserted for at least 100 ns while both clocks run. That cover
 reset pipeline of its own domain, and the clock gate latches. Every ready and valid output of a
 domain is low from the moment its reset port falls, during reset, and for up to eight cycles of
 its own clock after the reset port rises, so no port accepts a transfer while the logic behind it
-is in reset. The logic is reset at the first rising edge of its clock after the port falls. A
-neighbour whose port falls at or before a rising edge of the clock, as that edge reaches the
-block's clock pin, sees no transfer from the next edge on (doc/integration.rst, Resets, gives the
-bound). A source may
+is in reset. The logic behind them is reset synchronously, by the third rising edge of its clock
+after the port falls. A fall at or before a rising edge of the clock at the block's clock pin
+stops every transfer from the next edge on, and a transfer at the first edge after a later fall
+may be taken by the neighbour and lost in the reset (doc/integration.rst, Resets). A source may
 present a transfer in the first cycle after the reset port rises, and it is taken no later than
 the ninth rising edge of its clock after the port rises.
 
@@ -514,10 +514,10 @@ is one AXI write burst. It ends at the end of the payload, at the end of the buf
 host address of its first byte, ``hw_awlen`` covers every 64-byte aligned window that it
 touches, and ``hw_wstrb`` marks exactly its bytes. Segments go out in payload order. W beats
 follow the AW order with no interleaving, and the block never waits for ``hw_awready`` before it
-presents a burst's ``hw_wvalid``, so a burst's data may lead its address. Two addresses can wait
-for their handshake, so the data of a burst waits for an address handshake only while the
-addresses of the two bursts before it are both still waiting, and their data has then all been
-presented. Each segment takes
+presents that burst's ``hw_wvalid``, so a burst's data may lead its address. Two addresses can
+wait for their handshake, so the data of a burst waits for an earlier burst's address handshake
+while the addresses of the two bursts before it are both still waiting. A slave that has taken an
+earlier burst's data must therefore accept that burst's address without waiting for more data. Each segment takes
 a free write ID. Any unused buffer space at the end of the last buffer stays unused.
 
 Unused buffer length is never reported: the completion gives the number of payload bytes

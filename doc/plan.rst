@@ -832,9 +832,11 @@ That holds only with SLVT tree buffers and gates, while the flops stay LVT or RV
 counts in the SLVT share of at most 28%.
 
 Each reset port is asserted asynchronously and released through a two-flop synchronizer in its own
-domain, followed by a third register, and the port clears all three. Each ready and valid output
-passes an AND gate with its domain's reset port, so it falls with the port, before the reset
-reaches the units and in either mode. Every unit registers that reset once more and resets its
+domain, followed by one plain register. Each ready and valid output passes an AND gate with its
+domain's reset port, so it falls with the port in either mode, while the units are reset
+synchronously two or three edges later. We keep the reset synchronous inside, since an
+asynchronous fall carried into the units' reset logic and clock gate enables would reach their D
+and enable pins at any time in the cycle, untimed. Every unit registers that reset once more and resets its
 control registers synchronously, so the ASAP7 scan flop, which has no reset pin, serves every register
 but the synchronizers. Datapath registers carry no reset. In test mode the synchronizer is bypassed,
 so scan controls the reset.
@@ -1101,6 +1103,14 @@ Changes after the freeze:
    * - The DMA writer's staging read FIFO has five entries instead of six
      - The review of the cell count against the plan derived every store's depth from the loop it
        covers (Sizes), and this FIFO's loop is five cycles. It saves 512 flops.
+   * - The window sequencer no longer counts accepted write addresses before a segment's first
+       window; the cutter pushes each segment's record with its address, so the data may lead the
+       address on the host bus
+     - A host slave that raises ``hw_awready`` only beside ``hw_wvalid``, which AXI4 allows
+       (A3.3.1), deadlocked the block with one packet.
+   * - Every ready and valid output is ANDed with its domain's reset port
+     - A transfer presented as a reset port fell was still taken one or two edges later and lost
+       in the reset: a header read taken that way was never answered.
 
 Scan
 ----

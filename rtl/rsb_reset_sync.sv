@@ -1,4 +1,4 @@
-// Reset synchronizer with a registered, active-high output that asserts asynchronously
+// Reset synchronizer with a registered, active-high synchronous output
 module rsb_reset_sync (
   input  logic clk,
   input  logic reset_n,
@@ -10,18 +10,19 @@ module rsb_reset_sync (
   logic release_synced;
   logic release_register;
 
-  // Asynchronous assertion, synchronous release: all three registers clear as the port falls, so
-  // the reset reaches the units before the next clock edge
+  // Asynchronous assertion, synchronous release
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       release_first <= 1'b0;
       release_synced <= 1'b0;
-      release_register <= 1'b0;
     end else begin
       release_first <= 1'b1;
       release_synced <= release_first;
-      release_register <= release_synced;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    release_register <= release_synced;
   end
 
   // Scan drives the reset straight from the port in test mode. The select is a kept cell, so

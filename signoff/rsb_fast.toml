@@ -77,16 +77,16 @@ reason = "OKAY and EXOKAY are both a success and SLVERR and DECERR both an error
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset_sync.release_first", "u_core_reset_sync.release_synced", "u_core_reset_sync.release_register"]
+to = ["u_core_reset_sync.release_first", "u_core_reset_sync.release_synced"]
 modes = ["func"]
-reason = "the core reset port clears the three synchronizer registers asynchronously and is released through the first two"
+reason = "the core reset port is asserted asynchronously, at its two-flop synchronizer and at the AND gates of its domain's ready and valid outputs, and released through the synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
-to = ["u_ring_reset_sync.release_first", "u_ring_reset_sync.release_synced", "u_ring_reset_sync.release_register"]
+to = ["u_ring_reset_sync.release_first", "u_ring_reset_sync.release_synced"]
 modes = ["func"]
-reason = "the ring reset port clears the three synchronizer registers asynchronously and is released through the first two"
+reason = "the ring reset port is asserted asynchronously, at its two-flop synchronizer and at the AND gates of its domain's ready and valid outputs, and released through the synchronizer"
 
 [[crossing]]
 scheme = "reset"
