@@ -7,8 +7,8 @@ SHELL := /bin/bash
 # Speed grade: GRADE=base, the default, is the 1.0625 GHz grade in build/; GRADE=fast is the
 # 1.15 GHz grade in build/fast. Each has its own configuration, design description and sign-off
 # name, and the constraints read the grade from RSB_GRADE. GRADE=eco1 is ECO 1 of the 1.0625 GHz
-# grade in build/eco1: the RTL and bench patched by eco/, and its layout a metal-only change of
-# the grade's routed database (eco/eco.mk). GRADE=compact is the derivative of the 1.0625 GHz grade in
+# grade in build/eco1: the RTL and bench patched by eco/, laid out anew in the released outline
+# (eco/eco.mk). GRADE=compact is the derivative of the 1.0625 GHz grade in
 # a smaller outline (doc/plan.rst, Compact outline) in build/compact: ECO 1's patched RTL, laid out
 # anew, with the layout settings of its outline (RSB_OUTLINE, flow/settings.tcl). GRADE=st256 is the
 # derivative of the compact one whose staging store is four 256x256 macros (doc/plan.rst, Staging in
@@ -75,7 +75,7 @@ include flow/integration.mk
 include eco/eco.mk
 include scripts/gate_bench.mk
 
-.PHONY: help layout-picture ci ci-function ci-grade ci-eco ci-compact ci-st256 ci-equiv eco-signoff signoff-run bench mutants coverage lock early signoff clean
+.PHONY: help layout-picture ci ci-function ci-grade ci-eco ci-compact ci-st256 ci-equiv signoff-run bench mutants coverage lock early signoff clean
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -175,23 +175,17 @@ layout-picture:
 
 # Whole sign-off: the layout from the committed files, the command, the hand-off views, then the
 # project's own checks
-# make signoff of the 1.0625 GHz grade goes on to ECO 1 on its database (GRADE=eco1)
 SIGNOFF_STEPS := gds signoff-run views checks check-cases
-ifeq ($(GRADE),base)
-SIGNOFF_STEPS += eco-signoff
-else ifeq ($(GRADE),fast)
+ifeq ($(GRADE),fast)
 # The 1.15 GHz database is handed off: its views are compared with it, and the writer's models
 # without flow/views_arcs.tcl must fail there
 SIGNOFF_STEPS := gds signoff-run views views-compare views-compare-arcs-case checks check-cases
-else ifeq ($(GRADE),eco1)
-# ECO 1 adds the project's equivalence proof of its netlist against the patched RTL and its bad inputs
-SIGNOFF_STEPS := eco-src synth gds signoff-run views views-compare views-compare-arcs-case checks check-cases equiv equiv-case \
-  gate-queue-enable gate-queue-enable-case
 endif
 
-# The compact derivatives build the released grade's layout first, which its frozen table compares
-# the ports and each side's pin order against, then its own from the patched RTL
-ifneq ($(filter compact st256,$(GRADE)),)
+# ECO 1 and the compact derivatives build the released grade's layout first, which their frozen
+# tables compare the ports and pins against, then their own from the patched RTL, with the
+# project's equivalence proof and the ECO's own bench run on the final netlist
+ifneq ($(filter eco1 compact st256,$(GRADE)),)
 SIGNOFF_STEPS := released-gds eco-src synth gds signoff-run views views-compare checks check-cases equiv equiv-case gate-queue-enable gate-queue-enable-case
 endif
 # The derivative with 256x256 staging macros adds the bad input of its BIST numbering,
@@ -206,9 +200,6 @@ signoff:
 .PHONY: released-gds
 released-gds:
 	$(MAKE) --no-print-directory GRADE=base gds
-
-eco-signoff:
-	$(MAKE) --no-print-directory GRADE=eco1 signoff
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=

@@ -1,8 +1,8 @@
 # ECO 1 of the 1.0625 GHz grade (GRADE=eco1, build/eco1)
 #
 # The ECO's RTL, reference model and bench are copies of rtl/ and tb/ with the patches in eco/
-# applied; rtl/ and tb/ stay as released. Its layout is a metal-only change of the grade's routed
-# database with its spare cells.
+# applied; rtl/ and tb/ stay without it. Its layout is made anew from that RTL in the released
+# outline, with the same flow as the grade.
 
 # The compact derivative (GRADE=compact) takes the same patches into its own build folder, and
 # eco/compact_tb.patch on top of them for its bench
@@ -52,7 +52,7 @@ eco-design:
 eco-bench: $(ECO_BUILD)/src/applied
 	signoff run signoff/rsb_eco1.toml --only lock,design,bench --out $(ECO_BUILD)/signoff-bench
 
-# The ECO from any grade's command line: the patched RTL's synthesis, then the layout
+# The ECO's layout from any grade's command line: the patched RTL's synthesis, then the layout
 .PHONY: eco
 eco:
 	$(MAKE) --no-print-directory GRADE=eco1 synth gds
@@ -60,24 +60,6 @@ eco:
 ifneq ($(filter eco1 compact st256,$(GRADE)),)
 # Synthesis of the patched copy, with the release's script and settings
 $(SYNTH_DIR)/inputs.sha: $(ECO_BUILD)/src/applied
-endif
-
-ifeq ($(GRADE),eco1)
-
-# The start: the 1.0625 GHz grade's routed database with its spare cells, and its chain order
-ECO_START := build/flow/6_final.odb
-ECO_START_ORDER := build/flow/scan_chains.txt
-
-.PHONY: eco-start
-eco-start:
-	$(MAKE) --no-print-directory GRADE=base gds
-
-$(FLOW_DIR)/eco1.sha: eco-start flow-stamps $(SYNTH_DIR)/$(TOP).v
-	$(call content_stamp,$(ECO_START) $(ECO_START_ORDER) $(SYNTH_DIR)/$(TOP).v eco/eco1_gates.tcl flow/eco1.tcl flow/settings.tcl flow/load.tcl flow/stage_report.tcl $(FLOW_SDC),$(CELL_LIBS_FAST))
-
-# The metal-only change, which writes the final database, DEF, netlist and chain order
-$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/eco1.sha $(MACRO_LIBS)
-	$(call layout_run,flow/eco1.tcl,$(FLOW_DIR)/eco1.log,ECO_START=$(ECO_START) ECO_GATES=eco/eco1_gates.tcl ECO_SCAN_ORDER=$(ECO_START_ORDER) ECO_SYNTH=$(SYNTH_DIR)/$(TOP).v)
 endif
 
 # The patched copies come from the applied patches

@@ -71,8 +71,8 @@ SPARES_DB ?= $(FLOW_DIR)/6_final.odb
 
 .PHONY: spares-report spares-case
 
-# An ECO's spare flops renamed to its registers' names count as spares in use
-SPARES_RENAMED := $(if $(filter eco1,$(GRADE)),$(FLOW_DIR)/eco1_registers.txt)
+# A metal-only ECO's list of spare flops renamed to its registers' names, which count as in use
+SPARES_RENAMED ?=
 
 spares-report:
 	@mkdir -p $(SPARES_DIR)

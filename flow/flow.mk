@@ -123,9 +123,6 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sha $(FLOW_DIR)/cts.odb
 
 route: $(FLOW_DIR)/route.odb
 
-# The grade's final database comes from the routed repair below; ECO 1 (GRADE=eco1) makes its own
-# in eco/eco.mk
-ifneq ($(GRADE),eco1)
 # ECO on the routed database, which writes the final database and DEF. ECO_SPEF_DIR may name
 # the parasitics folder of a sign-off run.
 ECO_SPEF_DIR ?=
@@ -135,8 +132,6 @@ $(FLOW_DIR)/eco.sha: $(FLOW_DIR)/route.sha flow-stamps
 
 $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/eco.sha $(FLOW_DIR)/route.odb
 	$(call layout_run,flow/eco.tcl,$(FLOW_DIR)/eco.log,ECO_SPEF_DIR=$(ECO_SPEF_DIR))
-
-endif
 
 timing-eco: $(FLOW_DIR)/6_final.def
 
@@ -173,8 +168,7 @@ flow-check-cases: $(FLOW_DIR)/place.odb
 # final layout into another folder
 PICTURE_DEF ?= $(FLOW_DIR)/6_final.def
 PICTURE_DIR ?= $(FLOW_DIR)
-# An ECO's spare flops under their registers' names are drawn as spares in use
-PICTURE_RENAMED ?= $(if $(filter eco1,$(GRADE)),$(FLOW_DIR)/eco1_registers.txt)
+PICTURE_RENAMED ?=
 
 flow-picture: $(FLOW_DIR)/place.odb
 	@echo "flow/picture.tcl > $(FLOW_DIR)/picture.log"

@@ -14,7 +14,7 @@ GATE_BENCH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
 # ECO 1's write strobe gate made its dual. The compact derivatives are laid out from the patched RTL
 # and have no gate of that name, so their bad input loses the writes to one enable bit instead.
-GATE_BENCH_CASE ?= tests/cases/$(if $(filter compact st256,$(GRADE)),gate_bench_enable_bit,equiv_eco1_write_strobe).tcl
+GATE_BENCH_CASE ?= tests/cases/gate_bench_enable_bit.tcl
 
 # $(call gate_bench_run,NETLIST,FOLDER,OPTIONS)
 gate_bench_run = env $(CHECK_ENV) scripts/gate_bench.py --netlist $(1) --bench $(GATE_BENCH_FILES) \

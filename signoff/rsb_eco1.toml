@@ -1,6 +1,5 @@
 # ECO 1 of the 1.0625 GHz grade: the RTL, model and bench patched by eco/ (copies in build/eco1/src),
-# and the layout a metal-only change of the grade's routed database with its spare cells
-# (flow/eco1.tcl). Everything below the frozen table and goals is as in rsb.toml.
+# laid out anew in the released outline. Everything below the frozen table is as in rsb.toml.
 include = ["signoff/rsb_eco1.limits.toml", "signoff/rsb.sources.toml"]
 design = "designs/rsb_eco1.json"
 patience = 3
@@ -17,34 +16,12 @@ files = ["build/eco1/src/tb/rsb_memory_fault_pkg.sv", "build/eco1/src/tb/rsb_ref
 plusargs = ["+test=queue_enable"]
 timescale = "1ns/1ps"
 
-# The ECO starts from the grade's routed database and may change metal only. The start is that
-# database's DEF, since sign-off's reader takes no database of the place-and-route tool's newer
-# schema.
+# The ECO's RTL is laid out anew with the grade's flow, in the released outline, so it keeps the
+# released block's ports, their pins and each side's order, and the outline.
 [frozen]
 start = "build/flow/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "ECO 1 is made in metal alone: every cell, spare cells and fill included, stays as placed, and the ports, their pins and the outline stay"
-
-# The 23 spare flops that implement the ECO's registers are renamed in place to those registers'
-# names (same master, site and orientation), so that equivalence pairs them by name. The frozen
-# table's base_layers still holds every cell below metal where it was; the goals count a renamed
-# cell as one removed and one added, so each allows the 23 renamed flops and no more
-# (build/eco1/flow/eco1_registers.txt lists them).
-[[goal]]
-figure = "cells_added"
-max = 23
-
-[[goal]]
-figure = "cells_removed"
-max = 23
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "ECO 1 keeps the released block's ports, their pins and each side's pin order, and its outline; cells and wires are laid out anew"
 
 # One SDC for both modes, which reads its mode from SIGNOFF_MODE
 [[mode]]
@@ -112,16 +89,16 @@ reason = "OKAY and EXOKAY are both a success and SLVERR and DECERR both an error
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset_sync.release_first", "u_core_reset_sync.release_synced", "u_core_reset_sync.release_register"]
+to = ["u_core_reset_sync.release_first", "u_core_reset_sync.release_synced"]
 modes = ["func"]
-reason = "the core reset port clears the three synchronizer registers asynchronously and is released through the first two"
+reason = "the core reset port is asserted asynchronously, at its two-flop synchronizer and at the AND gates of its domain's ready and valid outputs, and released through the synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
-to = ["u_ring_reset_sync.release_first", "u_ring_reset_sync.release_synced", "u_ring_reset_sync.release_register"]
+to = ["u_ring_reset_sync.release_first", "u_ring_reset_sync.release_synced"]
 modes = ["func"]
-reason = "the ring reset port clears the three synchronizer registers asynchronously and is released through the first two"
+reason = "the ring reset port is asserted asynchronously, at its two-flop synchronizer and at the AND gates of its domain's ready and valid outputs, and released through the synchronizer"
 
 [[crossing]]
 scheme = "reset"
