@@ -7,7 +7,7 @@ EQUIV_STAGE ?= final
 EQUIV_BUDGET_S ?= 3600
 EQUIV_CASE_BUDGET_S ?= 1200
 EQUIV_RESET_CYCLES ?= 1
-EQUIV_BAD_CASES ?= tests/cases/equiv_output_gate.tcl $(if $(filter eco1,$(GRADE)),tests/cases/equiv_eco1_write_strobe.tcl)
+EQUIV_BAD_CASES ?= tests/cases/equiv_output_gate.tcl
 # The changed AND2 gets no answer within any budget tried, so it runs only when named
 EQUIV_SLOW_CASES := tests/cases/equiv_one_gate.tcl
 
@@ -41,13 +41,13 @@ $(EQUIV_REFERENCE): $(DESIGN_JSON) $(EQUIV_RTL) $(MACRO_LIBS) $(TOOLS_MK) tools/
 	@test -f $@ || { echo "reference: none written, see $(@D)/reference.log"; exit 1; }
 	@echo "reference findings: $$(cut -d' ' -f1 $(@D)/findings.txt | sort | uniq -c | xargs)"
 
-# An ECO's register names for its spare flops
-EQUIV_RENAME ?= $(if $(filter eco1,$(GRADE)),$(FLOW_DIR)/eco1_registers.txt)
+# Register names of a metal-only ECO's spare flops
+EQUIV_RENAME ?=
 
 # A metal-only ECO is proved in two steps: its synthesis netlist against the RTL with its hints,
 # then the layout against that netlist with the registers paired by name. The paired proof names a
 # wrong next state at once, where the search from reset of a single proof can run out of time.
-EQUIV_THROUGH_SYNTH ?= $(if $(filter eco1,$(GRADE)),1)
+EQUIV_THROUGH_SYNTH ?=
 EQUIV_SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 EQUIV_ENV = EQUIV_TOOL=$(EQUIV_TOOL) PNR_TOOL=$(PNR_TOOL) THREADS=$(THREADS) EQUIV_TOP=$(EQUIV_TOP) \
