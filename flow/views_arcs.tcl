@@ -299,7 +299,8 @@ proc port_figures {name} {
             error "views: a check of $name has no clock"
           }
           set clock [dict get $::clock_port_of [get_name [$path_end target_clk]]]
-          set role [$path_end check_role]
+          # The writer holds a reset pin's recovery and removal as setup and hold tables
+          set role [string map {recovery setup removal hold} [$path_end check_role]]
           set latency [$path_end target_clk_delay]
           if {$delay eq "max"} {
             set value [expr {$data - $latency + [$path_end margin] - [$path_end check_crpr]}]
