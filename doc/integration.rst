@@ -1011,28 +1011,10 @@ Open items
   output unknown after reset on the RTL or on the final netlist, and its scan shift, layout
   targets and power targets passed there too. Each of these checks also failed its bad inputs, as
   it should (the run's check-cases step).
-* A Liberty model cannot carry the reset ports' bound into the block. It times a reset pin as a
-  check against the clock with the clock tree's latency taken off, so at the top the bound looks
-  easier than it is. The top must bound its wire to each reset pin by what the block leaves of
-  the core period, measured from the pin with an ideal edge in the functional mode
-  (runs/views-4.rst):
-
-  .. list-table::
-     :header-rows: 1
-
-     * - Port
-       - Block, worst path from the pin, SS / FF (ps)
-       - Left for the top of 941.2 ps, SS / FF (ps)
-     * - ``rst_core_n``
-       - 238.2 / 123.0
-       - 703.0 / 818.2
-     * - ``rst_ring_n``
-       - 29.1 / 16.4
-       - 912.1 / 924.8
-
-  In the shift mode the pins drive their domains' registers directly. That bound of 10 ns was not
-  measured on the signoff-6 layout. On signoff-5 the block took at most 867.5 ps (``rst_core_n``)
-  and 1,469.8 ps (``rst_ring_n``) of it at SS.
+* Each reset pin is timed as an input of its domain's clock. The timing models hold its check at
+  the synchronizer, a recovery check in the block, as a setup table of the pin, and its paths to
+  the domain's ready and valid outputs as arcs, and ``make views-compare`` compares both with the
+  block like any other input's.
 * The written constraints of release 1.1 (``rsb_func.sdc``, ``rsb_shift.sdc``) counted the port
   budgets from one reference register chosen with both corners loaded, which gave the ring inputs
   4.5 ps more setup slack at SS than the project's constraints (runs/views-4.rst). The views now

@@ -74,7 +74,8 @@ proc port_figures {port} {
           set kind through_$delay
           set value $data_delay
         } elseif {[$path_end is_check]} {
-          set kind [$path_end check_role]
+          # A model holds a reset pin's recovery and removal as setup and hold
+          set kind [string map {recovery setup removal hold} [$path_end check_role]]
           set latency [$path_end target_clk_delay]
           set crpr [$path_end check_crpr]
           if {$delay eq "max"} {
@@ -167,7 +168,7 @@ proc write_index_figures {points file reread} {
       set worst ""
       foreach path_end [find_timing_paths -${edge}_from [get_ports $pin] -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
         if {![$path_end is_check] || [$path_end is_path_delay] || [$path_end target_clk] eq "NULL"} continue
-        if {[$path_end check_role] ne $role || [dict get $clock_port_of [get_name [$path_end target_clk]]] ne $clock} continue
+        if {[string map {recovery setup removal hold} [$path_end check_role]] ne $role || [dict get $clock_port_of [get_name [$path_end target_clk]]] ne $clock} continue
         set data [expr {[$path_end data_arrival_time] - [[[$path_end path] start_path] arrival]}]
         set latency [$path_end target_clk_delay]
         if {$delay eq "max"} {
