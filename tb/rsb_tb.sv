@@ -103,10 +103,20 @@ module rsb_tb;
 
   rsb dut (.*);
 
-  // Neighbours
+  // Neighbours, which a core reset alone leaves running. The parser takes a beat on the rx_tready
+  // that it sampled at the falling edge, which a reset port can take low before the rising edge, and
+  // expects no stall in mid-packet, so it is left running only while rx_tready is low anyway.
+  bit neighbours_running;
+  bit parser_running;
+  logic neighbours_rst_n;
+  logic parser_rst_n;
+
+  assign neighbours_rst_n = rst_core_n | neighbours_running;
+  assign parser_rst_n = rst_core_n | parser_running;
+
   rsb_tb_parser u_parser (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(parser_rst_n),
     .tvalid(rx_tvalid),
     .tready(rx_tready),
     .tdata(rx_tdata),
@@ -117,7 +127,7 @@ module rsb_tb;
 
   rsb_tb_host u_host (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(neighbours_rst_n),
     .awvalid(hw_awvalid),
     .awready(hw_awready),
     .awid(hw_awid),
@@ -136,7 +146,7 @@ module rsb_tb;
 
   rsb_tb_cluster u_cluster (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(neighbours_rst_n),
     .db_valid(db_valid),
     .db_ready(db_ready),
     .db_data(db_data),
@@ -158,7 +168,7 @@ module rsb_tb;
 
   rsb_tb_pusher u_pusher (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(neighbours_rst_n),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc_data(desc_data),
@@ -229,13 +239,23 @@ module rsb_tb;
   int ring_forwards;
   bit [63:0] forward_frame[$];
   longint forward_cycle[$];
+  bit forward_optional[$];
   int next_tag;
+
+  // Frames for other nodes in every free ring cycle, which go on during a ring reset. The node may
+  // ignore a frame that arrives up to ring edge ring_optional_until.
+  bit ring_stream;
+  longint ring_optional_until;
+  int stream_count;
 
   initial begin
     ring_in_valid = 0;
     ring_in_data = '0;
     ring_forwards = 0;
     next_tag = 0;
+    ring_stream = 0;
+    ring_optional_until = -1;
+    stream_count = 0;
     foreach (ring_waiting[i]) begin
       ring_waiting[i] = 0;
       ring_answered[i] = 0;
@@ -246,14 +266,40 @@ module rsb_tb;
     end
   end
 
+  // Stream frames carry their count. Requests for this node go out only in reset, where any answer
+  // to them is a fault.
+  function automatic bit [63:0] stream_frame(bit in_reset);
+    stream_count++;
+    if (in_reset && stream_count % 4 == 1) begin
+      return {2'd0, 6'd0, 1'b1, 7'(stream_count), REG_RING_ID, 32'(stream_count)};
+    end
+    if (stream_count % 4 == 3) begin
+      return {2'd2, 6'd0, 1'b1, 7'(stream_count), 16'h0100, 32'(stream_count)};
+    end
+    return {1'b0, stream_count[0], 6'(1 + stream_count % 5), 1'b1, 7'(stream_count), 16'h0101, 32'(stream_count)};
+  endfunction
+
   // A frame driven on a falling edge is taken on the next rising edge and forwarded on that edge
   always @(negedge clk_ring) begin
     if (!rst_ring_n) begin
-      ring_in_valid <= 0;
+      if (ring_stream) begin
+        ring_in_valid <= 1;
+        ring_in_data <= stream_frame(1);
+      end
+      else begin
+        ring_in_valid <= 0;
+      end
       forward_frame.delete();
       forward_cycle.delete();
+      forward_optional.delete();
     end
     else begin
+      while (forward_frame.size() > 0 && forward_optional[0] &&
+             (forward_cycle[0] < ring_cycle || (forward_cycle[0] == ring_cycle && ring_out_valid !== 1'b1))) begin
+        void'(forward_frame.pop_front());
+        void'(forward_cycle.pop_front());
+        void'(forward_optional.pop_front());
+      end
       if (ring_out_valid === 1'b1) begin
         if (forward_frame.size() > 0 && forward_cycle[0] == ring_cycle) begin
           if (ring_out_data !== forward_frame[0]) begin
@@ -261,6 +307,7 @@ module rsb_tb;
           end
           void'(forward_frame.pop_front());
           void'(forward_cycle.pop_front());
+          void'(forward_optional.pop_front());
           ring_forwards++;
         end
         else if (ring_out_data[63] && !ring_out_data[55] && ring_waiting[ring_out_data[54:48]] &&
@@ -277,18 +324,20 @@ module rsb_tb;
         fail($sformatf("ring frame %h not forwarded in ring cycle %0d", forward_frame[0], forward_cycle[0]));
       end
 
-      if (ring_queue.size() > 0) begin
+      if (ring_queue.size() > 0 || ring_stream) begin
         bit [63:0] frame;
-        frame = ring_queue.pop_front();
+        frame = ring_queue.size() > 0 ? ring_queue.pop_front() : stream_frame(0);
         ring_in_valid <= 1;
         ring_in_data <= frame;
         if (frame[63]) begin
           forward_frame.push_back(frame);
           forward_cycle.push_back(ring_cycle + 1);
+          forward_optional.push_back(ring_cycle + 1 <= ring_optional_until);
         end
         else if (frame[61:56] != 0) begin
           forward_frame.push_back({frame[63:62], frame[61:56] - 6'd1, frame[55:0]});
           forward_cycle.push_back(ring_cycle + 1);
+          forward_optional.push_back(ring_cycle + 1 <= ring_optional_until);
         end
         else begin
           ring_sent_cycle[frame[54:48]] = ring_cycle + 1;
@@ -1533,6 +1582,8 @@ module rsb_tb;
     progress_mark = 0;
     progress_cycle = 0;
     ports_locked = 0;
+    neighbours_running = 0;
+    parser_running = 0;
     test_mode = 0;
     rst_core_n = 0;
     rst_ring_n = 0;

@@ -200,8 +200,11 @@ module rsb_tb_cluster
 
       // Header read address
       while (extra_reads.size() > 0) begin
-        read_address.push_back(extra_reads.pop_front());
-        read_length.push_back(random.range(0, 3));
+        int read;
+        // A value above 8191 carries hdr_arlen + 1 above the address
+        read = extra_reads.pop_front();
+        read_address.push_back(read % 8192);
+        read_length.push_back(read >= 8192 ? read / 8192 - 1 : random.range(0, 3));
         read_slot.push_back(-1);
       end
       if (random.chance(random_reads_percent)) begin
@@ -256,6 +259,18 @@ module rsb_tb_cluster
       cr_ready_seen = cr_ready;
       cpl_seen = cpl_valid;
       cpl_data_seen = cpl_data;
+    end
+  end
+
+  // The core reset port takes every ready and valid output low as it falls, which can be after the
+  // falling edge where they were sampled, so nothing moves on an edge in reset
+  always @(posedge clk) begin
+    if (core_in_reset) begin
+      db_seen = 0;
+      arready_seen = 0;
+      r_seen = 0;
+      cr_ready_seen = 0;
+      cpl_seen = 0;
     end
   end
 

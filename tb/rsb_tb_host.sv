@@ -181,4 +181,14 @@ module rsb_tb_host
     end
   end
 
+  // The core reset port takes every ready and valid output low as it falls, which can be after the
+  // falling edge where they were sampled, so nothing moves on an edge in reset
+  always @(posedge clk) begin
+    if (core_in_reset) begin
+      aw_seen = 0;
+      w_seen = 0;
+      bready_seen = 0;
+    end
+  end
+
 endmodule
