@@ -196,6 +196,115 @@ module rsb_tb;
     end
   end
 
+  // Reset ports: from the fall of a domain's reset port to its rise, every ready and valid output of
+  // the domain is low and no transfer is taken, checked at every edge of its clock and in between.
+  // The checks start after the power-up reset.
+  bit core_reset_checked;
+  bit ring_reset_checked;
+  realtime core_fall_ns;
+  realtime ring_fall_ns;
+
+  function automatic string core_outputs_high();
+    string names;
+    names = "";
+    if (rx_tready !== 1'b0) names = {names, " rx_tready"};
+    if (desc_ready !== 1'b0) names = {names, " desc_ready"};
+    if (desc_credit_valid !== 1'b0) names = {names, " desc_credit_valid"};
+    if (hw_awvalid !== 1'b0) names = {names, " hw_awvalid"};
+    if (hw_wvalid !== 1'b0) names = {names, " hw_wvalid"};
+    if (hw_bready !== 1'b0) names = {names, " hw_bready"};
+    if (db_valid !== 1'b0) names = {names, " db_valid"};
+    if (hdr_arready !== 1'b0) names = {names, " hdr_arready"};
+    if (hdr_rvalid !== 1'b0) names = {names, " hdr_rvalid"};
+    if (cr_ready !== 1'b0) names = {names, " cr_ready"};
+    if (cpl_valid !== 1'b0) names = {names, " cpl_valid"};
+    return names;
+  endfunction
+
+  function automatic string core_handshakes();
+    string names;
+    names = "";
+    if (rx_tvalid === 1'b1 && rx_tready !== 1'b0) names = {names, " rx"};
+    if (desc_valid === 1'b1 && desc_ready !== 1'b0) names = {names, " desc"};
+    if (desc_credit_valid !== 1'b0) names = {names, " desc_credit"};
+    if (hw_awvalid !== 1'b0 && hw_awready === 1'b1) names = {names, " hw_aw"};
+    if (hw_wvalid !== 1'b0 && hw_wready === 1'b1) names = {names, " hw_w"};
+    if (hw_bvalid === 1'b1 && hw_bready !== 1'b0) names = {names, " hw_b"};
+    if (db_valid !== 1'b0 && db_ready === 1'b1) names = {names, " db"};
+    if (hdr_arvalid === 1'b1 && hdr_arready !== 1'b0) names = {names, " hdr_ar"};
+    if (hdr_rvalid !== 1'b0 && hdr_rready === 1'b1) names = {names, " hdr_r"};
+    if (cr_valid === 1'b1 && cr_ready !== 1'b0) names = {names, " cr"};
+    if (cpl_valid !== 1'b0 && cpl_ready === 1'b1) names = {names, " cpl"};
+    return names;
+  endfunction
+
+  function automatic void check_core_quiet(string where);
+    string taken;
+    string high;
+    taken = core_handshakes();
+    high = core_outputs_high();
+    if (taken != "") begin
+      fail($sformatf("transfer on%s at %s, rst_core_n low since %0.3f ns", taken, where, core_fall_ns));
+    end
+    if (high != "") begin
+      fail($sformatf("%s high at %s, rst_core_n low since %0.3f ns", high.substr(1, high.len() - 1), where,
+                     core_fall_ns));
+    end
+  endfunction
+
+  function automatic void check_ring_quiet(string where);
+    if (ring_out_valid !== 1'b0) begin
+      fail($sformatf("ring_out_valid high at %s, rst_ring_n low since %0.3f ns", where, ring_fall_ns));
+    end
+  endfunction
+
+  initial begin
+    core_reset_checked = 0;
+    @(posedge rst_core_n);
+    core_reset_checked = 1;
+  end
+
+  initial begin
+    ring_reset_checked = 0;
+    @(posedge rst_ring_n);
+    ring_reset_checked = 1;
+  end
+
+  // Sampled on the fall, every 50 ps while the port stays low, and at each clock edge
+  always @(negedge rst_core_n) begin
+    core_fall_ns = $realtime;
+    if (core_reset_checked) begin
+      #0.01;
+      while (rst_core_n === 1'b0) begin
+        check_core_quiet($sformatf("%0.3f ns", $realtime));
+        #0.05;
+      end
+    end
+  end
+
+  always @(negedge rst_ring_n) begin
+    ring_fall_ns = $realtime;
+    if (ring_reset_checked) begin
+      #0.01;
+      while (rst_ring_n === 1'b0) begin
+        check_ring_quiet($sformatf("%0.3f ns", $realtime));
+        #0.05;
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (core_reset_checked && rst_core_n === 1'b0) begin
+      check_core_quiet($sformatf("the clk_core edge at %0.3f ns", $realtime));
+    end
+  end
+
+  always @(posedge clk_ring) begin
+    if (ring_reset_checked && rst_ring_n === 1'b0) begin
+      check_ring_quiet($sformatf("the clk_ring edge at %0.3f ns", $realtime));
+    end
+  end
+
   // Watchdogs: run time, and traffic that stops moving
   realtime watchdog_ns;
   longint progress_mark;
