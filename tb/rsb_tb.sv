@@ -1082,6 +1082,253 @@ module rsb_tb;
     first_ring_access("after test mode", first);
     expect_register(REG_RING_SCRATCH, 32'd0);
     queue_random(20, NUM_QUEUES, 64, 3000);
+    wait_quiet("after test mode");
+    reset_port_cases();
+  endtask
+
+  // Transfers presented on every port as each reset port falls
+  bit [12:0] held_read_address;
+  logic rx_at_fall;
+  logic desc_at_fall;
+
+  // Queue a beat, a header read of four beats, a slot credit and, if asked, a write response, all of
+  // which the neighbours present from the next falling edge of clk_core and hold
+  function automatic void present_core_transfers(bit with_response);
+    int slot;
+    if (!parser_busy && ingress.size() == 0) begin
+      send(random.range(0, NUM_QUEUES - 1), random.range(64, 1500));
+    end
+    held_read_address = 13'(random.range(0, 8191));
+    extra_reads.push_back(int'(held_read_address) + 8192 * 4);
+    slot = random.range(0, SLOTS - 1);
+    while (model.slot_packet[slot] != null) begin
+      slot = (slot + 1) % SLOTS;
+    end
+    stray_credits.push_back(slot);
+    if (with_response) begin
+      stray_b_response = 0;
+      stray_b_pending = 1;
+    end
+  endfunction
+
+  // After the first falling edge of clk_core in reset, every source that runs presents its transfer.
+  // A parser that is reset with the port must have presented its beat as the port fell. The pusher,
+  // like the parser, counts a push that desc_ready took low after the falling edge as taken, which
+  // the model's reset here and the neighbours' reset undo, so its push may be the one at the fall.
+  // The neighbours have then reported the transfers of the last edge before the fall.
+  task automatic expect_presented(string where, bit with_response);
+    string missing;
+    @(negedge clk_core);
+    #0.01;
+    missing = "";
+    if ((parser_running ? rx_tvalid : rx_at_fall) !== 1'b1) missing = {missing, " rx_tvalid"};
+    if (desc_valid !== 1'b1 && desc_at_fall !== 1'b1) missing = {missing, " desc_valid"};
+    if (hdr_arvalid !== 1'b1 || hdr_araddr !== held_read_address || hdr_arlen !== 8'd3) begin
+      missing = {missing, " hdr_arvalid"};
+    end
+    if (cr_valid !== 1'b1) missing = {missing, " cr_valid"};
+    if (with_response && hw_bvalid !== 1'b1) missing = {missing, " hw_bvalid"};
+    if (missing != "") begin
+      fail($sformatf("%s: testbench did not present%s in the core reset", where, missing));
+    end
+    model.core_reset();
+  endtask
+
+  task automatic fall_core();
+    rx_at_fall = rx_tvalid;
+    desc_at_fall = desc_valid;
+    rst_core_n = 0;
+    core_in_reset = 1;
+    ports_locked = 0;
+  endtask
+
+  task automatic fall_ring();
+    rst_ring_n = 0;
+    ring_in_reset = 1;
+    ring_queue.delete();
+    foreach (ring_waiting[i]) begin
+      ring_waiting[i] = 0;
+    end
+  endtask
+
+  task automatic rise_ring();
+    ring_optional_until = ring_cycle + 8;
+    rst_ring_n = 1;
+    ring_in_reset = 0;
+  endtask
+
+  // The read held through the reset is taken after the release and answered with four beats, the
+  // last with RLAST. Samples are taken after the falling edge, where the next rising edge's
+  // handshakes are settled.
+  task automatic expect_held_read(string where);
+    int waited;
+    int beats;
+    bit taken;
+    waited = 0;
+    beats = 0;
+    taken = 0;
+    while (beats < 4) begin
+      @(negedge clk_core);
+      #0.01;
+      if (!taken && hdr_arvalid === 1'b1 && hdr_arready === 1'b1) begin
+        if (hdr_araddr !== held_read_address || hdr_arlen !== 8'd3) begin
+          fail($sformatf("%s: header read %h with length %0d taken instead of the held one at %h", where,
+                         hdr_araddr, hdr_arlen, held_read_address));
+        end
+        taken = 1;
+      end
+      else if (taken && hdr_rvalid === 1'b1 && hdr_rready === 1'b1) begin
+        if (hdr_rlast !== (beats == 3)) begin
+          fail($sformatf("%s: held header read beat %0d has RLAST %b", where, beats, hdr_rlast));
+        end
+        beats++;
+      end
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("%s: held header read at %h %s within 400 cycles of the release", where,
+                       held_read_address, taken ? $sformatf("answered with %0d beats", beats) : "not taken"));
+      end
+    end
+  endtask
+
+  // Core reset alone after a drain, falling at a fraction of the clk_core period after an edge, with
+  // the neighbours and the ring running
+  task automatic core_reset_after_drain(real phase);
+    string where;
+    realtime fall;
+    where = $sformatf("core reset %0.2f of a cycle after an edge", phase);
+    if (trace) begin
+      $display("%0d: %s", core_cycle, where);
+    end
+    header_read_bytes = 64;
+    queue_random(30, NUM_QUEUES, 64, 2000);
+    core_cycles(800);
+    drain($sformatf("drain before the %s", where));
+    header_read_bytes = 0;
+    neighbours_running = 1;
+    parser_running = 1;
+    ring_stream = 1;
+    ring_cycles(2);
+
+    @(posedge clk_core);
+    present_core_transfers(1);
+    #(phase * core_period_ns);
+    fall = $realtime;
+    fall_core();
+    expect_presented(where, 1);
+    #(fall + 100.0 - $realtime);
+    if (hdr_arvalid !== 1'b1 || hdr_araddr !== held_read_address || cr_valid !== 1'b1 || rx_tvalid !== 1'b1 ||
+        desc_valid !== 1'b1 || hw_bvalid !== 1'b1) begin
+      fail($sformatf("%s: a transfer was withdrawn before the release", where));
+    end
+    rst_core_n = 1;
+    core_in_reset = 0;
+    expect_held_read(where);
+
+    ring_cycles(4);
+    ring_stream = 0;
+    ring_cycles(2);
+    neighbours_running = 0;
+    parser_running = 0;
+    expect_register(REG_CTRL, 32'd0);
+    wait_quiet(where);
+    check_counters(where);
+  endtask
+
+  // Ring reset alone in mid-traffic, with an access in progress and frames on every ring edge. The
+  // access is a core read, a ring register read or a scratch write, and the frames start with it or
+  // with the reset.
+  task automatic ring_reset_in_traffic(int offset, real phase);
+    string where;
+    int tag;
+    realtime fall;
+    where = $sformatf("ring reset %0d ring edges into an access, %0.1f ns after the edge", offset, phase);
+    if (trace) begin
+      $display("%0d: %s", core_cycle, where);
+    end
+    write_register(REG_RING_SCRATCH, 32'h5a00_0000 + 32'(offset));
+    case (offset % 3)
+      0: tag = ring_request(0, REG_CNT_PACKETS, 0);
+      1: tag = ring_request(0, REG_RING_ID, 0);
+      default: tag = ring_request(1, REG_RING_SCRATCH, 32'h0f0f_0000 + 32'(offset));
+    endcase
+    ring_stream = offset % 2 == 0;
+    wait (ring_sent_cycle[tag] > 0);
+    while (ring_cycle < ring_sent_cycle[tag] + offset) begin
+      @(posedge clk_ring);
+    end
+    #(phase);
+    fall = $realtime;
+    fall_ring();
+    ring_stream = 1;
+    #(fall + 100.0 - $realtime);
+    rise_ring();
+    ring_cycles(12);
+    ring_stream = 0;
+    ring_cycles(2);
+    expect_register(REG_RING_SCRATCH, 32'd0);
+    expect_register(REG_RING_ID, RING_ID_VALUE);
+  endtask
+
+  // Both resets together in mid-traffic. The neighbours present their transfers through most of the
+  // reset and are reset themselves before the release.
+  task automatic both_resets_in_traffic(real phase);
+    string where;
+    int tag;
+    realtime fall;
+    where = $sformatf("both resets %0.2f of a cycle after a clk_core edge", phase);
+    if (trace) begin
+      $display("%0d: %s", core_cycle, where);
+    end
+    header_read_bytes = 64;
+    queue_random(40, NUM_QUEUES, 64, 3000);
+    core_cycles(600);
+    tag = ring_request(0, REG_CNT_PACKETS, 0);
+    ring_stream = 1;
+    wait (ring_sent_cycle[tag] > 0);
+    neighbours_running = 1;
+
+    @(posedge clk_core);
+    present_core_transfers(0);
+    push_descriptor(NUM_QUEUES, 64'h0000_0004_0000_0001, 1024);
+    #(phase * core_period_ns);
+    fall = $realtime;
+    fall_core();
+    fall_ring();
+    expect_presented(where, 0);
+    #(fall + 80.0 - $realtime);
+    neighbours_running = 0;
+    neighbours_reset();
+    header_read_bytes = 0;
+    #(fall + 100.0 - $realtime);
+    rst_core_n = 1;
+    core_in_reset = 0;
+    rise_ring();
+    ring_cycles(12);
+    ring_stream = 0;
+    ring_cycles(2);
+    expect_register(REG_RING_SCRATCH, 32'd0);
+    expect_register(REG_CTRL, 32'd0);
+    queue_random(20, NUM_QUEUES, 64, 3000);
+    wait_quiet(where);
+    check_counters(where);
+  endtask
+
+  task automatic reset_port_cases();
+    real core_phases[5] = '{0.08, 0.31, 0.47, 0.62, 0.93};
+    real ring_phases[4] = '{0.4, 3.7, 5.6, 9.6};
+    foreach (core_phases[i]) begin
+      core_reset_after_drain(core_phases[i]);
+    end
+    queue_random(60, NUM_QUEUES, 64, 3000);
+    for (int offset = 0; offset < 12; offset++) begin
+      ring_reset_in_traffic(offset, ring_phases[offset % 4]);
+    end
+    wait_quiet("ring resets in traffic");
+    check_counters("ring resets in traffic");
+    for (int i = 0; i < 3; i++) begin
+      both_resets_in_traffic(core_phases[2 * i]);
+    end
   endtask
 
   // Sizes at the limits, lengths that disagree, bad queues, protocol errors and write errors
