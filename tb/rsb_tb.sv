@@ -1217,9 +1217,18 @@ module rsb_tb;
     fall_core();
     expect_presented(where, 1);
     #(fall + 100.0 - $realtime);
-    if (hdr_arvalid !== 1'b1 || hdr_araddr !== held_read_address || cr_valid !== 1'b1 || rx_tvalid !== 1'b1 ||
-        desc_valid !== 1'b1 || hw_bvalid !== 1'b1) begin
-      fail($sformatf("%s: a transfer was withdrawn before the release", where));
+    begin
+      string gone;
+      gone = "";
+      if (rx_tvalid !== 1'b1) gone = {gone, " rx"};
+      if (desc_valid !== 1'b1) gone = {gone, " desc"};
+      if (hdr_arvalid !== 1'b1 || hdr_araddr !== held_read_address) gone = {gone, " hdr_ar"};
+      if (cr_valid !== 1'b1) gone = {gone, " cr"};
+      if (hw_bvalid !== 1'b1) gone = {gone, " hw_b"};
+      if (gone != "") begin
+        fail($sformatf("%s: transfer on%s no longer presented at the release, so it was taken in reset", where,
+                       gone));
+      end
     end
     rst_core_n = 1;
     core_in_reset = 0;

@@ -262,15 +262,16 @@ module rsb_tb_cluster
     end
   end
 
-  // The core reset port takes every ready and valid output low as it falls, which can be after the
-  // falling edge where they were sampled, so nothing moves on an edge in reset
+  // A reset port takes every ready and valid output low as it falls, which can be after the falling
+  // edge where they were sampled. In core reset they are sampled again at the rising edge, before it
+  // takes effect, so that a transfer counts only if the block took it.
   always @(posedge clk) begin
     if (core_in_reset) begin
-      db_seen = 0;
-      arready_seen = 0;
-      r_seen = 0;
-      cr_ready_seen = 0;
-      cpl_seen = 0;
+      db_seen = db_seen & db_valid;
+      arready_seen = arready_seen & hdr_arready;
+      r_seen = r_seen & hdr_rvalid;
+      cr_ready_seen = cr_ready_seen & cr_ready;
+      cpl_seen = cpl_seen & cpl_valid;
     end
   end
 

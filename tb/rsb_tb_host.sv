@@ -181,13 +181,14 @@ module rsb_tb_host
     end
   end
 
-  // The core reset port takes every ready and valid output low as it falls, which can be after the
-  // falling edge where they were sampled, so nothing moves on an edge in reset
+  // A reset port takes every ready and valid output low as it falls, which can be after the falling
+  // edge where they were sampled. In core reset they are sampled again at the rising edge, before it
+  // takes effect, so that a transfer counts only if the block took it.
   always @(posedge clk) begin
     if (core_in_reset) begin
-      aw_seen = 0;
-      w_seen = 0;
-      bready_seen = 0;
+      aw_seen = aw_seen & awvalid;
+      w_seen = w_seen & wvalid;
+      bready_seen = bready_seen & bready;
     end
   end
 
