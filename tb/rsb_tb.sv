@@ -103,10 +103,20 @@ module rsb_tb;
 
   rsb dut (.*);
 
-  // Neighbours
+  // Neighbours, which a core reset alone leaves running. The parser takes a beat on the rx_tready
+  // that it sampled at the falling edge, which a reset port can take low before the rising edge, and
+  // expects no stall in mid-packet, so it is left running only while rx_tready is low anyway.
+  bit neighbours_running;
+  bit parser_running;
+  logic neighbours_rst_n;
+  logic parser_rst_n;
+
+  assign neighbours_rst_n = rst_core_n | neighbours_running;
+  assign parser_rst_n = rst_core_n | parser_running;
+
   rsb_tb_parser u_parser (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(parser_rst_n),
     .tvalid(rx_tvalid),
     .tready(rx_tready),
     .tdata(rx_tdata),
@@ -117,7 +127,7 @@ module rsb_tb;
 
   rsb_tb_host u_host (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(neighbours_rst_n),
     .awvalid(hw_awvalid),
     .awready(hw_awready),
     .awid(hw_awid),
@@ -136,7 +146,7 @@ module rsb_tb;
 
   rsb_tb_cluster u_cluster (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(neighbours_rst_n),
     .db_valid(db_valid),
     .db_ready(db_ready),
     .db_data(db_data),
@@ -158,7 +168,7 @@ module rsb_tb;
 
   rsb_tb_pusher u_pusher (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(neighbours_rst_n),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc_data(desc_data),
@@ -183,6 +193,115 @@ module rsb_tb;
     if (ports_locked && rst_core_n && {rx_tready, desc_ready, hdr_arready, cr_ready} !== 4'b0000) begin
       fail($sformatf("locked port ready: rx %b, desc %b, hdr_ar %b, cr %b", rx_tready, desc_ready,
                      hdr_arready, cr_ready));
+    end
+  end
+
+  // Reset ports: from the fall of a domain's reset port to its rise, every ready and valid output of
+  // the domain is low and no transfer is taken, checked at every edge of its clock and in between.
+  // The checks start after the power-up reset.
+  bit core_reset_checked;
+  bit ring_reset_checked;
+  realtime core_fall_ns;
+  realtime ring_fall_ns;
+
+  function automatic string core_outputs_high();
+    string names;
+    names = "";
+    if (rx_tready !== 1'b0) names = {names, " rx_tready"};
+    if (desc_ready !== 1'b0) names = {names, " desc_ready"};
+    if (desc_credit_valid !== 1'b0) names = {names, " desc_credit_valid"};
+    if (hw_awvalid !== 1'b0) names = {names, " hw_awvalid"};
+    if (hw_wvalid !== 1'b0) names = {names, " hw_wvalid"};
+    if (hw_bready !== 1'b0) names = {names, " hw_bready"};
+    if (db_valid !== 1'b0) names = {names, " db_valid"};
+    if (hdr_arready !== 1'b0) names = {names, " hdr_arready"};
+    if (hdr_rvalid !== 1'b0) names = {names, " hdr_rvalid"};
+    if (cr_ready !== 1'b0) names = {names, " cr_ready"};
+    if (cpl_valid !== 1'b0) names = {names, " cpl_valid"};
+    return names;
+  endfunction
+
+  function automatic string core_handshakes();
+    string names;
+    names = "";
+    if (rx_tvalid === 1'b1 && rx_tready !== 1'b0) names = {names, " rx"};
+    if (desc_valid === 1'b1 && desc_ready !== 1'b0) names = {names, " desc"};
+    if (desc_credit_valid !== 1'b0) names = {names, " desc_credit"};
+    if (hw_awvalid !== 1'b0 && hw_awready === 1'b1) names = {names, " hw_aw"};
+    if (hw_wvalid !== 1'b0 && hw_wready === 1'b1) names = {names, " hw_w"};
+    if (hw_bvalid === 1'b1 && hw_bready !== 1'b0) names = {names, " hw_b"};
+    if (db_valid !== 1'b0 && db_ready === 1'b1) names = {names, " db"};
+    if (hdr_arvalid === 1'b1 && hdr_arready !== 1'b0) names = {names, " hdr_ar"};
+    if (hdr_rvalid !== 1'b0 && hdr_rready === 1'b1) names = {names, " hdr_r"};
+    if (cr_valid === 1'b1 && cr_ready !== 1'b0) names = {names, " cr"};
+    if (cpl_valid !== 1'b0 && cpl_ready === 1'b1) names = {names, " cpl"};
+    return names;
+  endfunction
+
+  function automatic void check_core_quiet(string where);
+    string taken;
+    string high;
+    taken = core_handshakes();
+    high = core_outputs_high();
+    if (taken != "") begin
+      fail($sformatf("transfer on%s at %s, rst_core_n low since %0.3f ns", taken, where, core_fall_ns));
+    end
+    if (high != "") begin
+      fail($sformatf("%s high at %s, rst_core_n low since %0.3f ns", high.substr(1, high.len() - 1), where,
+                     core_fall_ns));
+    end
+  endfunction
+
+  function automatic void check_ring_quiet(string where);
+    if (ring_out_valid !== 1'b0) begin
+      fail($sformatf("ring_out_valid high at %s, rst_ring_n low since %0.3f ns", where, ring_fall_ns));
+    end
+  endfunction
+
+  initial begin
+    core_reset_checked = 0;
+    @(posedge rst_core_n);
+    core_reset_checked = 1;
+  end
+
+  initial begin
+    ring_reset_checked = 0;
+    @(posedge rst_ring_n);
+    ring_reset_checked = 1;
+  end
+
+  // Sampled on the fall, every 50 ps while the port stays low, and at each clock edge
+  always @(negedge rst_core_n) begin
+    core_fall_ns = $realtime;
+    if (core_reset_checked) begin
+      #0.01;
+      while (rst_core_n === 1'b0) begin
+        check_core_quiet($sformatf("%0.3f ns", $realtime));
+        #0.05;
+      end
+    end
+  end
+
+  always @(negedge rst_ring_n) begin
+    ring_fall_ns = $realtime;
+    if (ring_reset_checked) begin
+      #0.01;
+      while (rst_ring_n === 1'b0) begin
+        check_ring_quiet($sformatf("%0.3f ns", $realtime));
+        #0.05;
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (core_reset_checked && rst_core_n === 1'b0) begin
+      check_core_quiet($sformatf("the clk_core edge at %0.3f ns", $realtime));
+    end
+  end
+
+  always @(posedge clk_ring) begin
+    if (ring_reset_checked && rst_ring_n === 1'b0) begin
+      check_ring_quiet($sformatf("the clk_ring edge at %0.3f ns", $realtime));
     end
   end
 
@@ -229,13 +348,23 @@ module rsb_tb;
   int ring_forwards;
   bit [63:0] forward_frame[$];
   longint forward_cycle[$];
+  bit forward_optional[$];
   int next_tag;
+
+  // Frames for other nodes in every free ring cycle, which go on during a ring reset. The node may
+  // ignore a frame that arrives up to ring edge ring_optional_until.
+  bit ring_stream;
+  longint ring_optional_until;
+  int stream_count;
 
   initial begin
     ring_in_valid = 0;
     ring_in_data = '0;
     ring_forwards = 0;
     next_tag = 0;
+    ring_stream = 0;
+    ring_optional_until = -1;
+    stream_count = 0;
     foreach (ring_waiting[i]) begin
       ring_waiting[i] = 0;
       ring_answered[i] = 0;
@@ -246,14 +375,40 @@ module rsb_tb;
     end
   end
 
+  // Stream frames carry their count. Requests for this node go out only in reset, where any answer
+  // to them is a fault.
+  function automatic bit [63:0] stream_frame(bit in_reset);
+    stream_count++;
+    if (in_reset && stream_count % 4 == 1) begin
+      return {2'd0, 6'd0, 1'b1, 7'(stream_count), REG_RING_ID, 32'(stream_count)};
+    end
+    if (stream_count % 4 == 3) begin
+      return {2'd2, 6'd0, 1'b1, 7'(stream_count), 16'h0100, 32'(stream_count)};
+    end
+    return {1'b0, stream_count[0], 6'(1 + stream_count % 5), 1'b1, 7'(stream_count), 16'h0101, 32'(stream_count)};
+  endfunction
+
   // A frame driven on a falling edge is taken on the next rising edge and forwarded on that edge
   always @(negedge clk_ring) begin
     if (!rst_ring_n) begin
-      ring_in_valid <= 0;
+      if (ring_stream) begin
+        ring_in_valid <= 1;
+        ring_in_data <= stream_frame(1);
+      end
+      else begin
+        ring_in_valid <= 0;
+      end
       forward_frame.delete();
       forward_cycle.delete();
+      forward_optional.delete();
     end
     else begin
+      while (forward_frame.size() > 0 && forward_optional[0] &&
+             (forward_cycle[0] < ring_cycle || (forward_cycle[0] == ring_cycle && ring_out_valid !== 1'b1))) begin
+        void'(forward_frame.pop_front());
+        void'(forward_cycle.pop_front());
+        void'(forward_optional.pop_front());
+      end
       if (ring_out_valid === 1'b1) begin
         if (forward_frame.size() > 0 && forward_cycle[0] == ring_cycle) begin
           if (ring_out_data !== forward_frame[0]) begin
@@ -261,6 +416,7 @@ module rsb_tb;
           end
           void'(forward_frame.pop_front());
           void'(forward_cycle.pop_front());
+          void'(forward_optional.pop_front());
           ring_forwards++;
         end
         else if (ring_out_data[63] && !ring_out_data[55] && ring_waiting[ring_out_data[54:48]] &&
@@ -277,18 +433,20 @@ module rsb_tb;
         fail($sformatf("ring frame %h not forwarded in ring cycle %0d", forward_frame[0], forward_cycle[0]));
       end
 
-      if (ring_queue.size() > 0) begin
+      if (ring_queue.size() > 0 || ring_stream) begin
         bit [63:0] frame;
-        frame = ring_queue.pop_front();
+        frame = ring_queue.size() > 0 ? ring_queue.pop_front() : stream_frame(0);
         ring_in_valid <= 1;
         ring_in_data <= frame;
         if (frame[63]) begin
           forward_frame.push_back(frame);
           forward_cycle.push_back(ring_cycle + 1);
+          forward_optional.push_back(ring_cycle + 1 <= ring_optional_until);
         end
         else if (frame[61:56] != 0) begin
           forward_frame.push_back({frame[63:62], frame[61:56] - 6'd1, frame[55:0]});
           forward_cycle.push_back(ring_cycle + 1);
+          forward_optional.push_back(ring_cycle + 1 <= ring_optional_until);
         end
         else begin
           ring_sent_cycle[frame[54:48]] = ring_cycle + 1;
@@ -924,6 +1082,262 @@ module rsb_tb;
     first_ring_access("after test mode", first);
     expect_register(REG_RING_SCRATCH, 32'd0);
     queue_random(20, NUM_QUEUES, 64, 3000);
+    wait_quiet("after test mode");
+    reset_port_cases();
+  endtask
+
+  // Transfers presented on every port as each reset port falls
+  bit [12:0] held_read_address;
+  logic rx_at_fall;
+  logic desc_at_fall;
+
+  // Queue a beat, a header read of four beats, a slot credit and, if asked, a write response, all of
+  // which the neighbours present from the next falling edge of clk_core and hold
+  function automatic void present_core_transfers(bit with_response);
+    int slot;
+    if (!parser_busy && ingress.size() == 0) begin
+      send(random.range(0, NUM_QUEUES - 1), random.range(64, 1500));
+    end
+    held_read_address = 13'(random.range(0, 8191));
+    extra_reads.push_back(int'(held_read_address) + 8192 * 4);
+    slot = random.range(0, SLOTS - 1);
+    while (model.slot_packet[slot] != null) begin
+      slot = (slot + 1) % SLOTS;
+    end
+    stray_credits.push_back(slot);
+    if (with_response) begin
+      stray_b_response = 0;
+      stray_b_pending = 1;
+    end
+  endfunction
+
+  // After the first falling edge of clk_core in reset, every source that runs presents its transfer.
+  // A parser that is reset with the port must have presented its beat as the port fell. The pusher,
+  // like the parser, counts a push that desc_ready took low after the falling edge as taken, which
+  // the model's reset here and the neighbours' reset undo, so its push may be the one at the fall.
+  // The neighbours have then reported the transfers of the last edge before the fall.
+  task automatic expect_presented(string where, bit with_response);
+    string missing;
+    @(negedge clk_core);
+    #0.01;
+    missing = "";
+    if ((parser_running ? rx_tvalid : rx_at_fall) !== 1'b1) missing = {missing, " rx_tvalid"};
+    if (desc_valid !== 1'b1 && desc_at_fall !== 1'b1) missing = {missing, " desc_valid"};
+    if (hdr_arvalid !== 1'b1 || hdr_araddr !== held_read_address || hdr_arlen !== 8'd3) begin
+      missing = {missing, " hdr_arvalid"};
+    end
+    if (cr_valid !== 1'b1) missing = {missing, " cr_valid"};
+    if (with_response && hw_bvalid !== 1'b1) missing = {missing, " hw_bvalid"};
+    if (missing != "") begin
+      fail($sformatf("%s: testbench did not present%s in the core reset", where, missing));
+    end
+    model.core_reset();
+  endtask
+
+  task automatic fall_core();
+    rx_at_fall = rx_tvalid;
+    desc_at_fall = desc_valid;
+    rst_core_n = 0;
+    core_in_reset = 1;
+    ports_locked = 0;
+  endtask
+
+  task automatic fall_ring();
+    rst_ring_n = 0;
+    ring_in_reset = 1;
+    ring_queue.delete();
+    foreach (ring_waiting[i]) begin
+      ring_waiting[i] = 0;
+    end
+  endtask
+
+  task automatic rise_ring();
+    ring_optional_until = ring_cycle + 8;
+    rst_ring_n = 1;
+    ring_in_reset = 0;
+  endtask
+
+  // The read held through the reset is taken after the release and answered with four beats, the
+  // last with RLAST. Samples are taken after the falling edge, where the next rising edge's
+  // handshakes are settled.
+  task automatic expect_held_read(string where);
+    int waited;
+    int beats;
+    bit taken;
+    waited = 0;
+    beats = 0;
+    taken = 0;
+    while (beats < 4) begin
+      @(negedge clk_core);
+      #0.01;
+      if (!taken && hdr_arvalid === 1'b1 && hdr_arready === 1'b1) begin
+        if (hdr_araddr !== held_read_address || hdr_arlen !== 8'd3) begin
+          fail($sformatf("%s: header read %h with length %0d taken instead of the held one at %h", where,
+                         hdr_araddr, hdr_arlen, held_read_address));
+        end
+        taken = 1;
+      end
+      else if (taken && hdr_rvalid === 1'b1 && hdr_rready === 1'b1) begin
+        if (hdr_rlast !== (beats == 3)) begin
+          fail($sformatf("%s: held header read beat %0d has RLAST %b", where, beats, hdr_rlast));
+        end
+        beats++;
+      end
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("%s: held header read at %h %s within 400 cycles of the release", where,
+                       held_read_address, taken ? $sformatf("answered with %0d beats", beats) : "not taken"));
+      end
+    end
+  endtask
+
+  // Core reset alone after a drain, falling at a fraction of the clk_core period after an edge, with
+  // the neighbours and the ring running
+  task automatic core_reset_after_drain(real phase);
+    string where;
+    realtime fall;
+    where = $sformatf("core reset %0.2f of a cycle after an edge", phase);
+    if (trace) begin
+      $display("%0d: %s", core_cycle, where);
+    end
+    header_read_bytes = 64;
+    queue_random(30, NUM_QUEUES, 64, 2000);
+    core_cycles(800);
+    drain($sformatf("drain before the %s", where));
+    header_read_bytes = 0;
+    neighbours_running = 1;
+    parser_running = 1;
+    ring_stream = 1;
+    ring_cycles(2);
+
+    @(posedge clk_core);
+    present_core_transfers(1);
+    #(phase * core_period_ns);
+    fall = $realtime;
+    fall_core();
+    expect_presented(where, 1);
+    #(fall + 100.0 - $realtime);
+    begin
+      string gone;
+      gone = "";
+      if (rx_tvalid !== 1'b1) gone = {gone, " rx"};
+      if (desc_valid !== 1'b1) gone = {gone, " desc"};
+      if (hdr_arvalid !== 1'b1 || hdr_araddr !== held_read_address) gone = {gone, " hdr_ar"};
+      if (cr_valid !== 1'b1) gone = {gone, " cr"};
+      if (hw_bvalid !== 1'b1) gone = {gone, " hw_b"};
+      if (gone != "") begin
+        fail($sformatf("%s: transfer on%s no longer presented at the release, so it was taken in reset", where,
+                       gone));
+      end
+    end
+    rst_core_n = 1;
+    core_in_reset = 0;
+    expect_held_read(where);
+
+    ring_cycles(4);
+    ring_stream = 0;
+    ring_cycles(2);
+    neighbours_running = 0;
+    parser_running = 0;
+    expect_register(REG_CTRL, 32'd0);
+    wait_quiet(where);
+    check_counters(where);
+  endtask
+
+  // Ring reset alone in mid-traffic, with an access in progress and frames on every ring edge. The
+  // access is a core read, a ring register read or a scratch write, and the frames start with it or
+  // with the reset.
+  task automatic ring_reset_in_traffic(int offset, real phase);
+    string where;
+    int tag;
+    realtime fall;
+    where = $sformatf("ring reset %0d ring edges into an access, %0.1f ns after the edge", offset, phase);
+    if (trace) begin
+      $display("%0d: %s", core_cycle, where);
+    end
+    write_register(REG_RING_SCRATCH, 32'h5a00_0000 + 32'(offset));
+    case (offset % 3)
+      0: tag = ring_request(0, REG_CNT_PACKETS, 0);
+      1: tag = ring_request(0, REG_RING_ID, 0);
+      default: tag = ring_request(1, REG_RING_SCRATCH, 32'h0f0f_0000 + 32'(offset));
+    endcase
+    ring_stream = offset % 2 == 0;
+    wait (ring_sent_cycle[tag] > 0);
+    while (ring_cycle < ring_sent_cycle[tag] + offset) begin
+      @(posedge clk_ring);
+    end
+    #(phase);
+    fall = $realtime;
+    fall_ring();
+    ring_stream = 1;
+    #(fall + 100.0 - $realtime);
+    rise_ring();
+    ring_cycles(12);
+    ring_stream = 0;
+    ring_cycles(2);
+    expect_register(REG_RING_SCRATCH, 32'd0);
+    expect_register(REG_RING_ID, RING_ID_VALUE);
+  endtask
+
+  // Both resets together in mid-traffic. The neighbours present their transfers through most of the
+  // reset and are reset themselves before the release.
+  task automatic both_resets_in_traffic(real phase);
+    string where;
+    int tag;
+    realtime fall;
+    where = $sformatf("both resets %0.2f of a cycle after a clk_core edge", phase);
+    if (trace) begin
+      $display("%0d: %s", core_cycle, where);
+    end
+    header_read_bytes = 64;
+    queue_random(40, NUM_QUEUES, 64, 3000);
+    core_cycles(600);
+    tag = ring_request(0, REG_CNT_PACKETS, 0);
+    ring_stream = 1;
+    wait (ring_sent_cycle[tag] > 0);
+    neighbours_running = 1;
+
+    @(posedge clk_core);
+    present_core_transfers(0);
+    push_descriptor(NUM_QUEUES, 64'h0000_0004_0000_0001, 1024);
+    #(phase * core_period_ns);
+    fall = $realtime;
+    fall_core();
+    fall_ring();
+    expect_presented(where, 0);
+    #(fall + 80.0 - $realtime);
+    neighbours_running = 0;
+    neighbours_reset();
+    header_read_bytes = 0;
+    #(fall + 100.0 - $realtime);
+    rst_core_n = 1;
+    core_in_reset = 0;
+    rise_ring();
+    ring_cycles(12);
+    ring_stream = 0;
+    ring_cycles(2);
+    expect_register(REG_RING_SCRATCH, 32'd0);
+    expect_register(REG_CTRL, 32'd0);
+    queue_random(20, NUM_QUEUES, 64, 3000);
+    wait_quiet(where);
+    check_counters(where);
+  endtask
+
+  task automatic reset_port_cases();
+    real core_phases[5] = '{0.08, 0.31, 0.47, 0.62, 0.93};
+    real ring_phases[4] = '{0.4, 3.7, 5.6, 9.6};
+    foreach (core_phases[i]) begin
+      core_reset_after_drain(core_phases[i]);
+    end
+    queue_random(60, NUM_QUEUES, 64, 3000);
+    for (int offset = 0; offset < 12; offset++) begin
+      ring_reset_in_traffic(offset, ring_phases[offset % 4]);
+    end
+    wait_quiet("ring resets in traffic");
+    check_counters("ring resets in traffic");
+    for (int i = 0; i < 3; i++) begin
+      both_resets_in_traffic(core_phases[2 * i]);
+    end
   endtask
 
   // Sizes at the limits, lengths that disagree, bad queues, protocol errors and write errors
@@ -1585,6 +1999,8 @@ module rsb_tb;
     progress_mark = 0;
     progress_cycle = 0;
     ports_locked = 0;
+    neighbours_running = 0;
+    parser_running = 0;
     test_mode = 0;
     rst_core_n = 0;
     rst_ring_n = 0;

@@ -200,8 +200,11 @@ module rsb_tb_cluster
 
       // Header read address
       while (extra_reads.size() > 0) begin
-        read_address.push_back(extra_reads.pop_front());
-        read_length.push_back(random.range(0, 3));
+        int read;
+        // A value above 8191 carries hdr_arlen + 1 above the address
+        read = extra_reads.pop_front();
+        read_address.push_back(read % 8192);
+        read_length.push_back(read >= 8192 ? read / 8192 - 1 : random.range(0, 3));
         read_slot.push_back(-1);
       end
       if (random.chance(random_reads_percent)) begin
@@ -256,6 +259,19 @@ module rsb_tb_cluster
       cr_ready_seen = cr_ready;
       cpl_seen = cpl_valid;
       cpl_data_seen = cpl_data;
+    end
+  end
+
+  // A reset port takes every ready and valid output low as it falls, which can be after the falling
+  // edge where they were sampled. In core reset they are sampled again at the rising edge, before it
+  // takes effect, so that a transfer counts only if the block took it.
+  always @(posedge clk) begin
+    if (core_in_reset) begin
+      db_seen = db_seen & db_valid;
+      arready_seen = arready_seen & hdr_arready;
+      r_seen = r_seen & hdr_rvalid;
+      cr_ready_seen = cr_ready_seen & cr_ready;
+      cpl_seen = cpl_seen & cpl_valid;
     end
   end
 
