@@ -177,9 +177,8 @@ layout-picture:
 # project's own checks
 SIGNOFF_STEPS := gds signoff-run views checks check-cases
 ifeq ($(GRADE),fast)
-# The 1.15 GHz database is handed off: its views are compared with it, and the writer's models
-# without flow/views_arcs.tcl must fail there
-SIGNOFF_STEPS := gds signoff-run views views-compare views-compare-arcs-case checks check-cases
+# The 1.15 GHz database is handed off, so its views are compared with it
+SIGNOFF_STEPS := gds signoff-run views views-compare checks check-cases
 endif
 
 # ECO 1 and the compact derivatives build the released grade's layout first, which their frozen
@@ -188,10 +187,14 @@ endif
 ifneq ($(filter eco1 compact st256,$(GRADE)),)
 SIGNOFF_STEPS := released-gds eco-src synth gds signoff-run views views-compare checks check-cases equiv equiv-case gate-queue-enable gate-queue-enable-case
 endif
-# The derivative with 256x256 staging macros adds the bad input of its BIST numbering,
-# and the writer's models without flow/views_arcs.tcl, which fail at its hw_awready
+# The derivative with 256x256 staging macros adds the bad input of its BIST numbering. ECO 1
+# adds the writer's models without flow/views_arcs.tcl, which fail at its db_ready; in the other
+# configurations the stage moves no figure, so the writer's models are theirs.
 ifeq ($(GRADE),st256)
-SIGNOFF_STEPS += bist-map-case views-compare-arcs-case
+SIGNOFF_STEPS += bist-map-case
+endif
+ifeq ($(GRADE),eco1)
+SIGNOFF_STEPS += views-compare-arcs-case
 endif
 
 signoff:

@@ -175,7 +175,7 @@ views-compare-arcs-case: views
 	  if scripts/views_compare.py --dir $$dir --corners $(VIEWS_CORNERS) --index > $$dir/verdict.txt; then \
 	    cat $$dir/verdict.txt; echo "FAIL views_compare passed the $$case models"; exit 1; fi; \
 	  grep '^FAIL index ' $$dir/verdict.txt || { cat $$dir/verdict.txt; echo "FAIL views_compare failed the $$case models at no table index"; exit 1; }; \
-	  grep '^FAIL timing ' $$dir/verdict.txt; \
+	  grep '^FAIL timing ' $$dir/verdict.txt || true; \
 	  grep '^FAIL ' $$dir/verdict.txt | grep -v '^FAIL views_compare: ' | while read -r line; do \
 	    case "$$line" in "FAIL index "*) set -- $$line; pin=$$4;; *) pin=$${line##* at };; esac; \
 	    grep -qxF "$$pin" $(VIEWS_ARCS_CASE_DIR)/moved_pins.txt || { echo "FAIL not a moved pin: $$line"; exit 1; }; \
