@@ -598,3 +598,60 @@ sound by the review: FAx1's CON to SN is the only such arc in the cells used; th
 fan-in names are the only ones whose figures move (brute force over 2,044 ports moved
 ``hw_awready`` alone); rows and columns are read the right way round; the pessimistic side is right
 for setup and hold; and hold tables that already hold the arcs' paths are kept, not doubled.
+
+Write data before its address, and outputs that fall with a reset
+-----------------------------------------------------------------
+
+The change that lets a burst's data lead its address and gates the ready and valid outputs with
+the reset ports was reviewed on its RTL and constraints, before any of its layouts was signed off,
+by a reviewer with no part in it. The review worked the write path, the reset synchronizer in both
+modes, scan, the crossings and the ECO patch through by hand and in its own simulations, and found
+four serious faults:
+
+* The bench still required every address before its data: the order runs failed ("burst started
+  before its AW") in three places of the bench and its model.
+
+  Test or run: the bench's host slave takes a burst's first data beat with its address at the
+  earliest, which AXI4 allows and which the locked monitor checks; the directed run
+  ``write_data_first`` (one 1,000-byte packet to a slave that raises ``hw_awready`` only beside
+  ``hw_wvalid``) and the host mode ``+aw_ready_with_w`` on the second order run both fail on the
+  RTL before the change and pass after it.
+
+* The data of a burst still waits for an earlier burst's address handshake while two addresses
+  wait, since the cutter pushes a segment only into a free place of the two-entry address slice.
+  A slave that raises ``hw_awready`` at random and only beside ``hw_wvalid`` stalled the workload
+  for good, once two bursts' data had gone with their addresses still waiting.
+
+  No change: such a slave waits for a later burst's data before it takes an earlier burst's
+  address, which is not among the dependencies that AXI4 (A3.3.1) lets a slave have. No master
+  with a finite number of write IDs can serve it, since once every ID is in use with its data
+  sent, the master must wait for a response, and so for an address handshake. doc/interface.rst,
+  Host writes, gives the bound, and the README lists it.
+
+* The asynchronous clear that the change first put on the synchronizer's third register carried
+  the port's fall into the units' synchronous reset logic and into the clock gates' enables
+  (``gate_force``), at any time in the cycle and untimed: a timer with preset and clear arcs
+  enabled found the fall at ``u_splitter_gate`` after 385 ps and at ``u_scoreboard.id_next_q`` after
+  796 ps.
+
+  Test or run: the third register is plain again, so the units are reset synchronously by the
+  third edge, and only the AND gates at the ready and valid outputs take the fall. The crossing
+  check passes with the reset rows naming the two synchronizer registers alone.
+
+* The gated outputs now fall at any time in the cycle at neighbours that run on. A ring reset at
+  any time can cut ``ring_out_valid`` within a cycle, and a core reset after a drain drops
+  ``hw_bready``, ``cr_ready`` and ``hdr_arready`` within a cycle.
+
+  No change: falling with the port is what keeps a port from taking a transfer while the logic
+  behind it is in reset. doc/integration.rst, Resets, now says what a neighbour that stays out of
+  reset sees in the cycle of the fall, and the bound after which no transfer is taken.
+
+Minor points, each mended in the documents: the logic is reset by the third edge, not the first;
+"their data has then all been presented" was not true with ``hw_wready`` low; the integration
+notes' open item still described the removed reset bound; the SDC's reason for the reset ports'
+hold exception named no launch clock where the port has one. The review also found that the bench
+checked the outputs only from the ninth cycle of a reset: every run now checks each ready and
+valid output while its reset port is low, 10 ps after the fall, every 50 ps and at every edge.
+Found sound by the review: W follows the AW order, the writer's idle and busy still cover waiting
+addresses, write IDs do not depend on the address handshake, the synchronizer release and test
+mode, scan, the crossings, and the ECO patches, which apply with offsets only.
