@@ -128,10 +128,18 @@ route: $(FLOW_DIR)/route.odb
 ECO_SPEF_DIR ?=
 
 $(FLOW_DIR)/eco.sha: $(FLOW_DIR)/route.sha flow-stamps
-	$(call content_stamp,$< flow/eco.tcl $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ECO_SPEF_DIR))
+	$(call content_stamp,$< flow/eco.tcl flow/test_trees.tcl $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ECO_SPEF_DIR))
 
+# Then the test trees on the final wires, repaired in a session of their own until one finds
+# nothing over the limits
 $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/eco.sha $(FLOW_DIR)/route.odb
 	$(call layout_run,flow/eco.tcl,$(FLOW_DIR)/eco.log,ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+	@rm -f $(FLOW_DIR)/test_trees_*.log
+	@for round in 1 2 3 4; do \
+	  echo "flow/test_trees.tcl > $(FLOW_DIR)/test_trees_$$round.log"; \
+	  env $(FLOW_ENV) $(call pnr_run,flow/test_trees.tcl,$(FLOW_DIR)/test_trees_$$round.log) || exit 1; \
+	  if grep -q '^Test trees: 0 ' $(FLOW_DIR)/test_trees_$$round.log; then exit 0; fi; \
+	done; echo "test trees: still over the limits after three repairs"; exit 1
 
 timing-eco: $(FLOW_DIR)/6_final.def
 
