@@ -110,7 +110,8 @@ Test mode. With ``test_mode`` at 1 and ``scan_en`` at 0 the block captures as in
 but each reset port drives its domain's reset directly and the synchronizer is bypassed. The domain
 is in reset at every rising edge of its clock at which the port is low, and leaves reset at the
 first rising edge after the port rises, three cycles before a synchronized release would. Every
-ready output of the domain is low from the first rising edge after the port falls. It rises no
+ready and valid output of the domain is low from the fall of the port, as in functional mode. A
+ready output rises no
 later than the third rising edge after the port rises, if its source presents a transfer from the
 first cycle (``hw_bready`` needs none). The ring node drops a frame that arrives at the first
 ``clk_ring`` edge after ``rst_ring_n`` falls, and handles every frame that arrives from the second

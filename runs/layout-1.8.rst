@@ -1,0 +1,138 @@
+layout-1.8: every configuration laid out anew after the two RTL mends
+=====================================================================
+
+Release 1.8 mends two faults in the RTL that all five configurations share (doc/plan.rst, RTL
+freeze): the window sequencer waited for a segment's address handshake before its first data
+beat, and the ready and valid outputs stayed high for one to two edges after a reset port fell.
+The mends change rtl/rsb_dma_window.sv, rtl/rsb_dma_writer.sv and rtl/rsb.sv, so every
+configuration needed a new layout. These runs made them in the working copy, each with ``make
+GRADE=... gds`` from synthesis on (4 to 9 minutes on 4 to 8 threads), and read the result at the
+clock tree stage and after the routed repair.
+
+Synthesis and the reset ports' bound
+------------------------------------
+
+The first constraints kept the reset ports' ``set_max_delay`` of one core period and added one of
+a ring period from ``rst_ring_n`` to ``ring_out_valid``, whose 5 ns budget the core period could not
+hold. Synthesis then missed the clock by 801 to 1,058 ps against 52 to 60 ps without the bound, and
+the first layout reached -353.7 ps of setup at the tree stage. Variants in their own folders, each
+a whole synthesis (15 s), separated the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Reset ports' bound
+     - Missed by (ps)
+   * - release 1.7
+     - one core period from both ports
+     - 56
+   * - write path mend alone
+     - one core period from both ports
+     - 34
+   * - synchronizer's third register with an asynchronous clear alone
+     - one core period from both ports
+     - 60
+   * - release 1.7
+     - and a ring period from ``rst_ring_n`` to ``ring_out_valid`` (``-from``/``-to``, or 900 ps)
+     - 801
+   * - release 1.7
+     - the same written ``-through rst_ring_n``
+     - 56 (the exception is not read)
+   * - outputs gated, ``ring_out_valid`` not
+     - one core period from both ports
+     - 823 to 1,048
+   * - outputs gated
+     - one period of its own domain from each port
+     - 1,038 to 1,058
+   * - outputs gated
+     - none: the clocked checks alone
+     - 85 (52 with the third register plain)
+
+Synthesis gives each pin one required time, and a delay bound on paths that end at an output port
+gave those ports a second, earlier one (tools/README.rst). The constraints now time the reset ports
+by their clocked checks (constraints/rsb.sdc, Asynchronous resets).
+
+The third register's asynchronous clear
+---------------------------------------
+
+The first layouts carried an asynchronous clear on the synchronizer's third register, so that the
+units would be reset at the first edge after the fall. The review found that it carried the fall
+into the units' synchronous reset logic and the clock gates' enables at any time in the cycle,
+untimed (doc/design_review.rst, Write data before its address). It was taken out before any
+sign-off, and the layouts below are of the RTL without it.
+
+ECO 1
+-----
+
+``make eco`` first ran ECO 1's metal-only script (flow/eco1.tcl) on the grade's new database. It
+stopped at once: ``rx_tuser[15]`` reaches its logic through 2 nets there, where the script asks for
+one. Since the mends need a new layout anyway, ECO 1's patched RTL is laid out anew in the released
+outline like the compact derivatives (``GRADE=eco1``, signoff/rsb_eco1.toml). flow/eco1.tcl and
+eco/eco1_gates.tcl stay in the tree and no longer run.
+
+The test trees
+--------------
+
+A sign-off check of ECO 1's first new layout failed on two clock gates' SE pins, 328.2 ps against
+the 320 ps slew limit (and the grade's first layout on one scan enable buffer, 330.4 ps). The routed
+timing repair times the scan enable and test mode trees under case analysis, and its buffers had
+lengthened their wires after the ECO's own test-tree repair. Two repairs inside the ECO session
+did not hold: a second pass with the ECO's 15% margin left its new buffers' wires at 345 and 357 ps
+once routed, and the same with 30% left 17 violations. flow/test_trees.tcl now repairs the
+violating nets alone on the final wires, each round in a session of its own, until one finds none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Violations with ``scan_en`` and ``test_mode`` free, round by round
+   * - ``rsb``
+     - 1, 1, 1, 0
+   * - ``rsb_eco1``
+     - 2, 2, 0
+   * - ``rsb_fast``, ``rsb_compact``, ``rsb_st256``
+     - 0
+
+The compact derivatives' final DEFs are byte for byte those before the stage existed.
+
+Results
+-------
+
+After the routed repair and the test trees, on our extraction (the ECO stage's slack report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Before the routed repair: setup, hold (ps)
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Router violations
+   * - ``rsb``
+     - +6.7, -4.7
+     - +22.3
+     - +10.9
+     - 0
+   * - ``rsb_eco1``
+     - -2.8, -12.4
+     - +23.6
+     - +6.1
+     - 0
+   * - ``rsb_fast`` (1.15 GHz)
+     - +14.2, -3.7
+     - +19.6
+     - +11.0
+     - 0
+   * - ``rsb_compact``
+     - +25.3, +2.9
+     - +25.3
+     - +10.0
+     - 0
+   * - ``rsb_st256``
+     - +27.5, +1.7
+     - +27.6
+     - +10.8
+     - 0
+
+Sign-off's figures and the release runs are in runs/release-1.8.rst.
