@@ -127,11 +127,22 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 # Asynchronous resets
 # The resets assert asynchronously, at the synchronizers' clears and at the AND gates of their
 # domain's ready and valid outputs, and are released through the synchronizers. Each port takes
-# its domain's clock with no delay, so the recovery check at the synchronizers and the setup
-# check at the outputs, with the output budgets, bound its wire and buffers: a fall at or before
-# an edge of the clock at the block's clock pin stops every transfer from the next edge on.
+# the clock of its domain with no delay, so that every input has a clock, and the bounds below
+# replace the clocked checks. They ignore clock latency, so the delay counts from the clock edge
+# at the port. To the outputs the bound includes the output's budget, so that a fall at or before
+# an edge of the clock at the port stops every transfer from the next edge on: one core period
+# for rst_core_n, and one ring period for rst_ring_n to ring_out_valid, whose 5 ns budget a core
+# period cannot hold.
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]
+# Synthesis gives a bound that ends at an output port a second required time there and misses
+# every path into it, so it keeps the clocked checks, which ask the same of these paths within
+# the clock latency.
+if {![info exists ::env(RSB_STAGE)] || $::env(RSB_STAGE) ne "synthesis"} {
+  set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_ring_n}]
+  set_max_delay -ignore_clock_latency $ring_period -from [get_ports rst_ring_n] \
+    -to [get_ports ring_out_valid]
+}
 # A reset's fall has no relation to the edge that its input delay names, so it has no hold
 # check, and the synchronizers absorb the release.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
