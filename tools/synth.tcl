@@ -29,8 +29,9 @@ read_rtl -top $top {*}$::env(SYNTH_RTL)
 # Leaf clock gates beside the unit gates that the source instantiates
 set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
 
-# Constraints of the functional mode
+# Constraints of the functional mode, as synthesis reads them
 set ::env(SIGNOFF_MODE) func
+set ::env(RSB_STAGE) synthesis
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
