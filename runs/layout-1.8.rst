@@ -50,8 +50,16 @@ a whole synthesis (15 s), separated the cause:
      - 85 (52 with the third register plain)
 
 Synthesis gives each pin one required time, and a delay bound on paths that end at an output port
-gave those ports a second, earlier one (tools/README.rst). The constraints now time the reset ports
-by their clocked checks (constraints/rsb.sdc, Asynchronous resets).
+gave those ports a second, earlier one (tools/README.rst). The first complete set of layouts was
+therefore made with the reset ports timed by their clocked checks alone. Sign-off's constraint
+checks refused that: ``constrained`` failed ``port_hold`` ("2 ports are timed against a clock for
+setup, with hold cut (give an asynchronous one a set_max_delay): rst_core_n, rst_ring_n") and
+``sdc`` failed the port budgets, which the limits give no ``rst_*`` port (a record run of
+``rsb_compact``). The constraints now bound each reset port by a delay again, one core period from
+both ports and one ring period from ``rst_ring_n`` to ``ring_out_valid``, each including the
+output's budget, and synthesis alone reads the clocked checks in their place
+(constraints/rsb.sdc, Asynchronous resets): it misses by 52 ps, as before. Every layout below was
+made again with these constraints.
 
 The third register's asynchronous clear
 ---------------------------------------
