@@ -221,11 +221,12 @@ pins. The clock uncertainty is 28 ps for setup and 8 ps for hold on both clocks.
      - test controller
      - half the period of the chain's clock
 
-The reset ports have no budget of their own. Each is timed as an input of its domain's clock with
-no delay at the pin, so the block's recovery check at its synchronizer and the setup check at each
-ready and valid output, with that output's budget, bound the wire and gates inside. A fall of the
-port at or before a rising edge of its clock at the block's clock pin therefore stops every
-transfer from the next edge on.
+The reset ports have no budget. Each is bounded inside the block by a maximum delay from the pin,
+counted from the clock edge at the pin: one core period to its synchronizer and to its domain's
+ready and valid outputs, there with each output's budget included, one ring period from
+``rst_ring_n`` to ``ring_out_valid``, and 10 ns in the shift mode. A fall of the port at or before
+a rising edge of its clock at the block's clock pin therefore stops every transfer from the next
+edge on. The open items below give what the block leaves of the bound to the top.
 
 The slack left at each port group was read with ``make integration-ports`` on the signoff-6
 layout, with sign-off's parasitics. The asap7 kit has one set of extraction rules, so the SS and
@@ -1011,10 +1012,28 @@ Open items
   output unknown after reset on the RTL or on the final netlist, and its scan shift, layout
   targets and power targets passed there too. Each of these checks also failed its bad inputs, as
   it should (the run's check-cases step).
-* Each reset pin is timed as an input of its domain's clock. The timing models hold its check at
-  the synchronizer, a recovery check in the block, as a setup table of the pin, and its paths to
-  the domain's ready and valid outputs as arcs, and ``make views-compare`` compares both with the
-  block like any other input's.
+* A Liberty model cannot carry the reset ports' bound into the block. It times a reset pin as a
+  check against the clock with the clock tree's latency taken off, so at the top the bound looks
+  easier than it is. The top must bound its wire to each reset pin by what the block leaves of
+  the core period, measured from the pin with an ideal edge in the functional mode. For
+  ``rsb_eco1`` (runs/release-1.8.rst gives the others):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Port
+       - Block, worst path from the pin to its synchronizer, SS / FF (ps)
+       - Left for the top of 941.2 ps, SS / FF (ps)
+     * - ``rst_core_n``
+       - 136.9 / 72.2
+       - 804.3 / 869.0
+     * - ``rst_ring_n``
+       - 23.8 / 12.8
+       - 917.4 / 928.4
+
+  The models do carry each pin's paths to its domain's ready and valid outputs, and ``make
+  views-compare`` finds them within 0.13 ps of the block. In the shift mode the pins drive their
+  domains' registers directly, under a bound of 10 ns.
 * The written constraints of release 1.1 (``rsb_func.sdc``, ``rsb_shift.sdc``) counted the port
   budgets from one reference register chosen with both corners loaded, which gave the ring inputs
   4.5 ps more setup slack at SS than the project's constraints (runs/views-4.rst). The views now
