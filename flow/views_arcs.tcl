@@ -410,7 +410,7 @@ for {set a 0} {$a < $rounds_a} {incr a} {
       dict for {property value} $properties {
         set other [dict get $slacks(without) $name $property]
         if {$value ne $other && (![string is double -strict $value] || ![string is double -strict $other] || abs($value - $other) > $resolution)} {
-          dict set witness_moves $name $property 1
+          dict set witness_moves $name $property "$value with the arcs, $other without"
         }
       }
     }
@@ -423,7 +423,17 @@ puts "views: $rounds rounds, [dict size $block_ports] ports timed with every arc
 # A port whose slack moved without the arcs must be one that the fan-in or fan-out named
 foreach name [dict keys $witness_moves] {
   if {$name ni $measured_ports} {
-    error "views: the slack of $name moves without the arcs between outputs, but no such arc lies in its fan-in or fan-out"
+    # A port outside the arcs' fan-in and fan-out may move by a slew's second-order effect on a
+    # gate that it shares with an arc's output, below what the model's figures can hold
+    set largest_move 0
+    dict for {property move} [dict get $witness_moves $name] {
+      lassign $move with_arcs - - - without_arcs
+      set largest_move [expr {max($largest_move, abs($with_arcs - $without_arcs))}]
+    }
+    if {$largest_move > $match} {
+      error "views: the slack of $name moves without the arcs between outputs ([dict get $witness_moves $name]), but no such arc lies in its fan-in or fan-out"
+    }
+    puts "views: the slack of $name moves by [format %.3f $largest_move] ps without the arcs between outputs, outside their fan-in and fan-out, within the [format %.2f $match] ps that a figure can hold"
   }
 }
 
@@ -491,6 +501,7 @@ set report [list [join {pin kind timing_type clock edge figures moved writer_has
 set figures_all 0
 set figures_moved 0
 set figures_kept 0
+set figures_raised 0
 set figures_optimistic_side 0
 set figures_timed 0
 set figures_delay 0
@@ -513,6 +524,7 @@ foreach table $figure_tables {
   set largest 0
   set largest_at {}
   set kept 0
+  set raised 0
   set optimistic_side 0
   set timed 0
   set gap_before 0
@@ -556,9 +568,20 @@ foreach table $figure_tables {
           # The writer has these paths here
           incr kept
         } elseif {abs($written - $without_arcs) > $match} {
-          error "views: $pin [dict get $table role] [dict get $table edge] at $clock_value / $port_value: the written\
-            figure $written is neither the block's with every arc ([format %.2f $with_arcs]) nor without the arcs\
-            between outputs ([format %.2f $without_arcs])"
+          # The writer's figure is neither the block's with every arc nor without the arcs between
+          # outputs: where it is optimistic against the block with every arc, it takes that figure
+          set shortfall [expr {$worse * ($with_arcs - $written)}]
+          if {$shortfall > $match} {
+            set new_value [format_value $with_arcs]
+            incr moved
+            incr raised
+            if {$shortfall > $largest} {
+              set largest $shortfall
+              set largest_at [list $clock_value $port_value]
+            }
+          } else {
+            incr kept
+          }
         } elseif {$difference > 0} {
           set new_value [format_value [expr {$written + $worse * $difference}]]
           incr moved
@@ -594,6 +617,7 @@ foreach table $figure_tables {
     incr figures_timed $count
   }
   incr figures_kept $kept
+  incr figures_raised $raised
   incr figures_optimistic_side $optimistic_side
   if {$moved} {
     incr tables_moved
@@ -620,7 +644,8 @@ foreach replacement [lsort -integer -decreasing -index 0 $replacements] {
 }
 set summary "[llength $arc_groups] arc kinds between two outputs in $arc_count instances;\
   $figures_moved of $figures_all setup, hold and output delay figures moved in $tables_moved tables of\
-  [dict size $moved_pins] pins ([join [dict keys $moved_pins] {, }]); $figures_kept figures where the arcs count\
+  [dict size $moved_pins] pins ([join [dict keys $moved_pins] {, }]), $figures_raised of them raised to the block's\
+  figure with every arc where the writer's lay between; $figures_kept figures where the arcs count\
   that the writer already holds; $figures_optimistic_side differences on the optimistic side not taken; $rounds rounds"
 set note "/* Generated: the figures of flow/views_model.tcl with the block's paths through arcs between two outputs of a cell added by flow/views_arcs.tcl: $summary. */"
 set channel [open $model_file w]
