@@ -186,15 +186,13 @@ endif
 # project's equivalence proof and the ECO's own bench run on the final netlist
 ifneq ($(filter eco1 compact st256,$(GRADE)),)
 SIGNOFF_STEPS := released-gds eco-src synth gds signoff-run views views-compare checks check-cases equiv equiv-case gate-queue-enable gate-queue-enable-case
+# The writer's models without flow/views_arcs.tcl must fail where the stage moved figures
+# (desc_valid on ECO 1, db_ready on the compact derivatives); on the 1.15 GHz grade it moves none
+SIGNOFF_STEPS += views-compare-arcs-case
 endif
-# The derivative with 256x256 staging macros adds the bad input of its BIST numbering. ECO 1
-# adds the writer's models without flow/views_arcs.tcl, which fail at its db_ready; in the other
-# configurations the stage moves no figure, so the writer's models are theirs.
+# The derivative with 256x256 staging macros adds the bad input of its BIST numbering
 ifeq ($(GRADE),st256)
 SIGNOFF_STEPS += bist-map-case
-endif
-ifeq ($(GRADE),eco1)
-SIGNOFF_STEPS += views-compare-arcs-case
 endif
 
 signoff:
