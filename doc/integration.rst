@@ -1041,3 +1041,28 @@ Open items
   views-compare`` compares them with the project's constraints port group by port group: on the
   signoff-6 layout all 182 group figures agree (runs/views-5.rst), where the release 1.1 files
   differed by more than 2 ps in 64 of them.
+
+Release 1.8: write data before its address, outputs that fall with a reset
+----------------------------------------------------------------------------
+
+Release 1.8 changes the block's behaviour at two interfaces and lays out every database anew
+(runs/release-1.8.rst, runs/layout-1.8.rst).
+
+* Host writes. The block no longer waits for ``hw_awready`` before it presents a burst's data, so
+  ``hw_wvalid`` may rise before, with or after ``hw_awvalid`` for the same burst, and a slave that
+  waits for ``hw_wvalid`` before it raises ``hw_awready`` now works. W beats still follow the AW
+  order. Two addresses can wait for their handshake, so a slave that has taken a burst's data
+  must accept that burst's address without waiting for further data (doc/interface.rst, Host
+  writes).
+* Resets. Every ready and valid output of a domain is low from the fall of its reset pin, through
+  an AND gate with the pin, in functional and test mode (Resets above). Each reset pin now has
+  combinational paths to its domain's ready and valid outputs, bounded with the outputs' budgets,
+  and the timing models carry them (Open items). A neighbour that stays out of reset sees these
+  outputs fall within the cycle of the fall.
+
+The databases keep every port, its pin and each side's pin order, and the outlines. ECO 1's
+database (``rsb_eco1``) is laid out anew from its patched RTL in the released outline instead of
+changed in metal on the grade's database, so its cells and wires differ from release 1.7's as the
+compact derivatives' do. The timing models of ``rsb_eco1``, ``rsb_compact`` and ``rsb_st256`` are
+corrected by flow/views_arcs.tcl at one input each (``desc_valid`` on ``rsb_eco1``, ``db_ready``
+on the compact derivatives); ``rsb_fast``'s needed no correction.
