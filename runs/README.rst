@@ -467,3 +467,13 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router and deck)
      - as signoff-9, signoff-11, signoff-12 and signoff-13
      - release-1.7.rst
+   * - layout-1.8
+     - 0e250fa
+     - every configuration laid out anew from the mended RTL: the reset ports' delay bounds read by sign-off and layout, the clocked checks by synthesis (52 ps missed); ECO 1's metal script stopped on the new database, so ECO 1 laid out anew; the test trees repaired on the final wires in sessions of their own; own extraction after the routed repair
+     - +27.4 (rsb), +29.9 (rsb_eco1), +22.0 (rsb_fast), +21.0 (rsb_compact), +25.2 (rsb_st256)
+     - 0
+     - +11.0 (rsb), +11.4 (rsb_eco1), +11.2 (rsb_fast), +10.0 (rsb_compact), +9.5 (rsb_st256)
+     - -
+     - 0 (router)
+     - as release 1.7
+     - layout-1.8.rst

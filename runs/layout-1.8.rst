@@ -88,59 +88,50 @@ timing repair times the scan enable and test mode trees under case analysis, and
 lengthened their wires after the ECO's own test-tree repair. Two repairs inside the ECO session
 did not hold: a second pass with the ECO's 15% margin left its new buffers' wires at 345 and 357 ps
 once routed, and the same with 30% left 17 violations. flow/test_trees.tcl now repairs the
-violating nets alone on the final wires, each round in a session of its own, until one finds none:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Configuration
-     - Violations with ``scan_en`` and ``test_mode`` free, round by round
-   * - ``rsb``
-     - 1, 1, 1, 0
-   * - ``rsb_eco1``
-     - 2, 2, 0
-   * - ``rsb_fast``, ``rsb_compact``, ``rsb_st256``
-     - 0
-
-The compact derivatives' final DEFs are byte for byte those before the stage existed.
+violating nets alone on the final wires, each round in a session of its own, until one finds none.
+On the layouts made with the clocked checks it took ``rsb`` through 1, 1, 1 and 0 violations and
+``rsb_eco1`` through 2, 2 and 0; on the final layouts below its first session found none in every
+configuration. The compact derivatives' final DEFs of the clocked-check layouts were byte for byte
+those before the stage existed.
 
 Results
 -------
 
-After the routed repair and the test trees, on our extraction (the ECO stage's slack report):
+After the routed repair and the test trees, on our extraction (the ECO stage's log and slack
+report), with the constraints as released:
 
 .. list-table::
    :header-rows: 1
 
    * - Configuration
-     - Before the routed repair: setup, hold (ps)
+     - Before the routed repair: setup, hold (ps), limit violations
      - Setup WNS at SS (ps)
      - Hold WNS at FF (ps)
      - Router violations
    * - ``rsb``
-     - +6.7, -4.7
-     - +22.3
-     - +10.9
-     - 0
-   * - ``rsb_eco1``
-     - -2.8, -12.4
-     - +23.6
-     - +6.1
-     - 0
-   * - ``rsb_fast`` (1.15 GHz)
-     - +14.2, -3.7
-     - +19.6
+     - +27.3, +3.2, 10
+     - +27.4
      - +11.0
      - 0
+   * - ``rsb_eco1``
+     - +29.8, +0.2, 5
+     - +29.9
+     - +11.4
+     - 0
+   * - ``rsb_fast`` (1.15 GHz)
+     - -3.6, +3.7, 14
+     - +22.0
+     - +11.2
+     - 0
    * - ``rsb_compact``
-     - +25.3, +2.9
-     - +25.3
+     - +21.0, -21.8, 0
+     - +21.0
      - +10.0
      - 0
    * - ``rsb_st256``
-     - +27.5, +1.7
-     - +27.6
-     - +10.8
+     - +25.2, -0.9, 0
+     - +25.2
+     - +9.5
      - 0
 
 Sign-off's figures and the release runs are in runs/release-1.8.rst.
