@@ -189,59 +189,26 @@ if {$floorplan_style eq "compact"} {
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
   # Pins
-  set die [$block getDieArea]
-  set die_centre [expr {([to_um [$die xMin]] + [to_um [$die xMax]]) / 2}]
-  set die_top [to_um [$die yMax]]
-
-  # The core clock enters at the middle of the north edge, the nearest edge point to the
-  # middle of the logic band between the header and staging rows, and its reset beside it
-  set offset 0.0
-  foreach name $core_clock_pins {
-    place_pin -pin_name $name -layer [lindex $vertical_pin_layers 0] -location [list [expr {$die_centre + $offset}] $die_top] -force_to_die_boundary
-    set offset [expr {$offset + 1.0}]
+  # Every pin stays where release 1.7's floorplan put it, the interface that the chip is built
+  # around: the pin placer would move most of them with any change of the netlist (1,965 of 2,046
+  # after release 1.8's RTL mends). flow/released_pins.tcl holds them, as scripts/released_pins.py
+  # wrote them from that floorplan, in its own units, and each is laid exactly so.
+  source flow/released_pins.tcl
+  set dbu [$block getDbUnitsPerMicron]
+  if {$released_pin_units != $dbu || [llength $released_pins] != [llength [$block getBTerms]]} {
+    error "floorplan: flow/released_pins.tcl has [llength $released_pins] pins in units of $released_pin_units, the block [llength [$block getBTerms]] ports in units of $dbu"
   }
-
-  foreach {side patterns} $pin_sides {
-    set names {}
-    foreach pattern $patterns {
-      foreach port [get_ports $pattern] {
-        lappend names [get_full_name $port]
-      }
+  foreach pin $released_pins {
+    lassign $pin name layer_name x1 y1 x2 y2 status x y
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: released pin $name is no port of the block"
     }
-    set_io_pin_constraint -pin_names $names -region $side:*
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus [string map {PLACED PLACED FIXED FIRM} $status]
   }
-
-  # Keep pins off the edges that macros cover on the pin layers
-  set exclusions {}
-  foreach inst [concat $descriptor $context] {
-    set box [$inst getBBox]
-    set low [to_um [$box yMin]]
-    set high [to_um [$box yMax]]
-    if {[to_um [$box xMin]] <= $core_left} {
-      lappend exclusions -exclude left:$low-$high
-    }
-    if {[to_um [$box xMax]] >= $core_right} {
-      lappend exclusions -exclude right:$low-$high
-    }
-  }
-  # and off the south and north edges along the staging and header rows. Their channels
-  # carry the macro pin wires, and the margin under the macros is too narrow to lead wires
-  # along it, so the pins there take the descriptor channel and the edges past the rows.
-  foreach {side row} [list bottom $staging top $header] {
-    set low [to_um [[[lindex $row 0] getBBox] xMin]]
-    set high [to_um [[[lindex $row end] getBBox] xMax]]
-    lappend exclusions -exclude $side:$low-$high
-  }
-  foreach inst [concat $descriptor $context] {
-    set box [$inst getBBox]
-    if {[to_um [$box yMin]] <= $core_bottom} {
-      lappend exclusions -exclude bottom:[to_um [$box xMin]]-[to_um [$box xMax]]
-    }
-    if {[to_um [$box yMax]] >= $core_top} {
-      lappend exclusions -exclude top:[to_um [$box xMin]]-[to_um [$box xMax]]
-    }
-  }
-  place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers {*}$exclusions
 }
 
 # Scan flops

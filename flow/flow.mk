@@ -74,7 +74,7 @@ $(FLOW_DIR)/floorplan.sha: released-floorplan
 endif
 
 $(FLOW_DIR)/floorplan.sha: $(SYNTH_DIR)/inputs.sha flow-stamps
-	$(call content_stamp,$< flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl $(FLOORPLAN_INPUTS),)
+	$(call content_stamp,$< flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/released_pins.tcl flow/scan_swap.tcl $(FLOORPLAN_INPUTS),)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha $(SYNTH_DIR)/$(TOP).v
 	$(call layout_run,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log)
