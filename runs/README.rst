@@ -469,10 +469,10 @@ column says otherwise. Each run has its record beside this file.
      - release-1.7.rst
    * - layout-1.8
      - 0e250fa
-     - every configuration laid out anew from the mended RTL: the reset ports' delay bounds read by sign-off and layout, the clocked checks by synthesis (52 ps missed); ECO 1's metal script stopped on the new database, so ECO 1 laid out anew; the test trees repaired on the final wires in sessions of their own; own extraction after the routed repair
-     - +27.4 (rsb), +29.9 (rsb_eco1), +22.0 (rsb_fast), +21.0 (rsb_compact), +25.2 (rsb_st256)
+     - every configuration laid out anew from the mended RTL: the reset ports' delay bounds read by sign-off and layout, the clocked checks by synthesis (52 ps missed); ECO 1's metal script stopped on the new database, so ECO 1 laid out anew; the test trees repaired on the final wires in sessions of their own; the released outline's pins laid from release 1.7's floorplan; own extraction after the routed repair
+     - +26.3 (rsb), +27.3 (rsb_eco1), +24.8 (rsb_fast), +22.1 (rsb_compact), +26.1 (rsb_st256)
      - 0
-     - +11.0 (rsb), +11.4 (rsb_eco1), +11.2 (rsb_fast), +10.0 (rsb_compact), +9.5 (rsb_st256)
+     - +11.3 (rsb), +11.5 (rsb_eco1), +10.7 (rsb_fast), +9.9 (rsb_compact), +12.0 (rsb_st256)
      - -
      - 0 (router)
      - as release 1.7

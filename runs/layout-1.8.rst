@@ -91,8 +91,20 @@ once routed, and the same with 30% left 17 violations. flow/test_trees.tcl now r
 violating nets alone on the final wires, each round in a session of its own, until one finds none.
 On the layouts made with the clocked checks it took ``rsb`` through 1, 1, 1 and 0 violations and
 ``rsb_eco1`` through 2, 2 and 0; on the final layouts below its first session found none in every
-configuration. The compact derivatives' final DEFs of the clocked-check layouts were byte for byte
-those before the stage existed.
+configuration, as it did on the layouts with the released pins below. The compact derivatives'
+final DEFs of the clocked-check layouts were byte for byte those before the stage existed.
+
+Pins
+----
+
+``rsb_eco1``'s first release run failed its frozen check against the grade: 1,946 pins placed
+elsewhere and 1,770 changes of order. The pin placer places the pins against the netlist, so the
+grade's new floorplan had moved 1,965 of its 2,046 pins from release 1.7's, and ECO 1's netlist put
+them elsewhere again. The released outline now lays release 1.7's pins from a list that
+scripts/released_pins.py writes from the floorplan of commit a9e67a9 (flow/released_pins.tcl):
+the new floorplan's pins equal that floorplan's in layer, shape, place and status, all 2,046, and
+the compact outline takes its pin order from it as before. Every layout was made once more with
+them, and the figures below are of those layouts.
 
 Results
 -------
@@ -109,29 +121,29 @@ report), with the constraints as released:
      - Hold WNS at FF (ps)
      - Router violations
    * - ``rsb``
-     - +27.3, +3.2, 10
-     - +27.4
-     - +11.0
+     - +26.4, -3.1, 0
+     - +26.3
+     - +11.3
      - 0
    * - ``rsb_eco1``
-     - +29.8, +0.2, 5
-     - +29.9
-     - +11.4
+     - +27.3, -6.0, 0
+     - +27.3
+     - +11.5
      - 0
    * - ``rsb_fast`` (1.15 GHz)
-     - -3.6, +3.7, 14
-     - +22.0
-     - +11.2
+     - +24.7, -0.8, 5
+     - +24.8
+     - +10.7
      - 0
    * - ``rsb_compact``
-     - +21.0, -21.8, 0
-     - +21.0
-     - +10.0
+     - +16.1, +1.2, 0
+     - +22.1
+     - +9.9
      - 0
    * - ``rsb_st256``
-     - +25.2, -0.9, 0
-     - +25.2
-     - +9.5
+     - +2.7, +4.2, 0
+     - +26.1
+     - +12.0
      - 0
 
 Sign-off's figures and the release runs are in runs/release-1.8.rst.
