@@ -175,6 +175,8 @@ layout-picture:
 
 # Whole sign-off: the layout from the committed files, the command, the hand-off views, then the
 # project's own checks
+# flow/views_arcs.tcl moves no figure of release 1.8's timing models, so none runs the bad input of
+# its correction, make views-compare-arcs-case, which needs a moved figure
 SIGNOFF_STEPS := gds signoff-run views checks check-cases
 ifeq ($(GRADE),fast)
 # The 1.15 GHz database is handed off, so its views are compared with it
@@ -186,9 +188,6 @@ endif
 # project's equivalence proof and the ECO's own bench run on the final netlist
 ifneq ($(filter eco1 compact st256,$(GRADE)),)
 SIGNOFF_STEPS := released-gds eco-src synth gds signoff-run views views-compare checks check-cases equiv equiv-case gate-queue-enable gate-queue-enable-case
-# The writer's models without flow/views_arcs.tcl must fail where the stage moved figures
-# (desc_valid on ECO 1, db_ready on the compact derivatives); on the 1.15 GHz grade it moves none
-SIGNOFF_STEPS += views-compare-arcs-case
 endif
 # The derivative with 256x256 staging macros adds the bad input of its BIST numbering
 ifeq ($(GRADE),st256)

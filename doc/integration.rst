@@ -1063,6 +1063,6 @@ Release 1.8 changes the block's behaviour at two interfaces and lays out every d
 The databases keep every port, its pin and each side's pin order, and the outlines. ECO 1's
 database (``rsb_eco1``) is laid out anew from its patched RTL in the released outline instead of
 changed in metal on the grade's database, so its cells and wires differ from release 1.7's as the
-compact derivatives' do. The timing models of ``rsb_eco1``, ``rsb_compact`` and ``rsb_st256`` are
-corrected by flow/views_arcs.tcl at one input each (``desc_valid`` on ``rsb_eco1``, ``db_ready``
-on the compact derivatives); ``rsb_fast``'s needed no correction.
+compact derivatives' do; its pins are the released ones, as the grade's are. No timing model of
+release 1.8's layouts needed a correction by flow/views_arcs.tcl, and ``make views-compare``
+passes on all four with its 2 ps tolerance.
