@@ -477,3 +477,13 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router)
      - as release 1.7
      - layout-1.8.rst
+   * - release-1.8
+     - RELEASE_COMMIT
+     - record run then rsb_eco1 --release (SIGNOFF PASS, 30, record 24 of 24) and rsb_compact whole --record (SIGNOFF PASS, 29), one at a time; rsb_fast and rsb_st256 laid out, checked and their views compared, not signed off; CI 10 of 10 in 13 min 21 s
+     - +39.2 (rsb_eco1), +31.9 (rsb_compact)
+     - 0
+     - +11.6 (rsb_eco1), +10.6 (rsb_compact)
+     - -
+     - 0 (router and deck)
+     - 59,409 (rsb_eco1), 50,961 (rsb_compact)
+     - release-1.8.rst

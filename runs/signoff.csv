@@ -30,19 +30,19 @@ rsb_compact,bench_quarter_start_ns,512
 rsb_compact,bench_rx_beats_per_kcycle,1000
 rsb_compact,bench_workload_end_ns,45687
 rsb_compact,bench_workload_start_ns,512
-rsb_compact,cell_area_um2,13350.5
+rsb_compact,cell_area_um2,12805.1
 rsb_compact,core_area_um2,48977.6
 rsb_compact,die_area_um2,50961.4
-rsb_compact,excepted_endpoints,15446
-rsb_compact,exceptions,8
-rsb_compact,hold_slack_ns,0.008883
+rsb_compact,excepted_endpoints,7292
+rsb_compact,exceptions,9
+rsb_compact,hold_slack_ns,0.010589
 rsb_compact,max_delays_ns,10.9412
 rsb_compact,period_ns,0.941176
-rsb_compact,power_mw,99.0916
-rsb_compact,setup_slack_ns,0.045817
-rsb_compact,synth_cells,68187
-rsb_compact,timed_endpoints,92474
-rsb_compact,wire_length_um,846916
+rsb_compact,power_mw,93.6621
+rsb_compact,setup_slack_ns,0.03186
+rsb_compact,synth_cells,60301
+rsb_compact,timed_endpoints,95040
+rsb_compact,wire_length_um,863241
 rsb_eco1,bench_doorbells_per_kcycle,501.9
 rsb_eco1,bench_idle_end_ns,4273
 rsb_eco1,bench_idle_start_ns,509
@@ -52,19 +52,19 @@ rsb_eco1,bench_quarter_start_ns,512
 rsb_eco1,bench_rx_beats_per_kcycle,1000
 rsb_eco1,bench_workload_end_ns,45687
 rsb_eco1,bench_workload_start_ns,512
-rsb_eco1,cell_area_um2,13507
+rsb_eco1,cell_area_um2,12875.2
 rsb_eco1,core_area_um2,57265.9
 rsb_eco1,die_area_um2,59409.3
-rsb_eco1,excepted_endpoints,15448
-rsb_eco1,exceptions,8
-rsb_eco1,hold_slack_ns,0.007094
+rsb_eco1,excepted_endpoints,7292
+rsb_eco1,exceptions,9
+rsb_eco1,hold_slack_ns,0.011611
 rsb_eco1,max_delays_ns,10.9412
 rsb_eco1,period_ns,0.941176
-rsb_eco1,power_mw,103.302
-rsb_eco1,setup_slack_ns,0.034635
-rsb_eco1,synth_cells,68187
-rsb_eco1,timed_endpoints,92526
-rsb_eco1,wire_length_um,1.05953e+06
+rsb_eco1,power_mw,96.4218
+rsb_eco1,setup_slack_ns,0.039166
+rsb_eco1,synth_cells,60301
+rsb_eco1,timed_endpoints,95040
+rsb_eco1,wire_length_um,1.00082e+06
 rsb_fast,bench_doorbells_per_kcycle,501.9
 rsb_fast,bench_idle_end_ns,3958
 rsb_fast,bench_idle_start_ns,480
