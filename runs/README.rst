@@ -478,7 +478,7 @@ column says otherwise. Each run has its record beside this file.
      - as release 1.7
      - layout-1.8.rst
    * - release-1.8
-     - RELEASE_COMMIT
+     - 55769dc
      - record run then rsb_eco1 --release (SIGNOFF PASS, 30, record 24 of 24) and rsb_compact whole --record (SIGNOFF PASS, 29), one at a time; rsb_fast and rsb_st256 laid out, checked and their views compared, not signed off; CI 10 of 10 in 13 min 21 s
      - +39.2 (rsb_eco1), +31.9 (rsb_compact)
      - 0

@@ -215,4 +215,4 @@ holds its release runs, and its status and targets as the README gave them.
 | 1.5 | 4c086ad | signoff-12, release-1.5 | the compact derivative |
 | 1.6 | 4daeb57 | signoff-13, release-1.6 | the compact derivative with its staging store in four 256x256 macros (`rsb_st256`), and this README as a hand-off document |
 | 1.7 | ede315b | signoff-14, views-8, release-1.7 | timing models that carry the block's paths through arcs between two outputs of a cell, compared with the block at every table index; the views of every handed-off database compared; the figures missing from the record measured |
-| 1.8 | RELEASE_COMMIT | layout-1.8, release-1.8 | host write data that no longer waits for the address handshake and ready and valid outputs that fall with their reset port, every configuration laid out anew with the released pins and ECO 1 as its own layout; `rsb_eco1` released, `rsb_compact` signed off, `rsb_fast` and `rsb_st256` laid out and checked but not signed off |
+| 1.8 | 55769dc | layout-1.8, release-1.8 | host write data that no longer waits for the address handshake and ready and valid outputs that fall with their reset port, every configuration laid out anew with the released pins and ECO 1 as its own layout; `rsb_eco1` released, `rsb_compact` signed off, `rsb_fast` and `rsb_st256` laid out and checked but not signed off |
