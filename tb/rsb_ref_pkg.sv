@@ -591,8 +591,16 @@ package rsb_ref_pkg;
     endfunction
 
     function void drop_front(longint cycle, string why);
-      rsb_packet packet;
-      packet = dma_list.pop_front();
+      drop_packet(cycle, dma_list[0], why);
+    endfunction
+
+    function void drop_packet(longint cycle, rsb_packet packet, string why);
+      foreach (dma_list[i]) begin
+        if (dma_list[i] == packet) begin
+          dma_list.delete(i);
+          break;
+        end
+      end
       if (!drop_allowed(packet)) begin
         error($sformatf("%s: %s, but queue %0d held a descriptor pushed on edge %0d, before admission",
                         packet.name(), why, packet.queue, descriptors[packet.queue][0].push_edge));
@@ -820,13 +828,12 @@ package rsb_ref_pkg;
       end
       void'(unreleased[queue].pop_front());
 
-      // Packets that the DMA writer passed over before this one
+      // A packet given up for want of a buffer. The writer cut every segment of the packets before
+      // it first, but two addresses can wait for their handshake, so the last of those segments may
+      // not have been seen yet; a later AW or their own completion decides those packets.
       if (packet.payload_bytes > 0 && !packet.dma_finished) begin
-        while (dma_list.size() > 0 && dma_list[0] != packet) begin
-          drop_front(cycle, "passed over for want of a buffer");
-        end
         if (word[62]) begin
-          drop_front(cycle, "completed with the no-buffer status");
+          drop_packet(cycle, packet, "completed with the no-buffer status");
         end
         else begin
           error($sformatf("completion of %s on edge %0d after %0d of %0d payload bytes", packet.name(),

@@ -1950,11 +1950,22 @@ module rsb_tb;
     cpl_ready_percent = 100;
   endtask
 
-  // Random traffic with backpressure on every port
+  // Random traffic with backpressure on every port, in both write-address modes of the host slave:
+  // first with AWREADY only beside WVALID, then with AWREADY random on its own
+  task automatic stress_phase(int count);
+    auto_queues[NUM_QUEUES - 1] = 0;
+    core_cycles(400);
+    send_mixed(count / 2, 3, 5);
+    auto_queues[NUM_QUEUES - 1] = 1;
+    send_mixed(count - count / 2, 3, 5);
+  endtask
+
   task automatic run_stress();
     int count;
+    bit with_w;
     count = 500;
     void'($value$plusargs("packets=%d", count));
+    with_w = u_host.aw_ready_with_w;
     watchdog_ns = 400_000.0;
     ingress_gap_percent = 20;
     aw_ready_percent = 60;
@@ -1971,11 +1982,11 @@ module rsb_tb;
     write_error_percent = 2;
     buffer_length_min = 64;
     buffer_length_max = 3000;
-    auto_queues[NUM_QUEUES - 1] = 0;
-    core_cycles(400);
-    send_mixed(count / 2, 3, 5);
-    auto_queues[NUM_QUEUES - 1] = 1;
-    send_mixed(count - count / 2, 3, 5);
+    u_host.aw_ready_with_w = 1;
+    stress_phase(count);
+    wait_quiet("stress with AWREADY beside WVALID");
+    u_host.aw_ready_with_w = with_w;
+    stress_phase(count);
   endtask
 
   // Run selection
