@@ -82,7 +82,7 @@
       "+test=bist",
       "+test=order",
       "+test=order +seed=7 +aw_ready_with_w",
-      "+test=stress"
+      "+test=stress +aw_ready_with_w"
     ]
   },
   "spec": "doc/interface.rst",

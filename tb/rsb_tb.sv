@@ -1951,7 +1951,8 @@ module rsb_tb;
   endtask
 
   // Random traffic with backpressure on every port, in both write-address modes of the host slave:
-  // first with AWREADY only beside WVALID, then with AWREADY random on its own
+  // first in the mode that the run starts in (+aw_ready_with_w: AWREADY only beside WVALID), then
+  // in the other
   task automatic stress_phase(int count);
     auto_queues[NUM_QUEUES - 1] = 0;
     core_cycles(400);
@@ -1982,11 +1983,11 @@ module rsb_tb;
     write_error_percent = 2;
     buffer_length_min = 64;
     buffer_length_max = 3000;
-    u_host.aw_ready_with_w = 1;
     stress_phase(count);
-    wait_quiet("stress with AWREADY beside WVALID");
+    wait_quiet(with_w ? "stress with AWREADY beside WVALID" : "stress with AWREADY on its own");
+    u_host.aw_ready_with_w = !with_w;
+    stress_phase(count);
     u_host.aw_ready_with_w = with_w;
-    stress_phase(count);
   endtask
 
   // Run selection
