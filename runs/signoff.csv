@@ -74,19 +74,19 @@ rsb_fast,bench_quarter_start_ns,482
 rsb_fast,bench_rx_beats_per_kcycle,1000
 rsb_fast,bench_workload_end_ns,42220
 rsb_fast,bench_workload_start_ns,482
-rsb_fast,cell_area_um2,13477.1
+rsb_fast,cell_area_um2,12937.5
 rsb_fast,core_area_um2,57265.9
 rsb_fast,die_area_um2,59409.3
-rsb_fast,excepted_endpoints,15400
-rsb_fast,exceptions,8
-rsb_fast,hold_slack_ns,0.010904
+rsb_fast,excepted_endpoints,7246
+rsb_fast,exceptions,9
+rsb_fast,hold_slack_ns,0.010525
 rsb_fast,max_delays_ns,10.8696
 rsb_fast,period_ns,0.869565
-rsb_fast,power_mw,110.933
-rsb_fast,setup_slack_ns,0.032755
-rsb_fast,synth_cells,68287
-rsb_fast,timed_endpoints,92434
-rsb_fast,wire_length_um,1.02556e+06
+rsb_fast,power_mw,105.349
+rsb_fast,setup_slack_ns,0.031869
+rsb_fast,synth_cells,60243
+rsb_fast,timed_endpoints,94942
+rsb_fast,wire_length_um,1.01205e+06
 rsb_st256,bench_doorbells_per_kcycle,501.9
 rsb_st256,bench_idle_end_ns,4273
 rsb_st256,bench_idle_start_ns,509
