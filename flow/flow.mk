@@ -46,9 +46,17 @@ endef
 
 flow-stamps:
 
-# Macro views without internal power
-$(FLOW_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/macro_liberty.tcl
-	tclsh flow/macro_liberty.tcl $(@D) $<
+# Macro views without internal power. A view is written again when the content of the kit's view
+# or of the script changes, and replaces the old one only where it differs, so that a new date on
+# an unchanged file redoes no stage.
+$(FLOW_DIR)/lib/%.sha: flow-stamps
+	$(call content_stamp,$(PLATFORM_DIR)/lib/NLDM/$*.lib flow/macro_liberty.tcl,)
+
+.PRECIOUS: $(FLOW_DIR)/lib/%.sha
+
+$(FLOW_DIR)/lib/%.lib: $(FLOW_DIR)/lib/%.sha
+	@tclsh flow/macro_liberty.tcl $(@D)/new $(PLATFORM_DIR)/lib/NLDM/$*.lib
+	@if cmp -s $(@D)/new/$*.lib $@; then rm $(@D)/new/$*.lib; else echo "$@ written"; mv $(@D)/new/$*.lib $@; fi
 
 # Synthesis
 $(SYNTH_DIR)/inputs.sha: flow-stamps
