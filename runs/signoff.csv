@@ -96,16 +96,16 @@ rsb_st256,bench_quarter_start_ns,512
 rsb_st256,bench_rx_beats_per_kcycle,1000
 rsb_st256,bench_workload_end_ns,45687
 rsb_st256,bench_workload_start_ns,512
-rsb_st256,cell_area_um2,13304.7
+rsb_st256,cell_area_um2,12776.6
 rsb_st256,core_area_um2,48977.6
 rsb_st256,die_area_um2,50961.4
-rsb_st256,excepted_endpoints,15422
-rsb_st256,exceptions,8
-rsb_st256,hold_slack_ns,0.010566
+rsb_st256,excepted_endpoints,7268
+rsb_st256,exceptions,9
+rsb_st256,hold_slack_ns,0.011754
 rsb_st256,max_delays_ns,10.9412
 rsb_st256,period_ns,0.941176
-rsb_st256,power_mw,97.5856
-rsb_st256,setup_slack_ns,0.032375
-rsb_st256,synth_cells,68055
-rsb_st256,timed_endpoints,92096
-rsb_st256,wire_length_um,806268
+rsb_st256,power_mw,92.1815
+rsb_st256,setup_slack_ns,0.029048
+rsb_st256,synth_cells,60166
+rsb_st256,timed_endpoints,94662
+rsb_st256,wire_length_um,798044
