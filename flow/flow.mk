@@ -154,9 +154,16 @@ timing-eco: $(FLOW_DIR)/6_final.def
 # GDS from the final DEF and the kit's cell layouts
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
+# The GDS is written again when the content of the final DEF, the script or the kit's layouts
+# changes; it carries no dates, and replaces the old file only where it differs (no stage reads
+# its date).
+$(FLOW_DIR)/gds.sha: $(FLOW_DIR)/6_final.def flow-stamps
+	$(call content_stamp,$(FLOW_DIR)/6_final.def flow/gds.py $(CELL_GDS),)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.sha
 	@echo "flow/gds.py > $(FLOW_DIR)/gds.log"
-	@env $(FLOW_ENV) CELL_GDS="$(CELL_GDS)" $(PYTHON_EXE) flow/gds.py $< $@ > $(FLOW_DIR)/gds.log 2>&1
+	@env $(FLOW_ENV) CELL_GDS="$(CELL_GDS)" $(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/6_final.def $@.new > $(FLOW_DIR)/gds.log 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
 
 gds: $(FLOW_DIR)/6_final.gds
 

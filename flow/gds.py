@@ -93,8 +93,10 @@ def main():
         print(f"gds: expected {expected} memories and the signal vias", file=sys.stderr)
         return 1
 
+    # No dates in the file, so that the same DEF gives the same bytes
     writer = db.SaveLayoutOptions()
     writer.format = "GDS2"
+    writer.gds2_write_timestamps = False
     layout.write(gds_path, writer)
     print(f"gds: wrote {gds_path}")
     return 0
