@@ -1066,3 +1066,12 @@ changed in metal on the grade's database, so its cells and wires differ from rel
 compact derivatives' do; its pins are the released ones, as the grade's are. No timing model of
 release 1.8's layouts needed a correction by flow/views_arcs.tcl, and ``make views-compare``
 passes on all four with its 2 ps tolerance.
+
+Release 1.9: every database of release 1.8 signed off
+------------------------------------------------------
+
+Release 1.9 changes no database: the four handed off are release 1.8's layouts of ``rsb_eco1``,
+``rsb_fast``, ``rsb_compact`` and ``rsb_st256``, each now with a release run (runs/release-1.9.rst).
+The 1.15 GHz grade and the 256x256-staging derivative therefore come with both of release 1.8's
+mends (Release 1.8 above) and the released pins, in place of release 1.3's and release 1.6's
+databases. Their GDS files carry no dates from this release on; the geometry is release 1.8's.

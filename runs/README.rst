@@ -487,3 +487,13 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router and deck)
      - 59,409 (rsb_eco1), 50,961 (rsb_compact)
      - release-1.8.rst
+   * - release-1.9
+     - 7ba1215
+     - the bench's model mended (locked copy) and the stress run in both host write-address modes; record runs of rsb_fast and rsb_st256, then release runs of rsb_fast (SIGNOFF PASS, 29), rsb_st256, rsb_compact and rsb_eco1 (SIGNOFF PASS, 30 each), every record 24 of 24, one at a time; the GDS without dates; views compared on all four
+     - +39.2 (rsb_eco1), +31.9 (rsb_fast), +31.9 (rsb_compact), +29.0 (rsb_st256)
+     - 0
+     - +11.6 (rsb_eco1), +10.5 (rsb_fast), +10.6 (rsb_compact), +11.8 (rsb_st256)
+     - -
+     - 0 (router and deck)
+     - 59,409 (rsb_eco1, rsb_fast), 50,961 (rsb_compact, rsb_st256)
+     - release-1.9.rst

@@ -18,11 +18,10 @@ smaller; in the compact outline it comes with either staging store, eight 256x12
 outline. Release 1.8 mends two faults that every configuration carried, host write data that
 waited for the address handshake and ready and valid outputs that stayed high for up to two edges
 after a reset port fell, and lays every configuration out anew with the released pins
-(runs/release-1.8.rst). `rsb_eco1`'s new database has passed its release run and
-`rsb_compact`'s a whole sign-off; `rsb_fast`'s and `rsb_st256`'s new layouts pass the project's
-checks and view comparisons but await their sign-off, so the databases signed off for those two
-are still release 1.3's and release 1.6's, which carry both faults; `make gds GRADE=fast` and
-`GRADE=st256` rebuild those at commit a9e67a9 (release 1.7).
+(runs/release-1.8.rst). Release 1.9 signs those four databases off with release runs, on a bench
+whose reference model no longer drops a packet that the writer is still serving and whose stress
+run also meets a host slave that raises `hw_awready` only beside `hw_wvalid`
+(runs/release-1.9.rst). No database handed off carries either fault.
 
 | Released outline, 306.9 x 193.6 um: `rsb_eco1` (release 1.8) | Compact outline, 284.3 x 179.3 um: `rsb_compact` (release 1.8) | Compact outline, staging in 256x256 macros: `rsb_st256` (release 1.8) |
 |---|---|---|
@@ -55,10 +54,10 @@ All run `clk_ring` at 100 MHz. The sign-off runs wrote their rows of runs/signof
 | Configuration | Outline | Macros | clk_core | RTL | Sign-off | Release runs | Handed off |
 |---|---|---|---|---|---|---|---|
 | `rsb` | released: core 302.562 x 189.270 um, die 306.882 x 193.590 um (59,409 um2) | 14 | 941.176 ps, 1.0625 GHz | released, with release 1.8's mends | laid out anew in release 1.8 as the reference of the others' frozen checks, not signed off there; signoff-11: SIGNOFF PASS, 28 checks, on release 1.4's layout | release-1.4 to release-1.7: SIGNOFF PASS, 29 | no |
-| `rsb_eco1` | released; its own layout from release 1.8 on | 14 | 941.176 ps, 1.0625 GHz | ECO 1 patched in, laid out anew | release-1.8: the record run of 9 checks (`--only ... --record`), then the release run | release-1.8: SIGNOFF PASS, 30 (record 24 of 24) | released outline at 1.0625 GHz, release 1.8's database |
-| `rsb_fast` | released, M8 and M9 straps at half the pitch | 14 | 869.565 ps, 1.15 GHz | released, with release 1.8's mends | not run on release 1.8's layout; signoff-9: SIGNOFF PASS, 28 checks, on release 1.3's | release-1.3, release-1.4, release-1.7: SIGNOFF PASS, 29, on release 1.3's database | 1.15 GHz grade: release 1.3's database, with both faults, until release 1.8's is signed off |
-| `rsb_compact` | compact: core 279.936 x 174.960 um, die 284.256 x 179.280 um (50,961 um2, bound 51,100), ports and pin order as released | 14 | 941.176 ps, 1.0625 GHz | ECO 1 patched in, laid out anew | release-1.8: the record run of 9 checks, then a whole run with `--record`: SIGNOFF PASS, 29 checks | none on release 1.8's layout; release-1.5 to release-1.7: SIGNOFF PASS, 30, on earlier layouts | compact outline, 256x128 staging macros: release 1.8's database, signed off without a release run |
-| `rsb_st256` | compact, as `rsb_compact`; its own macro places | 10 | 941.176 ps, 1.0625 GHz | ECO 1 and the 256x256 staging organization patched in (eco/st256_rtl.patch), laid out anew | not run on release 1.8's layout; signoff-13: SIGNOFF PASS, 29 checks, on release 1.6's | release-1.6, release-1.7: SIGNOFF PASS, 30, on release 1.6's database | compact outline, 256x256 staging macros: release 1.6's database, with both faults, until release 1.8's is signed off |
+| `rsb_eco1` | released; its own layout from release 1.8 on | 14 | 941.176 ps, 1.0625 GHz | ECO 1 patched in, laid out anew | release-1.8: the record run of 9 checks (`--only ... --record`); release-1.9: the release run on the mended bench | release-1.8 and release-1.9: SIGNOFF PASS, 30 (record 24 of 24) | released outline at 1.0625 GHz, release 1.8's database |
+| `rsb_fast` | released, M8 and M9 straps at half the pitch | 14 | 869.565 ps, 1.15 GHz | released, with release 1.8's mends | release-1.9: the record run of 9 checks on release 1.8's layout, then the release run | release-1.9: SIGNOFF PASS, 29 (record 24 of 24) | 1.15 GHz grade: release 1.8's database |
+| `rsb_compact` | compact: core 279.936 x 174.960 um, die 284.256 x 179.280 um (50,961 um2, bound 51,100), ports and pin order as released | 14 | 941.176 ps, 1.0625 GHz | ECO 1 patched in, laid out anew | release-1.8: the record run of 9 checks, then a whole run with `--record`: SIGNOFF PASS, 29 checks | release-1.9: SIGNOFF PASS, 30 (record 24 of 24) | compact outline, 256x128 staging macros: release 1.8's database |
+| `rsb_st256` | compact, as `rsb_compact`; its own macro places | 10 | 941.176 ps, 1.0625 GHz | ECO 1 and the 256x256 staging organization patched in (eco/st256_rtl.patch), laid out anew | release-1.9: the record run of 9 checks on release 1.8's layout, then the release run | release-1.9: SIGNOFF PASS, 30 (record 24 of 24) | compact outline, 256x256 staging macros: release 1.8's database |
 
 A handed-off database is `6_final.odb` with its DEF, GDS and netlist in build/eco1/flow,
 build/fast/flow, build/compact/flow or build/st256/flow, and its views are in build/eco1/views and
@@ -73,37 +72,37 @@ gives what the chip sees of each database.
 
 Estimates rest on the fakeram timing and power views, which exist at the typical corner only, and
 power uses 5 us of each bench window from steady state on the final netlist (doc/power.rst). Every
-figure below is release 1.8's (runs/release-1.8.rst): sign-off's from `rsb_eco1`'s release run and
-`rsb_compact`'s whole run with `--record`, the others from the project's checks on the same layouts. `rsb_fast` and
-`rsb_st256` were laid out anew and checked but not signed off in release 1.8. Each earlier release's own table is kept in
-runs/release-1.2.rst to runs/release-1.5.rst.
+figure below is of release 1.8's layouts: sign-off's from the release runs of release 1.9
+(runs/release-1.9.rst), the views' from `make views-compare` in release 1.9, the others from the
+project's checks on the same layouts in release 1.8 (runs/release-1.8.rst). Each earlier release's
+own table is kept in runs/release-1.2.rst to runs/release-1.5.rst.
 
 | Target | Limit | `rsb_eco1` | `rsb_fast` | `rsb_compact` | `rsb_st256` | Measured by |
 |---|---|---|---|---|---|---|
 | Die area | at most 51,100 um2 in the compact outline | 59,409 um2, released outline | 59,409 um2 | 50,961 um2 | 50,961 um2 | sign-off's goals |
-| Setup slack, func at SS | at least +19 ps (+17 ps at 1.15 GHz) | +39.2 ps | not run in release 1.8; +24.8 ps on our extraction | +31.9 ps | not run in release 1.8; +26.1 ps on our extraction | sign-off |
-| Hold slack at FF, both modes, ports included | at least +6 ps | +11.6 ps | not run; +10.7 ps on our extraction | +10.6 ps | not run; +12.0 ps on our extraction | sign-off |
-| rx port registers off the mean clock arrival at SS; clock slew at TT | at most 47 ps; at most 60 ps | 23.6 ps; 32.9 ps | not run | 18.9 ps; 41.2 ps | not run | sign-off's clocks check |
-| Pins over the slew and load limits; router markers | 0 at every corner; 0 | 0; 0 | not run; 0 router violations | 0; 0 | not run; 0 router violations | sign-off |
+| Setup slack, func at SS | at least +19 ps (+17 ps at 1.15 GHz) | +39.2 ps | +31.9 ps | +31.9 ps | +29.0 ps | sign-off |
+| Hold slack at FF, both modes, ports included | at least +6 ps | +11.6 ps | +10.5 ps | +10.6 ps | +11.8 ps | sign-off |
+| rx port registers off the mean clock arrival at SS; clock slew at TT | at most 47 ps (43.5 ps at 1.15 GHz); at most 60 ps | 23.6 ps; 32.9 ps | 20.5 ps; 45.2 ps | 18.9 ps; 41.2 ps | 25.4 ps; 25.1 ps | sign-off's clocks check |
+| Pins over the slew and load limits; router markers | 0 at every corner; 0 | 0; 0 | 0; 0 | 0; 0 | 0; 0 | sign-off |
 | clk_core insertion at SS, memory clock pins included | at most 350 ps | 284.2 ps | 302.2 ps | 302.1 ps | 299.5 ps | `make layout-targets` |
-| Static drop at peak load, each rail | at most 2.4% | 2.07% VSS, 1.49% VDD, estimate | not run | 1.18% VSS, 0.88% VDD, estimate | not run | sign-off |
+| Static drop at peak load, each rail | at most 2.4% | 2.07% VSS, 1.49% VDD, estimate | 1.79% VSS, 1.29% VDD, estimate | 1.18% VSS, 0.88% VDD, estimate | 1.24% VSS, 0.98% VDD, estimate | sign-off |
 | Flops behind clock gates; SLVT share of standard cells | at least 92%; at most 28%, and 5.88% at 1.0625 GHz | 99.40%; 6.80%, over the 5.88% | 99.40%; 7.51% | 99.39%; 6.96%, over the 5.88% | 99.39%; 7.04%, over the 5.88% | `make layout-targets` |
 | Idle standard-cell power; quarter-load total power; each against full load | at most 15%; at most 40% | 0.86%; 33.69%, estimates | 0.80%; 33.58%, estimates | 0.91%; 33.81%, estimates | 1.03%; 33.95%, estimates | `make power-targets` |
 | Full-load standard-cell power at TT | at most 48.69 mW, not set at 1.15 GHz | 45.730 mW, estimate | 50.646 mW, estimate | 43.830 mW, estimate | 42.234 mW, estimate | `make power-targets` |
 | Placed standard cells without spares | at most 75,000, not set at 1.15 GHz | 68,537 | 68,938 | 67,630 | 67,469 | `make cells` |
 | Hold buffers at flop data and scan inputs; setup repair cells | at most 1,000; at most 3,800 | 183; 2,411 | 265; 2,550 | 709; 1,909 | 570; 1,863 | `make cells` |
 | Spare cells | 1 to 2% of placed cells, at least 64 flops, every row site within 25 um | 1.86%, 144 flops, 21.60 um | 1.97%, 154 flops, 21.11 um | 1.60%, 122 flops, 22.24 um | 1.63%, 124 flops, 21.63 um | `make spares-report` |
-| Ingress beats and doorbells per 1,000 cycles | at least 1000 and 500 | 1000.0, 501.9 | 1000.0, 501.9 (bench alone) | 1000.0, 501.9 | 1000.0, 501.9 (bench alone) | bench in sign-off |
+| Ingress beats and doorbells per 1,000 cycles | at least 1000 and 500 | 1000.0, 501.9 | 1000.0, 501.9 | 1000.0, 501.9 | 1000.0, 501.9 | bench in sign-off |
 | Control outputs unknown after reset; scan shift | none; every chain | none, 8 chains | none, 8 chains | none, 8 chains | none, 8 chains | `make reset-x`, `make scan-shift` |
-| BIST on the final netlist | passes | passes | not run | passes | not run | sign-off's gate simulation |
-| Equivalence of the final netlist with the RTL | proved | proved (sign-off); `make equiv` proved | not run | proved (sign-off); `make equiv` proved | `make equiv` proved; sign-off not run | sign-off; `make equiv` |
+| BIST on the final netlist | passes | passes | passes | passes | passes | sign-off's gate simulation |
+| Equivalence of the final netlist with the RTL | proved | proved (sign-off); `make equiv` proved | proved (sign-off) | proved (sign-off); `make equiv` proved | proved (sign-off); `make equiv` proved | sign-off; `make equiv` |
 | QUEUE_ENABLE run on the final netlist | passes, bad input fails | passes, bad input fails | - | passes, bad input fails | passes, bad input fails | `make gate-queue-enable` |
 | Views against the block | within 2 ps; the timing models nowhere optimistic at a table index | every item; nothing to correct | every item; nothing to correct | every item; nothing to correct | every item; nothing to correct | `make views-compare` |
 
-CI (`.ci/run`) must pass on a clean checkout in under 20 minutes. On a fresh clone of 3c95e22,
-with an empty HOME, it passed 10 of 10 steps in 14 min 17 s beside a sign-off run, the
+CI (`.ci/run`) must pass on a clean checkout in under 20 minutes. On a fresh clone of abae785,
+with an empty HOME, it passed 10 of 10 steps in 14 min 23 s beside a sign-off run, the
 configurations' lock and design checks, the bench, coverage and mutants, the flow through
-placement, equivalence and the early sign-off among them (runs/release-1.8.rst). The timing
+placement, equivalence and the early sign-off among them (runs/release-1.9.rst). The timing
 models' correction and its bad inputs need a routed database, so they run in `make signoff`, not
 in CI.
 
@@ -132,10 +131,15 @@ Other open items:
   stall the block; AXI4 (A3.3.1) gives a slave no such dependency, and no master with a finite
   number of write IDs could serve it (doc/design_review.rst, Write data before its address).
 - The bench's locked monitor accepts a burst's data no earlier than its address, so its host slave
-  never takes data ahead of the address. The host mode that raises `hw_awready` only beside
-  `hw_wvalid` runs on the second order run; on the stress run at seed 1 it stopped with the locked
-  reference model naming a packet "passed over for want of a buffer" while its queue held a
-  descriptor, which was not diagnosed, so that mode is not on the stress run.
+  never takes data ahead of the address.
+- The locked reference model can give a buffer to the wrong packet. When the writer answers a
+  packet with the no-buffer status and the next packet of the same queue takes the next descriptor
+  pushed, before the first packet's completion has left, the model takes that buffer's first write
+  address for the first packet and stops the run on the burst's length or on the first packet's
+  no-buffer completion. The design does what doc/interface.rst states there (runs/release-1.9.rst,
+  where the cases were traced). The bench's stress run at seed 1 does not meet the case; in probes
+  at other seeds it stopped this way at 0 of 300 seeds in the bench's order of host modes, at 1 of
+  300 in the other order, and at 1 of 600 with the slave's address channel random on its own.
 - The reset run presents transfers on every port as each reset port falls in functional mode, but
   no transfer is presented during a test-mode reset, and its output check samples every 50 ps
   between the clock edges.
@@ -216,3 +220,4 @@ holds its release runs, and its status and targets as the README gave them.
 | 1.6 | 4daeb57 | signoff-13, release-1.6 | the compact derivative with its staging store in four 256x256 macros (`rsb_st256`), and this README as a hand-off document |
 | 1.7 | ede315b | signoff-14, views-8, release-1.7 | timing models that carry the block's paths through arcs between two outputs of a cell, compared with the block at every table index; the views of every handed-off database compared; the figures missing from the record measured |
 | 1.8 | 55769dc | layout-1.8, release-1.8 | host write data that no longer waits for the address handshake and ready and valid outputs that fall with their reset port, every configuration laid out anew with the released pins and ECO 1 as its own layout; `rsb_eco1` released, `rsb_compact` signed off, `rsb_fast` and `rsb_st256` laid out and checked but not signed off |
+| 1.9 | RELEASE_COMMIT | release-1.9 | release 1.8's four databases signed off with release runs, `rsb_fast` and `rsb_st256` for the first time, on a bench whose reference model no longer drops a packet that the writer still serves and whose stress run meets a host slave that raises `hw_awready` only beside `hw_wvalid`; GDS without dates |
