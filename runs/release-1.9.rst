@@ -228,3 +228,5 @@ CI
 ``.ci/run`` with an empty HOME on a fresh clone of abae785 (the bench of this release) passed 10 of
 10 steps in 14 min 23 s, beside a record run; its mutants were 30 of 30 and 19 of 20 in control
 logic, and coverage 99.77% of lines and 99.52% of branches.
+On a fresh clone of 7708df9, the commit of this release's records, it passed 10 of 10 steps in
+13 min 51 s, alone.

@@ -99,10 +99,11 @@ own table is kept in runs/release-1.2.rst to runs/release-1.5.rst.
 | QUEUE_ENABLE run on the final netlist | passes, bad input fails | passes, bad input fails | - | passes, bad input fails | passes, bad input fails | `make gate-queue-enable` |
 | Views against the block | within 2 ps; the timing models nowhere optimistic at a table index | every item; nothing to correct | every item; nothing to correct | every item; nothing to correct | every item; nothing to correct | `make views-compare` |
 
-CI (`.ci/run`) must pass on a clean checkout in under 20 minutes. On a fresh clone of abae785,
-with an empty HOME, it passed 10 of 10 steps in 14 min 23 s beside a sign-off run, the
-configurations' lock and design checks, the bench, coverage and mutants, the flow through
-placement, equivalence and the early sign-off among them (runs/release-1.9.rst). The timing
+CI (`.ci/run`) must pass on a clean checkout in under 20 minutes. On a fresh clone of 7708df9,
+with an empty HOME, it passed 10 of 10 steps in 13 min 51 s (and on abae785 in 14 min 23 s
+beside a sign-off run), the configurations' lock and design checks, the bench, coverage and
+mutants, the flow through placement, equivalence and the early sign-off among them
+(runs/release-1.9.rst). The timing
 models' correction and its bad inputs need a routed database, so they run in `make signoff`, not
 in CI.
 
@@ -220,4 +221,4 @@ holds its release runs, and its status and targets as the README gave them.
 | 1.6 | 4daeb57 | signoff-13, release-1.6 | the compact derivative with its staging store in four 256x256 macros (`rsb_st256`), and this README as a hand-off document |
 | 1.7 | ede315b | signoff-14, views-8, release-1.7 | timing models that carry the block's paths through arcs between two outputs of a cell, compared with the block at every table index; the views of every handed-off database compared; the figures missing from the record measured |
 | 1.8 | 55769dc | layout-1.8, release-1.8 | host write data that no longer waits for the address handshake and ready and valid outputs that fall with their reset port, every configuration laid out anew with the released pins and ECO 1 as its own layout; `rsb_eco1` released, `rsb_compact` signed off, `rsb_fast` and `rsb_st256` laid out and checked but not signed off |
-| 1.9 | RELEASE_COMMIT | release-1.9 | release 1.8's four databases signed off with release runs, `rsb_fast` and `rsb_st256` for the first time, on a bench whose reference model no longer drops a packet that the writer still serves and whose stress run meets a host slave that raises `hw_awready` only beside `hw_wvalid`; GDS without dates |
+| 1.9 | 7708df9 | release-1.9 | release 1.8's four databases signed off with release runs, `rsb_fast` and `rsb_st256` for the first time, on a bench whose reference model no longer drops a packet that the writer still serves and whose stress run meets a host slave that raises `hw_awready` only beside `hw_wvalid`; GDS without dates |
