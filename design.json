@@ -82,7 +82,7 @@
       "+test=bist",
       "+test=order",
       "+test=order +seed=7 +aw_ready_with_w",
-      "+test=stress +aw_ready_with_w"
+      "+test=stress +seed=540 +aw_ready_with_w"
     ]
   },
   "spec": "doc/interface.rst",

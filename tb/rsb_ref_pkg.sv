@@ -212,6 +212,16 @@ package rsb_ref_pkg;
     int beat_index;
     int id;
     int number;
+
+    // An AW that more than one packet could have issued, and its W beats until they tell which
+    longint aw_edge;
+    int length_field;
+    bit choices_known;
+    rsb_packet choices[$];
+    logic [511:0] held_data[$];
+    logic [63:0] held_strobe[$];
+    logic held_last[$];
+    longint held_edge[$];
   endclass
 
   class rsb_model;
@@ -601,6 +611,16 @@ package rsb_ref_pkg;
           break;
         end
       end
+      foreach (segments[i]) begin
+        if (segments[i].packet == null) begin
+          for (int j = 0; j < segments[i].choices.size(); j++) begin
+            if (segments[i].choices[j] == packet) begin
+              segments[i].choices.delete(j);
+              break;
+            end
+          end
+        end
+      end
       if (!drop_allowed(packet)) begin
         error($sformatf("%s: %s, but queue %0d held a descriptor pushed on edge %0d, before admission",
                         packet.name(), why, packet.queue, descriptors[packet.queue][0].push_edge));
@@ -614,44 +634,219 @@ package rsb_ref_pkg;
       end
     endfunction
 
-    // Host write addresses
+    // Host write addresses. Each AW is bound to its packet in AW order. The packet that takes a new
+    // buffer is the first of the writer's list, or a later one where every packet before it may have
+    // found its queue empty; a descriptor pushed after that can serve the next packet of the queue
+    // instead. Where more than one packet fits the address and length, the AW's W beats decide.
     function rsb_packet on_aw(longint cycle, int id, bit [63:0] address, int length_field, output int segment);
-      rsb_packet packet;
-      rsb_descriptor descriptor;
       rsb_segment write;
-      int length;
-      int to_boundary;
-      int windows;
       segment = -1;
-      if (id_packet[id] != null) begin
+      if (id_packet[id] != null || id_waiting(id)) begin
         error($sformatf("AW on edge %0d reuses write ID %0d, still outstanding", cycle, id));
       end
       else if (id_free_edge[id] + ID_REUSE_DELAY > cycle) begin
         error($sformatf("AW on edge %0d reuses write ID %0d, released on edge %0d", cycle, id,
                         id_free_edge[id]));
       end
+      write = new();
+      write.packet = null;
+      write.address = address;
+      write.id = id;
+      write.aw_edge = cycle;
+      write.length_field = length_field;
+      write.beats = length_field + 1;
+      write.beat_index = 0;
+      write.number = -1;
+      write.choices_known = 0;
+      segments.push_back(write);
+      settle(cycle);
+      if (write.packet == null) begin
+        return null;
+      end
+      segment = write.number;
+      return write.packet;
+    endfunction
 
-      // Find the packet, passing over packets that ran out of buffers
+    function bit id_waiting(int id);
+      foreach (segments[i]) begin
+        if (segments[i].packet == null && segments[i].id == id) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Where a packet's next segment starts and how long it is, from its own buffer or from the
+    // descriptor at the head of its queue
+    function bit next_segment(rsb_packet packet, output bit [63:0] start, output int length);
+      int room;
+      int to_boundary;
+      start = '0;
+      length = 0;
+      if (packet.buffer_valid && packet.buffer_remaining > 0) begin
+        start = packet.buffer_address;
+        room = packet.buffer_remaining;
+      end
+      else if (descriptors[packet.queue].size() > 0) begin
+        start = descriptors[packet.queue][0].address;
+        room = descriptors[packet.queue][0].length;
+      end
+      else begin
+        return 0;
+      end
+      length = packet.payload_bytes - packet.bytes_issued;
+      if (room < length) begin
+        length = room;
+      end
+      to_boundary = 4096 - int'(start[11:0]);
+      if (to_boundary < length) begin
+        length = to_boundary;
+      end
+      return 1;
+    endfunction
+
+    // Packets that could have issued an AW, in list order
+    function void find_choices(rsb_segment write);
+      bit [63:0] start;
+      int length;
+      write.choices.delete();
+      foreach (dma_list[i]) begin
+        if (next_segment(dma_list[i], start, length) && start == write.address &&
+            (int'(start[5:0]) + length + 63) / 64 - 1 == write.length_field) begin
+          write.choices.push_back(dma_list[i]);
+        end
+        if (!drop_allowed(dma_list[i])) begin
+          break;
+        end
+      end
+      write.choices_known = 1;
+    endfunction
+
+    // Whether a W beat is what a packet's next segment would carry
+    function bit beat_fits(rsb_packet packet, int beat, logic [511:0] data, logic [63:0] strobe);
+      bit [63:0] start;
+      bit [63:0] base;
+      bit [63:0] byte_address;
+      int length;
+      bit lane_used;
+      void'(next_segment(packet, start, length));
+      base = {start[63:6], 6'd0} + 64'(64 * beat);
+      for (int lane = 0; lane < 64; lane++) begin
+        byte_address = base + 64'(lane);
+        lane_used = byte_address >= start && byte_address < start + 64'(length);
+        if (strobe[lane] !== lane_used) begin
+          return 0;
+        end
+        if (lane_used && data[8 * lane +: 8] !== packet.payload_byte(packet.bytes_issued + int'(byte_address - start))) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // Bind the waiting AWs in order, as far as their packets are known
+    function void settle(longint cycle);
+      rsb_segment write;
+      rsb_packet fitting[$];
+      bit complete;
+      int i;
+      i = 0;
+      while (i < segments.size()) begin
+        write = segments[i];
+        if (write.packet != null) begin
+          i++;
+          continue;
+        end
+        if (!write.choices_known) begin
+          find_choices(write);
+        end
+        if (write.choices.size() == 0) begin
+          bind_by_list(write, cycle);
+          if (write.packet == null) begin
+            segments.delete(i);
+            continue;
+          end
+        end
+        else begin
+          if (write.choices.size() > 1 && write.held_data.size() > 0) begin
+            fitting.delete();
+            foreach (write.choices[j]) begin
+              bit fits;
+              fits = 1;
+              foreach (write.held_data[k]) begin
+                fits &= beat_fits(write.choices[j], k, write.held_data[k], write.held_strobe[k]);
+              end
+              if (fits) begin
+                fitting.push_back(write.choices[j]);
+              end
+            end
+            if (fitting.size() > 0) begin
+              write.choices = fitting;
+            end
+            else begin
+              write.choices = write.choices[0:0];
+            end
+          end
+          complete = write.held_data.size() > 0 &&
+                     (write.held_last[write.held_last.size() - 1] === 1'b1 || write.held_data.size() >= write.beats);
+          if (write.choices.size() > 1 && !complete) begin
+            return;
+          end
+          bind_segment(write, write.choices[0], cycle);
+        end
+
+        // W beats that came before the AW was bound
+        if (write.held_data.size() > 0) begin
+          foreach (write.held_data[k]) begin
+            check_beat(write, write.held_edge[k], write.held_data[k], write.held_strobe[k], write.held_last[k]);
+          end
+          write.held_data.delete();
+          write.held_strobe.delete();
+          write.held_last.delete();
+          write.held_edge.delete();
+        end
+        if (i < segments.size() && segments[i] == write) begin
+          i++;
+        end
+      end
+    endfunction
+
+    // Where no packet fits: the first packet that can take the address, so that the checks name it
+    function void bind_by_list(rsb_segment write, longint cycle);
+      rsb_packet packet;
       packet = null;
       while (dma_list.size() > 0 && packet == null) begin
         packet = dma_list[0];
         if (packet.buffer_valid && packet.buffer_remaining > 0) begin
           break;
         end
-        if (descriptors[packet.queue].size() > 0 && descriptors[packet.queue][0].address == address) begin
+        if (descriptors[packet.queue].size() > 0 && descriptors[packet.queue][0].address == write.address) begin
           break;
         end
         if (!drop_allowed(packet)) begin
-          error($sformatf("AW on edge %0d to %h: %s expects its next buffer at %h", cycle, address,
+          error($sformatf("AW on edge %0d to %h: %s expects its next buffer at %h", write.aw_edge, write.address,
                           packet.name(), descriptors[packet.queue][0].address));
-          return null;
+          return;
         end
         drop_front(cycle, "passed over for want of a buffer");
         packet = null;
       end
       if (packet == null) begin
-        error($sformatf("AW on edge %0d to %h with no payload left to write", cycle, address));
-        return null;
+        error($sformatf("AW on edge %0d to %h with no payload left to write", write.aw_edge, write.address));
+        return;
+      end
+      bind_segment(write, packet, cycle);
+    endfunction
+
+    function void bind_segment(rsb_segment write, rsb_packet packet, longint cycle);
+      rsb_descriptor descriptor;
+      int length;
+      int to_boundary;
+      int windows;
+
+      // Packets passed over for want of a buffer
+      while (dma_list.size() > 0 && dma_list[0] != packet) begin
+        drop_front(cycle, "passed over for want of a buffer");
       end
 
       if (!packet.buffer_valid || packet.buffer_remaining == 0) begin
@@ -672,52 +867,60 @@ package rsb_ref_pkg;
         length = to_boundary;
       end
       windows = (int'(packet.buffer_address[5:0]) + length + 63) / 64;
-      if (address != packet.buffer_address || length_field != windows - 1) begin
+      if (write.address != packet.buffer_address || write.length_field != windows - 1) begin
         error($sformatf("AW on edge %0d: address %h, length field %0d; %s expects %h, %0d (%0d bytes)",
-                        cycle, address, length_field, packet.name(), packet.buffer_address, windows - 1,
-                        length));
+                        write.aw_edge, write.address, write.length_field, packet.name(), packet.buffer_address,
+                        windows - 1, length));
       end
 
-      write = new();
       write.packet = packet;
       write.address = packet.buffer_address;
       write.length = length;
       write.payload_offset = packet.bytes_issued;
       write.beats = windows;
       write.beat_index = 0;
-      write.id = id;
       write.number = packet.segments;
-      segments.push_back(write);
-      segment = packet.segments;
+      write.choices.delete();
 
       packet.segments++;
       packet.outstanding++;
       packet.bytes_issued += length;
       packet.buffer_address += 64'(length);
       packet.buffer_remaining -= length;
-      id_packet[id] = packet;
+      id_packet[write.id] = packet;
       segment_count++;
       if (packet.bytes_issued == packet.payload_bytes) begin
         packet.dma_finished = 1;
         void'(dma_list.pop_front());
       end
-      return packet;
     endfunction
 
     // Host write data
     function void on_w(longint cycle, logic [511:0] data, logic [63:0] strobe, logic last);
       rsb_segment write;
+      if (segments.size() == 0) begin
+        error($sformatf("W beat on edge %0d with no AW before it", cycle));
+        return;
+      end
+      write = segments[0];
+      if (write.packet == null) begin
+        write.held_data.push_back(data);
+        write.held_strobe.push_back(strobe);
+        write.held_last.push_back(last);
+        write.held_edge.push_back(cycle);
+        settle(cycle);
+        return;
+      end
+      check_beat(write, cycle, data, strobe, last);
+    endfunction
+
+    function void check_beat(rsb_segment write, longint cycle, logic [511:0] data, logic [63:0] strobe, logic last);
       bit [63:0] base;
       bit [63:0] byte_address;
       bit [63:0] expected_strobe;
       int offset;
       bit data_bad;
       int bad_lane;
-      if (segments.size() == 0) begin
-        error($sformatf("W beat on edge %0d with no AW before it", cycle));
-        return;
-      end
-      write = segments[0];
       base = {write.address[63:6], 6'd0} + 64'(64 * write.beat_index);
       data_bad = 0;
       bad_lane = -1;
@@ -834,6 +1037,7 @@ package rsb_ref_pkg;
       if (packet.payload_bytes > 0 && !packet.dma_finished) begin
         if (word[62]) begin
           drop_packet(cycle, packet, "completed with the no-buffer status");
+          settle(cycle);
         end
         else begin
           error($sformatf("completion of %s on edge %0d after %0d of %0d payload bytes", packet.name(),
