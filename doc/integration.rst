@@ -1075,3 +1075,11 @@ Release 1.9 changes no database: the four handed off are release 1.8's layouts o
 The 1.15 GHz grade and the 256x256-staging derivative therefore come with both of release 1.8's
 mends (Release 1.8 above) and the released pins, in place of release 1.3's and release 1.6's
 databases. Their GDS files carry no dates from this release on; the geometry is release 1.8's.
+
+Release 1.10: the same databases, signed off on the corrected bench
+-------------------------------------------------------------------
+
+Release 1.10 changes no database, view or port. The four databases of release 1.9 are signed off
+again with release runs on a bench whose reference model binds each host write address to the
+packet that fits it (runs/release-1.10.rst); the block's behaviour that the bench checks is as
+doc/interface.rst states it (Host writes, No buffer).

@@ -497,3 +497,13 @@ column says otherwise. Each run has its record beside this file.
      - 0 (router and deck)
      - 59,409 (rsb_eco1, rsb_fast), 50,961 (rsb_compact, rsb_st256)
      - release-1.9.rst
+   * - release-1.10
+     - 55db5a5
+     - the corrected locked reference model and the stress run at seed 540; release runs of rsb_fast (SIGNOFF PASS, 29), rsb_st256, rsb_compact and rsb_eco1 (SIGNOFF PASS, 30 each), every record 24 of 24, one at a time, on release 1.8's layouts, every figure as release 1.9's
+     - +39.2 (rsb_eco1), +31.9 (rsb_fast), +31.9 (rsb_compact), +29.0 (rsb_st256)
+     - 0
+     - +11.6 (rsb_eco1), +10.5 (rsb_fast), +10.6 (rsb_compact), +11.8 (rsb_st256)
+     - -
+     - 0 (router and deck)
+     - 59,409 (rsb_eco1, rsb_fast), 50,961 (rsb_compact, rsb_st256)
+     - release-1.10.rst

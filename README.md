@@ -18,10 +18,10 @@ smaller; in the compact outline it comes with either staging store, eight 256x12
 outline. Release 1.8 mends two faults that every configuration carried, host write data that
 waited for the address handshake and ready and valid outputs that stayed high for up to two edges
 after a reset port fell, and lays every configuration out anew with the released pins
-(runs/release-1.8.rst). Release 1.9 signs those four databases off with release runs, on a bench
-whose reference model no longer drops a packet that the writer is still serving and whose stress
-run also meets a host slave that raises `hw_awready` only beside `hw_wvalid`
-(runs/release-1.9.rst). No database handed off carries either fault.
+(runs/release-1.8.rst). Releases 1.9 and 1.10 sign those four databases off with release runs,
+release 1.10's on a bench whose locked reference model binds each host write address to the packet
+that fits its address, length and data (runs/release-1.10.rst). No database handed off carries
+either fault.
 
 | Released outline, 306.9 x 193.6 um: `rsb_eco1` (release 1.8) | Compact outline, 284.3 x 179.3 um: `rsb_compact` (release 1.8) | Compact outline, staging in 256x256 macros: `rsb_st256` (release 1.8) |
 |---|---|---|
@@ -54,10 +54,10 @@ All run `clk_ring` at 100 MHz. The sign-off runs wrote their rows of runs/signof
 | Configuration | Outline | Macros | clk_core | RTL | Sign-off | Release runs | Handed off |
 |---|---|---|---|---|---|---|---|
 | `rsb` | released: core 302.562 x 189.270 um, die 306.882 x 193.590 um (59,409 um2) | 14 | 941.176 ps, 1.0625 GHz | released, with release 1.8's mends | laid out anew in release 1.8 as the reference of the others' frozen checks, not signed off there; signoff-11: SIGNOFF PASS, 28 checks, on release 1.4's layout | release-1.4 to release-1.7: SIGNOFF PASS, 29 | no |
-| `rsb_eco1` | released; its own layout from release 1.8 on | 14 | 941.176 ps, 1.0625 GHz | ECO 1 patched in, laid out anew | release-1.8: the record run of 9 checks (`--only ... --record`); release-1.9: the release run on the mended bench | release-1.8 and release-1.9: SIGNOFF PASS, 30 (record 24 of 24) | released outline at 1.0625 GHz, release 1.8's database |
-| `rsb_fast` | released, M8 and M9 straps at half the pitch | 14 | 869.565 ps, 1.15 GHz | released, with release 1.8's mends | release-1.9: the record run of 9 checks on release 1.8's layout, then the release run | release-1.9: SIGNOFF PASS, 29 (record 24 of 24) | 1.15 GHz grade: release 1.8's database |
-| `rsb_compact` | compact: core 279.936 x 174.960 um, die 284.256 x 179.280 um (50,961 um2, bound 51,100), ports and pin order as released | 14 | 941.176 ps, 1.0625 GHz | ECO 1 patched in, laid out anew | release-1.8: the record run of 9 checks, then a whole run with `--record`: SIGNOFF PASS, 29 checks | release-1.9: SIGNOFF PASS, 30 (record 24 of 24) | compact outline, 256x128 staging macros: release 1.8's database |
-| `rsb_st256` | compact, as `rsb_compact`; its own macro places | 10 | 941.176 ps, 1.0625 GHz | ECO 1 and the 256x256 staging organization patched in (eco/st256_rtl.patch), laid out anew | release-1.9: the record run of 9 checks on release 1.8's layout, then the release run | release-1.9: SIGNOFF PASS, 30 (record 24 of 24) | compact outline, 256x256 staging macros: release 1.8's database |
+| `rsb_eco1` | released; its own layout from release 1.8 on | 14 | 941.176 ps, 1.0625 GHz | ECO 1 patched in, laid out anew | release-1.8: the record run of 9 checks (`--only ... --record`); release-1.9 and release-1.10: the release runs | release-1.8 to release-1.10: SIGNOFF PASS, 30 (record 24 of 24) | released outline at 1.0625 GHz, release 1.8's database |
+| `rsb_fast` | released, M8 and M9 straps at half the pitch | 14 | 869.565 ps, 1.15 GHz | released, with release 1.8's mends | release-1.9: the record run of 9 checks on release 1.8's layout, then the release run; release-1.10: the release run | release-1.9 and release-1.10: SIGNOFF PASS, 29 (record 24 of 24) | 1.15 GHz grade: release 1.8's database |
+| `rsb_compact` | compact: core 279.936 x 174.960 um, die 284.256 x 179.280 um (50,961 um2, bound 51,100), ports and pin order as released | 14 | 941.176 ps, 1.0625 GHz | ECO 1 patched in, laid out anew | release-1.8: the record run of 9 checks, then a whole run with `--record`: SIGNOFF PASS, 29 checks | release-1.9 and release-1.10: SIGNOFF PASS, 30 (record 24 of 24) | compact outline, 256x128 staging macros: release 1.8's database |
+| `rsb_st256` | compact, as `rsb_compact`; its own macro places | 10 | 941.176 ps, 1.0625 GHz | ECO 1 and the 256x256 staging organization patched in (eco/st256_rtl.patch), laid out anew | release-1.9: the record run of 9 checks on release 1.8's layout, then the release run; release-1.10: the release run | release-1.9 and release-1.10: SIGNOFF PASS, 30 (record 24 of 24) | compact outline, 256x256 staging macros: release 1.8's database |
 
 A handed-off database is `6_final.odb` with its DEF, GDS and netlist in build/eco1/flow,
 build/fast/flow, build/compact/flow or build/st256/flow, and its views are in build/eco1/views and
@@ -72,8 +72,8 @@ gives what the chip sees of each database.
 
 Estimates rest on the fakeram timing and power views, which exist at the typical corner only, and
 power uses 5 us of each bench window from steady state on the final netlist (doc/power.rst). Every
-figure below is of release 1.8's layouts: sign-off's from the release runs of release 1.9
-(runs/release-1.9.rst), the views' from `make views-compare` in release 1.9, the others from the
+figure below is of release 1.8's layouts: sign-off's from the release runs of release 1.10
+(runs/release-1.10.rst), the views' from `make views-compare` in release 1.9, the others from the
 project's checks on the same layouts in release 1.8 (runs/release-1.8.rst). Each earlier release's
 own table is kept in runs/release-1.2.rst to runs/release-1.5.rst.
 
@@ -99,11 +99,11 @@ own table is kept in runs/release-1.2.rst to runs/release-1.5.rst.
 | QUEUE_ENABLE run on the final netlist | passes, bad input fails | passes, bad input fails | - | passes, bad input fails | passes, bad input fails | `make gate-queue-enable` |
 | Views against the block | within 2 ps; the timing models nowhere optimistic at a table index | every item; nothing to correct | every item; nothing to correct | every item; nothing to correct | every item; nothing to correct | `make views-compare` |
 
-CI (`.ci/run`) must pass on a clean checkout in under 20 minutes. On a fresh clone of 7708df9,
-with an empty HOME, it passed 10 of 10 steps in 13 min 51 s (and on abae785 in 14 min 23 s
-beside a sign-off run), the configurations' lock and design checks, the bench, coverage and
+CI (`.ci/run`) must pass on a clean checkout in under 20 minutes. On a fresh clone of 55db5a5,
+the commit of release 1.10's release runs, with an empty HOME, it passed 10 of 10 steps in 14 min
+18 s beside a sign-off run, the configurations' lock and design checks, the bench, coverage and
 mutants, the flow through placement, equivalence and the early sign-off among them
-(runs/release-1.9.rst). The timing
+(runs/release-1.10.rst). The timing
 models' correction and its bad inputs need a routed database, so they run in `make signoff`, not
 in CI.
 
@@ -133,14 +133,10 @@ Other open items:
   number of write IDs could serve it (doc/design_review.rst, Write data before its address).
 - The bench's locked monitor accepts a burst's data no earlier than its address, so its host slave
   never takes data ahead of the address.
-- The locked reference model can give a buffer to the wrong packet. When the writer answers a
-  packet with the no-buffer status and the next packet of the same queue takes the next descriptor
-  pushed, before the first packet's completion has left, the model takes that buffer's first write
-  address for the first packet and stops the run on the burst's length or on the first packet's
-  no-buffer completion. The design does what doc/interface.rst states there (runs/release-1.9.rst,
-  where the cases were traced). The bench's stress run at seed 1 does not meet the case; in probes
-  at other seeds it stopped this way at 0 of 300 seeds in the bench's order of host modes, at 1 of
-  300 in the other order, and at 1 of 600 with the slave's address channel random on its own.
+- At 941.176 ps the stress run at seed 540 meets a packet that ends with the no-buffer status
+  while the descriptor pushed after it goes to the next packet of its queue; at `rsb_fast`'s
+  869.565 ps it does not, since that grade's description differs from design.json only in the
+  period. The grade's RTL is `rsb`'s (runs/release-1.10.rst).
 - The reset run presents transfers on every port as each reset port falls in functional mode, but
   no transfer is presented during a test-mode reset, and its output check samples every 50 ps
   between the clock edges.
