@@ -198,3 +198,5 @@ CI
 ``.ci/run`` with an empty HOME on a fresh clone of 55db5a5, the commit of the release runs, passed
 10 of 10 steps in 14 min 18 s, beside the release run of ``rsb_fast``; its mutants were 30 of 30
 and 19 of 20 in control logic, and coverage 99.85% of lines and 99.52% of branches.
+On a fresh clone of 2219de4, the commit of this release's records, it passed 10 of 10 steps in
+9 min 28 s, alone.

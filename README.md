@@ -99,11 +99,11 @@ own table is kept in runs/release-1.2.rst to runs/release-1.5.rst.
 | QUEUE_ENABLE run on the final netlist | passes, bad input fails | passes, bad input fails | - | passes, bad input fails | passes, bad input fails | `make gate-queue-enable` |
 | Views against the block | within 2 ps; the timing models nowhere optimistic at a table index | every item; nothing to correct | every item; nothing to correct | every item; nothing to correct | every item; nothing to correct | `make views-compare` |
 
-CI (`.ci/run`) must pass on a clean checkout in under 20 minutes. On a fresh clone of 55db5a5,
-the commit of release 1.10's release runs, with an empty HOME, it passed 10 of 10 steps in 14 min
-18 s beside a sign-off run, the configurations' lock and design checks, the bench, coverage and
-mutants, the flow through placement, equivalence and the early sign-off among them
-(runs/release-1.10.rst). The timing
+CI (`.ci/run`) must pass on a clean checkout in under 20 minutes. On a fresh clone of 2219de4,
+release 1.10's records, with an empty HOME, it passed 10 of 10 steps in 9 min 28 s alone (and on
+55db5a5, the commit of the release runs, in 14 min 18 s beside a sign-off run), the
+configurations' lock and design checks, the bench, coverage and mutants, the flow through
+placement, equivalence and the early sign-off among them (runs/release-1.10.rst). The timing
 models' correction and its bad inputs need a routed database, so they run in `make signoff`, not
 in CI.
 
@@ -218,3 +218,4 @@ holds its release runs, and its status and targets as the README gave them.
 | 1.7 | ede315b | signoff-14, views-8, release-1.7 | timing models that carry the block's paths through arcs between two outputs of a cell, compared with the block at every table index; the views of every handed-off database compared; the figures missing from the record measured |
 | 1.8 | 55769dc | layout-1.8, release-1.8 | host write data that no longer waits for the address handshake and ready and valid outputs that fall with their reset port, every configuration laid out anew with the released pins and ECO 1 as its own layout; `rsb_eco1` released, `rsb_compact` signed off, `rsb_fast` and `rsb_st256` laid out and checked but not signed off |
 | 1.9 | 7708df9 | release-1.9 | release 1.8's four databases signed off with release runs, `rsb_fast` and `rsb_st256` for the first time, on a bench whose reference model no longer drops a packet that the writer still serves and whose stress run meets a host slave that raises `hw_awready` only beside `hw_wvalid`; GDS without dates |
+| 1.10 | 2219de4 | release-1.10 | release 1.8's four databases signed off again with release runs at 55db5a5, on that commit's bench: the corrected locked reference model, which binds each host write address to the packet that fits its address, length and data, and the stress run at seed 540, which meets a packet answered with the no-buffer status whose queue's next descriptor goes to the next packet |
